@@ -636,6 +636,24 @@ while the PLL runs. ``EN`` reads and drives 0 in scan mode. CLK runs at ``25 MHz
      - R
      - 0x100
      - Gains in use
+   * - +0x2C
+     - ``RAW_SIGNATURE``
+     - 31:0
+     - R
+     - 0
+     - Raw signature of the camera's last closed frame
+   * - +0x30
+     - ``OUT_SIGNATURE``
+     - 31:0
+     - R
+     - 0
+     - Output signature of the camera's last closed frame
+   * - +0x34
+     - ``FROZEN_RUN``
+     - 7:0
+     - R
+     - 0
+     - Frozen run count
 
 Shared resources
 ----------------
@@ -685,6 +703,9 @@ must stay low for at least 100 ns, with its own clock running for the release.
    * - PLL lock lost
      - The checker datapath only, asynchronously. Configuration, flags and the log are kept.
        ``PLL_STATUS.lock_lost`` is set and the fault outputs are set at once.
+
+A frame's signatures are stored in ``RAW_SIGNATURE`` and ``OUT_SIGNATURE`` when it closes,
+whether or not it is judged.
 
 The checker is down while the synchronized lock is 0 or ``rst_chk_n`` is asserted (which takes
 effect asynchronously). While it is down every AHB access to clk_chk space ends with ERROR, and a
