@@ -368,6 +368,9 @@ the frozen run count rises by one, otherwise it returns to 0. When the count rea
 an invalid pair, a format fault or a missing first tile is not judged, and the next frame is
 compared with none.
 
+A frame's signatures are stored in ``RAW_SIGNATURE`` and ``OUT_SIGNATURE`` when it closes,
+whether or not it is judged.
+
 Fault flags and outputs
 -----------------------
 
@@ -703,9 +706,6 @@ must stay low for at least 100 ns, with its own clock running for the release.
    * - PLL lock lost
      - The checker datapath only, asynchronously. Configuration, flags and the log are kept.
        ``PLL_STATUS.lock_lost`` is set and the fault outputs are set at once.
-
-A frame's signatures are stored in ``RAW_SIGNATURE`` and ``OUT_SIGNATURE`` when it closes,
-whether or not it is judged.
 
 The checker is down while the synchronized lock is 0 or ``rst_chk_n`` is asserted (which takes
 effect asynchronously). While it is down every AHB access to clk_chk space ends with ERROR, and a
