@@ -1,0 +1,677 @@
+Plan
+====
+
+The output signature checker is the safety mechanism of a four-camera automotive ISP. It watches
+two taps of each camera pipe, the raw Bayer input and the processed RGB output, and builds
+statistics of both streams for every 128 x 64 tile. From the raw statistics it predicts the
+output statistics through the camera's white-balance gains and tone curve, and it latches a
+sticky fault when prediction and measurement disagree beyond the tile's tolerance class. It is
+built on IHP SG13G2 and runs at 130 MHz. The Interface specifies what you see at the ports and
+registers.
+
+The design has two levels. The camera partition is hardened once and placed four times. Keep
+these names, and the clock, mode and port names below, because the sign-off limits use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Camera partition
+     - ``sigchk_cam``
+     - ``u_cam0`` to ``u_cam3``, all R0
+     - Tap capture, statistics of both streams, three record memories, pairing and the link
+   * - Top
+     - ``sigchk_top``
+     - one
+     - The four partitions, the PLL ``u_pll``, six SRAMs, prediction, comparison, frozen-frame
+       detection, fault flags, failure log, AHB-Lite subordinate, clocks and resets
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Used by
+   * - clk_chk
+     - PLL output pin ``u_pll/CLK``
+     - 7.692 ns (130 MHz)
+     - 0.231 ns
+     - Statistics, record memories, prediction, comparison, log, fault flags
+   * - clk_pix
+     - port ``clk_pix``
+     - 10 ns
+     - 0.3 ns
+     - Tap capture and the write side of the tap FIFOs
+   * - hclk
+     - port ``hclk``
+     - 10 ns
+     - 0.3 ns
+     - AHB-Lite subordinate, hclk registers, PLL control
+   * - clk_ref
+     - port ``clk_ref``
+     - 40 ns
+     - 1.2 ns
+     - The PLL reference pin only
+   * - clk_test
+     - port ``clk_test``
+     - 40 ns
+     - 1.2 ns
+     - Every flop in shift
+
+Setup uncertainty is 3% of the period. Hold uncertainty is 50 ps for every clock, and timing
+carries 5% OCV on cells and nets. The three functional clocks are mutually asynchronous. In the
+top, clk_chk, clk_pix and hclk each pass a clock multiplexer (``sigchk_clock_mux``) that selects
+clk_test while ``scan_mode`` is 1. A partition has only the clock ports clk_chk and clk_pix, and
+both carry clk_test in shift.
+
+Every crossing between functional clocks passes a two-flop synchronizer (``sigchk_sync``) or a
+Gray-coded FIFO pointer. Each crossing is bounded to 7.692 ns with no hold check, so that the bits
+of a Gray pointer always arrive within one cycle of the faster clock.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk_chk, clk_pix, hclk, clk_ref
+   * - shift
+     - 1
+     - 1
+     - clk_test only (at the partition it is created on both clock ports)
+
+Constraints are written per level and per mode. In shift the PLL enable is held at 0, the lock
+term of the checker reset is bypassed and every reset synchronizer is bypassed, so the PLL never
+runs on shifted divider values.
+
+Resets
+~~~~~~
+
+Each functional clock has its own asynchronous reset input, asserted low. The assertion reaches
+every flop at once, and the release is synchronized by a two-flop synchronizer
+(``sigchk_reset_sync``) in every clock that the reset reaches. The Interface gives the effect of
+each reset on the registers under Resets. The table gives the clocks that each reset reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clocks reached
+     - Logic cleared
+   * - ``rst_pix_n``
+     - clk_pix, clk_chk
+     - Tap capture and both sides of each tap FIFO
+   * - ``rst_chk_n``
+     - clk_chk, clk_pix, hclk
+     - The checker, the clk_pix side of the tap FIFOs and both halves of the AHB bridge
+   * - ``hresetn``
+     - hclk, clk_chk
+     - The AHB-Lite subordinate, the hclk registers and both halves of the AHB bridge
+   * - PLL lock lost
+     - clk_chk
+     - The checker datapath only, and the fault outputs are set
+
+Each reset must stay low for at least 100 ns, with every clock that it reaches running at the
+release. The slowest case is ``rst_chk_n`` or ``hresetn``, which reach both hclk and clk_chk. The
+synchronizer of each clock must take the low level on two of its own edges, 2 x 10 = 20 ns in
+hclk and 2 x 7.692 = 15.4 ns in clk_chk. A bridge request or acknowledge launched just before the
+assertion must also have died out, which takes one launch cycle and two synchronizer flops in
+each direction, 3 x 10 + 3 x 7.692 = 53.1 ns. The sum is 88.5 ns, so 100 ns leaves 11.5 ns for
+the reset tree and the edges of the input. ``rst_pix_n`` needs only 20 + 15.4 = 35.4 ns.
+
+The hclk side decides that the checker is down while the hclk-synchronized LOCK is 0 or
+``rst_chk_n`` is low, and ``rst_chk_n`` sets it asynchronously. While the checker is down the hclk
+registers stay accessible, and every access into clk_chk space ends with ERROR, including one
+that is already waiting for its acknowledge. This keeps the bus from hanging when clk_chk stops.
+
+After such an abort the hclk half of the bridge sends no new request until the aborted one has
+been acknowledged or both halves have been reset. Otherwise the late acknowledge of the old
+request could complete a new access with the old data. At the release of ``rst_chk_n`` or
+``hresetn`` the clk_chk half leaves reset first, and the hclk half follows once that release has
+crossed into hclk, so a request is never sent into a half that is still in reset. An access into
+clk_chk space that arrives before the hclk half is released waits.
+
+Data flow
+---------
+
+Each partition captures its camera's two taps on clk_pix, moves them into clk_chk through two
+FIFOs and counts their statistics one segment (the 64 beats of one line of one tile) at a time.
+A finished segment is added into the tile's record in SRAM. Once a tile's output record is
+complete, the partition reads the raw and output records and sends them to the top as one pair.
+The top predicts the output statistics of the pair from its raw half, compares, and sets flags.
+Frame format, record and pair layouts, and the exact arithmetic are given in the Interface.
+
+.. list-table:: Partition units (clk_pix, then clk_chk)
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Tap capture
+     - Tap pins go straight to flops with no logic ahead, then into two asynchronous FIFOs with
+       Gray pointers, 8 entries of 28 bits (raw) and 64 bits (output). Overflow raises
+       ``sts_overflow``.
+   * - Stream trackers (2)
+     - Count beats, lines and tiles from the markers, check the frame format, mark tile
+       boundaries and number the frames. The output tracker is armed only by the raw ``sof`` of
+       the same frame.
+   * - Statistics engines (2)
+     - Two banks each. One bank counts the current segment while the other is drained. Every bin
+       counter takes its bin match and an add of 0, 1 or 2 in one cycle. Raw pixels are split by
+       the Bayer phase. Squares take two pipeline stages. The tile CRC is a parallel MISR that
+       folds one beat per cycle.
+   * - Record RMW (raw, output)
+     - Adds a drained bank into its tile's record and prefetches the next tile's CRC word. The
+       first line of a tile row writes without reading. When the next segment belongs to the tile
+       just closed, its CRC is taken from the closing bank, and a prefetch that meets a write of
+       the same word takes the write data.
+   * - Pairing and link
+     - Sends the pair of tile t as soon as tile t's last-line RMW has written its output record.
+       The link is 64 bits, valid/ready, from flops on both sides.
+
+The FIFOs only absorb synchronizer latency, because the checker takes one beat per cycle at
+130 MHz against 100 MHz of arrivals. A beat waits at most three clk_chk cycles (23 ns) for its
+write pointer to cross, one more to be read, and the freed entry is seen by the writer three
+clk_pix cycles (30 ns) later. The writer therefore sees at most 61 ns of beats, 7 entries, in
+use, within 8.
+
+.. list-table:: Top units (clk_chk unless stated)
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Link receivers (4)
+     - Registered valid/ready, one per partition. Partition fault causes arrive as one-cycle
+       events, so stickiness lives only in the top's flags.
+   * - Predictors (4)
+     - Pass every raw bin of a color through the color's gain and the tone curve in
+       ``u_lut_memN`` into a predicted histogram, sum and sum of squares. The raw and output
+       sample counts of each color (Nr and No) are taken from the histograms themselves, and the
+       comparison is by cross-multiplication, so every ratio is exact at any frame height. A color
+       with no raw samples is not predicted, and its other checks go on. A pair takes at most
+       140 cycles.
+   * - Configuration commit
+     - Shadow gains and two 256-entry tone-curve banks in each ``u_lut_memN``. A commit bit
+       switches gains and bank at the first pair of the next frame number, so an update never
+       meets half a frame.
+   * - Tolerance lookup
+     - ``u_tol_mem`` holds a class per tile and 16 classes of limits and check enables. The four
+       comparators share it in a fixed round-robin order.
+   * - Frozen-frame detector
+     - Folds the tile CRCs of each frame into a raw and an output signature, and counts frames
+       whose output repeats while the raw input changed.
+   * - Fault flags and outputs
+     - Sticky flags per camera and kind, cleared by writing 1, with a new event winning over a
+       clear. The masked flags are OR-reduced into ``fault_cam[3:0]`` and ``fault_any``, which
+       leave from the five flops of ``u_fault_out`` at the east edge.
+   * - Failure log
+     - ``u_log_mem`` holds 256 entries of two words in a ring with an overflow count.
+   * - AHB-Lite subordinate (hclk)
+     - 32-bit, 16 KB window. hclk registers answer directly, and clk_chk space is reached through
+       a request and acknowledge bridge.
+   * - Clocks and resets
+     - The three clock multiplexers, the reset synchronizers and the LOCK synchronizers into hclk
+       and clk_chk.
+
+Record memories and their schedule
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Role
+   * - ``u_raw_mem0``, ``u_raw_mem1`` (partition)
+     - 512x64
+     - 784.48 x 191.34
+     - Raw tile rows, alternating between the two
+   * - ``u_out_mem`` (partition)
+     - 512x64
+     - 784.48 x 191.34
+     - Output tile rows, alternating between two halves
+   * - ``u_lut_mem0`` to ``u_lut_mem3``
+     - 512x16
+     - 236.8 x 191.34
+     - Two tone-curve banks of 256 entries
+   * - ``u_tol_mem``
+     - 256x32
+     - 416.64 x 118.78
+     - Tolerance classes
+   * - ``u_log_mem``
+     - 512x32
+     - 416.64 x 191.34
+     - Failure log
+
+Twelve partition macros and six top macros give the 18 SRAMs of the design. A record has
+RECORD = 3 x BINS / 4 + 4 words (10, 16 or 28 at BINS = 8, 16 or 32), and a tile row of n tiles
+(n = width / 128, at most 15) takes n x RECORD words.
+
+Segment time. A segment is 64 beats. At the 100 MHz arrival rate it lasts 640 ns, which is 83.2
+checker cycles, and when the FIFO has beats waiting the checker can take them in as few as 64
+cycles. Every per-segment task must therefore fit in 64 cycles.
+
+Read-modify-write. Adding a bank into a record takes RECORD reads, RECORD writes and the CRC
+prefetch, 2 x RECORD + 1 accesses, plus about 3 cycles of pipeline latency. That is 36 cycles at
+BINS = 16 and 60 at BINS = 32, both within 64. At BINS = 16 each segment leaves at least
+64 - 36 = 28 free cycles of ``u_out_mem``, against RECORD = 16 output reads for a pair.
+
+Pair length and the predictor budget. A pair has 2 x RECORD + 1 words (33 at BINS = 16). A line
+of n tiles lasts 83.2 n cycles when no horizontal blanking is present, which is the worst case.
+Tile t's output record is final at most 83.2 t + 143 cycles into a row's last line (segment t + 1
+starts at 83.2 (t + 1), and its RMW takes at most 60 cycles at any BINS). With pairs sent back to
+back at P cycles each, pair t ends at 143 + P (t + 1). It must end before the record is
+rewritten, and the last pair (t = n - 1) is the tightest.
+
+* With one output row per memory, the next row rewrites tile t at 83.2 n + 83.2 (t + 1), so
+  P <= 166.4 - 143 / n.
+* With output rows in two halves, the rewrite comes from row r + 2, 64 lines later, and the output
+  memory no longer limits P.
+* The raw record of row r is rewritten by raw row r + 2. With the blanking rule below at its
+  limit, that row starts 3 lines after the last output line of row r starts and rewrites tile t at
+  3 x 83.2 n + 83.2 (t + 1), so P <= 332.8 - 143 / n.
+
+.. list-table:: Largest pair time P in cycles
+   :header-rows: 1
+
+   * - Width (pixels)
+     - n
+     - One output row per memory
+     - Raw double buffer at the blanking limit
+   * - 128
+     - 1
+     - 23
+     - 189
+   * - 640
+     - 5
+     - 137
+     - 304
+   * - 1152
+     - 9
+     - 150
+     - 316
+   * - 1920
+     - 15
+     - 156
+     - 323
+
+A single output row per memory would work only at the widest frames. Output rows therefore
+alternate between the two halves of ``u_out_mem`` (row r at word 256 x (r mod 2)) whenever
+2 x n x RECORD <= 512. At BINS = 16 that is 2 x 15 x 16 = 480 words, so every width is
+double-buffered and a pair may wait up to one tile row. The raw limit then binds, and the
+predictor's 140 cycles leave 49 cycles at a width of 128. At BINS = 32 only rows up to 9 tiles
+(1152 pixels) fit twice, and wider rows (n of 10 or more) keep one row with P <= 152, which still
+covers 140.
+
+Raw double buffer. Raw row r must be kept until its pairs are sent. Its output row ends up to 48
+lines after it, and the pairs need two more lines, so the raw row after row r, with the vertical
+blanking that follows it, must last at least 50 lines. Full rows of 64 lines always do. A short
+last tile row of h lines must therefore be followed by at least 50 - h lines of vertical blanking,
+and so must a frame shorter than 50 lines. The Interface gives this as a format rule, and a frame
+that breaks it raises the overrun.
+
+SRAM read timing. In the kit's slow-corner Liberty the read access time is 6.25 to 6.56 ns for the
+512-word macros and 5.15 ns for the 256x32, against the 7.692 ns period. With the 5% derate the
+slowest access becomes 6.89 ns, which leaves 7.692 - 0.231 - 6.89 = 0.57 ns for the capture
+flop's setup, the wire and the clock skew between macro and flop. No logic fits there, so every
+read is captured in a flop at the macro's pins. If the skew takes the rest, the tree may advance
+the macro's clock pin by up to 0.3 ns, which the write side affords because address and data
+leave flops a whole cycle ahead.
+
+Histogram size
+--------------
+
+BINS is 8, 16 or 32, so that a bin is selected by the upper bits of a pixel. It is set at the
+first synthesis to the value that comes nearest 24,000 cells per partition while the cells fit
+the partition at 62% utilization (see the area budget under Floorplan). If they do not fit, BINS
+is lowered to the largest value that does. Throughput does not depend on BINS.
+
+Bin counters dominate the difference. Per stream there are 2 banks x 3 colors x BINS counters, 7
+bits wide for raw samples (at most 64 of a color in a segment) and 8 bits for output samples (128
+per segment), so the counters take 2 x 3 x BINS x 15 = 90 x BINS flops (1440 at BINS = 16, 2880 at
+32). The estimate at BINS = 32 is about 5000 flops per partition, which as scan flops
+(``sg13g2_sdfrbpq_1``, 63.5 um2) take 0.32 mm2. With the adders, bin decoders and drain
+multiplexers it comes to 0.52 to 0.54 mm2, above 0.51 mm2. BINS = 16 removes 1440 counter flops
+(0.09 mm2) and their increment logic, so BINS = 16 is expected. The Interface is written for
+BINS = 16.
+
+.. list-table:: Cell counts at the first synthesis (to be measured, not yet run)
+   :header-rows: 1
+
+   * - BINS
+     - Partition cells
+     - Partition flops
+     - Partition cell area (mm2)
+     - Utilization of 0.82 mm2
+     - Top cells
+     - Chosen
+   * - 8
+     - measured at the first synthesis
+     -
+     -
+     -
+     -
+     -
+   * - 16
+     - measured at the first synthesis
+     -
+     -
+     -
+     -
+     -
+   * - 32
+     - measured at the first synthesis
+     -
+     -
+     -
+     -
+     -
+
+PLL macro
+---------
+
+The PLL is the analog team's cell ``pll130``, placed as ``u_pll``. Its body is 200 x 160 um,
+and every signal pin is on its north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Function
+     - Timing
+   * - ``REF``
+     - in
+     - 25 MHz reference
+     - Clock pin of clk_ref
+   * - ``CLK``
+     - out
+     - ``REF x NDIV / MDIV``
+     - Source of clk_chk
+   * - ``EN``
+     - in
+     - Enable
+     - Bounded to 10 ns with no hold check, because it is forced to 0 in scan and changes only
+       from an hclk register
+   * - ``NDIV[5:0]``, ``MDIV[2:0]``
+     - in
+     - Feedback and reference dividers (26 and 5 give 130 MHz)
+     - Bounded to 10 ns with no hold check, because the register block writes them only while
+       ``EN`` is 0
+   * - ``LOCK``
+     - out
+     - Lock, asynchronous
+     - Bounded to 7.692 ns into its synchronizers, and asynchronous into the datapath reset and
+       the set of ``u_fault_out``
+   * - ``VDDA``, ``VSSA``
+     - supply
+     - 1.2 V, 6 mA, TopMetal1 shapes at the north side of the body
+     -
+
+The project writes its views. The LEF has the pins above and an obstruction over the body on
+Metal1 to TopMetal1 that leaves the supply pins open. The Liberty has the three corners of the
+kit's cells. The behavioral model runs CLK at ``REF x NDIV / MDIV`` and raises LOCK after a fixed
+number of reference cycles, holding it low while EN is 0.
+
+The PLL sits in the south-west corner of the die with its south edge on the die edge, in R0, so
+its pins face the top logic. A cell keep-out of 15 um covers its north and east sides. No signal
+may route over the body or the keep-out below TopMetal2, except the PLL's own nets, which cross
+the north keep-out straight to their pins. A project script checks on the routed database that
+the keep-out holds no cell, that no other route crosses it and that VDDA touches only PLL pins.
+
+VDDA and VSSA enter at the south edge under the PLL and run north as two TopMetal2 straps, 10 um
+wide, over the body to the supply pins. The core grid is cut back around the PLL and its
+keep-out, so the two never join. Each strap carries 6 mA, and TopMetal2's DC limit of 16 mA per um
+of width in the technology LEF needs 0.38 um. Over about 160 um (16 squares at 0.0145 ohm) each
+strap drops 1.4 mV, so the pair drops 2.8 mV, 0.23% of 1.2 V.
+
+Floorplan
+---------
+
+The outline is 3720 x 1860 um (6.92 mm2), fixed at RTL freeze and never above 7.0 mm2. The four
+partitions sit abreast along the north edge with their tap pins on their own north edges, and the
+top logic and its SRAMs run along the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - North margin
+     - y = 1835 to 1860
+     - Tap input buffers and the clk_pix tree
+   * - Partitions
+     - 897.6 x 1440 each, at x = 20 + 927.6 N, y = 395
+     - ``u_camN`` under its own 92 tap pins, with 30 um plain channels between partitions
+   * - Channel
+     - y = 375 to 395
+     - Routes between the partitions' south pins and the strip
+   * - South strip
+     - y = 0 to 375
+     - Top logic, the six top SRAMs and the PLL
+
+The partitions end at x = 20 + 4 x 897.6 + 3 x 30 = 3700.4 um, which leaves 19.6 um on the east
+side. Tap ports of camera N sit on the north edge above partition N, with ``clk_pix`` and
+``rst_pix_n`` at the middle. AHB-Lite, the fault outputs, ``hclk``, ``hresetn`` and
+``rst_chk_n`` are on the east edge. ``clk_ref``, ``VDDA``, ``VSSA``, ``clk_test``, ``scan_mode``,
+``scan_en`` and the scan chains are on the south edge.
+
+Inside a partition, tap capture and the FIFOs sit under the tap pins, with the two statistics
+engines below them side by side (output west, raw east next to the column). Below them is the
+memory stack, flush with the partition's west edge.
+
+.. list-table:: Partition stack, north to south
+   :header-rows: 1
+
+   * - Item
+     - Orientation
+     - Note
+   * - ``u_out_mem``
+     - MX
+     - Pins up into the output engine, 8 um halo on the pin side
+   * - ``u_raw_mem1``
+     - R0
+     - Back to back with ``u_out_mem``, pins down
+   * - Channel, 70 um
+     -
+     - Raw RMW, pairing and link logic, with the 8 um pin-side halos of both neighbours
+   * - ``u_raw_mem0``
+     - MX
+     - Pins up, on the partition's south edge
+
+A 100 um column east of the stack carries the drain and pairing buses and ends in the
+partition's south-edge pins. The macros keep no halo on the partition's west edge, because the
+channel keeps the neighbour away, and an 8 um halo on the column side, so 784.48 + 8 + 100 =
+892.48 um fits the 897.6 um width.
+
+In the south strip, ``u_lut_memN`` sits on the south edge under partition N (MX, pins north),
+with predictor N and link receiver N above it. ``u_lut_mem0`` sits east of the PLL's keep-out.
+``u_tol_mem`` sits on the south edge under partition 2, east of ``u_lut_mem2``, central to the
+four comparators that share it. ``u_log_mem`` sits under partition 3, east of ``u_lut_mem3``, with
+the comparators, the log, the fault flags, ``u_fault_out`` and the AHB block between it and the
+east edge. Both are MX with pins north. The three cannot share one row under partition 3, because
+236.8 + 2 x 416.64 um and their halos need about 1090 um of the 917 um between that partition's
+west edge and the die edge.
+
+.. list-table:: Area budget
+   :header-rows: 1
+
+   * - Item
+     - Area (mm2)
+     - Derivation
+   * - Four partitions
+     - 5.17
+     - 4 x 897.6 x 1440 um
+   * - Partition SRAM
+     - 1.80
+     - 12 x 784.48 x 191.34 um
+   * - Partition placeable area
+     - 0.82 each
+     - 1.293 mm2 less 3 macros with their halos (792.48 x 199.34 um each)
+   * - Partition cells at 62%
+     - 0.51 each
+     - 0.62 x 0.82 mm2
+   * - South strip
+     - 1.40
+     - 3720 x 375 um
+   * - Strip SRAM and PLL
+     - 0.35
+     - 4 x 236.8 x 191.34 + 416.64 x 118.78 + 416.64 x 191.34 um, and the PLL with its keep-out
+       (215 x 175 um)
+   * - Strip placeable area
+     - 1.01
+     - 1.40 less 0.35 less about 0.03 of macro halos
+   * - Channels and margins
+     - 0.35
+     - 3 x 30 x 1440, (20 + 19.6) x 1440, 20 x 3720 and 25 x 3720 um
+   * - Outline
+     - 6.92
+     - 5.17 + 1.40 + 0.35
+
+Partition utilization is the standard-cell area, tree and repair buffers included and fill
+excluded, over the placeable area. The top's utilization is measured at its first placement.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+     - Supply pins
+   * - ``sigchk_cam``
+     - Metal1 to Metal5
+     - Metal5 stripes, which cross the SRAMs' Metal4 supply pins, and TopMetal1 stripes
+     - The TopMetal1 stripes
+   * - ``sigchk_top``
+     - Metal1 to TopMetal1
+     - Metal5 and TopMetal1 in the south strip, TopMetal2 over the whole die, joined to the
+       partitions' TopMetal1 pins by TopVia2
+     - The TopMetal2 stripes, and ``VDDA`` and ``VSSA``
+
+The top routes no signal over a partition. Static IR drop is shared between the levels, because
+their drops add. A partition may drop 1.0% and the top 2.0%, 3% in all on the core rails. VDDA is held
+to 2% by its straps alone (see PLL macro). Stripe pitch and width are set by the power-grid
+script and checked by the IR analysis with the activity of the sustained workload run.
+
+Clock trees
+-----------
+
+clk_chk leaves the PLL in the south-west corner, passes its clock multiplexer and runs as a
+buffered trunk along the south strip to the four partition clock pins, which it reaches within
+3.0 ns. A partition's own tree takes at most 1.8 ns more. The top's registers are balanced to the
+partitions' internal sinks (pin latency plus the partition's own insertion from its views), not
+to the partition pins, so every clk_chk sink of both levels arrives at about 4.8 ns, within the
+5.1 ns insertion limit. Balancing the top's flops only to the partition pins would leave the links
+into the partitions about 0.7 ns short of hold at the fast corner.
+
+The five flops of ``u_fault_out`` are the one exception. They take an early branch of the trunk
+near the clock pin of ``u_cam3``, whose south-edge pins lie in its column about 25 to 125 um from
+the east edge, and their clock arrives at 3.4 ns or less (see Fault outputs).
+
+clk_pix runs from the middle of the north edge as a balanced H through the north margin to the
+four partitions' clk_pix pins. hclk runs from its east-edge pin to the AHB block in the south-east
+of the strip. clk_ref reaches only the PLL's REF pin. clk_test is routed from the south edge to
+the three clock multiplexers.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - clk_chk insertion from ``u_pll/CLK``
+     - 3.0 ns to the partition pins, 1.8 ns inside
+     - 4.8 ns at every sink against 5.1 ns, 0.3 ns to spare
+   * - Taps at the top's ports
+     - 6.5 ns input delay
+     - The ISP drives them from its last stage across the die
+   * - Taps inside the top
+     - 0.3 ns
+     - Port, input buffer in the north margin and route to the partition pin
+   * - Taps at the partition pins
+     - 6.8 ns input delay
+     - 6.5 + 0.3 ns, leaving 10 - 6.8 - 0.3 = 2.9 ns to the first flop
+   * - Link, status, configuration and ready
+     - 3.85 ns each side
+     - 50% of 7.692 ns, registered on both sides. Hold closes by the balanced tree, with a
+       minimum input delay stated in each partition budget.
+   * - AHB-Lite
+     - 4.5 ns in and out
+     - Leaves 10 - 4.5 - 0.3 = 5.2 ns inside, with registered outputs
+   * - Fault outputs
+     - 3.1 ns output delay on clk_chk
+     - From the early-branch flops of ``u_fault_out`` (see below)
+
+Port budgets in the sign-off constraints count from the mean clock arrival at the port
+registers, so the insertion delay cancels there.
+
+Fault outputs
+~~~~~~~~~~~~~
+
+The 3.1 ns of the fault outputs is counted from the clk_chk edge at the PLL output, the only
+edge of clk_chk that the chip outside the checker can be timed against. Data must therefore reach
+the port by 7.692 - 0.231 - 3.1 = 4.36 ns after that edge. A flop on the balanced tree gets its
+clock at about 4.8 ns, later than the deadline, so no flop on the balanced tree can drive these
+ports. The mean-arrival budget of the sign-off constraints hides this, because there the
+insertion cancels.
+
+The five output flops of ``u_fault_out`` therefore take the early branch. They are fed from the
+flag registers, which stay on the balanced tree, and are placed together at the east edge. The
+output path, estimated from the kit's slow-corner Liberty before placement, is 0.56 ns of
+clock-to-output of the flop (``sg13g2_sdfbbp_1``, a scan flop with asynchronous set) into the
+port buffer, and 0.19 ns for the buffer (``sg13g2_buf_4``) into the 20 fF port load and a short
+wire. With the 5% derate that is 0.80 ns. The branch clock, also derated by 5%, must then arrive
+by (4.36 - 0.80) / 1.05 = 3.39 ns, so the branch budget is 3.4 ns from ``u_pll/CLK`` to the five
+clock pins, which must agree within 0.15 ns.
+
+The path from the flag registers into ``u_fault_out`` launches 1.4 ns later than its capture
+clock. It keeps 7.692 - 1.4 - 0.231 - 0.05 x (4.8 + 3.4) = 5.65 ns for the mask and the OR of up
+to seven terms, and its hold gains the 1.4 ns. The release of the asynchronous set comes from
+the LOCK synchronizer on the balanced tree and is timed the same way. Paths that leave
+``u_fault_out`` for the balanced tree lose the 1.4 ns on hold. The ``FAULT_SUMMARY`` read path
+needs hold buffering for it, and in scan the five flops end their chain, so that they drive a
+``scan_out`` pin rather than a balanced flop.
+
+Test
+----
+
+The design has full scan with clock gating. Clock gates are the wrapper ``sigchk_clock_gate``
+around ``sg13g2_slgcp_1``, with its test enable on ``scan_en``. Flops are swapped to scan flops
+after the floorplan and stitched by location after global placement. Every chain stays in one
+clock domain and aims at about 1000 flops, and the SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Domains
+   * - ``sigchk_cam``
+     - P = 4
+     - Chain 0 on clk_pix (about 850 flops: 92 tap flops, 8 x 92 FIFO bits and the pointers),
+       chains 1 to 3 on clk_chk
+   * - ``sigchk_top``
+     - S = 22
+     - The 16 partition chains, each on its own pins, one hclk chain and five chains of the top's
+       clk_chk flops
+
+Chain lengths are measured after stitching. A scan shift simulation runs through every chain.
