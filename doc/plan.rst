@@ -338,10 +338,10 @@ first synthesis to the value that comes nearest 24,000 cells per partition while
 the partition at 62% utilization (see the area budget under Floorplan). If they do not fit, BINS
 is lowered to the largest value that does. Throughput does not depend on BINS.
 
-Bin counters dominate the difference. Per stream there are 2 banks x 3 colors x BINS counters, 7
-bits wide for raw samples (at most 64 of a color in a segment) and 8 bits for output samples (128
-per segment), so the counters take 2 x 3 x BINS x 15 = 90 x BINS flops (1440 at BINS = 16, 2880 at
-32). The estimate at BINS = 32 is about 5000 flops per partition, which as scan flops
+Bin counters dominate the difference. Each stream has 2 banks x 3 colors x BINS counters. A raw
+counter is 7 bits wide (at most 64 samples of a color in a segment) and an output counter 8 bits
+(128 samples), so the counters of both streams take 2 x 3 x BINS x (7 + 8) = 90 x BINS flops
+(1440 at BINS = 16, 2880 at BINS = 32). The estimate at BINS = 32 is about 5000 flops per partition, which as scan flops
 (``sg13g2_sdfrbpq_1``, 63.5 um2) take 0.32 mm2. With the adders, bin decoders and drain
 multiplexers it comes to 0.52 to 0.54 mm2, above 0.51 mm2. BINS = 16 removes 1440 counter flops
 (0.09 mm2) and their increment logic, so BINS = 16 is expected. The Interface is written for
@@ -420,10 +420,11 @@ and every signal pin is on its north edge.
      - 1.2 V, 6 mA, TopMetal1 shapes at the north side of the body
      -
 
-The project writes its views. The LEF has the pins above and an obstruction over the body on
-Metal1 to TopMetal1 that leaves the supply pins open. The Liberty has the three corners of the
-kit's cells. The behavioral model runs CLK at ``REF x NDIV / MDIV`` and raises LOCK after a fixed
-number of reference cycles, holding it low while EN is 0.
+The project writes its views. The LEF has the signal pins on Metal2 at the north edge, the
+supply pins on TopMetal1, and an obstruction over the body on Metal1 to TopMetal1 that leaves
+the pins open. The Liberty has the three corners of the kit's cells. The behavioral model runs
+CLK at ``REF x NDIV / MDIV`` and raises LOCK after a fixed number of reference cycles, holding it
+low while EN is 0.
 
 The PLL sits in the south-west corner of the die with its south edge on the die edge, in R0, so
 its pins face the top logic. A cell keep-out of 15 um covers its north and east sides. No signal
@@ -565,9 +566,10 @@ Power
      - The TopMetal2 stripes, and ``VDDA`` and ``VSSA``
 
 The top routes no signal over a partition. Static IR drop is shared between the levels, because
-their drops add. A partition may drop 1.0% and the top 2.0%, 3% in all on the core rails. VDDA is held
-to 2% by its straps alone (see PLL macro). Stripe pitch and width are set by the power-grid
-script and checked by the IR analysis with the activity of the sustained workload run.
+their drops add. A partition may drop 1.0% and the top 2.0%, 3% in all on the core rails. VDDA
+is held to 2% by its straps alone (see PLL macro). Stripe pitch and width are set by the
+power-grid script and checked by the IR analysis with the activity of the sustained workload
+run.
 
 Clock trees
 -----------
