@@ -341,11 +341,11 @@ is lowered to the largest value that does. Throughput does not depend on BINS.
 Bin counters dominate the difference. Each stream has 2 banks x 3 colors x BINS counters. A raw
 counter is 7 bits wide (at most 64 samples of a color in a segment) and an output counter 8 bits
 (128 samples), so the counters of both streams take 2 x 3 x BINS x (7 + 8) = 90 x BINS flops
-(1440 at BINS = 16, 2880 at BINS = 32). The estimate at BINS = 32 is about 5000 flops per partition, which as scan flops
-(``sg13g2_sdfrbpq_1``, 63.5 um2) take 0.32 mm2. With the adders, bin decoders and drain
-multiplexers it comes to 0.52 to 0.54 mm2, above 0.51 mm2. BINS = 16 removes 1440 counter flops
-(0.09 mm2) and their increment logic, so BINS = 16 is expected. The Interface is written for
-BINS = 16.
+(1440 at BINS = 16, 2880 at BINS = 32). The estimate at BINS = 32 is about 5000 flops per
+partition, which as scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) take 0.32 mm2. With the adders,
+bin decoders and drain multiplexers it comes to 0.52 to 0.54 mm2, above 0.51 mm2. BINS = 16
+removes 1440 counter flops (0.09 mm2) and their increment logic, so BINS = 16 is expected. The
+Interface is written for BINS = 16.
 
 .. list-table:: Cell counts at the first synthesis (to be measured, not yet run)
    :header-rows: 1
