@@ -351,8 +351,8 @@ Shadowed configuration
 Software writes the shadow gains and the inactive tone-curve bank of a camera at any time, then
 writes 1 to ``CAM_CTRL.commit``. The camera switches to the shadow gains and flips its active
 bank at the first pair whose raw frame number differs from that of the camera's previous pair
-(that is, at the first tile of a new frame), before that pair is predicted, and clears
-``commit``. A write into the active bank of an enabled camera is not performed and sets the
+(that is, at the first tile of a new frame; the first pair after a reset counts as one), before
+that pair is predicted, and clears ``commit``. A write into the active bank of an enabled camera is not performed and sets the
 camera's configuration flag. While the camera is disabled both banks and the gains can be written
 freely, and a commit then takes effect at once.
 
@@ -403,9 +403,10 @@ Each camera has six sticky flags in ``FAULT_FLAGS``:
 
 A flag is cleared by writing 1 to it. If an event sets the flag in the same cycle, the flag stays
 set. ``fault_cam[n]`` is the OR of camera n's flags under ``FAULT_MASK``, ORed with the lock-lost
-flag. ``fault_any`` is the OR of the four. Both come from flops and follow a flag change one
-clk_chk cycle later. While the PLL is not locked (and not in scan mode) the output flops are set
-asynchronously, so the outputs read 1 even while clk_chk is stopped.
+flag, which is synchronized from hclk into clk_chk. ``fault_any`` is the OR of the four. Both
+come from flops and follow a flag change within two clk_chk cycles. While the PLL is not locked (and not in scan mode) the output flops are set
+asynchronously, so the outputs read 1 even while clk_chk is stopped. They therefore read 1 from power-up until the
+PLL first locks.
 
 Failure log
 -----------
@@ -443,8 +444,9 @@ words are written.
      - 31:0
      - Largest difference ``D``, saturated at 0xFFFFFFFF (0 where the kind has none)
 
-Every flag event writes one entry, except configuration events, which write one entry with tile
-index 0 and frame number 0. Entries of one pair are written in the order histogram, sum, square
+Every flag event writes one entry. An event that is not tied to a pair (``sts_*`` and
+configuration events) has tile index 0, color 3 and the camera's ``sts_raw_frame`` as frame
+number. Entries of one pair are written in the order histogram, sum, square
 for color 0, then color 1 and color 2.
 
 AHB-Lite and registers
@@ -572,7 +574,7 @@ while the PLL runs. ``EN`` reads and drives 0 in scan mode. CLK runs at ``25 MHz
      - 4:0
      - R
      - 0
-     - ``fault_cam[3:0]`` and ``fault_any`` as driven
+     - ``fault_cam[3:0]`` in bits 3:0 and ``fault_any`` in bit 4, as driven
    * - +0x00
      - ``CAM_CTRL``
      - 0
@@ -684,7 +686,8 @@ Resets
 ------
 
 Each domain has an asynchronous reset, asserted low, whose release is synchronized inside. Each
-must stay low for at least 100 ns, with its own clock running for the release.
+must stay low for at least 100 ns, and every clock that the reset reaches (its own, and clk_chk
+or clk_pix for the tap FIFOs and the bridge) must run during the release.
 
 .. list-table::
    :header-rows: 1
@@ -704,14 +707,18 @@ must stay low for at least 100 ns, with its own clock running for the release.
        must restart from a known state, ``hresetn`` also resets the clk_chk half of the bridge,
        and ``rst_chk_n`` the hclk half.
    * - PLL lock lost
-     - The checker datapath only, asynchronously. Configuration, flags and the log are kept.
+     - The checker datapath only (which includes the clk_pix side of the tap FIFOs), asynchronously.
+       Configuration, flags, the log and the clk_chk half of the bridge are kept.
        ``PLL_STATUS.lock_lost`` is set and the fault outputs are set at once.
 
 The checker is down while the synchronized lock is 0 or ``rst_chk_n`` is asserted (which takes
 effect asynchronously). While it is down every AHB access to clk_chk space ends with ERROR, and a
 request that is waiting for the checker is ended with ERROR. After such an abort the bridge sends
 no new request until the aborted one has been acknowledged or both bridge halves have been reset,
-so an old acknowledge can never complete a new access.
+so an old acknowledge can never complete a new access. An access that ended with ERROR may or
+may not have been performed, and software must repeat it. Both bridge halves are released from
+reset with the clk_chk half first, and the checker counts as down until the hclk half has seen
+that release.
 
 Scan
 ----
