@@ -177,7 +177,8 @@ module sigchk_out_tracker #(
                 armed <= 1'b1;
                 follow <= 1'b0;
             end
-            if (follow) begin
+            // Stop at the raw start of frame, whose pulse comes after the raw state has moved on
+            if (follow & ~raw_sof_taken) begin
                 ref_ok <= raw_ok;
                 ref_ended <= raw_ended;
                 ref_height <= raw_lines;
