@@ -1,0 +1,13 @@
+# Tool commands
+
+# Synthesis, from the script in this folder
+SYNTH        = gatesyn tools/synth.tcl
+
+# Place and route, on the layout scripts in flow/
+PNR          = laypnr -exit
+
+# Pictures, from a DEF, since the place-and-route tool draws none
+VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr -version; openroad -version
