@@ -1,0 +1,173 @@
+# Checker implementation
+
+LEVEL  ?= sigchk_cam
+LEVELS := sigchk_cam sigchk_top
+B      := build/$(LEVEL)
+
+include tools/tools.mk
+
+export NUM_CORES ?= 8
+
+.PHONY: all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
+.DELETE_ON_ERROR:
+
+all: place-all
+
+# Kit views at the slow corner
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF       := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CORNER_slow  := slow_1p08V_125C
+CORNER_typ   := typ_1p20V_25C
+CORNER_fast  := fast_1p32V_m40C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# Find an SRAM view in the flow's platform first, as sign-off does, then in the kit
+sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
+sram_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib $(SRAM_DIR)/lib/$(1)_$(2).lib))
+
+# Flops without a scan twin, clock gates and hold cells stay out of synthesis and repair
+export DONT_USE_CELLS := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
+
+# Camera partition
+sigchk_cam_RTL        := $(sort $(wildcard rtl/lib/*.v rtl/cam/*.v))
+sigchk_cam_SRAMS      := RM_IHPSG13_1P_512x64_c2_bm_bist
+sigchk_cam_BLACKBOXES :=
+sigchk_cam_BLOCK_LEFS :=
+sigchk_cam_BLOCK_LIBS :=
+
+# Checker top, with the partition and the PLL as blocks
+sigchk_top_RTL        := $(sort $(wildcard rtl/lib/*.v rtl/cam/*.v rtl/top/*.v))
+sigchk_top_SRAMS      := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+sigchk_top_BLACKBOXES := sigchk_cam
+sigchk_top_BLOCK_LEFS := views/pll130.lef build/sigchk_cam/sigchk_cam.lef
+sigchk_top_BLOCK_LIBS := views/pll130_slow.lib build/sigchk_cam/sigchk_cam_slow.lib
+
+SRAM_LEFS  := $(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lef,$(sram)))
+SRAM_LIBS  := $(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lib,$(sram),$(CORNER_slow)))
+SDC        := constraints/$(LEVEL).func.sdc
+SETTINGS   := flow/common.tcl flow/settings/kit.tcl flow/settings/$(LEVEL).tcl tools/tools.mk
+
+# Variables of the layout scripts, as the OpenROAD flow names them
+export DESIGN_NAME     := $(LEVEL)
+export RESULTS_DIR     := $(B)
+export PLATFORM_DIR
+export TECH_LEF
+export SC_LEF
+export ADDITIONAL_LEFS := $(SRAM_LEFS) $($(LEVEL)_BLOCK_LEFS)
+export LIB_FILES       := $(CELL_LIB)
+export ADDITIONAL_LIBS := $(SRAM_LIBS) $($(LEVEL)_BLOCK_LIBS)
+export SDC_FILE        := $(SDC)
+
+# Rewrite a stamp only when the hash of its inputs changes, so that make restarts
+# from the first stage whose inputs differ in content, not in date
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# Run one stage with a log, keeping the log of a failed run
+define run_stage
+	@mkdir -p $(B)
+	@echo "running $(1) of $(LEVEL), log in $(B)/$(1).log"
+	@$(2) > $(B)/$(1).log 2>&1 || { tail -20 $(B)/$(1).log; exit 1; }
+endef
+
+# Synthesis
+$(B)/synth.hash: $($(LEVEL)_RTL) $(CELL_LIB) $(SRAM_LIBS) $(filter views/%,$($(LEVEL)_BLOCK_LIBS)) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call stamp,$(DONT_USE_CELLS) $($(LEVEL)_BLACKBOXES))
+
+$(B)/synth.v: $(B)/synth.hash
+	$(call run_stage,synth,RTL_FILES="$($(LEVEL)_RTL)" BLACKBOXES="$($(LEVEL)_BLACKBOXES)" \
+		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $(filter views/%,$($(LEVEL)_BLOCK_LIBS))" \
+		LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(filter views/%,$($(LEVEL)_BLOCK_LEFS))" \
+		SDC_READ_DIR=/opt/signoff $(SYNTH))
+	@cat $(B)/synth_summary.rpt
+
+# Floorplan, scan swap and power grid
+$(B)/floorplan.hash: $(B)/synth.v $($(LEVEL)_BLOCK_LEFS) $($(LEVEL)_BLOCK_LIBS) $(SDC) $(SETTINGS) flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl FORCE
+	$(call stamp)
+
+$(B)/floorplan.odb: $(B)/floorplan.hash
+	$(call run_stage,floorplan,$(PNR) flow/floorplan.tcl)
+
+$(B)/scan.hash: $(B)/floorplan.odb $(SETTINGS) flow/scan_swap.tcl FORCE
+	$(call stamp)
+
+$(B)/scan.odb: $(B)/scan.hash
+	$(call run_stage,scan,$(PNR) flow/scan_swap.tcl)
+
+$(B)/power.hash: $(B)/scan.odb $(SETTINGS) flow/power.tcl flow/power_$(LEVEL).tcl FORCE
+	$(call stamp)
+
+$(B)/power.odb: $(B)/power.hash
+	$(call run_stage,power,$(PNR) flow/power.tcl)
+
+# Placement with scan stitching
+$(B)/place.hash: $(B)/power.odb $(SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl FORCE
+	$(call stamp)
+
+$(B)/placed.odb: $(B)/place.hash
+	$(call run_stage,place,$(PNR) flow/place.tcl)
+	@cat $(B)/place_summary.rpt
+
+$(B)/placed.def: $(B)/placed.odb
+
+# Hold the placed design to the floorplan and scan targets
+$(B)/check.hash: $(B)/placed.odb $(SETTINGS) flow/check_floorplan.tcl FORCE
+	$(call stamp)
+
+$(B)/check.ok: $(B)/check.hash
+	$(call run_stage,check,$(PNR) flow/check_floorplan.tcl)
+	@grep -E "^(FAIL|PASS)" $(B)/check.log
+	@touch $@
+
+# Partition abstract: LEF and one timing view per corner, each in a session of its own
+$(B)/abstract.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/abstract.tcl FORCE
+	$(call stamp)
+
+$(B)/$(LEVEL).lef: $(B)/abstract.hash
+	$(call run_stage,abstract_slow,CORNER=slow $(PNR) flow/abstract.tcl)
+	$(call run_stage,abstract_typ,CORNER=typ LIB_FILES="$(subst $(CORNER_slow),$(CORNER_typ),$(CELL_LIB))" \
+		ADDITIONAL_LIBS="$(subst $(CORNER_slow),$(CORNER_typ),$(SRAM_LIBS))" $(PNR) flow/abstract.tcl)
+	$(call run_stage,abstract_fast,CORNER=fast LIB_FILES="$(subst $(CORNER_slow),$(CORNER_fast),$(CELL_LIB))" \
+		ADDITIONAL_LIBS="$(subst $(CORNER_slow),$(SRAM_CORNER_fast),$(SRAM_LIBS))" $(PNR) flow/abstract.tcl)
+
+$(B)/$(LEVEL)_slow.lib: $(B)/$(LEVEL).lef
+
+# Picture of the placed level
+runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl
+	$(call run_stage,image,IMAGE_FILE=$@ $(VIEWER) flow/image.tcl)
+
+# Targets by stage
+synth:     $(B)/synth.v
+floorplan: $(B)/floorplan.odb
+scan:      $(B)/scan.odb
+power:     $(B)/power.odb
+place:     $(B)/placed.odb
+check:     $(B)/check.ok
+abstract:  $(B)/$(LEVEL).lef
+image:     runs/$(LEVEL)_placed.png
+
+# The partition is placed and abstracted before the top
+ifeq ($(LEVEL),sigchk_top)
+build/sigchk_cam/sigchk_cam.lef build/sigchk_cam/sigchk_cam_slow.lib: FORCE
+	$(MAKE) abstract LEVEL=sigchk_cam
+endif
+
+place-all:
+	$(MAKE) place abstract LEVEL=sigchk_cam
+	$(MAKE) place LEVEL=sigchk_top
+
+# Every level at full size as far as it goes; any stage or check that fails fails the run
+ci-flow:
+	@status=0; \
+	$(MAKE) check abstract LEVEL=sigchk_cam || status=1; \
+	$(MAKE) check LEVEL=sigchk_top || status=1; \
+	exit $$status
+
+clean-level:
+	rm -rf $(B)

@@ -1,0 +1,53 @@
+# Set-up shared by every stage
+
+set level   $::env(DESIGN_NAME)
+set results $::env(RESULTS_DIR)
+source flow/settings/kit.tcl
+source flow/settings/$level.tcl
+
+set_thread_count $::env(NUM_CORES)
+
+# Read views of the slow corner
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Find the one macro whose path holds the given instance name
+proc find_macro {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && $name in [split [$inst getName] "./"]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro $name matches [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+# Load the timing set-up of the slow corner
+proc read_timing {} {
+    global TIMING_DERATE
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set file [open $::env(SDC_FILE)]
+    set sdc [read $file]
+    close $file
+    if {![regexp -line {^\s*set_timing_derate} $sdc]} {
+        set_timing_derate -early [expr {1.0 - $TIMING_DERATE}]
+        set_timing_derate -late [expr {1.0 + $TIMING_DERATE}]
+    }
+}
+
+proc microns {dbu} {
+    return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}

@@ -1,0 +1,8 @@
+# Layout picture
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/placed.def
+
+save_image -width 600 $::env(IMAGE_FILE)

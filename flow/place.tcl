@@ -1,0 +1,38 @@
+# Placement
+
+source flow/common.tcl
+
+read_db $results/power.odb
+read_timing
+
+# Spread the cells
+global_placement -timing_driven -density $PLACE_DENSITY -skip_io
+
+# Stitch the scan chains on the rough placement
+source flow/scan_stitch.tcl
+
+# Buffer the ports and repair slew, load and fanout
+buffer_ports -buffer_cell $BUFFER_CELL
+estimate_parasitics -placement
+repair_design
+if {$PLACE_REPAIR_TIMING} {
+    repair_timing -setup
+}
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Time the placed design at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 1 > $results/place_paths.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $results/place_paths.rpt
+check_setup -verbose > $results/place_check_setup.rpt
+source flow/report.tcl
+write_summary $results/place_summary.rpt
+
+write_db $results/placed.odb
+write_def $results/placed.def

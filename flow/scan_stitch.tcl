@@ -1,0 +1,116 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+
+# Return the net on a port, making one if the port has none
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Hand an output port from its tie cell to a new driver net
+proc drive_port {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        set iterms [$old getITerms]
+        if {[llength [$old getBTerms]] == 0 && [llength $iterms] == 1} {
+            set tie [[lindex $iterms 0] getInst]
+            if {[string match *tie* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}
+
+# Order flops as a loop from the south: up the west half, down the east half
+proc loop_order {flops} {
+    set points {}
+    foreach inst $flops {
+        set box [$inst getBBox]
+        lappend points [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set points [lsort -integer -index 1 $points]
+    set half [expr {[llength $points] / 2}]
+    set west [lsort -integer -increasing -index 2 [lrange $points 0 [expr {$half - 1}]]]
+    set east [lsort -integer -decreasing -index 2 [lrange $points $half end]]
+    set order {}
+    foreach point [concat $west $east] {
+        lappend order [lindex $point 0]
+    }
+    return $order
+}
+
+# Split each clock's scan flops into bands by x and stitch each band as one chain
+set chain $SCAN_FIRST_CHAIN
+set stitched {}
+foreach {clock count} $SCAN_CHAINS {
+    set flops {}
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend flops $inst
+        }
+    }
+    if {[llength $flops] == 0} {
+        error "clock $clock has no scan flops"
+    }
+    set flops [lsort -command {apply {{a b} {
+        expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+    }}} $flops]
+    set total [llength $flops]
+    for {set band 0} {$band < $count} {incr band} {
+        set first [expr {$band * $total / $count}]
+        set last [expr {($band + 1) * $total / $count - 1}]
+        set order [loop_order [lrange $flops $first $last]]
+
+        # Keep a synchronizer's first stage away from the chain's end
+        set end [expr {[llength $order] - 1}]
+        while {$end > 0 && [string match $SYNC_FIRST_STAGE [[lindex $order $end] getName]]} {
+            incr end -1
+        }
+        set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
+
+        set net [port_net "scan_in\[$chain\]"]
+        foreach inst $order {
+            set scan_data [$inst findITerm SCD]
+            $scan_data disconnect
+            $scan_data connect $net
+            set net [[$inst findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]"]
+                [$inst findITerm Q] connect $net
+            }
+            lappend stitched [$inst getName]
+        }
+        drive_port "scan_out\[$chain\]" $net
+        puts "chain $chain on $clock: [llength $order] flops"
+        incr chain
+    }
+}
+
+# Every scan flop must be on exactly one chain
+set missing 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] eq "NULL"} {
+        puts "scan flop [$inst getName] is on no chain"
+        incr missing
+    }
+}
+if {$missing > 0 || [llength $stitched] != [llength [lsort -unique $stitched]]} {
+    error "scan stitching left $missing flops out or took one twice"
+}

@@ -1,0 +1,40 @@
+# IHP SG13G2 settings of both levels
+
+# Rows
+set PLACE_SITE CoreSite
+
+# Tracks on the cells' grid, per layer: x pitch, y pitch, x offset, y offset
+set TRACKS {
+    Metal1    0.48 0.42 0.0  0.0
+    Metal2    0.48 0.42 0.0  0.0
+    Metal3    0.48 0.42 0.0  0.0
+    Metal4    0.48 0.42 0.0  0.0
+    Metal5    0.48 0.42 0.0  0.0
+    TopMetal1 2.28 2.28 1.46 1.46
+    TopMetal2 4.0  4.0  2.0  2.0
+}
+
+# Pin layers by the direction of their edge
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal4
+
+# Scan twin of each flop that synthesis may use
+set SCAN_TWINS {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Supply pins of cells and SRAMs
+set SUPPLY_PINS {
+    VDD {^VDD$ ^VDD!$ ^VDDARRAY!$}
+    VSS {^VSS$ ^VSS!$}
+}
+
+# Repair and timing
+set BUFFER_CELL sg13g2_buf_4
+set TIMING_DERATE 0.05
+
+# First stage of a synchronizer, which must not end a scan chain
+set SYNC_FIRST_STAGE {*stage1*}
