@@ -1,0 +1,95 @@
+{
+  "top": "sigchk_top",
+  "files": [
+    "rtl/lib/*.v",
+    "rtl/cam/*.v",
+    "rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_pix",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_ref",
+      "period_ns": 40,
+      "target_ns": 40
+    },
+    {
+      "port": "clk_test",
+      "period_ns": 40,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "rst_chk_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_pix_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sigchk_tb",
+    "files": [
+      "tb/sigchk_isp_pkg.sv",
+      "tb/sigchk_model_pkg.sv",
+      "tb/sigchk_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_alone",
+      "+test=reset_sweep",
+      "+test=restart",
+      "+test=lock_fault",
+      "+test=ahb",
+      "+test=narrow",
+      "+test=tall",
+      "+test=commit",
+      "+test=faults"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/sigchk_model_pkg.sv",
+  "macros": [
+    "pll130",
+    "sigchk_cam"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/sigchk_top.tcl",
+    "sdc": [
+      "constraints/sigchk_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A VHDL Implementation of BIST Technique in UART Design, section 6.6.2 (MISR)",
+      "FPGA BIST modification program (comparison-based output response analyzers)"
+    ]
+  }
+}
