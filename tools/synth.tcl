@@ -19,6 +19,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Optimize across modules, but name every cell after its module, so that layout can fence it
+set_keep_hierarchy -all -across
+
 foreach module $::env(BLACKBOXES) {
     read_rtl -blackbox $module
 }
@@ -56,5 +59,5 @@ foreach clock [get_clocks *] {
 }
 report_checks -path_count 5 > $results/synth_paths.rpt
 
-write_netlist $results/synth.v.new
+write_netlist -flat -paths $results/synth.v.new
 file rename -force $results/synth.v.new $results/synth.v
