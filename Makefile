@@ -1,6 +1,9 @@
 # Checker implementation
 
 LEVEL  ?= sigchk_cam
+
+# Design sources: the checkout, or with SRC=build/src a copy of the last commit
+SRC    ?= .
 LEVELS := sigchk_cam sigchk_top
 B      := build/$(LEVEL)
 
@@ -8,7 +11,7 @@ include tools/tools.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
+.PHONY: snapshot script all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -24,30 +27,31 @@ CORNER_typ   := typ_1p20V_25C
 CORNER_fast  := fast_1p32V_m40C
 SRAM_CORNER_fast := fast_1p32V_m55C
 
-# Find an SRAM view in the flow's platform first, as sign-off does, then in the kit
-sram_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef))
-sram_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib $(SRAM_DIR)/lib/$(1)_$(2).lib))
+# Take the SRAM views from the kit, since the flow platform's copy of the 512x64 Liberty
+# limits A_DOUT to 6.4e-14 pF where the kit's gives 0.064 pF
+sram_lef = $(SRAM_DIR)/lef/$(1).lef
+sram_lib = $(SRAM_DIR)/lib/$(1)_$(2).lib
 
 # Flops without a scan twin, clock gates and hold cells stay out of synthesis and repair
 export DONT_USE_CELLS := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*
 
 # Camera partition
-sigchk_cam_RTL        := $(sort $(wildcard rtl/lib/*.v rtl/cam/*.v))
+sigchk_cam_RTL        := $(sort $(wildcard $(SRC)/rtl/lib/*.v $(SRC)/rtl/cam/*.v))
 sigchk_cam_SRAMS      := RM_IHPSG13_1P_512x64_c2_bm_bist
 sigchk_cam_BLACKBOXES :=
 sigchk_cam_BLOCK_LEFS :=
 sigchk_cam_BLOCK_LIBS :=
 
 # Checker top, with the partition and the PLL as blocks
-sigchk_top_RTL        := $(sort $(wildcard rtl/lib/*.v rtl/cam/*.v rtl/top/*.v))
+sigchk_top_RTL        := $(sort $(wildcard $(SRC)/rtl/lib/*.v $(SRC)/rtl/cam/*.v $(SRC)/rtl/top/*.v))
 sigchk_top_SRAMS      := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 sigchk_top_BLACKBOXES := sigchk_cam
-sigchk_top_BLOCK_LEFS := views/pll130.lef build/sigchk_cam/sigchk_cam.lef
-sigchk_top_BLOCK_LIBS := views/pll130_slow.lib build/sigchk_cam/sigchk_cam_slow.lib
+sigchk_top_BLOCK_LEFS := $(SRC)/views/pll130.lef build/sigchk_cam/sigchk_cam.lef
+sigchk_top_BLOCK_LIBS := $(SRC)/views/pll130_slow.lib build/sigchk_cam/sigchk_cam_slow.lib
 
 SRAM_LEFS  := $(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lef,$(sram)))
 SRAM_LIBS  := $(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lib,$(sram),$(CORNER_slow)))
-SDC        := constraints/$(LEVEL).func.sdc
+SDC        := $(SRC)/constraints/$(LEVEL).func.sdc
 SETTINGS   := flow/common.tcl flow/settings/kit.tcl flow/settings/$(LEVEL).tcl tools/tools.mk
 
 # Variables of the layout scripts, as the OpenROAD flow names them
@@ -77,13 +81,13 @@ define run_stage
 endef
 
 # Synthesis
-$(B)/synth.hash: $($(LEVEL)_RTL) $(CELL_LIB) $(SRAM_LIBS) $(filter views/%,$($(LEVEL)_BLOCK_LIBS)) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+$(B)/synth.hash: $($(LEVEL)_RTL) $(CELL_LIB) $(SRAM_LIBS) $(filter-out build/sigchk_cam/%,$($(LEVEL)_BLOCK_LIBS)) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(DONT_USE_CELLS) $($(LEVEL)_BLACKBOXES))
 
 $(B)/synth.v: $(B)/synth.hash
 	$(call run_stage,synth,RTL_FILES="$($(LEVEL)_RTL)" BLACKBOXES="$($(LEVEL)_BLACKBOXES)" \
-		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $(filter views/%,$($(LEVEL)_BLOCK_LIBS))" \
-		LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(filter views/%,$($(LEVEL)_BLOCK_LEFS))" \
+		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $(filter-out build/sigchk_cam/%,$($(LEVEL)_BLOCK_LIBS))" \
+		LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(filter-out build/sigchk_cam/%,$($(LEVEL)_BLOCK_LEFS))" \
 		SDC_READ_DIR=/opt/signoff $(SYNTH))
 	@cat $(B)/synth_summary.rpt
 
@@ -169,5 +173,14 @@ ci-flow:
 	$(MAKE) check LEVEL=sigchk_top || status=1; \
 	exit $$status
 
+# Copy the last commit's design sources, to build from committed files while others edit the checkout
+snapshot:
+	rm -rf build/src && mkdir -p build/src
+	git archive HEAD rtl constraints views | tar -x -C build/src
+
 clean-level:
 	rm -rf $(B)
+
+# Run one script of your own in the set-up of a level, such as a report on a saved stage
+script:
+	$(PNR) $(SCRIPT)

@@ -44,6 +44,32 @@ proc read_timing {} {
     }
 }
 
+# Add the unfenced cells that repairs put inside a fence to its group, so that legalizing keeps them there
+proc join_fences {} {
+    set block [ord::get_db_block]
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set boxes [$region getBoundaries]
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach boundary $boxes {
+                if {[$boundary xMin] <= $x && $x < [$boundary xMax] && [$boundary yMin] <= $y && $y < [$boundary yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "joined $joined cells to fence [$region getName]"
+    }
+}
+
 proc microns {dbu} {
     return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }

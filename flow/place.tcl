@@ -5,6 +5,9 @@ source flow/common.tcl
 read_db $results/power.odb
 read_timing
 
+# Give every tied pin its own tie cell
+repair_tie_fanout -separation 1.0
+
 # Spread the cells
 global_placement -timing_driven -density $PLACE_DENSITY -skip_io
 
@@ -20,6 +23,7 @@ if {$PLACE_REPAIR_TIMING} {
 }
 
 # Legalize
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,7 +33,7 @@ proc write_summary {file} {
     puts $out [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        set worst 0.0
+        set worst inf
         set total 0.0
         set failing 0
         set paths [report_checks_slacks $name]
@@ -46,7 +46,7 @@ proc write_summary {file} {
                 incr failing
             }
         }
-        puts $out [format "setup %s wns %.3f tns %.3f failing %d" $name $worst $total $failing]
+        puts $out [format "setup %s worst %.3f tns %.3f failing %d" $name $worst $total $failing]
     }
     close $out
     puts [exec cat $file]

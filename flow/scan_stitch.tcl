@@ -37,20 +37,29 @@ proc drive_port {name net} {
     $bterm connect $net
 }
 
-# Order flops as a loop from the south: up the west half, down the east half
-proc loop_order {flops} {
+# Order flops as a snake over an even number of strips, so that a chain starts and ends in the south
+proc snake_order {flops strip_width} {
     set points {}
     foreach inst $flops {
         set box [$inst getBBox]
         lappend points [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     set points [lsort -integer -index 1 $points]
-    set half [expr {[llength $points] / 2}]
-    set west [lsort -integer -increasing -index 2 [lrange $points 0 [expr {$half - 1}]]]
-    set east [lsort -integer -decreasing -index 2 [lrange $points $half end]]
+    set west [lindex $points 0 1]
+    set span [expr {max(1, [lindex $points end 1] - $west + 1)}]
+    set strips [expr {max(2, 2 * round($span / (2.0 * [dbu $strip_width])))}]
     set order {}
-    foreach point [concat $west $east] {
-        lappend order [lindex $point 0]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set members {}
+        foreach point $points {
+            if {($strip * $span) / $strips <= [lindex $point 1] - $west && [lindex $point 1] - $west < (($strip + 1) * $span) / $strips} {
+                lappend members $point
+            }
+        }
+        set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+        foreach point [lsort -integer $direction -index 2 $members] {
+            lappend order [lindex $point 0]
+        }
     }
     return $order
 }
@@ -76,7 +85,7 @@ foreach {clock count} $SCAN_CHAINS {
     for {set band 0} {$band < $count} {incr band} {
         set first [expr {$band * $total / $count}]
         set last [expr {($band + 1) * $total / $count - 1}]
-        set order [loop_order [lrange $flops $first $last]]
+        set order [snake_order [lrange $flops $first $last] $SCAN_STRIP_WIDTH]
 
         # Keep a synchronizer's first stage away from the chain's end
         set end [expr {[llength $order] - 1}]

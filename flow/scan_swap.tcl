@@ -11,7 +11,7 @@ if {$scan_enable eq "NULL"} {
     error "port scan_en drives no net"
 }
 
-# Swap each flop for its scan twin, keeping its name and nets
+# Swap each flop for its scan twin, keeping its name, nets and fence
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -33,8 +33,12 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }

@@ -36,5 +36,8 @@ set SUPPLY_PINS {
 set BUFFER_CELL sg13g2_buf_4
 set TIMING_DERATE 0.05
 
+# Width of the strips that a scan chain snakes through
+set SCAN_STRIP_WIDTH 20.0
+
 # First stage of a synchronizer, which must not end a scan chain
 set SYNC_FIRST_STAGE {*stage1*}

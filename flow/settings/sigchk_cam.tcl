@@ -15,6 +15,9 @@ set MACRO_STACK {
 set MACRO_HALO_X 8.0
 set MACRO_HALO_Y 1.89
 
+# Cells of the raw update, kept in the channel and the column beside the memories
+set CHANNEL_CELLS {u_raw_rmw.* raw0_* raw1_*}
+
 # Taps and the pixel clock on the north edge, west to east, at a fixed pitch
 set PINS_NORTH {
     out_valid out_sof out_eol out_eof out_data[*]
