@@ -126,14 +126,22 @@ module sigchk_record_rmw #(
     wire        kind_crc;
     wire [63:0] old_word;
     wire [16:0] sum0;
-    wire [10:0] sum1;
-    wire [6:0]  sum2;
-    wire [16:0] sum3;
-    wire [15:0] sum4;
+    wire [10:0] sum1_low;
+    wire [10:0] sum1_high;
+    wire [6:0]  sum2_low;
+    wire [6:0]  sum2_high;
+    wire [16:0] sum3_low;
+    wire [16:0] sum3_high;
+    wire [15:0] sum4_low;
+    wire [15:0] sum4_high;
     wire        carry16;
     wire        carry26;
     wire        carry32;
     wire        carry48;
+    wire [9:0]  field1;
+    wire [5:0]  field2;
+    wire [15:0] field3;
+    wire [15:0] field4;
 
     assign kind_histogram = (word < SUM_WORD);
     assign kind_crc = (word == CRC_WORD);
@@ -142,17 +150,27 @@ module sigchk_record_rmw #(
                     : kind_crc ? {48'd0, read_data[15:0]}
                     : read_data;
 
+    // Select each lane's carry late so that no carry ripples across lanes
     assign sum0 = {1'b0, old_word[15:0]} + {1'b0, drain_word[15:0]};
-    assign carry16 = sum0[16] & kind_sum;
-    assign sum1 = {1'b0, old_word[25:16]} + {1'b0, drain_word[25:16]} + {10'd0, carry16};
-    assign carry26 = sum1[10] & kind_histogram;
-    assign sum2 = {1'b0, old_word[31:26]} + {1'b0, drain_word[31:26]} + {6'd0, carry26};
-    assign carry32 = sum2[6] & kind_sum;
-    assign sum3 = {1'b0, old_word[47:32]} + {1'b0, drain_word[47:32]} + {16'd0, carry32};
-    assign carry48 = sum3[16] & kind_sum;
-    assign sum4 = old_word[63:48] + drain_word[63:48] + {15'd0, carry48};
+    assign sum1_low = {1'b0, old_word[25:16]} + {1'b0, drain_word[25:16]};
+    assign sum1_high = {1'b0, old_word[25:16]} + {1'b0, drain_word[25:16]} + 11'd1;
+    assign sum2_low = {1'b0, old_word[31:26]} + {1'b0, drain_word[31:26]};
+    assign sum2_high = {1'b0, old_word[31:26]} + {1'b0, drain_word[31:26]} + 7'd1;
+    assign sum3_low = {1'b0, old_word[47:32]} + {1'b0, drain_word[47:32]};
+    assign sum3_high = {1'b0, old_word[47:32]} + {1'b0, drain_word[47:32]} + 17'd1;
+    assign sum4_low = old_word[63:48] + drain_word[63:48];
+    assign sum4_high = old_word[63:48] + drain_word[63:48] + 16'd1;
 
-    assign mem_write_data = {sum4, sum3[15:0], sum2[5:0], sum1[9:0], sum0[15:0]};
+    assign carry16 = sum0[16] & kind_sum;
+    assign field1 = carry16 ? sum1_high[9:0] : sum1_low[9:0];
+    assign carry26 = (carry16 ? sum1_high[10] : sum1_low[10]) & kind_histogram;
+    assign field2 = carry26 ? sum2_high[5:0] : sum2_low[5:0];
+    assign carry32 = (carry26 ? sum2_high[6] : sum2_low[6]) & kind_sum;
+    assign field3 = carry32 ? sum3_high[15:0] : sum3_low[15:0];
+    assign carry48 = (carry32 ? sum3_high[16] : sum3_low[16]) & kind_sum;
+    assign field4 = carry48 ? sum4_high : sum4_low;
+
+    assign mem_write_data = {field4, field3, field2, field1, sum0[15:0]};
 
     // Preload the bank's CRC for its next segment
     assign preload_valid = done;

@@ -4,6 +4,7 @@ module sigchk_stat_bank #(
     parameter BINS = 16,
     parameter SAMPLE_BITS = 12,
     parameter CONTRIBUTIONS = 1,
+    parameter SQUARE_IN = 36,
     parameter SUM_BITS = 18,
     parameter SQUARE_BITS = 30
 ) (
@@ -14,14 +15,14 @@ module sigchk_stat_bank #(
     input  wire                                    first,
     input  wire [3*CONTRIBUTIONS-1:0]              enable,
     input  wire [3*CONTRIBUTIONS*SAMPLE_BITS-1:0]  value,
-    input  wire [3*CONTRIBUTIONS*2*SAMPLE_BITS-1:0] square,
+    input  wire [3*CONTRIBUTIONS*SQUARE_IN-1:0]    square,
     output wire [3*BINS*8-1:0]                     counts,
     output wire [3*SUM_BITS-1:0]                   sums,
     output wire [3*SQUARE_BITS-1:0]                square_sums
 );
 
     localparam BIN_BITS = (BINS == 8) ? 3 : (BINS == 16) ? 4 : 5;
-    localparam SQUARE_IN = 2 * SAMPLE_BITS;
+    localparam HALF = SAMPLE_BITS / 2;
 
     // Clock the bank only while its segment counts
     wire bank_clk;
@@ -62,10 +63,9 @@ module sigchk_stat_bank #(
                 assign square1 = square[(color*CONTRIBUTIONS+1)*SQUARE_IN +: SQUARE_IN];
                 assign bin1 = value1[SAMPLE_BITS-1 -: BIN_BITS];
 
-                assign sum_add = {{SUM_BITS-SAMPLE_BITS{1'b0}}, enable0 ? value0 : {SAMPLE_BITS{1'b0}}}
-                               + {{SUM_BITS-SAMPLE_BITS{1'b0}}, enable1 ? value1 : {SAMPLE_BITS{1'b0}}};
-                assign square_add = {{SQUARE_BITS-SQUARE_IN{1'b0}}, enable0 ? square0 : {SQUARE_IN{1'b0}}}
-                                  + {{SQUARE_BITS-SQUARE_IN{1'b0}}, enable1 ? square1 : {SQUARE_IN{1'b0}}};
+                // Every output pixel has all three colors
+                assign sum_add = {{SUM_BITS-SAMPLE_BITS{1'b0}}, value0} + {{SUM_BITS-SAMPLE_BITS{1'b0}}, value1};
+                assign square_add = {{SQUARE_BITS-SQUARE_IN{1'b0}}, square0} + {{SQUARE_BITS-SQUARE_IN{1'b0}}, square1};
 
                 for (bin = 0; bin < BINS; bin = bin + 1) begin : g_bin
                     wire       match0;
@@ -86,8 +86,18 @@ module sigchk_stat_bank #(
                     assign counts[(color*BINS+bin)*8 +: 8] = counter;
                 end
             end else begin : g_one
-                assign sum_add = {{SUM_BITS-SAMPLE_BITS{1'b0}}, enable0 ? value0 : {SAMPLE_BITS{1'b0}}};
-                assign square_add = {{SQUARE_BITS-SQUARE_IN{1'b0}}, enable0 ? square0 : {SQUARE_IN{1'b0}}};
+                wire [SAMPLE_BITS-1:0] high_square;
+                wire [SAMPLE_BITS-1:0] mixed_product;
+                wire [SAMPLE_BITS-1:0] low_square;
+
+                // An absent raw color arrives as zero; finish its square from the partial products
+                assign high_square = square0[3*SAMPLE_BITS-1 -: SAMPLE_BITS];
+                assign mixed_product = square0[2*SAMPLE_BITS-1 -: SAMPLE_BITS];
+                assign low_square = square0[SAMPLE_BITS-1:0];
+                assign sum_add = {{SUM_BITS-SAMPLE_BITS{1'b0}}, value0};
+                assign square_add = {{SQUARE_BITS-2*HALF-SAMPLE_BITS{1'b0}}, high_square, {2*HALF{1'b0}}}
+                                  + {{SQUARE_BITS-HALF-1-SAMPLE_BITS{1'b0}}, mixed_product, {HALF+1{1'b0}}}
+                                  + {{SQUARE_BITS-SAMPLE_BITS{1'b0}}, low_square};
 
                 for (bin = 0; bin < BINS; bin = bin + 1) begin : g_bin
                     wire       match0;

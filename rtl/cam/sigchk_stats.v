@@ -25,13 +25,16 @@ module sigchk_stats #(
 );
 
     localparam SAMPLE_BITS = (OUTPUT != 0) ? 10 : 12;
-    localparam SQUARE_IN = 2 * SAMPLE_BITS;
+    localparam SQUARE_IN = (OUTPUT != 0) ? 2 * SAMPLE_BITS : 3 * SAMPLE_BITS;
+    localparam HALF = SAMPLE_BITS / 2;
     localparam SAMPLES = (OUTPUT != 0) ? 6 : 2;
     localparam CONTRIBUTIONS = (OUTPUT != 0) ? 2 : 1;
     localparam SUM_BITS = (OUTPUT != 0) ? 17 : 18;
     localparam SQUARE_BITS = (OUTPUT != 0) ? 27 : 30;
     localparam WORDS = BINS / 4;
     localparam RECORD = 3 * WORDS + 4;
+    localparam INDEX_BITS = (RECORD > 16) ? 5 : 4;
+    localparam SLOTS = 1 << INDEX_BITS;
     localparam [31:0] POLYNOMIAL = 32'h04C11DB7;
 
     // Fold one beat into the CRC, first data bit first
@@ -51,67 +54,105 @@ module sigchk_stats #(
         end
     endfunction
 
-    // Split the beat into samples and square them
+    // Find the state bits that reach one CRC bit
+    function [31:0] state_mask;
+        input [4:0]   target;
+        integer       source;
+        reg   [31:0]  unit;
+        reg   [31:0]  image;
+        begin
+            for (source = 0; source < 32; source = source + 1) begin
+                unit = 32'd1 << source;
+                image = crc_step(unit, {DATA_BITS{1'b0}});
+                state_mask[source] = image[target];
+            end
+        end
+    endfunction
+
+    // Find the data bits that reach one CRC bit
+    function [DATA_BITS-1:0] data_mask;
+        input [4:0]         target;
+        integer             source;
+        reg [DATA_BITS-1:0] unit;
+        reg [31:0]          image;
+        begin
+            for (source = 0; source < DATA_BITS; source = source + 1) begin
+                unit = {{DATA_BITS-1{1'b0}}, 1'b1} << source;
+                image = crc_step(32'd0, unit);
+                data_mask[source] = image[target];
+            end
+        end
+    endfunction
+
+    // Split the CRC into its data and state terms, one stage apart
+    wire [31:0] data_term;
+    wire [31:0] state_term;
+    wire [31:0] crc_start;
+
+    genvar crc_bit;
+    generate
+        for (crc_bit = 0; crc_bit < 32; crc_bit = crc_bit + 1) begin : g_crc_bit
+            localparam [31:0]          STATE_MASK = state_mask(crc_bit);
+            localparam [DATA_BITS-1:0] DATA_MASK = data_mask(crc_bit);
+
+            assign data_term[crc_bit] = ^(beat_data & DATA_MASK);
+            assign state_term[crc_bit] = ^(crc_start & STATE_MASK);
+        end
+    endgenerate
+
+    // Split the beat into samples and start their squares
     wire [SAMPLES*SAMPLE_BITS-1:0] sample;
     wire [SAMPLES*SQUARE_IN-1:0]   sample_square;
 
     genvar index;
     generate
         for (index = 0; index < SAMPLES; index = index + 1) begin : g_sample
+            wire [SAMPLE_BITS-1:0] value;
+
             if (OUTPUT != 0) begin : g_output
                 // Sample of color index / 2 in pixel index % 2
-                assign sample[index*SAMPLE_BITS +: SAMPLE_BITS] =
-                    beat_data[DATA_BITS - 1 - 30 * (index % 2) - 10 * (index / 2) -: SAMPLE_BITS];
+                assign value = beat_data[DATA_BITS - 1 - 30 * (index % 2) - 10 * (index / 2) -: SAMPLE_BITS];
+                assign sample_square[index*SQUARE_IN +: SQUARE_IN] = value * value;
             end else begin : g_raw
-                assign sample[index*SAMPLE_BITS +: SAMPLE_BITS] =
-                    beat_data[DATA_BITS - 1 - 12 * index -: SAMPLE_BITS];
+                wire [HALF-1:0]        high;
+                wire [HALF-1:0]        low;
+                wire [SAMPLE_BITS-1:0] high_square;
+                wire [SAMPLE_BITS-1:0] mixed_product;
+                wire [SAMPLE_BITS-1:0] low_square;
+
+                // Keep the three partial products and add them in the next stage
+                assign value = beat_data[DATA_BITS - 1 - 12 * index -: SAMPLE_BITS];
+                assign high = value[SAMPLE_BITS-1:HALF];
+                assign low = value[HALF-1:0];
+                assign high_square = high * high;
+                assign mixed_product = high * low;
+                assign low_square = low * low;
+                assign sample_square[index*SQUARE_IN +: SQUARE_IN] = {high_square, mixed_product, low_square};
             end
-            assign sample_square[index*SQUARE_IN +: SQUARE_IN] =
-                sample[index*SAMPLE_BITS +: SAMPLE_BITS] * sample[index*SAMPLE_BITS +: SAMPLE_BITS];
+            assign sample[index*SAMPLE_BITS +: SAMPLE_BITS] = value;
         end
     endgenerate
 
-    // Register the first stage
-    reg                           stage_valid;
-    reg                           stage_bank;
-    reg                           stage_first;
-    reg                           stage_crc_ff;
-    reg                           stage_same_tile;
-    reg [DATA_BITS-1:0]           stage_data;
-    reg [SAMPLES*SAMPLE_BITS-1:0] stage_sample;
-    reg [SAMPLES*SQUARE_IN-1:0]   stage_square;
+    // Route the samples to the colors
+    wire [3*CONTRIBUTIONS*SAMPLE_BITS-1:0] route_value;
+    wire [3*CONTRIBUTIONS*SQUARE_IN-1:0]   route_square;
+    wire [3*CONTRIBUTIONS-1:0]             color_enable;
+    reg  [3*CONTRIBUTIONS*SAMPLE_BITS-1:0] color_value;
+    reg  [3*CONTRIBUTIONS*SQUARE_IN-1:0]   color_square;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_valid <= 1'b0;
-            stage_bank <= 1'b0;
-            stage_first <= 1'b0;
-            stage_crc_ff <= 1'b0;
-            stage_same_tile <= 1'b0;
-            stage_data <= {DATA_BITS{1'b0}};
-            stage_sample <= {SAMPLES*SAMPLE_BITS{1'b0}};
-            stage_square <= {SAMPLES*SQUARE_IN{1'b0}};
-        end else begin
-            stage_valid <= beat_valid;
-            stage_bank <= beat_bank;
-            stage_first <= beat_first;
-            stage_crc_ff <= beat_crc_ff;
-            stage_same_tile <= beat_same_tile;
-            stage_data <= beat_data;
-            stage_sample <= sample;
-            stage_square <= sample_square;
-        end
-    end
-
-    // Register the Bayer colors of raw pixels
+    genvar color;
     generate
-        if (OUTPUT == 0) begin : g_bayer
+        if (OUTPUT != 0) begin : g_output_route
+            // Output samples already come color by color, and every pixel has all three
+            assign route_value = sample;
+            assign route_square = sample_square;
+            assign color_enable = {3*CONTRIBUTIONS{1'b1}};
+        end else begin : g_bayer
             wire [1:0] phase0;
             wire [1:0] phase1;
             wire [2:0] pixel0_color;
             wire [2:0] pixel1_color;
-            reg  [2:0] color0;
-            reg  [2:0] color1;
+            reg  [2:0] enable;
 
             assign phase0 = {beat_line_odd, 1'b0};
             assign phase1 = {beat_line_odd, 1'b1};
@@ -122,46 +163,59 @@ module sigchk_stats #(
             assign pixel1_color[2] = (phase1 == ~beat_bayer);
             assign pixel1_color[1] = ~pixel1_color[0] & ~pixel1_color[2];
 
+            // Adjacent Bayer pixels never share a color, and an absent color adds zero
+            for (color = 0; color < 3; color = color + 1) begin : g_color
+                assign route_value[color*SAMPLE_BITS +: SAMPLE_BITS] =
+                    pixel0_color[color] ? sample[0 +: SAMPLE_BITS]
+                    : pixel1_color[color] ? sample[SAMPLE_BITS +: SAMPLE_BITS]
+                    : {SAMPLE_BITS{1'b0}};
+                assign route_square[color*SQUARE_IN +: SQUARE_IN] =
+                    pixel0_color[color] ? sample_square[0 +: SQUARE_IN]
+                    : pixel1_color[color] ? sample_square[SQUARE_IN +: SQUARE_IN]
+                    : {SQUARE_IN{1'b0}};
+            end
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    color0 <= 3'd0;
-                    color1 <= 3'd0;
+                    enable <= 3'd0;
                 end else begin
-                    color0 <= pixel0_color;
-                    color1 <= pixel1_color;
+                    enable <= pixel0_color | pixel1_color;
                 end
             end
+
+            assign color_enable = enable;
         end
     endgenerate
 
-    // Route the samples to the colors
-    wire [3*CONTRIBUTIONS-1:0]             color_enable;
-    wire [3*CONTRIBUTIONS*SAMPLE_BITS-1:0] color_value;
-    wire [3*CONTRIBUTIONS*SQUARE_IN-1:0]   color_square;
+    // Register the first stage
+    reg        stage_valid;
+    reg        stage_bank;
+    reg        stage_first;
+    reg        stage_crc_ff;
+    reg        stage_same_tile;
+    reg [31:0] stage_data_term;
 
-    genvar color;
-    generate
-        for (color = 0; color < 3; color = color + 1) begin : g_route
-            if (OUTPUT != 0) begin : g_output
-                assign color_enable[color*2 +: 2] = 2'b11;
-                assign color_value[color*2*SAMPLE_BITS +: 2*SAMPLE_BITS] =
-                    {stage_sample[(color*2+1)*SAMPLE_BITS +: SAMPLE_BITS],
-                     stage_sample[color*2*SAMPLE_BITS +: SAMPLE_BITS]};
-                assign color_square[color*2*SQUARE_IN +: 2*SQUARE_IN] =
-                    {stage_square[(color*2+1)*SQUARE_IN +: SQUARE_IN],
-                     stage_square[color*2*SQUARE_IN +: SQUARE_IN]};
-            end else begin : g_raw
-                // Adjacent Bayer pixels never share a color
-                assign color_enable[color] = g_bayer.color0[color] | g_bayer.color1[color];
-                assign color_value[color*SAMPLE_BITS +: SAMPLE_BITS] = g_bayer.color0[color]
-                    ? stage_sample[0 +: SAMPLE_BITS]
-                    : stage_sample[SAMPLE_BITS +: SAMPLE_BITS];
-                assign color_square[color*SQUARE_IN +: SQUARE_IN] = g_bayer.color0[color]
-                    ? stage_square[0 +: SQUARE_IN]
-                    : stage_square[SQUARE_IN +: SQUARE_IN];
-            end
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= 1'b0;
+            stage_bank <= 1'b0;
+            stage_first <= 1'b0;
+            stage_crc_ff <= 1'b0;
+            stage_same_tile <= 1'b0;
+            stage_data_term <= 32'd0;
+            color_value <= {3*CONTRIBUTIONS*SAMPLE_BITS{1'b0}};
+            color_square <= {3*CONTRIBUTIONS*SQUARE_IN{1'b0}};
+        end else begin
+            stage_valid <= beat_valid;
+            stage_bank <= beat_bank;
+            stage_first <= beat_first;
+            stage_crc_ff <= beat_crc_ff;
+            stage_same_tile <= beat_same_tile;
+            stage_data_term <= data_term;
+            color_value <= route_value;
+            color_square <= route_square;
         end
-    endgenerate
+    end
 
     // Count into the two banks
     wire [3*BINS*8-1:0]      counts0;
@@ -175,6 +229,7 @@ module sigchk_stats #(
         .BINS          (BINS),
         .SAMPLE_BITS   (SAMPLE_BITS),
         .CONTRIBUTIONS (CONTRIBUTIONS),
+        .SQUARE_IN     (SQUARE_IN),
         .SUM_BITS      (SUM_BITS),
         .SQUARE_BITS   (SQUARE_BITS)
     ) u_bank0 (
@@ -195,6 +250,7 @@ module sigchk_stats #(
         .BINS          (BINS),
         .SAMPLE_BITS   (SAMPLE_BITS),
         .CONTRIBUTIONS (CONTRIBUTIONS),
+        .SQUARE_IN     (SQUARE_IN),
         .SUM_BITS      (SUM_BITS),
         .SQUARE_BITS   (SQUARE_BITS)
     ) u_bank1 (
@@ -216,7 +272,6 @@ module sigchk_stats #(
     reg  [31:0] crc1;
     wire [31:0] crc_current;
     wire [31:0] crc_other;
-    wire [31:0] crc_start;
     wire [31:0] crc_next;
     wire        crc0_beat;
     wire        crc1_beat;
@@ -231,7 +286,7 @@ module sigchk_stats #(
                      : stage_crc_ff ? 32'hFFFFFFFF
                      : stage_same_tile ? crc_other
                      : crc_current;
-    assign crc_next = crc_step(crc_start, stage_data);
+    assign crc_next = state_term ^ stage_data_term;
     assign crc0_beat = stage_valid & ~stage_bank;
     assign crc1_beat = stage_valid & stage_bank;
 
@@ -266,8 +321,8 @@ module sigchk_stats #(
     end
 
     // Lay out each bank as record words
-    wire [64*RECORD-1:0] words0;
-    wire [64*RECORD-1:0] words1;
+    wire [64*SLOTS-1:0] words0;
+    wire [64*SLOTS-1:0] words1;
 
     genvar word;
     generate
@@ -292,14 +347,22 @@ module sigchk_stats #(
     assign words0[(RECORD-1)*64 +: 64] = {crc0, 16'd0, 16'd128};
     assign words1[(RECORD-1)*64 +: 64] = {crc1, 16'd0, 16'd128};
 
+    // Fill the index range beyond the record with zeros
+    generate
+        if (SLOTS > RECORD) begin : g_pad
+            assign words0[64*SLOTS-1:64*RECORD] = {64*(SLOTS-RECORD){1'b0}};
+            assign words1[64*SLOTS-1:64*RECORD] = {64*(SLOTS-RECORD){1'b0}};
+        end
+    endgenerate
+
     // Drain one word per cycle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_word <= 64'd0;
         end else if (drain_bank) begin
-            drain_word <= words1[drain_index*64 +: 64];
+            drain_word <= words1[drain_index[INDEX_BITS-1:0]*64 +: 64];
         end else begin
-            drain_word <= words0[drain_index*64 +: 64];
+            drain_word <= words0[drain_index[INDEX_BITS-1:0]*64 +: 64];
         end
     end
 
