@@ -24,9 +24,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # Hold scan enable low, so every flop takes its functional input and every clock gate its enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# Port loads
-# Inputs get no driving cell, so that the timing views of the partition carry no driver
-# delay. The top times its own drivers when it is timed flat.
+# Port drivers and loads
+# The top drives every pin from a buffer. The timing views are written without these lines,
+# because a clock pin's driver would be carried into every arc.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -63,18 +64,19 @@ set_max_delay -ignore_clock_latency 7.692 -from $resets
 set_false_path -hold -from $resets
 
 # Scan ports
-set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay -clock clk_chk 0.0 $scan_inputs
-# Bound the scan inputs like asynchronous inputs, since scan_en deselects every scan input pin
-# here and scan data is timed in shift.
-set_max_delay -ignore_clock_latency 7.692 -from $scan_inputs
-# Drop their hold check for the same reason.
-set_false_path -hold -from $scan_inputs
-
-set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay -clock clk_chk 0.0 $scan_outputs
-# Cut the scan outputs, which carry nothing that the top samples outside shift.
-set_false_path -to $scan_outputs
+# scan_en deselects the scan inputs here, but the chain ends are timed like link ports, with
+# half a checker period on their chain's clock, so that the partition's timing views carry the
+# arcs that the top needs in shift. Chain 0 is on clk_pix and chains 1 to 3 on clk_chk.
+set checker_chain_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set checker_chain_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$pixel -max 3.846 [get_ports {scan_in[0]}]
+set_input_delay {*}$pixel -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$pixel -max 3.846 [get_ports {scan_out[0]}]
+set_output_delay {*}$pixel -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$checker -max 3.846 $checker_chain_inputs
+set_input_delay {*}$checker -min 0.0 $checker_chain_inputs
+set_output_delay {*}$checker -max 3.846 $checker_chain_outputs
+set_output_delay {*}$checker -min 0.0 $checker_chain_outputs
 
 # Crossings between clk_pix and clk_chk
 # They are the Gray pointers and the overflow toggle of the tap FIFOs, each into a two-flop

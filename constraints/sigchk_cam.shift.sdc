@@ -21,7 +21,10 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold scan enable high, which selects the scan input of every flop and opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
-# Port loads
+# Port drivers and loads
+# The top drives every pin from a buffer. The timing views are written without these lines,
+# because a clock pin's driver would be carried into every arc.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

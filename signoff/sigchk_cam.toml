@@ -1,0 +1,120 @@
+# Camera partition sign-off
+
+include = "signoff/sigchk_cam.limits.toml"
+design = "designs/sigchk_cam.json"
+
+[files]
+synth = "build/sigchk_cam/synth.v"
+def = "build/sigchk_cam/final.def"
+gds = "build/sigchk_cam/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sigchk_cam.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sigchk_cam.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Every pin is driven and loaded by the top's cells
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Port budgets from the top's: taps 6.5 ns at the top plus 0.3 ns inside it, and half a
+# checker period on each side of the link, with 0.1 ns as the least clock-to-output of the
+# top's launching flop
+[[timing.port]]
+name = "raw_*"
+modes = ["func"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "rec_ready"
+modes = ["func"]
+input_ns = [0.1, 3.846]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.1, 3.846]
+
+[[timing.port]]
+name = "rec_valid"
+modes = ["func"]
+output_ns = [0.0, 3.846]
+
+[[timing.port]]
+name = "rec_last"
+modes = ["func"]
+output_ns = [0.0, 3.846]
+
+[[timing.port]]
+name = "rec_data*"
+modes = ["func"]
+output_ns = [0.0, 3.846]
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [0.0, 3.846]
+
+# Chain ends: half a checker period in functional mode, so that the views carry their arcs,
+# and the top's 16 ns plus 2 ns of its route in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.846]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.846]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+
+# Tap FIFOs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_raw_fifo.write_gray", "u_out_fifo.write_gray", "u_raw_fifo.read_gray", "u_out_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_raw_fifo.overflow_toggle", "u_out_fifo.overflow_toggle"]
+reason = "overflow toggle into a two-flop synchronizer, turned into a one-cycle event by an edge detector"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_raw_fifo.g_entry*.value", "u_out_fifo.g_entry*.value"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written, and held until the read pointer passes them"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_chk_n"]
+reason = "asynchronous resets, released through a two-flop reset synchronizer in every clock that they reach"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
