@@ -44,10 +44,32 @@ proc read_timing {} {
     }
 }
 
-# Add the unfenced cells that repairs put inside a fence to its group, so that legalizing keeps them there
+# Add the cells whose names match the patterns to the group of a fence
+proc fence_cells {name patterns} {
+    set block [ord::get_db_block]
+    set group [lindex [[$block findRegion $name] getGroups] 0]
+    set fenced 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr fenced
+                break
+            }
+        }
+    }
+    puts "fenced $fenced cells into $name"
+}
+
+# Add new cells to the fences: those named after fenced cells, and the unfenced ones that
+# repairs put inside a fence, which legalizing would otherwise push out of it
 proc join_fences {} {
     set block [ord::get_db_block]
     foreach region [$block getRegions] {
+        fence_cells [$region getName] [set ::[string toupper [$region getName]]_CELLS]
         set group [lindex [$region getGroups] 0]
         set boxes [$region getBoundaries]
         set joined 0

@@ -13,26 +13,14 @@ foreach {name orientation space} $MACRO_STACK {
     set y [microns [[$inst getBBox] yMax]]
 }
 
-# Fence the raw update, pairing and link into the channel and the column
+# Fence the raw memories' pin registers into the channel between them
 set raw_mem0 [[find_macro u_raw_mem0] getBBox]
 set raw_mem1 [[find_macro u_raw_mem1] getBBox]
-set out_mem [[find_macro u_out_mem] getBBox]
 set region [odb::dbRegion_create $block channel]
 odb::dbBox_create $region [$die xMin] [$raw_mem0 yMax] [$die xMax] [$raw_mem1 yMin]
-odb::dbBox_create $region [expr {[$raw_mem0 xMax] + [dbu $MACRO_HALO_X]}] [$die yMin] [$die xMax] [$out_mem yMax]
 $region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region channel]
-set fenced 0
-foreach inst [$block getInsts] {
-    foreach pattern $CHANNEL_CELLS {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr fenced
-            break
-        }
-    }
-}
-puts "fenced $fenced cells into the channel"
+odb::dbGroup_create $region channel
+fence_cells channel $CHANNEL_CELLS
 
 # Cut the rows under the memories and their halos
 cut_rows -halo_width_x $MACRO_HALO_X -halo_width_y $MACRO_HALO_Y

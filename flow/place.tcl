@@ -7,6 +7,7 @@ read_timing
 
 # Give every tied pin its own tie cell
 repair_tie_fanout -separation 1.0
+join_fences
 
 # Spread the cells
 global_placement -timing_driven -density $PLACE_DENSITY -skip_io
@@ -14,17 +15,23 @@ global_placement -timing_driven -density $PLACE_DENSITY -skip_io
 # Stitch the scan chains on the rough placement
 source flow/scan_stitch.tcl
 
-# Buffer the ports and repair slew, load and fanout
+# Buffer the ports, repair slew, load and fanout, and legalize
 buffer_ports -buffer_cell $BUFFER_CELL
 estimate_parasitics -placement
 repair_design
 if {$PLACE_REPAIR_TIMING} {
     repair_timing -setup
 }
-
-# Legalize
 join_fences
 detailed_placement
+
+# Repair setup again on the legal placement, since legalizing moves cells out of the memory stack
+if {$PLACE_REPAIR_TIMING} {
+    estimate_parasitics -placement
+    repair_timing -setup
+    join_fences
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -15,8 +15,9 @@ set MACRO_STACK {
 set MACRO_HALO_X 8.0
 set MACRO_HALO_Y 1.89
 
-# Cells of the raw update, kept in the channel and the column beside the memories
-set CHANNEL_CELLS {u_raw_rmw.* raw0_* raw1_*}
+# Registers at the raw memories' pins, and the tie cells that layout gives those pins,
+# are fenced into the channel between the two memories
+set CHANNEL_CELLS {raw0_read_q* raw1_read_q* u_raw_mem0.u_macro_* u_raw_mem1.u_macro_*}
 
 # Taps and the pixel clock on the north edge, west to east, at a fixed pitch
 set PINS_NORTH {
