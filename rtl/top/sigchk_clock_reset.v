@@ -1,0 +1,117 @@
+// Clock multiplexers and reset synchronizers
+
+module sigchk_clock_reset (
+    input  wire pll_clk,
+    input  wire pll_lock,
+    input  wire clk_pix,
+    input  wire hclk,
+    input  wire clk_test,
+    input  wire scan_mode,
+    input  wire rst_chk_n,
+    input  wire hresetn,
+
+    output wire clk_chk,
+    output wire pixel_clk,
+    output wire bus_clk,
+
+    output wire partition_rst_n,
+    output wire rst_config_n,
+    output wire rst_datapath_n,
+    output wire rst_bridge_chk_n,
+    output wire fault_set_n,
+
+    output wire rst_bus_port_n,
+    output wire rst_bus_n,
+    output wire rst_bridge_bus_n,
+    output wire rst_chk_bus_n,
+    output wire lock_bus
+);
+
+    // Select the test clock in scan mode
+    sigchk_clock_mux u_chk_mux (
+        .functional_clk (pll_clk),
+        .test_clk       (clk_test),
+        .select_test    (scan_mode),
+        .clk            (clk_chk)
+    );
+
+    sigchk_clock_mux u_pix_mux (
+        .functional_clk (clk_pix),
+        .test_clk       (clk_test),
+        .select_test    (scan_mode),
+        .clk            (pixel_clk)
+    );
+
+    sigchk_clock_mux u_bus_mux (
+        .functional_clk (hclk),
+        .test_clk       (clk_test),
+        .select_test    (scan_mode),
+        .clk            (bus_clk)
+    );
+
+    // Drop the datapath asynchronously when the PLL loses lock, except in scan mode
+    wire locked = pll_lock | scan_mode;
+
+    assign partition_rst_n = rst_chk_n & locked;
+
+    sigchk_reset_sync u_config_reset (
+        .clk        (clk_chk),
+        .rst_n      (rst_chk_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_config_n)
+    );
+
+    sigchk_reset_sync u_datapath_reset (
+        .clk        (clk_chk),
+        .rst_n      (partition_rst_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_datapath_n)
+    );
+
+    sigchk_reset_sync u_bridge_chk_reset (
+        .clk        (clk_chk),
+        .rst_n      (rst_chk_n & hresetn),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_bridge_chk_n)
+    );
+
+    sigchk_reset_sync u_fault_set (
+        .clk        (clk_chk),
+        .rst_n      (locked),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (fault_set_n)
+    );
+
+    // Bus-side resets and the lock seen from the bus; the AHB transfer state takes hresetn as it
+    // comes, because the bus may start a transfer in the first cycle after hresetn rises
+    assign rst_bus_port_n = hresetn;
+
+    sigchk_reset_sync u_bus_reset (
+        .clk        (bus_clk),
+        .rst_n      (hresetn),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_bus_n)
+    );
+
+    sigchk_reset_sync u_bridge_bus_reset (
+        .clk        (bus_clk),
+        .rst_n      (hresetn & rst_chk_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_bridge_bus_n)
+    );
+
+    sigchk_reset_sync u_chk_bus_reset (
+        .clk        (bus_clk),
+        .rst_n      (rst_chk_n),
+        .scan_mode  (scan_mode),
+        .rst_sync_n (rst_chk_bus_n)
+    );
+
+    sigchk_sync u_lock_bus (
+        .clk   (bus_clk),
+        .rst_n (rst_bus_n),
+        .in    (pll_lock),
+        .out   (lock_bus)
+    );
+
+endmodule

@@ -1,0 +1,96 @@
+// Frozen-frame detector of one camera
+
+module sigchk_frozen (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        rst_config_n,
+
+    input  wire        crc_raw_valid,
+    input  wire        crc_out_valid,
+    input  wire [31:0] crc_value,
+    input  wire        pair_first,
+    input  wire        pair_last,
+    input  wire        pair_judged,
+    input  wire        format_fault,
+    input  wire [7:0]  frozen_limit,
+
+    output reg  [31:0] raw_signature,
+    output reg  [31:0] out_signature,
+    output reg  [7:0]  frozen_run,
+    output wire        frozen_event
+);
+
+    // Fold one 32-bit value into a CRC-32, most significant bit first
+    function [31:0] crc_fold;
+        input [31:0] crc;
+        input [31:0] value;
+        integer i;
+        reg [31:0] state;
+        begin
+            state = crc;
+            for (i = 31; i >= 0; i = i - 1) begin
+                state = {state[30:0], 1'b0} ^ ((state[31] ^ value[i]) ? 32'h04C1_1DB7 : 32'd0);
+            end
+            crc_fold = state;
+        end
+    endfunction
+
+    reg  [31:0] raw_running;
+    reg  [31:0] out_running;
+    reg         open;
+    reg         bad;
+    reg         previous_valid;
+
+    wire [31:0] raw_next = crc_fold(pair_first ? 32'hFFFF_FFFF : raw_running, crc_value);
+    wire [31:0] out_next = crc_fold(pair_first ? 32'hFFFF_FFFF : out_running, crc_value);
+
+    // A frame is judged only if it began with its first tile and every pair was valid
+    wire frame_bad = pair_first ? ~pair_judged : (bad | ~pair_judged | ~open);
+    wire closing = crc_out_valid & pair_last;
+    wire lost_frame = pair_first & open;
+    wire compared = closing & ~frame_bad & previous_valid & ~lost_frame;
+    wire frozen = compared & (out_next == out_signature) & (raw_running != raw_signature);
+    wire [7:0] run_next = frozen ? ((frozen_run == 8'hFF) ? 8'hFF : frozen_run + 8'd1) : 8'd0;
+
+    assign frozen_event = closing & frozen & (frozen_limit != 8'd0) & (run_next >= frozen_limit);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            raw_running <= 32'hFFFF_FFFF;
+            out_running <= 32'hFFFF_FFFF;
+            open <= 1'b0;
+            bad <= 1'b0;
+            previous_valid <= 1'b0;
+            frozen_run <= 8'd0;
+        end else begin
+            if (crc_raw_valid) begin
+                raw_running <= raw_next;
+            end
+            if (crc_out_valid) begin
+                out_running <= out_next;
+                open <= ~pair_last;
+                bad <= frame_bad | format_fault;
+            end else if (format_fault) begin
+                bad <= 1'b1;
+            end
+            if (closing) begin
+                frozen_run <= run_next;
+                previous_valid <= ~frame_bad & ~format_fault;
+            end else if (format_fault | (crc_out_valid & lost_frame)) begin
+                previous_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Keep the last closed frame's signatures through a loss of lock
+    always @(posedge clk or negedge rst_config_n) begin
+        if (!rst_config_n) begin
+            raw_signature <= 32'd0;
+            out_signature <= 32'd0;
+        end else if (closing) begin
+            raw_signature <= raw_running;
+            out_signature <= out_next;
+        end
+    end
+
+endmodule
