@@ -353,19 +353,25 @@ module sigchk_pairing #(
                            row_last[0] & (tile == row_tiles[0] - 4'd1),
                            (row_index[0] == 5'd0) & (tile == 4'd0),
                            pair_overrun, row_bayer[0], 27'd0};
-            end else if (issue) begin
-                if (header_phase) begin
-                    header_phase <= 1'b0;
-                end else if (word_last) begin
-                    busy <= 1'b0;
-                end else if (group_end) begin
-                    index <= 3'd0;
-                    side <= ~side;
-                    if (side) begin
-                        group <= group + 3'd1;
+            end else begin
+                // Mark the header invalid while it has not reached the link register
+                if (live_hit) begin
+                    header[29] <= 1'b1;
+                end
+                if (issue) begin
+                    if (header_phase) begin
+                        header_phase <= 1'b0;
+                    end else if (word_last) begin
+                        busy <= 1'b0;
+                    end else if (group_end) begin
+                        index <= 3'd0;
+                        side <= ~side;
+                        if (side) begin
+                            group <= group + 3'd1;
+                        end
+                    end else begin
+                        index <= index + 3'd1;
                     end
-                end else begin
-                    index <= index + 3'd1;
                 end
             end
         end
@@ -376,6 +382,7 @@ module sigchk_pairing #(
     reg  [5:0] tag_source;
     reg  [2:0] tag_last;
     wire [1:0] source;
+    wire       live_hit;
 
     assign source = header_phase ? 2'd0 : side ? 2'd3 : raw_memory ? 2'd2 : 2'd1;
 
@@ -392,7 +399,7 @@ module sigchk_pairing #(
     end
 
     // Buffer four words ahead of the link register
-    reg  [64:0] buffer [0:3];
+    reg  [65:0] buffer [0:3];
     reg  [1:0]  write_pointer;
     reg  [1:0]  read_pointer;
     reg  [2:0]  count;
@@ -410,9 +417,16 @@ module sigchk_pairing #(
     assign in_flight = {2'd0, tag_valid[0]} + {2'd0, tag_valid[1]} + {2'd0, tag_valid[2]};
     assign credit = (count + in_flight) < 3'd4;
 
+    integer entry;
+
     always @(posedge clk) begin
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (live_hit & buffer[entry][65]) begin
+                buffer[entry][29] <= 1'b1;
+            end
+        end
         if (buffer_push) begin
-            buffer[write_pointer] <= {tag_last[2], arriving};
+            buffer[write_pointer] <= {tag_source[5:4] == 2'd0, tag_last[2], arriving};
         end
     end
 
@@ -444,7 +458,6 @@ module sigchk_pairing #(
     wire [2:0] live_out_distance;
     wire [2:0] live_out_ahead;
     wire [2:0] live_raw_ahead;
-    wire       live_hit;
 
     assign live_out_distance = pair_double ? 3'd2 : 3'd1;
     assign live_out_ahead = out_clobber_seq - pair_out_seq;
