@@ -1,0 +1,125 @@
+# Checker top, functional mode
+
+# Clocks
+# Create clk_chk on the PLL output pin, the root of the checker clock tree. The PLL's timing
+# view has no arc from REF to CLK, so clk_ref ends at the REF pin.
+create_clock -name clk_chk -period 7.692 [get_pins u_pll/CLK]
+set_clock_uncertainty -setup 0.231 [get_clocks clk_chk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_chk]
+
+create_clock -name clk_pix -period 10.0 [get_ports clk_pix]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_pix]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_pix]
+
+create_clock -name hclk -period 10.0 [get_ports hclk]
+set_clock_uncertainty -setup 0.3 [get_clocks hclk]
+set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+create_clock -name clk_ref -period 40.0 [get_ports clk_ref]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_ref]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ref]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Design rules
+set_max_fanout 8 [current_design]
+set_max_transition 1.0 [current_design]
+
+# Hold scan mode low, as in operation. The three clock multiplexers then pass clk_chk, clk_pix
+# and hclk, and the reset synchronizers and the lock term of the checker reset are in use.
+set_case_analysis 0 [get_ports scan_mode]
+# Hold scan enable low, so every flop takes its functional input and every clock gate its enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drivers and loads
+set taps [get_ports cam*]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set faults [get_ports {fault_cam[*] fault_any}]
+set resets [get_ports {rst_pix_n rst_chk_n hresetn}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $taps
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $ahb_inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk_pix hclk clk_ref clk_test}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $resets
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $scan_inputs
+set_load 0.010 $taps
+set_load 0.010 $ahb_inputs
+set_load 0.010 $ahb_outputs
+set_load 0.020 $faults
+set_load 0.010 $scan_inputs
+set_load 0.010 $scan_outputs
+
+source /opt/signoff/sdc.tcl
+
+# Taps on clk_pix
+set pixel [at_mean_arrival clk_pix]
+set_input_delay {*}$pixel -max 6.5 $taps
+set_input_delay {*}$pixel -min 0.0 $taps
+
+# AHB-Lite on hclk
+set bus [at_mean_arrival hclk]
+set_input_delay {*}$bus -max 4.5 $ahb_inputs
+set_input_delay {*}$bus -min 0.0 $ahb_inputs
+set_output_delay {*}$bus -max 4.5 $ahb_outputs
+set_output_delay {*}$bus -min 0.0 $ahb_outputs
+
+# Fault outputs on clk_chk
+set checker [at_mean_arrival clk_chk]
+set_output_delay {*}$checker -max 3.1 $faults
+set_output_delay {*}$checker -min 0.0 $faults
+
+# Resets
+set_input_delay -clock clk_pix 0.0 [get_ports rst_pix_n]
+set_input_delay -clock clk_chk 0.0 [get_ports rst_chk_n]
+set_input_delay -clock hclk 0.0 [get_ports hresetn]
+# Bound the resets to one checker period, since they are asynchronous and their release is
+# synchronized in every clock that they reach.
+set_max_delay -ignore_clock_latency 7.692 -from $resets
+# Drop their hold check, which the reset synchronizers make meaningless.
+set_false_path -hold -from $resets
+
+# Scan ports and test clock
+set test_inputs [get_ports {scan_in[*] clk_test}]
+set_input_delay -clock clk_chk 0.0 $test_inputs
+# Bound the scan inputs and clk_test like asynchronous inputs. scan_en deselects every scan
+# input pin here, scan data is timed in shift, and clk_test reaches only deselected
+# multiplexer inputs.
+set_max_delay -ignore_clock_latency 7.692 -from $test_inputs
+# Drop their hold check for the same reason.
+set_false_path -hold -from $test_inputs
+
+set_output_delay -clock clk_chk 0.0 $scan_outputs
+# Cut the scan outputs, which carry nothing that is sampled outside shift.
+set_false_path -to $scan_outputs
+
+# PLL control
+# Bound the enable and divider pins to one hclk period. The register block writes NDIV and MDIV
+# only while EN is 0, EN changes only from its hclk register and is forced to 0 in scan mode,
+# and the PLL takes them asynchronously, so no setup or hold relation to any clock exists.
+set_max_delay -ignore_clock_latency 10.0 -to [get_pins {u_pll/EN u_pll/NDIV[*] u_pll/MDIV[*]}]
+
+# PLL lock
+# Bound LOCK to one checker period. It is asynchronous and reaches only the lock synchronizer
+# in hclk, the reset synchronizers of the checker datapath and of the fault outputs, and the
+# partitions' checker reset, which each synchronize its release.
+set_max_delay -ignore_clock_latency 7.692 -from [get_pins u_pll/LOCK]
+
+# Crossings between hclk and clk_chk
+# They are the request and acknowledge toggles of the register bridge and the lock-lost flag,
+# each into a two-flop synchronizer, and the bridge's address and data words, which are held
+# until the toggle has crossed. Bound each to one checker period, the faster clock.
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks hclk] -to [get_clocks clk_chk]
+# Drop the hold check of the same crossings, which the synchronizers make meaningless.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_chk]
+
+# Bound the acknowledge and its read data back into hclk in the same way.
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_chk] -to [get_clocks hclk]
+# Drop their hold check for the same reason.
+set_false_path -hold -from [get_clocks clk_chk] -to [get_clocks hclk]

@@ -1,0 +1,152 @@
+# Checker top sign-off
+
+include = "signoff/sigchk_top.limits.toml"
+design = "designs/sigchk_top.json"
+
+[files]
+synth = "build/sigchk_top/synth.v"
+def = "build/sigchk_top/final.def"
+gds = "build/sigchk_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sigchk_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sigchk_top.shift.sdc"]
+
+# Memories of the top and of the partitions
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "pll130"
+lef = "views/pll130.lef"
+lib = { slow = "views/pll130_slow.lib", typical = "views/pll130_typ.lib", fast = "views/pll130_fast.lib" }
+model = ["views/pll130.v"]
+
+[[macro]]
+name = "sigchk_cam"
+lef = "build/sigchk_cam/sigchk_cam.lef"
+gds = "build/sigchk_cam/final.gds"
+lib = { slow = "build/sigchk_cam/sigchk_cam_slow.lib", typical = "build/sigchk_cam/sigchk_cam_typ.lib", fast = "build/sigchk_cam/sigchk_cam_fast.lib" }
+
+# Drivers of the ports that carry no budget
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "hclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "hresetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+# Drivers and loads of the budgeted ports in the modes that give them no budget
+[[timing.port]]
+name = "cam*"
+modes = ["shift"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "fault_*"
+modes = ["shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The fault output flops take an early branch of the checker clock tree, 1.4 ns ahead of the
+# balanced registers, so that their outputs meet 3.1 ns from the PLL's edge
+[[timing.offset]]
+name = ["u_fault_out.*"]
+reason = "clocked early on purpose for the fault output budget, which counts from the PLL output edge"
+
+# Register bridge between hclk and clk_chk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle", "u_regfile.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the register bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data", "u_regfile.acknowledge_data"]
+reason = "bridge words, held from before their toggle is sent until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.lock_lost"]
+reason = "sticky lock-lost flag of the hclk registers into a two-flop synchronizer for the fault outputs"
+
+# PLL lock
+[[crossing]]
+scheme = "synchroniser"
+from = ["pll_lock"]
+to = ["u_clock_reset.u_lock_bus.*"]
+reason = "asynchronous PLL lock into a two-flop synchronizer in hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["pll_lock"]
+reason = "loss of lock asserts the checker datapath reset and sets the fault outputs at once, and each release passes a reset synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_chk_n", "rst_pix_n", "hresetn"]
+reason = "asynchronous resets, released through a two-flop reset synchronizer in every clock that they reach"
+
+# Scan inputs outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en deselects every scan input pin outside shift, and the tester holds the scan inputs"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
