@@ -9,5 +9,8 @@ PNR          = laypnr -exit
 # Pictures, from a DEF, since the place-and-route tool draws none
 VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# Constraints that match nothing, from a stage's log
+CHECK_LOG    = tools/check_log.sh
+
 # Versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; openroad -version
