@@ -121,12 +121,13 @@ $(B)/placed.odb: $(B)/place.hash
 $(B)/placed.def: $(B)/placed.odb
 
 # Hold the placed design to the floorplan and scan targets
-$(B)/check.hash: $(B)/placed.odb $(SETTINGS) flow/check_floorplan.tcl FORCE
+$(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl FORCE
 	$(call stamp)
 
 $(B)/check.ok: $(B)/check.hash
 	$(call run_stage,check,$(PNR) flow/check_floorplan.tcl)
-	@grep -E "^(FAIL|PASS)" $(B)/check.log
+	@grep -E "^(FAIL|PASS|pending)" $(B)/check.log
+	@$(CHECK_LOG) $(B)/check.log
 	@touch $@
 
 # Partition abstract: LEF and one timing view per corner, each in a session of its own
