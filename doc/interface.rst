@@ -178,7 +178,11 @@ least one line and at most 48 lines after the raw ``sof`` of the same frame. Aft
 ``h`` lines that is shorter than 64, at least ``50 - h`` lines of vertical blanking must follow
 before the next raw start of frame.
 
-A stream that breaks a rule raises ``sts_format`` once for that frame. Its tracker then discards
+A stream that breaks a rule raises ``sts_format`` once for that frame. A ``sof`` that arrives
+while a frame is incomplete is a fault of the old frame and starts the new one. The output lag is
+judged at the output ``sof``, when the raw frame must have completed 1 to 48 lines. Beats outside
+a frame are ignored, and a frame that starts while ``cfg_enable`` is 0 is ignored entirely
+(its frame number still counts). Its tracker then discards
 beats until the next ``sof``, and no further pair of that frame is sent. Output lines that do not
 match the raw frame's width or height count as the same fault.
 
@@ -303,8 +307,10 @@ Frame numbers count the ``sof`` taken by each tracker since its reset, from 0, m
 After either reset the output tracker is armed only when the raw tracker takes a ``sof``, and its
 first output frame then takes that raw frame's number.
 
-Output records are kept for two tile rows at once (row ``r`` in words ``256 * (r mod 2)`` onward)
-whenever ``2 * tiles * RECORD`` fits in 512 words, which holds for every width at
+Raw tile rows alternate between ``u_raw_mem0`` and ``u_raw_mem1``, and output tile rows between
+the two halves of ``u_out_mem`` (words 0 and 256 onward), on a count of tile rows that runs on
+across frames, so that a frame's first row never reuses the memory of the previous frame's last
+row. Output records are kept for two tile rows at once in this way whenever ``2 * tiles * RECORD`` fits in 512 words, which holds for every width at
 ``BINS = 16``. A pair can therefore wait for up to one tile row. If the raw record of row ``r``
 is about to be overwritten by row ``r + 2``, or the output record by row ``r + 2``, before the pair
 has been sent, the partition raises ``sts_overrun`` and sends the pair with the overrun bit set.
