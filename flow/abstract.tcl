@@ -21,5 +21,17 @@ estimate_parasitics -placement
 set corner $::env(CORNER)
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/$level.lef
+
+    # Drop the TopMetal1 blockage, since that layer holds only the supply pins, which the top
+    # reaches from TopMetal2, and the top may route between them
+    set in [open $results/$level.lef]
+    set text [read $in]
+    close $in
+    set split [string first "\n  OBS" $text]
+    set obstructions [string range $text $split end]
+    regsub {\n\s*LAYER TopMetal1 ;(\n\s*RECT[^\n]*)+} $obstructions "" obstructions
+    set out [open $results/$level.lef w]
+    puts -nonewline $out "[string range $text 0 [expr {$split - 1}]]$obstructions"
+    close $out
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
