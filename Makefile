@@ -42,7 +42,7 @@ sigchk_cam_BLACKBOXES :=
 sigchk_cam_BLOCK_LEFS :=
 sigchk_cam_BLOCK_LIBS :=
 
-# Checker top, with the partition and the PLL as blocks
+# Checker top, with the partition and the PLL as blocks, which synthesis takes from their views
 sigchk_top_RTL        := $(sort $(wildcard $(SRC)/rtl/lib/*.v $(SRC)/rtl/cam/*.v $(SRC)/rtl/top/*.v))
 sigchk_top_SRAMS      := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 sigchk_top_BLACKBOXES := sigchk_cam
@@ -81,13 +81,13 @@ define run_stage
 endef
 
 # Synthesis
-$(B)/synth.hash: $($(LEVEL)_RTL) $(CELL_LIB) $(SRAM_LIBS) $(filter-out build/sigchk_cam/%,$($(LEVEL)_BLOCK_LIBS)) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+$(B)/synth.hash: $($(LEVEL)_RTL) $(CELL_LIB) $(SRAM_LIBS) $($(LEVEL)_BLOCK_LIBS) $(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call stamp,$(DONT_USE_CELLS) $($(LEVEL)_BLACKBOXES))
 
 $(B)/synth.v: $(B)/synth.hash
 	$(call run_stage,synth,RTL_FILES="$($(LEVEL)_RTL)" BLACKBOXES="$($(LEVEL)_BLACKBOXES)" \
-		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $(filter-out build/sigchk_cam/%,$($(LEVEL)_BLOCK_LIBS))" \
-		LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $(filter-out build/sigchk_cam/%,$($(LEVEL)_BLOCK_LEFS))" \
+		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $($(LEVEL)_BLOCK_LIBS)" \
+		LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS) $($(LEVEL)_BLOCK_LEFS)" \
 		SDC_READ_DIR=/opt/signoff $(SYNTH))
 	@cat $(B)/synth_summary.rpt
 
@@ -104,7 +104,7 @@ $(B)/scan.hash: $(B)/floorplan.odb $(SETTINGS) flow/scan_swap.tcl FORCE
 $(B)/scan.odb: $(B)/scan.hash
 	$(call run_stage,scan,$(PNR) flow/scan_swap.tcl)
 
-$(B)/power.hash: $(B)/scan.odb $(SETTINGS) flow/power.tcl flow/power_$(LEVEL).tcl FORCE
+$(B)/power.hash: $(B)/scan.odb $(SETTINGS) flow/power.tcl $(wildcard flow/power_$(LEVEL)*.tcl) FORCE
 	$(call stamp)
 
 $(B)/power.odb: $(B)/power.hash

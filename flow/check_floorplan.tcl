@@ -196,8 +196,6 @@ proc cells_in {box} {
     return $found
 }
 
-source flow/check_floorplan_$level.tcl
-
 # Supplies: every supply pin on its net, and each core net joined in one piece
 set loose {}
 foreach inst [$block getInsts] {
@@ -220,7 +218,7 @@ set text [string trim [read $in]]
 close $in
 check constraints [expr {$text eq ""}] "no endpoint is unconstrained[expr {$text ne "" ? ": $text" : ""}]"
 
-# Scan chains, traced from each scan input through buffers and inverters
+# Scan chains, traced from each scan input through buffers, inverters and delay cells
 proc scan_successor {net} {
     set found {}
     set seen {}
@@ -248,7 +246,7 @@ proc scan_successor {net} {
                 lappend found $inst
             } elseif {[$iterm getMTerm] ne "NULL" && [[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
                 lappend found "block [$inst getName]/$pin"
-            } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]
@@ -282,7 +280,7 @@ dict for {clock count} [dict get $target chains] {
         while {1} {
             set next [scan_successor $net]
             if {[llength $next] != 1} {
-                set end "a fork or break after [llength $chained] flops: $next"
+                set end "a fork or break after $length flops, at $last: $next"
                 break
             }
             set next [lindex $next 0]
@@ -317,6 +315,8 @@ foreach inst [$block getInsts] {
     }
 }
 check scan_chains [expr {$unchained == 0}] "every scan flop is on a chain ($unchained left out)"
+
+source flow/check_floorplan_$level.tcl
 
 if {$failures > 0} {
     puts "FAIL: $failures checks of $level failed"

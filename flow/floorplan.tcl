@@ -13,6 +13,7 @@ foreach {layer x_pitch y_pitch x_offset y_offset} $TRACKS {
 }
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 
 # Place a list of ports along one edge, in order, between two coordinates
 proc place_pin_row {patterns edge from to {pitch 0}} {

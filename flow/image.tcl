@@ -5,4 +5,4 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(RESULTS_DIR)/placed.def
 
-save_image -width 600 $::env(IMAGE_FILE)
+save_image -width 480 $::env(IMAGE_FILE)

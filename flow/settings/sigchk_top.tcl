@@ -1,0 +1,65 @@
+# Checker top settings
+
+# Floorplan: the outline, which is fixed at RTL freeze
+set DIE_AREA  {0 0 3720 1860}
+set CORE_AREA {0.96 3.78 3719.04 1855.98}
+
+# Partitions abreast under the north margin, from the west
+set PARTITIONS {u_cam0 u_cam1 u_cam2 u_cam3}
+set PARTITION_X0 20.0
+set PARTITION_CHANNEL 30.0
+set NORTH_MARGIN 25.0
+
+# Tone curve memories on the south edge, centred under their partitions, pins north, but moved
+# west of the east memories where those need the room
+set LUT_MEMORIES {u_lut_mem0 u_cam0 u_lut_mem1 u_cam1 u_lut_mem2 u_cam2 u_lut_mem3 u_cam3}
+set LUT_ORIENTATION MX
+
+# Tolerance and log memories on the south edge at the east end, pins north
+set EAST_MEMORIES {u_tol_mem u_log_mem}
+set EAST_MARGIN 40.0
+set MEMORY_GAP 30.0
+set MEMORY_HALO 5.0
+
+# PLL in the south-west corner of the core, with its keep-out on the free sides
+set PLL u_pll
+set PLL_KEEPOUT 15.0
+set PLL_PIN_GAP 1.0
+
+# Pins: taps of camera N over partition N's tap pins, the pixel clock in the middle of the north edge
+set PINS_NORTH_MIDDLE {clk_pix rst_pix_n}
+set PINS_NORTH_PITCH 4.8
+
+# AHB-Lite, faults and their clocks and resets on the east edge, beside the south strip
+set PINS_EAST {
+    hclk hresetn rst_chk_n fault_any fault_cam[*]
+    ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_haddr[*]
+    ahb_hwdata[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp
+}
+set PINS_EAST_SPAN {20.0 380.0}
+
+# Reference clock beside the PLL, the scan ports of each partition under its column, the rest east
+set PINS_SOUTH_PLL {clk_ref}
+set PINS_SOUTH_TEST {clk_test scan_mode scan_en}
+set SCAN_PARTITION_CHAINS 4
+
+set MIN_ROUTING_LAYER Metal1
+set MAX_ROUTING_LAYER TopMetal1
+
+# Power grid: rails and TopMetal1 in the south strip, TopMetal2 over the whole die
+set PDN_RAIL_WIDTH 0.44
+set PDN_TOP1_STRIPES {width 3.0 pitch 50.4 offset 12.0}
+set PDN_TOP2_STRIPES {width 5.0 pitch 40.0 offset 10.0}
+set PDN_MACRO_STRIPES {width 2.0 pitch 15.12 offset 4.0}
+set PDN_PLL_STRAP_WIDTH 30.0
+
+# Scan chains in order: clock, number of chains, after the partitions' pass-through chains
+set SCAN_CHAINS {
+    hclk    1
+    clk_chk 5
+}
+set SCAN_FIRST_CHAIN 16
+
+# Placement
+set PLACE_DENSITY 0.80
+set PLACE_REPAIR_TIMING 1
