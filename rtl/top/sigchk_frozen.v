@@ -41,8 +41,11 @@ module sigchk_frozen (
     reg         bad;
     reg         previous_valid;
 
-    wire [31:0] raw_next = crc_fold(pair_first ? 32'hFFFF_FFFF : raw_running, crc_value);
-    wire [31:0] out_next = crc_fold(pair_first ? 32'hFFFF_FFFF : out_running, crc_value);
+    // The raw and the output CRC words come in different cycles, so one fold serves both
+    wire [31:0] fold_state = pair_first ? 32'hFFFF_FFFF : (crc_raw_valid ? raw_running : out_running);
+    wire [31:0] folded = crc_fold(fold_state, crc_value);
+    wire [31:0] raw_next = folded;
+    wire [31:0] out_next = folded;
 
     // A frame is judged only if it began with its first tile and every pair was valid
     wire frame_bad = pair_first ? ~pair_judged : (bad | ~pair_judged | ~open);

@@ -3,6 +3,7 @@
 module sigchk_link_rx (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        rec_valid,
     input  wire        rec_last,
@@ -27,14 +28,30 @@ module sigchk_link_rx (
 
     // The predictor counts the words of a pair, so rec_last is not stored
 
-    // Write the link word straight into the entry, so the link flops see one mux
-    always @(posedge clk) begin
-        if (push & ~write_pointer) begin
-            entry0 <= rec_data;
-        end
-        if (push & write_pointer) begin
-            entry1 <= rec_data;
-        end
+    wire entry0_clk;
+    wire entry1_clk;
+
+    // Gate the entry clocks, so the link data reaches the entry flops with no logic ahead
+    sigchk_clock_gate u_entry0_gate (
+        .clk         (clk),
+        .enable      (push & ~write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry0_clk)
+    );
+
+    sigchk_clock_gate u_entry1_gate (
+        .clk         (clk),
+        .enable      (push & write_pointer),
+        .test_enable (scan_en),
+        .gated_clk   (entry1_clk)
+    );
+
+    always @(posedge entry0_clk) begin
+        entry0 <= rec_data;
+    end
+
+    always @(posedge entry1_clk) begin
+        entry1 <= rec_data;
     end
 
     // Keep ready registered: it stays high only while a word of this cycle still fits

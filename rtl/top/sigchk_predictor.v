@@ -163,9 +163,9 @@ module sigchk_predictor #(
     reg  [L-1:0] lut_bin;
     reg  [1:0]  lut_color;
     reg  [23:0] gain_accumulator;
-    reg  [2:0]  hist_done;
-    reg  [2:0]  p_ready;
-    reg  [2:0]  m_ready;
+    reg  [3:0]  hist_done;
+    reg  [3:0]  p_ready;
+    reg  [3:0]  m_ready;
 
     wire lut_allowed = (front_word != 4'd0) | (front_color == 2'd0) | hist_done[front_color - 2'd1];
     wire shift_load = (front == F_RAW) & word_valid & (shift_count[2:1] == 2'd0) & lut_allowed;
@@ -221,8 +221,13 @@ module sigchk_predictor #(
     wire [3*NW-1:0] raw_totals;
     wire [3*NW-1:0] out_totals;
 
+    // One adder per total, written into the register of the current color
+    wire [NW-1:0] raw_total_current = (lut_color == 2'd0) ? raw_totals[NW-1:0] : ((lut_color == 2'd1) ? raw_totals[2*NW-1:NW] : raw_totals[3*NW-1:2*NW]);
+    wire [NW-1:0] out_total_current = (front_color == 2'd0) ? out_totals[NW-1:0] : ((front_color == 2'd1) ? out_totals[2*NW-1:NW] : out_totals[3*NW-1:2*NW]);
+    wire [NW-1:0] raw_total_next = ((lut_bin == {L{1'b0}}) ? {NW{1'b0}} : raw_total_current) + {{(NW - 16){1'b0}}, lut_count};
     wire [17:0] out_word_total = {2'd0, word_data[15:0]} + {2'd0, word_data[31:16]} + {2'd0, word_data[47:32]} + {2'd0, word_data[63:48]};
     wire        out_take = (front == F_OUT) & word_valid;
+    wire [NW-1:0] out_total_next = ((front_word == 4'd0) ? {NW{1'b0}} : out_total_current) + {{(NW - 18){1'b0}}, out_word_total};
 
     genvar color_index;
     generate
@@ -247,11 +252,11 @@ module sigchk_predictor #(
             );
 
             always @(posedge raw_gate) begin
-                raw_total <= ((lut_bin == {L{1'b0}}) ? {NW{1'b0}} : raw_total) + {{(NW - 16){1'b0}}, lut_count};
+                raw_total <= raw_total_next;
             end
 
             always @(posedge out_gate) begin
-                out_total <= ((front_word == 4'd0) ? {NW{1'b0}} : out_total) + {{(NW - 18){1'b0}}, out_word_total};
+                out_total <= out_total_next;
             end
 
             assign raw_totals[NW * color_index +: NW] = raw_total;
@@ -363,7 +368,10 @@ module sigchk_predictor #(
     wire [NW*BINS-1:0] predicted;
     reg  [BINS-1:0] predicted_valid;
 
-    wire [NW-1:0] predicted_old = predicted_valid[predicted_bin] ? predicted[NW * predicted_bin +: NW] : {NW{1'b0}};
+    // One read port serves the update and the check, which never meet
+    wire [L-1:0]  predicted_index = s2_valid ? predicted_bin : seq_bin;
+    wire [NW-1:0] predicted_read = predicted_valid[predicted_index] ? predicted[NW * predicted_index +: NW] : {NW{1'b0}};
+    wire [NW-1:0] predicted_old = predicted_read;
     wire [NW-1:0] predicted_new = predicted_old + {{(NW - 16){1'b0}}, s2_count};
 
     genvar bin_index;
@@ -501,8 +509,8 @@ module sigchk_predictor #(
     wire [3*PSW-1:0] predicted_sum;
     wire [3*PQW-1:0] predicted_square;
 
-    wire [PSW-1:0] sum_selected = predicted_sum[PSW * seq_color +: PSW];
-    wire [PQW-1:0] square_selected = predicted_square[PQW * seq_color +: PQW];
+    wire [PSW-1:0] sum_selected = (seq_color == 2'd0) ? predicted_sum[PSW-1:0] : ((seq_color == 2'd1) ? predicted_sum[2*PSW-1:PSW] : predicted_sum[3*PSW-1:2*PSW]);
+    wire [PQW-1:0] square_selected = (seq_color == 2'd0) ? predicted_square[PQW-1:0] : ((seq_color == 2'd1) ? predicted_square[2*PQW-1:PQW] : predicted_square[3*PQW-1:2*PQW]);
 
     wire emitted_sum_before = (seq_color == 2'd0) | (emit_color > seq_color - 2'd1) | ((emit_color == seq_color - 2'd1) & (emit_step > 2'd1));
     wire emitted_square_before = (seq_color == 2'd0) | (emit_color > seq_color - 2'd1);
@@ -529,7 +537,7 @@ module sigchk_predictor #(
     reg           issue_b_raw;
 
     wire [15:0]   measured_selected = measured[16 * seq_bin +: 16];
-    wire [NW-1:0] predicted_selected = predicted_valid[seq_bin] ? predicted[NW * seq_bin +: NW] : {NW{1'b0}};
+    wire [NW-1:0] predicted_selected = predicted_read;
 
     // Widen through one spare bit, because some of these differences are zero at some BINS
     wire [CW:0]    predicted_wide = {{(CW - NW + 1){1'b0}}, predicted_selected};
@@ -589,13 +597,13 @@ module sigchk_predictor #(
             seq_color <= 2'd0;
             seq_bin <= {L{1'b0}};
             seq_step <= 3'd0;
-            hist_done <= 3'd0;
+            hist_done <= 4'd0;
         end else begin
             if (header_take) begin
                 seq_color <= 2'd0;
                 seq_bin <= {L{1'b0}};
                 seq_step <= 3'd0;
-                hist_done <= 3'd0;
+                hist_done <= 4'd0;
                 if (enable & ~header_overrun & ~header_mismatch) begin
                     seq_state <= Q_HIST;
                 end
@@ -643,8 +651,8 @@ module sigchk_predictor #(
     reg  [CW-1:0]  op_b;
     reg  [NMW-1:0] op_b_scale;
 
-    wire [NW-1:0]  raw_selected = raw_totals[NW * seq_color +: NW];
-    wire [NW-1:0]  out_selected = out_totals[NW * seq_color +: NW];
+    wire [NW-1:0]  raw_selected = (seq_color == 2'd0) ? raw_totals[NW-1:0] : ((seq_color == 2'd1) ? raw_totals[2*NW-1:NW] : raw_totals[3*NW-1:2*NW]);
+    wire [NW-1:0]  out_selected = (seq_color == 2'd0) ? out_totals[NW-1:0] : ((seq_color == 2'd1) ? out_totals[2*NW-1:NW] : out_totals[3*NW-1:2*NW]);
     wire [NMW:0]   raw_scale = {{(NMW - NW + 1){1'b0}}, raw_selected};
     wire [NMW:0]   out_scale = {{(NMW - NW + 1){1'b0}}, out_selected};
     wire [NMW:0]   square_scale = {{(NMW - 20 + 1){1'b0}}, curve_square};
@@ -710,7 +718,12 @@ module sigchk_predictor #(
         end
     end
 
-    // Accumulate the predicted sum and sum of squares
+    // Accumulate the predicted sum and sum of squares, one adder each for the three colors
+    wire [PSW-1:0] sum_current = (mul_color == 2'd0) ? predicted_sum[PSW-1:0] : ((mul_color == 2'd1) ? predicted_sum[2*PSW-1:PSW] : predicted_sum[3*PSW-1:2*PSW]);
+    wire [PQW-1:0] square_current = (mul_color == 2'd0) ? predicted_square[PQW-1:0] : ((mul_color == 2'd1) ? predicted_square[2*PQW-1:PQW] : predicted_square[3*PQW-1:2*PQW]);
+    wire [PSW-1:0] sum_next = (mul_first ? {PSW{1'b0}} : sum_current) + {{(PSW - 26){1'b0}}, product_a[25:0]};
+    wire [PQW-1:0] square_next = (mul_first ? {PQW{1'b0}} : square_current) + {{(PQW - 36){1'b0}}, product_b[35:0]};
+
     generate
         for (color_index = 0; color_index < 3; color_index = color_index + 1) begin : g_sums
             wire sum_gate;
@@ -725,8 +738,8 @@ module sigchk_predictor #(
             );
 
             always @(posedge sum_gate) begin
-                sum_value <= (mul_first ? {PSW{1'b0}} : sum_value) + {{(PSW - 26){1'b0}}, product_a[25:0]};
-                square_value <= (mul_first ? {PQW{1'b0}} : square_value) + {{(PQW - 36){1'b0}}, product_b[35:0]};
+                sum_value <= sum_next;
+                square_value <= square_next;
             end
 
             assign predicted_sum[PSW * color_index +: PSW] = sum_value;
@@ -777,16 +790,16 @@ module sigchk_predictor #(
     reg  [PBW-1:0] hist_largest;
     reg  [L-1:0]   hist_largest_bin;
     reg  [TW-1:0]  tolerance;
-    reg  [2:0]     hist_fail;
+    reg  [3:0]     hist_fail;
     reg  [31:0]    hist_difference [0:2];
     reg  [L-1:0]   hist_bin [0:2];
-    reg  [2:0]     hist_known;
+    reg  [3:0]     hist_known;
     reg            sum_fail;
     reg  [31:0]    sum_difference;
-    reg  [2:0]     sum_known;
+    reg  [3:0]     sum_known;
     reg            square_fail;
     reg  [31:0]    square_difference;
-    reg  [2:0]     square_known;
+    reg  [3:0]     square_known;
 
     wire result_hist = comb_valid & (comb_kind == K_HIST);
     wire result_tbin = comb_valid & (comb_kind == K_TBIN);
@@ -809,25 +822,25 @@ module sigchk_predictor #(
             hist_largest <= {PBW{1'b0}};
             hist_largest_bin <= {L{1'b0}};
             tolerance <= {TW{1'b0}};
-            hist_fail <= 3'd0;
+            hist_fail <= 4'd0;
             hist_difference[0] <= 32'd0;
             hist_difference[1] <= 32'd0;
             hist_difference[2] <= 32'd0;
             hist_bin[0] <= {L{1'b0}};
             hist_bin[1] <= {L{1'b0}};
             hist_bin[2] <= {L{1'b0}};
-            hist_known <= 3'd0;
+            hist_known <= 4'd0;
             sum_fail <= 1'b0;
             sum_difference <= 32'd0;
-            sum_known <= 3'd0;
+            sum_known <= 4'd0;
             square_fail <= 1'b0;
             square_difference <= 32'd0;
-            square_known <= 3'd0;
+            square_known <= 4'd0;
         end else begin
             if (header_take) begin
-                hist_known <= 3'd0;
-                sum_known <= 3'd0;
-                square_known <= 3'd0;
+                hist_known <= 4'd0;
+                sum_known <= 4'd0;
+                square_known <= 4'd0;
             end
             // Keep the first of equal differences, so the lowest bin wins a tie
             if (result_hist & hist_larger) begin
@@ -883,6 +896,9 @@ module sigchk_predictor #(
         endcase
     end
 
+    wire [L-1:0] emit_hist_bin = (emit_color == 2'd0) ? hist_bin[0] : ((emit_color == 2'd1) ? hist_bin[1] : hist_bin[2]);
+    wire [31:0]  emit_hist_difference = (emit_color == 2'd0) ? hist_difference[0] : ((emit_color == 2'd1) ? hist_difference[1] : hist_difference[2]);
+
     wire emit_go = emit_active & emit_known & (~emit_fail | entry_free);
     wire emit_load = emit_go & emit_fail;
     wire header_load = ~emit_active & (pending_format | pending_overrun) & entry_free;
@@ -922,8 +938,8 @@ module sigchk_predictor #(
                 case (emit_step)
                     2'd0: begin
                         entry_kind <= 3'd0;
-                        entry_bin <= {{(8 - L){1'b0}}, hist_bin[emit_color]};
-                        entry_diff <= hist_difference[emit_color];
+                        entry_bin <= {{(8 - L){1'b0}}, emit_hist_bin};
+                        entry_diff <= emit_hist_difference;
                     end
                     2'd1: begin
                         entry_kind <= 3'd1;
@@ -987,8 +1003,8 @@ module sigchk_predictor #(
             previous_valid <= 1'b0;
             pending_format <= 1'b0;
             pending_overrun <= 1'b0;
-            p_ready <= 3'd0;
-            m_ready <= 3'd0;
+            p_ready <= 4'd0;
+            m_ready <= 4'd0;
         end else begin
             if (header_load) begin
                 if (pending_format) begin
@@ -1013,8 +1029,8 @@ module sigchk_predictor #(
                         previous_valid <= 1'b1;
                         pending_format <= format_event;
                         pending_overrun <= overrun_event;
-                        p_ready <= 3'd0;
-                        m_ready <= 3'd0;
+                        p_ready <= 4'd0;
+                        m_ready <= 4'd0;
                         front_color <= 2'd0;
                         front_word <= 4'd0;
                         drain_count <= 6'd1;

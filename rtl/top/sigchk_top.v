@@ -417,6 +417,7 @@ module sigchk_top #(
             sigchk_link_rx u_link_rx (
                 .clk        (clk_chk),
                 .rst_n      (rst_datapath_n),
+                .scan_en    (scan_en),
                 .rec_valid  (rec_valid[n]),
                 .rec_last   (rec_last[n]),
                 .rec_data   (rec_data[64 * n +: 64]),
