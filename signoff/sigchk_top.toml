@@ -3,6 +3,10 @@
 include = "signoff/sigchk_top.limits.toml"
 design = "designs/sigchk_top.json"
 
+# Folder of the partition's views; an early run may point it at views of a placed partition
+[vars]
+partition = "build/sigchk_cam"
+
 [files]
 synth = "build/sigchk_top/synth.v"
 def = "build/sigchk_top/final.def"
@@ -37,9 +41,9 @@ model = ["views/pll130.v"]
 
 [[macro]]
 name = "sigchk_cam"
-lef = "build/sigchk_cam/sigchk_cam.lef"
-gds = "build/sigchk_cam/final.gds"
-lib = { slow = "build/sigchk_cam/sigchk_cam_slow.lib", typical = "build/sigchk_cam/sigchk_cam_typ.lib", fast = "build/sigchk_cam/sigchk_cam_fast.lib" }
+lef = "$partition/sigchk_cam.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/sigchk_cam_slow.lib", typical = "$partition/sigchk_cam_typ.lib", fast = "$partition/sigchk_cam_fast.lib" }
 
 # Drivers of the ports that carry no budget
 [[timing.port]]
@@ -119,22 +123,29 @@ scheme = "synchroniser"
 from = ["u_ahb.lock_lost"]
 reason = "sticky lock-lost flag of the hclk registers into a two-flop synchronizer for the fault outputs"
 
+# Resets into the partitions
+[[crossing]]
+scheme = "other"
+from = ["u_pll.LOCK", "rst_chk_n", "rst_pix_n"]
+to = ["u_cam*.rst_chk_n", "u_cam*.rst_pix_n"]
+reason = "each partition releases its resets through its own reset synchronizers, which its own sign-off checks"
+
 # PLL lock
 [[crossing]]
 scheme = "synchroniser"
-from = ["pll_lock"]
-to = ["u_clock_reset.u_lock_bus.*"]
+from = ["u_pll.LOCK"]
+to = ["u_clock_reset.u_lock_bus.stage1"]
 reason = "asynchronous PLL lock into a two-flop synchronizer in hclk"
 
 [[crossing]]
 scheme = "reset"
-from = ["pll_lock"]
-reason = "loss of lock asserts the checker datapath reset and sets the fault outputs at once, and each release passes a reset synchronizer"
+from = ["u_pll.LOCK"]
+reason = "loss of lock asserts the checker datapath reset, the partitions' checker reset and the set of the fault outputs at once, and each release passes a reset synchronizer"
 
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_chk_n", "rst_pix_n", "hresetn"]
+from = ["rst_chk_n", "hresetn"]
 reason = "asynchronous resets, released through a two-flop reset synchronizer in every clock that they reach"
 
 # Scan inputs outside shift
@@ -143,6 +154,13 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_en deselects every scan input pin outside shift, and the tester holds the scan inputs"
+
+# Inputs while shifting
+[[crossing]]
+scheme = "other"
+from = ["rst_chk_n", "rst_pix_n", "hresetn", "cam*", "ahb_*"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers and the tester holds the resets inactive while shifting, and scan_en keeps every flop from capturing the functional inputs"
 
 # Scan
 [[inserted]]
