@@ -1,0 +1,7 @@
+run,date,commit,level,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2),utilization (%)
+cam-place-1,2026-12-22,b885656,sigchk_cam,placed,-1.650,-57.96,,0.0996,,538908,65.5
+cam-place-2,2026-12-22,b885656,sigchk_cam,placed,-7.500,-389.51,,0.0980,,547571,66.6
+cam-place-3,2026-12-22,e01a284,sigchk_cam,placed,-0.690,-15.50,,,,540011,65.7
+cam-place-4,2026-12-22,14916a7,sigchk_cam,placed,0.220,0.00,,,,541413,65.8
+cam-place-5,2026-12-22,910809a,sigchk_cam,placed,0.300,0.00,-0.670,0.0995,,547689,66.6
+top-place-1,2026-12-22,910809a,sigchk_top,placed,-5.970,-5472.55,-0.180,0.0986,,1228692,93.8
