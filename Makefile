@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: snapshot script all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
+.PHONY: versions snapshot script all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -181,6 +181,10 @@ snapshot:
 
 clean-level:
 	rm -rf $(B)
+
+# Versions of the tools
+versions:
+	@$(TOOL_VERSIONS)
 
 # Run one script of your own in the set-up of a level, such as a report on a saved stage
 script:

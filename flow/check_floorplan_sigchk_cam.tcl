@@ -41,4 +41,4 @@ foreach box [list $raw_mem0 $raw_mem1 $out_mem] {
 check column [expr {[llength $intruders] == 0}] "halo east of the stack holds no cell ([llength $intruders])"
 
 # Scan chains of the settings
-check scan_chains [expr {[list {*}$SCAN_CHAINS] eq [list {*}[dict get $target chains]]}] "settings give the scan chains $SCAN_CHAINS (target [dict get $target chains])"
+check scan_chains [expr {[list {*}$SCAN_CHAINS] eq [list {*}[dict get $target chains]]}] "settings give the scan chains [list {*}$SCAN_CHAINS] (target [dict get $target chains])"

@@ -77,4 +77,4 @@ for {set chain 0} {$chain < [dict get $target chain_first]} {incr chain} {
     set port [expr {$chain % 4}]
     check scan_chains [expr {$found eq [list "block u_cam$partition/scan_in\[$port\]"]}] "scan_in\[$chain\] reaches $found"
 }
-check scan_chains [expr {[list {*}$SCAN_CHAINS] eq [list {*}[dict get $target chains]]}] "settings give the top's scan chains $SCAN_CHAINS"
+check scan_chains [expr {[list {*}$SCAN_CHAINS] eq [list {*}[dict get $target chains]]}] "settings give the top's scan chains [list {*}$SCAN_CHAINS]"

@@ -31,31 +31,36 @@ proc write_summary {file} {
     puts $out [format "cells_without_buffers %d" [expr {$cells - $buffers}]]
     puts $out [format "cell_area_um2 %.0f" [expr {$cell_area / $units / $units}]]
     puts $out [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        set worst inf
-        set total 0.0
-        set failing 0
-        set paths [report_checks_slacks $name]
-        foreach slack $paths {
-            if {$slack < $worst} {
-                set worst $slack
+    foreach check {setup hold} delay {max min} {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            set worst inf
+            set total 0.0
+            set failing 0
+            foreach slack [report_checks_slacks $name $delay] {
+                if {$slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
             }
-            if {$slack < 0} {
-                set total [expr {$total + $slack}]
-                incr failing
+            if {$worst eq "inf"} {
+                puts $out [format "%s %s no paths" $check $name]
+            } else {
+                puts $out [format "%s %s worst %.3f tns %.3f failing %d" $check $name $worst $total $failing]
             }
         }
-        puts $out [format "setup %s worst %.3f tns %.3f failing %d" $name $worst $total $failing]
     }
     close $out
     puts [exec cat $file]
 }
 
-# Return the setup slack of every endpoint of one clock's path group
-proc report_checks_slacks {group} {
+# Return the slack of every endpoint of one clock's path group, late (max) or early (min)
+proc report_checks_slacks {group delay} {
     set file [file join $::results report_slacks.tmp]
-    report_checks -path_delay max -path_group $group -group_path_count 1000000 -format end > $file
+    report_checks -path_delay $delay -path_group $group -group_path_count 1000000 -format end > $file
     set slacks {}
     set in [open $file]
     foreach line [split [read $in] "\n"] {
