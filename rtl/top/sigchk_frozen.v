@@ -17,7 +17,7 @@ module sigchk_frozen (
     output reg  [31:0] raw_signature,
     output reg  [31:0] out_signature,
     output reg  [7:0]  frozen_run,
-    output wire        frozen_event
+    output reg         frozen_event
 );
 
     // Fold one 32-bit value into a CRC-32, most significant bit first
@@ -55,7 +55,7 @@ module sigchk_frozen (
     wire frozen = compared & (out_next == out_signature) & (raw_running != raw_signature);
     wire [7:0] run_next = frozen ? ((frozen_run == 8'hFF) ? 8'hFF : frozen_run + 8'd1) : 8'd0;
 
-    assign frozen_event = closing & frozen & (frozen_limit != 8'd0) & (run_next >= frozen_limit);
+    wire frozen_reached = closing & frozen & (frozen_limit != 8'd0) & (run_next >= frozen_limit);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -65,7 +65,9 @@ module sigchk_frozen (
             bad <= 1'b0;
             previous_valid <= 1'b0;
             frozen_run <= 8'd0;
+            frozen_event <= 1'b0;
         end else begin
+            frozen_event <= frozen_reached;
             if (crc_raw_valid) begin
                 raw_running <= raw_next;
             end
