@@ -82,4 +82,5 @@ Open
 The round trip through the drain multiplexer remains in the RTL. It meets at placement now, but
 with 0.3 ns to spare before the clock tree, and it is the first path to watch after the tree. A
 register on ``drain_word`` at the statistics engine's output would remove one crossing.
-Routing, the clock tree and extraction were not run.
+The early sign-off run on ``placed.def`` of cam-place-5 passes lock, sdc, constrained and
+exceptions (SIGNOFF PARTIAL). Routing, the clock tree and extraction were not run.

@@ -69,6 +69,10 @@ Other checks
 
 The top's five clk_chk chains hold 1,876 flops each. About 1,000 per chain needs nine. One
 endpoint is unconstrained: ``u_clock_reset.u_lock_bus.stage1`` takes the PLL's LOCK pin, which
-the SDC bounds with ``set_max_delay`` but gives no clock. The PLL keep-out holds no cell, the
+the SDC bounds with ``set_max_delay -from [get_pins u_pll/LOCK]``. OpenROAD's timer, read on
+``placed.def``, rejects that pin as a start point, since the PLL's Liberty gives LOCK no arc, and
+also lists the synchronizer's input as unconstrained. The SDC needs an input delay on LOCK, or
+the PLL view an arc to it. The PLL keep-out holds no cell, the
 blockages cover it, VDDA and VSSA reach only the PLL's pins, and every tap pin lies over its
-partition. Routing, the clock tree and the grid's IR drop were not run.
+partition. The early sign-off run on ``placed.def`` passes lock, sdc, constrained and exceptions (SIGNOFF
+PARTIAL). Routing, the clock tree and the grid's IR drop were not run.
