@@ -295,7 +295,8 @@ module sigchk_predictor #(
     reg  lut_q_valid2;
     reg  [15:0] lut_q;
 
-    wire access_conflict = (access_address[8] == bank) & busy;
+    // Hold a write into the active bank until the pair in progress is done
+    wire access_conflict = access_write & (access_address[8] == bank) & busy;
 
     assign access_grant = access_request & ~lut_issue & ~access_conflict;
     assign lut_enable = lut_issue | access_grant;
