@@ -5,3 +5,4 @@ cam-place-3,2026-12-22,e01a284,sigchk_cam,placed,-0.690,-15.50,,,,540011,65.7
 cam-place-4,2026-12-22,14916a7,sigchk_cam,placed,0.220,0.00,,,,541413,65.8
 cam-place-5,2026-12-22,910809a,sigchk_cam,placed,0.300,0.00,-0.670,0.0995,,547689,66.6
 top-place-1,2026-12-22,910809a,sigchk_top,placed,-5.970,-5472.55,-0.180,0.0986,,1228692,93.8
+top-place-2,2026-12-22,29533af,sigchk_top,placed,-0.850,-35.51,-0.430,0.0998,,1199585,91.6

@@ -54,6 +54,43 @@ decode the curve value into an output bin, add the raw count and enable one of 1
 alone already missed this path by 1.3 to 2.2 ns, so the RTL must pipeline it (register the
 output bin and its decoded enable before the add). The crowded placement adds the rest.
 
+After the shared adders
+-----------------------
+
+Run top-place-2 repeated the placement on the RTL of commit 2ec4ac5, in which each predictor
+shares its per-color adders and its predicted-bin read port. Synthesis now gives 58,330 cells
+(9,526 flops), and the placed top 73,961 cells at 91.6% of its rows. clk_chk misses by 0.85 ns at
+155 endpoints, against about 0.38 ns that would be 5% of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-1
+     - top-place-2
+   * - Cells after synthesis
+     - 66,491
+     - 58,330
+   * - Placed cells
+     - 77,245
+     - 73,961
+   * - Utilization
+     - 93.8%
+     - 91.6%
+   * - clk_chk WNS (ns)
+     - -5.97
+     - -0.85
+   * - clk_chk TNS (ns)
+     - -5,472.6
+     - -35.5
+
+The worst path now runs from ``g_camera[3].u_predictor.op_b[4]`` to
+``g_camera[3].u_predictor.product_b[38]``, a whole multiplication in one cycle, which a second
+stage in the multiplier would cure. The other failing ends are the search for the largest
+histogram difference (``hist_largest``, 40 bits), the differences ``sum_difference`` and
+``square_difference``, and ``u_log_writer.read_data``. The size is still about twice the plan's,
+so the density problem stands.
+
 Floorplan
 ---------
 
