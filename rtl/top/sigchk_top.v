@@ -127,7 +127,7 @@ module sigchk_top #(
     );
 
     // ------------------------------------------------------------------
-    // Camera partitions
+    // Camera partitions, built at their own default BINS, which this BINS must equal
 
     wire [3:0]   rec_valid;
     wire [3:0]   rec_last;
@@ -141,9 +141,7 @@ module sigchk_top #(
     wire [31:0]  sts_raw_frame;
     wire [31:0]  sts_out_frame;
 
-    sigchk_cam #(
-        .BINS (BINS)
-    ) u_cam0 (
+    sigchk_cam u_cam0 (
         .raw_valid     (cam0_raw_valid),
         .raw_sof       (cam0_raw_sof),
         .raw_eol       (cam0_raw_eol),
@@ -175,9 +173,7 @@ module sigchk_top #(
         .scan_out      (scan_out[3:0])
     );
 
-    sigchk_cam #(
-        .BINS (BINS)
-    ) u_cam1 (
+    sigchk_cam u_cam1 (
         .raw_valid     (cam1_raw_valid),
         .raw_sof       (cam1_raw_sof),
         .raw_eol       (cam1_raw_eol),
@@ -209,9 +205,7 @@ module sigchk_top #(
         .scan_out      (scan_out[7:4])
     );
 
-    sigchk_cam #(
-        .BINS (BINS)
-    ) u_cam2 (
+    sigchk_cam u_cam2 (
         .raw_valid     (cam2_raw_valid),
         .raw_sof       (cam2_raw_sof),
         .raw_eol       (cam2_raw_eol),
@@ -243,9 +237,7 @@ module sigchk_top #(
         .scan_out      (scan_out[11:8])
     );
 
-    sigchk_cam #(
-        .BINS (BINS)
-    ) u_cam3 (
+    sigchk_cam u_cam3 (
         .raw_valid     (cam3_raw_valid),
         .raw_sof       (cam3_raw_sof),
         .raw_eol       (cam3_raw_eol),
