@@ -78,12 +78,18 @@ set_output_delay {*}$checker -min 0.0 $faults
 # Resets
 set_input_delay -clock clk_pix 0.0 [get_ports rst_pix_n]
 set_input_delay -clock clk_chk 0.0 [get_ports rst_chk_n]
-set_input_delay -clock hclk 0.0 [get_ports hresetn]
-# Bound the resets to one checker period, since they are asynchronous and their release is
-# synchronized in every clock that they reach.
-set_max_delay -ignore_clock_latency 7.692 -from $resets
+set async_resets [get_ports {rst_pix_n rst_chk_n}]
+# Bound rst_pix_n and rst_chk_n to one checker period, since they are asynchronous and their
+# release is synchronized in every clock that they reach.
+set_max_delay -ignore_clock_latency 7.692 -from $async_resets
 # Drop their hold check, which the reset synchronizers make meaningless.
-set_false_path -hold -from $resets
+set_false_path -hold -from $async_resets
+
+# hresetn is released on an hclk edge, as AHB-Lite requires, and the AHB transfer state takes
+# that release directly, so it has the AHB input budget. Its path into the checker's bridge
+# reset synchronizer is bounded with the hclk crossings below.
+set_input_delay {*}$bus -max 4.5 [get_ports hresetn]
+set_input_delay {*}$bus -min 0.0 [get_ports hresetn]
 
 # Scan ports and test clock
 set test_inputs [get_ports {scan_in[*] clk_test}]

@@ -62,6 +62,12 @@ driver = "sg13g2_buf_4"
 name = "hresetn"
 driver = "sg13g2_buf_4"
 
+# hresetn is released on an hclk edge, as AHB-Lite requires, and has the AHB input budget
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
 [[timing.port]]
 name = "scan_mode"
 driver = "sg13g2_buf_4"
@@ -145,8 +151,14 @@ reason = "loss of lock asserts the checker datapath reset, the partitions' check
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_chk_n", "hresetn"]
-reason = "asynchronous resets, released through a two-flop reset synchronizer in every clock that they reach"
+from = ["rst_chk_n"]
+reason = "asynchronous reset, released through a two-flop reset synchronizer in every clock that it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_clock_reset.u_bridge_chk_reset.*"]
+reason = "the bus reset, released on an hclk edge, reaches the checker clock only through the bridge's reset synchronizer"
 
 # Scan inputs outside shift
 [[crossing]]
@@ -154,13 +166,6 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_en deselects every scan input pin outside shift, and the tester holds the scan inputs"
-
-# Inputs while shifting
-[[crossing]]
-scheme = "other"
-from = ["rst_chk_n", "rst_pix_n", "hresetn", "cam*", "ahb_*"]
-modes = ["shift"]
-reason = "scan mode bypasses the reset synchronizers and the tester holds the resets inactive while shifting, and scan_en keeps every flop from capturing the functional inputs"
 
 # Scan
 [[inserted]]
