@@ -126,8 +126,9 @@ set_max_delay -ignore_clock_latency 7.692 -from [get_pins u_pll/LOCK]
 
 # Crossings between hclk and clk_chk
 # They are the request and acknowledge toggles of the register bridge and the lock-lost flag,
-# each into a two-flop synchronizer, and the bridge's address and data words, which are held
-# until the toggle has crossed. Bound each to one checker period, the faster clock.
+# each into a two-flop synchronizer, the bridge's address and data words, which are held until
+# the toggle has crossed, and hresetn into the bridge's reset synchronizer. Bound each to one
+# checker period, the faster clock.
 set_max_delay -ignore_clock_latency 7.692 -from [get_clocks hclk] -to [get_clocks clk_chk]
 # Drop the hold check of the same crossings, which the synchronizers make meaningless.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_chk]
