@@ -6,6 +6,7 @@ module sigchk_predictor #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        rst_access_n,
     input  wire        scan_en,
 
     // Record pair words
@@ -309,8 +310,9 @@ module sigchk_predictor #(
         lut_q <= lut_read_data;
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // Keep register reads alive through a loss of lock, so a bridged read always ends
+    always @(posedge clk or negedge rst_access_n) begin
+        if (!rst_access_n) begin
             lut_q_valid1 <= 1'b0;
             lut_q_valid2 <= 1'b0;
         end else begin

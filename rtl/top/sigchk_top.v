@@ -425,6 +425,7 @@ module sigchk_top #(
             ) u_predictor (
                 .clk               (clk_chk),
                 .rst_n             (rst_datapath_n),
+                .rst_access_n      (rst_config_n),
                 .scan_en           (scan_en),
                 .word_valid        (word_valid),
                 .word_data         (word_data),
@@ -552,9 +553,10 @@ module sigchk_top #(
     wire        tol_access_grant;
     wire        tol_access_valid;
 
+    // The arbiter stays up through a loss of lock, so a bridged read always ends
     sigchk_tol_arbiter u_tol_arbiter (
         .clk               (clk_chk),
-        .rst_n             (rst_datapath_n),
+        .rst_n             (rst_config_n),
         .lookup_request    (tol_lookup_request),
         .lookup_address    (tol_lookup_address),
         .lookup_grant      (tol_lookup_grant),
