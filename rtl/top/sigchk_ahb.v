@@ -62,6 +62,7 @@ module sigchk_ahb (
     );
 
     wire checker_down = ~lock | ~rst_chk_sync_n;
+    wire registers_ready = rst_n & rst_bridge_n;
     wire handshake_idle = (acknowledge == request_toggle);
     wire bridge_free = ~aborted | handshake_idle;
 
@@ -115,7 +116,6 @@ module sigchk_ahb (
 
     // Transfer state and registered response, released with hresetn itself, so that an address
     // phase in the first cycle after reset is taken; it then waits until the registers are out of reset
-    wire registers_ready = rst_n & rst_bridge_n;
 
     always @(posedge hclk or negedge rst_port_n) begin
         if (!rst_port_n) begin

@@ -327,6 +327,11 @@ module sigchk_predictor #(
     // ------------------------------------------------------------------
     // Predicted histogram
 
+    reg  [1:0]  seq_state;
+    reg  [1:0]  seq_color;
+    reg  [L-1:0] seq_bin;
+    reg  [2:0]  seq_step;
+
     reg         s1_valid;
     reg         s1_first;
     reg         s1_last;
@@ -499,10 +504,6 @@ module sigchk_predictor #(
     // ------------------------------------------------------------------
     // Check sequence
 
-    reg  [1:0]  seq_state;
-    reg  [1:0]  seq_color;
-    reg  [L-1:0] seq_bin;
-    reg  [2:0]  seq_step;
     reg  [1:0]  emit_color;
     reg  [1:0]  emit_step;
 
