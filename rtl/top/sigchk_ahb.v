@@ -114,8 +114,8 @@ module sigchk_ahb (
         end
     end
 
-    // Transfer state and registered response, released with hresetn itself, so that an address
-    // phase in the first cycle after reset is taken; it then waits until the registers are out of reset
+    // Release the transfer state with hresetn itself, so that an address phase in the first cycle
+    // after reset is taken. Such a transfer waits until the registers are out of reset.
 
     always @(posedge hclk or negedge rst_port_n) begin
         if (!rst_port_n) begin

@@ -82,8 +82,8 @@ module sigchk_clock_reset (
         .rst_sync_n (fault_set_n)
     );
 
-    // Bus-side resets and the lock seen from the bus; the AHB transfer state takes hresetn as it
-    // comes, because the bus may start a transfer in the first cycle after hresetn rises
+    // Pass hresetn straight to the AHB transfer state, because the bus may start a transfer in the
+    // first cycle after hresetn rises
     assign rst_bus_port_n = hresetn;
 
     sigchk_reset_sync u_bus_reset (

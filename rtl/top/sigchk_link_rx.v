@@ -54,7 +54,7 @@ module sigchk_link_rx (
         entry1 <= rec_data;
     end
 
-    // Keep ready registered: it stays high only while a word of this cycle still fits
+    // Keep ready high only while a word sent in this cycle still fits
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 1'b0;

@@ -643,7 +643,7 @@ module sigchk_predictor #(
     end
 
     // ------------------------------------------------------------------
-    // Arithmetic pipeline: operands, products, combine, result
+    // Arithmetic pipeline
 
     reg            op_valid;
     reg  [3:0]     op_kind;
