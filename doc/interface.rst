@@ -5,10 +5,11 @@ The checker takes the raw and the processed tap of four ISP camera pipes, builds
 both for every 128 x 64 tile, predicts the processed statistics from the raw ones and raises a
 sticky fault when they disagree beyond the tile's tolerance. This page gives what is seen at the
 ports and registers of both levels, fully enough to write a testbench and a reference model from
-it. Sizes below are for the built value ``BINS = 16`` unless a formula is given.
+it. Sizes below are for the built value ``BINS = 8`` unless a formula is given. The plan gives the
+reason for that value.
 
 Notation: ``W = BINS / 4`` is the number of histogram words per color and stream, and
-``RECORD = 3 * W + 4`` is the number of words of one record (16 at ``BINS = 16``).
+``RECORD = 3 * W + 4`` is the number of words of one record (10 at ``BINS = 8``).
 
 Top-level ports (``sigchk_top``)
 --------------------------------
@@ -86,7 +87,7 @@ Top-level ports (``sigchk_top``)
      -
      - S
      - clk_test
-     - Scan chains, ``S = 22``
+     - Scan chains, ``S = 29``
    * - ``VDDA``, ``VSSA``
      - supply
      -
@@ -158,7 +159,7 @@ Partition ports (``sigchk_cam``)
      -
      -
      - clk_test
-     - Scan, ``P = 4``
+     - Scan, ``P = 5``
 
 The top connects ``cfg_enable`` and ``cfg_bayer`` from the camera's ``CAM_CTRL`` register and
 drives ``rst_chk_n`` of every partition from its own checker datapath reset (see Resets).
@@ -269,7 +270,7 @@ Record pair on the link
 
 The partition sends the pair of tile ``(r, t)`` once the last line of output row ``r`` has been
 added into its output record, without waiting for the rest of the row. A pair has
-``2 * RECORD + 1`` words (33 at ``BINS = 16``), in this order, with ``rec_last`` on the last:
+``2 * RECORD + 1`` words (21 at ``BINS = 8``), in this order, with ``rec_last`` on the last:
 
 #. the header word
 #. for each color ``c`` from 0 to 2: the raw words ``c * W`` to ``c * W + W - 1``, then the
@@ -310,7 +311,8 @@ first output frame then takes that raw frame's number.
 Raw tile rows alternate between ``u_raw_mem0`` and ``u_raw_mem1``, and output tile rows between
 the two halves of ``u_out_mem`` (words 0 and 256 onward), on a count of tile rows that runs on
 across frames, so that a frame's first row never reuses the memory of the previous frame's last
-row. Output records are kept for two tile rows at once in this way whenever ``2 * tiles * RECORD`` fits in 512 words, which holds for every width at
+row. Output records are kept for two tile rows at once in this way whenever
+``2 * tiles * RECORD`` fits in 512 words, which holds for every width at ``BINS = 8`` and
 ``BINS = 16``. A pair can therefore wait for up to one tile row. If the raw record of row ``r``
 is about to be overwritten by row ``r + 2``, or the output record by row ``r + 2``, before the pair
 has been sent, the partition raises ``sts_overrun`` and sends the pair with the overrun bit set.
@@ -730,11 +732,11 @@ Scan
 ----
 
 Every flop is a scan flop, and every clock gate takes ``scan_en`` as its test enable. Each chain
-holds the flops of one functional clock domain. A partition has ``P = 4`` chains (chain 0 on
-clk_pix, chains 1 to 3 on clk_chk). The top has ``S = 22`` chains: ``scan_in[4N + k]`` and
-``scan_out[4N + k]`` are chain ``k`` of partition ``N``, chain 16 is on hclk and chains 17 to 21
+holds the flops of one functional clock domain. A partition has ``P = 5`` chains (chain 0 on
+clk_pix, chains 1 to 4 on clk_chk). The top has ``S = 29`` chains: ``scan_in[5N + k]`` and
+``scan_out[5N + k]`` are chain ``k`` of partition ``N``, chain 20 is on hclk and chains 21 to 28
 are the top's clk_chk flops. In the RTL the scan outputs are driven low, and the chains are
-stitched after placement. Chain counts may change at the first synthesis.
+stitched after placement.
 
 In scan mode (``scan_mode = 1``) the PLL enable is held at 0, the lock term of the datapath reset
 is bypassed and every reset synchronizer is bypassed.

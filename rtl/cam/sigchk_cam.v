@@ -1,7 +1,7 @@
 // Camera partition
 
 module sigchk_cam #(
-    parameter BINS = 16
+    parameter BINS = 8
 ) (
     input  wire        raw_valid,
     input  wire        raw_sof,
@@ -30,12 +30,12 @@ module sigchk_cam #(
     output wire [7:0]  sts_out_frame,
     input  wire        scan_mode,
     input  wire        scan_en,
-    input  wire [3:0]  scan_in,
-    output wire [3:0]  scan_out
+    input  wire [4:0]  scan_in,
+    output wire [4:0]  scan_out
 );
 
     // Chains are stitched after placement
-    assign scan_out = 4'd0;
+    assign scan_out = 5'd0;
 
     // Synchronize the resets; either one clears both sides of the tap FIFOs
     wire tap_reset_n;

@@ -1,7 +1,7 @@
 // Output signature checker top
 
 module sigchk_top #(
-    parameter BINS = 16
+    parameter BINS = 8
 ) (
     input  wire        cam0_raw_valid,
     input  wire        cam0_raw_sof,
@@ -67,8 +67,8 @@ module sigchk_top #(
     input  wire        clk_test,
     input  wire        scan_mode,
     input  wire        scan_en,
-    input  wire [21:0] scan_in,
-    output wire [21:0] scan_out
+    input  wire [28:0] scan_in,
+    output wire [28:0] scan_out
 );
 
     // ------------------------------------------------------------------
@@ -169,8 +169,8 @@ module sigchk_top #(
         .sts_out_frame (sts_out_frame[7:0]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[3:0]),
-        .scan_out      (scan_out[3:0])
+        .scan_in       (scan_in[4:0]),
+        .scan_out      (scan_out[4:0])
     );
 
     sigchk_cam u_cam1 (
@@ -201,8 +201,8 @@ module sigchk_top #(
         .sts_out_frame (sts_out_frame[15:8]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[7:4]),
-        .scan_out      (scan_out[7:4])
+        .scan_in       (scan_in[9:5]),
+        .scan_out      (scan_out[9:5])
     );
 
     sigchk_cam u_cam2 (
@@ -233,8 +233,8 @@ module sigchk_top #(
         .sts_out_frame (sts_out_frame[23:16]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[11:8]),
-        .scan_out      (scan_out[11:8])
+        .scan_in       (scan_in[14:10]),
+        .scan_out      (scan_out[14:10])
     );
 
     sigchk_cam u_cam3 (
@@ -265,12 +265,12 @@ module sigchk_top #(
         .sts_out_frame (sts_out_frame[31:24]),
         .scan_mode     (scan_mode),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[15:12]),
-        .scan_out      (scan_out[15:12])
+        .scan_in       (scan_in[19:15]),
+        .scan_out      (scan_out[19:15])
     );
 
     // The flow stitches the top's own chains after placement
-    assign scan_out[21:16] = 6'd0;
+    assign scan_out[28:20] = 9'd0;
 
     // ------------------------------------------------------------------
     // Memories
