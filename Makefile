@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: versions snapshot script all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
+.PHONY: ci versions snapshot script all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -189,3 +189,7 @@ versions:
 # Run one script of your own in the set-up of a level, such as a report on a saved stage
 script:
 	$(PNR) $(SCRIPT)
+
+# Checks of every landing, as the README gives them
+ci:
+	scripts/ci.sh

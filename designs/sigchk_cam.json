@@ -56,7 +56,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/sigchk_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings/sigchk_cam.tcl",

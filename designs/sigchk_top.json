@@ -72,7 +72,11 @@
   "model": "tb/sigchk_model_pkg.sv",
   "macros": [
     "pll130",
-    "sigchk_cam"
+    "sigchk_cam",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Checks of every landing
+set -u
+cd "$(dirname "$0")/.."
+
+levels="sigchk_cam sigchk_top"
+passed=0
+failed=0
+failures=""
+
+# Run one step, counting it as passed or failed
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED"
+    fi
+}
+
+# Judge the sign-off verdict line of a run
+verdict() {
+    local log=$1
+    shift
+    "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    if [ "$status" -ne 0 ]; then
+        return 1
+    fi
+    tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+mkdir -p build/ci
+
+# Function checks on the sources
+for level in $levels; do
+    step "$level function" verdict build/ci/$level.function.log \
+        signoff run signoff/$level.toml --only lock,design,bench --out build/ci/$level.function
+done
+
+# Flow at full size, with the floorplan and scan check
+step "flow" make ci-flow
+
+# Constraints and taps on each placed level
+for level in $levels; do
+    if [ -f build/$level/placed.def ]; then
+        step "$level early" verdict build/ci/$level.early.log \
+            signoff run signoff/$level.toml --early build/$level/placed.def --out build/ci/$level.early
+    else
+        step "$level early" false
+    fi
+done
+
+# Last netlist of the flow against the RTL
+for level in $levels; do
+    step "$level equivalence" make equiv LEVEL=$level
+done
+
+if [ -n "$failures" ]; then
+    echo "ci: failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
