@@ -118,7 +118,7 @@ $(B)/placed.odb: $(B)/place.hash
 	$(call run_stage,place,$(PNR) flow/place.tcl)
 	@cat $(B)/place_summary.rpt
 
-$(B)/placed.def: $(B)/placed.odb
+$(B)/placed.def $(B)/placed.v: $(B)/placed.odb
 
 # Hold the placed design to the floorplan and scan targets
 $(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl FORCE

@@ -66,9 +66,9 @@ set_false_path -hold -from $resets
 # Scan ports
 # scan_en deselects the scan inputs here, but the chain ends are timed like link ports, with
 # half a checker period on their chain's clock, so that the partition's timing views carry the
-# arcs that the top needs in shift. Chain 0 is on clk_pix and chains 1 to 3 on clk_chk.
-set checker_chain_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
-set checker_chain_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+# arcs that the top needs in shift. Chain 0 is on clk_pix and chains 1 to 4 on clk_chk.
+set checker_chain_inputs [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set checker_chain_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$pixel -max 3.846 [get_ports {scan_in[0]}]
 set_input_delay {*}$pixel -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$pixel -max 3.846 [get_ports {scan_out[0]}]

@@ -101,11 +101,11 @@ set_max_delay -ignore_clock_latency 7.692 -from $test_inputs
 # Drop their hold check for the same reason.
 set_false_path -hold -from $test_inputs
 
-# Give each chain end its chain's clock: chain 0 of each partition is on clk_pix, chain 16 on
+# Give each chain end its chain's clock: chain 0 of each partition is on clk_pix, chain 20 on
 # hclk and the others on clk_chk.
-set pixel_chains [get_ports {scan_out[0] scan_out[4] scan_out[8] scan_out[12]}]
-set bus_chain [get_ports {scan_out[16]}]
-set checker_chains [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11] scan_out[13] scan_out[14] scan_out[15] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
+set pixel_chains [get_ports {scan_out[0] scan_out[5] scan_out[10] scan_out[15]}]
+set bus_chain [get_ports {scan_out[20]}]
+set checker_chains [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[21] scan_out[22] scan_out[23] scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28]}]
 set_output_delay -clock clk_pix 0.0 $pixel_chains
 set_output_delay -clock hclk 0.0 $bus_chain
 set_output_delay -clock clk_chk 0.0 $checker_chains

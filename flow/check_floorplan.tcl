@@ -21,7 +21,7 @@ set targets [dict create \
         column_min 100.0
         halo_east 8.0
         pins {north {raw_* out_* clk_pix rst_pix_n} south {*}}
-        chains {clk_pix 1 clk_chk 3}
+        chains {clk_pix 1 clk_chk 4}
         chain_first 0
         chain_length_max 1100
     } \
@@ -41,8 +41,9 @@ set targets [dict create \
             east {hclk hresetn ahb_* fault_* rst_chk_n}
             south {clk_ref clk_test scan_* VDDA VSSA}
         }
-        chains {hclk 1 clk_chk 5}
-        chain_first 16
+        partition_chains 5
+        chains {hclk 1 clk_chk 8}
+        chain_first 20
         chain_length_max 1100
     }]
 set target [dict get $targets $level]

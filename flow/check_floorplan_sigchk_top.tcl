@@ -73,8 +73,8 @@ check pins [expr {[llength $strays] == 0}] "every tap pin sits over its partitio
 # Scan chains passed through to the partitions
 for {set chain 0} {$chain < [dict get $target chain_first]} {incr chain} {
     set found [scan_successor [[$block findBTerm "scan_in\[$chain\]"] getNet]]
-    set partition [expr {$chain / 4}]
-    set port [expr {$chain % 4}]
+    set partition [expr {$chain / [dict get $target partition_chains]}]
+    set port [expr {$chain % [dict get $target partition_chains]}]
     check scan_chains [expr {$found eq [list "block u_cam$partition/scan_in\[$port\]"]}] "scan_in\[$chain\] reaches $found"
 }
 check scan_chains [expr {[list {*}$SCAN_CHAINS] eq [list {*}[dict get $target chains]]}] "settings give the top's scan chains [list {*}$SCAN_CHAINS]"

@@ -47,3 +47,4 @@ write_summary $results/place_summary.rpt
 
 write_db $results/placed.odb
 write_def $results/placed.def
+write_verilog $results/placed.v

@@ -48,7 +48,7 @@ set PDN_MACRO_STRIPES {width 2.0 pitch 15.12 offset 4.0}
 # Scan chains in order: clock, number of chains
 set SCAN_CHAINS {
     clk_pix 1
-    clk_chk 3
+    clk_chk 4
 }
 set SCAN_FIRST_CHAIN 0
 

@@ -41,7 +41,7 @@ set PINS_EAST_SPAN {20.0 380.0}
 # Reference clock beside the PLL, the scan ports of each partition under its column, the rest east
 set PINS_SOUTH_PLL {clk_ref}
 set PINS_SOUTH_TEST {clk_test scan_mode scan_en}
-set SCAN_PARTITION_CHAINS 4
+set SCAN_PARTITION_CHAINS 5
 
 set MIN_ROUTING_LAYER Metal1
 set MAX_ROUTING_LAYER TopMetal1
@@ -56,9 +56,9 @@ set PDN_PLL_STRAP_WIDTH 30.0
 # Scan chains in order: clock, number of chains, after the partitions' pass-through chains
 set SCAN_CHAINS {
     hclk    1
-    clk_chk 5
+    clk_chk 8
 }
-set SCAN_FIRST_CHAIN 16
+set SCAN_FIRST_CHAIN 20
 
 # Placement
 set PLACE_DENSITY 0.80
