@@ -28,7 +28,8 @@ foreach module $::env(BLACKBOXES) {
 read_rtl -top $level {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_READ_DIR) $::env(SDC_FILE)
 
-synthesize
+# Keep the inner stages, which guide the equivalence check and leave the netlist as it is
+synthesize -stages $results/stages
 report_results > $results/synth_results.rpt
 report_cell_usage > $results/synth_cells.rpt
 
