@@ -1,0 +1,19 @@
+// Clock gate cell for simulation
+
+module sg13g2_slgcp_1 (
+    output wire GCLK,
+    input  wire GATE,
+    input  wire CLK,
+    input  wire SCE
+);
+
+    reg enable_latched;
+
+    // Open the latch while the clock is low
+    always @(CLK or GATE or SCE)
+        if (!CLK)
+            enable_latched = GATE | SCE;
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
