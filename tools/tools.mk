@@ -9,6 +9,9 @@ PNR          = laypnr -exit
 # Pictures, from a DEF, since the place-and-route tool draws none
 VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# Equivalence of the last netlist with the RTL
+EQUIV        = tclsh tools/equiv.tcl
+
 # Constraints that match nothing, from a stage's log
 CHECK_LOG    = tools/check_log.sh
 
