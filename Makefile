@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci versions snapshot script all synth floorplan scan power place abstract check image place-all ci-flow clean-level FORCE
+.PHONY: ci versions snapshot script all synth floorplan scan power place abstract check equiv image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -143,6 +143,19 @@ $(B)/$(LEVEL).lef: $(B)/abstract.hash
 
 $(B)/$(LEVEL)_slow.lib: $(B)/$(LEVEL).lef
 
+# Last netlist of the flow, the placed one with its scan chains, against the RTL
+EQUIV_WALL_S      ?= 1200
+sigchk_cam_CLOCKS := clk_chk clk_pix
+sigchk_top_CLOCKS := clk_pix hclk clk_ref clk_test
+
+$(B)/equiv.ok: $(B)/placed.v FORCE
+	@rm -f $@
+	$(call run_stage,equiv,EQUIV_NETLIST=$(B)/placed.v EQUIV_CLOCKS="$($(LEVEL)_CLOCKS)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+		RTL_FILES="$($(LEVEL)_RTL)" BLACKBOXES="$($(LEVEL)_BLACKBOXES)" \
+		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $($(LEVEL)_BLOCK_LIBS)" $(EQUIV))
+	@tail -1 $(B)/equiv.log
+	@touch $@
+
 # Picture of the placed level
 runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl
 	$(call run_stage,image,IMAGE_FILE=$@ $(VIEWER) flow/image.tcl)
@@ -155,6 +168,7 @@ power:     $(B)/power.odb
 place:     $(B)/placed.odb
 check:     $(B)/check.ok
 abstract:  $(B)/$(LEVEL).lef
+equiv:     $(B)/equiv.ok
 image:     runs/$(LEVEL)_placed.png
 
 # The partition is placed and abstracted before the top
