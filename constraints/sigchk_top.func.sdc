@@ -2,7 +2,7 @@
 
 # Clocks
 # Create clk_chk on the PLL output pin, the root of the checker clock tree. The PLL's timing
-# view has no arc from REF to CLK, so clk_ref ends at the REF pin.
+# view has no arc from REF to CLK, so clk_ref ends at the REF pin and launches only LOCK.
 create_clock -name clk_chk -period 7.692 [get_pins u_pll/CLK]
 set_clock_uncertainty -setup 0.231 [get_clocks clk_chk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_chk]
@@ -118,11 +118,19 @@ set_false_path -to $scan_outputs
 # and the PLL takes them asynchronously, so no setup or hold relation to any clock exists.
 set_max_delay -ignore_clock_latency 10.0 -to [get_pins {u_pll/EN u_pll/NDIV[*] u_pll/MDIV[*]}]
 
-# PLL lock
-# Bound LOCK to one checker period. It is asynchronous and reaches only the lock synchronizer
-# in hclk, the reset synchronizers of the checker datapath and of the fault outputs, and the
-# partitions' checker reset, which each synchronize its release.
-set_max_delay -ignore_clock_latency 7.692 -from [get_pins u_pll/LOCK]
+# PLL lock on clk_ref
+# LOCK leaves the PLL's lock detector on a REF edge. It reaches the lock synchronizer in hclk, the
+# reset synchronizers of the checker datapath and of the fault outputs, and the partitions'
+# checker reset, each of which synchronizes its release. Bound its paths into clk_chk to one
+# checker period.
+set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_ref] -to [get_clocks clk_chk]
+# Drop their hold and removal checks, which the synchronizers make meaningless.
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_chk]
+
+# Bound the path into the hclk lock synchronizer to one hclk period.
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ref] -to [get_clocks hclk]
+# Drop its hold check for the same reason.
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks hclk]
 
 # Crossings between hclk and clk_chk
 # They are the request and acknowledge toggles of the register bridge and the lock-lost flag,

@@ -49,6 +49,10 @@ library (pll130_slow_1p08V_125C) {
     bit_to : 0;
     downto : true;
   }
+  lu_table_template (pll130_load) {
+    variable_1 : total_output_net_capacitance;
+    index_1 ("0.005, 0.05, 0.1");
+  }
   voltage_map (VDDA, 1.08);
   voltage_map (VSSA, 0);
 
@@ -108,6 +112,25 @@ library (pll130_slow_1p08V_125C) {
       max_capacitance : 0.1;
       related_power_pin : VDDA;
       related_ground_pin : VSSA;
+      /* LOCK comes from the lock detector's flop on REF, 1.1 ns after the rising edge at 5 fF.
+         Its fall when EN is cleared has no arc, since it is asynchronous. */
+      timing () {
+        related_pin : "REF";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        cell_rise (pll130_load) {
+          values ("1.10, 1.25, 1.40");
+        }
+        cell_fall (pll130_load) {
+          values ("1.10, 1.25, 1.40");
+        }
+        rise_transition (pll130_load) {
+          values ("0.10, 0.38, 0.70");
+        }
+        fall_transition (pll130_load) {
+          values ("0.10, 0.38, 0.70");
+        }
+      }
     }
   }
 }
