@@ -16,8 +16,11 @@ sdc = ["constraints/sigchk_cam.func.sdc"]
 name = "shift"
 sdc = ["constraints/sigchk_cam.shift.sdc"]
 
+# Take the memories' Liberty from the kit. The flow platform's copy of the 512x64 view limits
+# A_DOUT to 6.4e-14 pF where the kit's gives 0.064 pF, and sign-off would read that copy first.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Every pin is driven and loaded by the top's cells
 [[timing.port]]
