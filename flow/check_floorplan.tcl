@@ -33,7 +33,10 @@ set targets [dict create \
         partition_x0 20.0
         channel_max 30.0
         north_margin 25.0
-        orientations {u_cam0 R0 u_cam1 R0 u_cam2 R0 u_cam3 R0 u_lut_mem0 MX u_lut_mem1 MX u_lut_mem2 MX u_lut_mem3 MX}
+        orientations {u_cam0 R0 u_cam1 R0 u_cam2 R0 u_cam3 R0 u_lut_mem0 MX u_lut_mem1 MX u_lut_mem2 MX u_lut_mem3 MX u_tol_mem MX u_log_mem MX}
+        south_row {u_lut_mem0 u_lut_mem1 u_lut_mem2 u_tol_mem u_log_mem u_lut_mem3}
+        south_row_gap_min 10.0
+        east_margin_max 40.5
         pll u_pll
         pll_keepout 15.0
         pins {

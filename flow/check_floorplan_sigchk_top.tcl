@@ -30,6 +30,20 @@ foreach index {0 1 2 3} {
         "u_lut_mem$index at [box_text $memory] lies under u_cam$index"
 }
 
+# Memories on the south edge in the settled order, apart by their halos, the last against the east end
+set previous ""
+foreach name [dict get $target south_row] {
+    set box [[find_macro $name] getBBox]
+    check memories [expr {[$box yMin] == [$die yMin]}] "$name sits on the south edge"
+    if {$previous ne ""} {
+        set gap [microns [expr {[$box xMin] - [$previous xMax]}]]
+        check memories [expr {$gap >= [dict get $target south_row_gap_min]}] "$name lies $gap um east of the memory before it"
+    }
+    set previous $box
+}
+set margin [microns [expr {[$die xMax] - [$previous xMax]}]]
+check memories [expr {$margin <= [dict get $target east_margin_max]}] "[lindex [dict get $target south_row] end] ends $margin um from the east edge"
+
 # PLL in the south-west corner, its keep-out free of cells and closed to routes below TopMetal2
 set pll [[find_macro [dict get $target pll]] getBBox]
 check pll [expr {[$pll yMin] == [$die yMin] && [$pll xMin] <= [$core xMin]}] "PLL at [box_text $pll] sits in the south-west corner"

@@ -20,23 +20,31 @@ foreach name $PARTITIONS {
     set x [expr {$x + [microns [$master getWidth]] + $PARTITION_CHANNEL}]
 }
 
-# Line up the tolerance and log memories from the east end of the south edge
-set x [expr {[microns [$die xMax]] - $EAST_MARGIN}]
-foreach name [lreverse $EAST_MEMORIES] {
-    set inst [find_macro $name]
-    set x [expr {round(($x - [microns [[$inst getMaster] getWidth]]) / 0.48) * 0.48}]
-    put_macro $inst $x [microns [$die yMin]] MX
-    set x [expr {$x - $MEMORY_GAP}]
-}
-set east_limit $x
+# Put the last tone curve memory against the east end of the south edge
+set inst [find_macro $LUT_EAST]
+set x [expr {round(([microns [$die xMax]] - $EAST_MARGIN - [microns [[$inst getMaster] getWidth]]) / 0.48) * 0.48}]
+put_macro $inst $x [microns [$die yMin]] $LUT_ORIENTATION
 
-# Centre each tone curve memory under its partition on the south edge, west of the east memories
+# Line up the shared memories west of it
+foreach name [lreverse $SHARED_MEMORIES] {
+    set inst [find_macro $name]
+    set x [expr {round(($x - $MEMORY_GAP - [microns [[$inst getMaster] getWidth]]) / 0.48) * 0.48}]
+    put_macro $inst $x [microns [$die yMin]] $LUT_ORIENTATION
+}
+set shared_west $x
+
+# Centre the other tone curve memories under their partitions, clear of the shared memories
 foreach {name partition} $LUT_MEMORIES {
+    if {$name eq $LUT_EAST} {
+        continue
+    }
     set inst [find_macro $name]
     set above [[find_macro $partition] getBBox]
     set width [microns [[$inst getMaster] getWidth]]
-    set x [expr {([microns [$above xMin]] + [microns [$above xMax]] - $width) / 2.0}]
-    set x [expr {round(min($x, $east_limit - $width) / 0.48) * 0.48}]
+    set x [expr {round(([microns [$above xMin]] + [microns [$above xMax]] - $width) / 2.0 / 0.48) * 0.48}]
+    if {$x + $width + $MEMORY_GAP > $shared_west} {
+        error "$name at $x um runs into the shared memories at $shared_west um"
+    }
     put_macro $inst $x [microns [$die yMin]] $LUT_ORIENTATION
 }
 
@@ -50,7 +58,7 @@ $keepout init [$pll_box xMin] [$pll_box yMin] \
 
 # Cut the rows under the macros, the memories' halos and the PLL keep-out
 cut_rows
-foreach name [concat [dict keys $LUT_MEMORIES] $EAST_MEMORIES] {
+foreach name [concat [dict keys $LUT_MEMORIES] $SHARED_MEMORIES] {
     set box [[find_macro $name] getBBox]
     create_blockage -region [list [microns [expr {[$box xMin] - [dbu $MEMORY_HALO]}]] [microns [$box yMin]] \
         [microns [expr {[$box xMax] + [dbu $MEMORY_HALO]}]] [microns [expr {[$box yMax] + [dbu $MEMORY_HALO]}]]]
@@ -144,7 +152,7 @@ foreach name $PARTITIONS {
     place_pin_row $ports south [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
 }
 
-# Place the test clock, modes and the top's own chains east of the last tone curve memory
+# Place the test clock, modes and the top's own chains in the gap west of the shared memories
 set ports $PINS_SOUTH_TEST
 foreach {clock count} $SCAN_CHAINS {
     for {set k 0} {$k < $count} {incr k} {
@@ -152,6 +160,6 @@ foreach {clock count} $SCAN_CHAINS {
         incr chain
     }
 }
-set last [[find_macro [lindex $LUT_MEMORIES end-1]] getBBox]
-set x [expr {[microns [$last xMax]] + 20}]
-place_pin_row $ports south $x [expr {$x + 100}]
+set west [[find_macro [lindex $LUT_MEMORIES end-3]] getBBox]
+set east [[find_macro [lindex $SHARED_MEMORIES 0]] getBBox]
+place_pin_row $ports south [expr {[microns [$west xMax]] + 10}] [expr {[microns [$east xMin]] - 10}]

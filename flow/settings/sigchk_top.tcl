@@ -10,14 +10,17 @@ set PARTITION_X0 20.0
 set PARTITION_CHANNEL 30.0
 set NORTH_MARGIN 25.0
 
-# Tone curve memories on the south edge, centred under their partitions, pins north, but moved
-# west of the east memories where those need the room
+# Tone curve memories on the south edge, pins north. The first three are centred under their
+# partitions. The last is put against the east end, under its partition's link pins, because the
+# two shared memories need 833 um of the south edge and partition 3 with the east margin has 917.
 set LUT_MEMORIES {u_lut_mem0 u_cam0 u_lut_mem1 u_cam1 u_lut_mem2 u_cam2 u_lut_mem3 u_cam3}
 set LUT_ORIENTATION MX
-
-# Tolerance and log memories on the south edge at the east end, pins north
-set EAST_MEMORIES {u_tol_mem u_log_mem}
+set LUT_EAST u_lut_mem3
 set EAST_MARGIN 40.0
+
+# Tolerance and log memories, which every predictor reads or writes, west of the last tone
+# curve memory, pins north, the log nearer the AHB block
+set SHARED_MEMORIES {u_tol_mem u_log_mem}
 set MEMORY_GAP 30.0
 set MEMORY_HALO 5.0
 
