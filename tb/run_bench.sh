@@ -32,7 +32,10 @@ for path in ("tb/sigchk_model_pkg.sv", "tb/sigchk_isp_pkg.sv", "tb/sigchk_tb_if.
              "tb/sigchk_tb.sv"):
     print(os.path.join(root, path))
 EOF
-    echo "sources: $build/bench.f"
+    # The four-state check shares the design's sources
+    grep -v '/tb/sigchk_' "$build/bench.f" > "$build/xcheck.f"
+    echo "$root/tb/sigchk_xcheck_tb.sv" >> "$build/xcheck.f"
+    echo "sources: $build/bench.f, $build/xcheck.f"
 }
 
 build_bench() {
@@ -95,7 +98,7 @@ case "${1:-run}" in
     model) run_model ;;
     *)
         echo "usage: $0 files|build|run [RUN ...]|model" >&2
-        echo "  files   write build/tb/bench.f, the sources in simulator order" >&2
+        echo "  files   write build/tb/bench.f and xcheck.f, the sources in simulator order" >&2
         echo "  build   build the bench in Verilator" >&2
         echo "  run     build, then run the named runs, by default every run of designs/sigchk_top.json" >&2
         echo "  model   build and run the reference model's self-test" >&2

@@ -199,6 +199,10 @@ module sigchk_tb;
     if (test != null && test.watch_rises)
       test.rise_times.push_back($realtime);
 
+  always @(negedge bench.fault_cam[0])
+    if (test != null && test.watch_rises)
+      test.fall_times.push_back($realtime);
+
   // Watchdog
   initial begin
     forever begin
@@ -218,7 +222,7 @@ module sigchk_tb;
 
   // Put the test's pin values on the pins
   initial begin
-    #0.2;
+    #0.12;
     forever begin
       @(test.drive_event);
       bench.rst_pix_n <= test.drive_rst_pix_n;

@@ -7,9 +7,10 @@ interface sigchk_tb_if;
   logic clk_pix;
   logic hclk;
 
-  logic rst_pix_n = 1'b0;
-  logic rst_chk_n = 1'b0;
-  logic hresetn = 1'b0;
+  // Resets start high, so that their assertion is an edge in every simulator
+  logic rst_pix_n = 1'b1;
+  logic rst_chk_n = 1'b1;
+  logic hresetn = 1'b1;
 
   logic hsel = 1'b0;
   logic [13:0] haddr = '0;

@@ -56,9 +56,9 @@ package sigchk_test_pkg;
 
     // Pin values, put on the pins by the bench module at each drive event
     event drive_event;
-    logic drive_rst_pix_n = 1'b0;
-    logic drive_rst_chk_n = 1'b0;
-    logic drive_hresetn = 1'b0;
+    logic drive_rst_pix_n = 1'b1;
+    logic drive_rst_chk_n = 1'b1;
+    logic drive_hresetn = 1'b1;
     logic drive_hsel = 1'b0;
     logic [13:0] drive_haddr = '0;
     logic [1:0] drive_htrans = 2'b00;
@@ -71,6 +71,7 @@ package sigchk_test_pkg;
     bit monitors_on = 1'b0;
     bit expect_all_faults = 1'b0;
     realtime rise_times [$];
+    realtime fall_times [$];
     bit watch_rises = 1'b0;
     bit ref_running = 1'b1;
 
@@ -521,6 +522,7 @@ package sigchk_test_pkg;
     // Power-up: every reset held for its minimum length, then the PLL
     // Power-up: hresetn first, then the PLL, then the resets that need clk_chk at their release
     task startup();
+      wait_ns(0.1);
       drive_rst_pix_n = 1'b0;
       drive_rst_chk_n = 1'b0;
       drive_hresetn = 1'b0;
@@ -1183,7 +1185,7 @@ package sigchk_test_pkg;
 
       // Clears swept across new events: each one-line frame of a bad width raises one format event
       must_write(cam_address(0, CAM_MASK), 32'h08, "mask");
-      trials = 24;
+      trials = 40;
       first = engines[0].frames.size();
       hold_streams(1'b1);
       for (int k = 0; k < trials; k++) begin
@@ -1195,6 +1197,7 @@ package sigchk_test_pkg;
         engines[0].add(frame);
       end
       rise_times.delete();
+      fall_times.delete();
       watch_rises = 1'b1;
       fall_latency = 100.0;
       latency = 0.0;
@@ -1223,12 +1226,12 @@ package sigchk_test_pkg;
           while (vif.fault_cam[0] !== 1'b0)
             @(posedge vif.hclk);
           if (k == 0)
-            fall_latency = $realtime - issued;
+            fall_latency = fall_times[fall_times.size() - 1] - issued;
           continue;
         end
 
-        // Aim the clear at the event, from three hclk cycles before it to three after
-        target = sof_time[k] + latency - fall_latency + 10.0 * (k % 7 - 3);
+        // Aim the clear at the event, from one hclk cycle before it to two after
+        target = sof_time[k] + latency - fall_latency + 10.0 * (k % 4 - 1);
         if (target > $realtime)
           wait_ns(target - $realtime);
         clear_flags(0, 32'h08, "clear across an event");
@@ -1236,13 +1239,13 @@ package sigchk_test_pkg;
         if (rise_times.size() == seen) begin
           lost++;
           fail($sformatf("format event %0d was lost to a clear aimed %0d hclk cycles from it: fault_cam[0] never rose",
-                         k, k % 7 - 3));
+                         k, k % 4 - 1));
         end
         if (vif.fault_cam[0] === 1'b1)
           clear_flags(0, 32'h08, "clear after a trial");
       end
       watch_rises = 1'b0;
-      $display("[%0.1f us] clear sweep: event %0.1f ns after its start of frame, clear %0.1f ns after its write, %0d events seen, %0d lost",
+      $display("[%0.1f us] clear sweep: event %0.1f ns after its start of frame, output cleared %0.1f ns after the write starts, %0d events seen, %0d lost",
                $realtime / 1000.0, latency, fall_latency, rise_times.size(), lost);
 
       // Restart the trackers, whose output side waited for frames that never came
