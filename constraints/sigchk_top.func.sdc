@@ -132,6 +132,12 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ref] -to [get_clo
 # Drop its hold check for the same reason.
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks hclk]
 
+# Bound the path into the partitions' pixel-side reset synchronizers, which their checker reset
+# also asserts, to one pixel period.
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ref] -to [get_clocks clk_pix]
+# Drop its hold and removal checks for the same reason.
+set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_pix]
+
 # Crossings between hclk and clk_chk
 # They are the request and acknowledge toggles of the register bridge and the lock-lost flag,
 # each into a two-flop synchronizer, the bridge's address and data words, which are held until

@@ -6,6 +6,12 @@ create_clock -name clk_test -period 40.0 [get_ports clk_test]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_test]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
 
+# The tester may keep the PLL reference running. It reaches only the stopped PLL, whose LOCK is
+# held low below, and is a clock here so that REF, from which LOCK is timed, has one.
+create_clock -name clk_ref -period 40.0 [get_ports clk_ref]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_ref]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ref]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -55,12 +61,11 @@ set_output_delay {*}$test -max 16.0 $scan_outputs
 set_output_delay {*}$test -min 0.0 $scan_outputs
 
 # Resets and functional inputs
-set quiet_inputs [get_ports {rst_pix_n rst_chk_n hresetn cam* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready clk_pix hclk clk_ref}]
+set quiet_inputs [get_ports {rst_pix_n rst_chk_n hresetn cam* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready clk_pix hclk}]
 set_input_delay -clock clk_test 0.0 $quiet_inputs
 # Bound these to half the test period as asynchronous inputs. The tester holds the resets high
-# while shifting, scan_en keeps the data inputs from being captured, clk_pix and hclk reach only
-# deselected multiplexer inputs and clk_ref only the stopped PLL, so a change comes only
-# between shift sequences.
+# while shifting, scan_en keeps the data inputs from being captured, and clk_pix and hclk reach
+# only deselected multiplexer inputs, so a change comes only between shift sequences.
 set_max_delay -ignore_clock_latency 20.0 -from $quiet_inputs
 # Drop their hold check for the same reason.
 set_false_path -hold -from $quiet_inputs
