@@ -203,6 +203,32 @@ module sigchk_model_test;
       check(model.cameras[0].pairs == 2, $sformatf("format case %0d: %0d pairs", kind, model.cameras[0].pairs));
     end
 
+    // Output lag beyond 48 lines is a format fault of the frame
+    model = new_model(1);
+    frames.delete();
+    frame = default_frame(128, 128, 50);
+    frame.lag = 49;
+    frames.push_back(frame);
+    run_frames(model, 0, frames);
+    check(model.cameras[0].flags == (1 << FLAG_FORMAT) && model.cameras[0].pairs == 0,
+          $sformatf("lag of 49 lines: flags %h, %0d pairs", model.cameras[0].flags, model.cameras[0].pairs));
+
+    // A frame that starts while the camera is disabled is ignored, but counts
+    model = new_model(1);
+    model.cameras[0].enable = 1'b0;
+    frames.delete();
+    frame = default_frame(128, 64, 51);
+    frame.raw_width = 64;
+    frames.push_back(frame);
+    run_frames(model, 0, frames);
+    model.cameras[0].enable = 1'b1;
+    frames.delete();
+    frames.push_back(default_frame(128, 64, 52));
+    run_frames(model, 0, frames);
+    check(model.cameras[0].flags == 0 && model.cameras[0].pairs == 1 && model.cameras[0].raw_number == 1,
+          $sformatf("disabled frame: flags %h, %0d pairs, last frame %0d", model.cameras[0].flags,
+                    model.cameras[0].pairs, model.cameras[0].raw_number));
+
     // Frozen output: the same output over raw frames that change
     model = new_model(2);
     model.cameras[0].frozen_limit = 2;

@@ -727,15 +727,16 @@ package sigchk_test_pkg;
       // Pixels folded per clk_pix cycle, stream by stream
       lowest = 1.0e9;
       for (int n = 0; n < 4; n++) begin
+        bit [31:0] pairs;
         longint folded;
         real ratio;
         must_read(cam_address(n, CAM_FLAGS), flags, "FAULT_FLAGS");
-        if (model.cameras[n].pairs == 90 && model.cameras[n].compared_pairs == 90 &&
-            !flags[FLAG_OVERRUN] && !flags[FLAG_FORMAT])
+        must_read(cam_address(n, CAM_PAIRS), pairs, "PAIRS");
+        if (pairs == 90 && !flags[FLAG_OVERRUN] && !flags[FLAG_FORMAT])
           folded = 1;
         else begin
           folded = 0;
-          fail($sformatf("workload: camera %0d compared %0d of 90 pairs, flags %h", n, model.cameras[n].pairs, flags));
+          fail($sformatf("workload: camera %0d compared %0d of 90 pairs, flags %h", n, pairs, flags));
         end
         ratio = folded * 2.0 * engines[n].raw_beats / (engines[n].raw_last - engines[n].raw_first + 1);
         if (ratio < lowest)
@@ -929,14 +930,14 @@ package sigchk_test_pkg;
 
       // rst_chk_n swept across a bridged read
       outcomes = '{0, 0};
-      for (int k = 0; k < 24; k++) begin
+      for (int k = 0; k < 40; k++) begin
         bit [31:0] value;
         value = 32'h200 + 32'(k);
         must_write(cam_address(1, CAM_GAIN), value, "shadow gain");
         fork
           read_reg(cam_address(1, CAM_GAIN), data, error);
           begin
-            wait_ns(3.0 + 2.9 * k);
+            wait_ns(3.0 + 3.3 * k);
             drive_rst_chk_n = 1'b0;
             drive();
             model_checker_reset();
@@ -948,7 +949,7 @@ package sigchk_test_pkg;
         if (ahb_hung)
           break;
         if (!error && data[11:0] !== value[11:0])
-          fail($sformatf("rst_chk_n at %0.1f ns into a read: OKAY with %h, expected %h", 3.0 + 2.9 * k, data, value));
+          fail($sformatf("rst_chk_n at %0.1f ns into a read: OKAY with %h, expected %h", 3.0 + 3.3 * k, data, value));
         outcomes[error]++;
         wait_checker_up();
         expect_read(cam_address(1, CAM_GAIN), 32'h100, 32'hFFF, "shadow gain after rst_chk_n");
@@ -958,13 +959,13 @@ package sigchk_test_pkg;
 
       // hresetn swept across a bridged read: a later read must never see the old data
       outcomes = '{0, 0};
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 12; k++) begin
         must_write(cam_address(1, CAM_GAIN), 32'h300 + 32'(k), "shadow gain");
         must_write(cam_address(1, CAM_GAIN + 4), 32'h400 + 32'(k), "shadow gain");
         fork
           read_reg(cam_address(1, CAM_GAIN), data, error);
           begin
-            wait_ns(3.0 + 11.3 * k);
+            wait_ns(3.0 + 11.1 * k);
             ahb_abandon = 1'b1;
             drive_hresetn = 1'b0;
             drive();
@@ -989,7 +990,7 @@ package sigchk_test_pkg;
 
       // rst_pix_n and rst_chk_n swept across the first beats of a frame
       for (int which = 0; which < 2; which++)
-        for (int k = 0; k < 16; k++) begin
+        for (int k = 0; k < 24; k++) begin
           hold_streams(1'b1);
           add_frames(128, 64, 60 + k, 1'b1, 4, 1, 0);
           @(posedge vif.clk_pix);
