@@ -121,7 +121,7 @@ $(B)/placed.odb: $(B)/place.hash
 $(B)/placed.def $(B)/placed.v: $(B)/placed.odb
 
 # Hold the placed design to the floorplan and scan targets
-$(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl FORCE
+$(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending FORCE
 	$(call stamp)
 
 $(B)/check.ok: $(B)/check.hash

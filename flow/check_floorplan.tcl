@@ -222,6 +222,22 @@ set text [string trim [read $in]]
 close $in
 check constraints [expr {$text eq ""}] "no endpoint is unconstrained[expr {$text ne "" ? ": $text" : ""}]"
 
+# Slack of every clock with placement parasitics and ideal clocks
+source flow/report.tcl
+estimate_parasitics -placement
+foreach check {setup hold} delay {max min} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set slacks [report_checks_slacks $name $delay]
+        if {[llength $slacks] == 0} {
+            continue
+        }
+        set worst [tcl::mathfunc::min {*}$slacks]
+        set failing [llength [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]]
+        check $check [expr {$worst >= 0}] [format "%s of %s: worst %.3f ns, %d ends failing" $check $name $worst $failing]
+    }
+}
+
 # Scan chains, traced from each scan input through buffers, inverters and delay cells
 proc scan_successor {net} {
     set found {}
