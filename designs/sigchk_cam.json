@@ -33,8 +33,10 @@
     "top": "sigchk_tb",
     "files": [
       "rtl/top/*.v",
-      "tb/sigchk_isp_pkg.sv",
       "tb/sigchk_model_pkg.sv",
+      "tb/sigchk_isp_pkg.sv",
+      "tb/sigchk_tb_if.sv",
+      "tb/sigchk_test_pkg.sv",
       "tb/sigchk_tb.sv"
     ],
     "inc": [],

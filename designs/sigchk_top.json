@@ -48,8 +48,10 @@
   "bench": {
     "top": "sigchk_tb",
     "files": [
-      "tb/sigchk_isp_pkg.sv",
       "tb/sigchk_model_pkg.sv",
+      "tb/sigchk_isp_pkg.sv",
+      "tb/sigchk_tb_if.sv",
+      "tb/sigchk_test_pkg.sv",
       "tb/sigchk_tb.sv"
     ],
     "inc": [],
