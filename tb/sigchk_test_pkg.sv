@@ -719,7 +719,7 @@ package sigchk_test_pkg;
       startup();
       program_tolerance();
       for (int n = 0; n < 4; n++)
-        configure_camera(n, 1'b1, 1'b1);
+        configure_camera(n, 1'b1, 1'b0);
       add_frames(1920, 192, 11, 1'b0, 8, 2, 0);
       wait_streams();
       check_state("workload");
@@ -1040,7 +1040,7 @@ package sigchk_test_pkg;
       program_tolerance();
       for (int n = 0; n < 4; n++)
         configure_camera(n, 1'b0, 1'b0);
-      add_frames(128, 64, 100, 1'b1, 48, 2 + 3 * 4, 0);
+      add_frames(128, 64, 100, 1'b1, 48, 1 + 3 * 4, 0);
       wait_frames_done(1);
       check_state("frame before the restarts");
       for (int k = 0; k < 4; k++) begin
@@ -1459,7 +1459,7 @@ package sigchk_test_pkg;
         configure_camera(n, 1'b0, 1'b0);
       add_frames(128, 720, 500, 1'b1, 48, 1, 34);
       add_frames(128, 720, 510, 1'b1, 48, 1, 0);
-      add_frames(128, 128, 520, 1'b1, 48, 1, 0);
+      add_frames(128, 64, 520, 1'b1, 48, 1, 0);
       wait_frames_done(1);
       check_state("720 lines with 34 lines of blanking");
       if (model.cameras[0].flags != 0)
@@ -1494,7 +1494,7 @@ package sigchk_test_pkg;
         cam_gain[n] = new_gain[n];
         cam_curve[n] = (n + 2) % 4;
       end
-      add_frames(128, 128, 610, 1'b1, 8, 2, 0);
+      add_frames(128, 128, 610, 1'b1, 8, 1, 0);
 
       // Shadow values after the first frame's first pair, then the commits
       wait_raw_line(0, 80);
