@@ -91,7 +91,7 @@ package sigchk_test_pkg;
 
     function void fail(string text);
       errors++;
-      if (errors <= 40)
+      if (errors <= 80)
         $display("[%0.1f ns] ERROR %s", $realtime, text);
     endfunction
 
@@ -706,6 +706,8 @@ package sigchk_test_pkg;
     task test_workload();
       bit [31:0] flags;
       real lowest;
+      realtime stream_start;
+      realtime stream_end;
       watchdog_ns = 6.0e6;
       max_tile = 44;
       for (int n = 0; n < 4; n++) begin
@@ -721,7 +723,13 @@ package sigchk_test_pkg;
       for (int n = 0; n < 4; n++)
         configure_camera(n, 1'b1, 1'b0);
       add_frames(1920, 192, 11, 1'b0, 8, 2, 0);
+
+      // Mark the streaming window for the power figures
+      while (!engines[0].raw_active)
+        @(posedge vif.clk_pix);
+      stream_start = $realtime;
       wait_streams();
+      stream_end = $realtime;
       check_state("workload");
 
       // Pixels folded per clk_pix cycle, stream by stream
@@ -746,6 +754,8 @@ package sigchk_test_pkg;
           lowest = ratio;
       end
       $display("FIGURE pixels_per_clock %0.3f", lowest);
+      $display("FIGURE stream_start_ns %0.0f", stream_start);
+      $display("FIGURE stream_end_ns %0.0f", stream_end);
     endtask
 
     // Each reset alone in mid-traffic, with an access in its first cycle
