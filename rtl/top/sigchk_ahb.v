@@ -14,7 +14,10 @@ module sigchk_ahb (
     // AHB-Lite
     input  wire        ahb_hsel,
     input  wire [13:0] ahb_haddr,
+    // Sequential and nonsequential transfers are served alike
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]  ahb_htrans,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire        ahb_hwrite,
     input  wire [2:0]  ahb_hsize,
     input  wire [31:0] ahb_hwdata,

@@ -6,7 +6,10 @@ module sigchk_link_rx (
     input  wire        scan_en,
 
     input  wire        rec_valid,
+    // The predictor counts the words of a pair, so rec_last is not stored
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        rec_last,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [63:0] rec_data,
     output reg         rec_ready,
 
@@ -25,8 +28,6 @@ module sigchk_link_rx (
     wire pop = word_take & (count != 2'd0);
 
     wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
-
-    // The predictor counts the words of a pair, so rec_last is not stored
 
     wire entry0_clk;
     wire entry1_clk;

@@ -54,12 +54,12 @@ module sigchk_predictor #(
     output wire        compared_event,
 
     // Log entries
-    output reg         entry_valid,
+    output wire        entry_valid,
     input  wire        entry_take,
-    output reg  [2:0]  entry_kind,
-    output reg  [1:0]  entry_color,
-    output reg  [7:0]  entry_bin,
-    output reg  [31:0] entry_diff,
+    output wire [2:0]  entry_kind,
+    output wire [1:0]  entry_color,
+    output wire [7:0]  entry_bin,
+    output wire [31:0] entry_diff,
 
     // Pair fields for the log and the frame signatures
     output wire        crc_raw_valid,
@@ -76,16 +76,6 @@ module sigchk_predictor #(
     localparam L = (BINS == 32) ? 5 : ((BINS == 16) ? 4 : 3);
     localparam W = BINS / 4;
     localparam RECORD = 3 * W + 4;
-    localparam NW = 16 + L;
-    localparam CW = (37 + L) / 2;
-    localparam NMW = (NW > 20) ? NW : 20;
-    localparam PAW = CW + NW;
-    localparam PBW = CW + NMW;
-    localparam FW = 2 * CW + NMW + 1;
-    localparam MW = FW - 1;
-    localparam TW = 32 + NW;
-    localparam PSW = 26 + L;
-    localparam PQW = 36 + L;
     localparam [7:0] TOL_BASE = 38 * CAMERA;
     localparam [L-1:0] LAST_BIN = BINS[L-1:0] - 1'b1;
     localparam [3:0] LAST_WORD = W[3:0] - 4'd1;
@@ -93,16 +83,29 @@ module sigchk_predictor #(
     localparam [5:0] OUT_CRC_WORD = PAIR_WORDS[5:0];
     localparam [5:0] RAW_CRC_WORD = OUT_CRC_WORD - 6'd1;
 
-    // Operation kinds in the arithmetic pipeline
-    localparam K_LUT = 4'd0;
-    localparam K_HIST = 4'd1;
-    localparam K_TBIN = 4'd2;
-    localparam K_TSUM = 4'd3;
-    localparam K_SUM_HI = 4'd4;
-    localparam K_SUM_LO = 4'd5;
-    localparam K_TSQ = 4'd6;
-    localparam K_SQ_HI = 4'd7;
-    localparam K_SQ_LO = 4'd8;
+    // Widths from the bounds of a 128 x 64 tile: a raw color holds at most 4096 samples, an
+    // output color 8192, and a curve value is at most 1023
+    localparam RW = 13;
+    localparam OW = 14;
+    localparam SW = 22;
+    localparam QW = 32;
+    localparam HW = 27;
+
+    // Multiplier operands and the signed accumulator of the checks
+    localparam XW = 20;
+    localparam YW = 14;
+    localparam AW = XW + YW;
+    localparam CW = 54;
+
+    // Operation kinds in the multiplier pipeline
+    localparam K_PRED = 3'd0;
+    localparam K_HIST = 3'd1;
+    localparam K_HIGH = 3'd2;
+    localparam K_SUM = 3'd3;
+    localparam K_SQUARE = 3'd4;
+    localparam K_LIMIT_HIST = 3'd5;
+    localparam K_LIMIT_SUM = 3'd6;
+    localparam K_LIMIT_SQUARE = 3'd7;
 
     // Word positions of a pair
     localparam F_HEAD = 4'd0;
@@ -118,8 +121,7 @@ module sigchk_predictor #(
     // Check sequence
     localparam Q_IDLE = 2'd0;
     localparam Q_HIST = 2'd1;
-    localparam Q_TBIN = 2'd2;
-    localparam Q_TAIL = 2'd3;
+    localparam Q_TAIL = 2'd2;
 
     // ------------------------------------------------------------------
     // Header and pair state
@@ -148,6 +150,7 @@ module sigchk_predictor #(
     wire       header_overrun = word_data[29];
     wire       header_mismatch = (header_raw_frame != header_out_frame);
     wire [8:0] header_tile = {header_row, 4'd0} - {4'd0, header_row} + {5'd0, header_column};
+    wire       header_check = enable & ~header_overrun & ~header_mismatch;
 
     wire header_take = (front == F_HEAD) & word_valid;
 
@@ -157,90 +160,101 @@ module sigchk_predictor #(
     assign busy = (front != F_HEAD);
 
     // ------------------------------------------------------------------
-    // Tone-curve front end
+    // Tone-curve reads, one raw bin per cycle straight from the link word
 
-    reg  [63:0] shift_data;
-    reg  [2:0]  shift_count;
     reg  [L-1:0] lut_bin;
-    reg  [1:0]  lut_color;
-    reg  [23:0] gain_accumulator;
-    reg  [3:0]  hist_done;
-    reg  [3:0]  p_ready;
-    reg  [3:0]  m_ready;
+    reg  [23:0]  gain_accumulator;
+    reg  [1:0]   hist_done;
+    reg  [2:0]   p_ready;
+    reg  [2:0]   m_ready;
+    reg  [11:0]  lut_gain;
+    reg          pred_allowed;
 
-    wire lut_allowed = (front_word != 4'd0) | (front_color == 2'd0) | hist_done[front_color - 2'd1];
-    wire shift_load = (front == F_RAW) & word_valid & (shift_count[2:1] == 2'd0) & lut_allowed;
-    wire lut_issue = (shift_count != 3'd0);
-    wire [15:0] lut_count = shift_data[15:0];
+    reg  [1:0]   seq_state;
+    reg  [1:0]   seq_color;
+    reg  [L-1:0] seq_bin;
+    reg  [2:0]   seq_step;
 
-    reg  [11:0] lut_gain;
+    wire hist_go;
+    wire hist_finishing = hist_go & (seq_bin == LAST_BIN);
+
+    // A color's bins may start once the previous color's check has read its last predicted bin
+    always @(*) begin
+        case (front_color)
+            2'd0: pred_allowed = 1'b1;
+            2'd1: pred_allowed = hist_done[0] | (hist_finishing & (seq_color == 2'd0));
+            default: pred_allowed = hist_done[1] | (hist_finishing & (seq_color == 2'd1));
+        endcase
+    end
 
     always @(*) begin
-        case (lut_color)
+        case (front_color)
             2'd0: lut_gain = gain_red;
             2'd1: lut_gain = gain_green;
             default: lut_gain = gain_blue;
         endcase
     end
 
+    wire          lut_issue = (front == F_RAW) & word_valid & pred_allowed;
+    wire          lut_first = (lut_bin == {L{1'b0}});
+    wire [RW-1:0] raw_count = word_data[{lut_bin[1:0], 4'd0} +: RW];
+    wire          raw_take = lut_issue & (lut_bin[1:0] == 2'd3);
+
     // Step the gained bin centre, v * gain, one bin per read
     wire [23:0] gain_start = {{(L + 1){1'b0}}, lut_gain, {(11 - L){1'b0}}};
     wire [23:0] gain_step = {{L{1'b0}}, lut_gain, {(12 - L){1'b0}}};
-    wire [23:0] gained = (lut_bin == {L{1'b0}}) ? gain_start : gain_accumulator;
+    wire [23:0] gained = lut_first ? gain_start : gain_accumulator;
     wire [7:0]  curve_index = (gained[23:20] != 4'd0) ? 8'hFF : gained[19:12];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            shift_data <= 64'd0;
-            shift_count <= 3'd0;
             lut_bin <= {L{1'b0}};
-            lut_color <= 2'd0;
-            gain_accumulator <= 24'd0;
         end else begin
-            if (shift_load) begin
-                shift_data <= word_data;
-                shift_count <= 3'd4;
-            end else if (lut_issue) begin
-                shift_data <= {16'd0, shift_data[63:16]};
-                shift_count <= shift_count - 3'd1;
-            end
-            if (shift_load & (front_word == 4'd0)) begin
-                lut_color <= front_color;
-            end
-            if (shift_load & (front_word == 4'd0)) begin
+            if (header_take) begin
                 lut_bin <= {L{1'b0}};
             end else if (lut_issue) begin
                 lut_bin <= lut_bin + {{(L - 1){1'b0}}, 1'b1};
             end
-            if (lut_issue) begin
-                gain_accumulator <= gained + gain_step;
-            end
         end
     end
 
-    // Raw and output sample counts per color
-    wire [3*NW-1:0] raw_totals;
-    wire [3*NW-1:0] out_totals;
+    wire gain_gate;
 
-    // One adder per total, written into the register of the current color
-    wire [NW-1:0] raw_total_current = (lut_color == 2'd0) ? raw_totals[NW-1:0] : ((lut_color == 2'd1) ? raw_totals[2*NW-1:NW] : raw_totals[3*NW-1:2*NW]);
-    wire [NW-1:0] out_total_current = (front_color == 2'd0) ? out_totals[NW-1:0] : ((front_color == 2'd1) ? out_totals[2*NW-1:NW] : out_totals[3*NW-1:2*NW]);
-    wire [NW-1:0] raw_total_next = ((lut_bin == {L{1'b0}}) ? {NW{1'b0}} : raw_total_current) + {{(NW - 16){1'b0}}, lut_count};
-    wire [17:0] out_word_total = {2'd0, word_data[15:0]} + {2'd0, word_data[31:16]} + {2'd0, word_data[47:32]} + {2'd0, word_data[63:48]};
-    wire        out_take = (front == F_OUT) & word_valid;
-    wire [NW-1:0] out_total_next = ((front_word == 4'd0) ? {NW{1'b0}} : out_total_current) + {{(NW - 18){1'b0}}, out_word_total};
+    sigchk_clock_gate u_gain_gate (
+        .clk         (clk),
+        .enable      (lut_issue),
+        .test_enable (scan_en),
+        .gated_clk   (gain_gate)
+    );
+
+    always @(posedge gain_gate) begin
+        gain_accumulator <= gained + gain_step;
+    end
+
+    // ------------------------------------------------------------------
+    // Raw and output totals per color
+
+    wire [3*RW-1:0] raw_totals;
+    wire [3*OW-1:0] out_totals;
+
+    wire [RW-1:0] raw_total_current = (front_color == 2'd0) ? raw_totals[RW-1:0] : ((front_color == 2'd1) ? raw_totals[2*RW-1:RW] : raw_totals[3*RW-1:2*RW]);
+    wire [OW-1:0] out_total_current = (front_color == 2'd0) ? out_totals[OW-1:0] : ((front_color == 2'd1) ? out_totals[2*OW-1:OW] : out_totals[3*OW-1:2*OW]);
+    wire [RW-1:0] raw_total_next = (lut_first ? {RW{1'b0}} : raw_total_current) + raw_count;
+    wire [OW-1:0] out_word_total = word_data[OW-1:0] + word_data[16+OW-1:16] + word_data[32+OW-1:32] + word_data[48+OW-1:48];
+    wire          out_take = (front == F_OUT) & word_valid;
+    wire [OW-1:0] out_total_next = ((front_word == 4'd0) ? {OW{1'b0}} : out_total_current) + out_word_total;
 
     genvar color_index;
     generate
         for (color_index = 0; color_index < 3; color_index = color_index + 1) begin : g_totals
             wire raw_gate;
             wire out_gate;
-            reg  [NW-1:0] raw_total;
-            reg  [NW-1:0] out_total;
+            reg  [RW-1:0] raw_total;
+            reg  [OW-1:0] out_total;
 
             sigchk_clock_gate u_raw_gate (
                 .clk         (clk),
-                .enable      (lut_issue & (lut_color == color_index)),
+                .enable      (lut_issue & (front_color == color_index)),
                 .test_enable (scan_en),
                 .gated_clk   (raw_gate)
             );
@@ -260,19 +274,19 @@ module sigchk_predictor #(
                 out_total <= out_total_next;
             end
 
-            assign raw_totals[NW * color_index +: NW] = raw_total;
-            assign out_totals[NW * color_index +: NW] = out_total;
+            assign raw_totals[RW * color_index +: RW] = raw_total;
+            assign out_totals[OW * color_index +: OW] = out_total;
         end
     endgenerate
 
     // Output histogram of the current color
-    wire [16*BINS-1:0] measured;
+    wire [OW*BINS-1:0] measured;
 
     genvar word_index;
     generate
         for (word_index = 0; word_index < W; word_index = word_index + 1) begin : g_measured
             wire measured_gate;
-            reg  [63:0] measured_word;
+            reg  [4*OW-1:0] measured_word;
 
             sigchk_clock_gate u_gate (
                 .clk         (clk),
@@ -282,10 +296,10 @@ module sigchk_predictor #(
             );
 
             always @(posedge measured_gate) begin
-                measured_word <= word_data;
+                measured_word <= {word_data[48+OW-1:48], word_data[32+OW-1:32], word_data[16+OW-1:16], word_data[OW-1:0]};
             end
 
-            assign measured[64 * word_index +: 64] = measured_word;
+            assign measured[4 * OW * word_index +: 4 * OW] = measured_word;
         end
     endgenerate
 
@@ -327,94 +341,69 @@ module sigchk_predictor #(
     // ------------------------------------------------------------------
     // Predicted histogram
 
-    reg  [1:0]  seq_state;
-    reg  [1:0]  seq_color;
-    reg  [L-1:0] seq_bin;
-    reg  [2:0]  seq_step;
+    reg           fetch_valid;
+    reg           fetch_first;
+    reg           fetch_last;
+    reg  [1:0]    fetch_color;
+    reg  [RW-1:0] fetch_count;
+    reg           curve_valid;
+    reg           curve_first;
+    reg           curve_last;
+    reg  [1:0]    curve_color;
+    reg  [RW-1:0] curve_count;
 
-    reg         s1_valid;
-    reg         s1_first;
-    reg         s1_last;
-    reg  [1:0]  s1_color;
-    reg  [15:0] s1_count;
-    reg         s2_valid;
-    reg         s2_first;
-    reg         s2_last;
-    reg  [1:0]  s2_color;
-    reg  [15:0] s2_count;
+    wire [9:0]   curve_value = lut_q[9:0];
+    wire [L-1:0] predicted_bin = curve_value[9:10-L];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s1_valid <= 1'b0;
-            s1_first <= 1'b0;
-            s1_last <= 1'b0;
-            s1_color <= 2'd0;
-            s1_count <= 16'd0;
-            s2_valid <= 1'b0;
-            s2_first <= 1'b0;
-            s2_last <= 1'b0;
-            s2_color <= 2'd0;
-            s2_count <= 16'd0;
+            fetch_valid <= 1'b0;
+            curve_valid <= 1'b0;
         end else begin
-            s1_valid <= lut_issue;
-            s1_first <= (lut_bin == {L{1'b0}});
-            s1_last <= (lut_bin == LAST_BIN);
-            s1_color <= lut_color;
-            s1_count <= lut_count;
-            s2_valid <= s1_valid;
-            s2_first <= s1_first;
-            s2_last <= s1_last;
-            s2_color <= s1_color;
-            s2_count <= s1_count;
+            fetch_valid <= lut_issue;
+            curve_valid <= fetch_valid;
         end
     end
 
-    wire [9:0]  curve_value = lut_q[9:0];
-    wire [L-1:0] predicted_bin = curve_value[9:10-L];
-    wire [19:0] curve_square = curve_value * curve_value;
+    always @(posedge clk) begin
+        fetch_first <= lut_first;
+        fetch_last <= (lut_bin == LAST_BIN);
+        fetch_color <= front_color;
+        fetch_count <= raw_count;
+        curve_first <= fetch_first;
+        curve_last <= fetch_last;
+        curve_color <= fetch_color;
+        curve_count <= fetch_count;
+    end
 
-    wire [NW*BINS-1:0] predicted;
-    reg  [BINS-1:0] predicted_valid;
+    wire [19:0] curve_square = {10'd0, curve_value} * {10'd0, curve_value};
 
-    // One read port serves the update and the check, which never meet
-    wire [L-1:0]  predicted_index = s2_valid ? predicted_bin : seq_bin;
-    wire [NW-1:0] predicted_read = predicted_valid[predicted_index] ? predicted[NW * predicted_index +: NW] : {NW{1'b0}};
-    wire [NW-1:0] predicted_old = predicted_read;
-    wire [NW-1:0] predicted_new = predicted_old + {{(NW - 16){1'b0}}, s2_count};
+    wire [RW*BINS-1:0] predicted;
+
+    // Clear the bins at the header and after the check has read the last one
+    wire predicted_clear = header_take | hist_finishing;
+    wire [RW-1:0] predicted_new = predicted[RW * predicted_bin +: RW] + curve_count;
 
     genvar bin_index;
     generate
         for (bin_index = 0; bin_index < BINS; bin_index = bin_index + 1) begin : g_predicted
             wire predicted_gate;
-            reg  [NW-1:0] predicted_count;
+            reg  [RW-1:0] predicted_count;
 
             sigchk_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (s2_valid & (predicted_bin == bin_index)),
+                .enable      (predicted_clear | (curve_valid & (predicted_bin == bin_index))),
                 .test_enable (scan_en),
                 .gated_clk   (predicted_gate)
             );
 
             always @(posedge predicted_gate) begin
-                predicted_count <= predicted_new;
+                predicted_count <= predicted_clear ? {RW{1'b0}} : predicted_new;
             end
 
-            assign predicted[NW * bin_index +: NW] = predicted_count;
+            assign predicted[RW * bin_index +: RW] = predicted_count;
         end
     endgenerate
-
-    // Clear the bins when the first read of a color is in flight, after the last check read
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            predicted_valid <= {BINS{1'b0}};
-        end else begin
-            if (s1_valid & s1_first) begin
-                predicted_valid <= {BINS{1'b0}};
-            end else if (s2_valid) begin
-                predicted_valid[predicted_bin] <= 1'b1;
-            end
-        end
-    end
 
     // ------------------------------------------------------------------
     // Tolerance class
@@ -426,12 +415,13 @@ module sigchk_predictor #(
     reg  [1:0]  tol_state;
     reg  [2:0]  tol_count;
     reg  [3:0]  tol_class;
-    reg  [15:0] tol_bin;
     reg  [2:0]  tol_enables;
+    reg  [15:0] tol_bin;
     reg  [31:0] tol_sum;
     reg  [31:0] tol_square;
 
     wire [3:0]  class_word = tol_data[{tile[2:0], 2'b00} +: 4];
+    wire        tol_arrives = (tol_state == T_WAIT) & tol_valid;
 
     reg  [1:0]  tol_offset;
 
@@ -451,14 +441,11 @@ module sigchk_predictor #(
             tol_request <= 1'b0;
             tol_address <= 8'd0;
             tol_class <= 4'd0;
-            tol_bin <= 16'd0;
             tol_enables <= 3'd0;
-            tol_sum <= 32'd0;
-            tol_square <= 32'd0;
         end else begin
             case (tol_state)
                 T_IDLE: begin
-                    if (header_take & enable & ~header_overrun & ~header_mismatch) begin
+                    if (header_take & header_check) begin
                         tol_state <= T_REQUEST;
                         tol_count <= 3'd0;
                         tol_request <= 1'b1;
@@ -473,13 +460,6 @@ module sigchk_predictor #(
                 end
                 default: begin
                     if (tol_valid) begin
-                        case (tol_count)
-                            3'd0: tol_class <= class_word;
-                            3'd1: tol_bin <= tol_data[15:0];
-                            3'd2: tol_enables <= tol_data[2:0];
-                            3'd3: tol_sum <= tol_data;
-                            default: tol_square <= tol_data;
-                        endcase
                         tol_count <= tol_count + 3'd1;
                         if (tol_count == 3'd4) begin
                             tol_state <= T_IDLE;
@@ -490,12 +470,53 @@ module sigchk_predictor #(
                     end
                 end
             endcase
-            if ((tol_state == T_WAIT) & tol_valid & (tol_count == 3'd0)) begin
+            if (tol_arrives & (tol_count == 3'd0)) begin
+                tol_class <= class_word;
                 tol_address <= {2'b11, class_word, 2'b00};
-            end else if ((tol_state == T_WAIT) & tol_valid) begin
+            end else if (tol_arrives) begin
                 tol_address <= {2'b11, tol_class, tol_offset};
             end
+            if (tol_arrives & (tol_count == 3'd2)) begin
+                tol_enables <= tol_data[2:0];
+            end
         end
+    end
+
+    wire tol_bin_gate;
+    wire tol_sum_gate;
+    wire tol_square_gate;
+
+    sigchk_clock_gate u_tol_bin_gate (
+        .clk         (clk),
+        .enable      (tol_arrives & (tol_count == 3'd1)),
+        .test_enable (scan_en),
+        .gated_clk   (tol_bin_gate)
+    );
+
+    sigchk_clock_gate u_tol_sum_gate (
+        .clk         (clk),
+        .enable      (tol_arrives & (tol_count == 3'd3)),
+        .test_enable (scan_en),
+        .gated_clk   (tol_sum_gate)
+    );
+
+    sigchk_clock_gate u_tol_square_gate (
+        .clk         (clk),
+        .enable      (tol_arrives & (tol_count == 3'd4)),
+        .test_enable (scan_en),
+        .gated_clk   (tol_square_gate)
+    );
+
+    always @(posedge tol_bin_gate) begin
+        tol_bin <= tol_data[15:0];
+    end
+
+    always @(posedge tol_sum_gate) begin
+        tol_sum <= tol_data;
+    end
+
+    always @(posedge tol_square_gate) begin
+        tol_square <= tol_data;
     end
 
     wire tol_bin_ready = (tol_count >= 3'd3);
@@ -504,17 +525,32 @@ module sigchk_predictor #(
     // ------------------------------------------------------------------
     // Check sequence
 
+    // Steps of a color's histogram check and of its sum and square checks
+    localparam H_BINS = 3'd0;
+    localparam H_WAIT = 3'd1;
+    localparam H_LIMIT = 3'd2;
+    localparam S_HIGH = 3'd0;
+    localparam S_LOW = 3'd1;
+    localparam S_LIMIT = 3'd2;
+    localparam Q_HIGH_STEP = 3'd3;
+    localparam Q_LOW_STEP = 3'd4;
+    localparam Q_LIMIT_STEP = 3'd5;
+
     reg  [1:0]  emit_color;
     reg  [1:0]  emit_step;
 
     wire [25:0] measured_sum = word_data[25:0];
     wire [37:0] measured_square = word_data[63:26];
 
-    wire [3*PSW-1:0] predicted_sum;
-    wire [3*PQW-1:0] predicted_square;
+    wire [3*SW-1:0] predicted_sums;
+    wire [3*QW-1:0] predicted_squares;
 
-    wire [PSW-1:0] sum_selected = (seq_color == 2'd0) ? predicted_sum[PSW-1:0] : ((seq_color == 2'd1) ? predicted_sum[2*PSW-1:PSW] : predicted_sum[3*PSW-1:2*PSW]);
-    wire [PQW-1:0] square_selected = (seq_color == 2'd0) ? predicted_square[PQW-1:0] : ((seq_color == 2'd1) ? predicted_square[2*PQW-1:PQW] : predicted_square[3*PQW-1:2*PQW]);
+    wire [RW-1:0] raw_selected = (seq_color == 2'd0) ? raw_totals[RW-1:0] : ((seq_color == 2'd1) ? raw_totals[2*RW-1:RW] : raw_totals[3*RW-1:2*RW]);
+    wire [OW-1:0] out_selected = (seq_color == 2'd0) ? out_totals[OW-1:0] : ((seq_color == 2'd1) ? out_totals[2*OW-1:OW] : out_totals[3*OW-1:2*OW]);
+    wire [SW-1:0] sum_selected = (seq_color == 2'd0) ? predicted_sums[SW-1:0] : ((seq_color == 2'd1) ? predicted_sums[2*SW-1:SW] : predicted_sums[3*SW-1:2*SW]);
+    wire [QW-1:0] square_selected = (seq_color == 2'd0) ? predicted_squares[QW-1:0] : ((seq_color == 2'd1) ? predicted_squares[2*QW-1:QW] : predicted_squares[3*QW-1:2*QW]);
+    wire [OW-1:0] measured_selected = measured[OW * seq_bin +: OW];
+    wire [RW-1:0] predicted_selected = predicted[RW * seq_bin +: RW];
 
     wire emitted_sum_before = (seq_color == 2'd0) | (emit_color > seq_color - 2'd1) | ((emit_color == seq_color - 2'd1) & (emit_step > 2'd1));
     wire emitted_square_before = (seq_color == 2'd0) | (emit_color > seq_color - 2'd1);
@@ -523,114 +559,130 @@ module sigchk_predictor #(
 
     always @(*) begin
         case (seq_step)
-            3'd2: tail_ready = emitted_sum_before;
-            3'd5: tail_ready = emitted_square_before;
+            S_LOW: tail_ready = emitted_sum_before;
+            Q_LOW_STEP: tail_ready = emitted_square_before;
             default: tail_ready = 1'b1;
         endcase
     end
 
-    wire hist_go = (seq_state == Q_HIST) & p_ready[seq_color] & m_ready[seq_color] & ~s2_valid;
-    wire tbin_go = (seq_state == Q_TBIN) & tol_bin_ready & ~s2_valid;
-    wire tail_go = (seq_state == Q_TAIL) & (front == F_OSUM) & word_valid & (front_word[1:0] == seq_color) & tol_all_ready & tail_ready & ~s2_valid;
-    wire check_issue = hist_go | tbin_go | tail_go;
+    // The tone-curve pipeline owns the multiplier in the cycles when it feeds it
+    assign hist_go = (seq_state == Q_HIST) & (seq_step == H_BINS) & p_ready[seq_color] & m_ready[seq_color] & ~curve_valid;
+    wire hist_wait = (seq_state == Q_HIST) & (seq_step == H_WAIT);
+    wire limit_go = (seq_state == Q_HIST) & (seq_step == H_LIMIT) & tol_bin_ready & ~curve_valid;
+    wire tail_go = (seq_state == Q_TAIL) & (front == F_OSUM) & word_valid & (front_word[1:0] == seq_color) & tol_all_ready & tail_ready & ~curve_valid;
+    wire check_issue = hist_go | limit_go | tail_go;
 
-    // Operands of the next check pass
-    reg  [3:0]    issue_kind;
-    reg  [CW-1:0] issue_a;
-    reg  [CW-1:0] issue_b;
-    reg           issue_b_raw;
+    // Operands of the next multiplier pass
+    reg  [2:0]    issue_kind;
+    reg  [XW-1:0] issue_x_a;
+    reg  [YW-1:0] issue_y_a;
+    reg  [XW-1:0] issue_x_b;
+    reg  [YW-1:0] issue_y_b;
 
-    wire [15:0]   measured_selected = measured[16 * seq_bin +: 16];
-    wire [NW-1:0] predicted_selected = predicted_read;
-
-    // Widen through one spare bit, because some of these differences are zero at some BINS
-    wire [CW:0]    predicted_wide = {{(CW - NW + 1){1'b0}}, predicted_selected};
-    wire [2*CW:0]  square_wide = {{(2 * CW - PQW + 1){1'b0}}, square_selected};
+    wire [YW-1:0] raw_wide = {{(YW - RW){1'b0}}, raw_selected};
 
     always @(*) begin
         issue_kind = K_HIST;
-        issue_a = {{(CW - 16){1'b0}}, measured_selected};
-        issue_b = predicted_wide[CW-1:0];
-        issue_b_raw = 1'b0;
-        if (seq_state == Q_TBIN) begin
-            issue_kind = K_TBIN;
-            issue_a = {{(CW - 16){1'b0}}, tol_bin};
-            issue_b = {CW{1'b0}};
-        end else if (seq_state == Q_TAIL) begin
+        issue_x_a = {{(XW - OW){1'b0}}, measured_selected};
+        issue_y_a = raw_wide;
+        issue_x_b = {{(XW - RW){1'b0}}, predicted_selected};
+        issue_y_b = out_selected;
+        if (curve_valid) begin
+            issue_kind = K_PRED;
+            issue_x_a = {{(XW - 10){1'b0}}, curve_value};
+            issue_y_a = {{(YW - RW){1'b0}}, curve_count};
+            issue_x_b = curve_square;
+            issue_y_b = {{(YW - RW){1'b0}}, curve_count};
+        end else if (seq_state == Q_HIST) begin
+            if (seq_step == H_LIMIT) begin
+                issue_kind = K_LIMIT_HIST;
+                issue_x_a = {XW{1'b0}};
+                issue_x_b = {{(XW - 16){1'b0}}, tol_bin};
+                issue_y_b = raw_wide;
+            end
+        end else begin
             case (seq_step)
-                3'd0: begin
-                    issue_kind = K_TSUM;
-                    issue_a = {{(2 * CW - 32){1'b0}}, tol_sum[31:CW]};
-                    issue_b = tol_sum[CW-1:0];
-                    issue_b_raw = 1'b1;
+                S_HIGH: begin
+                    issue_kind = K_HIGH;
+                    issue_x_a = {14'd0, measured_sum[25:20]};
+                    issue_x_b = {{(XW - SW + 20){1'b0}}, sum_selected[SW-1:20]};
                 end
-                3'd1: begin
-                    issue_kind = K_SUM_HI;
-                    issue_a = {{(2 * CW - 26){1'b0}}, measured_sum[25:CW]};
-                    issue_b = {{(2 * CW - PSW){1'b0}}, sum_selected[PSW-1:CW]};
+                S_LOW: begin
+                    issue_kind = K_SUM;
+                    issue_x_a = measured_sum[19:0];
+                    issue_x_b = sum_selected[19:0];
                 end
-                3'd2: begin
-                    issue_kind = K_SUM_LO;
-                    issue_a = measured_sum[CW-1:0];
-                    issue_b = sum_selected[CW-1:0];
+                S_LIMIT: begin
+                    issue_kind = K_LIMIT_SUM;
+                    issue_x_a = {8'd0, tol_sum[31:20]};
+                    issue_x_b = tol_sum[19:0];
+                    issue_y_b = raw_wide;
                 end
-                3'd3: begin
-                    issue_kind = K_TSQ;
-                    issue_a = {{(2 * CW - 32){1'b0}}, tol_square[31:CW]};
-                    issue_b = tol_square[CW-1:0];
-                    issue_b_raw = 1'b1;
+                Q_HIGH_STEP: begin
+                    issue_kind = K_HIGH;
+                    issue_x_a = {2'd0, measured_square[37:20]};
+                    issue_x_b = {{(XW - QW + 20){1'b0}}, square_selected[QW-1:20]};
                 end
-                3'd4: begin
-                    issue_kind = K_SQ_HI;
-                    issue_a = {{(2 * CW - 38){1'b0}}, measured_square[37:CW]};
-                    issue_b = square_wide[2*CW-1:CW];
+                Q_LOW_STEP: begin
+                    issue_kind = K_SQUARE;
+                    issue_x_a = measured_square[19:0];
+                    issue_x_b = square_selected[19:0];
                 end
                 default: begin
-                    issue_kind = K_SQ_LO;
-                    issue_a = measured_square[CW-1:0];
-                    issue_b = square_selected[CW-1:0];
+                    // The square tolerance enters as Tsq * 256
+                    issue_kind = K_LIMIT_SQUARE;
+                    issue_x_a = tol_square[31:12];
+                    issue_x_b = {tol_square[11:0], 8'd0};
+                    issue_y_b = raw_wide;
                 end
             endcase
         end
     end
 
-    // Step through the histogram, then the tolerances, sums and squares
+    // Step through the bins of a color and its bin limit, then the sums and squares
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seq_state <= Q_IDLE;
             seq_color <= 2'd0;
             seq_bin <= {L{1'b0}};
             seq_step <= 3'd0;
-            hist_done <= 4'd0;
+            hist_done <= 2'd0;
         end else begin
             if (header_take) begin
                 seq_color <= 2'd0;
                 seq_bin <= {L{1'b0}};
-                seq_step <= 3'd0;
-                hist_done <= 4'd0;
-                if (enable & ~header_overrun & ~header_mismatch) begin
+                seq_step <= H_BINS;
+                hist_done <= 2'd0;
+                if (header_check) begin
                     seq_state <= Q_HIST;
                 end
             end
             if (hist_go) begin
                 seq_bin <= seq_bin + {{(L - 1){1'b0}}, 1'b1};
                 if (seq_bin == LAST_BIN) begin
-                    seq_state <= Q_TBIN;
-                    hist_done[seq_color] <= 1'b1;
+                    seq_step <= H_WAIT;
+                    if (seq_color != 2'd2) begin
+                        hist_done[seq_color[0]] <= 1'b1;
+                    end
                 end
             end
-            if (tbin_go) begin
+            // Wait one cycle, so the limit pass meets the largest difference of the last bin
+            if (hist_wait) begin
+                seq_step <= H_LIMIT;
+            end
+            if (limit_go) begin
+                seq_step <= H_BINS;
                 if (seq_color == 2'd2) begin
                     seq_state <= Q_TAIL;
                     seq_color <= 2'd0;
+                    seq_step <= S_HIGH;
                 end else begin
-                    seq_state <= Q_HIST;
                     seq_color <= seq_color + 2'd1;
                 end
             end
             if (tail_go) begin
-                if (seq_step == 3'd5) begin
-                    seq_step <= 3'd0;
+                if (seq_step == Q_LIMIT_STEP) begin
+                    seq_step <= S_HIGH;
                     seq_color <= seq_color + 2'd1;
                     if (seq_color == 2'd2) begin
                         seq_state <= Q_IDLE;
@@ -643,100 +695,67 @@ module sigchk_predictor #(
     end
 
     // ------------------------------------------------------------------
-    // Arithmetic pipeline
+    // Multiplier: registered operands, one product per stage
 
     reg            op_valid;
-    reg  [3:0]     op_kind;
+    reg  [2:0]     op_kind;
     reg  [1:0]     op_color;
     reg  [L-1:0]   op_bin;
     reg            op_first;
-    reg  [CW-1:0]  op_a;
-    reg  [NW-1:0]  op_a_scale;
-    reg  [CW-1:0]  op_b;
-    reg  [NMW-1:0] op_b_scale;
-
-    wire [NW-1:0]  raw_selected = (seq_color == 2'd0) ? raw_totals[NW-1:0] : ((seq_color == 2'd1) ? raw_totals[2*NW-1:NW] : raw_totals[3*NW-1:2*NW]);
-    wire [NW-1:0]  out_selected = (seq_color == 2'd0) ? out_totals[NW-1:0] : ((seq_color == 2'd1) ? out_totals[2*NW-1:NW] : out_totals[3*NW-1:2*NW]);
-    wire [NMW:0]   raw_scale = {{(NMW - NW + 1){1'b0}}, raw_selected};
-    wire [NMW:0]   out_scale = {{(NMW - NW + 1){1'b0}}, out_selected};
-    wire [NMW:0]   square_scale = {{(NMW - 20 + 1){1'b0}}, curve_square};
+    reg  [XW-1:0]  op_x_a;
+    reg  [YW-1:0]  op_y_a;
+    reg  [XW-1:0]  op_x_b;
+    reg  [YW-1:0]  op_y_b;
+    reg            mul_valid;
+    reg  [2:0]     mul_kind;
+    reg  [1:0]     mul_color;
+    reg  [L-1:0]   mul_bin;
+    reg            mul_first;
+    reg  [AW-1:0]  product_a;
+    reg  [AW-1:0]  product_b;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             op_valid <= 1'b0;
-            op_kind <= K_LUT;
-            op_color <= 2'd0;
-            op_bin <= {L{1'b0}};
-            op_first <= 1'b0;
-            op_a <= {CW{1'b0}};
-            op_a_scale <= {NW{1'b0}};
-            op_b <= {CW{1'b0}};
-            op_b_scale <= {NMW{1'b0}};
-        end else begin
-            op_valid <= s2_valid | check_issue;
-            if (s2_valid) begin
-                op_kind <= K_LUT;
-                op_color <= s2_color;
-                op_first <= s2_first;
-                op_a <= {{(CW - 16){1'b0}}, s2_count};
-                op_a_scale <= {{(NW - 10){1'b0}}, curve_value};
-                op_b <= {{(CW - 16){1'b0}}, s2_count};
-                op_b_scale <= square_scale[NMW-1:0];
-            end else if (check_issue) begin
-                op_kind <= issue_kind;
-                op_color <= seq_color;
-                op_bin <= seq_bin;
-                op_a <= issue_a;
-                op_a_scale <= raw_selected;
-                op_b <= issue_b;
-                op_b_scale <= issue_b_raw ? raw_scale[NMW-1:0] : out_scale[NMW-1:0];
-            end
-        end
-    end
-
-    reg            mul_valid;
-    reg  [3:0]     mul_kind;
-    reg  [1:0]     mul_color;
-    reg  [L-1:0]   mul_bin;
-    reg            mul_first;
-    reg  [PAW-1:0] product_a;
-    reg  [PBW-1:0] product_b;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             mul_valid <= 1'b0;
-            mul_kind <= K_LUT;
-            mul_color <= 2'd0;
-            mul_bin <= {L{1'b0}};
-            mul_first <= 1'b0;
-            product_a <= {PAW{1'b0}};
-            product_b <= {PBW{1'b0}};
         end else begin
+            op_valid <= curve_valid | check_issue;
             mul_valid <= op_valid;
-            mul_kind <= op_kind;
-            mul_color <= op_color;
-            mul_bin <= op_bin;
-            mul_first <= op_first;
-            product_a <= op_a * op_a_scale;
-            product_b <= op_b * op_b_scale;
         end
     end
 
-    // Accumulate the predicted sum and sum of squares, one adder each for the three colors
-    wire [PSW-1:0] sum_current = (mul_color == 2'd0) ? predicted_sum[PSW-1:0] : ((mul_color == 2'd1) ? predicted_sum[2*PSW-1:PSW] : predicted_sum[3*PSW-1:2*PSW]);
-    wire [PQW-1:0] square_current = (mul_color == 2'd0) ? predicted_square[PQW-1:0] : ((mul_color == 2'd1) ? predicted_square[2*PQW-1:PQW] : predicted_square[3*PQW-1:2*PQW]);
-    wire [PSW-1:0] sum_next = (mul_first ? {PSW{1'b0}} : sum_current) + {{(PSW - 26){1'b0}}, product_a[25:0]};
-    wire [PQW-1:0] square_next = (mul_first ? {PQW{1'b0}} : square_current) + {{(PQW - 36){1'b0}}, product_b[35:0]};
+    always @(posedge clk) begin
+        op_kind <= issue_kind;
+        op_color <= curve_valid ? curve_color : seq_color;
+        op_bin <= seq_bin;
+        op_first <= curve_first;
+        op_x_a <= issue_x_a;
+        op_y_a <= issue_y_a;
+        op_x_b <= issue_x_b;
+        op_y_b <= issue_y_b;
+        mul_kind <= op_kind;
+        mul_color <= op_color;
+        mul_bin <= op_bin;
+        mul_first <= op_first;
+        product_a <= {{YW{1'b0}}, op_x_a} * {{XW{1'b0}}, op_y_a};
+        product_b <= {{YW{1'b0}}, op_x_b} * {{XW{1'b0}}, op_y_b};
+    end
+
+    // Accumulate the predicted sum and sum of squares of each color
+    wire [SW-1:0] sum_current = (mul_color == 2'd0) ? predicted_sums[SW-1:0] : ((mul_color == 2'd1) ? predicted_sums[2*SW-1:SW] : predicted_sums[3*SW-1:2*SW]);
+    wire [QW-1:0] square_current = (mul_color == 2'd0) ? predicted_squares[QW-1:0] : ((mul_color == 2'd1) ? predicted_squares[2*QW-1:QW] : predicted_squares[3*QW-1:2*QW]);
+    wire [SW-1:0] sum_next = (mul_first ? {SW{1'b0}} : sum_current) + product_a[SW-1:0];
+    wire [QW-1:0] square_next = (mul_first ? {QW{1'b0}} : square_current) + product_b[QW-1:0];
 
     generate
         for (color_index = 0; color_index < 3; color_index = color_index + 1) begin : g_sums
             wire sum_gate;
-            reg  [PSW-1:0] sum_value;
-            reg  [PQW-1:0] square_value;
+            reg  [SW-1:0] sum_value;
+            reg  [QW-1:0] square_value;
 
             sigchk_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (mul_valid & (mul_kind == K_LUT) & (mul_color == color_index)),
+                .enable      (mul_valid & (mul_kind == K_PRED) & (mul_color == color_index)),
                 .test_enable (scan_en),
                 .gated_clk   (sum_gate)
             );
@@ -746,129 +765,201 @@ module sigchk_predictor #(
                 square_value <= square_next;
             end
 
-            assign predicted_sum[PSW * color_index +: PSW] = sum_value;
-            assign predicted_square[PQW * color_index +: PQW] = square_value;
+            assign predicted_sums[SW * color_index +: SW] = sum_value;
+            assign predicted_squares[QW * color_index +: QW] = square_value;
         end
     endgenerate
 
-    reg            comb_valid;
-    reg  [3:0]     comb_kind;
-    reg  [1:0]     comb_color;
-    reg  [L-1:0]   comb_bin;
-    reg  [FW-1:0]  combined;
+    // ------------------------------------------------------------------
+    // Accumulator of the checks
 
-    wire mul_pair = (mul_kind == K_TSUM) | (mul_kind == K_TSQ);
-    wire mul_low = (mul_kind == K_SUM_LO) | (mul_kind == K_SQ_LO);
-    wire [FW-1:0] product_a_wide = {{(FW - PAW){1'b0}}, product_a};
-    wire [FW-1:0] product_b_wide = {{(FW - PBW){1'b0}}, product_b};
-    wire [FW-1:0] combine_base = mul_low ? (combined << CW) : {FW{1'b0}};
-    wire [FW-1:0] combine_a = mul_pair ? (product_a_wide << CW) : product_a_wide;
-    wire [FW-1:0] combine_b = mul_pair ? product_b_wide : (~product_b_wide + {{(FW - 1){1'b0}}, 1'b1});
+    // A difference pass gives a - b, and its low half adds the high half shifted by 20. A limit
+    // pass gives (a << 20) + b - D, with D the magnitude of the difference before it or the
+    // largest bin difference, so a negative result is a failed check.
+    reg            acc_valid;
+    reg  [2:0]     acc_kind;
+    reg  [1:0]     acc_color;
+    reg  [L-1:0]   acc_bin;
+    reg  [CW-1:0]  accumulator;
+    reg  [HW-1:0]  hist_largest;
 
-    // Join high and low parts as (high << CW) + low, the difference of the two products
+    wire          acc_sign = accumulator[CW-1];
+    wire          acc_limit = (mul_kind == K_LIMIT_HIST) | (mul_kind == K_LIMIT_SUM) | (mul_kind == K_LIMIT_SQUARE);
+    wire          acc_low = (mul_kind == K_SUM) | (mul_kind == K_SQUARE);
+    wire [CW-1:0] product_a_wide = {{(CW - AW){1'b0}}, product_a};
+    wire [CW-1:0] product_b_wide = {{(CW - AW){1'b0}}, product_b};
+    wire [CW-1:0] largest_wide = {{(CW - HW){1'b0}}, hist_largest};
+    reg  [CW-1:0] acc_base;
+    reg           acc_carry;
+
+    always @(*) begin
+        acc_base = {CW{1'b0}};
+        acc_carry = 1'b1;
+        if (acc_low) begin
+            acc_base = {accumulator[CW-21:0], 20'd0};
+        end else if (mul_kind == K_LIMIT_HIST) begin
+            acc_base = ~largest_wide;
+        end else if (acc_limit) begin
+            acc_base = acc_sign ? accumulator : ~accumulator;
+            acc_carry = ~acc_sign;
+        end
+    end
+
+    wire [CW-1:0] acc_a = acc_limit ? {product_a_wide[CW-21:0], 20'd0} : product_a_wide;
+    wire [CW-1:0] acc_b = acc_limit ? product_b_wide : ~product_b_wide;
+    wire          acc_enable = mul_valid & (mul_kind != K_PRED);
+    wire          acc_gate;
+
+    sigchk_clock_gate u_acc_gate (
+        .clk         (clk),
+        .enable      (acc_enable),
+        .test_enable (scan_en),
+        .gated_clk   (acc_gate)
+    );
+
+    always @(posedge acc_gate) begin
+        accumulator <= acc_base + acc_a + acc_b + {{(CW - 1){1'b0}}, acc_carry};
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            comb_valid <= 1'b0;
-            comb_kind <= K_LUT;
-            comb_color <= 2'd0;
-            comb_bin <= {L{1'b0}};
-            combined <= {FW{1'b0}};
+            acc_valid <= 1'b0;
         end else begin
-            comb_valid <= mul_valid & (mul_kind != K_LUT);
-            comb_kind <= mul_kind;
-            comb_color <= mul_color;
-            comb_bin <= mul_bin;
-            if (mul_valid & (mul_kind != K_LUT)) begin
-                combined <= combine_base + combine_a + combine_b;
-            end
+            acc_valid <= acc_enable;
         end
+    end
+
+    always @(posedge clk) begin
+        acc_kind <= mul_kind;
+        acc_color <= mul_color;
+        acc_bin <= mul_bin;
     end
 
     // ------------------------------------------------------------------
     // Results
 
-    wire [MW-1:0] magnitude = combined[FW-1] ? (~combined[MW-1:0] + {{(MW - 1){1'b0}}, 1'b1}) : combined[MW-1:0];
-    wire          magnitude_large = (magnitude[MW-1:32] != {(MW - 32){1'b0}});
-    wire [31:0]   magnitude_saturated = magnitude_large ? 32'hFFFF_FFFF : magnitude[31:0];
+    // Take the magnitude as (acc ^ sign) + sign, and compare it with the largest bin difference
+    // as (acc ^ sign) + sign > largest, so the increment is not on the compare path
+    wire [CW-2:0] folded = accumulator[CW-2:0] ^ {(CW - 1){acc_sign}};
+    wire [32:0]   magnitude_low = {1'b0, folded[31:0]} + {32'd0, acc_sign};
+    wire [31:0]   magnitude_saturated = ((folded[CW-2:32] != {(CW - 33){1'b0}}) | magnitude_low[32]) ? 32'hFFFF_FFFF : magnitude_low[31:0];
+    wire [HW:0]   largest_test = {1'b0, folded[HW-1:0]} + {1'b1, ~hist_largest} + {{HW{1'b0}}, acc_sign};
+    wire          larger = ~largest_test[HW];
 
-    reg  [PBW-1:0] hist_largest;
     reg  [L-1:0]   hist_largest_bin;
-    reg  [TW-1:0]  tolerance;
-    reg  [3:0]     hist_fail;
-    reg  [31:0]    hist_difference [0:2];
-    reg  [L-1:0]   hist_bin [0:2];
-    reg  [3:0]     hist_known;
+    reg  [2:0]     hist_fail;
+    reg  [2:0]     hist_known;
     reg            sum_fail;
-    reg  [31:0]    sum_difference;
-    reg  [3:0]     sum_known;
+    reg  [2:0]     sum_known;
     reg            square_fail;
+    reg  [2:0]     square_known;
+    reg  [31:0]    sum_difference;
     reg  [31:0]    square_difference;
-    reg  [3:0]     square_known;
 
-    wire result_hist = comb_valid & (comb_kind == K_HIST);
-    wire result_tbin = comb_valid & (comb_kind == K_TBIN);
-    wire result_sum = comb_valid & (comb_kind == K_SUM_LO);
-    wire result_square = comb_valid & (comb_kind == K_SQ_LO);
-    wire result_tolerance = comb_valid & ((comb_kind == K_TSUM) | (comb_kind == K_TSQ));
+    wire result_hist = acc_valid & (acc_kind == K_HIST);
+    wire result_sum = acc_valid & (acc_kind == K_SUM);
+    wire result_square = acc_valid & (acc_kind == K_SQUARE);
+    wire limit_hist = acc_valid & (acc_kind == K_LIMIT_HIST);
+    wire limit_sum = acc_valid & (acc_kind == K_LIMIT_SUM);
+    wire limit_square = acc_valid & (acc_kind == K_LIMIT_SQUARE);
 
-    wire hist_larger = (comb_bin == {L{1'b0}}) | ({{(MW - PBW){1'b0}}, hist_largest} < magnitude);
-    wire hist_over = tol_enables[0] & ({{(MW - PBW){1'b0}}, hist_largest} > magnitude);
-    wire sum_over = tol_enables[1] & (magnitude > {{(MW - TW){1'b0}}, tolerance});
-    wire [MW:0] square_limit = {{(MW - TW - 8 + 1){1'b0}}, tolerance, 8'd0};
-    wire square_over = tol_enables[2] & (magnitude > square_limit[MW-1:0]);
-    wire hist_largest_big = (hist_largest[PBW-1:32] != {(PBW - 32){1'b0}});
+    // Keep the first of equal differences, so the lowest bin wins a tie
+    wire hist_take = result_hist & ((acc_bin == {L{1'b0}}) | larger);
 
-    assign hist_event = result_tbin & hist_over;
-    assign sum_event = (result_sum & sum_over) | (result_square & square_over);
+    assign hist_event = limit_hist & tol_enables[0] & acc_sign;
+    assign sum_event = (limit_sum & tol_enables[1] & acc_sign) | (limit_square & tol_enables[2] & acc_sign);
+
+    wire largest_gate;
+    wire sum_gate;
+    wire square_gate;
+
+    sigchk_clock_gate u_largest_gate (
+        .clk         (clk),
+        .enable      (hist_take),
+        .test_enable (scan_en),
+        .gated_clk   (largest_gate)
+    );
+
+    sigchk_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (result_sum),
+        .test_enable (scan_en),
+        .gated_clk   (sum_gate)
+    );
+
+    sigchk_clock_gate u_square_gate (
+        .clk         (clk),
+        .enable      (result_square),
+        .test_enable (scan_en),
+        .gated_clk   (square_gate)
+    );
+
+    always @(posedge largest_gate) begin
+        hist_largest <= magnitude_low[HW-1:0];
+        hist_largest_bin <= acc_bin;
+    end
+
+    always @(posedge sum_gate) begin
+        sum_difference <= magnitude_saturated;
+    end
+
+    always @(posedge square_gate) begin
+        square_difference <= magnitude_saturated;
+    end
+
+    // Hold each color's histogram result, since the sum and square entries of the colors before
+    // it are written first
+    wire [HW*3-1:0] hist_differences;
+    wire [L*3-1:0]  hist_bins;
+
+    generate
+        for (color_index = 0; color_index < 3; color_index = color_index + 1) begin : g_hist_results
+            wire result_gate;
+            reg  [HW-1:0] difference;
+            reg  [L-1:0]  bin;
+
+            sigchk_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (limit_hist & (acc_color == color_index)),
+                .test_enable (scan_en),
+                .gated_clk   (result_gate)
+            );
+
+            always @(posedge result_gate) begin
+                difference <= hist_largest;
+                bin <= hist_largest_bin;
+            end
+
+            assign hist_differences[HW * color_index +: HW] = difference;
+            assign hist_bins[L * color_index +: L] = bin;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hist_largest <= {PBW{1'b0}};
-            hist_largest_bin <= {L{1'b0}};
-            tolerance <= {TW{1'b0}};
-            hist_fail <= 4'd0;
-            hist_difference[0] <= 32'd0;
-            hist_difference[1] <= 32'd0;
-            hist_difference[2] <= 32'd0;
-            hist_bin[0] <= {L{1'b0}};
-            hist_bin[1] <= {L{1'b0}};
-            hist_bin[2] <= {L{1'b0}};
-            hist_known <= 4'd0;
+            hist_fail <= 3'd0;
+            hist_known <= 3'd0;
             sum_fail <= 1'b0;
-            sum_difference <= 32'd0;
-            sum_known <= 4'd0;
+            sum_known <= 3'd0;
             square_fail <= 1'b0;
-            square_difference <= 32'd0;
-            square_known <= 4'd0;
+            square_known <= 3'd0;
         end else begin
             if (header_take) begin
-                hist_known <= 4'd0;
-                sum_known <= 4'd0;
-                square_known <= 4'd0;
+                hist_known <= 3'd0;
+                sum_known <= 3'd0;
+                square_known <= 3'd0;
             end
-            // Keep the first of equal differences, so the lowest bin wins a tie
-            if (result_hist & hist_larger) begin
-                hist_largest <= magnitude[PBW-1:0];
-                hist_largest_bin <= comb_bin;
+            if (limit_hist) begin
+                hist_fail[acc_color] <= tol_enables[0] & acc_sign;
+                hist_known[acc_color] <= 1'b1;
             end
-            if (result_tbin) begin
-                hist_fail[comb_color] <= hist_over;
-                hist_difference[comb_color] <= hist_largest_big ? 32'hFFFF_FFFF : hist_largest[31:0];
-                hist_bin[comb_color] <= hist_largest_bin;
-                hist_known[comb_color] <= 1'b1;
+            if (limit_sum) begin
+                sum_fail <= tol_enables[1] & acc_sign;
+                sum_known[acc_color] <= 1'b1;
             end
-            if (result_tolerance) begin
-                tolerance <= magnitude[TW-1:0];
-            end
-            if (result_sum) begin
-                sum_fail <= sum_over;
-                sum_difference <= magnitude_saturated;
-                sum_known[comb_color] <= 1'b1;
-            end
-            if (result_square) begin
-                square_fail <= square_over;
-                square_difference <= magnitude_saturated;
-                square_known[comb_color] <= 1'b1;
+            if (limit_square) begin
+                square_fail <= tol_enables[2] & acc_sign;
+                square_known[acc_color] <= 1'b1;
             end
         end
     end
@@ -877,9 +968,6 @@ module sigchk_predictor #(
     // Log entries in the order histogram, sum, square per color
 
     reg  emit_active;
-
-    wire entry_free = ~entry_valid | entry_take;
-
     reg  emit_known;
     reg  emit_fail;
 
@@ -900,26 +988,39 @@ module sigchk_predictor #(
         endcase
     end
 
-    wire [L-1:0] emit_hist_bin = (emit_color == 2'd0) ? hist_bin[0] : ((emit_color == 2'd1) ? hist_bin[1] : hist_bin[2]);
-    wire [31:0]  emit_hist_difference = (emit_color == 2'd0) ? hist_difference[0] : ((emit_color == 2'd1) ? hist_difference[1] : hist_difference[2]);
+    wire [HW-1:0] emit_hist_difference = (emit_color == 2'd0) ? hist_differences[HW-1:0] : ((emit_color == 2'd1) ? hist_differences[2*HW-1:HW] : hist_differences[3*HW-1:2*HW]);
+    wire [L-1:0]  emit_hist_bin = (emit_color == 2'd0) ? hist_bins[L-1:0] : ((emit_color == 2'd1) ? hist_bins[2*L-1:L] : hist_bins[3*L-1:2*L]);
+    reg  [31:0]   emit_difference;
 
-    wire emit_go = emit_active & emit_known & (~emit_fail | entry_free);
-    wire emit_load = emit_go & emit_fail;
-    wire header_load = ~emit_active & (pending_format | pending_overrun) & entry_free;
+    always @(*) begin
+        case (emit_step)
+            2'd0: emit_difference = {{(32 - HW){1'b0}}, emit_hist_difference};
+            2'd1: emit_difference = sum_difference;
+            default: emit_difference = square_difference;
+        endcase
+    end
+
+    // Offer the entry straight from the held results; the log writer takes it when it is free
+    wire emit_entry = emit_active & emit_known & emit_fail;
+    wire status_entry = ~emit_active & (pending_format | pending_overrun);
+    wire emit_go = emit_active & emit_known & (~emit_fail | entry_take);
+
+    assign entry_valid = emit_entry | status_entry;
+    assign entry_kind = emit_active ? {1'b0, emit_step} : (pending_format ? 3'd4 : 3'd5);
+    assign entry_color = emit_active ? emit_color : 2'd3;
+    assign entry_bin = (emit_active & (emit_step == 2'd0)) ? {{(8 - L){1'b0}}, emit_hist_bin} : 8'd0;
+    assign entry_diff = emit_active ? emit_difference : 32'd0;
+
+    wire status_taken = status_entry & entry_take;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             emit_active <= 1'b0;
             emit_color <= 2'd0;
             emit_step <= 2'd0;
-            entry_valid <= 1'b0;
-            entry_kind <= 3'd0;
-            entry_color <= 2'd0;
-            entry_bin <= 8'd0;
-            entry_diff <= 32'd0;
         end else begin
             if (header_take) begin
-                emit_active <= enable & ~header_overrun & ~header_mismatch;
+                emit_active <= header_check;
                 emit_color <= 2'd0;
                 emit_step <= 2'd0;
             end else if (emit_go) begin
@@ -933,47 +1034,16 @@ module sigchk_predictor #(
                     emit_step <= emit_step + 2'd1;
                 end
             end
-            if (entry_take) begin
-                entry_valid <= 1'b0;
-            end
-            if (emit_load) begin
-                entry_valid <= 1'b1;
-                entry_color <= emit_color;
-                case (emit_step)
-                    2'd0: begin
-                        entry_kind <= 3'd0;
-                        entry_bin <= {{(8 - L){1'b0}}, emit_hist_bin};
-                        entry_diff <= emit_hist_difference;
-                    end
-                    2'd1: begin
-                        entry_kind <= 3'd1;
-                        entry_bin <= 8'd0;
-                        entry_diff <= sum_difference;
-                    end
-                    default: begin
-                        entry_kind <= 3'd2;
-                        entry_bin <= 8'd0;
-                        entry_diff <= square_difference;
-                    end
-                endcase
-            end else if (header_load) begin
-                entry_valid <= 1'b1;
-                entry_kind <= pending_format ? 3'd4 : 3'd5;
-                entry_color <= 2'd3;
-                entry_bin <= 8'd0;
-                entry_diff <= 32'd0;
-            end
         end
     end
 
     // ------------------------------------------------------------------
     // Word positions
 
-    wire pipeline_empty = ~s1_valid & ~s2_valid & ~op_valid & ~mul_valid & ~comb_valid;
-    wire pair_finished = (seq_state == Q_IDLE) & pipeline_empty & ~emit_active & ~pending_format & ~pending_overrun & ~entry_valid;
+    wire pipeline_empty = ~fetch_valid & ~curve_valid & ~op_valid & ~mul_valid & ~acc_valid;
+    wire pair_finished = (seq_state == Q_IDLE) & pipeline_empty & ~emit_active & ~pending_format & ~pending_overrun;
 
-    wire raw_take = shift_load;
-    wire tail_take = tail_go & (seq_step == 3'd5);
+    wire tail_take = tail_go & (seq_step == Q_LIMIT_STEP);
     wire pass_take = word_valid & ((front == F_RSUM) | (front == F_RCRC) | (front == F_OCRC) | (front == F_DRAIN));
 
     assign word_take = header_take | raw_take | out_take | tail_take | pass_take;
@@ -1007,18 +1077,18 @@ module sigchk_predictor #(
             previous_valid <= 1'b0;
             pending_format <= 1'b0;
             pending_overrun <= 1'b0;
-            p_ready <= 4'd0;
-            m_ready <= 4'd0;
+            p_ready <= 3'd0;
+            m_ready <= 3'd0;
         end else begin
-            if (header_load) begin
+            if (status_taken) begin
                 if (pending_format) begin
                     pending_format <= 1'b0;
                 end else begin
                     pending_overrun <= 1'b0;
                 end
             end
-            if (s2_valid & s2_last) begin
-                p_ready[s2_color] <= 1'b1;
+            if (curve_valid & curve_last) begin
+                p_ready[curve_color] <= 1'b1;
             end
             case (front)
                 F_HEAD: begin
@@ -1027,18 +1097,18 @@ module sigchk_predictor #(
                         tile <= header_tile;
                         first_tile <= header_first;
                         last_tile <= header_last;
-                        judged <= enable & ~header_overrun & ~header_mismatch;
-                        compare <= enable & ~header_overrun & ~header_mismatch;
+                        judged <= header_check;
+                        compare <= header_check;
                         previous_frame <= header_raw_frame;
                         previous_valid <= 1'b1;
                         pending_format <= format_event;
                         pending_overrun <= overrun_event;
-                        p_ready <= 4'd0;
-                        m_ready <= 4'd0;
+                        p_ready <= 3'd0;
+                        m_ready <= 3'd0;
                         front_color <= 2'd0;
                         front_word <= 4'd0;
                         drain_count <= 6'd1;
-                        if (enable & ~header_overrun & ~header_mismatch) begin
+                        if (header_check) begin
                             front <= F_RAW;
                         end else begin
                             front <= F_DRAIN;
@@ -1046,13 +1116,8 @@ module sigchk_predictor #(
                     end
                 end
                 F_RAW: begin
-                    if (raw_take) begin
-                        if (front_word == LAST_WORD) begin
-                            front_word <= 4'd0;
-                            front <= F_OUT;
-                        end else begin
-                            front_word <= front_word + 4'd1;
-                        end
+                    if (raw_take & (lut_bin == LAST_BIN)) begin
+                        front <= F_OUT;
                     end
                 end
                 F_OUT: begin

@@ -67,7 +67,10 @@ module sigchk_top #(
     input  wire        clk_test,
     input  wire        scan_mode,
     input  wire        scan_en,
+    // The top's own chains 20 to 28 are stitched after placement
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [28:0] scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [28:0] scan_out
 );
 
