@@ -412,9 +412,10 @@ Each camera has six sticky flags in ``FAULT_FLAGS``:
 A flag is cleared by writing 1 to it. If an event sets the flag in the same cycle, the flag stays
 set. ``fault_cam[n]`` is the OR of camera n's flags under ``FAULT_MASK``, ORed with the lock-lost
 flag, which is synchronized from hclk into clk_chk. ``fault_any`` is the OR of the four. Both
-come from flops and follow a flag change within two clk_chk cycles. While the PLL is not locked (and not in scan mode) the output flops are set
-asynchronously, so the outputs read 1 even while clk_chk is stopped. They therefore read 1 from power-up until the
-PLL first locks.
+come from flops and follow a flag change within two clk_chk cycles. While the PLL is not locked (and not in scan mode) or ``rst_chk_n`` is asserted,
+the output flops are set asynchronously, so the outputs read 1 even while clk_chk is stopped.
+They therefore read 1 from power-up until the PLL has locked and ``rst_chk_n`` has been
+released.
 
 Failure log
 -----------

@@ -65,7 +65,7 @@ module sigchk_ahb (
     );
 
     wire checker_down = ~lock | ~rst_chk_sync_n;
-    wire registers_ready = rst_n & rst_bridge_n;
+    wire bridge_ready = rst_n & rst_bridge_n;
     wire handshake_idle = (acknowledge == request_toggle);
     wire bridge_free = ~aborted | handshake_idle;
 
@@ -74,7 +74,7 @@ module sigchk_ahb (
     wire local_space = (ahb_haddr[13:8] == 6'd0);
 
     // Bus-side registers
-    wire        local_write = (state == S_LOCAL) & writing & registers_ready;
+    wire        local_write = (state == S_LOCAL) & writing & rst_n;
     wire [5:0]  local_register = address[5:0];
     wire        lock_fell = lock_previous & ~lock & enable;
 
@@ -131,7 +131,7 @@ module sigchk_ahb (
         end else begin
             case (state)
                 S_LOCAL: begin
-                    if (registers_ready) begin
+                    if (rst_n) begin
                         state <= S_IDLE;
                         ahb_hreadyout <= 1'b1;
                         ahb_hrdata <= writing ? 32'd0 : local_read;
@@ -145,7 +145,7 @@ module sigchk_ahb (
                     if (checker_down) begin
                         state <= S_ERROR;
                         ahb_hresp <= 1'b1;
-                    end else if (bridge_free & registers_ready) begin
+                    end else if (bridge_free & bridge_ready) begin
                         state <= S_WAIT;
                     end else begin
                         state <= S_HOLD;
@@ -188,7 +188,7 @@ module sigchk_ahb (
     end
 
     // Send a request only once an aborted one has been acknowledged or both halves were reset
-    wire send = ((state == S_START) | (state == S_HOLD)) & ~checker_down & bridge_free & registers_ready;
+    wire send = ((state == S_START) | (state == S_HOLD)) & ~checker_down & bridge_free & bridge_ready;
 
     always @(posedge hclk or negedge rst_bridge_n) begin
         if (!rst_bridge_n) begin

@@ -75,9 +75,11 @@ module sigchk_clock_reset (
         .rst_sync_n (rst_bridge_chk_n)
     );
 
+    // Set the fault outputs while the checker is unlocked or in reset, so that a checker that is
+    // not checking never reads as healthy
     sigchk_reset_sync u_fault_set (
         .clk        (clk_chk),
-        .rst_n      (locked),
+        .rst_n      (partition_rst_n),
         .scan_mode  (scan_mode),
         .rst_sync_n (fault_set_n)
     );

@@ -126,6 +126,7 @@ module sigchk_log_writer (
             next_frame = overflow_frame[camera];
         end else if (config_pending[camera]) begin
             source = 6'b100000;
+            next_frame = raw_frame[8 * camera +: 8];
         end
     end
 
