@@ -46,7 +46,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_alone",
-      "+test=reset_sweep",
+      "+test=reset_sweep +verilator+rand+reset+2",
       "+test=restart",
       "+test=lock_fault",
       "+test=ahb",
@@ -54,7 +54,8 @@
       "+test=tall",
       "+test=commit",
       "+test=faults"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/sigchk_model_pkg.sv",
