@@ -7,6 +7,7 @@ module sigchk_frozen (
 
     input  wire        crc_raw_valid,
     input  wire        crc_out_valid,
+    input  wire        crc_second,
     input  wire [31:0] crc_value,
     input  wire        pair_first,
     input  wire        pair_last,
@@ -20,15 +21,15 @@ module sigchk_frozen (
     output reg         frozen_event
 );
 
-    // Fold one 32-bit value into a CRC-32, most significant bit first
+    // Fold 16 bits into a CRC-32, most significant bit first
     function [31:0] crc_fold;
         input [31:0] crc;
-        input [31:0] value;
+        input [15:0] value;
         integer i;
         reg [31:0] state;
         begin
             state = crc;
-            for (i = 31; i >= 0; i = i - 1) begin
+            for (i = 15; i >= 0; i = i - 1) begin
                 state = {state[30:0], 1'b0} ^ ((state[31] ^ value[i]) ? 32'h04C1_1DB7 : 32'd0);
             end
             crc_fold = state;
@@ -41,15 +42,18 @@ module sigchk_frozen (
     reg         bad;
     reg         previous_valid;
 
-    // The raw and the output CRC words come in different cycles, so one fold serves both
-    wire [31:0] fold_state = pair_first ? 32'hFFFF_FFFF : (crc_raw_valid ? raw_running : out_running);
-    wire [31:0] folded = crc_fold(fold_state, crc_value);
+    // The raw and the output CRC words come in different cycles, so one fold serves both. Each
+    // word stays two cycles, upper half first.
+    wire [31:0] fold_state = (pair_first & ~crc_second) ? 32'hFFFF_FFFF : (crc_raw_valid ? raw_running : out_running);
+    wire [15:0] fold_half = crc_second ? crc_value[15:0] : crc_value[31:16];
+    wire [31:0] folded = crc_fold(fold_state, fold_half);
     wire [31:0] raw_next = folded;
     wire [31:0] out_next = folded;
+    wire        out_done = crc_out_valid & crc_second;
 
     // A frame is judged only if it began with its first tile and every pair was valid
     wire frame_bad = pair_first ? ~pair_judged : (bad | ~pair_judged | ~open);
-    wire closing = crc_out_valid & pair_last;
+    wire closing = out_done & pair_last;
     wire lost_frame = pair_first & open;
     wire compared = closing & ~frame_bad & previous_valid & ~lost_frame;
     wire frozen = compared & (out_next == out_signature) & (raw_running != raw_signature);
@@ -73,6 +77,8 @@ module sigchk_frozen (
             end
             if (crc_out_valid) begin
                 out_running <= out_next;
+            end
+            if (out_done) begin
                 open <= ~pair_last;
                 bad <= frame_bad | format_fault;
             end else if (format_fault) begin
@@ -81,7 +87,7 @@ module sigchk_frozen (
             if (closing) begin
                 frozen_run <= run_next;
                 previous_valid <= ~frame_bad & ~format_fault;
-            end else if (format_fault | (crc_out_valid & lost_frame)) begin
+            end else if (format_fault | (out_done & lost_frame)) begin
                 previous_valid <= 1'b0;
             end
         end

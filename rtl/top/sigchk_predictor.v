@@ -64,6 +64,7 @@ module sigchk_predictor #(
     // Pair fields for the log and the frame signatures
     output wire        crc_raw_valid,
     output wire        crc_out_valid,
+    output wire        crc_second,
     output wire [31:0] crc_value,
     output wire        pair_first,
     output wire        pair_last,
@@ -1044,15 +1045,29 @@ module sigchk_predictor #(
     wire pair_finished = (seq_state == Q_IDLE) & pipeline_empty & ~emit_active & ~pending_format & ~pending_overrun;
 
     wire tail_take = tail_go & (seq_step == Q_LIMIT_STEP);
-    wire pass_take = word_valid & ((front == F_RSUM) | (front == F_RCRC) | (front == F_OCRC) | (front == F_DRAIN));
-
-    assign word_take = header_take | raw_take | out_take | tail_take | pass_take;
 
     wire drain_raw_crc = (front == F_DRAIN) & (drain_count == RAW_CRC_WORD);
     wire drain_out_crc = (front == F_DRAIN) & (drain_count == OUT_CRC_WORD);
 
+    // Hold each CRC word for two cycles, so the frame signatures fold 16 bits at a time
+    reg  crc_half;
+
+    wire crc_word = (front == F_RCRC) | (front == F_OCRC) | drain_raw_crc | drain_out_crc;
+    wire pass_take = word_valid & ((front == F_RSUM) | ((front == F_DRAIN) & ~crc_word) | (crc_word & crc_half));
+
+    assign word_take = header_take | raw_take | out_take | tail_take | pass_take;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            crc_half <= 1'b0;
+        end else if (word_valid & crc_word) begin
+            crc_half <= ~crc_half;
+        end
+    end
+
     assign crc_raw_valid = word_valid & ((front == F_RCRC) | drain_raw_crc);
     assign crc_out_valid = word_valid & ((front == F_OCRC) | drain_out_crc);
+    assign crc_second = crc_half;
     assign crc_value = word_data[63:32];
     assign pair_first = first_tile;
     assign pair_last = last_tile;
@@ -1157,17 +1172,17 @@ module sigchk_predictor #(
                     end
                 end
                 F_RCRC: begin
-                    if (word_valid) begin
+                    if (pass_take) begin
                         front <= F_OCRC;
                     end
                 end
                 F_OCRC: begin
-                    if (word_valid) begin
+                    if (pass_take) begin
                         front <= F_DONE;
                     end
                 end
                 F_DRAIN: begin
-                    if (word_valid) begin
+                    if (pass_take) begin
                         drain_count <= drain_count + 6'd1;
                         if (drain_count == OUT_CRC_WORD) begin
                             front <= F_DONE;

@@ -404,6 +404,7 @@ module sigchk_top #(
             wire        compared;
             wire        crc_raw_valid;
             wire        crc_out_valid;
+            wire        crc_second;
             wire [31:0] crc_value;
             wire        pair_first;
             wire        pair_last;
@@ -470,6 +471,7 @@ module sigchk_top #(
                 .entry_diff        (entry_diff[32 * n +: 32]),
                 .crc_raw_valid     (crc_raw_valid),
                 .crc_out_valid     (crc_out_valid),
+                .crc_second        (crc_second),
                 .crc_value         (crc_value),
                 .pair_first        (pair_first),
                 .pair_last         (pair_last),
@@ -508,6 +510,7 @@ module sigchk_top #(
                 .rst_config_n  (rst_config_n),
                 .crc_raw_valid (crc_raw_valid),
                 .crc_out_valid (crc_out_valid),
+                .crc_second    (crc_second),
                 .crc_value     (crc_value),
                 .pair_first    (pair_first),
                 .pair_last     (pair_last),
