@@ -8,8 +8,8 @@ module sigchk_fault_out (
     input  wire [23:0] mask,
     input  wire        lock_lost,
 
-    output reg  [3:0]  fault_cam,
-    output reg         fault_any
+    output wire [3:0]  fault_cam,
+    output wire        fault_any
 );
 
     wire [23:0] enabled = flags & mask;
@@ -20,15 +20,22 @@ module sigchk_fault_out (
     assign camera_fault[2] = (|enabled[17:12]) | lock_lost;
     assign camera_fault[3] = (|enabled[23:18]) | lock_lost;
 
-    // Set asynchronously while the PLL is out of lock, so the outputs hold with clk_chk stopped
+    // Hold the outputs inverted, so that the asynchronous clear while the PLL is out of lock or the
+    // checker is in reset reads as a fault, also at power-up before any clock edge
+    reg [3:0] camera_healthy;
+    reg       all_healthy;
+
     always @(posedge clk or negedge set_n) begin
         if (!set_n) begin
-            fault_cam <= 4'hF;
-            fault_any <= 1'b1;
+            camera_healthy <= 4'h0;
+            all_healthy <= 1'b0;
         end else begin
-            fault_cam <= camera_fault;
-            fault_any <= |camera_fault;
+            camera_healthy <= ~camera_fault;
+            all_healthy <= ~(|camera_fault);
         end
     end
+
+    assign fault_cam = ~camera_healthy;
+    assign fault_any = ~all_healthy;
 
 endmodule
