@@ -316,6 +316,8 @@ row. Output records are kept for two tile rows at once in this way whenever
 ``BINS = 16``. A pair can therefore wait for up to one tile row. If the raw record of row ``r``
 is about to be overwritten by row ``r + 2``, or the output record by row ``r + 2``, before the pair
 has been sent, the partition raises ``sts_overrun`` and sends the pair with the overrun bit set.
+When the overwrite comes after the header has left, the partition sets bit 16 of the pair's last
+word instead, and the top treats the pair exactly as one whose header has the overrun bit.
 
 Prediction and comparison
 -------------------------

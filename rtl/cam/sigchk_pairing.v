@@ -419,14 +419,31 @@ module sigchk_pairing #(
 
     integer entry;
 
+    // Remember an overwrite that comes after the header has left, for the pair's last word
+    reg pair_hit;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_hit <= 1'b0;
+        end else if (pair_start) begin
+            pair_hit <= 1'b0;
+        end else if (live_hit) begin
+            pair_hit <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
         for (entry = 0; entry < 4; entry = entry + 1) begin
             if (live_hit & buffer[entry][65]) begin
                 buffer[entry][29] <= 1'b1;
             end
+            if (live_hit & buffer[entry][64]) begin
+                buffer[entry][16] <= 1'b1;
+            end
         end
         if (buffer_push) begin
-            buffer[write_pointer] <= {tag_source[5:4] == 2'd0, tag_last[2], arriving};
+            buffer[write_pointer] <= {tag_source[5:4] == 2'd0, tag_last[2], arriving[63:17],
+                                      arriving[16] | (tag_last[2] & (pair_hit | live_hit)), arriving[15:0]};
         end
     end
 
