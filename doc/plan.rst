@@ -340,44 +340,46 @@ is lowered to the largest value that does. Throughput does not depend on BINS.
 
 Bin counters dominate the difference. Each stream has 2 banks x 3 colors x BINS counters. A raw
 counter is 7 bits wide (at most 64 samples of a color in a segment) and an output counter 8 bits
-(128 samples), so the counters of both streams take 2 x 3 x BINS x (7 + 8) = 90 x BINS flops
-(1440 at BINS = 16, 2880 at BINS = 32). The estimate at BINS = 32 is about 5000 flops per
-partition, which as scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) take 0.32 mm2. With the adders,
-bin decoders and drain multiplexers it comes to 0.52 to 0.54 mm2, above 0.51 mm2. BINS = 16
-removes 1440 counter flops (0.09 mm2) and their increment logic, so BINS = 16 is expected. The
-Interface is written for BINS = 16.
+(128 samples), so the counters of both streams take 2 x 3 x BINS x (7 + 8) = 90 x BINS flops.
 
-.. list-table:: Cell counts at the first synthesis (to be measured, not yet run)
+The first synthesis of the partition came nearest 24,000 cells at BINS = 16 (24,291 cells), and
+BINS = 16 was built first. Placed on the planned 897.6 x 1440 um partition, whose rows less the
+memories and their halos give 822,760 um2, its cells filled 66.6% before the clock tree and any
+hold buffer (run cam-place-5). Meeting 62% at BINS = 16 would need about 61,000 um2 more per
+partition, which raises the outline above 7.0 mm2 once the south strip keeps the room the top
+needs. BINS was therefore lowered to 8, which placed at 56.7% with the same floorplan (run
+cam-place-6) and leaves about 5 points for the clock tree and hold repair.
+
+.. list-table:: Partition at the first synthesis and placement (slow corner, ideal clocks)
    :header-rows: 1
 
    * - BINS
-     - Partition cells
-     - Partition flops
-     - Partition cell area (mm2)
-     - Utilization of 0.82 mm2
-     - Top cells
+     - Cells after synthesis
+     - Flops
+     - Placed cell area (um2)
+     - Utilization
      - Chosen
    * - 8
-     - measured at the first synthesis
-     -
-     -
-     -
-     -
-     -
+     - 20,693
+     - 4,391
+     - 466,165
+     - 56.7%
+     - yes
    * - 16
-     - measured at the first synthesis
-     -
-     -
-     -
-     -
-     -
+     - 24,797
+     - 5,159
+     - 547,689
+     - 66.6%
+     - no, above 62%
    * - 32
-     - measured at the first synthesis
-     -
-     -
-     -
-     -
-     -
+     - 32,429 (trial synthesis only)
+     - 6,537
+     - not placed
+     - not placed
+     - no
+
+The synthesis counts at 8 and 16 come from the flow's own synthesis of those runs, and the count
+at 32 from a trial synthesis of the same RTL with the same cell library.
 
 PLL macro
 ---------
