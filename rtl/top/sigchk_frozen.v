@@ -4,6 +4,7 @@ module sigchk_frozen (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        rst_config_n,
+    input  wire        scan_en,
 
     input  wire        crc_raw_valid,
     input  wire        crc_out_valid,
@@ -61,10 +62,51 @@ module sigchk_frozen (
 
     wire frozen_reached = closing & frozen & (frozen_limit != 8'd0) & (run_next >= frozen_limit);
 
-    always @(posedge clk or negedge rst_n) begin
+    // Open the gates during reset, so these registers also take their reset values in simulations
+    // that start with the reset already low
+    wire raw_gate;
+    wire out_gate;
+    wire signature_gate;
+
+    sigchk_clock_gate u_raw_gate (
+        .clk         (clk),
+        .enable      (crc_raw_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (raw_gate)
+    );
+
+    sigchk_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (crc_out_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (out_gate)
+    );
+
+    sigchk_clock_gate u_signature_gate (
+        .clk         (clk),
+        .enable      (closing | ~rst_config_n),
+        .test_enable (scan_en),
+        .gated_clk   (signature_gate)
+    );
+
+    always @(posedge raw_gate or negedge rst_n) begin
         if (!rst_n) begin
             raw_running <= 32'hFFFF_FFFF;
+        end else begin
+            raw_running <= raw_next;
+        end
+    end
+
+    always @(posedge out_gate or negedge rst_n) begin
+        if (!rst_n) begin
             out_running <= 32'hFFFF_FFFF;
+        end else begin
+            out_running <= out_next;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             open <= 1'b0;
             bad <= 1'b0;
             previous_valid <= 1'b0;
@@ -72,12 +114,6 @@ module sigchk_frozen (
             frozen_event <= 1'b0;
         end else begin
             frozen_event <= frozen_reached;
-            if (crc_raw_valid) begin
-                raw_running <= raw_next;
-            end
-            if (crc_out_valid) begin
-                out_running <= out_next;
-            end
             if (out_done) begin
                 open <= ~pair_last;
                 bad <= frame_bad | format_fault;
@@ -94,11 +130,11 @@ module sigchk_frozen (
     end
 
     // Keep the last closed frame's signatures through a loss of lock
-    always @(posedge clk or negedge rst_config_n) begin
+    always @(posedge signature_gate or negedge rst_config_n) begin
         if (!rst_config_n) begin
             raw_signature <= 32'd0;
             out_signature <= 32'd0;
-        end else if (closing) begin
+        end else begin
             raw_signature <= raw_running;
             out_signature <= out_next;
         end

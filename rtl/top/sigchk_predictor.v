@@ -154,6 +154,32 @@ module sigchk_predictor #(
     wire       header_check = enable & ~header_overrun & ~header_mismatch;
 
     wire header_take = (front == F_HEAD) & word_valid;
+    wire header_gate;
+
+    // Open the gate during reset, so these registers also take their reset values in simulations
+    // that start with the reset already low
+    sigchk_clock_gate u_header_gate (
+        .clk         (clk),
+        .enable      (header_take | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (header_gate)
+    );
+
+    always @(posedge header_gate or negedge rst_n) begin
+        if (!rst_n) begin
+            frame <= 8'd0;
+            tile <= 9'd0;
+            first_tile <= 1'b0;
+            last_tile <= 1'b0;
+            previous_frame <= 8'd0;
+        end else begin
+            frame <= header_raw_frame;
+            tile <= header_tile;
+            first_tile <= header_first;
+            last_tile <= header_last;
+            previous_frame <= header_raw_frame;
+        end
+    end
 
     assign frame_start = header_take & ((header_raw_frame != previous_frame) | ~previous_valid);
     assign format_event = header_take & enable & header_mismatch;
@@ -709,6 +735,9 @@ module sigchk_predictor #(
     reg  [YW-1:0]  op_y_b;
     reg            mul_valid;
     reg  [2:0]     mul_kind;
+    reg            mul_low;
+    reg            mul_limit;
+    reg            mul_limit_hist;
     reg  [1:0]     mul_color;
     reg  [L-1:0]   mul_bin;
     reg            mul_first;
@@ -735,6 +764,9 @@ module sigchk_predictor #(
         op_x_b <= issue_x_b;
         op_y_b <= issue_y_b;
         mul_kind <= op_kind;
+        mul_low <= (op_kind == K_SUM) | (op_kind == K_SQUARE);
+        mul_limit <= (op_kind == K_LIMIT_HIST) | (op_kind == K_LIMIT_SUM) | (op_kind == K_LIMIT_SQUARE);
+        mul_limit_hist <= (op_kind == K_LIMIT_HIST);
         mul_color <= op_color;
         mul_bin <= op_bin;
         mul_first <= op_first;
@@ -785,8 +817,6 @@ module sigchk_predictor #(
     reg  [HW-1:0]  hist_largest;
 
     wire          acc_sign = accumulator[CW-1];
-    wire          acc_limit = (mul_kind == K_LIMIT_HIST) | (mul_kind == K_LIMIT_SUM) | (mul_kind == K_LIMIT_SQUARE);
-    wire          acc_low = (mul_kind == K_SUM) | (mul_kind == K_SQUARE);
     wire [CW-1:0] product_a_wide = {{(CW - AW){1'b0}}, product_a};
     wire [CW-1:0] product_b_wide = {{(CW - AW){1'b0}}, product_b};
     wire [CW-1:0] largest_wide = {{(CW - HW){1'b0}}, hist_largest};
@@ -796,18 +826,18 @@ module sigchk_predictor #(
     always @(*) begin
         acc_base = {CW{1'b0}};
         acc_carry = 1'b1;
-        if (acc_low) begin
+        if (mul_low) begin
             acc_base = {accumulator[CW-21:0], 20'd0};
-        end else if (mul_kind == K_LIMIT_HIST) begin
+        end else if (mul_limit_hist) begin
             acc_base = ~largest_wide;
-        end else if (acc_limit) begin
+        end else if (mul_limit) begin
             acc_base = acc_sign ? accumulator : ~accumulator;
             acc_carry = ~acc_sign;
         end
     end
 
-    wire [CW-1:0] acc_a = acc_limit ? {product_a_wide[CW-21:0], 20'd0} : product_a_wide;
-    wire [CW-1:0] acc_b = acc_limit ? product_b_wide : ~product_b_wide;
+    wire [CW-1:0] acc_a = mul_limit ? {product_a_wide[CW-21:0], 20'd0} : product_a_wide;
+    wire [CW-1:0] acc_b = mul_limit ? product_b_wide : ~product_b_wide;
     wire          acc_enable = mul_valid & (mul_kind != K_PRED);
     wire          acc_gate;
 
@@ -1083,12 +1113,7 @@ module sigchk_predictor #(
             front_word <= 4'd0;
             drain_count <= 6'd0;
             compare <= 1'b0;
-            frame <= 8'd0;
-            tile <= 9'd0;
-            first_tile <= 1'b0;
-            last_tile <= 1'b0;
             judged <= 1'b0;
-            previous_frame <= 8'd0;
             previous_valid <= 1'b0;
             pending_format <= 1'b0;
             pending_overrun <= 1'b0;
@@ -1108,13 +1133,8 @@ module sigchk_predictor #(
             case (front)
                 F_HEAD: begin
                     if (word_valid) begin
-                        frame <= header_raw_frame;
-                        tile <= header_tile;
-                        first_tile <= header_first;
-                        last_tile <= header_last;
                         judged <= header_check;
                         compare <= header_check;
-                        previous_frame <= header_raw_frame;
                         previous_valid <= 1'b1;
                         pending_format <= format_event;
                         pending_overrun <= overrun_event;

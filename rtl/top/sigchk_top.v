@@ -483,6 +483,7 @@ module sigchk_top #(
             sigchk_cam_ctrl u_cam_ctrl (
                 .clk            (clk_chk),
                 .rst_n          (rst_config_n),
+                .scan_en        (scan_en),
                 .write          (camera_write[n]),
                 .write_register (write_register),
                 .write_data     (write_data),
@@ -508,6 +509,7 @@ module sigchk_top #(
                 .clk           (clk_chk),
                 .rst_n         (rst_datapath_n),
                 .rst_config_n  (rst_config_n),
+                .scan_en       (scan_en),
                 .crc_raw_valid (crc_raw_valid),
                 .crc_out_valid (crc_out_valid),
                 .crc_second    (crc_second),
