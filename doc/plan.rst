@@ -121,7 +121,7 @@ each reset on the registers under Resets. The table gives the clocks that each r
      - The AHB-Lite subordinate, the hclk registers and both halves of the AHB bridge
    * - PLL lock lost
      - clk_chk
-     - The checker datapath only, and the fault outputs are set
+     - The checker datapath only
 
 Each reset must stay low for at least 100 ns, with every clock that it reaches running at the
 release. The slowest case is ``rst_chk_n`` or ``hresetn``, which reach both hclk and clk_chk. The
@@ -131,9 +131,18 @@ assertion must also have died out, which takes one launch cycle and two synchron
 each direction, 3 x 10 + 3 x 7.692 = 53.1 ns. The sum is 88.5 ns, so 100 ns leaves 11.5 ns for
 the reset tree and the edges of the input. ``rst_pix_n`` needs only 20 + 15.4 = 35.4 ns.
 
+Because ``rst_pix_n`` and ``rst_chk_n`` both reach clk_chk, which comes from the PLL, they are
+released only after the PLL has locked. At power-up ``hresetn`` is released first, the PLL is
+programmed and enabled over AHB, and the other two resets are released once LOCK has risen.
+
+While the PLL is not locked or ``rst_chk_n`` is asserted, the fault outputs are set
+asynchronously, so they read 1 from power-up until the PLL has locked and ``rst_chk_n`` has been
+released. The output flops hold the inverted value, so that their asynchronous clear reads as a
+fault at the port and needs no clock edge.
+
 The hclk side decides that the checker is down while the hclk-synchronized LOCK is 0 or
-``rst_chk_n`` is low, and ``rst_chk_n`` sets it asynchronously. While the checker is down the hclk
-registers stay accessible, and every access into clk_chk space ends with ERROR, including one
+``rst_chk_n`` is low, and ``rst_chk_n`` sets it asynchronously. While the checker is down, and
+while ``rst_chk_n`` is held, the hclk registers answer, and every access into clk_chk space ends with ERROR, including one
 that is already waiting for its acknowledge. This keeps the bus from hanging when clk_chk stops.
 
 After such an abort the hclk half of the bridge sends no new request until the aborted one has
@@ -256,7 +265,7 @@ Record memories and their schedule
      - Failure log
 
 Twelve partition macros and six top macros give the 18 SRAMs of the design. A record has
-RECORD = 3 x BINS / 4 + 4 words (10, 16 or 28 at BINS = 8, 16 or 32), and a tile row of n tiles
+RECORD = 3 x BINS / 4 + 4 words, 10 at the built BINS = 8, and a tile row of n tiles
 (n = width / 128, at most 15) takes n x RECORD words.
 
 Segment time. A segment is 64 beats. At the 100 MHz arrival rate it lasts 640 ns, which is 83.2
@@ -264,26 +273,28 @@ checker cycles, and when the FIFO has beats waiting the checker can take them in
 cycles. Every per-segment task must therefore fit in 64 cycles.
 
 Read-modify-write. Adding a bank into a record takes RECORD reads, RECORD writes and the CRC
-prefetch, 2 x RECORD + 1 accesses, plus about 3 cycles of pipeline latency. That is 36 cycles at
-BINS = 16 and 60 at BINS = 32, both within 64. At BINS = 16 each segment leaves at least
-64 - 36 = 28 free cycles of ``u_out_mem``, against RECORD = 16 output reads for a pair.
+prefetch, 2 x RECORD + 1 accesses, plus about 3 cycles of pipeline latency, so it takes
+U = 2 x RECORD + 4 cycles. That is 24 cycles at BINS = 8 (60 at BINS = 32), within 64. Each
+segment therefore leaves at least 64 - 24 = 40 free cycles of ``u_out_mem``, against the RECORD
+output reads of a pair.
 
-Pair length and the predictor budget. A pair has 2 x RECORD + 1 words (33 at BINS = 16). A line
-of n tiles lasts 83.2 n cycles when no horizontal blanking is present, which is the worst case.
-Tile t's output record is final at most 83.2 t + 143 cycles into a row's last line (segment t + 1
-starts at 83.2 (t + 1), and its RMW takes at most 60 cycles at any BINS). With pairs sent back to
-back at P cycles each, pair t ends at 143 + P (t + 1). It must end before the record is
-rewritten, and the last pair (t = n - 1) is the tightest.
+Pair length and the pair time. A pair has 2 x RECORD + 1 words, 21 at BINS = 8. A line of n
+tiles lasts 83.2 n cycles when no horizontal blanking is present, which is the worst case. Tile
+t's output record is final once segment t + 1 has started and the RMW of segment t has landed,
+at most 83.2 t + F cycles into the row's last line, with F = 83.2 + U (107.2 at BINS = 8). With
+pairs of P cycles each, pair t ends by F + P (t + 1) when pairs queue (P above 83.2) and earlier
+when they do not. It must end before either of its records is rewritten, and the last pair
+(t = n - 1) is the tightest.
 
 * With one output row per memory, the next row rewrites tile t at 83.2 n + 83.2 (t + 1), so
-  P <= 166.4 - 143 / n.
+  P <= 166.4 - F / n.
 * With output rows in two halves, the rewrite comes from row r + 2, 64 lines later, and the output
   memory no longer limits P.
 * The raw record of row r is rewritten by raw row r + 2. With the blanking rule below at its
   limit, that row starts 3 lines after the last output line of row r starts and rewrites tile t at
-  3 x 83.2 n + 83.2 (t + 1), so P <= 332.8 - 143 / n.
+  3 x 83.2 n + 83.2 (t + 1), so P <= 332.8 - F / n.
 
-.. list-table:: Largest pair time P in cycles
+.. list-table:: Largest pair time P in cycles at BINS = 8 (F = 107.2)
    :header-rows: 1
 
    * - Width (pixels)
@@ -292,28 +303,33 @@ rewritten, and the last pair (t = n - 1) is the tightest.
      - Raw double buffer at the blanking limit
    * - 128
      - 1
-     - 23
-     - 189
+     - 59
+     - 225
    * - 640
      - 5
-     - 137
-     - 304
+     - 144
+     - 311
    * - 1152
      - 9
-     - 150
-     - 316
+     - 154
+     - 320
    * - 1920
      - 15
-     - 156
-     - 323
+     - 159
+     - 325
 
-A single output row per memory would work only at the widest frames. Output rows therefore
-alternate between the two halves of ``u_out_mem`` (row r at word 256 x (r mod 2)) whenever
-2 x n x RECORD <= 512. At BINS = 16 that is 2 x 15 x 16 = 480 words, so every width is
-double-buffered and a pair may wait up to one tile row. The raw limit then binds, and the
-predictor's 140 cycles leave 49 cycles at a width of 128. At BINS = 32 only rows up to 9 tiles
-(1152 pixels) fit twice, and wider rows (n of 10 or more) keep one row with P <= 152, which still
-covers 140.
+A single output row per memory would hold the predictor's 140 cycles only from 640 pixels up.
+Output rows therefore alternate between the two halves of ``u_out_mem`` (row r at word
+256 x (r mod 2)) whenever 2 x n x RECORD <= 512. At BINS = 8 the widest row needs
+2 x 15 x 10 = 300 words, so every width is double-buffered and a pair may wait up to one tile
+row. The raw limit then binds, and it is lowest at a width of 128, where the 140-cycle budget
+leaves 85 cycles. The top's RTL takes 79 cycles per pair at BINS = 8 in simulation, which is also
+below the 83.2-cycle segment, so pairs do not queue at any width.
+
+When a record of a pair is about to be rewritten before the pair has been sent, the partition
+raises ``sts_overrun`` and sets the overrun bit of the header. When the rewrite comes after the
+header has left, the partition marks the pair in bit 16 of its last word instead, and the top
+must treat that pair as an overrun pair.
 
 Raw double buffer. Raw row r must be kept until its pairs are sent. Its output row ends up to 48
 lines after it, and the pairs need two more lines, so the raw row after row r, with the vertical
@@ -416,7 +432,7 @@ and every signal pin is on its north edge.
      - out
      - Lock, asynchronous
      - Bounded to 7.692 ns into its synchronizers, and asynchronous into the datapath reset and
-       the set of ``u_fault_out``
+       the clear of ``u_fault_out``
    * - ``VDDA``, ``VSSA``
      - supply
      - 1.2 V, 6 mA, TopMetal1 shapes at the north side of the body
@@ -470,7 +486,8 @@ The partitions end at x = 20 + 4 x 897.6 + 3 x 30 = 3700.4 um, which leaves 19.6
 side. Tap ports of camera N sit on the north edge above partition N, with ``clk_pix`` and
 ``rst_pix_n`` at the middle. AHB-Lite, the fault outputs, ``hclk``, ``hresetn`` and
 ``rst_chk_n`` are on the east edge. ``clk_ref``, ``VDDA``, ``VSSA``, ``clk_test``, ``scan_mode``,
-``scan_en`` and the scan chains are on the south edge.
+``scan_en`` and the scan chains are on the south edge. ``clk_ref`` sits just east of the PLL's
+keep-out, and each partition's ten scan pins sit under its column.
 
 Inside a partition, tap capture and the FIFOs sit under the tap pins, with the two statistics
 engines below them side by side (output west, raw east next to the column). Below them is the
@@ -500,14 +517,49 @@ partition's south-edge pins. The macros keep no halo on the partition's west edg
 channel keeps the neighbour away, and an 8 um halo on the column side, so 784.48 + 8 + 100 =
 892.48 um fits the 897.6 um width.
 
-In the south strip, ``u_lut_memN`` sits on the south edge under partition N (MX, pins north),
-with predictor N and link receiver N above it. ``u_lut_mem0`` sits east of the PLL's keep-out.
-``u_tol_mem`` sits on the south edge under partition 2, east of ``u_lut_mem2``, central to the
-four comparators that share it. ``u_log_mem`` sits under partition 3, east of ``u_lut_mem3``, with
-the comparators, the log, the fault flags, ``u_fault_out`` and the AHB block between it and the
-east edge. Both are MX with pins north. The three cannot share one row under partition 3, because
-236.8 + 2 x 416.64 um and their halos need about 1090 um of the 917 um between that partition's
-west edge and the die edge.
+In the south strip every tone-curve memory sits on the south edge (MX, pins north), with
+predictor N and link receiver N above ``u_lut_memN``. ``u_lut_mem0`` to ``u_lut_mem2`` are centred
+under their partitions, ``u_lut_mem0`` clear of the PLL's keep-out. Partition 3 cannot hold its
+tone-curve memory and the two shared memories in one row, because they need 236.8 + 2 x 416.64 =
+1070 um and their gaps, against the 917 um between that partition's west edge and the die edge.
+``u_lut_mem3`` is therefore placed at the east end, 40 um from the die edge under partition 3's
+link pins, and ``u_log_mem`` and ``u_tol_mem`` follow it westward at 30 um gaps, the log nearer
+the AHB block. ``u_tol_mem`` thus starts under partition 2, central to the four comparators that
+share it. The comparators, the log, the fault flags, ``u_fault_out`` and the AHB block sit north
+of the two shared memories and ``u_lut_mem3``, near the east-edge pins. The floorplan check
+requires this order from west to east, gaps of at least 10 um, at most 40.5 um east of
+``u_lut_mem3`` and the centre of each tone-curve memory under its own partition.
+
+.. list-table:: South edge, west to east (positions on the 0.48 um grid)
+   :header-rows: 1
+
+   * - Item
+     - x (um)
+     - Under
+   * - ``u_pll`` and its keep-out
+     - 0.96 to 215.96
+     - Partition 0
+   * - ``u_lut_mem0``
+     - 350.40 to 587.20
+     - Partition 0
+   * - ``u_lut_mem1``
+     - 1278.24 to 1515.04
+     - Partition 1
+   * - ``u_lut_mem2``
+     - 2205.60 to 2442.40
+     - Partition 2
+   * - ``clk_test``, ``scan_mode``, ``scan_en`` and chains 20 to 28
+     - 2452.40 to 2540.24
+     - Partition 2
+   * - ``u_tol_mem``
+     - 2550.24 to 2966.88
+     - Partition 2, the channel and partition 3
+   * - ``u_log_mem``
+     - 2996.64 to 3413.28
+     - Partition 3
+   * - ``u_lut_mem3``
+     - 3443.04 to 3679.84
+     - Partition 3, under its link pins
 
 .. list-table:: Area budget
    :header-rows: 1
@@ -545,7 +597,8 @@ west edge and the die edge.
      - 5.17 + 1.40 + 0.35
 
 Partition utilization is the standard-cell area, tree and repair buffers included and fill
-excluded, over the placeable area. The top's utilization is measured at its first placement.
+excluded, over the placeable area. The top's cell count and utilization are measured at the next
+top placement.
 
 Power
 -----
@@ -585,7 +638,7 @@ to the partition pins, so every clk_chk sink of both levels arrives at about 4.8
 into the partitions about 0.7 ns short of hold at the fast corner.
 
 The five flops of ``u_fault_out`` are the one exception. They take an early branch of the trunk
-near the clock pin of ``u_cam3``, whose south-edge pins lie in its column about 25 to 125 um from
+near the clock pin of ``u_cam3``, whose south-edge pins lie in its column about 21 to 123 um from
 the east edge, and their clock arrives at 3.4 ns or less (see Fault outputs).
 
 clk_pix runs from the middle of the north edge as a balanced H through the north margin to the
@@ -639,18 +692,19 @@ ports. The mean-arrival budget of the sign-off constraints hides this, because t
 insertion cancels.
 
 The five output flops of ``u_fault_out`` therefore take the early branch. They are fed from the
-flag registers, which stay on the balanced tree, and are placed together at the east edge. The
-output path, estimated from the kit's slow-corner Liberty before placement, is 0.56 ns of
-clock-to-output of the flop (``sg13g2_sdfbbp_1``, a scan flop with asynchronous set) into the
-port buffer, and 0.19 ns for the buffer (``sg13g2_buf_4``) into the 20 fF port load and a short
-wire. With the 5% derate that is 0.80 ns. The branch clock, also derated by 5%, must then arrive
-by (4.36 - 0.80) / 1.05 = 3.39 ns, so the branch budget is 3.4 ns from ``u_pll/CLK`` to the five
-clock pins, which must agree within 0.15 ns.
+flag registers, which stay on the balanced tree, and are placed together at the east edge. Each
+flop (``sg13g2_sdfrbpq_1``, a scan flop with asynchronous clear) holds the inverted output, and
+an inverter and the port buffer follow it. Estimated from the kit's slow-corner Liberty before
+placement, the output path is 0.35 ns of clock-to-output into the inverter, 0.08 ns for the
+inverter (``sg13g2_inv_1``) into the buffer, and 0.19 ns for the buffer (``sg13g2_buf_4``) into
+the 20 fF port load and a short wire. With the 5% derate that is 0.65 ns. The branch clock, also
+derated by 5%, must then arrive by (4.36 - 0.65) / 1.05 = 3.53 ns. The branch budget stays at
+3.4 ns from ``u_pll/CLK`` to the five clock pins, which must agree within 0.15 ns.
 
 The path from the flag registers into ``u_fault_out`` launches 1.4 ns later than its capture
 clock. It keeps 7.692 - 1.4 - 0.231 - 0.05 x (4.8 + 3.4) = 5.65 ns for the mask and the OR of up
-to seven terms, and its hold gains the 1.4 ns. The release of the asynchronous set comes from
-the LOCK synchronizer on the balanced tree and is timed the same way. Paths that leave
+to seven terms, and its hold gains the 1.4 ns. The release of the asynchronous clear comes from
+the reset synchronizer ``u_fault_set`` on the balanced tree and is timed the same way. Paths that leave
 ``u_fault_out`` for the balanced tree lose the 1.4 ns on hold. The ``FAULT_SUMMARY`` read path
 needs hold buffering for it, and in scan the five flops end their chain, so that they drive a
 ``scan_out`` pin rather than a balanced flop.
@@ -670,12 +724,15 @@ clock domain and aims at about 1000 flops, and the SRAMs are not scanned.
      - Chains
      - Domains
    * - ``sigchk_cam``
-     - P = 4
-     - Chain 0 on clk_pix (about 850 flops: 92 tap flops, 8 x 92 FIFO bits and the pointers),
-       chains 1 to 3 on clk_chk
+     - P = 5
+     - Chain 0 on clk_pix (92 tap flops, 8 x 92 FIFO bits and 20 flops of FIFO control),
+       chains 1 to 4 on clk_chk
    * - ``sigchk_top``
-     - S = 22
-     - The 16 partition chains, each on its own pins, one hclk chain and five chains of the top's
-       clk_chk flops
+     - S = 29
+     - The 20 partition chains, each on its own pins (chain k of partition N on
+       ``scan_in[5N + k]`` and ``scan_out[5N + k]``), chain 20 on hclk and chains 21 to 28 on the
+       top's clk_chk flops
 
-Chain lengths are measured after stitching. A scan shift simulation runs through every chain.
+Chain lengths are measured after stitching. Run cam-place-6 stitched the partition's chains with
+848, 885, 886, 886 and 886 flops. The top's chains are measured at the next top placement. A scan
+shift simulation runs through every chain.
