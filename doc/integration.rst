@@ -68,10 +68,10 @@ Pins and sides
      - ``hclk``, ``hresetn``, ``ahb_*``, ``fault_cam[3:0]``, ``fault_any``, ``rst_chk_n``
      - 96
    * - South
-     - ``clk_ref``, ``clk_test``, ``scan_mode``, ``scan_en``, ``scan_in[21:0]``,
-       ``scan_out[21:0]``, and the supply pins ``VDDA`` and ``VSSA`` under the PLL in the
-       south-west corner
-     - 48 and 2 supply
+     - ``VDDA`` and ``VSSA`` under the PLL in the south-west corner, ``clk_ref`` east of it, the
+       ten scan pins of each partition's chains under that partition's east side, and
+       ``clk_test``, ``scan_mode``, ``scan_en`` with chains 20 to 28 between x = 2452 and 2540 um
+     - 62 and 2 supply
 
 The exact pin positions and layers are in the LEF. The block uses every layer up to TopMetal2,
 so no chip-level route may cross it.
@@ -119,8 +119,8 @@ Clocks and resets
    * - ``rst_pix_n``, ``rst_chk_n``, ``hresetn``
      -
      - Asynchronous, asserted low, at least 100 ns long, with every clock the reset reaches
-       running at its release. ``rst_chk_n`` must stay low until the PLL has locked, because
-       clk_chk comes from the PLL.
+       running at its release. ``rst_pix_n`` and ``rst_chk_n`` must stay low until the PLL has
+       locked, because both reach clk_chk, which comes from the PLL.
 
 The three functional clocks are mutually asynchronous. The block assumes a setup uncertainty of
 3% of each period at its clock ports.
@@ -160,15 +160,16 @@ Port timing
 The tap inputs go to flops with no logic ahead of them, and every output of the table comes
 from a flop. The fault outputs are timed from the clk_chk edge at the PLL output. They are levels
 that change at most once per clk_chk cycle, and a receiver on any other clock must synchronize
-them. They read 1 from power-up until the PLL locks, and after a loss of lock they stay 1 until
+them. They read 1 while the PLL is unlocked or ``rst_chk_n`` is asserted, so from power-up until
+the PLL has locked and ``rst_chk_n`` has been released, and after a loss of lock they stay 1 until
 software clears the lock-lost flag.
 
 Scan access
 -----------
 
-The block has full scan with 22 chains, shifted by ``clk_test`` with ``scan_mode`` and
-``scan_en`` both at 1. ``scan_in[4N + k]`` and ``scan_out[4N + k]`` are chain k of partition N,
-chain 16 holds the hclk flops and chains 17 to 21 the top's clk_chk flops. The SRAMs are not
+The block has full scan with 29 chains, shifted by ``clk_test`` with ``scan_mode`` and
+``scan_en`` both at 1. ``scan_in[5N + k]`` and ``scan_out[5N + k]`` are chain k of partition N,
+chain 20 holds the hclk flops and chains 21 to 28 the top's clk_chk flops. The SRAMs are not
 scanned. In scan mode the PLL is held disabled and every reset synchronizer is bypassed, so the
 resets are controlled from their ports. Only shift is a timed mode.
 
@@ -178,32 +179,38 @@ resets are controlled from their ports. Only shift is a timed mode.
    * - Chains
      - Clock domain
      - Length (flops)
-   * - 4N (N = 0 to 3)
+   * - 5N (N = 0 to 3)
      - clk_pix of partition N
-     - measured after stitching
-   * - 4N + 1 to 4N + 3
+     - 848 (run cam-place-6)
+   * - 5N + 1
      - clk_chk of partition N
-     - measured after stitching
-   * - 16
+     - 885 (run cam-place-6)
+   * - 5N + 2 to 5N + 4
+     - clk_chk of partition N
+     - 886 (run cam-place-6)
+   * - 20
      - hclk
-     - measured after stitching
-   * - 17 to 21
+     - measured at the next top placement
+   * - 21 to 28
      - clk_chk of the top
-     - measured after stitching
+     - measured at the next top placement
 
 Software bring-up
 -----------------
 
 The registers named below are in the Interface. Bring the block up in this order.
 
-#. Hold ``hresetn``, ``rst_pix_n`` and ``rst_chk_n`` low for at least 100 ns with ``hclk`` and
-   ``clk_pix`` running. Release ``hresetn`` and ``rst_pix_n`` and keep ``rst_chk_n`` low.
+#. Hold ``hresetn``, ``rst_pix_n`` and ``rst_chk_n`` low for at least 100 ns with ``hclk``,
+   ``clk_pix`` and ``clk_ref`` running. Release ``hresetn`` and keep the other two low. The hclk
+   registers answer from then on, and an access into clk_chk space ends with ERROR until the
+   checker is up.
 #. Write the dividers into ``PLL_CTRL`` with ``EN`` at 0. Their reset values (``NDIV`` 26,
    ``MDIV`` 5) give 130 MHz from 25 MHz.
 #. Set ``PLL_CTRL.EN``.
 #. Poll ``PLL_STATUS`` until the lock bit reads 1.
-#. Release ``rst_chk_n`` and poll ``RESET_STATUS`` until the checker-down bit reads 0. Clear
-   ``PLL_STATUS.lock_lost`` by writing 1.
+#. Keep ``rst_pix_n`` and ``rst_chk_n`` low for 100 ns more, so that the checker's synchronizers
+   see the reset on a running clk_chk, then release both. Poll ``RESET_STATUS`` until the
+   checker-down bit reads 0.
 #. Write into the tolerance memory the class of every tile, and the limits and check enables of
    the 16 classes.
 #. Write the tone curves of each camera into its ``u_lut_memN``. While a camera is disabled both
@@ -224,17 +231,15 @@ Not yet measured
 ----------------
 
 The figures below are still open, and the README's table of results will carry them once they
-exist.
+exist. BINS and the partition's size are settled in the Plan (Histogram size).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Source
-   * - BINS, cell counts per level
-     - The first synthesis
-   * - Utilization of partition and top
-     - The first placement
+   * - Cell count and utilization of the top
+     - The next top placement
    * - Clock insertion and skew, the fault-output branch included
      - The clock tree of each level
    * - Setup and hold slack in each mode and corner, flat across both levels
@@ -245,8 +250,8 @@ exist.
      - The sustained workload's activity
    * - Sustained throughput (pixels per clock per stream)
      - The sustained workload run
-   * - Scan chain lengths
-     - Scan stitching
+   * - Lengths of the top's scan chains
+     - The next top placement
    * - AHB wait states through the bridge (about 10 hclk cycles)
      - RTL simulation
    * - PLL lock time

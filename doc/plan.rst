@@ -142,8 +142,8 @@ fault at the port and needs no clock edge.
 
 The hclk side decides that the checker is down while the hclk-synchronized LOCK is 0 or
 ``rst_chk_n`` is low, and ``rst_chk_n`` sets it asynchronously. While the checker is down, and
-while ``rst_chk_n`` is held, the hclk registers answer, and every access into clk_chk space ends with ERROR, including one
-that is already waiting for its acknowledge. This keeps the bus from hanging when clk_chk stops.
+so while ``rst_chk_n`` is held, the hclk registers answer, and every access into clk_chk space
+ends with ERROR, including one that is already waiting for its acknowledge. This keeps the bus from hanging when clk_chk stops.
 
 After such an abort the hclk half of the bridge sends no new request until the aborted one has
 been acknowledged or both halves have been reset. Otherwise the late acknowledge of the old
