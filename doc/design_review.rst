@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed twice before design work, with only the requirements and the plan at hand.
 Each case below was worked through the plan step by step and showed a fault, and the plan was
-then fixed. Rows R1 to
-R13 come from the first review and S1 to S5 from the second. The last column names the bench run,
-script or flow step that covers the case. An entry marked planned does not exist yet.
+then fixed. Rows R1 to R13 come from the first review and S1 to S5 from the second. The last
+column names the testbench run (``+test=...``), check or flow step that covers the case, with
+its status on the current RTL. The runs are those of the sign-off command's bench check, in
+which nine of the ten runs pass and ``tall`` fails.
 
 .. list-table::
    :header-rows: 1
@@ -22,9 +23,10 @@ script or flow step that covers the case. An entry marked planned does not exist
        pair overran and no tile was compared. Fifteen pairs of 140 cycles also exceed a
        1248-cycle line.
      - serious
-     - Each tile is paired as soon as its own last-line RMW lands, which gives it one line and a
-       limit of 156 cycles at that width. The predictor is held to 140.
-     - ``workload``: no overrun and every pair compared (planned)
+     - Each tile is paired as soon as its own last-line RMW lands, which gives it one line
+       (Plan, Record memories and their schedule). The predictor is held to 140 cycles.
+     - ``workload``: 1920-pixel frames with every tap valid on every cycle, no overrun and every
+       pair compared. Passes.
    * - R2
      - ``rst_pix_n`` alone with both FIFO pointers at 5. The write pointer jumps to 0, three Gray
        bits change at once, and the reader sees 11 entries in an 8-entry FIFO and replays old
@@ -32,7 +34,8 @@ script or flow step that covers the case. An entry marked planned does not exist
      - serious
      - Each side's reset also resets the other side's pointer, and the trackers discard beats
        until the next ``sof``.
-     - ``resets``: each reset alone in mid-traffic, with no replay and no false fault (planned)
+     - ``reset_alone``: each reset alone in mid-traffic. ``reset_sweep``: ``rst_pix_n`` and
+       ``rst_chk_n`` swept across the first beats of a frame. Both pass.
    * - R3
      - A fault is latched, then PLL lock is lost. The checker reset clears flags and outputs, so
        ``fault_any`` reads 0 while nothing is checked. With clk_chk stopped, a lock synchronizer
@@ -40,9 +43,10 @@ script or flow step that covers the case. An entry marked planned does not exist
      - serious
      - Lock loss resets only the datapath, asynchronously, and keeps flags, configuration and
        log. A sticky lock-lost flag in hclk and an asynchronous set of the fault outputs report
-       the loss.
-     - ``faults``: lock dropped mid-frame with a fault latched, outputs asserted and flags kept
-       after relock (planned)
+       the loss. The output flops hold the inverted value, so that their asynchronous clear
+       reads as a fault from power-up.
+     - ``lock_fault``: the PLL disabled and the reference stopped in mid-frame with a fault
+       latched, outputs set at once, flags and log kept after relock. Passes.
    * - R4
      - Reset released 20 lines into raw frame n + 1 at a 48-line lag. The raw tracker waits for
        ``sof`` of frame n + 2 while the output tracker takes output ``sof`` of frame n + 1, and
@@ -50,14 +54,15 @@ script or flow step that covers the case. An entry marked planned does not exist
      - serious
      - The output tracker is armed only by the raw ``sof`` of the same frame. Pairs carry both
        frame numbers, and unequal numbers are a format fault.
-     - ``resets``: release at several points of a frame, inside the lag too (planned)
+     - ``restart``: release at raw lines 4, 20, 47 and 50 at a 48-line lag. Passes.
    * - R5
      - One FIFO overflow at frame 10 holds a partition status line high, so a write-1-to-clear
        in the top is undone a cycle later, or a second event is lost.
      - serious
      - Partition causes cross as one-cycle events and only the top's flags are sticky. A new
        event wins over a clear in the same cycle.
-     - ``faults``: fault, clear, second fault, and a clear in the cycle of a new fault (planned)
+     - ``lock_fault``: fault, clear, second fault, and clears swept from one cycle before to two
+       after a new event. ``faults``: every flag clears and stays clear. Both pass.
    * - R6
      - ``EN`` is written 0 with a bridged read pending. The PLL stops, the checker never enters
        reset, the read is never acknowledged and ``HREADYOUT`` stays low, so the PLL can never be
@@ -66,15 +71,17 @@ script or flow step that covers the case. An entry marked planned does not exist
      - The hclk side decides that the checker is down from the synchronized LOCK and from
        ``rst_chk_n``. While it is down, accesses into clk_chk space and a pending request end
        with ERROR.
-     - ``abort`` and ``resets``: PLL disabled with a read pending, ``rst_chk_n`` during an
-       access, an access in the first cycle after each reset (planned)
+     - ``ahb``: PLL disabled with a read pending, lock lost under a read, ``rst_chk_n`` during a
+       bridged write and read. ``reset_alone``: an access in the first cycle after each reset.
+       Both pass.
    * - R7
      - Top registers clocked near 3.0 ns and partition sinks at 4.8 ns. ``rec_ready`` into
        ``u_cam3`` misses hold at the fast corner by about 0.7 ns.
      - serious
      - The top's registers are balanced to the partitions' internal sinks within the 5.1 ns
        insertion, and each partition budget states a minimum input delay.
-     - Flat timing with hold at the fast corner on every link, insertion at most 5.1 ns (planned)
+     - Flat timing with hold at the fast corner on every link, insertion at most 5.1 ns. Not run
+       yet, because the clock tree is not built.
    * - R8
      - Width 128, one tile per line. The next segment needs the CRC of the line just closed,
        which reaches memory only during that segment, so the tile CRC chains alternate lines. At
@@ -82,34 +89,38 @@ script or flow step that covers the case. An entry marked planned does not exist
      - serious
      - The CRC comes from the closing bank when the next segment is the same tile, and a write in
        the prefetch's window is forwarded to it.
-     - ``review``: widths 128 and 256 against the reference model (planned)
+     - ``narrow``: widths 128 and 256 against the reference model, every check logging its exact
+       difference. Passes.
    * - R9
      - 1280 x 720 frames back to back at a 48-line lag. The next frame's row 0 reuses the raw
        memory of row 10 after 80 lines, but row 10 is paired only after 112.
      - minor
      - A format rule asks for at least 50 - h lines of vertical blanking after a short last tile
-       row of h lines, and a frame that breaks it raises the overrun.
-     - ``review``: 720-line frames with and without that blanking (planned)
+       row of h lines, and a frame that breaks it raises the overrun. A pair whose record is
+       overwritten after its header has left is marked in bit 16 of its last word.
+     - ``tall``: 720-line frames with and without that blanking. Fails. The partition marks the
+       late overwrite in the last word, but the top does not yet honour the mark and compares the
+       pair.
    * - R10
      - In shift, ``EN`` and the dividers come from scan flops, so the PLL runs on shifted values
        and LOCK toggles.
      - minor
      - ``EN`` is forced low and the lock term of the checker reset is bypassed while
        ``scan_mode`` is 1.
-     - Scan shift simulation with the PLL model (planned)
+     - Scan shift simulation with the PLL model. Not written yet.
    * - R11
      - A 784.48 um macro with 8.7 um halos on both sides and the 100 um column needs 901.9 um of
        the 897.6 um partition width.
      - minor
      - No halo on the partition-edge side and 8 um on the column side.
-     - Floorplan script and the placed-design check in CI (planned)
+     - Floorplan check and the placement runs. Passes on run cam-place-6.
    * - R12
      - At 32 bins about 5000 flops per partition, as scan flops, take 0.32 mm2, and the cells
        need more than 62% of the placeable area.
      - minor
      - BINS is 8, 16 or 32, set at the first synthesis and lowered until the cells fit at 62%.
-       BINS = 16 is expected.
-     - First synthesis and placement of each level (planned)
+       BINS = 8 is built, because 16 did not fit (Plan, Histogram size).
+     - Floorplan check and the placement runs. Passes on run cam-place-6 at 56.7%.
    * - R13
      - Fault outputs miss their 3.1 ns once the top's registers are balanced late.
      - serious
@@ -117,19 +128,20 @@ script or flow step that covers the case. An entry marked planned does not exist
        the port registers, so the insertion cancels. Overturned by S3.
      - See S3
    * - S1
-     - Narrow frames always overrun. The 156-cycle pair limit holds only at 1920 pixels. With n
-       tiles per line the limit is 166.4 - 143 / n cycles, 137 at 640 pixels and 23 at 128.
+     - Narrow frames always overrun. With one output row per memory the pair limit falls with
+       the number of tiles per line and drops below the predictor's 140 cycles at narrow widths
+       (Plan, Record memories and their schedule).
      - serious
      - Output tile rows alternate between two halves of ``u_out_mem`` whenever two rows fit,
-       which at BINS = 16 is every width.
-     - ``narrow`` (planned)
+       which at BINS = 8 is every width.
+     - ``narrow``: widths 384 to 640 without blanking. Passes.
    * - S2
      - A gain or tone-curve update lands in the middle of a frame, so white-balance changes raise
        false faults.
      - serious
      - Shadow gains and two 256-entry curves per tone-curve memory, switched by a commit bit at
        the first pair of the next frame number.
-     - ``commit`` (planned)
+     - ``commit``: gains and curve committed in mid-stream. Passes.
    * - S3
      - With clk_chk balanced to about 4.8 ns at every sink, fault data must reach the port by
        7.692 - 0.231 - 3.1 = 4.36 ns after the PLL edge, before a balanced output flop is even
@@ -138,7 +150,7 @@ script or flow step that covers the case. An entry marked planned does not exist
      - serious
      - The five fault output flops (``u_fault_out``) take an early branch of the clk_chk trunk
        at 3.4 ns or less and are fed from flag registers on the balanced tree.
-     - Flat timing of the fault outputs, next stage (planned)
+     - Flat timing of the fault outputs. Not run yet, because the clock tree is not built.
    * - S4
      - A bridge request is aborted while the checker is down. Its late acknowledge completes the
        next AHB access with the wrong data.
@@ -146,7 +158,8 @@ script or flow step that covers the case. An entry marked planned does not exist
      - After an abort no new request is sent until the old handshake has finished. ``hresetn``
        and ``rst_chk_n`` each reset both bridge halves, released in order, and ``hresetn`` is in
        the reset table of the Interface.
-     - ``abort`` (planned)
+     - ``ahb``: lock lost only briefly under a read, then a new access. ``reset_sweep``:
+       ``hresetn`` swept across a bridged read. Both pass.
    * - S5
      - Frames of odd height give tiles in which the ratio of a color's output to raw samples is
        wrong, or undefined where a color has no raw samples.
@@ -154,4 +167,4 @@ script or flow step that covers the case. An entry marked planned does not exist
      - The prediction takes each color's raw and output sample counts from the histograms (Nr
        and No) and compares by cross-multiplication, so every ratio is exact. A color with no
        raw samples is not predicted, and its other checks go on.
-     - ``odd_height`` (planned)
+     - ``commit``: frames of 65 and 67 lines. Passes.

@@ -143,7 +143,8 @@ fault at the port and needs no clock edge.
 The hclk side decides that the checker is down while the hclk-synchronized LOCK is 0 or
 ``rst_chk_n`` is low, and ``rst_chk_n`` sets it asynchronously. While the checker is down, and
 so while ``rst_chk_n`` is held, the hclk registers answer, and every access into clk_chk space
-ends with ERROR, including one that is already waiting for its acknowledge. This keeps the bus from hanging when clk_chk stops.
+ends with ERROR, including one that is already waiting for its acknowledge. This keeps the bus
+from hanging when clk_chk stops.
 
 After such an abort the hclk half of the bridge sends no new request until the aborted one has
 been acknowledged or both halves have been reset. Otherwise the late acknowledge of the old
@@ -704,8 +705,8 @@ derated by 5%, must then arrive by (4.36 - 0.65) / 1.05 = 3.53 ns. The branch bu
 The path from the flag registers into ``u_fault_out`` launches 1.4 ns later than its capture
 clock. It keeps 7.692 - 1.4 - 0.231 - 0.05 x (4.8 + 3.4) = 5.65 ns for the mask and the OR of up
 to seven terms, and its hold gains the 1.4 ns. The release of the asynchronous clear comes from
-the reset synchronizer ``u_fault_set`` on the balanced tree and is timed the same way. Paths that leave
-``u_fault_out`` for the balanced tree lose the 1.4 ns on hold. The ``FAULT_SUMMARY`` read path
+the reset synchronizer ``u_fault_set`` on the balanced tree and is timed the same way. Paths
+that leave ``u_fault_out`` for the balanced tree lose the 1.4 ns on hold. The ``FAULT_SUMMARY`` read path
 needs hold buffering for it, and in scan the five flops end their chain, so that they drive a
 ``scan_out`` pin rather than a balanced flop.
 
