@@ -706,9 +706,9 @@ The path from the flag registers into ``u_fault_out`` launches 1.4 ns later than
 clock. It keeps 7.692 - 1.4 - 0.231 - 0.05 x (4.8 + 3.4) = 5.65 ns for the mask and the OR of up
 to seven terms, and its hold gains the 1.4 ns. The release of the asynchronous clear comes from
 the reset synchronizer ``u_fault_set`` on the balanced tree and is timed the same way. Paths
-that leave ``u_fault_out`` for the balanced tree lose the 1.4 ns on hold. The ``FAULT_SUMMARY`` read path
-needs hold buffering for it, and in scan the five flops end their chain, so that they drive a
-``scan_out`` pin rather than a balanced flop.
+that leave ``u_fault_out`` for the balanced tree lose the 1.4 ns on hold. The ``FAULT_SUMMARY``
+read path needs hold buffering for it, and in scan the five flops end their chain, so that they
+drive a ``scan_out`` pin rather than a balanced flop.
 
 Test
 ----
