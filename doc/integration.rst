@@ -158,7 +158,8 @@ Port timing
      - ``sg13g2_buf_4``, 10 fF
 
 The tap inputs go to flops with no logic ahead of them, and every output of the table comes
-from a flop. The fault outputs are timed from the clk_chk edge at the PLL output. They are levels
+from a flop (the fault outputs through one inverter, because their flops hold the inverted
+value). The fault outputs are timed from the clk_chk edge at the PLL output. They are levels
 that change at most once per clk_chk cycle, and a receiver on any other clock must synchronize
 them. They read 1 while the PLL is unlocked or ``rst_chk_n`` is asserted, so from power-up until
 the PLL has locked and ``rst_chk_n`` has been released, and after a loss of lock they stay 1 until
