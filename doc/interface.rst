@@ -77,7 +77,7 @@ Top-level ports (``sigchk_top``)
      - out
      -
      - clk_chk
-     - Fault outputs, asserted high, each from a flop
+     - Fault outputs, asserted high, each from a flop that holds the inverted value
    * - ``clk_test``, ``scan_mode``, ``scan_en``
      - in
      - 1
@@ -261,6 +261,9 @@ Every word is 64 bits. Fields not listed are zero.
    * - ``3 * W + 3``
      - 63:32
      - Tile CRC
+   * -
+     - 16
+     - Late overwrite mark, in the last word of a pair only (see the next section)
    * -
      - 15:0
      - Pixel count of the tile
