@@ -15,66 +15,44 @@ module sigchk_link_rx (
 
     output wire        word_valid,
     output wire [63:0] word_data,
-    input  wire        word_take
+    input  wire        word_take,
+    input  wire        take_next
 );
 
-    reg [63:0] entry0;
-    reg [63:0] entry1;
-    reg        write_pointer;
-    reg        read_pointer;
-    reg [1:0]  count;
+    reg [63:0] entry;
+    reg        full;
 
     wire push = rec_valid & rec_ready;
-    wire pop = word_take & (count != 2'd0);
+    wire pop = word_take & full;
+    wire full_next = push | (full & ~pop);
 
-    wire [1:0] count_next = count + {1'b0, push} - {1'b0, pop};
+    // Gate the entry clock, so the link data reaches the entry flops with no logic ahead
+    wire entry_clk;
 
-    wire entry0_clk;
-    wire entry1_clk;
-
-    // Gate the entry clocks, so the link data reaches the entry flops with no logic ahead
-    sigchk_clock_gate u_entry0_gate (
+    sigchk_clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (push & ~write_pointer),
+        .enable      (push),
         .test_enable (scan_en),
-        .gated_clk   (entry0_clk)
+        .gated_clk   (entry_clk)
     );
 
-    sigchk_clock_gate u_entry1_gate (
-        .clk         (clk),
-        .enable      (push & write_pointer),
-        .test_enable (scan_en),
-        .gated_clk   (entry1_clk)
-    );
-
-    always @(posedge entry0_clk) begin
-        entry0 <= rec_data;
+    always @(posedge entry_clk) begin
+        entry <= rec_data;
     end
 
-    always @(posedge entry1_clk) begin
-        entry1 <= rec_data;
-    end
-
-    // Keep ready high only while a word sent in this cycle still fits
+    // Keep ready high while the entry will be free, or while the predictor has promised to take
+    // the word that the entry holds in the next cycle, so one entry keeps the link at full rate
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 1'b0;
-            read_pointer <= 1'b0;
-            count <= 2'd0;
+            full <= 1'b0;
             rec_ready <= 1'b0;
         end else begin
-            if (push) begin
-                write_pointer <= ~write_pointer;
-            end
-            if (pop) begin
-                read_pointer <= ~read_pointer;
-            end
-            count <= count_next;
-            rec_ready <= (count_next != 2'd2);
+            full <= full_next;
+            rec_ready <= ~full_next | take_next;
         end
     end
 
-    assign word_valid = (count != 2'd0);
-    assign word_data = read_pointer ? entry1 : entry0;
+    assign word_valid = full;
+    assign word_data = entry;
 
 endmodule

@@ -13,6 +13,7 @@ module sigchk_predictor #(
     input  wire        word_valid,
     input  wire [63:0] word_data,
     output wire        word_take,
+    output reg         take_next,
 
     // Camera configuration
     input  wire        enable,
@@ -190,7 +191,6 @@ module sigchk_predictor #(
     // Tone-curve reads, one raw bin per cycle straight from the link word
 
     reg  [L-1:0] lut_bin;
-    reg  [23:0]  gain_accumulator;
     reg  [1:0]   hist_done;
     reg  [2:0]   p_ready;
     reg  [2:0]   m_ready;
@@ -227,11 +227,10 @@ module sigchk_predictor #(
     wire [RW-1:0] raw_count = word_data[{lut_bin[1:0], 4'd0} +: RW];
     wire          raw_take = lut_issue & (lut_bin[1:0] == 2'd3);
 
-    // Step the gained bin centre, v * gain, one bin per read
-    wire [23:0] gain_start = {{(L + 1){1'b0}}, lut_gain, {(11 - L){1'b0}}};
-    wire [23:0] gain_step = {{L{1'b0}}, lut_gain, {(12 - L){1'b0}}};
-    wire [23:0] gained = lut_first ? gain_start : gain_accumulator;
-    wire [7:0]  curve_index = (gained[23:20] != 4'd0) ? 8'hFF : gained[19:12];
+    // Gain the bin centre v = (2b + 1) << (11 - L) and read the curve at min(4095, v * gain >> 8) >> 4
+    wire [L+12:0] gained = {{(L + 1){1'b0}}, lut_gain} * {12'd0, lut_bin, 1'b1};
+    wire [L+12:0] gained_index = gained >> (L + 1);
+    wire [7:0]    curve_index = (gained_index > {{(L + 5){1'b0}}, 8'hFF}) ? 8'hFF : gained_index[7:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -245,18 +244,6 @@ module sigchk_predictor #(
         end
     end
 
-    wire gain_gate;
-
-    sigchk_clock_gate u_gain_gate (
-        .clk         (clk),
-        .enable      (lut_issue),
-        .test_enable (scan_en),
-        .gated_clk   (gain_gate)
-    );
-
-    always @(posedge gain_gate) begin
-        gain_accumulator <= gained + gain_step;
-    end
 
     // ------------------------------------------------------------------
     // Raw and output totals per color
@@ -1093,6 +1080,27 @@ module sigchk_predictor #(
         end else if (word_valid & crc_word) begin
             crc_half <= ~crc_half;
         end
+    end
+
+    // Promise the link receiver to take, in the next cycle, whatever word it will then hold
+    always @(*) begin
+        case (front)
+            F_HEAD: take_next = ~word_valid | ~header_check;
+            F_RAW: take_next = lut_issue & ((lut_bin[1:0] == 2'd2) | (lut_bin == LAST_BIN));
+            F_OUT: take_next = ~(out_take & (front_word == LAST_WORD) & (front_color != 2'd2));
+            F_RSUM: take_next = ~(word_valid & (front_word == 4'd2));
+            F_OSUM: take_next = tail_go & (seq_step == Q_LOW_STEP);
+            F_RCRC: take_next = word_valid & ~crc_half;
+            F_OCRC: take_next = word_valid & ~crc_half;
+            F_DRAIN: begin
+                if (pass_take) begin
+                    take_next = (drain_count != RAW_CRC_WORD - 6'd1) & (drain_count != RAW_CRC_WORD) & (drain_count != OUT_CRC_WORD);
+                end else begin
+                    take_next = word_valid | ~crc_word;
+                end
+            end
+            default: take_next = pair_finished;
+        endcase
     end
 
     assign crc_raw_valid = word_valid & ((front == F_RCRC) | drain_raw_crc);

@@ -397,6 +397,7 @@ module sigchk_top #(
             wire        word_valid;
             wire [63:0] word_data;
             wire        word_take;
+            wire        take_next;
             wire        frame_start;
             wire        busy;
             wire        hist_event;
@@ -420,7 +421,8 @@ module sigchk_top #(
                 .rec_ready  (rec_ready[n]),
                 .word_valid (word_valid),
                 .word_data  (word_data),
-                .word_take  (word_take)
+                .word_take  (word_take),
+                .take_next  (take_next)
             );
 
             sigchk_predictor #(
@@ -434,6 +436,7 @@ module sigchk_top #(
                 .word_valid        (word_valid),
                 .word_data         (word_data),
                 .word_take         (word_take),
+                .take_next         (take_next),
                 .enable            (enable[n]),
                 .bank              (bank[n]),
                 .gain_red          (active_gain[36 * n +: 12]),
