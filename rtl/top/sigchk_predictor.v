@@ -132,13 +132,11 @@ module sigchk_predictor #(
     reg  [1:0]  front_color;
     reg  [3:0]  front_word;
     reg  [5:0]  drain_count;
-    reg         compare;
     reg  [7:0]  frame;
     reg  [8:0]  tile;
     reg         first_tile;
     reg         last_tile;
     reg         judged;
-    reg  [7:0]  previous_frame;
     reg         previous_valid;
     reg         pending_format;
     reg         pending_overrun;
@@ -172,17 +170,15 @@ module sigchk_predictor #(
             tile <= 9'd0;
             first_tile <= 1'b0;
             last_tile <= 1'b0;
-            previous_frame <= 8'd0;
         end else begin
             frame <= header_raw_frame;
             tile <= header_tile;
             first_tile <= header_first;
             last_tile <= header_last;
-            previous_frame <= header_raw_frame;
         end
     end
 
-    assign frame_start = header_take & ((header_raw_frame != previous_frame) | ~previous_valid);
+    assign frame_start = header_take & ((header_raw_frame != frame) | ~previous_valid);
     assign format_event = header_take & enable & header_mismatch;
     assign overrun_event = header_take & enable & header_overrun;
     assign busy = (front != F_HEAD);
@@ -205,12 +201,13 @@ module sigchk_predictor #(
     wire hist_go;
     wire hist_finishing = hist_go & (seq_bin == LAST_BIN);
 
-    // A color's bins may start once the previous color's check has read its last predicted bin
+    // A color's bins may start in the cycle after the previous color's check has read its last
+    // predicted bin, which leaves the multiplier free for that color's limit pass
     always @(*) begin
         case (front_color)
             2'd0: pred_allowed = 1'b1;
-            2'd1: pred_allowed = hist_done[0] | (hist_finishing & (seq_color == 2'd0));
-            default: pred_allowed = hist_done[1] | (hist_finishing & (seq_color == 2'd1));
+            2'd1: pred_allowed = hist_done[0];
+            default: pred_allowed = hist_done[1];
         endcase
     end
 
@@ -580,7 +577,9 @@ module sigchk_predictor #(
     end
 
     // The tone-curve pipeline owns the multiplier in the cycles when it feeds it
-    assign hist_go = (seq_state == Q_HIST) & (seq_step == H_BINS) & p_ready[seq_color] & m_ready[seq_color] & ~curve_valid;
+    wire hist_free = (seq_color != 2'd1) | (emit_color != 2'd0) | (emit_step != 2'd0);
+
+    assign hist_go = (seq_state == Q_HIST) & (seq_step == H_BINS) & p_ready[seq_color] & m_ready[seq_color] & hist_free & ~curve_valid;
     wire hist_wait = (seq_state == Q_HIST) & (seq_step == H_WAIT);
     wire limit_go = (seq_state == Q_HIST) & (seq_step == H_LIMIT) & tol_bin_ready & ~curve_valid;
     wire tail_go = (seq_state == Q_TAIL) & (front == F_OSUM) & word_valid & (front_word[1:0] == seq_color) & tol_all_ready & tail_ready & ~curve_valid;
@@ -925,13 +924,17 @@ module sigchk_predictor #(
         square_difference <= magnitude_saturated;
     end
 
-    // Hold each color's histogram result, since the sum and square entries of the colors before
-    // it are written first
+    // Hold the histogram results of colors 1 and 2, whose entries follow the sum and square
+    // entries of the colors before them. Color 0 is offered from the largest difference itself,
+    // which color 1 overwrites only after that entry is past.
     wire [HW*3-1:0] hist_differences;
     wire [L*3-1:0]  hist_bins;
 
+    assign hist_differences[HW-1:0] = hist_largest;
+    assign hist_bins[L-1:0] = hist_largest_bin;
+
     generate
-        for (color_index = 0; color_index < 3; color_index = color_index + 1) begin : g_hist_results
+        for (color_index = 1; color_index < 3; color_index = color_index + 1) begin : g_hist_results
             wire result_gate;
             reg  [HW-1:0] difference;
             reg  [L-1:0]  bin;
@@ -1112,7 +1115,7 @@ module sigchk_predictor #(
     assign pair_judged = judged;
     assign pair_frame = frame;
     assign pair_tile = tile;
-    assign compared_event = (front == F_DONE) & compare & pair_finished;
+    assign compared_event = (front == F_DONE) & judged & pair_finished;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1120,7 +1123,6 @@ module sigchk_predictor #(
             front_color <= 2'd0;
             front_word <= 4'd0;
             drain_count <= 6'd0;
-            compare <= 1'b0;
             judged <= 1'b0;
             previous_valid <= 1'b0;
             pending_format <= 1'b0;
@@ -1142,7 +1144,6 @@ module sigchk_predictor #(
                 F_HEAD: begin
                     if (word_valid) begin
                         judged <= header_check;
-                        compare <= header_check;
                         previous_valid <= 1'b1;
                         pending_format <= format_event;
                         pending_overrun <= overrun_event;
