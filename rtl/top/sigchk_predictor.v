@@ -1021,7 +1021,7 @@ module sigchk_predictor #(
         endcase
     end
 
-    // Offer the entry straight from the held results; the log writer takes it when it is free
+    // Offer the entry straight from the held results until the log writer takes it
     wire emit_entry = emit_active & emit_known & emit_fail;
     wire status_entry = ~emit_active & (pending_format | pending_overrun);
     wire emit_go = emit_active & emit_known & (~emit_fail | entry_take);
