@@ -143,14 +143,15 @@ $(B)/$(LEVEL).lef: $(B)/abstract.hash
 
 $(B)/$(LEVEL)_slow.lib: $(B)/$(LEVEL).lef
 
-# Last netlist of the flow, the placed one with its scan chains, against the RTL
+# Last netlist of the flow, the placed one with its scan chains, against the RTL, through the
+# synthesized netlist
 EQUIV_WALL_S      ?= 1200
 sigchk_cam_CLOCKS := clk_chk clk_pix
 sigchk_top_CLOCKS := clk_pix hclk clk_ref clk_test
 
-$(B)/equiv.ok: $(B)/placed.v FORCE
+$(B)/equiv.ok: $(B)/synth.v $(B)/placed.v FORCE
 	@rm -f $@
-	$(call run_stage,equiv,EQUIV_NETLIST=$(B)/placed.v EQUIV_CLOCKS="$($(LEVEL)_CLOCKS)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(call run_stage,equiv,EQUIV_SYNTH=$(B)/synth.v EQUIV_NETLIST=$(B)/placed.v EQUIV_CLOCKS="$($(LEVEL)_CLOCKS)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
 		RTL_FILES="$($(LEVEL)_RTL)" BLACKBOXES="$($(LEVEL)_BLACKBOXES)" \
 		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $($(LEVEL)_BLOCK_LIBS)" $(EQUIV))
 	@tail -1 $(B)/equiv.log
