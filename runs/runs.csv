@@ -6,3 +6,8 @@ cam-place-4,2026-12-22,14916a7,sigchk_cam,placed,0.220,0.00,,,,541413,65.8
 cam-place-5,2026-12-22,910809a,sigchk_cam,placed,0.300,0.00,-0.670,0.0995,,547689,66.6
 top-place-1,2026-12-22,910809a,sigchk_top,placed,-5.970,-5472.55,-0.180,0.0986,,1228692,93.8
 top-place-2,2026-12-22,29533af,sigchk_top,placed,-0.850,-35.51,-0.430,0.0998,,1199585,91.6
+cam-place-6,2026-12-22,fb9e905,sigchk_cam,placed,0.320,0.00,-0.690,0.0994,,466165,56.7
+top-place-3,2026-12-22,d8615e5,sigchk_top,placed,-5.820,-148.75,-0.520,0.0983,,1076043,82.2
+top-place-4,2026-12-22,29fa5dc,sigchk_top,placed,-0.930,-10.93,-0.490,0.0997,,838826,64.1
+cam-place-7,2026-12-22,5b1f676,sigchk_cam,placed,0.300,0.00,-0.700,0.0989,,467647,56.9
+top-place-5,2026-12-22,5b1f676,sigchk_top,placed,-0.170,-0.83,-0.480,0.0984,,782801,59.8
