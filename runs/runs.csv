@@ -11,3 +11,4 @@ top-place-3,2026-12-22,d8615e5,sigchk_top,placed,-5.820,-148.75,-0.520,0.0983,,1
 top-place-4,2026-12-22,29fa5dc,sigchk_top,placed,-0.930,-10.93,-0.490,0.0997,,838826,64.1
 cam-place-7,2026-12-22,5b1f676,sigchk_cam,placed,0.300,0.00,-0.700,0.0989,,467647,56.9
 top-place-5,2026-12-22,5b1f676,sigchk_top,placed,-0.170,-0.83,-0.480,0.0984,,782801,59.8
+top-place-6,2026-12-22,99e06a2,sigchk_top,placed,-0.160,-0.32,-0.530,0.0991,,772230,59.0

@@ -70,6 +70,11 @@ commit c9541f8, which gains the bin centres by a small product.
      - -0.49
      - -0.48
 
+The CI run on commit 99e06a2 (top RTL of commit 129bcbb, whose predictor offers the first
+color's histogram entry from the largest difference) placed the top as top-place-6: 37,425 cells
+after synthesis, 47,015 placed (772,230 um2, 59.0%), clk_chk -0.16 ns at two ends, the same
+``lut_q`` reads of camera 0, and hold -0.53 ns.
+
 In top-place-3 the first setup repair reached -0.11 ns before legalizing, and legalizing then
 moved cells of predictor 2's multiplier up to 959 um, into the north margin and the strip east of
 partition 3. The repair after legalizing ended worse and was taken back by the tool::
