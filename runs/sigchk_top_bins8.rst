@@ -135,7 +135,7 @@ Equivalence
 
 The placed top is proved equal to its RTL in two steps of 7 and 3 s, with the partitions as
 boxes (``make equiv LEVEL=sigchk_top``). The direct proof of the placed netlist against the RTL
-ended without an answer after 7 to 13 minutes on the commits 29fa5dc and c9541f8. On 29fa5dc
+ended without an answer after 7 to 9 minutes on the commits 29fa5dc and c9541f8. On 29fa5dc
 synthesis had dropped the nine constant low bits of each predictor's unreset
 ``gain_accumulator``, which left 36 registers of the reference without a partner. On c9541f8 the
 reference holds x from reads past the end of three-entry arrays in ``sigchk_predictor.v``
