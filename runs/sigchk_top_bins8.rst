@@ -137,8 +137,11 @@ The placed top is proved equal to its RTL in two steps of 7 and 3 s, with the pa
 boxes (``make equiv LEVEL=sigchk_top``). The direct proof of the placed netlist against the RTL
 ended without an answer after 7 to 9 minutes on the commits 29fa5dc and c9541f8. On 29fa5dc
 synthesis had dropped the nine constant low bits of each predictor's unreset
-``gain_accumulator``, which left 36 registers of the reference without a partner. On c9541f8 the
-reference holds x from reads past the end of three-entry arrays in ``sigchk_predictor.v``
-(``p_ready``, ``m_ready``, ``hist_known``, ``hist_fail``, ``sum_known``, ``square_known``).
+``gain_accumulator``, which left 36 registers of the reference without a partner. On c9541f8
+the reference holds x from reads past the end of three-entry arrays in ``sigchk_predictor.v``
+(``p_ready``, ``m_ready``, ``hist_known``, ``hist_fail``, ``sum_known``, ``square_known``). With
+those x free to take any value, 194 points with large cones (up to 5,359 gates), rebuilt by
+placement repair, stayed undecided after 7 minutes. Through the synthesized netlist, whose
+synthesis stages guide the first step, each step takes seconds.
 
 Nothing after placement was run: no clock tree, routing or extraction.
