@@ -3,15 +3,14 @@ Equivalence check on a bad netlist
 
 The equivalence check (``make equiv``) was run once on a copy of the placed partition of
 cam-place-7 in which one inverter, ``_2205_``, was replaced by a buffer on the same nets. The
-first step, the synthesized netlist against the RTL, passed. The second found the change and
-named the cell, and the target failed::
+first step, the synthesized netlist against the RTL, passed. The second found the change, named
+``_2205_`` as the one cell whose change explains every differing point, and the target failed::
 
     equiv: proving layout: in/placed.v against in/synth.v, clocks clk_chk clk_pix, at most 600 s
-    [info] [eqcheck] diagnosis: suspect: _2205_ (sg13g2_buf_1) net _0768_; a change here can mend all
-    [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
     equiv: FAIL: sigchk_cam layout: NOT equivalent (exit 1) after 18 s
 
-The one-step form of the check had failed the same way on the same change in cam-place-6, in
+The one-step form of the check had failed the same way on the same kind of change in
+cam-place-6 (inverter ``_2200_``), in
 34 s. On the unchanged netlists both levels pass.
 
 The slack items of the floorplan check were seen to fail before their pending rows were added,

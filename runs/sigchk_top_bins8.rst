@@ -77,9 +77,8 @@ after synthesis, 47,015 placed (772,230 um2, 59.0%), clk_chk -0.16 ns at two end
 
 In top-place-3 the first setup repair reached -0.11 ns before legalizing, and legalizing then
 moved cells of predictor 2's multiplier up to 959 um, into the north margin and the strip east of
-partition 3. The repair after legalizing ended worse and was taken back by the tool::
-
-    [INFO RSZ-9930] The repair is taken back (WNS -5.888, TNS -207.2, area +0.9%): timed in full, it ended worse than it began.
+partition 3. The repair after legalizing ended worse (WNS -5.89 ns, TNS -207.2 ns) and the
+placement tool took it back.
 
 The worst path then ran from ``g_camera[2].u_predictor.op_b_scale[2]`` to ``product_b[22]``, a
 whole multiplication in one cycle with 1.2 to 1.8 ns gates on the long wires. The narrowed
