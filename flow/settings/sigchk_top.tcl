@@ -12,7 +12,8 @@ set NORTH_MARGIN 25.0
 
 # Tone curve memories on the south edge, pins north. The first three are centred under their
 # partitions. The last is put against the east end, under its partition's link pins, because the
-# two shared memories need 833 um of the south edge and partition 3 with the east margin has 917.
+# three memories under partition 3 need 1070 um of the edge, and the partition and the strip east
+# of it give 917.
 set LUT_MEMORIES {u_lut_mem0 u_cam0 u_lut_mem1 u_cam1 u_lut_mem2 u_cam2 u_lut_mem3 u_cam3}
 set LUT_ORIENTATION MX
 set LUT_EAST u_lut_mem3
@@ -41,7 +42,8 @@ set PINS_EAST {
 }
 set PINS_EAST_SPAN {20.0 380.0}
 
-# Reference clock beside the PLL, the scan ports of each partition under its column, the rest east
+# Reference clock beside the PLL, the scan ports of each partition under its column, the test
+# clock, modes and the top's own chains west of the shared memories
 set PINS_SOUTH_PLL {clk_ref}
 set PINS_SOUTH_TEST {clk_test scan_mode scan_en}
 set SCAN_PARTITION_CHAINS 5
