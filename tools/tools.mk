@@ -15,5 +15,11 @@ EQUIV        = tclsh tools/equiv.tcl
 # Constraints that match nothing, from a stage's log
 CHECK_LOG    = tools/check_log.sh
 
+# Four-state simulation of the bench and of the control-output check, on the lists that
+# tb/run_bench.sh writes
+SIM          = poppy sim
+SIM_BENCH    = $(SIM) -f build/tb/bench.f --top sigchk_tb
+SIM_XCHECK   = $(SIM) -f build/tb/xcheck.f --top sigchk_xcheck_tb
+
 # Versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version; openroad -version
