@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci versions snapshot script all synth floorplan scan power place abstract check equiv image place-all ci-flow clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place abstract check equiv image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -208,3 +208,18 @@ script:
 # Checks of every landing, as the README gives them
 ci:
 	scripts/ci.sh
+
+# Bench in two-state simulation (every run of the design description), in four-state
+# simulation (RUN names one run), and the four-state check of the control outputs
+RUN ?= +test=workload
+
+bench:
+	tb/run_bench.sh run
+
+bench-4state:
+	tb/run_bench.sh files
+	$(SIM_BENCH) $(RUN) +period_ns=10
+
+xcheck:
+	tb/run_bench.sh files
+	$(SIM_XCHECK)

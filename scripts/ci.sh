@@ -43,6 +43,9 @@ for level in $levels; do
         signoff run signoff/$level.toml --only lock,design,bench --out build/ci/$level.function
 done
 
+# Control outputs known after reset, in four-state simulation
+step "four-state check" make xcheck
+
 # Flow at full size, with the floorplan and scan check
 step "flow" make ci-flow
 
