@@ -7,14 +7,14 @@
   "inc": [],
   "clocks": [
     {
-      "port": "clk_chk",
-      "period_ns": 7.692,
-      "target_ns": 7.692
-    },
-    {
       "port": "clk_pix",
       "period_ns": 10,
       "target_ns": 10
+    },
+    {
+      "port": "clk_chk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
     }
   ],
   "reset": {
@@ -60,7 +60,11 @@
   "spec": "doc/interface.rst",
   "model": "tb/sigchk_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "pll130"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
