@@ -42,9 +42,13 @@ passes its power-up.
 The ``tall`` failure is a real fault of the design. In a 720-line frame followed at once by the
 next frame, the raw record of tile 150 is overwritten after the pair's header has left, so the
 pair carries mixed data and the top compares it. The partition now marks such a pair in bit 16
-of its last word (commit 52399c7 onward). A first change of the predictor that waited for that
-word before raising flags and log entries deadlocked every run (PAIRS read 0), because the
-histogram result of color 0 is held only until color 1's check starts, and it was taken back.
-The run stays in the bench and is listed in ``signoff/pending``.
+of its last word (commit 52399c7 onward). Two changes of the predictor that waited for that word
+before raising flags and log entries deadlocked every run (PAIRS read 0), and both were taken
+back. The first failed because the histogram result of color 0 is held only until color 1's check
+starts. The second held that result as well, and still stopped, because the sum and square
+results share one register per predictor, the check sequence waits for each entry to leave before
+it starts the next, and the last word arrives only after the sum words that those checks take.
+Holding the sum and square results of all three colors would break the loop. The run stays in
+the bench and is listed in ``signoff/pending``.
 
 Not run: coverage, mutants and gate-level simulation, which follow once every run passes.
