@@ -90,7 +90,8 @@ of a Gray pointer always arrive within one cycle of the faster clock.
    * - shift
      - 1
      - 1
-     - clk_test only (at the partition it is created on both clock ports)
+     - clk_test on every register (at the partition it is created on both clock ports), and
+       clk_ref at the PLL's reference pin of the top
 
 Constraints are written per level and per mode. In shift the PLL enable is held at 0, the lock
 term of the checker reset is bypassed and every reset synchronizer is bypassed, so the PLL never
@@ -431,8 +432,9 @@ and every signal pin is on its north edge.
        ``EN`` is 0
    * - ``LOCK``
      - out
-     - Lock, asynchronous
-     - Bounded to 7.692 ns into its synchronizers, and asynchronous into the datapath reset and
+     - Lock, launched by the PLL's lock detector on REF
+     - Timed from REF through the views' REF to LOCK arc, bounded to 7.692 ns into its
+       synchronizers in clk_chk, hclk and clk_pix, and asynchronous into the datapath reset and
        the clear of ``u_fault_out``
    * - ``VDDA``, ``VSSA``
      - supply
