@@ -1,6 +1,6 @@
 # Camera partition sign-off
 
-include = "signoff/sigchk_cam.limits.toml"
+include = ["signoff/sigchk_cam.limits.toml", "signoff/sigchk_cam.bench.toml"]
 design = "designs/sigchk_cam.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Checker top sign-off
 
-include = "signoff/sigchk_top.limits.toml"
+include = ["signoff/sigchk_top.limits.toml", "signoff/sigchk_top.bench.toml"]
 design = "designs/sigchk_top.json"
 
 # Folder of the partition's views; an early run may point it at views of a placed partition

@@ -1,0 +1,1 @@
+# Bench settings of the partition sign-off
