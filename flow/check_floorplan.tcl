@@ -2,8 +2,14 @@
 
 source flow/common.tcl
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results/placed.odb"}]
+# Read the database named by CHECK_DB, a stage (placed, final) or a path, placed by default
+set choice [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "placed"}]
+set database [expr {[string match *.odb $choice] ? $choice : "$results/$choice.odb"}]
 puts "checking $database against the floorplan and scan targets of $level"
+if {![file readable $database]} {
+    puts "FAIL: database $database does not exist, so nothing is checked"
+    exit 1
+}
 read_db $database
 read_timing
 set block [ord::get_db_block]
