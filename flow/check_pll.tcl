@@ -199,6 +199,48 @@ set stopped [catch {
             [expr {$centre - [dbu [expr {$lane_width / 2}]]}] [$pin yMin] [expr {$centre + [dbu [expr {$lane_width / 2}]]}] $ky2]
     }
 
+    # Measure the gaps that the Metal2 obstructions leave across the north keep-out
+    set covers {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "Metal2" && [$box yMin] <= [$pll_box yMax] && [$box yMax] >= $ky2} {
+            lappend covers [list [$box xMin] [$box xMax]]
+        }
+    }
+    set gaps {}
+    set x $kx1
+    foreach cover [lsort -integer -index 0 $covers] {
+        lassign $cover x1 x2
+        if {$x1 > $x} {
+            lappend gaps [list $x $x1]
+        }
+        set x [expr {max($x, $x2)}]
+    }
+    if {$x < $kx2} {
+        lappend gaps [list $x $kx2]
+    }
+    set stray_gaps {}
+    foreach gap $gaps {
+        lassign $gap x1 x2
+        set on_pin 0
+        dict for {name lane} $lanes {
+            lassign $lane pin lx1 - lx2
+            if {$x1 <= ($lx1 + $lx2) / 2 && ($lx1 + $lx2) / 2 <= $x2} {
+                set on_pin 1
+            }
+        }
+        if {!$on_pin || $x2 - $x1 > [dbu $lane_width]} {
+            lappend stray_gaps [format "%.2f to %.2f um" [microns $x1] [microns $x2]]
+        }
+    }
+    set widths [lmap gap $gaps {expr {[lindex $gap 1] - [lindex $gap 0]}}]
+    set narrowest [expr {[llength $widths] ? [tcl::mathfunc::min {*}$widths] : 0}]
+    set widest [expr {[llength $widths] ? [tcl::mathfunc::max {*}$widths] : 0}]
+    check lanes [expr {[llength $gaps] == [dict size $lanes] && [llength $stray_gaps] == 0}] \
+        [format "Metal2 obstructions leave %d lanes across the north keep-out for %d PLL signal pins, %.2f to %.2f um wide (at most %.1f um)%s" \
+            [llength $gaps] [dict size $lanes] [microns $narrowest] [microns $widest] \
+            $lane_width [expr {[llength $stray_gaps] ? ", off a pin or too wide: [lrange $stray_gaps 0 4]" : ""}]]
+
     # Own supply pins, which the supply straps reach through the body from above
     set supply_pins {}
     foreach iterm [$pll getITerms] {
