@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place abstract check equiv image place-all ci-flow clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route final abstract check equiv image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -111,7 +111,7 @@ $(B)/power.odb: $(B)/power.hash
 	$(call run_stage,power,$(PNR) flow/power.tcl)
 
 # Placement with scan stitching
-$(B)/place.hash: $(B)/power.odb $(SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl FORCE
+$(B)/place.hash: $(B)/power.odb $(SDC) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/fanout_trees.tcl flow/report.tcl FORCE
 	$(call stamp)
 
 $(B)/placed.odb: $(B)/place.hash
@@ -119,6 +119,52 @@ $(B)/placed.odb: $(B)/place.hash
 	@cat $(B)/place_summary.rpt
 
 $(B)/placed.def $(B)/placed.v: $(B)/placed.odb
+
+# Views of each corner from the clock tree on, where repair works at the slow and fast corners
+SRAM_CORNER_slow := $(CORNER_slow)
+SRAM_CORNER_typ  := $(CORNER_typ)
+sigchk_top_BLOCK_LIBS_AT = $(SRC)/views/pll130_$(1).lib build/sigchk_cam/sigchk_cam_$(1).lib
+corner_libs = $(subst $(CORNER_slow),$(CORNER_$(1)),$(CELL_LIB)) \
+	$(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lib,$(sram),$(SRAM_CORNER_$(1)))) \
+	$(call $(LEVEL)_BLOCK_LIBS_AT,$(1))
+CLOSURE_LIBS     := $(call corner_libs,slow) $(call corner_libs,fast)
+CLOSURE_ENV       = CORNERS="slow fast" SLOW_LIB_FILES="$(call corner_libs,slow)" FAST_LIB_FILES="$(call corner_libs,fast)"
+CLOSURE_SETTINGS := $(SETTINGS) flow/settings/closure.tcl flow/report.tcl
+
+# Layouts of the cells, memories and blocks
+sigchk_top_BLOCK_GDS := build/sigchk_cam/final.gds
+export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$($(LEVEL)_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $($(LEVEL)_BLOCK_GDS)
+
+# Clock trees, global routing, detailed routing and the final layout
+$(B)/cts.hash: $(B)/placed.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/cts.tcl flow/macro_clocks.tcl FORCE
+	$(call stamp)
+
+$(B)/cts.odb: $(B)/cts.hash
+	$(call run_stage,cts,$(CLOSURE_ENV) $(PNR) flow/cts.tcl)
+	@cat $(B)/cts_summary.rpt
+
+$(B)/groute.hash: $(B)/cts.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/groute.tcl FORCE
+	$(call stamp)
+
+$(B)/groute.odb: $(B)/groute.hash
+	$(call run_stage,groute,$(CLOSURE_ENV) $(PNR) flow/groute.tcl)
+	@cat $(B)/groute_summary.rpt
+
+$(B)/route.hash: $(B)/groute.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/droute.tcl FORCE
+	$(call stamp)
+
+$(B)/route.odb: $(B)/route.hash
+	$(call run_stage,droute,$(CLOSURE_ENV) $(PNR) flow/droute.tcl)
+
+$(B)/final.hash: $(B)/route.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl FORCE
+	$(call stamp)
+
+$(B)/final.def: $(B)/final.hash
+	$(call run_stage,final,$(CLOSURE_ENV) $(PNR) flow/final.tcl)
+	@cat $(B)/final_summary.rpt
+
+$(B)/final.gds $(B)/final.v: $(B)/final.def
 
 # Hold the placed design to the floorplan and scan targets
 $(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending FORCE
@@ -168,6 +214,10 @@ scan:      $(B)/scan.odb
 power:     $(B)/power.odb
 place:     $(B)/placed.odb
 check:     $(B)/check.ok
+cts:       $(B)/cts.odb
+groute:    $(B)/groute.odb
+route:     $(B)/route.odb
+final:     $(B)/final.def
 abstract:  $(B)/$(LEVEL).lef
 equiv:     $(B)/equiv.ok
 image:     runs/$(LEVEL)_placed.png
@@ -201,9 +251,10 @@ clean-level:
 versions:
 	@$(TOOL_VERSIONS)
 
-# Run one script of your own in the set-up of a level, such as a report on a saved stage
+# Run one script of your own in the set-up of a level, such as a report on a saved stage, with
+# the views of the slow and fast corners if SCRIPT_CORNERS is set
 script:
-	$(PNR) $(SCRIPT)
+	$(if $(SCRIPT_CORNERS),$(CLOSURE_ENV)) $(PNR) $(SCRIPT)
 
 # Checks of every landing, as the README gives them
 ci:

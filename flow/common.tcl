@@ -7,12 +7,21 @@ source flow/settings/$level.tcl
 
 set_thread_count $::env(NUM_CORES)
 
-# Read views of the slow corner
+# Read the views, of the slow corner alone or of every corner that the stage names
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -98,4 +107,16 @@ proc microns {dbu} {
 
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Return the timing pin of an instance pin, whose name may hold brackets
+proc timing_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# Return the centre of an instance pin in database units
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

@@ -15,8 +15,10 @@ global_placement -timing_driven -density $PLACE_DENSITY -skip_io
 # Stitch the scan chains on the rough placement
 source flow/scan_stitch.tcl
 
-# Buffer the ports, repair slew, load and fanout, and legalize
+# Buffer the ports, build trees on the high-fanout nets, repair slew, load and fanout, and legalize
 buffer_ports -buffer_cell $BUFFER_CELL
+source flow/fanout_trees.tcl
+build_fanout_trees
 estimate_parasitics -placement
 repair_design
 if {$PLACE_REPAIR_TIMING} {

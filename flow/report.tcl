@@ -31,25 +31,29 @@ proc write_summary {file} {
     puts $out [format "cells_without_buffers %d" [expr {$cells - $buffers}]]
     puts $out [format "cell_area_um2 %.0f" [expr {$cell_area / $units / $units}]]
     puts $out [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]
-    foreach check {setup hold} delay {max min} {
-        foreach clock [all_clocks] {
-            set name [get_name $clock]
-            set worst inf
-            set total 0.0
-            set failing 0
-            foreach slack [report_checks_slacks $name $delay] {
-                if {$slack < $worst} {
-                    set worst $slack
+    set corners [sta::corners]
+    foreach corner $corners {
+        set suffix [expr {[llength $corners] > 1 ? " [$corner name]" : ""}]
+        foreach check {setup hold} delay {max min} {
+            foreach clock [all_clocks] {
+                set name [get_name $clock]
+                set worst inf
+                set total 0.0
+                set failing 0
+                foreach slack [report_checks_slacks $name $delay [$corner name]] {
+                    if {$slack < $worst} {
+                        set worst $slack
+                    }
+                    if {$slack < 0} {
+                        set total [expr {$total + $slack}]
+                        incr failing
+                    }
                 }
-                if {$slack < 0} {
-                    set total [expr {$total + $slack}]
-                    incr failing
+                if {$worst eq "inf"} {
+                    puts $out [format "%s %s%s no paths" $check $name $suffix]
+                } else {
+                    puts $out [format "%s %s%s worst %.3f tns %.3f failing %d" $check $name $suffix $worst $total $failing]
                 }
-            }
-            if {$worst eq "inf"} {
-                puts $out [format "%s %s no paths" $check $name]
-            } else {
-                puts $out [format "%s %s worst %.3f tns %.3f failing %d" $check $name $worst $total $failing]
             }
         }
     }
@@ -58,9 +62,10 @@ proc write_summary {file} {
 }
 
 # Return the slack of every endpoint of one clock's path group, late (max) or early (min)
-proc report_checks_slacks {group delay} {
+proc report_checks_slacks {group delay {corner ""}} {
     set file [file join $::results report_slacks.tmp]
-    report_checks -path_delay $delay -path_group $group -group_path_count 1000000 -format end > $file
+    set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    report_checks -path_delay $delay -path_group $group {*}$scope -group_path_count 1000000 -format end > $file
     set slacks {}
     set in [open $file]
     foreach line [split [read $in] "\n"] {

@@ -32,6 +32,11 @@ set SUPPLY_PINS {
     VSS {^VSS$ ^VSS!$}
 }
 
+# Buffer trees on nets with more loads than the minimum, such as resets and scan_en
+set FANOUT_TREE_MIN 64
+set FANOUT_TREE_SIZE 8
+set FANOUT_TREE_BUFFER sg13g2_buf_4
+
 # Repair and timing
 set BUFFER_CELL sg13g2_buf_4
 set TIMING_DERATE 0.05

@@ -1,0 +1,49 @@
+# Clock trees
+
+source flow/common.tcl
+source flow/settings/closure.tcl
+
+read_db $results/placed.odb
+read_timing
+source flow/macro_clocks.tcl
+
+# Drop the fences, whose registers are placed at the memories' pins by now, because the tree
+# builder places no buffer inside a fence and would drive those registers from outside it
+foreach region [[ord::get_db_block] getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# Build the trees from the clock ports, with the memories off them
+set detached [detach_macro_clocks]
+clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
+    -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -max_skew $CTS_MAX_SKEW
+report_clock_skew > $results/cts_skew.rpt
+
+# Read the constraints again, so that the port budgets follow the mean arrival of the trees
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_macro_clocks $detached
+
+# Repair setup and then hold at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+join_fences
+detailed_placement
+check_placement -verbose
+
+# Time the design with its trees
+estimate_parasitics -placement
+source flow/report.tcl
+report_clock_skew >> $results/cts_skew.rpt
+report_checks -path_delay max -group_path_count 1 > $results/cts_paths.rpt
+report_checks -path_delay min -group_path_count 1 >> $results/cts_paths.rpt
+write_summary $results/cts_summary.rpt
+
+write_db $results/cts.odb

@@ -1,0 +1,14 @@
+# Detailed routing
+
+source flow/common.tcl
+source flow/settings/closure.tcl
+
+read_db $results/groute.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+
+detailed_route -output_drc $results/route_drc.rpt -verbose 1
+check_wiring
+
+write_db $results/route.odb

@@ -1,0 +1,75 @@
+# Buffer trees on high-fanout nets
+
+# Split {iterm x y} entries into full groups of at most size, across the longer side each time
+proc split_loads {loads size} {
+    set count [llength $loads]
+    set groups [expr {($count + $size - 1) / $size}]
+    if {$groups <= 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $size] \
+        [split_loads [lrange $sorted $first end] $size]]
+}
+
+# Return the input pins on a net with their centres
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_centre $iterm] x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    return $loads
+}
+
+# Build a tree of buffers under a net, level by level from the loads up, until its driver sees
+# at most FANOUT_TREE_SIZE loads. Each group of nearby loads gets a buffer at its centre.
+proc build_fanout_tree {net} {
+    global FANOUT_TREE_SIZE FANOUT_TREE_BUFFER
+    set name [$net getName]
+    set stem [regsub -all {[^A-Za-z0-9_]} $name _]_tree
+    set added 0
+    while {[llength [set loads [net_loads $net]]] > $FANOUT_TREE_SIZE} {
+        foreach group [split_loads $loads $FANOUT_TREE_SIZE] {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            set pins [lmap load $group {timing_pin [lindex $load 0]}]
+            insert_buffer -buffer_cell $FANOUT_TREE_BUFFER -load_pins $pins \
+                -location [list [microns $x] [microns $y]] -buffer_name $stem -net_name $stem
+            incr added
+        }
+    }
+    puts "net $name: $added buffers in its tree"
+}
+
+# Give a tree to every net that is no clock and has more loads than FANOUT_TREE_MIN, such as the
+# synchronized resets and scan_en, which repair would otherwise buffer as one long chain
+proc build_fanout_trees {} {
+    global FANOUT_TREE_MIN
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $FANOUT_TREE_MIN} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        set load [lindex [net_loads $net] 0 0]
+        if {$load eq "" || [sta::is_clock [timing_pin $load]]} {
+            continue
+        }
+        if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lappend nets $net
+    }
+    foreach net $nets {
+        build_fanout_tree $net
+    }
+}

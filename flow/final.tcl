@@ -1,0 +1,22 @@
+# Final timing and layout files
+
+source flow/common.tcl
+source flow/settings/closure.tcl
+
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+
+# Time the extracted wires at every corner
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/report.tcl
+report_checks -path_delay max -group_path_count 1 > $results/final_paths.rpt
+report_checks -path_delay min -group_path_count 1 >> $results/final_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/final_paths.rpt
+write_summary $results/final_summary.rpt
+
+# Write the layout
+write_def $results/final.def
+write_verilog $results/final.v
+write_gds -tech $GDS_TECH -cells $::env(GDS_FILES) -allow_empty $GDS_ALLOW_EMPTY $results/final.gds

@@ -1,0 +1,40 @@
+# IHP SG13G2 settings from the clock tree to the final layout
+
+# Clock trees under the library's fanout limit of 8
+set CTS_BUFFERS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set CTS_ROOT_BUFFER sg13g2_buf_16
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SKEW 0.15
+set CTS_CLUSTER_DIAMETER 100
+
+# Repair margins
+# Hold is padded by 0.1 ns, because the memories' input hold times at the fast corner vary
+# with slew by more than the 0.05 ns hold uncertainty covers.
+set SETUP_MARGIN 0.05
+set HOLD_MARGIN 0.1
+
+# Routing
+# Metal1 carries only the rails and the cells' own pins.
+set ROUTE_MIN_LAYER Metal2
+set ROUTE_LAYER_ADJUSTMENT {
+    Metal2    0.65
+    Metal3    0.5
+    Metal4    0.15
+    Metal5    0.15
+    TopMetal1 0.15
+}
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+
+# Fill without decoupling cells, which break the Metal1 spacing rule beside some cells
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Layouts of the cells and memories for the GDS
+set GDS_TECH $::env(PLATFORM_DIR)/sg13g2.lyt
+set GDS_ALLOW_EMPTY {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+# Memory clocks, on buffers of their own, ahead of the registers that capture the read data
+set MACRO_CLOCK_PINS {A_CLK}
+set MACRO_CLOCK_BUFFER sg13g2_buf_16
+set MACRO_CLOCK_ADVANCE 0.3
+set MACRO_CLOCK_REACH 400.0
