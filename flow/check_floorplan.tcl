@@ -2,15 +2,26 @@
 
 source flow/common.tcl
 
-# Read the database named by CHECK_DB, a stage (placed, final) or a path, placed by default
+# Read the layout named by CHECK_DB: a stage (placed, route, final), its database or else its
+# DEF, or a path to either, placed by default
 set choice [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "placed"}]
-set database [expr {[string match *.odb $choice] ? $choice : "$results/$choice.odb"}]
+set database $choice
+if {![regexp {\.(odb|def)$} $choice]} {
+    set database $results/$choice.odb
+    if {![file exists $database] && [file exists $results/$choice.def]} {
+        set database $results/$choice.def
+    }
+}
 puts "checking $database against the floorplan and scan targets of $level"
 if {![file readable $database]} {
     puts "FAIL: database $database does not exist, so nothing is checked"
     exit 1
 }
-read_db $database
+if {[string match *.def $database]} {
+    read_def $database
+} else {
+    read_db $database
+}
 read_timing
 set block [ord::get_db_block]
 set die [$block getDieArea]

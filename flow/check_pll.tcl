@@ -113,9 +113,16 @@ proc within {shape x1 y1 x2 y2} {
     return [expr {$a1 >= $x1 && $b1 >= $y1 && $a2 <= $x2 && $b2 <= $y2}]
 }
 
-# Read the database named by CHECK_DB, a stage (placed, final) or a path, placed by default
+# Read the layout named by CHECK_DB: a stage (placed, route, final), its database or else its
+# DEF, or a path to either, placed by default
 set choice [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "placed"}]
-set database [expr {[string match *.odb $choice] ? $choice : "$results/$choice.odb"}]
+set database $choice
+if {![regexp {\.(odb|def)$} $choice]} {
+    set database $results/$choice.odb
+    if {![file exists $database] && [file exists $results/$choice.def]} {
+        set database $results/$choice.def
+    }
+}
 puts "checking the PLL keep-out and supplies of $level on $database"
 if {![file readable $database]} {
     puts "FAIL: database $database does not exist, so nothing is checked"
@@ -123,7 +130,11 @@ if {![file readable $database]} {
 }
 
 set stopped [catch {
-    read_db $database
+    if {[string match *.def $database]} {
+        read_def $database
+    } else {
+        read_db $database
+    }
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     if {$level ne "sigchk_top"} {
