@@ -164,7 +164,7 @@ foreach check {setup hold} delay {max min} {
 # Record the worst slack of each path group from the endpoint report
 foreach check {setup hold} delay {max min} {
     set file $out/$check.end.rpt
-    report_checks -path_delay $delay -group_path_count 1 -format end > $file
+    report_checks -path_delay $delay -group_path_count 1 -format end -digits 3 > $file
     set in [open $file]
     set group ""
     set groups 0
