@@ -44,6 +44,9 @@ foreach copy $copies {
     if {![get_property $copy is_hierarchical]} {
         error "[get_full_name $copy] is linked to a library cell, not to the netlist of $partition"
     }
+    if {![llength [get_cells [get_full_name $copy]/*]]} {
+        error "[get_full_name $copy] holds no cells, so an empty module of $partition replaced its netlist"
+    }
 }
 if {$::env(FLAT_INSTANCES) ne ""} {
     set instances $::env(FLAT_INSTANCES)
