@@ -1,7 +1,7 @@
 # Netlist simulation commands
 
 SIM_BUILD    ?= build/scan_c
-SIM_THREADS  ?= 4
+SIM_THREADS  ?= 2
 SIM_SEED     ?= 1
 SIM_DIR      ?= $(SIM_BUILD)/verilator
 CELL_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
