@@ -30,6 +30,7 @@ for netlist in "$@"; do
 done
 run=$(run_folder "$level" "$1")
 mkdir -p "$run"
+rm -f "$run/chains.txt" "$run/trace.log" "$run/files.f" "$run/sim.log" "$run/result.log"
 echo "scan shift of $level from $*, run folder $run"
 
 # Trace the chains and compare them with the flow's report

@@ -49,6 +49,7 @@ run_folder() {
     local level=$1 netlist=$2
     local tag
     tag=$(realpath -s --relative-to="$root/build" "$netlist" | sed 's/\.v$//; s#\.\./##g; s#[/.]#_#g')
+    [ "${NETLIST_SIM:-four-state}" = two-state ] && tag=${tag}_two_state
     echo "$sim_build/$level/$tag"
 }
 

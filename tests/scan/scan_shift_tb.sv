@@ -177,12 +177,13 @@ module scan_shift_tb;
       $fatal(1, "SCAN SHIFT FAIL: %s lists %0d chains, the level has %0d", path, seen, CHAINS);
   endtask
 
-  // Stimulus of every chain: zeros, a walking one, zeros, then 0011 repeated
-  function automatic logic stimulus(int cycle);
-    if (cycle == span)
+  // Stimulus of each chain: zeros, a walking one, zeros, then 0011 repeated. The one and the
+  // pattern's phase differ by chain, so that chains crossed at equal lengths still differ.
+  function automatic logic stimulus(int chain, int cycle);
+    if (cycle == span + chain)
       return 1'b1;
     if (cycle > 2 * span && cycle <= 3 * span)
-      return ((cycle - 2 * span - 1) % 4) >= 2;
+      return ((cycle - 2 * span - 1 + chain) % 4) >= 2;
     return 1'b0;
   endfunction
 
@@ -239,7 +240,7 @@ module scan_shift_tb;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     read_chains();
-    span = longest + MARGIN;
+    span = longest + MARGIN + CHAINS;
     cycles = 4 * span + MARGIN;
     $display("shifting %0d chains, longest %0d, for %0d cycles of clk_test", CHAINS, longest, cycles);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -259,10 +260,10 @@ module scan_shift_tb;
       @(negedge clk_test);
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed = scan_out[chain] ^ inverted[chain][0];
-        if (measured[chain] < 0 && cycle > span && cycle <= 2 * span && observed === 1'b1)
-          measured[chain] = cycle - span;
+        if (measured[chain] < 0 && cycle > span + chain && cycle <= 2 * span && observed === 1'b1)
+          measured[chain] = cycle - span - chain;
         if (cycle >= length[chain]) begin
-          expected = stimulus(cycle - length[chain]);
+          expected = stimulus(chain, cycle - length[chain]);
           if (observed !== expected) begin
             if (first_error[chain] < 0)
               first_error[chain] = cycle;
@@ -274,7 +275,7 @@ module scan_shift_tb;
         end
       end
       for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] = stimulus(cycle);
+        scan_in[chain] = stimulus(chain, cycle);
       if (cycle % 1000 == 999)
         $display("cycle %0d of %0d", cycle + 1, cycles);
     end

@@ -323,11 +323,11 @@ def main():
         clock, expected, traced, inverted, note = "-", None, None, 0, ""
         try:
             start, own, segments, inverted = design.trace(options.top, f"scan_out[{index}]")
+            for flop in own:
+                covered.setdefault((options.top, flop), []).append(index)
             if start != f"scan_in[{index}]":
                 raise NetlistError(f"chain starts at {start}")
             traced = len(own) + sum(segment[3] for segment in segments)
-            for flop in own:
-                covered.setdefault((options.top, flop), []).append(index)
             expected = 0
             if own or not segments:
                 if index not in reports[options.top]:
