@@ -73,6 +73,43 @@ proc fence_cells {name patterns} {
     puts "fenced $fenced cells into $name"
 }
 
+# Add to a fence the combinational cells of the fan-in cones of the fenced registers, up to
+# registers, memories and ports, so that the logic between fenced registers stays with them
+proc fence_cones {name} {
+    set block [ord::get_db_block]
+    set group [lindex [[$block findRegion $name] getGroups] 0]
+    set front {}
+    foreach inst [$group getInsts] {
+        lappend front $inst
+    }
+    set fenced 0
+    while {[llength $front]} {
+        set next {}
+        foreach inst $front {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[$source getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                $group addInst $source
+                lappend next $source
+                incr fenced
+            }
+        }
+        set front $next
+    }
+    puts "fenced $fenced cells of the cones into $name"
+}
+
 # Add new cells to the fences: those named after fenced cells, and the unfenced ones that
 # repairs put inside a fence, which legalizing would otherwise push out of it
 proc join_fences {} {

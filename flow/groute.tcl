@@ -16,6 +16,16 @@ foreach {layer adjustment} $ROUTE_LAYER_ADJUSTMENT {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
+# Give routes every track over the placement blockages
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    set area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    foreach {layer adjustment} $ROUTE_LAYER_ADJUSTMENT {
+        if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] <= $top_level} {
+            set_global_routing_region_adjustment $area -layer $layer -adjustment 0.0
+        }
+    }
+}
 global_route -congestion_report_file $results/congestion.rpt
 
 # Repair timing on the routes, then route the changed nets again

@@ -10,7 +10,7 @@ repair_tie_fanout -separation 1.0
 join_fences
 
 # Spread the cells
-global_placement -timing_driven -density $PLACE_DENSITY -skip_io
+global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # Stitch the scan chains on the rough placement
 source flow/scan_stitch.tcl

@@ -17,11 +17,11 @@ set HOLD_MARGIN 0.1
 # Metal1 carries only the rails and the cells' own pins.
 set ROUTE_MIN_LAYER Metal2
 set ROUTE_LAYER_ADJUSTMENT {
-    Metal2    0.65
-    Metal3    0.5
-    Metal4    0.15
-    Metal5    0.15
-    TopMetal1 0.15
+    Metal2    0.3
+    Metal3    0.3
+    Metal4    0.1
+    Metal5    0.1
+    TopMetal1 0.1
 }
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10

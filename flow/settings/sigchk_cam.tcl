@@ -7,9 +7,12 @@ set CORE_AREA {0.96 3.78 896.64 1436.4}
 # Memory stack against the west edge, from the south: instance, orientation, space below
 set MACRO_STACK {
     u_raw_mem0 MX 0
-    u_raw_mem1 R0 70
+    u_raw_mem1 R0 150
     u_out_mem  MX 0
 }
+
+# Memories beside which the column holds no cells
+set COLUMN_FREE_BESIDE {u_raw_mem1 u_out_mem}
 
 # Halo on the column side, and on the faces toward the logic
 set MACRO_HALO_X 8.0
@@ -17,7 +20,7 @@ set MACRO_HALO_Y 1.89
 
 # Registers at the raw memories' pins, and the tie cells that layout gives those pins,
 # are fenced into the channel between the two memories
-set CHANNEL_CELLS {raw0_read_q* raw1_read_q* u_raw_mem0.u_macro_* u_raw_mem1.u_macro_*}
+set CHANNEL_CELLS {raw0_read_q* raw1_read_q* u_raw_mem0.u_macro_* u_raw_mem1.u_macro_* raw0_write_data* raw1_write_data* raw0_address* raw1_address* u_raw_rmw.* u_pairing.*}
 
 # Taps and the pixel clock on the north edge, west to east, at a fixed pitch
 set PINS_NORTH {
