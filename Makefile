@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route final abstract check equiv image place-all ci-flow clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check equiv image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -157,7 +157,13 @@ $(B)/route.hash: $(B)/groute.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow
 $(B)/route.odb: $(B)/route.hash
 	$(call run_stage,droute,$(CLOSURE_ENV) $(PNR) flow/droute.tcl)
 
-$(B)/final.hash: $(B)/route.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl FORCE
+$(B)/eco.hash: $(B)/route.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl FORCE
+	$(call stamp)
+
+$(B)/eco.odb: $(B)/eco.hash
+	$(call run_stage,eco,$(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+
+$(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl FORCE
 	$(call stamp)
 
 $(B)/final.def: $(B)/final.hash
@@ -177,7 +183,7 @@ $(B)/check.ok: $(B)/check.hash
 	@touch $@
 
 # Partition abstract: LEF and one timing view per corner, each in a session of its own
-$(B)/abstract.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/abstract.tcl FORCE
+$(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl FORCE
 	$(call stamp)
 
 $(B)/$(LEVEL).lef: $(B)/abstract.hash
@@ -217,6 +223,7 @@ check:     $(B)/check.ok
 cts:       $(B)/cts.odb
 groute:    $(B)/groute.odb
 route:     $(B)/route.odb
+eco:       $(B)/eco.odb
 final:     $(B)/final.def
 abstract:  $(B)/$(LEVEL).lef
 equiv:     $(B)/equiv.ok

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 
-read_db $results/placed.odb
+read_db $results/eco.odb
 
 # Time from a copy of the SDC without driving cells, whose delay the model would carry into every arc
 set in [open $::env(SDC_FILE)]
@@ -14,9 +14,11 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 close $out
+set ::clock_tree_built 1
 read_sdc $results/abstract.sdc
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set corner $::env(CORNER)
 if {$corner eq "slow"} {

@@ -3,13 +3,13 @@
 source flow/common.tcl
 source flow/settings/closure.tcl
 
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
 
 # Time the extracted wires at every corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 source flow/report.tcl
 report_checks -path_delay max -group_path_count 1 > $results/final_paths.rpt
 report_checks -path_delay min -group_path_count 1 >> $results/final_paths.rpt

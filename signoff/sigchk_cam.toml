@@ -37,6 +37,8 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 
 [[macro]]
 name = "pll130"
+lef = "views/pll130.lef"
+lib = { slow = "views/pll130_slow.lib", typical = "views/pll130_typ.lib", fast = "views/pll130_fast.lib" }
 model = ["views/pll130.v"]
 
 # Every pin is driven and loaded by the top's cells

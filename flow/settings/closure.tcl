@@ -38,3 +38,7 @@ set MACRO_CLOCK_PINS {A_CLK}
 set MACRO_CLOCK_BUFFER sg13g2_buf_16
 set MACRO_CLOCK_ADVANCE 0.3
 set MACRO_CLOCK_REACH 400.0
+
+# Margins of the repair on the routed design, against the extraction that sign-off makes again
+set ECO_SETUP_MARGIN 0.05
+set ECO_HOLD_MARGIN 0.05
