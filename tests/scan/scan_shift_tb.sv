@@ -197,11 +197,18 @@ module scan_shift_tb;
   bit watching = 1'b0;
   int pll_checks = 0;
   int pll_faults = 0;
+  int enable_high = 0;
+  int lock_high = 0;
+  int clock_changes = 0;
   int divider_changes = 0;
   int reset_faults = 0;
 
   task automatic check_pll(string where);
     pll_checks++;
+    if (dut.u_pll.EN === 1'b1)
+      enable_high++;
+    if (dut.u_pll.LOCK === 1'b1)
+      lock_high++;
     if (dut.u_pll.EN !== 1'b0 || dut.u_pll.LOCK !== 1'b0 || dut.u_pll.CLK !== 1'b0) begin
       pll_faults++;
       if (pll_faults <= 10)
@@ -213,6 +220,10 @@ module scan_shift_tb;
   always @(dut.u_pll.EN or dut.u_pll.LOCK or dut.u_pll.CLK)
     if (watching)
       check_pll("a change");
+
+  always @(dut.u_pll.CLK)
+    if (watching)
+      clock_changes++;
 
   always @(dut.u_pll.NDIV or dut.u_pll.MDIV)
     if (watching)
@@ -298,7 +309,8 @@ module scan_shift_tb;
       $display("pll quiet PASS: EN, LOCK and CLK held at 0 in %0d checks with REF running, NDIV and MDIV changed %0d times, partition checker resets held high",
                pll_checks, divider_changes);
     else begin
-      $display("pll quiet FAIL: %0d PLL faults and %0d reset faults in %0d checks", pll_faults, reset_faults, pll_checks);
+      $display("pll quiet FAIL: %0d PLL faults (EN high %0d, LOCK high %0d, CLK changes %0d) and %0d reset faults in %0d checks",
+               pll_faults, enable_high, lock_high, clock_changes, reset_faults, pll_checks);
       failed++;
     end
 `endif
