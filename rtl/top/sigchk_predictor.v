@@ -140,6 +140,7 @@ module sigchk_predictor #(
     reg         previous_valid;
     reg         pending_format;
     reg         pending_overrun;
+    reg         late_watch;
 
     wire [7:0] header_raw_frame = word_data[63:56];
     wire [7:0] header_out_frame = word_data[55:48];
@@ -180,7 +181,6 @@ module sigchk_predictor #(
 
     assign frame_start = header_take & ((header_raw_frame != frame) | ~previous_valid);
     assign format_event = header_take & enable & header_mismatch;
-    assign overrun_event = header_take & enable & header_overrun;
     assign busy = (front != F_HEAD);
 
     // ------------------------------------------------------------------
@@ -221,7 +221,8 @@ module sigchk_predictor #(
 
     wire          lut_issue = (front == F_RAW) & word_valid & pred_allowed;
     wire          lut_first = (lut_bin == {L{1'b0}});
-    wire [RW-1:0] raw_count = word_data[{lut_bin[1:0], 4'd0} +: RW];
+    wire [15:0]   raw_field = word_data[{lut_bin[1:0], 4'd0} +: 16];
+    wire [RW-1:0] raw_count = (raw_field[15:RW] != {(16 - RW){1'b0}}) ? {RW{1'b1}} : raw_field[RW-1:0];
     wire          raw_take = lut_issue & (lut_bin[1:0] == 2'd3);
 
     // Gain the bin centre v = (2b + 1) << (11 - L) and read the curve at min(4095, v * gain >> 8) >> 4
@@ -250,10 +251,26 @@ module sigchk_predictor #(
 
     wire [RW-1:0] raw_total_current = (front_color == 2'd0) ? raw_totals[RW-1:0] : ((front_color == 2'd1) ? raw_totals[2*RW-1:RW] : raw_totals[3*RW-1:2*RW]);
     wire [OW-1:0] out_total_current = (front_color == 2'd0) ? out_totals[OW-1:0] : ((front_color == 2'd1) ? out_totals[2*OW-1:OW] : out_totals[3*OW-1:2*OW]);
-    wire [RW-1:0] raw_total_next = (lut_first ? {RW{1'b0}} : raw_total_current) + raw_count;
-    wire [OW-1:0] out_word_total = word_data[OW-1:0] + word_data[16+OW-1:16] + word_data[32+OW-1:32] + word_data[48+OW-1:48];
+
+    // Saturate counts and totals, because a count field above what a 128 x 64 tile can hold must
+    // not wrap to a small, plausible value
+    wire [OW-1:0] out_counts [0:3];
+
+    genvar field_index;
+    generate
+        for (field_index = 0; field_index < 4; field_index = field_index + 1) begin : g_out_counts
+            wire [15:0] field = word_data[16 * field_index +: 16];
+
+            assign out_counts[field_index] = (field[15:OW] != {(16 - OW){1'b0}}) ? {OW{1'b1}} : field[OW-1:0];
+        end
+    endgenerate
+
+    wire [RW:0]   raw_total_sum = {1'b0, (lut_first ? {RW{1'b0}} : raw_total_current)} + {1'b0, raw_count};
+    wire [RW-1:0] raw_total_next = raw_total_sum[RW] ? {RW{1'b1}} : raw_total_sum[RW-1:0];
     wire          out_take = (front == F_OUT) & word_valid;
-    wire [OW-1:0] out_total_next = ((front_word == 4'd0) ? {OW{1'b0}} : out_total_current) + out_word_total;
+    wire [OW+2:0] out_total_sum = {3'd0, ((front_word == 4'd0) ? {OW{1'b0}} : out_total_current)}
+                                + {3'd0, out_counts[0]} + {3'd0, out_counts[1]} + {3'd0, out_counts[2]} + {3'd0, out_counts[3]};
+    wire [OW-1:0] out_total_next = (out_total_sum[OW+2:OW] != 3'd0) ? {OW{1'b1}} : out_total_sum[OW-1:0];
 
     genvar color_index;
     generate
@@ -307,7 +324,7 @@ module sigchk_predictor #(
             );
 
             always @(posedge measured_gate) begin
-                measured_word <= {word_data[48+OW-1:48], word_data[32+OW-1:32], word_data[16+OW-1:16], word_data[OW-1:0]};
+                measured_word <= {out_counts[3], out_counts[2], out_counts[1], out_counts[0]};
             end
 
             assign measured[4 * OW * word_index +: 4 * OW] = measured_word;
@@ -547,9 +564,6 @@ module sigchk_predictor #(
     localparam Q_LOW_STEP = 3'd4;
     localparam Q_LIMIT_STEP = 3'd5;
 
-    reg  [1:0]  emit_color;
-    reg  [1:0]  emit_step;
-
     wire [25:0] measured_sum = word_data[25:0];
     wire [37:0] measured_square = word_data[63:26];
 
@@ -563,26 +577,25 @@ module sigchk_predictor #(
     wire [OW-1:0] measured_selected = measured[OW * seq_bin +: OW];
     wire [RW-1:0] predicted_selected = predicted[RW * seq_bin +: RW];
 
-    wire emitted_sum_before = (seq_color == 2'd0) | (emit_color > seq_color - 2'd1) | ((emit_color == seq_color - 2'd1) & (emit_step > 2'd1));
-    wire emitted_square_before = (seq_color == 2'd0) | (emit_color > seq_color - 2'd1);
-
-    reg tail_ready;
+    // Hold a check that writes a result register while the previous pair's entry from that
+    // register is still waiting for the log
+    reg  [8:0] emitting;
+    reg        slot_busy;
 
     always @(*) begin
-        case (seq_step)
-            S_LOW: tail_ready = emitted_sum_before;
-            Q_LOW_STEP: tail_ready = emitted_square_before;
-            default: tail_ready = 1'b1;
+        case (seq_color)
+            2'd0: slot_busy = (seq_state == Q_HIST) ? emitting[0] : ((seq_step == S_LOW) ? emitting[1] : emitting[2]);
+            2'd1: slot_busy = (seq_state == Q_HIST) ? emitting[3] : ((seq_step == S_LOW) ? emitting[4] : emitting[5]);
+            default: slot_busy = (seq_state == Q_HIST) ? emitting[6] : ((seq_step == S_LOW) ? emitting[7] : emitting[8]);
         endcase
     end
 
     // The tone-curve pipeline owns the multiplier in the cycles when it feeds it
-    wire hist_free = (seq_color != 2'd1) | (emit_color != 2'd0) | (emit_step != 2'd0);
-
-    assign hist_go = (seq_state == Q_HIST) & (seq_step == H_BINS) & p_ready[seq_color] & m_ready[seq_color] & hist_free & ~curve_valid;
+    assign hist_go = (seq_state == Q_HIST) & (seq_step == H_BINS) & p_ready[seq_color] & m_ready[seq_color] & ~curve_valid;
     wire hist_wait = (seq_state == Q_HIST) & (seq_step == H_WAIT);
-    wire limit_go = (seq_state == Q_HIST) & (seq_step == H_LIMIT) & tol_bin_ready & ~curve_valid;
-    wire tail_go = (seq_state == Q_TAIL) & (front == F_OSUM) & word_valid & (front_word[1:0] == seq_color) & tol_all_ready & tail_ready & ~curve_valid;
+    wire tail_writes = (seq_step == S_LOW) | (seq_step == Q_LOW_STEP);
+    wire limit_go = (seq_state == Q_HIST) & (seq_step == H_LIMIT) & tol_bin_ready & ~slot_busy & ~curve_valid;
+    wire tail_go = (seq_state == Q_TAIL) & (front == F_OSUM) & word_valid & (front_word[1:0] == seq_color) & tol_all_ready & ~(tail_writes & slot_busy) & ~curve_valid;
     wire check_issue = hist_go | limit_go | tail_go;
 
     // Operands of the next multiplier pass
@@ -696,9 +709,11 @@ module sigchk_predictor #(
             if (tail_go) begin
                 if (seq_step == Q_LIMIT_STEP) begin
                     seq_step <= S_HIGH;
-                    seq_color <= seq_color + 2'd1;
                     if (seq_color == 2'd2) begin
                         seq_state <= Q_IDLE;
+                        seq_color <= 2'd0;
+                    end else begin
+                        seq_color <= seq_color + 2'd1;
                     end
                 end else begin
                     seq_step <= seq_step + 3'd1;
@@ -864,14 +879,9 @@ module sigchk_predictor #(
     wire          larger = ~largest_test[HW];
 
     reg  [L-1:0]   hist_largest_bin;
-    reg  [2:0]     hist_fail;
-    reg  [2:0]     hist_known;
-    reg            sum_fail;
-    reg  [2:0]     sum_known;
-    reg            square_fail;
-    reg  [2:0]     square_known;
-    reg  [31:0]    sum_difference;
-    reg  [31:0]    square_difference;
+    reg  [8:0]     failed;
+    reg  [7:0]     emit_frame;
+    reg  [8:0]     emit_tile;
 
     wire result_hist = acc_valid & (acc_kind == K_HIST);
     wire result_sum = acc_valid & (acc_kind == K_SUM);
@@ -883,12 +893,7 @@ module sigchk_predictor #(
     // Keep the first of equal differences, so the lowest bin wins a tie
     wire hist_take = result_hist & ((acc_bin == {L{1'b0}}) | larger);
 
-    assign hist_event = limit_hist & tol_enables[0] & acc_sign;
-    assign sum_event = (limit_sum & tol_enables[1] & acc_sign) | (limit_square & tol_enables[2] & acc_sign);
-
     wire largest_gate;
-    wire sum_gate;
-    wire square_gate;
 
     sigchk_clock_gate u_largest_gate (
         .clk         (clk),
@@ -897,44 +902,20 @@ module sigchk_predictor #(
         .gated_clk   (largest_gate)
     );
 
-    sigchk_clock_gate u_sum_gate (
-        .clk         (clk),
-        .enable      (result_sum),
-        .test_enable (scan_en),
-        .gated_clk   (sum_gate)
-    );
-
-    sigchk_clock_gate u_square_gate (
-        .clk         (clk),
-        .enable      (result_square),
-        .test_enable (scan_en),
-        .gated_clk   (square_gate)
-    );
-
     always @(posedge largest_gate) begin
         hist_largest <= magnitude_low[HW-1:0];
         hist_largest_bin <= acc_bin;
     end
 
-    always @(posedge sum_gate) begin
-        sum_difference <= magnitude_saturated;
-    end
-
-    always @(posedge square_gate) begin
-        square_difference <= magnitude_saturated;
-    end
-
-    // Hold the histogram results of colors 1 and 2, whose entries follow the sum and square
-    // entries of the colors before them. Color 0 is offered from the largest difference itself,
-    // which color 1 overwrites only after that entry is past.
+    // Hold every difference of a pair until its entry has been logged, which starts only after
+    // the pair's last word
     wire [HW*3-1:0] hist_differences;
     wire [L*3-1:0]  hist_bins;
-
-    assign hist_differences[HW-1:0] = hist_largest;
-    assign hist_bins[L-1:0] = hist_largest_bin;
+    wire [32*3-1:0] sum_differences;
+    wire [32*3-1:0] square_differences;
 
     generate
-        for (color_index = 1; color_index < 3; color_index = color_index + 1) begin : g_hist_results
+        for (color_index = 0; color_index < 3; color_index = color_index + 1) begin : g_hist_results
             wire result_gate;
             reg  [HW-1:0] difference;
             reg  [L-1:0]  bin;
@@ -954,128 +935,152 @@ module sigchk_predictor #(
             assign hist_differences[HW * color_index +: HW] = difference;
             assign hist_bins[L * color_index +: L] = bin;
         end
+
+        for (color_index = 0; color_index < 3; color_index = color_index + 1) begin : g_tail_results
+            wire sum_gate;
+            wire square_gate;
+            reg  [31:0] sum_difference;
+            reg  [31:0] square_difference;
+
+            sigchk_clock_gate u_sum_gate (
+                .clk         (clk),
+                .enable      (result_sum & (acc_color == color_index)),
+                .test_enable (scan_en),
+                .gated_clk   (sum_gate)
+            );
+
+            sigchk_clock_gate u_square_gate (
+                .clk         (clk),
+                .enable      (result_square & (acc_color == color_index)),
+                .test_enable (scan_en),
+                .gated_clk   (square_gate)
+            );
+
+            always @(posedge sum_gate) begin
+                sum_difference <= magnitude_saturated;
+            end
+
+            always @(posedge square_gate) begin
+                square_difference <= magnitude_saturated;
+            end
+
+            assign sum_differences[32 * color_index +: 32] = sum_difference;
+            assign square_differences[32 * color_index +: 32] = square_difference;
+        end
     endgenerate
+
+    // ------------------------------------------------------------------
+    // Verdicts and log entries
+
+    // Collect failed checks as bit 3c + k of color c, in the log order histogram, sum, square
+    wire       hist_failed = limit_hist & tol_enables[0] & acc_sign;
+    wire       sum_failed = limit_sum & tol_enables[1] & acc_sign;
+    wire       square_failed = limit_square & tol_enables[2] & acc_sign;
+    wire [2:0] failed_kinds = {square_failed, sum_failed, hist_failed};
+    wire [8:0] failed_new = {failed_kinds & {3{acc_color == 2'd2}}, failed_kinds & {3{acc_color == 2'd1}}, failed_kinds & {3{acc_color == 2'd0}}};
+
+    // Release the verdicts once every check has ended, the last word carried no mark and the
+    // previous pair's entries are logged. The next pair can start while these entries are logged.
+    wire pipeline_empty = ~fetch_valid & ~curve_valid & ~op_valid & ~mul_valid & ~acc_valid;
+    wire checks_idle = (seq_state == Q_IDLE) & pipeline_empty;
+    wire verdict_now = (front == F_DONE) & judged & checks_idle & (emitting == 9'd0);
+
+    assign hist_event = verdict_now & (failed[0] | failed[3] | failed[6]);
+    assign sum_event = verdict_now & (failed[1] | failed[2] | failed[4] | failed[5] | failed[7] | failed[8]);
+
+    // Offer the lowest failed check until the log writer takes it
+    wire [8:0] entry_first = emitting & (~emitting + 9'd1);
+    wire [1:0] emit_color = (entry_first[8:6] != 3'd0) ? 2'd2 : ((entry_first[5:3] != 3'd0) ? 2'd1 : 2'd0);
+    wire [1:0] emit_step = (entry_first[1] | entry_first[4] | entry_first[7]) ? 2'd1 : ((entry_first[2] | entry_first[5] | entry_first[8]) ? 2'd2 : 2'd0);
+    wire       emit_entry = (emitting != 9'd0);
+    wire       emit_taken = emit_entry & entry_take;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hist_fail <= 3'd0;
-            hist_known <= 3'd0;
-            sum_fail <= 1'b0;
-            sum_known <= 3'd0;
-            square_fail <= 1'b0;
-            square_known <= 3'd0;
+            failed <= 9'd0;
+            emitting <= 9'd0;
         end else begin
             if (header_take) begin
-                hist_known <= 3'd0;
-                sum_known <= 3'd0;
-                square_known <= 3'd0;
+                failed <= 9'd0;
+            end else begin
+                failed <= failed | failed_new;
             end
-            if (limit_hist) begin
-                hist_fail[acc_color] <= tol_enables[0] & acc_sign;
-                hist_known[acc_color] <= 1'b1;
-            end
-            if (limit_sum) begin
-                sum_fail <= tol_enables[1] & acc_sign;
-                sum_known[acc_color] <= 1'b1;
-            end
-            if (limit_square) begin
-                square_fail <= tol_enables[2] & acc_sign;
-                square_known[acc_color] <= 1'b1;
+            if (verdict_now) begin
+                emitting <= failed;
+            end else if (emit_taken) begin
+                emitting <= emitting & ~entry_first;
             end
         end
     end
 
-    // ------------------------------------------------------------------
-    // Log entries in the order histogram, sum, square per color
+    wire emit_gate;
 
-    reg  emit_active;
-    reg  emit_known;
-    reg  emit_fail;
+    sigchk_clock_gate u_emit_gate (
+        .clk         (clk),
+        .enable      (verdict_now),
+        .test_enable (scan_en),
+        .gated_clk   (emit_gate)
+    );
 
-    always @(*) begin
-        case (emit_step)
-            2'd0: begin
-                emit_known = hist_known[emit_color];
-                emit_fail = hist_fail[emit_color];
-            end
-            2'd1: begin
-                emit_known = sum_known[emit_color];
-                emit_fail = sum_fail;
-            end
-            default: begin
-                emit_known = square_known[emit_color];
-                emit_fail = square_fail;
-            end
-        endcase
+    always @(posedge emit_gate) begin
+        emit_frame <= frame;
+        emit_tile <= tile;
     end
 
     wire [HW-1:0] emit_hist_difference = (emit_color == 2'd0) ? hist_differences[HW-1:0] : ((emit_color == 2'd1) ? hist_differences[2*HW-1:HW] : hist_differences[3*HW-1:2*HW]);
     wire [L-1:0]  emit_hist_bin = (emit_color == 2'd0) ? hist_bins[L-1:0] : ((emit_color == 2'd1) ? hist_bins[2*L-1:L] : hist_bins[3*L-1:2*L]);
+    wire [31:0]   emit_sum_difference = (emit_color == 2'd0) ? sum_differences[31:0] : ((emit_color == 2'd1) ? sum_differences[63:32] : sum_differences[95:64]);
+    wire [31:0]   emit_square_difference = (emit_color == 2'd0) ? square_differences[31:0] : ((emit_color == 2'd1) ? square_differences[63:32] : square_differences[95:64]);
     reg  [31:0]   emit_difference;
 
     always @(*) begin
         case (emit_step)
             2'd0: emit_difference = {{(32 - HW){1'b0}}, emit_hist_difference};
-            2'd1: emit_difference = sum_difference;
-            default: emit_difference = square_difference;
+            2'd1: emit_difference = emit_sum_difference;
+            default: emit_difference = emit_square_difference;
         endcase
     end
 
-    // Offer the entry straight from the held results until the log writer takes it
-    wire emit_entry = emit_active & emit_known & emit_fail;
-    wire status_entry = ~emit_active & (pending_format | pending_overrun);
-    wire emit_go = emit_active & emit_known & (~emit_fail | entry_take);
+    wire status_entry = ~emit_entry & (pending_format | pending_overrun);
 
     assign entry_valid = emit_entry | status_entry;
-    assign entry_kind = emit_active ? {1'b0, emit_step} : (pending_format ? 3'd4 : 3'd5);
-    assign entry_color = emit_active ? emit_color : 2'd3;
-    assign entry_bin = (emit_active & (emit_step == 2'd0)) ? {{(8 - L){1'b0}}, emit_hist_bin} : 8'd0;
-    assign entry_diff = emit_active ? emit_difference : 32'd0;
+    assign entry_kind = emit_entry ? {1'b0, emit_step} : (pending_format ? 3'd4 : 3'd5);
+    assign entry_color = emit_entry ? emit_color : 2'd3;
+    assign entry_bin = (emit_entry & (emit_step == 2'd0)) ? {{(8 - L){1'b0}}, emit_hist_bin} : 8'd0;
+    assign entry_diff = emit_entry ? emit_difference : 32'd0;
 
     wire status_taken = status_entry & entry_take;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            emit_active <= 1'b0;
-            emit_color <= 2'd0;
-            emit_step <= 2'd0;
-        end else begin
-            if (header_take) begin
-                emit_active <= header_check;
-                emit_color <= 2'd0;
-                emit_step <= 2'd0;
-            end else if (emit_go) begin
-                if (emit_step == 2'd2) begin
-                    emit_step <= 2'd0;
-                    emit_color <= emit_color + 2'd1;
-                    if (emit_color == 2'd2) begin
-                        emit_active <= 1'b0;
-                    end
-                end else begin
-                    emit_step <= emit_step + 2'd1;
-                end
-            end
-        end
-    end
 
     // ------------------------------------------------------------------
     // Word positions
 
-    wire pipeline_empty = ~fetch_valid & ~curve_valid & ~op_valid & ~mul_valid & ~acc_valid;
-    wire pair_finished = (seq_state == Q_IDLE) & pipeline_empty & ~emit_active & ~pending_format & ~pending_overrun;
+    wire pair_finished = checks_idle & ~(judged & emit_entry) & ~pending_format & ~pending_overrun;
 
     wire tail_take = tail_go & (seq_step == Q_LIMIT_STEP);
 
     wire drain_raw_crc = (front == F_DRAIN) & (drain_count == RAW_CRC_WORD);
     wire drain_out_crc = (front == F_DRAIN) & (drain_count == OUT_CRC_WORD);
 
+    // Hold the output CRC word until the previous pair's entries are logged, so the log fields
+    // belong to this pair again when its frame closes
+    wire out_crc_open = (front == F_OCRC) & ~emit_entry;
+    wire out_crc_word = word_valid & (out_crc_open | drain_out_crc);
+
     // Hold each CRC word for two cycles, so the frame signatures fold 16 bits at a time
     reg  crc_half;
 
-    wire crc_word = (front == F_RCRC) | (front == F_OCRC) | drain_raw_crc | drain_out_crc;
+    wire crc_word = (front == F_RCRC) | out_crc_open | drain_raw_crc | drain_out_crc;
     wire pass_take = word_valid & ((front == F_RSUM) | ((front == F_DRAIN) & ~crc_word) | (crc_word & crc_half));
 
     assign word_take = header_take | raw_take | out_take | tail_take | pass_take;
+
+    // Treat a pair whose last word carries the late overwrite mark as one with the overrun bit in
+    // its header. Its checks still run to the end, but their verdicts are dropped.
+    wire late_mark = out_crc_word & word_data[16];
+    wire late_overrun = late_mark & pass_take & late_watch;
+    wire header_overrun_event = header_take & enable & header_overrun;
+
+    assign overrun_event = header_overrun_event | late_overrun;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1094,7 +1099,7 @@ module sigchk_predictor #(
             F_RSUM: take_next = ~(word_valid & (front_word == 4'd2));
             F_OSUM: take_next = tail_go & (seq_step == Q_LOW_STEP);
             F_RCRC: take_next = word_valid & ~crc_half;
-            F_OCRC: take_next = word_valid & ~crc_half;
+            F_OCRC: take_next = word_valid & ~crc_half & ~emit_entry;
             F_DRAIN: begin
                 if (pass_take) begin
                     take_next = (drain_count != RAW_CRC_WORD - 6'd1) & (drain_count != RAW_CRC_WORD) & (drain_count != OUT_CRC_WORD);
@@ -1107,14 +1112,14 @@ module sigchk_predictor #(
     end
 
     assign crc_raw_valid = word_valid & ((front == F_RCRC) | drain_raw_crc);
-    assign crc_out_valid = word_valid & ((front == F_OCRC) | drain_out_crc);
+    assign crc_out_valid = out_crc_word;
     assign crc_second = crc_half;
     assign crc_value = word_data[63:32];
     assign pair_first = first_tile;
     assign pair_last = last_tile;
-    assign pair_judged = judged;
-    assign pair_frame = frame;
-    assign pair_tile = tile;
+    assign pair_judged = judged & ~late_mark;
+    assign pair_frame = emit_entry ? emit_frame : frame;
+    assign pair_tile = emit_entry ? emit_tile : tile;
     assign compared_event = (front == F_DONE) & judged & pair_finished;
 
     always @(posedge clk or negedge rst_n) begin
@@ -1127,6 +1132,7 @@ module sigchk_predictor #(
             previous_valid <= 1'b0;
             pending_format <= 1'b0;
             pending_overrun <= 1'b0;
+            late_watch <= 1'b0;
             p_ready <= 3'd0;
             m_ready <= 3'd0;
         end else begin
@@ -1146,7 +1152,8 @@ module sigchk_predictor #(
                         judged <= header_check;
                         previous_valid <= 1'b1;
                         pending_format <= format_event;
-                        pending_overrun <= overrun_event;
+                        pending_overrun <= header_overrun_event;
+                        late_watch <= enable & ~header_overrun;
                         p_ready <= 3'd0;
                         m_ready <= 3'd0;
                         front_color <= 2'd0;
@@ -1224,6 +1231,14 @@ module sigchk_predictor #(
                     end
                 end
             endcase
+
+            // Drop the pair's verdicts and log its overrun at a marked last word
+            if (late_mark & pass_take) begin
+                judged <= 1'b0;
+            end
+            if (late_overrun) begin
+                pending_overrun <= 1'b1;
+            end
         end
     end
 
