@@ -28,7 +28,7 @@ for netlist in "$@"; do
     need "$(dirname "$netlist")/place.log"
     reports+=(--report "$(module_of "$netlist")=$(dirname "$netlist")/place.log")
 done
-run=$(run_folder "$level" "$1")
+run=$(run_folder "$level" "$@")
 mkdir -p "$run"
 rm -f "$run/chains.txt" "$run/trace.log" "$run/files.f" "$run/sim.log" "$run/result.log"
 echo "scan shift of $level from $*, run folder $run"

@@ -22,7 +22,7 @@ started=$(date +%s)
 
 # Inputs
 check_netlists "$level" "$@"
-run=$(run_folder "$level" "$1")/xcheck
+run=$(run_folder "$level" "$@")/xcheck
 mkdir -p "$run"
 rm -f "$run/files.f" "$run/sim.log"
 echo "control-output check of $level from $*, run folder $run"

@@ -44,11 +44,14 @@ check_netlists() {
     esac
 }
 
-# Folder of one run, named after the level's first netlist
+# Folder of one run, named after the level's netlists
 run_folder() {
-    local level=$1 netlist=$2
-    local tag
-    tag=$(realpath -s --relative-to="$root/build" "$netlist" | sed 's/\.v$//; s#\.\./##g; s#[/.]#_#g')
+    local level=$1
+    shift
+    local netlist tag=
+    for netlist in "$@"; do
+        tag=${tag:+${tag}__}$(realpath -s --relative-to="$root/build" "$netlist" | sed 's/\.v$//; s#\.\./##g; s#[/.]#_#g')
+    done
     [ "${NETLIST_SIM:-four-state}" = two-state ] && tag=${tag}_two_state
     echo "$sim_build/$level/$tag"
 }
