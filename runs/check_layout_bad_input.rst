@@ -6,8 +6,9 @@ measure. ``flow/check_floorplan.tcl`` covers partition utilization, the channels
 partitions, pin sides and the cells in the PLL keep-out. ``flow/check_pll.tcl`` runs on the top
 and covers the keep-out, every route below TopMetal2 over the PLL body or keep-out, the Metal2
 lanes to the PLL's signal pins, and VDDA and VSSA (``flow/check_vdda.tcl``). Both read the
-database that ``CHECK_DB`` names, either a stage (``placed``, ``cts``, ``final``) or a path to an
-``.odb`` file. Without it they read ``placed``.
+layout that ``CHECK_DB`` names, either a stage (``placed``, ``cts``, ``route``, ``final``) or a
+path to an ``.odb`` or ``.def`` file. A stage is read from its database, or from its DEF where it
+has none, as for ``final``. Without ``CHECK_DB`` they read ``placed``.
 
 Each check was run once on a scratch copy of a placed database with one fault, made by an odb
 script in the build folder. The copies were then deleted. Every run below exited with status 2
@@ -153,7 +154,8 @@ Floorplan targets::
     FAIL: every port sits on its edge: {fault_any (north, not east)}
 
 Moving the partition also put it over placed cells and off the grid's joins, which the other
-three lines report.
+three lines report. On a copy of the partition with 35,087 fill cells in its rows, utilization
+stays at 57.4%, since fill is left out.
 
 Checks that cannot run
 ----------------------
@@ -178,11 +180,27 @@ On both placed databases the routing checks fail as they must::
     FAIL: no routing exists: none of the 47951 signal nets has wires
     FAIL: no route over the PLL can be judged, because no routing exists (0 other shapes cross)
 
+Scratch routes
+--------------
+
+No routed database of the flow exists yet. To see the checks on real routes, each placed level
+was copied, filled, globally routed and given four rounds of detailed routing, with no clock tree
+and no repair. The top's copy kept 60 router violations and the partition's far more, so neither
+stands for the flow's result. On the top's copy every check of ``flow/check_pll.tcl`` passes::
+
+    pass: 47951 of 47951 signal nets are routed
+    pass: no route crosses the PLL body or keep-out below TopMetal2 (0 shapes)
+    allowed: 13 Metal2 lanes of 2.0 um carry the PLL's own nets across the north keep-out, widest wire 0.20 um
+    pass: VDDA and VSSA drop 2.34 mV together, 0.195% of 1.2 V (at most 2.0%, 24.0 mV)
+
+With the route of ``clk_ref`` replaced by the Metal3 wire above, or with the VDD box above added,
+the same lines fail as on the placed copies. The floorplan check passes on both routed copies,
+with the partition at 58.1% among its 33,040 fill cells.
+
 Not yet checked
 ---------------
 
-No routed database exists, so the crossing and lane checks have only been seen on drawn wires,
-and the VDDA separation has been judged against the grid, pins and obstructions alone. The drop
+The crossing and lane checks have been seen on drawn wires and on the scratch route alone. The drop
 is a bound: the whole current is charged from the strap's end at the port to the far edge of the
 farthest cut, plus the cuts in parallel. The PLL's own TopMetal1 pin is not counted. The LEF
 gives a cut layer's density per um2 of cut area, which for a 0.9 um TopVia2 cut is stricter than
