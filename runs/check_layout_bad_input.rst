@@ -195,7 +195,7 @@ stands for the flow's result. On the top's copy every check of ``flow/check_pll.
 
 With the route of ``clk_ref`` replaced by the Metal3 wire above, or with the VDD box above added,
 the same lines fail as on the placed copies. The floorplan check passes on both routed copies,
-with the partition at 58.1% among its 33,040 fill cells.
+with the partition, placed again since, at 58.1% among its 33,040 fill cells.
 
 Not yet checked
 ---------------
