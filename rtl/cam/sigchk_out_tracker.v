@@ -73,6 +73,7 @@ module sigchk_out_tracker #(
     reg        double;
     reg [2:0]  row_raw_seq;
     reg        row_bad;
+    reg [2:0]  ref_seq;
 
     // Place the beat in the frame
     wire        take;
@@ -190,6 +191,7 @@ module sigchk_out_tracker #(
                 in_frame <= eligible & lag_ok;
                 follow <= 1'b1;
                 ref_frame <= raw_frame;
+                ref_seq <= raw_seq;
                 ref_bayer <= raw_bayer;
                 ref_width <= raw_width;
                 ref_ok <= raw_ok;
@@ -214,8 +216,8 @@ module sigchk_out_tracker #(
             // Pair each output row with the raw row held at its start
             if (row_start) begin
                 seq <= seq + 3'd1;
-                row_raw_seq <= raw_seq;
-                row_bad <= ~(start | follow) | (raw_row != line[10:6]);
+                row_raw_seq <= start ? raw_seq : ref_seq + line[8:6];
+                row_bad <= start & (raw_row != 5'd0);
             end
             if (accept & segment_last) begin
                 bank <= ~bank;

@@ -100,6 +100,28 @@ module sigchk_pairing #(
         end
     end
 
+    // Latest raw overwrite, for rows queued after it
+    reg [2:0] raw_clobber_seq_q;
+    reg [4:0] raw_clobber_count;
+    reg       raw_clobber_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            raw_clobber_seq_q <= 3'd0;
+            raw_clobber_count <= 5'd0;
+            raw_clobber_seen <= 1'b0;
+        end else if (raw_clobber_valid) begin
+            raw_clobber_seen <= 1'b1;
+            raw_clobber_seq_q <= raw_clobber_seq;
+            raw_clobber_count <= {1'b0, raw_clobber_tile} + 5'd1;
+        end
+    end
+
+    wire [2:0] push_raw_ahead = raw_clobber_seq_q - desc_raw_seq;
+    wire [4:0] push_raw_gone = ~raw_clobber_seen ? 5'd0
+                             : (push_raw_ahead == 3'd2) ? raw_clobber_count
+                             : ((push_raw_ahead > 3'd2) & (push_raw_ahead <= 3'd4)) ? 5'd16 : 5'd0;
+
     // Row queue: entry 0 is being paired, entry 1 waits
     reg       row_valid      [0:1];
     reg       row_cancel     [0:1];
@@ -205,7 +227,7 @@ module sigchk_pairing #(
             row_bad[0] <= desc_bad;
             row_double[0] <= desc_double;
             row_out_gone[0] <= 5'd0;
-            row_raw_gone[0] <= 5'd0;
+            row_raw_gone[0] <= push_raw_gone;
             tile <= 4'd0;
         end else if (shift) begin
             row_valid[0] <= row_valid[1];
@@ -267,7 +289,7 @@ module sigchk_pairing #(
             row_bad[1] <= desc_bad;
             row_double[1] <= desc_double;
             row_out_gone[1] <= 5'd0;
-            row_raw_gone[1] <= 5'd0;
+            row_raw_gone[1] <= push_raw_gone;
         end else if (shift) begin
             row_valid[1] <= 1'b0;
         end else begin
