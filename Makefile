@@ -157,11 +157,16 @@ $(B)/route.hash: $(B)/groute.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow
 $(B)/route.odb: $(B)/route.hash
 	$(call run_stage,droute,$(CLOSURE_ENV) $(PNR) flow/droute.tcl)
 
-$(B)/eco.hash: $(B)/route.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl FORCE
+# Repair in functional mode, then hold in shift mode, where both clocks of a partition come from
+# the test clock and the crossings between its trees become timed paths
+SHIFT_SDC := $(SRC)/constraints/$(LEVEL).shift.sdc
+
+$(B)/eco.hash: $(B)/route.odb $(SDC) $(SHIFT_SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl FORCE
 	$(call stamp)
 
 $(B)/eco.odb: $(B)/eco.hash
-	$(call run_stage,eco,$(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+	$(call run_stage,eco_func,ECO_FROM=route ECO_TO=eco_func $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+	$(call run_stage,eco_shift,ECO_FROM=eco_func ECO_TO=eco SDC_FILE=$(SHIFT_SDC) $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
 
 $(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl FORCE
 	$(call stamp)

@@ -17,22 +17,39 @@ proc port_net {name} {
     return $net
 }
 
-# Hand an output port from its tie cell to a new driver net
+# Remove a net that drives nothing, with the tie cells and buffers that drive only it
+proc remove_dead_net {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+        set driver [[lindex $iterms 0] getInst]
+        if {[regexp {tie|buf} [[$driver getMaster] getName]]} {
+            set inputs {}
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs [$iterm getNet]
+                }
+            }
+            odb::dbInst_destroy $driver
+            foreach input $inputs {
+                remove_dead_net $input
+            }
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# Hand an output port from the constant that the RTL gives it to a new driver net
 proc drive_port {name net} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        set iterms [$old getITerms]
-        if {[llength [$old getBTerms]] == 0 && [llength $iterms] == 1} {
-            set tie [[lindex $iterms 0] getInst]
-            if {[string match *tie* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+        remove_dead_net $old
     }
     $bterm connect $net
 }
