@@ -543,9 +543,13 @@ package sigchk_test_pkg;
       expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
       expect_read(ADDR_PLL_CTRL, PLL_STOP, 32'h0007_3F01, "PLL_CTRL after reset");
       expect_read(ADDR_RESET_STATUS, vif.rst_chk_n ? 32'h1 : 32'h3, 32'h3, "RESET_STATUS before the PLL runs");
+      must_write(ADDR_PLL_CTRL, PLL_RUN, "PLL enable");
+
+      // Check the outputs once the checker clock runs, still before lock. From a random start the
+      // simulator may show their asynchronous set no edge before the first clock edge.
+      wait_ns(500.0);
       if (vif.fault_cam !== 4'hF || vif.fault_any !== 1'b1)
         fail($sformatf("fault outputs %b/%b before the PLL first locks", vif.fault_cam, vif.fault_any));
-      must_write(ADDR_PLL_CTRL, PLL_RUN, "PLL enable");
       wait_lock();
       release_checker_resets();
     endtask
