@@ -279,6 +279,7 @@ package sigchk_model_pkg;
 
     // Status
     int flags;
+    bit frames_known;
     int unsigned pairs;
     bit pairs_known;
     int last_pair_frame;
@@ -315,6 +316,7 @@ package sigchk_model_pkg;
 
     // Output tracker
     bit out_armed;
+    bit out_started;
     bit out_in_frame;
     int out_number;
     int out_uid;
@@ -380,6 +382,7 @@ package sigchk_model_pkg;
       raw_number = 0;
       out_number = 0;
       raw_row_global = 0;
+      frames_known = 1;
       reset_trackers();
     endfunction
 
@@ -387,6 +390,7 @@ package sigchk_model_pkg;
     function void reset_trackers();
       raw_in_frame = 0;
       out_armed = 0;
+      out_started = 0;
       out_in_frame = 0;
       out_queue.delete();
       pending_rows.delete();
@@ -588,6 +592,12 @@ package sigchk_model_pkg;
       end
     endfunction
 
+    function void drop_pending(int uid);
+      for (int i = pending_rows.size() - 1; i >= 0; i--)
+        if (pending_rows[i] / 32 == uid)
+          pending_rows.delete(i);
+    endfunction
+
     function void out_abort();
       if (out_in_frame)
         format_event(out_uid);
@@ -599,10 +609,20 @@ package sigchk_model_pkg;
       if (sof) begin
         if (out_in_frame)
           out_abort();
-        if (!out_armed || out_queue.size() == 0)
+        if (!out_armed)
           return;
-        out_uid = out_queue.pop_front();
-        out_number = frames[out_uid].number;
+
+        // Take the raw frame in progress; a raw frame whose output never started is never paired
+        while (out_queue.size() > 1)
+          drop_pending(out_queue.pop_front());
+        if (out_queue.size() != 0)
+          out_uid = out_queue.pop_front();
+        else
+          out_uid = raw_uid;
+
+        // The output tracker counts its own starts of frame once the first has taken the raw number
+        out_number = out_started ? (out_number + 1) % 256 : frames[out_uid].number;
+        out_started = 1;
         out_in_frame = frames[out_uid].enable;
         out_width = 0;
         out_line = 0;
@@ -718,15 +738,15 @@ package sigchk_model_pkg;
     function void process_pair(pair_header_t header, tile_record_t raw, tile_record_t out);
       bit valid;
       int tile_index;
-      if (!enable)
-        return;
       tile_index = 15 * header.row + header.tile;
-      valid = 1;
-      if (header.overrun) begin
+
+      // Fold the pairs of a camera disabled after its raw start of frame into the signatures only
+      valid = enable;
+      if (enable && header.overrun) begin
         parent.flag_event(index, FLAG_OVERRUN);
         expect_loose(KIND_OVERRUN, header.raw_frame, -1, tile_index, -1, 0);
         valid = 0;
-      end else if (header.raw_frame != header.out_frame) begin
+      end else if (enable && header.raw_frame != header.out_frame) begin
         parent.flag_event(index, FLAG_FORMAT);
         expect_loose(KIND_FORMAT, header.raw_frame, -1, tile_index, -1, 0);
         valid = 0;
@@ -828,6 +848,11 @@ package sigchk_model_pkg;
     // Register views
     function bit [31:0] cam_ctrl();
       return {16'h0, 8'(frozen_limit), 3'b000, 1'(active_bank), commit_pending, 2'(bayer), enable};
+    endfunction
+
+    // Mark the frame counts unknown while the taps lose beats
+    function void lose_beats();
+      frames_known = 0;
     endfunction
 
     function bit [15:0] frames_register();

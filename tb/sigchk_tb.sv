@@ -50,14 +50,16 @@ module sigchk_tb;
 
   sigchk_tb_if bench ();
 
-  assign bench.clk_pix = clk_pix;
-  assign bench.hclk = hclk;
-
   // Test pins
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [28:0] scan_in = '0;
   wire [28:0] scan_out;
+
+  // The bus runs on the test clock in scan mode, as the bus side of the checker does
+  assign bench.clk_pix = clk_pix;
+  assign bench.hclk = scan_mode ? clk_test : hclk;
+  assign bench.clk_test = clk_test;
 
   // Taps
   logic [3:0] raw_valid = '0;
@@ -173,7 +175,7 @@ module sigchk_tb;
   // AHB protocol and fault output monitors
   bit error_first_cycle = 1'b0;
 
-  always @(negedge hclk) begin
+  always @(negedge bench.hclk) begin
     if (test != null && test.monitors_on && bench.hresetn) begin
       if (bench.hresp && !bench.hreadyout) begin
         error_first_cycle <= 1'b1;
@@ -234,6 +236,7 @@ module sigchk_tb;
       bench.hwrite <= test.drive_hwrite;
       bench.hsize <= test.drive_hsize;
       bench.hwdata <= test.drive_hwdata;
+      scan_mode <= test.drive_scan_mode;
     end
   end
 

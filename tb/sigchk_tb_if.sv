@@ -6,6 +6,7 @@ interface sigchk_tb_if;
 
   logic clk_pix;
   logic hclk;
+  logic clk_test;
 
   // Resets start high, so that their assertion is an edge in every simulator
   logic rst_pix_n = 1'b1;

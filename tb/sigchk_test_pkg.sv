@@ -65,6 +65,7 @@ package sigchk_test_pkg;
     logic drive_hwrite = 1'b0;
     logic [2:0] drive_hsize = 3'd2;
     logic [31:0] drive_hwdata = '0;
+    logic drive_scan_mode = 1'b0;
 
     // Flags read by the monitors of the bench module
     bit pix_taking = 1'b0;
@@ -650,8 +651,9 @@ package sigchk_test_pkg;
         if (camera.pairs_known)
           expect_read(cam_address(n, CAM_PAIRS), camera.pairs, 32'hFFFF_FFFF, $sformatf("%s: camera %0d PAIRS", what, n));
         expect_read(cam_address(n, CAM_FLAGS), camera.flags, 32'h3F, $sformatf("%s: camera %0d FAULT_FLAGS", what, n));
-        expect_read(cam_address(n, CAM_FRAMES), camera.frames_register(), 32'hFFFF,
-                    $sformatf("%s: camera %0d FRAMES", what, n));
+        if (camera.frames_known)
+          expect_read(cam_address(n, CAM_FRAMES), camera.frames_register(), 32'hFFFF,
+                      $sformatf("%s: camera %0d FRAMES", what, n));
         expect_read(cam_address(n, CAM_CTRL), camera.cam_ctrl(), 32'hFF1F, $sformatf("%s: camera %0d CAM_CTRL", what, n));
         for (int c = 0; c < 3; c++)
           expect_read(cam_address(n, CAM_ACTIVE_GAIN + 4 * c), camera.active_gain[c], 32'hFFF,
@@ -1621,6 +1623,196 @@ package sigchk_test_pkg;
       check_state("writes while disabled");
     endtask
 
+    task wait_engine_line(int n, int frame_index, int line);
+      while (!(engines[n].raw_frame > frame_index ||
+               (engines[n].raw_frame == frame_index && engines[n].raw_line_now() >= line)))
+        @(posedge vif.clk_pix);
+    endtask
+
+    task clear_all_flags(string what);
+      for (int n = 0; n < 4; n++)
+        clear_flags(n, 32'h3F, what);
+    endtask
+
+    // Pairs that the top drains without a comparison, the tallest frame, and tap FIFO overflow
+    task test_events();
+      bit [31:0] control;
+      watchdog_ns = 3.0e6;
+      max_tile = 299;
+      for (int n = 0; n < 4; n++) begin
+        cam_bayer[n] = (n + 2) % 4;
+        cam_curve[n] = n;
+        cam_gain[n] = '{'h110 + 16 * n, 'h100, 'h0F0 + 8 * n};
+        cam_frozen[n] = 0;
+        set_class_all(n, CLASS_STRICT);
+      end
+      startup();
+      program_tolerance();
+      for (int n = 0; n < 4; n++)
+        configure_camera(n, 1'b1, 1'b0);
+
+      // Camera 0 loses the output of its second frame, so the output count falls one behind
+      for (int k = 0; k < 3; k++) begin
+        frame_t frame;
+        frame = camera_frame(0, 128, 64, 800 + k, 1'b1, 8);
+        if (k == 1)
+          frame.out_height = 0;
+        engines[0].add(frame);
+      end
+
+      // Camera 1 is disabled between the two row pairs of its second frame
+      for (int k = 0; k < 3; k++) begin
+        frame_t frame;
+        frame = camera_frame(1, 128, (k == 2) ? 64 : 128, 810 + k, 1'b1, 8);
+        frame.vblank = (k == 1) ? 40 : 0;
+        engines[1].add(frame);
+      end
+
+      // Camera 2 sends a one-line row while the pairs of the row before are still queued
+      for (int k = 0; k < 2; k++) begin
+        frame_t frame;
+        frame = camera_frame(2, (k == 0) ? 256 : 640, 65, 820 + k, k == 1, 8);
+        frame.vblank = 49;
+        engines[2].add(frame);
+      end
+
+      // Camera 3 sends the tallest frame
+      engines[3].add(camera_frame(3, 128, 1280, 830, 1'b1, 8));
+
+      wait_engine_line(1, 1, 100);
+      control = model.cameras[1].cam_ctrl() & 32'hFF07;
+      must_write(cam_address(1, CAM_CTRL), control & ~32'h1, "disable in mid-frame");
+      while (engines[1].out_frame < 2)
+        @(posedge vif.clk_pix);
+      wait_ns(3000.0);
+      must_write(cam_address(1, CAM_CTRL), control, "enable after the frame");
+      wait_streams();
+      check_state("output count behind, camera disabled in mid-frame, queued rows, 1280 lines");
+      if (model.cameras[0].flags != (1 << FLAG_FORMAT) || model.cameras[1].flags != 0 || model.cameras[3].flags != 0)
+        fail($sformatf("the model expected flags %h %h %h for cameras 0, 1 and 3", model.cameras[0].flags,
+                       model.cameras[1].flags, model.cameras[3].flags));
+      clear_all_flags("clear");
+
+      // Restart the trackers, which puts the output count of camera 0 back in step
+      drive_rst_pix_n = 1'b0;
+      drive();
+      model_pix_reset();
+      wait_ns(RESET_NS);
+      drive_rst_pix_n = 1'b1;
+      drive();
+      resume_taps();
+      add_frames(128, 64, 840, 1'b1, 8, 1, 0);
+      wait_streams();
+      check_state("after rst_pix_n");
+
+      // A checker clock of 92.9 MHz, below the pixel clock: the tap FIFOs overflow. The cameras are
+      // disabled, so overflow is the only event, and its count depends on the two clocks' phase.
+      for (int n = 0; n < 4; n++)
+        must_write(cam_address(n, CAM_CTRL), model.cameras[n].cam_ctrl() & 32'hFF06, "disable");
+      drop_lock("slow checker clock");
+      must_write(ADDR_PLL_CTRL, 32'h0007_1A00, "dividers 26 and 7");
+      expect_read(ADDR_PLL_CTRL, 32'h0007_1A00, 32'h0007_3F01, "dividers 26 and 7");
+      expect_all_faults = 1'b0;
+      must_write(ADDR_PLL_CTRL, 32'h0007_1A01, "PLL enable at 92.9 MHz");
+      wait_lock();
+      rebase_pairs();
+      resume_taps();
+      for (int n = 0; n < 4; n++) begin
+        model.cameras[n].lose_beats();
+        model.flag_event(n, FLAG_OVERRUN);
+        model.cameras[n].expect_loose(KIND_OVERRUN, -1, -1, 0, 0, 0);
+        repeat (120)
+          model.cameras[n].expect_loose(KIND_OVERRUN, -1, -1, 0, 0, 1);
+      end
+      add_frames(128, 4, 850, 1'b1, 2, 1, 46);
+      wait_streams();
+      check_state("tap FIFO overflow");
+
+      // Back to 130 MHz, then a clean frame
+      drop_lock("normal checker clock");
+      must_write(ADDR_PLL_CTRL, PLL_STOP, "dividers 26 and 5");
+      regain_lock("normal checker clock");
+      rebase_pairs();
+      clear_all_flags("clear");
+      enable_cameras();
+      resume_taps();
+      add_frames(128, 64, 860, 1'b1, 8, 1, 0);
+      wait_streams();
+      check_state("after the overflow");
+    endtask
+
+    // Scan mode without shifting: every clock is the test clock, and the resets bypass their synchronizers
+    task test_scan();
+      bit [31:0] data;
+      bit error;
+      watchdog_ns = 1.0e6;
+      max_tile = 0;
+      for (int n = 0; n < 4; n++) begin
+        cam_bayer[n] = 3 - n;
+        cam_curve[n] = (n + 3) % 4;
+        cam_frozen[n] = 0;
+        set_class_all(n, CLASS_STRICT);
+      end
+
+      // Power up in scan mode
+      drive_scan_mode = 1'b1;
+      wait_ns(0.1);
+      drive_rst_pix_n = 1'b0;
+      drive_rst_chk_n = 1'b0;
+      drive_hresetn = 1'b0;
+      drive();
+      wait_ns(RESET_NS + 3.0);
+      drive_hresetn = 1'b1;
+      drive();
+      repeat (4)
+        @(posedge vif.hclk);
+      monitors_on = 1'b1;
+      expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in scan mode");
+      if (vif.fault_cam !== 4'hF || vif.fault_any !== 1'b1)
+        fail($sformatf("fault outputs %b/%b with rst_chk_n asserted in scan mode", vif.fault_cam, vif.fault_any));
+      must_write(ADDR_PLL_CTRL, PLL_RUN, "PLL enable in scan mode");
+      expect_read(ADDR_PLL_CTRL, PLL_STOP, 32'h0007_3F01, "PLL enable in scan mode");
+
+      // Release the checker resets with a status read in the same cycle, which sees no synchronizer
+      @(posedge vif.hclk);
+      #3.0;
+      ahb_address(1'b0, ADDR_RESET_STATUS, 3'd2);
+      drive_rst_pix_n = 1'b1;
+      drive_rst_chk_n = 1'b1;
+      drive();
+      ahb_complete(1'b0, '0, data, error);
+      if (error || data[1:0] !== 2'b01)
+        fail($sformatf("RESET_STATUS in the first cycle after rst_chk_n in scan mode: %h, error %b", data, error));
+
+      // Without the lock term the outputs follow the flags at once
+      repeat (3)
+        @(posedge vif.clk_test);
+      #1.0;
+      if (vif.fault_cam !== 4'h0 || vif.fault_any !== 1'b0)
+        fail($sformatf("fault outputs %b/%b after rst_chk_n in scan mode", vif.fault_cam, vif.fault_any));
+      expect_error(1'b0, cam_address(0, CAM_MASK), 3'd2, "checker register while the PLL is held off");
+      expect_read(ADDR_PLL_STATUS, 32'h0, 32'h3, "PLL_STATUS in scan mode");
+      expect_read(ADDR_RESET_STATUS, 32'h1, 32'h3, "RESET_STATUS in scan mode");
+
+      // Leave scan mode while both clocks are low: the PLL starts, and the outputs report it unlocked
+      @(negedge vif.clk_test);
+      #5.5;
+      drive_scan_mode = 1'b0;
+      drive();
+      #2.0;
+      if (vif.fault_cam !== 4'hF || vif.fault_any !== 1'b1)
+        fail($sformatf("fault outputs %b/%b after scan mode with the PLL unlocked", vif.fault_cam, vif.fault_any));
+      wait_lock();
+      wait_checker_up();
+      resume_taps();
+      program_tolerance();
+      for (int n = 0; n < 4; n++)
+        configure_camera(n, 1'b0, 1'b0);
+      add_frames(128, 64, 980, 1'b1, 8, 1, 0);
+      wait_streams();
+      check_state("after scan mode");
+    endtask
+
     task run();
       bit [31:0] check_value;
       if (crc_self_test(check_value) != 0)
@@ -1640,6 +1832,8 @@ package sigchk_test_pkg;
         "tall": test_tall();
         "commit": test_commit();
         "faults": test_faults();
+        "events": test_events();
+        "scan": test_scan();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
