@@ -53,7 +53,9 @@
       "+test=narrow",
       "+test=tall",
       "+test=commit",
-      "+test=faults"
+      "+test=faults",
+      "+test=events",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },
