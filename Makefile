@@ -129,7 +129,7 @@ corner_libs = $(subst $(CORNER_slow),$(CORNER_$(1)),$(CELL_LIB)) \
 	$(call $(LEVEL)_BLOCK_LIBS_AT,$(1))
 CLOSURE_LIBS     := $(call corner_libs,slow) $(call corner_libs,fast)
 CLOSURE_ENV       = CORNERS="slow fast" SLOW_LIB_FILES="$(call corner_libs,slow)" FAST_LIB_FILES="$(call corner_libs,fast)"
-CLOSURE_SETTINGS := $(SETTINGS) flow/settings/closure.tcl flow/report.tcl
+CLOSURE_SETTINGS := $(SETTINGS) flow/settings/closure.tcl $(wildcard flow/settings/$(LEVEL).closure.tcl) flow/report.tcl
 
 # Layouts of the cells, memories and blocks
 sigchk_top_BLOCK_GDS := build/sigchk_cam/final.gds
@@ -144,7 +144,7 @@ $(B)/cts.odb: $(B)/cts.hash
 	$(call run_stage,cts,$(CLOSURE_ENV) $(PNR) flow/cts.tcl)
 	@cat $(B)/cts_summary.rpt
 
-$(B)/groute.hash: $(B)/cts.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/groute.tcl FORCE
+$(B)/groute.hash: $(B)/cts.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/groute.tcl flow/block_antennas.tcl FORCE
 	$(call stamp)
 
 $(B)/groute.odb: $(B)/groute.hash

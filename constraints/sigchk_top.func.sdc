@@ -59,9 +59,16 @@ set_load 0.010 $scan_outputs
 source /opt/signoff/sdc.tcl
 
 # Taps on clk_pix
-set pixel [at_mean_arrival clk_pix]
-set_input_delay {*}$pixel -max 6.5 $taps
-set_input_delay {*}$pixel -min 0.0 $taps
+# clk_pix has no register at the top, so its mean arrival is that of an ideal clock. The taps are
+# captured inside the partitions, whose timing views count from each partition's clk_pix pin, so
+# each camera's taps count from the clk_pix pin of its own partition. The partition's own budget
+# counts from the mean arrival of its registers behind that pin.
+foreach index {0 1 2 3} {
+    set camera_taps [get_ports cam${index}_*]
+    set partition_clock [get_pins u_cam${index}/clk_pix]
+    set_input_delay -clock clk_pix -reference_pin $partition_clock -max 6.5 $camera_taps
+    set_input_delay -clock clk_pix -reference_pin $partition_clock -min 0.0 $camera_taps
+}
 
 # AHB-Lite on hclk
 set bus [at_mean_arrival hclk]

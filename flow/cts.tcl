@@ -28,6 +28,9 @@ read_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 attach_macro_clocks $detached
+foreach {clock driver reference} $CLOCK_MATCH {
+    match_clock_latency $clock $driver $reference
+}
 
 # Repair setup and then hold at both corners
 estimate_parasitics -placement

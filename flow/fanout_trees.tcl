@@ -32,8 +32,8 @@ proc net_loads {net} {
 
 # Build a tree of buffers under a net, level by level from the loads up, until its driver sees
 # at most FANOUT_TREE_SIZE loads. Each group of nearby loads gets a buffer at its centre.
-proc build_fanout_tree {net} {
-    global FANOUT_TREE_SIZE FANOUT_TREE_BUFFER
+proc build_fanout_tree {net buffer} {
+    global FANOUT_TREE_SIZE
     set name [$net getName]
     set stem [regsub -all {[^A-Za-z0-9_]} $name _]_tree
     set added 0
@@ -42,7 +42,7 @@ proc build_fanout_tree {net} {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
             set pins [lmap load $group {timing_pin [lindex $load 0]}]
-            insert_buffer -buffer_cell $FANOUT_TREE_BUFFER -load_pins $pins \
+            insert_buffer -buffer_cell $buffer -load_pins $pins \
                 -location [list [microns $x] [microns $y]] -buffer_name $stem -net_name $stem
             incr added
         }
@@ -51,25 +51,28 @@ proc build_fanout_tree {net} {
 }
 
 # Give a tree to every net that is no clock and has more loads than FANOUT_TREE_MIN, such as the
-# synchronized resets and scan_en, which repair would otherwise buffer as one long chain
+# synchronized resets and scan_en, which repair would otherwise buffer as one long chain. A tie
+# net, such as the reset pins of registers without a reset, gets a tree of small buffers, where
+# a tie cell for each of thousands of pins would take several times the area.
 proc build_fanout_trees {} {
-    global FANOUT_TREE_MIN
+    global FANOUT_TREE_MIN FANOUT_TREE_BUFFER FANOUT_TREE_CONSTANT_BUFFER
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $FANOUT_TREE_MIN} {
             continue
         }
-        set driver [$net getFirstOutput]
         set load [lindex [net_loads $net] 0 0]
         if {$load eq "" || [sta::is_clock [timing_pin $load]]} {
             continue
         }
+        set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
-            continue
+            lappend nets $net $FANOUT_TREE_CONSTANT_BUFFER
+        } else {
+            lappend nets $net $FANOUT_TREE_BUFFER
         }
-        lappend nets $net
     }
-    foreach net $nets {
-        build_fanout_tree $net
+    foreach {net buffer} $nets {
+        build_fanout_tree $net $buffer
     }
 }

@@ -20,6 +20,11 @@ foreach name $PARTITIONS {
     set x [expr {$x + [microns [$master getWidth]] + $PARTITION_CHANNEL}]
 }
 
+# Keep cells out of the channels and side margins beside the partitions, whose nets could only
+# leave them along the channel
+set first [[find_macro [lindex $PARTITIONS 0]] getBBox]
+odb::dbBlockage_create $block [$core xMin] [$first yMin] [$core xMax] [$first yMax]
+
 # Put the last tone curve memory against the east end of the south edge
 set inst [find_macro $LUT_EAST]
 set x [expr {round(([microns [$die xMax]] - $EAST_MARGIN - [microns [[$inst getMaster] getWidth]]) / 0.48) * 0.48}]

@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
 
+source flow/block_antennas.tcl
+
 # Route on Metal2 and above, with room kept on the crowded lower layers
 set_routing_layers -signal $ROUTE_MIN_LAYER-$MAX_ROUTING_LAYER
 set top_level [[[ord::get_db_tech] findLayer $MAX_ROUTING_LAYER] getRoutingLevel]

@@ -111,3 +111,34 @@ proc attach_macro_clocks {detached} {
             [$inst getName] [$best getName] $target]
     }
 }
+
+# Return the mean late arrival at the clock pins of a clock's registers, memories left out
+proc mean_register_latency {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# Delay the tree behind a driver pin with delay cells at its root, until the mean latency of its
+# clock's registers reaches that of a reference clock. In shift mode every tree carries the test
+# clock, and the crossings between the trees then become timed paths whose hold needs trees
+# that arrive together.
+proc match_clock_latency {clock driver reference} {
+    global CLOCK_DELAY_CELL
+    set net [get_nets -of_objects [get_pins $driver]]
+    set target [expr {[mean_register_latency $reference] - 0.05}]
+    set added 0
+    while {[set mean [mean_register_latency $clock]] < $target && $added < 20} {
+        insert_buffer -buffer_cell $CLOCK_DELAY_CELL -net $net -buffer_name ${clock}_delay -net_name ${clock}_delay
+        incr added
+    }
+    puts [format "clock %s: %d delay cells, mean latency %.3f ns against %.3f ns of %s" \
+        $clock $added $mean [expr {$target + 0.05}] $reference]
+}

@@ -5,8 +5,6 @@ source flow/common.tcl
 read_db $results/power.odb
 read_timing
 
-# Give every tied pin its own tie cell
-repair_tie_fanout -separation 1.0
 join_fences
 
 # Spread the cells
@@ -19,6 +17,10 @@ source flow/scan_stitch.tcl
 buffer_ports -buffer_cell $BUFFER_CELL
 source flow/fanout_trees.tcl
 build_fanout_trees
+
+# Give every tied pin left its own tie cell
+repair_tie_fanout -separation 1.0
+join_fences
 estimate_parasitics -placement
 repair_design
 if {$PLACE_REPAIR_TIMING} {

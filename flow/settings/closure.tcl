@@ -25,13 +25,18 @@ set ROUTE_LAYER_ADJUSTMENT {
 }
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
+set ANTENNA_BLOCKS {sigchk_cam}
 
 # Fill without decoupling cells, which break the Metal1 spacing rule beside some cells
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Layouts of the cells and memories for the GDS
 set GDS_TECH $::env(PLATFORM_DIR)/sg13g2.lyt
-set GDS_ALLOW_EMPTY {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set GDS_ALLOW_EMPTY {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|pll130}
+
+# Trees delayed at their root to arrive with another tree: clock, root driver, reference clock
+set CLOCK_MATCH {}
+set CLOCK_DELAY_CELL sg13g2_dlygate4sd3_1
 
 # Memory clocks, on buffers of their own, ahead of the registers that capture the read data
 set MACRO_CLOCK_PINS {A_CLK}
@@ -42,3 +47,8 @@ set MACRO_CLOCK_REACH 400.0
 # Margins of the repair on the routed design, against the extraction that sign-off makes again
 set ECO_SETUP_MARGIN 0.05
 set ECO_HOLD_MARGIN 0.05
+
+# Settings of the level for these stages
+if {[file exists flow/settings/$level.closure.tcl]} {
+    source flow/settings/$level.closure.tcl
+}

@@ -36,6 +36,7 @@ set SUPPLY_PINS {
 set FANOUT_TREE_MIN 64
 set FANOUT_TREE_SIZE 8
 set FANOUT_TREE_BUFFER sg13g2_buf_4
+set FANOUT_TREE_CONSTANT_BUFFER sg13g2_buf_1
 
 # Repair and timing
 set BUFFER_CELL sg13g2_buf_4

@@ -1,8 +1,8 @@
 # Checker top settings
 
 # Floorplan: the outline, which is fixed at RTL freeze
-set DIE_AREA  {0 0 3720 1860}
-set CORE_AREA {0.96 3.78 3719.04 1855.98}
+set DIE_AREA  {0 0 3720 1880}
+set CORE_AREA {0.96 3.78 3719.04 1874.88}
 
 # Partitions abreast under the north margin, from the west
 set PARTITIONS {u_cam0 u_cam1 u_cam2 u_cam3}
