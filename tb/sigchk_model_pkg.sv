@@ -80,6 +80,14 @@ package sigchk_model_pkg;
     bit overrun;
   } pair_header_t;
 
+  // A pair as the partition sends it
+  typedef struct {
+    pair_header_t header;
+    int bayer;
+    tile_record_t raw;
+    tile_record_t out;
+  } link_pair_t;
+
   // Build the byte table of the CRC
   bit [31:0] crc_table [256];
 
@@ -338,6 +346,10 @@ package sigchk_model_pkg;
     int unsigned compared_pairs;
     int unsigned emitted_pairs;
 
+    // Pairs kept for a testbench of the partition alone
+    bit keep_pairs;
+    link_pair_t sent [$];
+
     function new(int index, checker_model parent);
       this.index = index;
       this.parent = parent;
@@ -345,6 +357,7 @@ package sigchk_model_pkg;
       reset_checker();
       compared_pairs = 0;
       emitted_pairs = 0;
+      keep_pairs = 0;
       for (int i = 0; i < 512; i++)
         lut[i] = 16'h0000;
     endfunction
@@ -729,6 +742,14 @@ package sigchk_model_pkg;
         header.first = (row == 0) && (t == 0);
         header.overrun = overrun;
         emitted_pairs++;
+        if (keep_pairs) begin
+          link_pair_t pair;
+          pair.header = header;
+          pair.bayer = frames[out_uid].bayer;
+          pair.raw = raw_rows[key * 16 + t];
+          pair.out = out_acc[t];
+          sent.push_back(pair);
+        end
         process_pair(header, raw_rows[key * 16 + t], out_acc[t]);
         raw_rows.delete(key * 16 + t);
       end

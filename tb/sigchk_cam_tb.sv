@@ -1,0 +1,334 @@
+// Partition testbench
+
+`timescale 1ns/1ps
+
+module sigchk_cam_tb;
+
+  import sigchk_model_pkg::*;
+  import sigchk_isp_pkg::*;
+
+  localparam real CHK_PERIOD = 7.692;
+  localparam real RESET_NS = 100.0;
+  localparam int PAIR_WORDS = 2 * RECORD_WORDS + 1;
+
+  // Clocks
+  real pix_period;
+  logic clk_pix = 1'b0;
+  logic clk_chk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pix_period))
+      pix_period = 10.0;
+    #1.7;
+    forever #(pix_period / 2.0) clk_pix = ~clk_pix;
+  end
+
+  initial begin
+    #2.3;
+    forever #(CHK_PERIOD / 2.0) clk_chk = ~clk_chk;
+  end
+
+  // Pins
+  logic rst_pix_n = 1'b1;
+  logic rst_chk_n = 1'b1;
+  logic raw_valid = 1'b0;
+  logic raw_sof = 1'b0;
+  logic raw_eol = 1'b0;
+  logic raw_eof = 1'b0;
+  logic [23:0] raw_data = '0;
+  logic out_valid = 1'b0;
+  logic out_sof = 1'b0;
+  logic out_eol = 1'b0;
+  logic out_eof = 1'b0;
+  logic [59:0] out_data = '0;
+  logic rec_ready = 1'b0;
+  logic cfg_enable = 1'b0;
+  logic [1:0] cfg_bayer = 2'd0;
+  wire rec_valid;
+  wire rec_last;
+  wire [63:0] rec_data;
+  wire sts_overflow;
+  wire sts_format;
+  wire sts_overrun;
+  wire [7:0] sts_raw_frame;
+  wire [7:0] sts_out_frame;
+  wire [4:0] scan_out;
+
+  sigchk_cam dut (
+    .raw_valid     (raw_valid),
+    .raw_sof       (raw_sof),
+    .raw_eol       (raw_eol),
+    .raw_eof       (raw_eof),
+    .raw_data      (raw_data),
+    .out_valid     (out_valid),
+    .out_sof       (out_sof),
+    .out_eol       (out_eol),
+    .out_eof       (out_eof),
+    .out_data      (out_data),
+    .clk_pix       (clk_pix),
+    .rst_pix_n     (rst_pix_n),
+    .clk_chk       (clk_chk),
+    .rst_chk_n     (rst_chk_n),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_last      (rec_last),
+    .rec_data      (rec_data),
+    .cfg_enable    (cfg_enable),
+    .cfg_bayer     (cfg_bayer),
+    .sts_overflow  (sts_overflow),
+    .sts_format    (sts_format),
+    .sts_overrun   (sts_overrun),
+    .sts_raw_frame (sts_raw_frame),
+    .sts_out_frame (sts_out_frame),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (5'd0),
+    .scan_out      (scan_out)
+  );
+
+  checker_model model;
+  camera_model camera;
+  stream_engine engine;
+  string test_name;
+  int errors = 0;
+  bit taking = 1'b0;
+  int ready_percent = 100;
+  int pairs_checked = 0;
+  int format_events = 0;
+  int other_events = 0;
+
+  function void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("[%0.1f ns] ERROR %s", $realtime, text);
+  endfunction
+
+  task finish_run();
+    if (errors != 0) begin
+      $display("%s: %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $error("test %s failed", test_name);
+    end else begin
+      $display("%s: all checks passed at %0.1f us", test_name, $realtime / 1000.0);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Feed the model with the beats sampled at this edge, then drive the next
+  always @(posedge clk_pix) begin : taps
+    beat_t raw_next;
+    beat_t out_next;
+    if (engine != null) begin
+      if (taking) begin
+        if (raw_valid)
+          camera.raw_beat_taken(raw_sof, raw_eol, raw_eof, raw_data);
+        if (out_valid)
+          camera.out_beat_taken(out_sof, out_eol, out_eof, out_data);
+      end
+      engine.step(raw_next, out_next);
+      raw_valid <= raw_next.valid;
+      raw_sof <= raw_next.sof;
+      raw_eol <= raw_next.eol;
+      raw_eof <= raw_next.eof;
+      raw_data <= raw_next.data[23:0];
+      out_valid <= out_next.valid;
+      out_sof <= out_next.sof;
+      out_eol <= out_next.eol;
+      out_eof <= out_next.eof;
+      out_data <= out_next.data;
+    end
+  end
+
+  // Build the words of one pair from the model's records
+  function automatic bit [63:0] histogram_word(tile_record_t record, int color, int word);
+    bit [63:0] value;
+    value = '0;
+    for (int j = 0; j < 4; j++)
+      value[16 * j +: 16] = 16'(record.hist[color][4 * word + j]);
+    return value;
+  endfunction
+
+  function automatic bit [63:0] sum_word(tile_record_t record, int color);
+    return {38'(record.squares[color]), 26'(record.sum[color])};
+  endfunction
+
+  function automatic bit [63:0] crc_word(tile_record_t record);
+    return {record.crc, 16'h0, 16'(record.count)};
+  endfunction
+
+  function automatic bit [63:0] expected_word(link_pair_t pair, int index);
+    pair_header_t header;
+    int position;
+    header = pair.header;
+    if (index == 0)
+      return {8'(header.raw_frame), 8'(header.out_frame), 5'(header.row), 4'(header.tile), 7'(header.lines),
+              header.last, header.first, header.overrun, 2'(pair.bayer), 27'h0};
+    position = index - 1;
+    if (position < 6 * HIST_WORDS) begin
+      int color;
+      int word;
+      color = position / (2 * HIST_WORDS);
+      word = position % (2 * HIST_WORDS);
+      if (word < HIST_WORDS)
+        return histogram_word(pair.raw, color, word);
+      return histogram_word(pair.out, color, word - HIST_WORDS);
+    end
+    position -= 6 * HIST_WORDS;
+    if (position < 3)
+      return sum_word(pair.raw, position);
+    if (position < 6)
+      return sum_word(pair.out, position - 3);
+    return (position == 6) ? crc_word(pair.raw) : crc_word(pair.out);
+  endfunction
+
+  // Take words under a random ready
+  typedef bit [64 * PAIR_WORDS - 1:0] pair_words_t;
+
+  int word_index = 0;
+  pair_words_t words;
+  pair_words_t received [$];
+
+  always @(posedge clk_chk) begin
+    if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
+      if (rec_last !== (word_index == PAIR_WORDS - 1))
+        fail($sformatf("rec_last %b on word %0d of a pair", rec_last, word_index));
+      words[64 * word_index +: 64] = rec_data;
+      word_index = (word_index == PAIR_WORDS - 1) ? 0 : word_index + 1;
+      if (word_index == 0)
+        received.push_back(words);
+    end
+    rec_ready <= ($urandom_range(99) < ready_percent);
+  end
+
+  // Match each pair with the model's, which sends a row at the end of its last line while the
+  // partition may send the first tiles earlier; check only the header of a pair marked invalid
+  always @(posedge clk_chk) begin
+    while (received.size() != 0 && camera.sent.size() != 0) begin
+      pair_words_t got;
+      link_pair_t want;
+      got = received.pop_front();
+      want = camera.sent.pop_front();
+      for (int k = 0; k < PAIR_WORDS; k++)
+        if ((k == 0 || !want.header.overrun) && got[64 * k +: 64] !== expected_word(want, k))
+          fail($sformatf("pair of row %0d tile %0d, word %0d: %h, expected %h", want.header.row,
+                         want.header.tile, k, got[64 * k +: 64], expected_word(want, k)));
+      pairs_checked++;
+    end
+  end
+
+  // Count the status events
+  always @(posedge clk_chk) begin
+    if (sts_format === 1'b1)
+      format_events++;
+    if (sts_overflow === 1'b1 || sts_overrun === 1'b1)
+      other_events++;
+  end
+
+  // Wait until the streams and the link have been quiet for 500 cycles
+  task wait_link();
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 500 && waited < 200000) begin
+      @(posedge clk_chk);
+      waited++;
+      if (engine.busy() || camera.sent.size() != 0 || received.size() != 0 || word_index != 0 || rec_valid)
+        quiet = 0;
+      else
+        quiet++;
+    end
+    if (camera.sent.size() != 0)
+      fail($sformatf("%0d pairs never sent, the first of row %0d tile %0d", camera.sent.size(),
+                     camera.sent[0].header.row, camera.sent[0].header.tile));
+    if (received.size() != 0)
+      fail($sformatf("%0d pairs that the model did not send, the first with header %h", received.size(),
+                     received[0][63:0]));
+  endtask
+
+  task check_counters(string what);
+    if (sts_raw_frame !== 8'(camera.raw_number) || sts_out_frame !== 8'(camera.out_number))
+      fail($sformatf("%s: frame counters %0d/%0d, expected %0d/%0d", what, sts_raw_frame, sts_out_frame,
+                     camera.raw_number, camera.out_number));
+    if ((camera.flags >> FLAG_FORMAT) & 1) begin
+      if (format_events == 0)
+        fail($sformatf("%s: no sts_format for a broken frame", what));
+    end else if (format_events != 0) begin
+      fail($sformatf("%s: %0d sts_format events for good frames", what, format_events));
+    end
+    if (other_events != 0)
+      fail($sformatf("%s: %0d overflow or overrun events", what, other_events));
+    $display("[%0.1f us] %s: %0d pairs checked, %0d format events", $realtime / 1000.0, what, pairs_checked,
+             format_events);
+  endtask
+
+  // Record pairs under backpressure: a frame of bad width, then 3, 1 and 15 tiles per row
+  task test_link();
+    frame_t frame;
+    ready_percent = 60;
+    camera.enable = 1'b1;
+    camera.bayer = 2;
+    cfg_enable = 1'b1;
+    cfg_bayer = 2'd2;
+
+    // A raw frame of 192 pixels: no pair, and a format event
+    frame = default_frame(256, 8, 1230);
+    frame.raw_width = 192;
+    frame.vblank = 42;
+    engine.add(frame);
+
+    frame = default_frame(384, 64, 1200);
+    frame.exact = 0;
+    frame.curve = 1;
+    engine.add(frame);
+    frame = default_frame(128, 65, 1210);
+    frame.vblank = 49;
+    engine.add(frame);
+    frame = default_frame(1920, 2, 1220);
+    frame.curve = 2;
+    engine.add(frame);
+    for (int k = 0; k < engine.frames.size(); k++)
+      engine.frames[k].bayer = 2;
+    wait_link();
+    check_counters("widths 192, 384, 128 and 1920");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "link";
+    $display("test %s, clk_pix period %0.3f ns", test_name, pix_period);
+    model = new();
+    curves_init();
+    camera = model.cameras[0];
+    camera.keep_pairs = 1'b1;
+    engine = new();
+    engine.hold = 1'b1;
+
+    // Both resets at their minimum length, released while both clocks run
+    #0.1;
+    rst_pix_n = 1'b0;
+    rst_chk_n = 1'b0;
+    #(RESET_NS + 3.0);
+    rst_pix_n = 1'b1;
+    rst_chk_n = 1'b1;
+    repeat (8)
+      @(posedge clk_pix);
+    taking = 1'b1;
+    engine.hold = 1'b0;
+
+    case (test_name)
+      "link": test_link();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #2.0e6;
+    fail("watchdog: still running at 2 ms");
+    finish_run();
+  end
+
+endmodule
