@@ -110,7 +110,7 @@ proc strip_ports {source target} {
     close $out
 }
 strip_ports $synth in/synth.v
-strip_ports $netlist in/placed.v
+strip_ports $netlist in/layout.v
 if {[file isdirectory $stages]} {
     file copy $stages in/stages
 }
@@ -163,11 +163,11 @@ proc prove {name golden candidate extra} {
     say "$level $name: $verdict after $seconds s"
 }
 
-# Prove the synthesized netlist against the RTL, then the placed netlist against the synthesized one
+# Prove the synthesized netlist against the RTL, then the layout netlist against the synthesized one
 set extra [list "golden_x: $golden_x" "coarse_cells: true"]
 if {[file isdirectory in/stages]} {
     lappend extra "hints: \['in/stages'\]"
 }
 prove synthesis {in/ref.v in/ref.v.boxes} {in/synth.v in/ref.v.boxes} $extra
-prove layout {in/synth.v} {in/placed.v} {}
-say "PASS: the placed netlist of $level equals its RTL"
+prove layout {in/synth.v} {in/layout.v} {}
+say "PASS: the layout netlist of $level ([file tail $netlist]) equals its RTL"
