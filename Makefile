@@ -8,10 +8,11 @@ LEVELS := sigchk_cam sigchk_top
 B      := build/$(LEVEL)
 
 include tools/tools.mk
+include tools/flat_timing.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check equiv image place-all ci-flow clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing scan-shift xcheck-netlist equiv image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -187,6 +188,19 @@ $(B)/check.ok: $(B)/check.hash
 	@$(CHECK_LOG) $(B)/check.log
 	@touch $@
 
+# Hold the routed design to the same targets, and the top's PLL keep-out and analog supply to theirs
+$(B)/check_final.ok: $(B)/final.def flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending
+	$(call run_stage,check_final,CHECK_DB=final $(PNR) flow/check_floorplan.tcl)
+	@grep -E "^(FAIL|PASS|pending)" $(B)/check_final.log
+	@$(CHECK_LOG) $(B)/check_final.log
+	@touch $@
+
+$(B)/check_pll.ok: $(B)/final.def flow/check_pll.tcl flow/check_vdda.tcl $(TECH_LEF) signoff/pending
+	$(call run_stage,check_pll,CHECK_DB=final $(PNR) flow/check_pll.tcl)
+	@grep -E "^(FAIL|PASS|pending|allowed)" $(B)/check_pll.log
+	@$(CHECK_LOG) $(B)/check_pll.log
+	@touch $@
+
 # Partition abstract: LEF and one timing view per corner, each in a session of its own
 $(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl FORCE
 	$(call stamp)
@@ -200,19 +214,37 @@ $(B)/$(LEVEL).lef: $(B)/abstract.hash
 
 $(B)/$(LEVEL)_slow.lib: $(B)/$(LEVEL).lef
 
-# Last netlist of the flow, the placed one with its scan chains, against the RTL, through the
+# Last netlist of the flow, the routed one with its scan chains, against the RTL, through the
 # synthesized netlist
 EQUIV_WALL_S      ?= 1200
 sigchk_cam_CLOCKS := clk_chk clk_pix
 sigchk_top_CLOCKS := clk_pix hclk clk_ref clk_test
 
-$(B)/equiv.ok: $(B)/synth.v $(B)/placed.v FORCE
+$(B)/equiv.ok: $(B)/synth.v $(B)/final.v FORCE
 	@rm -f $@
-	$(call run_stage,equiv,EQUIV_SYNTH=$(B)/synth.v EQUIV_NETLIST=$(B)/placed.v EQUIV_CLOCKS="$($(LEVEL)_CLOCKS)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(call run_stage,equiv,EQUIV_SYNTH=$(B)/synth.v EQUIV_NETLIST=$(B)/final.v EQUIV_CLOCKS="$($(LEVEL)_CLOCKS)" EQUIV_WALL_S=$(EQUIV_WALL_S) \
 		RTL_FILES="$($(LEVEL)_RTL)" BLACKBOXES="$($(LEVEL)_BLACKBOXES)" \
 		LIB_FILES="$(CELL_LIB) $(SRAM_LIBS) $($(LEVEL)_BLOCK_LIBS)" $(EQUIV))
 	@tail -1 $(B)/equiv.log
 	@touch $@
+
+# Flat timing of both levels from the sign-off runs' netlists and parasitics
+FLAT_TIMING_ARGS ?= --signoff build/signoff
+
+flat-timing:
+	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh $(FLAT_TIMING_ARGS)
+
+# Scan shift through every chain, and the control outputs after reset, of the placed or routed
+# netlists
+NETLIST ?= final.v
+
+scan-shift:
+	scripts/scan_shift.sh sigchk_cam build/sigchk_cam/$(NETLIST)
+	scripts/scan_shift.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
+
+xcheck-netlist:
+	scripts/xcheck_netlist.sh sigchk_cam build/sigchk_cam/$(NETLIST)
+	scripts/xcheck_netlist.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
 
 # Picture of the placed level
 runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl
@@ -225,6 +257,8 @@ scan:      $(B)/scan.odb
 power:     $(B)/power.odb
 place:     $(B)/placed.odb
 check:     $(B)/check.ok
+check-final: $(B)/check_final.ok
+check-pll: $(B)/check_pll.ok
 cts:       $(B)/cts.odb
 groute:    $(B)/groute.odb
 route:     $(B)/route.odb
@@ -244,11 +278,12 @@ place-all:
 	$(MAKE) place abstract LEVEL=sigchk_cam
 	$(MAKE) place LEVEL=sigchk_top
 
-# Every level at full size as far as it goes; any stage or check that fails fails the run
+# Every level at full size to its final layout, with the floorplan, scan and PLL checks; any stage
+# or check that fails fails the run
 ci-flow:
 	@status=0; \
-	$(MAKE) check abstract LEVEL=sigchk_cam || status=1; \
-	$(MAKE) check LEVEL=sigchk_top || status=1; \
+	$(MAKE) final check check-final abstract LEVEL=sigchk_cam || status=1; \
+	$(MAKE) final check check-final check-pll LEVEL=sigchk_top || status=1; \
 	exit $$status
 
 # Copy the last commit's design sources, to build from committed files while others edit the checkout

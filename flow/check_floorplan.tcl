@@ -22,6 +22,9 @@ if {[string match *.def $database]} {
 } else {
     read_db $database
 }
+if {$choice ni {placed cts}} {
+    set ::clock_tree_built 1
+}
 read_timing
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -239,9 +242,14 @@ set text [string trim [read $in]]
 close $in
 check constraints [expr {$text eq ""}] "no endpoint is unconstrained[expr {$text ne "" ? ": $text" : ""}]"
 
-# Slack of every clock with placement parasitics and ideal clocks
+# Slack of every clock, with placement parasitics and ideal clocks before the tree, and with
+# extracted wires and propagated clocks on a routed layout
 source flow/report.tcl
-estimate_parasitics -placement
+if {$choice in {placed cts}} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 foreach check {setup hold} delay {max min} {
     foreach clock [all_clocks] {
         set name [get_name $clock]

@@ -59,6 +59,10 @@ for level in $levels; do
     fi
 done
 
+# Scan shift through every chain, and the control outputs after reset, on the routed netlists
+step "scan shift" make scan-shift NETLIST=final.v
+step "netlist four-state check" make xcheck-netlist NETLIST=final.v
+
 # Last netlist of the flow against the RTL
 for level in $levels; do
     step "$level equivalence" make equiv LEVEL=$level
