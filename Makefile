@@ -246,9 +246,12 @@ xcheck-netlist:
 	scripts/xcheck_netlist.sh sigchk_cam build/sigchk_cam/$(NETLIST)
 	scripts/xcheck_netlist.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
 
-# Picture of the placed level
+# Pictures of the placed and the routed level
 runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl
-	$(call run_stage,image,IMAGE_FILE=$@ $(VIEWER) flow/image.tcl)
+	$(call run_stage,image_placed,IMAGE_DEF=$< IMAGE_FILE=$@ $(VIEWER) flow/image.tcl)
+
+runs/$(LEVEL)_final.png: $(B)/final.def flow/image.tcl
+	$(call run_stage,image_final,IMAGE_DEF=$< IMAGE_FILE=$@ $(VIEWER) flow/image.tcl)
 
 # Targets by stage
 synth:     $(B)/synth.v
@@ -266,7 +269,7 @@ eco:       $(B)/eco.odb
 final:     $(B)/final.def
 abstract:  $(B)/$(LEVEL).lef
 equiv:     $(B)/equiv.ok
-image:     runs/$(LEVEL)_placed.png
+image:     runs/$(LEVEL)_placed.png runs/$(LEVEL)_final.png
 
 # The partition is placed and abstracted before the top
 ifeq ($(LEVEL),sigchk_top)

@@ -462,9 +462,11 @@ strap drops 1.4 mV, so the pair drops 2.8 mV, 0.23% of 1.2 V.
 Floorplan
 ---------
 
-The outline is 3720 x 1860 um (6.92 mm2), fixed at RTL freeze and never above 7.0 mm2. The four
+The outline is 3720 x 1880 um (6.99 mm2), fixed at RTL freeze and never above 7.0 mm2. The four
 partitions sit abreast along the north edge with their tap pins on their own north edges, and the
-top logic and its SRAMs run along the south.
+top logic and its SRAMs run along the south. The outline was first 3720 x 1860 um. The first
+routed top (top-final-1 in ``runs/runs.csv``) put 66% of its cells into a strip built for 60%, and
+overflowed, so the strip took the 20 um that the 7.0 mm2 limit leaves.
 
 .. list-table::
    :header-rows: 1
@@ -473,16 +475,17 @@ top logic and its SRAMs run along the south.
      - Place (um)
      - Contents
    * - North margin
-     - y = 1835 to 1860
+     - y = 1855 to 1880
      - Tap input buffers and the clk_pix tree
    * - Partitions
-     - 897.6 x 1440 each, at x = 20 + 927.6 N, y = 395
-     - ``u_camN`` under its own 92 tap pins, with 30 um plain channels between partitions
+     - 897.6 x 1440 each, at x = 20 + 927.6 N, y = 415
+     - ``u_camN`` under its own 92 tap pins, with 30 um channels between partitions that hold
+       routes but no cells
    * - Channel
-     - y = 375 to 395
+     - y = 395 to 415
      - Routes between the partitions' south pins and the strip
    * - South strip
-     - y = 0 to 375
+     - y = 0 to 395
      - Top logic, the six top SRAMs and the PLL
 
 The partitions end at x = 20 + 4 x 897.6 + 3 x 30 = 3700.4 um, which leaves 19.6 um on the east
@@ -508,7 +511,7 @@ memory stack, flush with the partition's west edge.
    * - ``u_raw_mem1``
      - R0
      - Back to back with ``u_out_mem``, pins down
-   * - Channel, 70 um
+   * - Channel, 150 um
      -
      - Raw RMW, pairing and link logic, with the 8 um pin-side halos of both neighbours
    * - ``u_raw_mem0``
@@ -519,6 +522,16 @@ A 100 um column east of the stack carries the drain and pairing buses and ends i
 partition's south-edge pins. The macros keep no halo on the partition's west edge, because the
 channel keeps the neighbour away, and an 8 um halo on the column side, so 784.48 + 8 + 100 =
 892.48 um fits the 897.6 um width.
+
+The column is the only way between the channel and the logic north of the stack, because the
+memories block Metal1 to Metal4 and Metal5 runs east-west. Its 113 um carry about 450 tracks on
+Metal2 and Metal4. The first global routes of the partition needed 445 to 465 nets across it,
+because placement had put the adders between the raw memories' read and write registers beside
+the raw statistics engine, so that both memory buses ran up the column and back. The channel
+therefore holds the raw record update and the pairing with all the logic ahead of their
+registers, fenced there, and grew from 70 to 150 um to take them. The column beside
+``u_raw_mem1`` and ``u_out_mem`` holds no cells, so that all its tracks carry the buses
+(``runs/sigchk_cam_routing.rst``).
 
 In the south strip every tone-curve memory sits on the south edge (MX, pins north), with
 predictor N and link receiver N above ``u_lut_memN``. ``u_lut_mem0`` to ``u_lut_mem2`` are centred
@@ -583,25 +596,25 @@ requires this order from west to east, gaps of at least 10 um, at most 40.5 um e
      - 0.51 each
      - 0.62 x 0.82 mm2
    * - South strip
-     - 1.40
-     - 3720 x 375 um
+     - 1.47
+     - 3720 x 395 um
    * - Strip SRAM and PLL
      - 0.35
      - 4 x 236.8 x 191.34 + 416.64 x 118.78 + 416.64 x 191.34 um, and the PLL with its keep-out
        (215 x 175 um)
    * - Strip placeable area
-     - 1.01
-     - 1.40 less 0.35 less about 0.03 of macro halos
+     - 1.08
+     - 1.47 less 0.35 less about 0.04 of macro halos and keep-out
    * - Channels and margins
      - 0.35
      - 3 x 30 x 1440, (20 + 19.6) x 1440, 20 x 3720 and 25 x 3720 um
    * - Outline
-     - 6.92
-     - 5.17 + 1.40 + 0.35
+     - 6.99
+     - 5.17 + 1.47 + 0.35
 
 Partition utilization is the standard-cell area, tree and repair buffers included and fill
-excluded, over the placeable area. The top's cell count and utilization are measured at the next
-top placement.
+excluded, over the placeable area. The routed partition holds 0.49 mm2 of cells, 59.7% of its
+rows, and the routed top 0.86 mm2, 62.6% of its rows (cam-final-2, top-final-2).
 
 Power
 -----
@@ -633,21 +646,62 @@ Clock trees
 -----------
 
 clk_chk leaves the PLL in the south-west corner, passes its clock multiplexer and runs as a
-buffered trunk along the south strip to the four partition clock pins, which it reaches within
-3.0 ns. A partition's own tree takes at most 1.8 ns more. The top's registers are balanced to the
-partitions' internal sinks (pin latency plus the partition's own insertion from its views), not
-to the partition pins, so every clk_chk sink of both levels arrives at about 4.8 ns, within the
-5.1 ns insertion limit. Balancing the top's flops only to the partition pins would leave the links
-into the partitions about 0.7 ns short of hold at the fast corner.
+buffered tree along the south strip to the four partition clock pins and the top's registers.
+The tree builder reads each partition's insertion from its timing view and balances the top's
+registers to the partitions' internal sinks, not to their pins, so that the links into the
+partitions keep their hold at the fast corner. Every tree keeps the library's fanout limit of 8
+at its leaves.
 
-The five flops of ``u_fault_out`` are the one exception. They take an early branch of the trunk
-near the clock pin of ``u_cam3``, whose south-edge pins lie in its column about 21 to 123 um from
-the east edge, and their clock arrives at 3.4 ns or less (see Fault outputs).
+.. list-table:: Trees as built, slow corner (cam-final-2, top-final-2)
+   :header-rows: 1
 
-clk_pix runs from the middle of the north edge as a balanced H through the north margin to the
-four partitions' clk_pix pins. hclk runs from its east-edge pin to the AHB block in the south-east
-of the strip. clk_ref reaches only the PLL's REF pin. clk_test is routed from the south edge to
+   * - Tree
+     - Latency
+     - Note
+   * - Partition clk_chk
+     - 1.42 to 1.51 ns, 88 ps skew
+     - Leaf slews under 90 ps
+   * - Partition clk_pix
+     - 0.92 to 0.95 ns
+     -
+   * - Top clk_chk to the partition pins
+     - 1.05 to 1.24 ns
+     - Partition sinks then at about 2.5 to 2.7 ns
+   * - Top clk_chk registers
+     - about 2.5 ns median, 2.75 ns at most
+     - Balanced to the partitions' sinks
+   * - Top hclk
+     - about 3.3 ns mean
+     - Four delay cells at its root (see below)
+
+Every clk_chk sink of both levels thus arrives within about 2.8 ns, well inside the 5.1 ns
+insertion limit, and the flat timing script reports the exact figure for each sink. The trees
+came out shorter than the 4.8 ns that the budget allowed, so the five flops of ``u_fault_out``
+need no early branch: on the balanced tree their clock arrives at about 2.5 ns, inside the
+3.4 ns that the fault-output budget asks (see Fault outputs).
+
+Each SRAM clock pin is taken off the tree while it is built and then hung on a buffer of its
+own beside the pin, fed from the tree net that puts the pin about 0.3 ns ahead of the registers
+that capture its read data. The read path then gains the 0.3 ns that the memory schedule allows,
+and the memory inputs gain it on hold.
+
+In shift mode every tree carries clk_test, so the crossings between them become timed paths.
+Inside a partition the pixel tree (0.93 ns) feeds the checker tree (1.45 ns) through the FIFO
+pointer synchronizers, which a second hold repair in shift mode pads. At the top the bus tree
+fed the checker tree through the register bridge, 0.7 ns apart, and padding those paths broke a
+checker path in functional mode by 1.69 ns. The hclk tree therefore takes delay cells at its
+root until its registers arrive with the checker registers, which costs hclk nothing because the
+AHB budgets count from the mean arrival.
+
+clk_pix runs from the middle of the north edge through the north margin to the four partitions'
+clk_pix pins. clk_ref reaches only the PLL's REF pin. clk_test is routed from the south edge to
 the three clock multiplexers.
+
+Resets and ``scan_en`` reach thousands of pins. Placement buffers them, and a flow step builds a
+tree of buffers by location on any such net that is left unbuffered, since repair alone strings
+a chain of 50 buffers that missed recovery by 1.06 ns. Registers without a reset get their reset
+pin from a tree of small buffers under one tie cell each, where a tie cell a pin took 4,887
+cells at the top.
 
 Timing budgets
 --------------
@@ -666,7 +720,9 @@ Timing budgets
      - The ISP drives them from its last stage across the die
    * - Taps inside the top
      - 0.3 ns
-     - Port, input buffer in the north margin and route to the partition pin
+     - Port, input buffer in the north margin and route to the partition pin. The top has no
+       clk_pix register, so its constraints count each camera's taps from the clk_pix pin of
+       its partition, whose view carries the partition's internal latency.
    * - Taps at the partition pins
      - 6.8 ns input delay
      - 6.5 + 0.3 ns, leaving 10 - 6.8 - 0.3 = 2.9 ns to the first flop
@@ -689,13 +745,15 @@ Fault outputs
 
 The 3.1 ns of the fault outputs is counted from the clk_chk edge at the PLL output, the only
 edge of clk_chk that the chip outside the checker can be timed against. Data must therefore reach
-the port by 7.692 - 0.231 - 3.1 = 4.36 ns after that edge. A flop on the balanced tree gets its
-clock at about 4.8 ns, later than the deadline, so no flop on the balanced tree can drive these
-ports. The mean-arrival budget of the sign-off constraints hides this, because there the
+the port by 7.692 - 0.231 - 3.1 = 4.36 ns after that edge. With the 4.8 ns that the budget
+allows, a flop on the balanced tree would get its clock later than the deadline, so no such flop
+could drive these ports. The mean-arrival budget of the sign-off constraints hides this, because there the
 insertion cancels.
 
-The five output flops of ``u_fault_out`` therefore take the early branch. They are fed from the
-flag registers, which stay on the balanced tree, and are placed together at the east edge. Each
+The trees as built arrive far earlier than the budget's 4.8 ns (see Clock trees), so the five
+output flops of ``u_fault_out`` stay on the balanced tree, at about 2.5 ns. The derivation below
+keeps the early branch for a tree that would come out late. In it, the flops take the early
+branch. They are fed from the flag registers, which stay on the balanced tree, and are placed together at the east edge. Each
 flop (``sg13g2_sdfrbpq_1``, a scan flop with asynchronous clear) holds the inverted output, and
 an inverter and the port buffer follow it. Estimated from the kit's slow-corner Liberty before
 placement, the output path is 0.35 ns of clock-to-output into the inverter, 0.08 ns for the
