@@ -1,6 +1,6 @@
 # Netlist simulation commands
 
-SIM_BUILD    ?= build/scan_c
+SIM_BUILD    ?= build/netlist_sim
 SIM_THREADS  ?= 2
 SIM_SEED     ?= 1
 SIM_DIR      ?= $(SIM_BUILD)/verilator
