@@ -5,7 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 check="scan shift"
-sim_build=${SIM_BUILD:-$root/build/scan_c}
+sim_build=${SIM_BUILD:-$root/build/netlist_sim}
 limit=${SCAN_TIMEOUT:-1800}
 source tests/scan/netlist_files.sh
 
