@@ -30,6 +30,10 @@ package sigchk_isp_pkg;
     int raw_width;
     int out_width;
     int out_height;
+    int raw_stall_line;
+    int raw_stall;
+    int out_stall_line;
+    int out_stall;
   } frame_t;
 
   // Tone curves, 256 entries of 10 bits
@@ -142,6 +146,10 @@ package sigchk_isp_pkg;
     frame.raw_width = width;
     frame.out_width = width;
     frame.out_height = height;
+    frame.raw_stall_line = 0;
+    frame.raw_stall = 0;
+    frame.out_stall_line = 0;
+    frame.out_stall = 0;
     return frame;
   endfunction
 
@@ -199,6 +207,17 @@ package sigchk_isp_pkg;
       return frames[index].width / 2 + frames[index].hblank;
     endfunction
 
+    // Offset into the frame's lines once a pause of the stream is taken out, or -1 during the pause
+    function longint unpaused(longint offset, int period, int stall_line, int stall);
+      longint pause_start;
+      pause_start = longint'(stall_line) * period;
+      if (stall == 0 || offset < pause_start)
+        return offset;
+      if (offset < pause_start + stall)
+        return -1;
+      return offset - stall;
+    endfunction
+
     // Frames not yet started, or still sending
     function bit busy();
       return raw_active || out_active || raw_frame < frames.size() || out_frame < frames.size();
@@ -246,10 +265,10 @@ package sigchk_isp_pkg;
         int beat_index;
         frame = frames[raw_frame];
         period = line_period(raw_frame);
-        offset = cycle - raw_start[raw_frame];
+        offset = unpaused(cycle - raw_start[raw_frame], period, frame.raw_stall_line, frame.raw_stall);
         line = int'(offset / period);
         beat_index = int'(offset % period);
-        if (line < frame.height && beat_index < frame.raw_width / 2) begin
+        if (offset >= 0 && line < frame.height && beat_index < frame.raw_width / 2) begin
           int x;
           x = 2 * beat_index;
           beat.valid = 1;
@@ -259,9 +278,9 @@ package sigchk_isp_pkg;
           beat.data[23:12] = 12'(raw_value(frame.seed, frame.salt, x, line));
           beat.data[11:0] = 12'(raw_value(frame.seed, frame.salt, x + 1, line));
         end
-        if (offset + 1 >= longint'(frame.height) * period) begin
+        if (offset >= 0 && offset + 1 >= longint'(frame.height) * period) begin
           raw_active = 0;
-          raw_free_at = raw_start[raw_frame] + longint'(frame.height + frame.vblank) * period;
+          raw_free_at = raw_start[raw_frame] + longint'(frame.height + frame.vblank) * period + frame.raw_stall;
           raw_frame++;
         end
       end
@@ -293,10 +312,10 @@ package sigchk_isp_pkg;
         int beat_index;
         frame = frames[out_frame];
         period = line_period(out_frame);
-        offset = cycle - out_begin;
+        offset = unpaused(cycle - out_begin, period, frame.out_stall_line, frame.out_stall);
         line = int'(offset / period);
         beat_index = int'(offset % period);
-        if (line < frame.out_height && beat_index < frame.out_width / 2) begin
+        if (offset >= 0 && line < frame.out_height && beat_index < frame.out_width / 2) begin
           int x;
           x = 2 * beat_index;
           beat.valid = 1;
@@ -306,7 +325,7 @@ package sigchk_isp_pkg;
           beat.data[59:30] = isp_pixel(frame, x, line);
           beat.data[29:0] = isp_pixel(frame, x + 1, line);
         end
-        if (offset + 1 >= longint'(frame.out_height) * period) begin
+        if (offset >= 0 && offset + 1 >= longint'(frame.out_height) * period) begin
           out_active = 0;
           out_free_at = cycle + 1;
           out_frame++;

@@ -298,6 +298,8 @@ package sigchk_model_pkg;
     bit [31:0] out_signature;
     bit signature_open;
     bit frame_judgeable;
+    bit record_unknown;
+    bit signature_unknown;
     bit [31:0] stored_raw_signature;
     bit [31:0] stored_out_signature;
     bit signatures_known;
@@ -339,6 +341,7 @@ package sigchk_model_pkg;
     tile_record_t raw_rows [longint];
     int row_global [longint];
     bit row_overrun [longint];
+    bit row_consumed [longint];
     longint pending_rows [$];
     int next_uid;
 
@@ -410,6 +413,7 @@ package sigchk_model_pkg;
       raw_rows.delete();
       row_global.delete();
       row_overrun.delete();
+      row_consumed.delete();
       frames.delete();
     endfunction
 
@@ -588,7 +592,8 @@ package sigchk_model_pkg;
       key = longint'(raw_uid) * 32 + row;
       for (int t = 0; t < raw_width / 64; t++)
         raw_rows[key * 16 + t] = raw_acc[t];
-      pending_rows.push_back(key);
+      if (!row_consumed.exists(key))
+        pending_rows.push_back(key);
     endfunction
 
     // A new raw row reuses the memory of the row two before it
@@ -733,6 +738,18 @@ package sigchk_model_pkg;
         return;
       for (int t = 0; t < out_width / 64; t++) begin
         pair_header_t header;
+        tile_record_t raw;
+        bit missing;
+
+        // An output row that completes before its raw row is sent as a pair never completed
+        missing = !raw_rows.exists(key * 16 + t);
+        if (missing) begin
+          clear_record(raw);
+          row_consumed[key] = 1;
+          overrun_event(1);
+        end else begin
+          raw = raw_rows[key * 16 + t];
+        end
         header.raw_frame = frames[out_uid].number;
         header.out_frame = out_number;
         header.row = row;
@@ -740,17 +757,18 @@ package sigchk_model_pkg;
         header.lines = lines;
         header.last = last_row && (t == out_width / 64 - 1);
         header.first = (row == 0) && (t == 0);
-        header.overrun = overrun;
+        header.overrun = overrun || missing;
+        record_unknown = missing;
         emitted_pairs++;
         if (keep_pairs) begin
           link_pair_t pair;
           pair.header = header;
           pair.bayer = frames[out_uid].bayer;
-          pair.raw = raw_rows[key * 16 + t];
+          pair.raw = raw;
           pair.out = out_acc[t];
           sent.push_back(pair);
         end
-        process_pair(header, raw_rows[key * 16 + t], out_acc[t]);
+        process_pair(header, raw, out_acc[t]);
         raw_rows.delete(key * 16 + t);
       end
     endfunction
@@ -817,7 +835,11 @@ package sigchk_model_pkg;
         out_signature = CRC_INIT;
         signature_open = 1;
         frame_judgeable = 1;
+        signature_unknown = 0;
       end
+
+      // The CRC of a record never completed is whatever the memory held
+      signature_unknown |= record_unknown;
       if (!valid)
         frame_judgeable = 0;
       raw_signature = crc_word(raw_signature, raw.crc);
@@ -826,7 +848,7 @@ package sigchk_model_pkg;
         if (signature_open) begin
           stored_raw_signature = raw_signature;
           stored_out_signature = out_signature;
-          signatures_known = 1;
+          signatures_known = !signature_unknown;
         end else begin
           signatures_known = 0;
         end

@@ -1705,6 +1705,51 @@ package sigchk_test_pkg;
       wait_streams();
       check_state("after rst_pix_n");
 
+      // Every camera: three frames whose raw pixels differ only in bit 0, so the output repeats
+      for (int n = 0; n < 4; n++)
+        cam_frozen[n] = 2;
+      enable_cameras();
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 3; k++) begin
+          frame_t frame;
+          frame = camera_frame(n, 128, 64, 870, 1'b1, 8);
+          frame.salt = k;
+          engines[n].add(frame);
+        end
+      wait_streams();
+      check_state("frozen output");
+
+      // Writes to other registers of a camera leave its flags alone
+      for (int n = 0; n < 4; n++)
+        must_write(cam_address(n, CAM_GAIN + 4 * (n % 3)), 32'h13F, "shadow gain with every flag bit");
+      check_state("flags after writes to other registers");
+      for (int n = 0; n < 4; n++)
+        if (model.cameras[n].flags != (1 << FLAG_FROZEN))
+          fail($sformatf("the model expected flags %h for camera %0d's frozen output", model.cameras[n].flags, n));
+      clear_all_flags("clear");
+
+      // Every camera: a raw frame cut short by the next start of frame, then a raw row that pauses
+      // for 2000 cycles, so that its output row completes first and the pair is never completed
+      for (int n = 0; n < 4; n++) begin
+        frame_t frame;
+        frame = camera_frame(n, 128, 64, 880, 1'b1, 8);
+        frame.drop_raw_eof = 1'b1;
+        engines[n].add(frame);
+        engines[n].add(camera_frame(n, 128, 64, 881, 1'b1, 8));
+        frame = camera_frame(n, 128, 128, 890, 1'b1, 8);
+        frame.raw_stall_line = 30;
+        frame.raw_stall = 2000;
+        frame.out_stall_line = 64;
+        frame.out_stall = 3000;
+        engines[n].add(frame);
+      end
+      wait_streams();
+      check_state("raw frame cut short, raw row completed after its output row");
+      for (int n = 0; n < 4; n++)
+        if (model.cameras[n].flags != ((1 << FLAG_FORMAT) | (1 << FLAG_OVERRUN)))
+          fail($sformatf("the model expected flags %h for camera %0d", model.cameras[n].flags, n));
+      clear_all_flags("clear");
+
       // A checker clock of 92.9 MHz, below the pixel clock: the tap FIFOs overflow. The cameras are
       // disabled, so overflow is the only event, and its count depends on the two clocks' phase.
       for (int n = 0; n < 4; n++)
