@@ -228,10 +228,18 @@ $(B)/equiv.ok: $(B)/synth.v $(B)/final.v FORCE
 	@tail -1 $(B)/equiv.log
 	@touch $@
 
-# Flat timing of both levels from the sign-off runs' netlists and parasitics
-FLAT_TIMING_ARGS ?= --signoff build/signoff
+# Flat timing of both levels from the final netlists and the flow's extraction, which has one
+# model for every corner
+FLAT_TIMING_ARGS ?= --top-netlist build/sigchk_top/final.v --partition-netlist build/sigchk_cam/final.v \
+	--top-spef build/flat_timing/spef/sigchk_top --partition-spef build/flat_timing/spef/sigchk_cam
 
-flat-timing:
+flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
+	@for level in sigchk_top sigchk_cam; do \
+		mkdir -p build/flat_timing/spef/$$level; \
+		for corner in slow typ fast; do \
+			ln -sfn $(CURDIR)/build/$$level/final.spef build/flat_timing/spef/$$level/$$corner.spef; \
+		done; \
+	done
 	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh $(FLAT_TIMING_ARGS)
 
 # Scan shift through every chain, and the control outputs after reset, of the placed or routed

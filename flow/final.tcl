@@ -16,7 +16,8 @@ report_checks -path_delay min -group_path_count 1 >> $results/final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/final_paths.rpt
 write_summary $results/final_summary.rpt
 
-# Write the layout
+# Write the layout, and the extracted wires for flat timing
+write_spef $results/final.spef
 write_def $results/final.def
 write_verilog $results/final.v
 write_gds -tech $GDS_TECH -cells $::env(GDS_FILES) -allow_empty $GDS_ALLOW_EMPTY $results/final.gds
