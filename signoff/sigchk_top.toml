@@ -51,6 +51,12 @@ lef = "$partition/sigchk_cam.lef"
 gds = "$partition/final.gds"
 lib = { slow = "$partition/sigchk_cam_slow.lib", typical = "$partition/sigchk_cam_typ.lib", fast = "$partition/sigchk_cam_fast.lib" }
 
+# AHB-Lite lets a subordinate decode HTRANS[1] alone: IDLE and BUSY both mean no transfer
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the subordinate takes a transfer on HTRANS[1] alone, since IDLE and BUSY both ask for a zero-wait OKAY and no access"
+
 # Drivers of the ports that carry no budget
 [[timing.port]]
 name = "clk_*"
