@@ -62,12 +62,18 @@ source /opt/signoff/sdc.tcl
 # clk_pix has no register at the top, so its mean arrival is that of an ideal clock. The taps are
 # captured inside the partitions, whose timing views count from each partition's clk_pix pin, so
 # each camera's taps count from the clk_pix pin of its own partition. The partition's own budget
-# counts from the mean arrival of its registers behind that pin.
+# counts from the mean arrival of its registers behind that pin. Flat timing, which reads each
+# partition as its netlist, sees those registers and counts from their mean arrival.
+set pixel [at_mean_arrival clk_pix]
 foreach index {0 1 2 3} {
     set camera_taps [get_ports cam${index}_*]
-    set partition_clock [get_pins u_cam${index}/clk_pix]
-    set_input_delay -clock clk_pix -reference_pin $partition_clock -max 6.5 $camera_taps
-    set_input_delay -clock clk_pix -reference_pin $partition_clock -min 0.0 $camera_taps
+    if {[get_property [get_cells u_cam${index}] is_hierarchical]} {
+        set reference $pixel
+    } else {
+        set reference [list -clock clk_pix -reference_pin [get_pins u_cam${index}/clk_pix]]
+    }
+    set_input_delay {*}$reference -max 6.5 $camera_taps
+    set_input_delay {*}$reference -min 0.0 $camera_taps
 }
 
 # AHB-Lite on hclk
@@ -153,6 +159,12 @@ set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_pix]
 set_max_delay -ignore_clock_latency 7.692 -from [get_clocks hclk] -to [get_clocks clk_chk]
 # Drop the hold check of the same crossings, which the synchronizers make meaningless.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_chk]
+
+# hresetn carries the AHB input delay, which counts from the mean arrival of the bus tree, 3.5 ns
+# late because that tree is matched to the checker tree. Bound its path into the bridge's checker
+# reset synchronizer to one bus period from the pin instead, the time that its release takes to
+# reach the next hclk edge.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports hresetn] -to [get_clocks clk_chk]
 
 # Bound the acknowledge and its read data back into hclk in the same way.
 set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_chk] -to [get_clocks hclk]
