@@ -134,9 +134,12 @@ set_max_delay -ignore_clock_latency 10.0 -to [get_pins {u_pll/EN u_pll/NDIV[*] u
 # PLL lock on clk_ref
 # LOCK leaves the PLL's lock detector on a REF edge. It reaches the lock synchronizer in hclk, the
 # reset synchronizers of the checker datapath and of the fault outputs, and the partitions'
-# checker reset, each of which synchronizes its release. Bound its paths into clk_chk to one
-# checker period.
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_ref] -to [get_clocks clk_chk]
+# checker reset, each of which synchronizes its release. Bound its paths into clk_chk to two
+# checker periods. The net runs 3.6 mm from the PLL to the fourth partition, and each
+# synchronizer releases on its own edges in any case, so the destinations may leave reset up to
+# two cycles apart. Every destination waits for its own start after reset (a raw start of frame,
+# a link header or a bridge request), so the order of release carries no meaning.
+set_max_delay -ignore_clock_latency 15.384 -from [get_clocks clk_ref] -to [get_clocks clk_chk]
 # Drop their hold and removal checks, which the synchronizers make meaningless.
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_chk]
 
