@@ -34,7 +34,7 @@ foreach {clock driver reference} $CLOCK_MATCH {
 
 # Repair setup and then hold at both corners
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 join_fences

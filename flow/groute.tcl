@@ -33,7 +33,7 @@ global_route -congestion_report_file $results/congestion.rpt
 # Repair timing on the routes, then route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 join_fences

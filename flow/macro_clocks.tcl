@@ -56,7 +56,7 @@ proc capture_latency {inst} {
 # arrival puts the pin MACRO_CLOCK_ADVANCE ahead of the registers that capture the read data.
 # The memories' read paths take most of the period, while their inputs have time to spare.
 proc attach_macro_clocks {detached} {
-    global MACRO_CLOCK_ADVANCE MACRO_CLOCK_BUFFER MACRO_CLOCK_REACH
+    global MACRO_CLOCK_ADVANCE MACRO_CLOCK_BUFFER MACRO_CLOCK_REACH CTS_CLUSTER_SIZE
     set block [ord::get_db_block]
     set buffer_delay 0.15
     foreach entry $detached {
@@ -79,7 +79,7 @@ proc attach_macro_clocks {detached} {
             }
             if {$net ne $root} {
                 set driver_name [[$driver getInst] getName]
-                if {![string match clkbuf_* $driver_name]} {
+                if {![string match clkbuf_* $driver_name] || [llength [$net getITerms]] > $CTS_CLUSTER_SIZE} {
                     continue
                 }
                 lassign [pin_centre $driver] dx dy
