@@ -282,7 +282,12 @@ module sigchk_cam_tb;
     frame.exact = 0;
     frame.curve = 1;
     engine.add(frame);
+    // One-line rows queued behind their row's pair, on output rows of both parities
     frame = default_frame(128, 65, 1210);
+    frame.vblank = 49;
+    engine.add(frame);
+    engine.add(default_frame(128, 64, 1240));
+    frame = default_frame(128, 65, 1250);
     frame.vblank = 49;
     engine.add(frame);
     frame = default_frame(1920, 2, 1220);
@@ -292,6 +297,8 @@ module sigchk_cam_tb;
       engine.frames[k].bayer = 2;
     wait_link();
     check_counters("widths 192, 384, 128 and 1920");
+    if (camera.flags != (1 << FLAG_FORMAT))
+      fail($sformatf("the model expected flags %h", camera.flags));
   endtask
 
   initial begin

@@ -1634,7 +1634,8 @@ package sigchk_test_pkg;
         clear_flags(n, 32'h3F, what);
     endtask
 
-    // Pairs that the top drains without a comparison, the tallest frame, and tap FIFO overflow
+    // Pairs that the top drains without a comparison, a frame too tall, faults on every camera, and
+    // tap FIFO overflow
     task test_events();
       bit [31:0] control;
       watchdog_ns = 3.0e6;
@@ -1676,8 +1677,9 @@ package sigchk_test_pkg;
         engines[2].add(frame);
       end
 
-      // Camera 3 sends the tallest frame
-      engines[3].add(camera_frame(3, 128, 1280, 830, 1'b1, 8));
+      // Camera 3 sends one line more than a frame may have: rows 0 to 18 are paired, and the line
+      // past the limit raises the format fault
+      engines[3].add(camera_frame(3, 128, 1281, 830, 1'b1, 8));
 
       wait_engine_line(1, 1, 100);
       control = model.cameras[1].cam_ctrl() & 32'hFF07;
@@ -1687,8 +1689,9 @@ package sigchk_test_pkg;
       wait_ns(3000.0);
       must_write(cam_address(1, CAM_CTRL), control, "enable after the frame");
       wait_streams();
-      check_state("output count behind, camera disabled in mid-frame, queued rows, 1280 lines");
-      if (model.cameras[0].flags != (1 << FLAG_FORMAT) || model.cameras[1].flags != 0 || model.cameras[3].flags != 0)
+      check_state("output count behind, camera disabled in mid-frame, queued rows, 1281 lines");
+      if (model.cameras[0].flags != (1 << FLAG_FORMAT) || model.cameras[1].flags != 0 ||
+          model.cameras[3].flags != (1 << FLAG_FORMAT))
         fail($sformatf("the model expected flags %h %h %h for cameras 0, 1 and 3", model.cameras[0].flags,
                        model.cameras[1].flags, model.cameras[3].flags));
       clear_all_flags("clear");
