@@ -794,6 +794,19 @@ clock domain and aims at about 1000 flops, and the SRAMs are not scanned.
        ``scan_in[5N + k]`` and ``scan_out[5N + k]``), chain 20 on hclk and chains 21 to 28 on the
        top's clk_chk flops
 
-Chain lengths are measured after stitching. Run cam-place-6 stitched the partition's chains with
-848, 885, 886, 886 and 886 flops. The top's chains are measured at the next top placement. A scan
-shift simulation runs through every chain.
+Chain lengths are measured after stitching. On the routed netlists of de919bc the partition's
+chains hold 848 and four times 889 flops, and the top's own chains 119 (hclk) and 847 or 848
+(clk_chk). ``make scan-shift`` shifts a walking one and a 0011 pattern through every chain of
+both levels, in four-state simulation, and checks that the PLL stays off.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 706ffdf. The last changes before it came from failing tests and
+reviews of this stage: the predictor honours the late-overwrite mark, keeps its color indices in
+range and checks whole count fields (the ``tall`` run and a review of the predictor), and the
+partition flags raw records overwritten before their row is queued and gives each output row
+the raw sequence of its own frame (the ``tall`` run). The outline of 3720 x 1880 um was fixed
+with it, from the routed top. Later commits change only the flow, the constraints, the bench and
+the documents.
+

@@ -12,3 +12,13 @@ top-place-4,2026-12-22,29fa5dc,sigchk_top,placed,-0.930,-10.93,-0.490,0.0997,,83
 cam-place-7,2026-12-22,5b1f676,sigchk_cam,placed,0.300,0.00,-0.700,0.0989,,467647,56.9
 top-place-5,2026-12-22,5b1f676,sigchk_top,placed,-0.170,-0.83,-0.480,0.0984,,782801,59.8
 top-place-6,2026-12-22,99e06a2,sigchk_top,placed,-0.160,-0.32,-0.530,0.0991,,772230,59.0
+cam-cts-1,2026-12-22,53ce87e,sigchk_cam,clock tree,0.480,0.00,0.100,,,,59.2
+cam-groute-1,2026-12-22,53ce87e,sigchk_cam,global route failed: 445 nets over 340 tracks,,,,GRT-1285,,,
+cam-final-1,2026-12-23,1c0c895,sigchk_cam,routed with GDS,0.550,0.00,0.090,0,0,489262,59.7
+cam-final-2,2026-12-23,827b62f,sigchk_cam,routed with GDS; sign-off all but mutants,0.289,0.00,0.084,0,0,492340,59.7
+top-final-1,2026-12-23,1c0c895,sigchk_top,global route failed: 493 nets over 334 tracks,,,,GRT-1285,,,
+cam-final-3,2026-12-23,329c02d,sigchk_cam,routed with GDS; sign-off failed electrical,0.540,0.00,0.100,0,0,,59.7
+top-final-2,2026-12-23,329c02d,sigchk_top,routed with GDS,0.550,0.00,0.090,0,0,863925,62.6
+top-final-3,2026-12-23,6b6b9c3,sigchk_top,routed with GDS; flat timing passes,0.080,0.00,0.110,0,0,,62.0
+cam-final-4,2026-12-23,de919bc,sigchk_cam,routed with GDS; sign-off OPEN (record only),0.470,0.00,0.084,0,0,488970,59.7
+top-final-4,2026-12-23,de919bc,sigchk_top,routed with GDS; flat timing misses shift hold,0.500,0.00,0.100,0,0,858981,62.3
