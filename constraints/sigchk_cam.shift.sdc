@@ -5,6 +5,10 @@
 create_clock -name clk_test -period 40.0 [get_ports {clk_chk clk_pix}]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_test]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
+# Give the first stages of the tap FIFOs' synchronizers 0.4 ns of hold uncertainty. The top
+# brings clk_test to the two clock ports through separate trees, about 0.3 ns apart, and these
+# are the only paths between the partition's two trees that have no logic to absorb it.
+set_clock_uncertainty -hold 0.4 [get_pins {u_raw_fifo.*stage1*/CLK u_out_fifo.*stage1*/CLK}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
