@@ -869,6 +869,8 @@ package sigchk_model_pkg;
           previous_out_signature = out_signature;
           previous_valid = 1;
         end else begin
+          // A frame that is not judged ends a run of frozen frames
+          frozen_run = 0;
           previous_valid = 0;
         end
         signature_open = 0;

@@ -1652,13 +1652,13 @@ package sigchk_test_pkg;
       for (int n = 0; n < 4; n++)
         configure_camera(n, 1'b1, 1'b0);
 
-      // Camera 0 loses the output of its second frame, so the output count falls one behind
+      // Camera 3 loses the output of its second frame, so the output count falls one behind
       for (int k = 0; k < 3; k++) begin
         frame_t frame;
-        frame = camera_frame(0, 128, 64, 800 + k, 1'b1, 8);
+        frame = camera_frame(3, 128, 64, 800 + k, 1'b1, 8);
         if (k == 1)
           frame.out_height = 0;
-        engines[0].add(frame);
+        engines[3].add(frame);
       end
 
       // Camera 1 is disabled between the two row pairs of its second frame
@@ -1677,9 +1677,9 @@ package sigchk_test_pkg;
         engines[2].add(frame);
       end
 
-      // Camera 3 sends one line more than a frame may have: rows 0 to 18 are paired, and the line
-      // past the limit raises the format fault
-      engines[3].add(camera_frame(3, 128, 1281, 830, 1'b1, 8));
+      // Camera 0, whose partition the partition's sign-off mutates, sends one line more than a
+      // frame may have: rows 0 to 18 are paired, and the line past the limit raises the format fault
+      engines[0].add(camera_frame(0, 128, 1281, 830, 1'b1, 8));
 
       wait_engine_line(1, 1, 100);
       control = model.cameras[1].cam_ctrl() & 32'hFF07;
@@ -1696,7 +1696,7 @@ package sigchk_test_pkg;
                        model.cameras[1].flags, model.cameras[3].flags));
       clear_all_flags("clear");
 
-      // Restart the trackers, which puts the output count of camera 0 back in step
+      // Restart the trackers, which puts the output count of camera 3 back in step
       drive_rst_pix_n = 1'b0;
       drive();
       model_pix_reset();
@@ -1704,18 +1704,17 @@ package sigchk_test_pkg;
       drive_rst_pix_n = 1'b1;
       drive();
       resume_taps();
-      add_frames(128, 64, 840, 1'b1, 8, 1, 0);
-      wait_streams();
-      check_state("after rst_pix_n");
 
-      // Every camera: three frames whose raw pixels differ only in bit 0, so the output repeats
+      // Every camera: three frames of three tiles whose raw pixels differ only in bit 0, so the
+      // output repeats. Camera 2 also fails its checks, so that entries are still being logged
+      // when the last pair of a frame closes it.
       for (int n = 0; n < 4; n++)
         cam_frozen[n] = 2;
       enable_cameras();
       for (int n = 0; n < 4; n++)
         for (int k = 0; k < 3; k++) begin
           frame_t frame;
-          frame = camera_frame(n, 128, 64, 870, 1'b1, 8);
+          frame = camera_frame(n, 384, 64, 870, n != 2, 8);
           frame.salt = k;
           engines[n].add(frame);
         end
@@ -1727,27 +1726,29 @@ package sigchk_test_pkg;
         must_write(cam_address(n, CAM_GAIN + 4 * (n % 3)), 32'h13F, "shadow gain with every flag bit");
       check_state("flags after writes to other registers");
       for (int n = 0; n < 4; n++)
-        if (model.cameras[n].flags != (1 << FLAG_FROZEN))
+        if (!model.cameras[n].flags[FLAG_FROZEN])
           fail($sformatf("the model expected flags %h for camera %0d's frozen output", model.cameras[n].flags, n));
       clear_all_flags("clear");
 
-      // Every camera: a raw frame cut short by the next start of frame, then a raw row that pauses
-      // for 2000 cycles, so that its output row completes first and the pair is never completed
+      // Every camera: a raw row that pauses for 2000 cycles, so that its output row completes first
+      // and the pair is never completed. Then a raw frame without output is cut short by the next
+      // start of frame, which only the raw tracker can report; the output count falls behind.
       for (int n = 0; n < 4; n++) begin
         frame_t frame;
-        frame = camera_frame(n, 128, 64, 880, 1'b1, 8);
-        frame.drop_raw_eof = 1'b1;
-        engines[n].add(frame);
-        engines[n].add(camera_frame(n, 128, 64, 881, 1'b1, 8));
         frame = camera_frame(n, 128, 128, 890, 1'b1, 8);
         frame.raw_stall_line = 30;
         frame.raw_stall = 2000;
         frame.out_stall_line = 64;
         frame.out_stall = 3000;
         engines[n].add(frame);
+        frame = camera_frame(n, 128, 64, 880, 1'b1, 8);
+        frame.drop_raw_eof = 1'b1;
+        frame.out_height = 0;
+        engines[n].add(frame);
+        engines[n].add(camera_frame(n, 128, 64, 881, 1'b1, 8));
       end
       wait_streams();
-      check_state("raw frame cut short, raw row completed after its output row");
+      check_state("raw row completed after its output row, raw frame cut short");
       for (int n = 0; n < 4; n++)
         if (model.cameras[n].flags != ((1 << FLAG_FORMAT) | (1 << FLAG_OVERRUN)))
           fail($sformatf("the model expected flags %h for camera %0d", model.cameras[n].flags, n));
