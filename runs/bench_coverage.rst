@@ -1,0 +1,182 @@
+Bench coverage and mutants
+==========================
+
+The testbench of the checker is judged by two checks of the sign-off command besides its pass:
+coverage of the RTL's lines and branches over all runs together, which must reach 90 % at each
+level, and the share of mutants that the runs catch, at least 26 of 30 drawn over all modules and
+14 of 20 in control logic. This record gives both for the top (``sigchk_top``) and the partition
+(``sigchk_cam``) before and after the bench work of commits 8f3a253 to the one that adds this file.
+
+How the figures were taken
+--------------------------
+
+Each figure comes from ``signoff run signoff/sigchk_top.toml --only coverage`` (or
+``--only mutants``, and the same for ``sigchk_cam.toml``) with three cores, on a copy of the
+committed RTL and the bench files. A copy was used because the RTL in the working tree was being
+changed by others at the same time. Until commit 706ffdf the ``tall`` run failed, and the coverage
+and mutants checks give no figures while any run fails. The first figures were therefore taken
+from a configuration that left ``tall`` out, and are marked so in the tables.
+
+Coverage
+--------
+
+.. list-table:: Coverage over all runs
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - Bench
+     - Lines
+     - Branches
+   * - top
+     - ff1013b
+     - ten runs less ``tall``
+     - 97.37 %
+     - 96.19 %
+   * - partition
+     - ff1013b
+     - ten runs less ``tall``
+     - 98.54 %
+     - 97.89 %
+   * - top
+     - 827b62f
+     - ten runs, as committed
+     - 98.45 %
+     - 97.67 %
+   * - partition
+     - 827b62f
+     - ten runs, as committed
+     - 98.57 %
+     - 97.97 %
+   * - top
+     - 827b62f
+     - twelve runs
+     - 99.10 %
+     - 98.58 %
+   * - partition
+     - 827b62f
+     - twelve runs and the partition's bench
+     - 98.86 %
+     - 98.65 %
+
+Two runs were added. ``events`` drains pairs without a comparison (a lost output frame, so the
+frame numbers of a pair differ, and a camera disabled in mid-frame), queues a one-line row behind
+a row still being paired, sends one line past the 1280-line limit, gives every camera a frozen
+output, a pair whose raw row completes after its output row and a raw frame cut short, and lets
+the tap FIFOs overflow on a 92.9 MHz checker clock (dividers 26 and 7). ``scan`` powers up in scan
+mode, where the PLL enable reads 0, the resets bypass their synchronizers and the fault outputs
+follow the flags without the lock term, and then checks a frame after scan mode. The partition
+also has a bench of its own (``tb/sigchk_cam_tb.sv``), which checks every word of the record link
+under a random ready, because the top ignores ``rec_last`` and compares neither raw sums nor raw
+CRCs.
+
+No exclusion was added. Every point still uncovered can be reached by some input, so none
+qualifies:
+
+.. list-table:: Points left uncovered
+   :header-rows: 1
+
+   * - Place
+     - What reaches it
+   * - ``sigchk_pairing.v``, ``live_hit`` (four branches)
+     - A raw or output record overwritten while its pair is on the link. No run hits that window.
+   * - ``sigchk_predictor.v``, late overwrite mark (two branches)
+     - The same event, seen at the top through bit 16 of the last word.
+   * - ``sigchk_predictor.v``, word waits in ``F_OUT`` and ``F_RSUM``, ``F_DONE`` waiting
+     - A gap on the link in mid-pair, or the log writer still busy with the pair's entries.
+   * - ``sigchk_ahb.v:148``, a request held behind an aborted one
+     - The aborted request must be acknowledged after the checker is up again. At the lowest
+       divider ratio (1 and 7) the acknowledge of an aborted curve read still came 380 ns before
+       the lock, because the PLL model runs its clock 62 reference cycles before it locks. A log
+       read held up by pending entries would reach it.
+   * - ``sigchk_frozen.v:61``, the frozen run count at 255
+     - 256 frozen frames in a row, at least 8 ms of simulated time.
+
+Mutants
+-------
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - All modules
+     - Control logic
+   * - top
+     - as at ff1013b
+     - not run: with no mutant on, ``reset_sweep`` failed
+     - not run
+   * - top
+     - twelve runs, 792cb48
+     - 26 of 30
+     - 11 of 20
+   * - top
+     - c217c63
+     - 27 of 30
+     - 14 of 20
+   * - partition
+     - as at ff1013b, less ``tall``
+     - 25 of 30
+     - 13 of 20
+   * - partition
+     - twelve runs, 792cb48
+     - 25 of 30
+     - 15 of 20
+   * - partition
+     - 34a551f, with the partition's bench
+     - 26 of 30
+     - 15 of 20
+
+Before any mutant could be judged at the top, ``reset_sweep`` failed on the RTL as synthesis reads
+it, from a random start::
+
+    [256.7 ns] ERROR fault outputs 0011/1 before the PLL first locks
+
+The fault output flops are set asynchronously, and from a random start the simulator may show them
+no edge of that set before the first clock edge. The bench now checks the outputs 500 ns after the
+PLL is enabled, while its clock runs and before lock. The other gains came from faulting every
+camera, since each mutant sits in one camera's instance, and from the partition's bench, which
+alone sees ``rec_last`` and the raw sums (at a release only the top's bench counts, which catches
+25 of the partition's 30).
+
+.. list-table:: Survivors at the top (c217c63)
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survives
+   * - ``sigchk_regfile.v:222``, ``writing`` stuck at 1 for ``acknowledge_data``
+     - The read state writes ``acknowledge_data`` again before it is sent, so no output changes.
+   * - ``sigchk_ahb.v:201``, ``send`` inverted for ``request_data``
+     - The master holds HWDATA through the wait states, as AHB-Lite requires, so the word sent is
+       the same.
+   * - ``sigchk_predictor.v:519``, ``tol_arrives`` stuck at 1 for the bin tolerance
+     - The last capture while the count is 1 is the arriving word itself.
+   * - ``sigchk_pairing.v:113``, ``raw_clobber_valid`` inverted for the overwrite count
+     - The clobbered tile holds between pulses, so the count differs for one cycle only.
+   * - ``sigchk_record_rmw.v:193``, clobber marked at every close
+     - An output row two ahead of a pair still waiting never occurs while the link keeps up.
+   * - ``sigchk_predictor.v:1066``, ``~emit_entry`` stuck at 1
+     - Needs a frozen frame of camera 2 closing while its previous pair's entries are logged; the
+       frozen frames of camera 2 did not meet that window.
+   * - ``acc_valid`` never reset, ``live_hit`` term inverted, ``frozen_tile`` bit 19
+     - A datapath reset inside a pair, an overwrite during a pair, and a frozen frame of camera 2
+       ending on a tile with bit 1 set; none of the runs hits them on that instance.
+
+At the partition (34a551f) the survivors are the queue-full term with ``pop`` stuck at 1, the scan
+bypass of the FIFO reset inverted, ``ref_height`` and the record update's word step, which no
+output shows, the two height-limit mutants that camera 0 now meets (commit c217c63, not yet
+measured), and three pairing conditions that act only on an overwrite during a pair.
+
+Run time
+--------
+
+All twelve runs of the top's bench took 35.2 s one after another in the simulator on an idle
+share of the machine, and the partition's own bench 0.3 s. Under the load of other jobs the
+sign-off command measured 41 s to 47 s for the same runs, with the note that over 40 s slows
+gate-level simulation and mutants.
+
+What was not run
+----------------
+
+Gate-level simulation was not run with the new runs. The mutants check was run with its default
+draw only, and the partition's mutants were not measured again after commit c217c63.
