@@ -126,6 +126,10 @@ Mutants
      - 34a551f, with the partition's bench
      - 26 of 30
      - 15 of 20
+   * - partition
+     - c217c63, with the partition's bench
+     - 26 of 30
+     - 15 of 20
 
 Before any mutant could be judged at the top, ``reset_sweep`` failed on the RTL as synthesis reads
 it, from a random start::
@@ -162,10 +166,10 @@ alone sees ``rec_last`` and the raw sums (at a release only the top's bench coun
      - A datapath reset inside a pair, an overwrite during a pair, and a frozen frame of camera 2
        ending on a tile with bit 1 set; none of the runs hits them on that instance.
 
-At the partition (34a551f) the survivors are the queue-full term with ``pop`` stuck at 1, the scan
+At the partition (c217c63) the survivors are the queue-full term with ``pop`` stuck at 1, the scan
 bypass of the FIFO reset inverted, ``ref_height`` and the record update's word step, which no
-output shows, the two height-limit mutants that camera 0 now meets (commit c217c63, not yet
-measured), and three pairing conditions that act only on an overwrite during a pair.
+output shows, the two height-limit mutants, which still survive although camera 0 now sends 1281 lines, so the
+partition mutated in these runs is not the one that frame reaches, and three pairing conditions that act only on an overwrite during a pair.
 
 Run time
 --------
