@@ -1,0 +1,74 @@
+Partition sign-off
+==================
+
+The whole sign-off run of the partition passed on commit b803561, whose layout the flow builds
+from the files of 48ba0c6 (run cam-final-5). It was made from a fresh clone with an empty build
+folder, on six threads, and took 19 minutes. The run before it, with ``--record``, wrote
+``runs/signoff.csv`` and failed only on the pending row for ``record``, which then named the
+partition too.
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, every mode and corner
+     - +0.470 ns
+   * - Hold slack, every mode and corner
+     - +0.067 ns
+   * - clk_chk latency and skew
+     - 1.55 ns, 0.77 ns over both clocks' registers
+   * - Clock slew at the registers
+     - 82 ps
+   * - Static IR drop
+     - 0.056% (0.67 mV), against 1%
+   * - Power on the workload
+     - 32.7 mW
+   * - Mutants
+     - 86.7% of all, 75% of control logic
+   * - Cells, synthesized
+     - 20,805
+
+Sign-off's ``utilisation_pct`` of 73.3% is taken over another area than the plan's figure. The
+plan's figure, the cell area over the core less the haloed memories, is 59.7% for the same
+layout, and the floorplan check judges that one against 62%.
+
+Report, without its notes::
+
+    signoff 1.6d: sigchk_cam (block, ihp-sg13g2); logs in build/signoff/sigchk_cam
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 14 s
+    PASS  crossings    6 of 6 items passed, 38 s
+    PASS  equiv        6 of 6 items passed, 43 s
+    PASS  antenna      1 of 1 items passed, 46 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  placement    3 of 3 items passed, 99 s
+    PASS  grid         7 of 7 items passed, 162 s
+    PASS  bench        16 of 16 items passed, 169 s
+    PASS  parasitics   3 of 3 items passed, 176 s
+    PASS  corners      12 of 12 items passed, 177 s
+    PASS  electrical   19 of 19 items passed, 185 s
+    PASS  slack        39 of 39 items passed, 187 s
+    PASS  routing      6 of 6 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  clocks       13 of 13 items passed, 278 s
+    PASS  constrained  19 of 19 items passed, 278 s
+    PASS  exceptions   3 of 3 items passed, 278 s
+    PASS  sdc          21 of 21 items passed, 278 s
+    PASS  macros       7 of 7 items passed, 342 s
+    PASS  lvs          10 of 10 items passed, 344 s
+    PASS  rtl          7 of 7 items passed, 379 s
+    PASS  power        4 of 4 items passed, 557 s
+    PASS  ir           2 of 2 items passed, 583 s
+    PASS  gatesim      24 of 24 items passed, 678 s
+    PASS  drc          3 of 3 items passed, 829 s
+    PASS  mutants      2 of 2 items passed, 1115 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_pixels_per_clock=2 bench_stream_start_ns=17317 bench_stream_end_ns=3.7806e+06 synth_cells=20805 die_area_um2=1.2925e+06 core_area_um2=1.2832e+06 cell_area_um2=4.8964e+05 wire_length_um=1.5774e+06 power_mw=32.708 period_ns=10 setup_slack_ns=0.47041 hold_slack_ns=0.067483 timed_endpoints=26452 exceptions=13 excepted_endpoints=9039 max_delays_ns=27.692
+    SIGNOFF PASS sigchk_cam: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
