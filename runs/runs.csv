@@ -23,3 +23,4 @@ top-final-3,2026-12-23,6b6b9c3,sigchk_top,routed with GDS; flat timing passes,0.
 cam-final-4,2026-12-23,de919bc,sigchk_cam,routed with GDS; sign-off OPEN (record only),0.470,0.00,0.084,0,0,488970,59.7
 top-final-4,2026-12-23,de919bc,sigchk_top,routed with GDS; flat timing misses shift hold,0.500,0.00,0.100,0,0,858981,62.3
 cam-final-5,2026-12-23,48ba0c6,sigchk_cam,routed with GDS; SIGNOFF PASS at b803561,0.470,0.00,0.067,0,0,489645,59.7
+top-final-5,2026-12-23,48ba0c6,sigchk_top,routed with GDS; flat timing passes,0.220,0.00,0.080,0,0,856302,62.1

@@ -99,8 +99,17 @@ both levels, passes every functional check and misses shift-mode hold by 0.07 ns
 The shift miss lies inside the partitions, on the FIFO read-pointer synchronizers into clk_pix.
 In shift both partition clock pins carry the test clock, and at the top the pixel tree reaches
 them about 0.3 ns after the checker tree, which the partition's own shift repair, timed with both
-pins together, does not see. top-final-3 passed this check by its placement alone. It is open in
-``signoff/pending``.
+pins together, does not see. top-final-3 passed this check by its placement alone.
+
+The partition's shift-mode constraints then gave the first stages of its FIFO synchronizers
+0.4 ns of hold uncertainty, so that its own repair pads them for the skew between its two clock
+pins at the top. On the rebuilt levels (cam-final-5, top-final-5, commit 48ba0c6) flat timing
+passes in both modes at every corner::
+
+    func slow insertion clk_chk min 2.836
+    func slow insertion clk_chk max 3.645
+    shift fast hold clock clk_test 0.020 ok
+    PASS (348 lines)
 
 The scan shift (29 of 29 chains), the netlist four-state check and the equivalence of the routed
 netlist with the RTL pass on top-final-4. The floorplan and PLL checks pass on the routed
