@@ -18,6 +18,7 @@ set ::clock_tree_built 1
 read_sdc $results/abstract.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_cut_resistances
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set corner $::env(CORNER)

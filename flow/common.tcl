@@ -39,11 +39,25 @@ proc find_macro {name} {
     return [lindex $found 0]
 }
 
+# Give every cut the resistance of the technology LEF, for estimates and extraction alike. The
+# platform's estimate takes 2 ohm a cut where the LEF gives 20, which hid slews of up to 2.2 ns on
+# the top's long reset and scan-enable nets.
+proc set_cut_resistances {} {
+    global CUT_RESISTANCE
+    foreach {name ohms} $CUT_RESISTANCE {
+        [[ord::get_db_tech] findLayer $name] setResistance $ohms
+        if {$name ne "Cont"} {
+            set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+        }
+    }
+}
+
 # Load the timing set-up of the slow corner
 proc read_timing {} {
     global TIMING_DERATE
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_cut_resistances
     set file [open $::env(SDC_FILE)]
     set sdc [read $file]
     close $file

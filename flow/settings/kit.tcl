@@ -38,6 +38,17 @@ set FANOUT_TREE_SIZE 8
 set FANOUT_TREE_BUFFER sg13g2_buf_4
 set FANOUT_TREE_CONSTANT_BUFFER sg13g2_buf_1
 
+# Resistance of one cut of each cut layer, in ohms, as the technology LEF gives it
+set CUT_RESISTANCE {
+    Cont    22.0
+    Via1    20.0
+    Via2    20.0
+    Via3    20.0
+    Via4    20.0
+    TopVia1 4.0
+    TopVia2 2.2
+}
+
 # Repair and timing
 set BUFFER_CELL sg13g2_buf_4
 set TIMING_DERATE 0.05
