@@ -58,6 +58,13 @@ proc read_timing {} {
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_cut_resistances
+
+    # Leave scan_en free in the flow, where its case analysis would make it a constant whose slew
+    # the timer ignores. Repair then keeps its tree to the slew limit, which sign-off checks in
+    # both modes.
+    if {[llength [get_ports -quiet scan_en]]} {
+        unset_case_analysis [get_ports scan_en]
+    }
     set file [open $::env(SDC_FILE)]
     set sdc [read $file]
     close $file

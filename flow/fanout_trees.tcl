@@ -50,12 +50,62 @@ proc build_fanout_tree {net buffer} {
     puts "net $name: $added buffers in its tree"
 }
 
+# Split a tie net into groups of nearby loads, each with a tie cell of its own at its centre. A
+# constant has no edge for the timer, so repair would leave a buffer tree under a tie with
+# whatever slew its long wires give, which sign-off still measures.
+proc split_tie_net {net} {
+    global FANOUT_TREE_SIZE
+    set block [ord::get_db_block]
+    set driver [$net getFirstOutput]
+    set master [[$driver getInst] getMaster]
+    set output [[$driver getMTerm] getName]
+    set stem [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_tie
+    set count 0
+    foreach group [split_loads [net_loads $net] $FANOUT_TREE_SIZE] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        set tie [odb::dbInst_create $block $master ${stem}_[incr count]]
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        set group_net [odb::dbNet_create $block ${stem}_[set count]_net]
+        [$tie findITerm $output] connect $group_net
+        foreach load $group {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    puts "net $stem: $count tie cells"
+}
+
+# Keep the tie nets out of the buffering of timing-driven placement, for split_tie_net
+proc hold_tie_nets {} {
+    set ::held_tie_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+            set_dont_touch [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+            lappend ::held_tie_nets $net
+        }
+    }
+}
+
+# Free the tie nets again once placement is done
+proc release_tie_nets {} {
+    foreach net $::held_tie_nets {
+        unset_dont_touch [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+    }
+    set ::held_tie_nets {}
+}
+
 # Give a tree to every net that is no clock and has more loads than FANOUT_TREE_MIN, such as the
 # synchronized resets and scan_en, which repair would otherwise buffer as one long chain. A tie
-# net, such as the reset pins of registers without a reset, gets a tree of small buffers, where
-# a tie cell for each of thousands of pins would take several times the area.
+# net, such as the reset pins of registers without a reset, is split among tie cells instead.
 proc build_fanout_trees {} {
-    global FANOUT_TREE_MIN FANOUT_TREE_BUFFER FANOUT_TREE_CONSTANT_BUFFER
+    global FANOUT_TREE_MIN FANOUT_TREE_BUFFER
+    set ties {}
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $FANOUT_TREE_MIN} {
@@ -67,12 +117,15 @@ proc build_fanout_trees {} {
         }
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} {
-            lappend nets $net $FANOUT_TREE_CONSTANT_BUFFER
+            lappend ties $net
         } else {
-            lappend nets $net $FANOUT_TREE_BUFFER
+            lappend nets $net
         }
     }
-    foreach {net buffer} $nets {
-        build_fanout_tree $net $buffer
+    foreach net $ties {
+        split_tie_net $net
+    }
+    foreach net $nets {
+        build_fanout_tree $net $FANOUT_TREE_BUFFER
     }
 }

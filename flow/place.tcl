@@ -8,14 +8,16 @@ read_timing
 join_fences
 
 # Spread the cells
+source flow/fanout_trees.tcl
+hold_tie_nets
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
+release_tie_nets
 
 # Stitch the scan chains on the rough placement
 source flow/scan_stitch.tcl
 
 # Buffer the ports, build trees on the high-fanout nets, repair slew, load and fanout, and legalize
 buffer_ports -buffer_cell $BUFFER_CELL
-source flow/fanout_trees.tcl
 build_fanout_trees
 
 # Give every tied pin left its own tie cell

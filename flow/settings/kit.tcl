@@ -36,7 +36,6 @@ set SUPPLY_PINS {
 set FANOUT_TREE_MIN 64
 set FANOUT_TREE_SIZE 8
 set FANOUT_TREE_BUFFER sg13g2_buf_4
-set FANOUT_TREE_CONSTANT_BUFFER sg13g2_buf_1
 
 # Resistance of one cut of each cut layer, in ohms, as the technology LEF gives it
 set CUT_RESISTANCE {
