@@ -60,10 +60,13 @@ proc read_timing {} {
     set_cut_resistances
 
     # Leave scan_en free in the flow, where its case analysis would make it a constant whose slew
-    # the timer ignores. Repair then keeps its tree to the slew limit, which sign-off checks in
-    # both modes.
+    # the timer ignores, and bound it loosely from the first clock so that its loads stay
+    # constrained. Repair then keeps its tree to the slew limit, which sign-off checks in both
+    # modes, and the tester changes it only between shift sequences.
     if {[llength [get_ports -quiet scan_en]]} {
         unset_case_analysis [get_ports scan_en]
+        set_input_delay 0.0 -clock [lindex [all_clocks] 0] [get_ports scan_en]
+        set_max_delay -ignore_clock_latency 20.0 -from [get_ports scan_en]
     }
     set file [open $::env(SDC_FILE)]
     set sdc [read $file]
