@@ -28,7 +28,7 @@ set ROUTE_LAYER_ADJUSTMENT {
 }
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
-set ANTENNA_BLOCKS {sigchk_cam}
+set ANTENNA_BLOCKS {sigchk_cam pll130}
 
 # Fill without decoupling cells, which break the Metal1 spacing rule beside some cells
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
