@@ -13,8 +13,9 @@ set CTS_CLUSTER_DIAMETER 100
 set SETUP_MARGIN 0.05
 set HOLD_MARGIN 0.1
 
-# Slew and load kept 10% under their limits, since sign-off's extraction reads a few wires longer
-set DESIGN_MARGIN 10
+# Slew and load kept 20% under their limits, since sign-off reads the slow corner with the
+# extraction's largest wire capacitance
+set DESIGN_MARGIN 20
 
 # Routing
 # Metal1 carries only the rails and the cells' own pins.
