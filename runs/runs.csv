@@ -24,3 +24,8 @@ cam-final-4,2026-12-23,de919bc,sigchk_cam,routed with GDS; sign-off OPEN (record
 top-final-4,2026-12-23,de919bc,sigchk_top,routed with GDS; flat timing misses shift hold,0.500,0.00,0.100,0,0,858981,62.3
 cam-final-5,2026-12-23,48ba0c6,sigchk_cam,routed with GDS; SIGNOFF PASS at b803561,0.470,0.00,0.067,0,0,489645,59.7
 top-final-5,2026-12-23,48ba0c6,sigchk_top,routed with GDS; flat timing passes,0.220,0.00,0.080,0,0,856302,62.1
+top-final-6,2026-12-23,3496a1b,sigchk_top,routed with GDS; sign-off timing: 112 slew misses on tie and scan_en nets,0.410,0.00,0.100,0,0,,62.2
+cam-final-7,2026-12-23,8395f85,sigchk_cam,routed with GDS; sign-off failed electrical (2 pins at 1.05 ns) and record,0.478,0.00,0.068,0,0,493470,60.2
+top-final-7,2026-12-23,8395f85,sigchk_top,routed with GDS; sign-off timing: setup -0.060 ns,-0.060,-0.06,0.079,0,0,,63.8
+cam-final-8,2026-12-23,8d7f58f,sigchk_cam,routed with GDS; final sign-off run,0.471,0.00,0.067,0,0,492298,60.1
+top-final-8,2026-12-23,8d7f58f,sigchk_top,routed with GDS (flow figures),0.570,0.00,0.110,0,0,883045,64.0

@@ -1,9 +1,33 @@
 Partition sign-off
 ==================
 
-The whole sign-off run of the partition passed on commit b803561, whose layout the flow builds
-from the files of 48ba0c6 (run cam-final-5). It was made from a fresh clone with an empty build
-folder, on six threads, and took 19 minutes. The run before it, with ``--record``, wrote
+The whole sign-off run of the partition passed on commit 8d7f58f (run cam-final-8), from a
+fresh clone with an empty build folder, on six threads, in about 21 minutes, with ``--record``,
+which wrote ``runs/signoff.csv``. An earlier layout (cam-final-5, 48ba0c6) had passed too, at
+b803561. The layout changed after it for the top's sake (cut resistances of the technology LEF,
+tie cells split by location, scan_en timed in the flow, 20% slew margin in repair), and
+cam-final-7 then failed electrical on two pins at 1.04 and 1.05 ns, which the margin cleared.
+
+.. list-table:: Figures of the run on 8d7f58f
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, every mode and corner
+     - +0.471 ns
+   * - Hold slack, every mode and corner
+     - +0.067 ns
+   * - Power on the workload
+     - 32.9 mW
+   * - Cell area
+     - 492,300 um2
+   * - Cells, synthesized
+     - 20,805
+
+The figures of the run on b803561 follow, with its report.
+
+The run on b803561 built its layout from the files of 48ba0c6 (run cam-final-5). It was made from
+a fresh clone with an empty build folder, on six threads, and took 19 minutes. The run before it, with ``--record``, wrote
 ``runs/signoff.csv`` and failed only on the pending row for ``record``, which then named the
 partition too.
 
@@ -72,3 +96,43 @@ Report, without its notes::
     PASS  record       18 of 18 items passed, 0 s
     figures: bench_pixels_per_clock=2 bench_stream_start_ns=17317 bench_stream_end_ns=3.7806e+06 synth_cells=20805 die_area_um2=1.2925e+06 core_area_um2=1.2832e+06 cell_area_um2=4.8964e+05 wire_length_um=1.5774e+06 power_mw=32.708 period_ns=10 setup_slack_ns=0.47041 hold_slack_ns=0.067483 timed_endpoints=26452 exceptions=13 excepted_endpoints=9039 max_delays_ns=27.692
     SIGNOFF PASS sigchk_cam: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Report of the run on 8d7f58f, without its notes::
+
+    signoff 1.6d: sigchk_cam (block, ihp-sg13g2); logs in build/signoff/sigchk_cam
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 13 s
+    PASS  placement    3 of 3 items passed, 26 s
+    PASS  antenna      1 of 1 items passed, 38 s
+    PASS  crossings    6 of 6 items passed, 51 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  grid         7 of 7 items passed, 75 s
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  parasitics   3 of 3 items passed, 120 s
+    PASS  corners      12 of 12 items passed, 124 s
+    PASS  electrical   19 of 19 items passed, 124 s
+    PASS  slack        39 of 39 items passed, 130 s
+    PASS  macros       7 of 7 items passed, 194 s
+    PASS  constrained  19 of 19 items passed, 267 s
+    PASS  clocks       13 of 13 items passed, 268 s
+    PASS  sdc          21 of 21 items passed, 268 s
+    PASS  exceptions   3 of 3 items passed, 268 s
+    PASS  lvs          10 of 10 items passed, 385 s
+    PASS  rtl          7 of 7 items passed, 386 s
+    PASS  routing      6 of 6 items passed, 390 s
+    PASS  bench        16 of 16 items passed, 436 s
+    PASS  coverage     3 of 3 items passed, 437 s
+    PASS  power        4 of 4 items passed, 701 s
+    PASS  gatesim      24 of 24 items passed, 773 s
+    PASS  ir           2 of 2 items passed, 788 s
+    PASS  drc          3 of 3 items passed, 871 s
+    PASS  mutants      2 of 2 items passed, 1179 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_pixels_per_clock=2 bench_stream_start_ns=17317 bench_stream_end_ns=3.7806e+06 synth_cells=20805 die_area_um2=1.2925e+06 core_area_um2=1.2832e+06 cell_area_um2=4.923e+05 wire_length_um=1.5284e+06 power_mw=32.94 period_ns=10 setup_slack_ns=0.47114 hold_slack_ns=0.066632 timed_endpoints=26452 exceptions=13 excepted_endpoints=9039 max_delays_ns=27.692
+    SIGNOFF PASS sigchk_cam: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -114,3 +114,45 @@ passes in both modes at every corner::
 The scan shift (29 of 29 chains), the netlist four-state check and the equivalence of the routed
 netlist with the RTL pass on top-final-4. The floorplan and PLL checks pass on the routed
 database, with the 13 Metal2 lanes to the PLL's pins reported as the allowed exception.
+
+Sign-off timing of the top
+--------------------------
+
+The whole sign-off run of the top spends over an hour in its check that the GDS is the
+database's, which holds the rest of the run back, so the top's checks were run in two parts:
+everything but ``drc`` and ``lvs`` together, and the timing group alone while the layout changed.
+Its first timing run (top-final-5 and 6) found what the flow had not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Finding
+     - Cause and fix
+   * - top-final-5
+     - 152 pins over the 1.0 ns slew limit, up to 2.19 ns; setup -0.129 ns
+     - The flow took 2 ohm a cut where the technology LEF and sign-off take 20; the flow now
+       sets the LEF's cut resistances before estimates and extraction
+   * - top-final-6
+     - 112 pins still over, up to 2.6 ns, on the reset pins of registers without a reset and on
+       scan_en
+     - The timer gives a tie net or a net under case analysis no edge, so repair left them.
+       Tie nets are now split among tie cells by location, and the flow times scan_en under a
+       loose bound instead of its case analysis
+   * - top-final-7
+     - setup -0.060 ns on the register bridge at the slow corner
+     - Sign-off reads that corner with the largest wire capacitance; the top's routed repair
+       now keeps 0.5 ns in hand
+   * - top-final-7
+     - one net into ``u_pll/NDIV[3]`` with an antenna ratio of 748 against 200
+     - A diode now stands beside each PLL input
+
+The timing group then passed on the top (8395f85 with the repair margin, setup +0.342 ns, hold
++0.079 ns over both modes and all corners).
+
+Flat timing on top-final-8 and cam-final-8 (8d7f58f) passes in functional mode at every corner,
+with 2.89 to 3.53 ns of clk_chk insertion at the slow corner, and misses shift-mode hold by
+0.129 ns on the partitions' read-pointer synchronizers. In shift the test clock reaches the
+partitions' clk_pix pins about 1.5 ns after their clk_chk pins in this layout, more than the
+0.4 ns that the partition's shift constraints cover. It is open in ``signoff/pending``: the test
+clock's two branches must be matched at the partition pins.
