@@ -156,3 +156,45 @@ with 2.89 to 3.53 ns of clk_chk insertion at the slow corner, and misses shift-m
 partitions' clk_pix pins about 1.5 ns after their clk_chk pins in this layout, more than the
 0.4 ns that the partition's shift constraints cover. It is open in ``signoff/pending``: the test
 clock's two branches must be matched at the partition pins.
+
+The top's run on 8d7f58f, without drc and lvs, passed every check on its own merit; the failures it
+prints are pending rows that no longer fail, which were then removed. Its report, without notes::
+
+    signoff 1.6d: sigchk_top (block, ihp-sg13g2); logs in build/signoff/top_most3
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  antenna      1 of 1 items passed, 63 s
+    FAIL  crossings    11 of 12 items passed, 64 s
+            fail pending/*: nothing fails under the pending row sigchk_top:crossings: remove the row
+    PASS  bench        18 of 18 items passed, 187 s
+    FAIL  routing      6 of 7 items passed, 270 s
+            fail pending/*: nothing fails under the pending row sigchk_top:routing: remove the row
+    FAIL  equiv        6 of 7 items passed, 286 s
+            fail pending/*: nothing fails under the pending row sigchk_top:equiv: remove the row
+    PASS  parasitics   3 of 3 items passed, 317 s
+    PASS  electrical   19 of 19 items passed, 317 s
+    PASS  corners      12 of 12 items passed, 318 s
+    PASS  slack        45 of 45 items passed, 318 s
+    PASS  coverage     3 of 3 items passed, 346 s
+    FAIL  grid         11 of 12 items passed, 406 s
+            fail pending/*: nothing fails under the pending row sigchk_top:grid: remove the row
+    FAIL  power        6 of 7 items passed, 448 s
+            fail pending/*: nothing fails under the pending row sigchk_top:power: remove the row
+    FAIL  rtl          7 of 8 items passed, 484 s
+            fail pending/*: nothing fails under the pending row sigchk_top:rtl: remove the row
+    FAIL  macros       23 of 24 items passed, 496 s
+            fail pending/*: nothing fails under the pending row sigchk_top:macros: remove the row
+    FAIL  gatesim      24 of 25 items passed, 518 s
+            fail pending/*: nothing fails under the pending row sigchk_top:gatesim: remove the row
+    PASS  clocks       10 of 10 items passed, 519 s
+    PASS  exceptions   3 of 3 items passed, 519 s
+    PASS  constrained  19 of 19 items passed, 519 s
+    PASS  sdc          23 of 23 items passed, 520 s
+    FAIL  ir           4 of 5 items passed, 536 s
+            fail pending/*: nothing fails under the pending row sigchk_top:ir: remove the row
+    PASS  mutants      2 of 2 items passed, 1027 s
+    figures: bench_pixels_per_clock=2 bench_stream_start_ns=17317 bench_stream_end_ns=3.7806e+06 synth_cells=39461 die_area_um2=6.9936e+06 core_area_um2=6.9569e+06 cell_area_um2=8.8758e+05 wire_length_um=3.2239e+06 power_mw=24.902 period_ns=10 setup_slack_ns=0.43301 hold_slack_ns=0.086658 timed_endpoints=33713 exceptions=25 excepted_endpoints=6326 max_delays_ns=53.076
+    SIGNOFF FAIL sigchk_top (not signed off): 17 passed; failed: gatesim, equiv, rtl, crossings, macros, grid, routing, power, ir; not run: frozen, drc, lvs, rebuilt, levels, goals, faults, record
