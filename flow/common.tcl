@@ -68,6 +68,20 @@ proc read_timing {} {
         set_input_delay 0.0 -clock [lindex [all_clocks] 0] [get_ports scan_en]
         set_max_delay -ignore_clock_latency 20.0 -from [get_ports scan_en]
     }
+    # Bounds that the flow adds to the level's constraints, each {from_port to_pin ns} with its
+    # reason in the level's settings. They apply only while from_port is no clock, since they
+    # shape the functional-mode repair of nets that carry a clock only in another mode.
+    global FLOW_MAX_DELAYS
+    if {[info exists FLOW_MAX_DELAYS]} {
+        foreach {from to bound} $FLOW_MAX_DELAYS {
+            if {![llength [get_ports -quiet $from]] || ![llength [get_pins -quiet $to]]} {
+                error "flow bound from $from to $to: no such port or pin"
+            }
+            if {![llength [get_clocks -quiet $from]]} {
+                set_max_delay -ignore_clock_latency $bound -from [get_ports $from] -to [get_pins $to]
+            }
+        }
+    }
     set file [open $::env(SDC_FILE)]
     set sdc [read $file]
     close $file
