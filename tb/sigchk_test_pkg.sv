@@ -1790,6 +1790,39 @@ package sigchk_test_pkg;
       check_state("after the overflow");
     endtask
 
+    // Format events of every camera faster than the log writes entries: each one-beat frame is two
+    // pixels wide, so each breaks the width rule and owes its own entry
+    task test_log_burst();
+      watchdog_ns = 1.5e6;
+      max_tile = 0;
+      for (int n = 0; n < 4; n++) begin
+        cam_bayer[n] = n;
+        cam_curve[n] = n;
+        cam_frozen[n] = 0;
+        set_class_all(n, CLASS_STRICT);
+      end
+      startup();
+      program_tolerance();
+      for (int n = 0; n < 4; n++)
+        configure_camera(n, 1'b0, 1'b0);
+
+      // Queue six bad frames per camera, three clk_pix cycles apart
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 6; k++) begin
+          frame_t frame;
+          frame = camera_frame(n, 2, 1, 990 + k, 1'b1, 1);
+          frame.hblank = 2;
+          frame.out_height = 0;
+          engines[n].add(frame);
+        end
+      add_frames(128, 64, 996, 1'b1, 8, 1, 0);
+      wait_streams();
+      check_state("six format events per camera in 18 clk_pix cycles");
+      for (int n = 0; n < 4; n++)
+        if (model.cameras[n].flags != (1 << FLAG_FORMAT))
+          fail($sformatf("the model expected flags %h for camera %0d", model.cameras[n].flags, n));
+    endtask
+
     // Scan mode without shifting: every clock is the test clock, and the resets bypass their synchronizers
     task test_scan();
       bit [31:0] data;
@@ -1883,6 +1916,7 @@ package sigchk_test_pkg;
         "faults": test_faults();
         "events": test_events();
         "scan": test_scan();
+        "log_burst": test_log_burst();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
