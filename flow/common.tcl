@@ -59,15 +59,19 @@ proc read_timing {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_cut_resistances
 
-    # Leave scan_en free in the flow, where its case analysis would make it a constant whose slew
-    # the timer ignores, and bound it loosely from the first clock so that its loads stay
-    # constrained. Repair then keeps its tree to the slew limit, which sign-off checks in both
-    # modes, and the tester changes it only between shift sequences.
-    if {[llength [get_ports -quiet scan_en]]} {
-        unset_case_analysis [get_ports scan_en]
-        set_input_delay 0.0 -clock [lindex [all_clocks] 0] [get_ports scan_en]
-        set_max_delay -ignore_clock_latency 20.0 -from [get_ports scan_en]
+    # Leave the test inputs of FLOW_FREE_INPUTS free in the flow, where their case analysis would
+    # make them constants whose slew the timer ignores, and bound them loosely from the first
+    # clock so that their loads stay constrained. Repair then keeps their nets to the slew limit,
+    # which sign-off checks in both modes, and the tester changes them only between sequences.
+    global FLOW_FREE_INPUTS
+    foreach name $FLOW_FREE_INPUTS {
+        if {[llength [get_ports -quiet $name]]} {
+            unset_case_analysis [get_ports $name]
+            set_input_delay 0.0 -clock [lindex [all_clocks] 0] [get_ports $name]
+            set_max_delay -ignore_clock_latency 20.0 -from [get_ports $name]
+        }
     }
+
     # Bounds that the flow adds to the level's constraints, each {from_port to_pin ns} with its
     # reason in the level's settings. They apply only while from_port is no clock, since they
     # shape the functional-mode repair of nets that carry a clock only in another mode.

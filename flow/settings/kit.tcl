@@ -37,6 +37,9 @@ set FANOUT_TREE_MIN 64
 set FANOUT_TREE_SIZE 8
 set FANOUT_TREE_BUFFER sg13g2_buf_4
 
+# Test inputs that the flow times without their case analysis
+set FLOW_FREE_INPUTS {scan_en}
+
 # Resistance of one cut of each cut layer, in ohms, as the technology LEF gives it
 set CUT_RESISTANCE {
     Cont    22.0

@@ -69,14 +69,18 @@ set SCAN_FIRST_CHAIN 20
 set PLACE_DENSITY 0.80
 set PLACE_REPAIR_TIMING 1
 
-# Test clock to the pixel clock multiplexer, bounded for the flow alone. In scan mode clk_test
+# Test clock to the clock multiplexers, bounded for the flow alone. In scan mode clk_test
 # reaches each partition's clk_chk pin through the checker clock multiplexer beside the south
 # strip, and its clk_pix pin through the pixel clock multiplexer at the north edge and the pixel
 # clock's tree. The partition's shift constraints take the two pins as one clock, within the
-# 0.4 ns of hold uncertainty on its synchronizers' first stages, so the test clock's 1.5 mm way
-# north has to be fast. Sign-off's bound on clk_test (one checker period) leaves that way to the
-# functional-mode repair, which built it from small cells: 2.28 ns to the multiplexer against
-# 1.1 to 1.2 ns at the checker multiplexers, and the clk_pix pins 1.1 to 1.2 ns after the clk_chk
-# pins in flat timing of the routed levels in shift mode (hold -0.129 ns from clk_chk into
-# clk_pix, +2.25 ns the other way). 1.1 ns puts the pins about together.
-set FLOW_MAX_DELAYS {clk_test u_clock_reset.u_pix_mux.u_cell/A1 1.1}
+# 0.4 ns of hold uncertainty on its synchronizers' first stages. Sign-off's bound on clk_test (one
+# checker period) left the way to the multiplexers to the functional-mode repair, which built the
+# 1.5 mm way north from small cells: 2.28 ns to the pixel multiplexer against 1.1 to 1.2 ns at the
+# checker multiplexer, and the clk_pix pins 1.1 to 1.2 ns after the clk_chk pins in flat timing
+# of the routed levels in shift mode (hold -0.129 ns from clk_chk into clk_pix). The bus
+# multiplexer is held to the same bound, because the delay cells that match hclk to clk_chk in
+# functional mode lie behind it, so in shift its registers already come last.
+set FLOW_MAX_DELAYS {clk_test u_clock_reset.u_*_mux.u_cell/A1 0.6}
+
+# Time scan_mode too, whose net runs 1.7 mm from the south edge to the pixel clock multiplexer
+lappend FLOW_FREE_INPUTS scan_mode
