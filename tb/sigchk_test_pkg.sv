@@ -1669,17 +1669,21 @@ package sigchk_test_pkg;
         engines[1].add(frame);
       end
 
-      // Camera 2 sends a one-line row while the pairs of the row before are still queued
+      // Every camera sends one line more than a frame may have: rows 0 to 18 are paired, and the
+      // line past the limit raises the format fault. The next frame follows at once, so that an
+      // event raised only by the output tracker, eight lines later, carries the next frame's number.
+      for (int n = 0; n < 4; n++) begin
+        engines[n].add(camera_frame(n, 128, 1281, 830, 1'b1, 8));
+        engines[n].add(camera_frame(n, 128, 64, 831, 1'b1, 8));
+      end
+
+      // Camera 2 then sends a one-line row while the pairs of the row before are still queued
       for (int k = 0; k < 2; k++) begin
         frame_t frame;
         frame = camera_frame(2, (k == 0) ? 256 : 640, 65, 820 + k, k == 1, 8);
         frame.vblank = 49;
         engines[2].add(frame);
       end
-
-      // Camera 0, whose partition the partition's sign-off mutates, sends one line more than a
-      // frame may have: rows 0 to 18 are paired, and the line past the limit raises the format fault
-      engines[0].add(camera_frame(0, 128, 1281, 830, 1'b1, 8));
 
       wait_engine_line(1, 1, 100);
       control = model.cameras[1].cam_ctrl() & 32'hFF07;
@@ -1690,10 +1694,10 @@ package sigchk_test_pkg;
       must_write(cam_address(1, CAM_CTRL), control, "enable after the frame");
       wait_streams();
       check_state("output count behind, camera disabled in mid-frame, queued rows, 1281 lines");
-      if (model.cameras[0].flags != (1 << FLAG_FORMAT) || model.cameras[1].flags != 0 ||
-          model.cameras[3].flags != (1 << FLAG_FORMAT))
-        fail($sformatf("the model expected flags %h %h %h for cameras 0, 1 and 3", model.cameras[0].flags,
-                       model.cameras[1].flags, model.cameras[3].flags));
+      if (model.cameras[0].flags != (1 << FLAG_FORMAT) || model.cameras[1].flags != (1 << FLAG_FORMAT) ||
+          !model.cameras[2].flags[FLAG_FORMAT] || model.cameras[3].flags != (1 << FLAG_FORMAT))
+        fail($sformatf("the model expected flags %h %h %h %h", model.cameras[0].flags, model.cameras[1].flags,
+                       model.cameras[2].flags, model.cameras[3].flags));
       clear_all_flags("clear");
 
       // Restart the trackers, which puts the output count of camera 3 back in step
