@@ -859,7 +859,8 @@ package sigchk_model_pkg;
               frozen_run++;
             if (frozen_limit != 0 && frozen_run == frozen_limit) begin
               parent.flag_event(index, FLAG_FROZEN);
-              expect_loose(KIND_FROZEN, header.raw_frame, raw_number, tile_index, 0, 0);
+              // Log the closing pair's own frame and tile, since the event belongs to that pair
+              expect_loose(KIND_FROZEN, header.raw_frame, header.raw_frame, tile_index, tile_index, 0);
             end
           end else begin
             frozen_run = 0;
