@@ -1789,9 +1789,18 @@ package sigchk_test_pkg;
       clear_all_flags("clear");
       enable_cameras();
       resume_taps();
-      add_frames(128, 64, 860, 1'b1, 8, 1, 0);
+
+      // Pause the raw stream for seven lines before its second row, so that the raw row's first
+      // line closes its segments while the pairs of the output row before it are on the link
+      for (int n = 0; n < 4; n++) begin
+        frame_t frame;
+        frame = camera_frame(n, 256, 128, 860, 1'b1, 8);
+        frame.raw_stall_line = 64;
+        frame.raw_stall = 7 * 128;
+        engines[n].add(frame);
+      end
       wait_streams();
-      check_state("after the overflow");
+      check_state("after the overflow, raw row beside the pairs of the row before");
     endtask
 
     // Format events of every camera faster than the log writes entries: each one-beat frame is two
