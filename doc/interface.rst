@@ -428,7 +428,14 @@ Failure log
 ``u_log_mem`` holds 256 entries of two words, entry ``e`` in words ``2e`` and ``2e + 1``, written as
 a ring. An entry is written only if the ring is not full (``LOG_WPTR + 1 = LOG_RPTR`` modulo 256),
 otherwise ``LOG_OVERFLOW`` rises by one (it saturates at 65535). ``LOG_WPTR`` advances once both
-words are written.
+words are written, so the log writes one entry every two clk_chk cycles at most.
+
+Check results wait at their predictor until the log takes them. Every other event is held with
+its fields in a pending slot of its kind and camera, and one slot a cycle moves into a queue of
+16 events shared by the four cameras, the cameras taken in turn. The log writes check results
+first, then the queue in order. An event that arrives while an event of the same kind and
+camera is still pending is lost and counted in ``LOG_OVERFLOW``. That happens only when the
+queue is full or when events keep arriving faster than one a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +589,7 @@ while the PLL runs. ``EN`` reads and drives 0 in scan mode. CLK runs at ``25 MHz
      - 15:0
      - R, write clears
      - 0
-     - Entries dropped while the ring was full
+     - Entries dropped while the ring was full, and events lost ahead of the event queue
    * - 0x10C
      - ``FAULT_SUMMARY``
      - 4:0
