@@ -807,6 +807,13 @@ reviews of this stage: the predictor honours the late-overwrite mark, keeps its 
 range and checks whole count fields (the ``tall`` run and a review of the predictor), and the
 partition flags raw records overwritten before their row is queued and gives each output row
 the raw sequence of its own frame (the ``tall`` run). The outline of 3720 x 1880 um was fixed
-with it, from the routed top. Later commits change only the flow, the constraints, the bench and
-the documents.
+with it, from the routed top.
+
+One RTL change came after the freeze, in commit 903966a, because a test failed. The ``log_burst``
+run sends six format events per camera within 18 clk_pix cycles, and the log kept one pending
+event of each kind and camera, so it wrote 14 of 24 entries and left ``LOG_OVERFLOW`` at 0,
+against the interface's rule that every flag event writes one entry. The log writer now queues
+those events (16 shared by the cameras) and counts a lost event in ``LOG_OVERFLOW``. The top then
+placed at 63.6% with 52,218 cells, against 64.0% before. Other commits after the freeze change
+only the flow, the constraints, the bench and the documents.
 
