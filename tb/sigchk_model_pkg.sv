@@ -12,6 +12,9 @@ package sigchk_model_pkg;
   localparam int CAMERAS = 4;
   localparam int LOG_ENTRIES = 256;
 
+  // Raw beats after an event within which a new start of frame may already be in its entry
+  localparam int EVENT_SLACK_BEATS = 8;
+
   localparam int KIND_HIST = 0;
   localparam int KIND_SUM = 1;
   localparam int KIND_SQUARE = 2;
@@ -56,6 +59,8 @@ package sigchk_model_pkg;
     int tile;
     int alt_tile;
     bit optional;
+    int late_frame;
+    longint beat;
   } loose_entry_t;
 
   typedef struct {
@@ -312,8 +317,10 @@ package sigchk_model_pkg;
     // Expected log entries of the checks, in order
     log_entry_t expected [$];
     loose_entry_t loose [$];
+    int unsigned loose_logged;
 
     // Raw tracker
+    longint raw_beats_taken;
     bit raw_in_frame;
     int raw_taken;
     int raw_number;
@@ -360,6 +367,8 @@ package sigchk_model_pkg;
       reset_checker();
       compared_pairs = 0;
       emitted_pairs = 0;
+      loose_logged = 0;
+      raw_beats_taken = 0;
       keep_pairs = 0;
       for (int i = 0; i < 512; i++)
         lut[i] = 16'h0000;
@@ -435,6 +444,8 @@ package sigchk_model_pkg;
       entry.tile = tile;
       entry.alt_tile = alt_tile;
       entry.optional = optional;
+      entry.late_frame = -1;
+      entry.beat = -1;
       loose.push_back(entry);
     endfunction
 
@@ -451,6 +462,7 @@ package sigchk_model_pkg;
           pending_rows.delete(i);
       parent.flag_event(index, FLAG_FORMAT);
       expect_loose(KIND_FORMAT, raw_number, (raw_number + 255) % 256, 0, 0, 0);
+      loose[loose.size() - 1].beat = raw_beats_taken;
       expect_loose(KIND_FORMAT, -1, -1, 0, 0, 1);
       frame_judgeable = 0;
       previous_valid = 0;
@@ -482,6 +494,7 @@ package sigchk_model_pkg;
 
     // Raw tap beat as taken by the partition
     function void raw_beat_taken(bit sof, bit eol, bit eof, bit [23:0] data);
+      raw_beats_taken++;
       if (sof) begin
         frame_info_t info;
         int old_uid;
@@ -492,6 +505,14 @@ package sigchk_model_pkg;
         next_uid++;
         raw_number = raw_taken % 256;
         raw_taken++;
+
+        // Accept this number in the entries of format events raised just before. The partition
+        // raises an event a few cycles after its beat, and sts_raw_frame may have moved on by then.
+        foreach (loose[i])
+          if (loose[i].beat >= 0 && raw_beats_taken - loose[i].beat <= EVENT_SLACK_BEATS) begin
+            loose[i].late_frame = raw_number;
+            loose[i].beat = -1;
+          end
 
         // The start of frame counts before the event of the frame it cuts short is logged
         if (incomplete)
@@ -989,9 +1010,11 @@ package sigchk_model_pkg;
           loose_entry_t candidate;
           candidate = camera.loose[i];
           if (candidate.kind == entry.kind && candidate.optional == (pass == 1) &&
-              (candidate.frame < 0 || entry.frame == candidate.frame || entry.frame == candidate.alt_frame) &&
+              (candidate.frame < 0 || entry.frame == candidate.frame || entry.frame == candidate.alt_frame ||
+               entry.frame == candidate.late_frame) &&
               (candidate.tile < 0 || entry.tile == candidate.tile || entry.tile == candidate.alt_tile)) begin
             camera.loose.delete(i);
+            camera.loose_logged++;
             if (entry.color != 3 || entry.bin != 0 || entry.diff != 0)
               return $sformatf("entry %s should have color 3, bin 0 and no difference", entry_text(entry));
             return "";
@@ -1026,6 +1049,31 @@ package sigchk_model_pkg;
       count = 0;
       for (int n = 0; n < CAMERAS; n++)
         count += cameras[n].expected.size();
+      return count;
+    endfunction
+
+    // Events outside the checks that a camera still owes an entry for
+    function int unsigned owed_events(int camera, int kind);
+      int unsigned count;
+      count = 0;
+      foreach (cameras[camera].loose[i])
+        if (!cameras[camera].loose[i].optional && cameras[camera].loose[i].kind == kind)
+          count++;
+      return count;
+    endfunction
+
+    // Take the owed entries of events outside the checks as lost once the ring has been read. An
+    // event that finds one of its kind and camera still pending is dropped ahead of the event
+    // queue, so LOG_OVERFLOW must count exactly these.
+    function int unsigned take_lost_events();
+      int unsigned count;
+      count = 0;
+      for (int n = 0; n < CAMERAS; n++)
+        for (int i = cameras[n].loose.size() - 1; i >= 0; i--)
+          if (!cameras[n].loose[i].optional) begin
+            cameras[n].loose.delete(i);
+            count++;
+          end
       return count;
     endfunction
 
