@@ -1615,6 +1615,9 @@ package sigchk_test_pkg;
       wait_streams();
       check_state("after the fault frames");
 
+      // Log bursts
+      log_bursts();
+
       // Writes into either bank while the camera is disabled
       must_write(cam_address(3, CAM_CTRL), 32'h6, "disable");
       last = model.cameras[3].active_bank;
@@ -1803,8 +1806,140 @@ package sigchk_test_pkg;
       check_state("after the overflow, raw row beside the pairs of the row before");
     endtask
 
-    // Format events of every camera faster than the log writes entries: each one-beat frame is two
-    // pixels wide, so each breaks the width rule and owes its own entry
+    // One-beat frames two pixels wide: each breaks the width rule and owes its own format entry
+    task add_width_faults(int n, int count, int hblank, int seed);
+      for (int k = 0; k < count; k++) begin
+        frame_t frame;
+        frame = camera_frame(n, 2, 1, seed + k, 1'b1, 1);
+        frame.hblank = hblank;
+        frame.out_height = 0;
+        engines[n].add(frame);
+      end
+    endtask
+
+    function void logged_counts(output int unsigned counts [4]);
+      for (int n = 0; n < 4; n++)
+        counts[n] = model.cameras[n].loose_logged;
+    endfunction
+
+    // Check that a burst's format entries number exactly what each camera sent
+    task expect_logged(int unsigned baseline [4], int expected [4], string what);
+      for (int n = 0; n < 4; n++)
+        if (model.cameras[n].loose_logged - baseline[n] != expected[n])
+          fail($sformatf("%s: camera %0d logged %0d format entries, expected %0d", what, n,
+                         model.cameras[n].loose_logged - baseline[n], expected[n]));
+    endtask
+
+    task expect_format_flags(bit [3:0] cameras, string what);
+      for (int n = 0; n < 4; n++)
+        if (model.cameras[n].flags != (cameras[n] ? (1 << FLAG_FORMAT) : 0))
+          fail($sformatf("%s: the model expected flags %h for camera %0d", what, model.cameras[n].flags, n));
+    endtask
+
+    // Format events faster than the log writes them, then too many for the event queue
+    task log_bursts();
+      localparam int DENSE = 40;
+      localparam real CHK_PERIOD_NS = 40.0 * 5.0 / 26.0;
+      int unsigned baseline [4];
+      int unsigned events;
+      int unsigned overflow;
+      int unsigned lost;
+      int unsigned written;
+      int unsigned fewest;
+      int unsigned most;
+      int limit;
+      bit [31:0] data;
+      clear_all_flags("clear before the log bursts");
+
+      // Send six bad frames per camera, three clk_pix cycles apart
+      for (int n = 0; n < 4; n++)
+        add_width_faults(n, 6, 2, 990);
+      wait_streams();
+      logged_counts(baseline);
+      check_state("six format events per camera in 18 clk_pix cycles");
+      expect_logged(baseline, '{6, 6, 6, 6}, "six format events per camera");
+      expect_format_flags(4'hF, "six format events per camera");
+      clear_all_flags("clear");
+
+      // Send seventeen from camera 2 back to back, which the queue and one pending slot hold even
+      // if the log wrote none of them meanwhile
+      add_width_faults(2, 17, 0, 1010);
+      wait_streams();
+      logged_counts(baseline);
+      check_state("seventeen format events of camera 2 in 17 clk_pix cycles");
+      expect_logged(baseline, '{0, 0, 17, 0}, "seventeen format events of camera 2");
+      expect_format_flags(4'h4, "seventeen format events of camera 2");
+      clear_all_flags("clear");
+
+      // Send forty per camera back to back, about three events a clk_chk cycle
+      for (int n = 0; n < 4; n++)
+        add_width_faults(n, DENSE, 0, 1030);
+      wait_streams();
+      wait_pairs("dense burst");
+      events = 0;
+      for (int n = 0; n < 4; n++)
+        events += model.owed_events(n, KIND_FORMAT);
+      if (events != 4 * DENSE)
+        fail($sformatf("dense burst: the model owes %0d format entries, expected %0d", events, 4 * DENSE));
+      logged_counts(baseline);
+      drain_log("dense burst");
+      must_read(ADDR_LOG_OVERFLOW, data, "LOG_OVERFLOW after the dense burst");
+      overflow = data[15:0];
+      lost = model.take_lost_events();
+      written = 0;
+      fewest = 4 * DENSE;
+      most = 0;
+      for (int n = 0; n < 4; n++) begin
+        int unsigned count;
+        count = model.cameras[n].loose_logged - baseline[n];
+        written += count;
+        fewest = (count < fewest) ? count : fewest;
+        most = (count > most) ? count : most;
+      end
+      $display("[%0.1f us] dense burst: %0d events, %0d entries written (%0d to %0d per camera), LOG_OVERFLOW %0d",
+               $realtime / 1000.0, events, written, fewest, most, overflow);
+
+      // Check that every event is either written or counted
+      if (written + overflow != events)
+        fail($sformatf("dense burst: %0d entries written and LOG_OVERFLOW %0d, expected %0d events in all",
+                       written, overflow, events));
+      if (lost != overflow)
+        fail($sformatf("dense burst: %0d events never logged, LOG_OVERFLOW %0d", lost, overflow));
+
+      // Bound what the log can have taken. Which events are lost depends on cycle timing that the
+      // specification does not fix, so only the total is exact. While the events arrive the log
+      // writes at most one entry every two cycles, and after the last one it holds at most the
+      // entry being written, sixteen queued and one pending per camera. Four entries are added for
+      // the skew of the four tap FIFOs.
+      limit = int'(DENSE * pix_period / CHK_PERIOD_NS / 2.0) + 1 + 1 + 16 + 4 + 4;
+      if (written > limit)
+        fail($sformatf("dense burst: %0d entries written, at most %0d fit the queue and the write rate", written, limit));
+
+      // Check that the cameras were taken in turn: with all four pending, the counts differ only
+      // by the burst's first and last cycles
+      if (most - fewest > 3)
+        fail($sformatf("dense burst: %0d to %0d entries per camera, expected the cameras in turn", fewest, most));
+
+      must_write(ADDR_LOG_OVERFLOW, 32'h0, "LOG_OVERFLOW clear");
+      check_state("after the dense burst");
+      expect_format_flags(4'hF, "dense burst");
+      clear_all_flags("clear");
+
+      // Restart the trackers, since the output count fell behind by every frame without output,
+      // then check a clean frame
+      drive_rst_pix_n = 1'b0;
+      drive();
+      model_pix_reset();
+      wait_ns(RESET_NS);
+      drive_rst_pix_n = 1'b1;
+      drive();
+      resume_taps();
+      add_frames(128, 64, 1080, 1'b1, 8, 1, 0);
+      wait_streams();
+      check_state("clean frame after the log bursts");
+      expect_format_flags(4'h0, "clean frame after the log bursts");
+    endtask
+
     task test_log_burst();
       watchdog_ns = 1.5e6;
       max_tile = 0;
@@ -1818,22 +1953,7 @@ package sigchk_test_pkg;
       program_tolerance();
       for (int n = 0; n < 4; n++)
         configure_camera(n, 1'b0, 1'b0);
-
-      // Queue six bad frames per camera, three clk_pix cycles apart
-      for (int n = 0; n < 4; n++)
-        for (int k = 0; k < 6; k++) begin
-          frame_t frame;
-          frame = camera_frame(n, 2, 1, 990 + k, 1'b1, 1);
-          frame.hblank = 2;
-          frame.out_height = 0;
-          engines[n].add(frame);
-        end
-      add_frames(128, 64, 996, 1'b1, 8, 1, 0);
-      wait_streams();
-      check_state("six format events per camera in 18 clk_pix cycles");
-      for (int n = 0; n < 4; n++)
-        if (model.cameras[n].flags != (1 << FLAG_FORMAT))
-          fail($sformatf("the model expected flags %h for camera %0d", model.cameras[n].flags, n));
+      log_bursts();
     endtask
 
     // Scan mode without shifting: every clock is the test clock, and the resets bypass their synchronizers
