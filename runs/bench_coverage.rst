@@ -70,6 +70,41 @@ also has a bench of its own (``tb/sigchk_cam_tb.sv``), which checks every word o
 under a random ready, because the top ignores ``rec_last`` and compares neither raw sums nor raw
 CRCs.
 
+The ``faults`` run also holds the log bursts, which ``+test=log_burst`` runs alone. Each burst
+is made of one-beat frames two pixels wide, and every such frame breaks the width rule and owes
+one format entry. Six frames per camera three clk_pix cycles apart must give exactly 24 entries
+and ``LOG_OVERFLOW`` 0. Seventeen back to back from camera 2 must give 17 entries, because the
+queue of 16 and one pending slot hold them even if the log writes nothing meanwhile. Forty per
+camera back to back (about three events per clk_chk cycle) must lose events. The entries written
+plus ``LOG_OVERFLOW`` must equal the 160 events, the events without an entry must be exactly the
+ones counted, at most 52 entries may be written (the write rate over the burst, the queue and one
+pending slot per camera, with four entries of margin), and the cameras' counts may differ by at
+most 3. Which events are lost depends on cycle timing that the specification does not fix, so
+only these totals are checked. The trackers are then restarted and a clean frame is compared. On
+7b2f21b the dense burst wrote 45 entries (11 or 12 per camera) with ``LOG_OVERFLOW`` 115.
+
+Each of these checks was seen to fail on a hand-made copy of the log writer, run as
+``log_burst``:
+
+.. list-table:: Log writer copies
+   :header-rows: 1
+
+   * - Change in the copy
+     - Checks that failed
+   * - Lost events not added to ``LOG_OVERFLOW``
+     - Dense burst: 45 written and 0 counted of 160
+   * - Cameras always taken from camera 0
+     - Dense burst: 1 to 35 entries per camera
+   * - Queue full at four events
+     - Six per camera: 17 of 24 entries, ``LOG_OVERFLOW`` 7. Seventeen: 15 of 17 entries
+   * - Queue of 32 events
+     - Dense burst: 55 entries written against at most 52
+   * - A format slot kept pending after its move while the queue is empty
+     - Six per camera: every entry written, but ``LOG_OVERFLOW`` 1. The dense burst then fails on
+       the same count, which is not cleared in between
+   * - The writer before commit 903966a
+     - Six per camera: 14 of 24 entries. Seventeen: 12 of 17. Dense burst: 30 written and 0 counted
+
 No exclusion was added. Every point still uncovered can be reached by some input, so none
 qualifies:
 
@@ -179,8 +214,72 @@ share of the machine, and the partition's own bench 0.3 s. Under the load of oth
 sign-off command measured 41 s to 47 s for the same runs, with the note that over 40 s slows
 gate-level simulation and mutants.
 
+On 7b2f21b, under a load average of about 7 from other jobs, the twelve runs took 76.5 s one after
+another, about as long as the 79.7 s of the same runs on 903966a just before. The simulator's
+own CPU time for each run was within 0.03 s of its wall time:
+
+.. list-table:: Run times on 7b2f21b
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+     - Simulated
+   * - ``workload``
+     - pass
+     - 26.54
+     - 3802 us
+   * - ``reset_alone``
+     - pass
+     - 3.24
+     - 390 us
+   * - ``reset_sweep``
+     - pass
+     - 3.49
+     - 448 us
+   * - ``restart``
+     - pass
+     - 4.21
+     - 538 us
+   * - ``lock_fault``
+     - pass
+     - 2.92
+     - 400 us
+   * - ``ahb``
+     - pass
+     - 0.63
+     - 97 us
+   * - ``narrow``
+     - pass
+     - 5.95
+     - 872 us
+   * - ``tall``
+     - pass
+     - 7.40
+     - 1042 us
+   * - ``commit``
+     - pass
+     - 2.38
+     - 336 us
+   * - ``faults``
+     - pass
+     - 3.23
+     - 420 us
+   * - ``events``
+     - pass
+     - 16.09
+     - 2240 us
+   * - ``scan``
+     - pass
+     - 0.45
+     - 63 us
+
+The log bursts add 94 us of simulated time and about 0.1 s to ``faults``. The total is over the
+40 s that the sign-off command allows, on this load, before and after the change.
+
 What was not run
 ----------------
 
-Gate-level simulation was not run with the new runs. The mutants check was run with its default
+Gate-level simulation was not run with the new runs, and neither coverage nor mutants were
+measured again with the log bursts. The mutants check was run with its default
 draw only, and the partition's mutants were not measured again after commit c217c63.
