@@ -431,10 +431,11 @@ otherwise ``LOG_OVERFLOW`` rises by one (it saturates at 65535). ``LOG_WPTR`` ad
 words are written, so the log writes one entry every two clk_chk cycles at most.
 
 Check results wait at their predictor until the log takes them. Every other event is held with
-its fields in a pending slot of its kind and camera, and one slot a cycle moves into a queue of
-16 events shared by the four cameras, the cameras taken in turn. The log writes check results
-first, then the queue in order. An event that arrives while an event of the same kind and
-camera is still pending is lost and counted in ``LOG_OVERFLOW``. That happens only when the
+its fields in a pending slot of its own (frozen, format, overrun, tap FIFO overflow and
+configuration, for each camera), and one slot a cycle moves into a queue of 16 events shared by
+the four cameras. The cameras are taken in turn, and within a camera the slots in the order
+listed. The log writes check results first, then the queue in order. An event that arrives
+while its slot is still full is lost and counted in ``LOG_OVERFLOW``. That happens only when the
 queue is full or when events keep arriving faster than one a cycle.
 
 .. list-table::
@@ -465,7 +466,8 @@ queue is full or when events keep arriving faster than one a cycle.
      - 31:0
      - Largest difference ``D``, saturated at 0xFFFFFFFF (0 where the kind has none)
 
-Every flag event writes one entry. An event that is not tied to a pair (``sts_*`` and
+Every flag event writes one entry, unless it is lost ahead of the queue or dropped at a full
+ring, and both count in ``LOG_OVERFLOW``. An event that is not tied to a pair (``sts_*`` and
 configuration events) has tile index 0, color 3 and the camera's ``sts_raw_frame`` as frame
 number. Entries of one pair are written in the order histogram, sum, square
 for color 0, then color 1 and color 2.
@@ -698,6 +700,8 @@ Shared resources
      - Entries are written one at a time, the lower camera first.
    * - A flag clear and a new event on the same flag
      - The flag stays set.
+   * - A clear of ``LOG_OVERFLOW`` and a lost or dropped entry in the same cycle
+     - The clear goes first, and that entry is not counted.
    * - A commit and a new frame's first pair
      - The switch happens at that pair if the commit write completed first, else at the next frame.
    * - An AHB access to clk_chk space while the checker is down
