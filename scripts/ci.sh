@@ -37,10 +37,10 @@ verdict() {
 
 mkdir -p build/ci
 
-# Function checks on the sources
+# Function checks on the sources, with coverage and mutants since the RTL freeze
 for level in $levels; do
     step "$level function" verdict build/ci/$level.function.log \
-        signoff run signoff/$level.toml --only lock,design,bench --out build/ci/$level.function
+        signoff run signoff/$level.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/$level.function
 done
 
 # Control outputs known after reset, in four-state simulation
