@@ -813,7 +813,8 @@ One RTL change came after the freeze, in commit 903966a, because a test failed. 
 run sends six format events per camera within 18 clk_pix cycles, and the log kept one pending
 event of each kind and camera, so it wrote 14 of 24 entries and left ``LOG_OVERFLOW`` at 0,
 against the interface's rule that every flag event writes one entry. The log writer now queues
-those events (16 shared by the cameras) and counts a lost event in ``LOG_OVERFLOW``. The top then
-placed at 63.6% with 52,218 cells, against 64.0% before. Other commits after the freeze change
+those events (16 shared by the cameras) and counts a lost event in ``LOG_OVERFLOW``. The
+synthesized top grew from 39,461 to 41,270 cells, and the routed top came to 67.1% (run
+top-final-9), against 64.0% at 8d7f58f (top-final-8). Other commits after the freeze change
 only the flow, the constraints, the bench and the documents.
 

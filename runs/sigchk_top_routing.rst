@@ -198,3 +198,81 @@ prints are pending rows that no longer fail, which were then removed. Its report
     PASS  mutants      2 of 2 items passed, 1027 s
     figures: bench_pixels_per_clock=2 bench_stream_start_ns=17317 bench_stream_end_ns=3.7806e+06 synth_cells=39461 die_area_um2=6.9936e+06 core_area_um2=6.9569e+06 cell_area_um2=8.8758e+05 wire_length_um=3.2239e+06 power_mw=24.902 period_ns=10 setup_slack_ns=0.43301 hold_slack_ns=0.086658 timed_endpoints=33713 exceptions=25 excepted_endpoints=6326 max_delays_ns=53.076
     SIGNOFF FAIL sigchk_top (not signed off): 17 passed; failed: gatesim, equiv, rtl, crossings, macros, grid, routing, power, ir; not run: frozen, drc, lvs, rebuilt, levels, goals, faults, record
+
+Test clock at the clock multiplexers
+------------------------------------
+
+The shift-mode hold miss on 8d7f58f came from the test clock's path to the three clock
+multiplexers of the clock and reset unit. Their test inputs (``A1``) carried no bound in the
+flow, so the tree builder and repair left the pixel multiplexer's input about 1.5 ns later than
+the checker multiplexer's, and in shift the partitions' clk_pix pins then trailed their clk_chk
+pins by that much. a08c27d bounded the test clock's way to the pixel multiplexer alone at
+0.6 ns, in the flow's constraints only. Its sign-off timing run found two new misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Finding
+     - Cause and fix
+   * - a08c27d
+     - Slew of 1.025 ns on the pixel multiplexer's select pin
+     - scan_mode stood under case analysis in the flow, so repair saw no edge on its net. The
+       top's flow now frees scan_mode like scan_en, with an input delay and a loose bound
+   * - a08c27d
+     - Port skew in shift of 1.48 ns against 1.2 ns at the bus clock's registers
+     - The bus multiplexer's test input was still unbounded and came late. Every multiplexer's
+       test input now has the same 0.6 ns bound in the flow
+
+These bounds are flow settings, not constraints of sign-off, so they need no exception there.
+On 9da8ac3 the test clock reached the three multiplexers' inputs at 0.71 (pixel), 0.29 (checker)
+and 0.51 ns (bus), the partitions' clock pins lay within 0.27 ns of each other in shift, and the
+top's sign-off timing passed (setup +0.142 ns, hold +0.094 ns).
+
+Log writer queue
+----------------
+
+The log writer's event queue (903966a, the one RTL change after the freeze) added 1,809
+synthesized cells to the top. On 9c9b730 the rebuilt top (top-final-9, beside cam-final-9, whose
+sign-off figures equal cam-final-8's) routes with no violation, and a rebuild from a fresh clone gave the same GDS of
+both levels byte for byte.
+
+.. list-table:: Before and after, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - top-final-8 (8d7f58f)
+     - top-final-9 (9c9b730)
+   * - Routed cells, cell area
+     - (not recorded), 883,045 um2
+     - 55,724, 926,115 um2
+   * - Utilization of the plan's area
+     - 64.0%
+     - 67.1%
+   * - Sign-off setup, every mode and corner
+     - +0.433 ns
+     - +0.011 ns
+   * - Sign-off hold, every mode and corner
+     - +0.087 ns
+     - +0.079 ns
+   * - Flat timing, shift hold (slow, typical, fast)
+     - -0.129 ns (slow)
+     - +0.240, +0.103, +0.098 ns
+
+The worst setup path now runs from the register bridge's address register through the register
+decode into ``LOG_OVERFLOW``, whose next value adds the lost events of the cycle and saturates
+(6.5 ns of logic at the slow corner with maximum RC). It meets by 11 ps. The flow's worst slack at that corner was
++0.110 ns, because the flow extracts with nominal RC where sign-off takes 1.12 times the
+capacitance.
+
+Flat timing of top-final-9 with cam-final-9 (``make flat-timing``) passes in both modes at every
+corner, with 2.76 to 3.41 ns of clk_chk insertion at the slow corner against 5.1 ns::
+
+    func slow setup clock clk_chk 0.111 ok
+    func slow hold clock clk_chk 0.240 ok
+    func fast hold clock hclk 0.096 ok
+    func slow insertion clk_chk min 2.764
+    func slow insertion clk_chk max 3.409
+    shift slow hold clock clk_test 0.240 ok
+    shift typ hold clock clk_test 0.103 ok
+    shift fast hold clock clk_test 0.098 ok
