@@ -1543,6 +1543,20 @@ package sigchk_test_pkg;
       check_state("67 lines");
     endtask
 
+    // Write into the active bank of an enabled camera, then into its inactive bank
+    task write_active_bank(int n);
+      bit [31:0] entry;
+      int active;
+      active = model.cameras[n].active_bank;
+      must_read(ADDR_LUT + 14'('h800 * n + 4 * (256 * active + 9)), entry, "curve entry");
+      must_write(ADDR_LUT + 14'('h800 * n + 4 * (256 * active + 9)), entry ^ 32'h155, "write into the active bank");
+      expect_read(ADDR_LUT + 14'('h800 * n + 4 * (256 * active + 9)), entry, 32'hFFFF, "active bank entry kept");
+      must_write(ADDR_LUT + 14'('h800 * n + 4 * (256 * (1 - active) + 9)), 32'h0000_03C1, "write into the inactive bank");
+      expect_read(ADDR_LUT + 14'('h800 * n + 4 * (256 * (1 - active) + 9)), 32'h3C1, 32'hFFFF, "inactive bank entry");
+      $display("[%0.1f us] camera %0d: write into the active bank in raw frame %0d", $realtime / 1000.0, n,
+               model.cameras[n].raw_number);
+    endtask
+
     // Fault detection, one camera per kind
     task test_faults();
       int last;
@@ -1592,16 +1606,13 @@ package sigchk_test_pkg;
       for (int k = 0; k < 7; k++) begin
         wait_frames_done(k + 1);
         if (k == 2) begin
-          // Write into the active bank of an enabled camera
-          bit [31:0] entry;
-          int active;
-          active = model.cameras[3].active_bank;
-          must_read(ADDR_LUT + 14'('h800 * 3 + 4 * (256 * active + 9)), entry, "curve entry");
-          must_write(ADDR_LUT + 14'('h800 * 3 + 4 * (256 * active + 9)), entry ^ 32'h155, "write into the active bank");
-          expect_read(ADDR_LUT + 14'('h800 * 3 + 4 * (256 * active + 9)), entry, 32'hFFFF, "active bank entry kept");
-          must_write(ADDR_LUT + 14'('h800 * 3 + 4 * (256 * (1 - active) + 9)), 32'h0000_03C1, "write into the inactive bank");
-          expect_read(ADDR_LUT + 14'('h800 * 3 + 4 * (256 * (1 - active) + 9)), 32'h3C1, 32'hFFFF, "inactive bank entry");
+          write_active_bank(3);
+          write_active_bank(2);
         end
+
+        // Write camera 2's active bank in a second frame, so that its entries carry two frame numbers
+        if (k == 4)
+          write_active_bank(2);
         check_state($sformatf("fault frame %0d", k));
 
         // Each flag clears and stays clear: the causes are one-cycle events
