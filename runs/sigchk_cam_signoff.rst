@@ -1,6 +1,54 @@
 Partition sign-off
 ==================
 
+The whole sign-off run of the partition passed on commit 9c9b730 (run cam-final-9), from a fresh
+clone with an empty build folder, on four threads beside other jobs, in 51 minutes, with
+``--record``. Its figures equal those of the run on 8d7f58f, since the partition's layout did not
+change between them, so ``runs/signoff.csv`` kept its rows. Coverage was 98.86% of lines and 98.65% of branches, and the
+mutants caught 26 of 30 in all and 17 of 20 in control logic.
+
+Report of the run on 9c9b730, without its notes::
+
+    signoff 1.6d: sigchk_cam (block, ihp-sg13g2); logs in build/signoff/sigchk_cam
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    6 of 6 items passed, 28 s
+    PASS  design       14 of 14 items passed, 28 s
+    PASS  grid         7 of 7 items passed, 116 s
+    PASS  placement    3 of 3 items passed, 200 s
+    PASS  antenna      1 of 1 items passed, 274 s
+    PASS  macros       7 of 7 items passed, 364 s
+    PASS  equiv        6 of 6 items passed, 393 s
+    PASS  crossings    6 of 6 items passed, 420 s
+    PASS  routing      6 of 6 items passed, 559 s
+    PASS  parasitics   3 of 3 items passed, 894 s
+    PASS  electrical   19 of 19 items passed, 895 s
+    PASS  corners      12 of 12 items passed, 896 s
+    PASS  slack        39 of 39 items passed, 896 s
+    PASS  lvs          10 of 10 items passed, 1078 s
+    PASS  clocks       13 of 13 items passed, 1438 s
+    PASS  constrained  19 of 19 items passed, 1438 s
+    PASS  exceptions   3 of 3 items passed, 1438 s
+    PASS  sdc          21 of 21 items passed, 1438 s
+    PASS  coverage     3 of 3 items passed, 1623 s
+    PASS  power        4 of 4 items passed, 1657 s
+    PASS  rtl          7 of 7 items passed, 1775 s
+    PASS  bench        16 of 16 items passed, 1843 s
+    PASS  ir           2 of 2 items passed, 1848 s
+    PASS  drc          3 of 3 items passed, 1891 s
+    PASS  gatesim      24 of 24 items passed, 2118 s
+    PASS  mutants      2 of 2 items passed, 3054 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_pixels_per_clock=2 bench_stream_start_ns=17317 bench_stream_end_ns=3.7806e+06 synth_cells=20805 die_area_um2=1.2925e+06 core_area_um2=1.2832e+06 cell_area_um2=4.923e+05 wire_length_um=1.5284e+06 power_mw=32.94 period_ns=10 setup_slack_ns=0.47114 hold_slack_ns=0.066632 timed_endpoints=26452 exceptions=13 excepted_endpoints=9039 max_delays_ns=27.692
+    SIGNOFF PASS sigchk_cam: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+The earlier runs follow.
+
 The whole sign-off run of the partition passed on commit 8d7f58f (run cam-final-8), from a
 fresh clone with an empty build folder, on six threads, in about 21 minutes, with ``--record``,
 which wrote ``runs/signoff.csv``. An earlier layout (cam-final-5, 48ba0c6) had passed too, at
