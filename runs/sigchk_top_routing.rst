@@ -276,3 +276,20 @@ corner, with 2.76 to 3.41 ns of clk_chk insertion at the slow corner against 5.1
     shift slow hold clock clk_test 0.240 ok
     shift typ hold clock clk_test 0.103 ok
     shift fast hold clock clk_test 0.098 ok
+
+DRC and LVS of the top
+----------------------
+
+The sign-off command's ``drc`` and ``lvs`` of the top were run on their own on the build of
+903966a, whose GDS is the one of 9c9b730, on four threads. Both first hold the GDS to the database, and that
+step was still running, in one process at full load and 0.8 GB, after more than two and a half
+hours, as in the two runs of the earlier session. The partition's own run spends under three
+minutes on the same step. The items stay open in ``signoff/pending`` with a reason that starts
+with ``tool:``.
+
+To stand in for ``drc``, the kit's KLayout deck (``run_drc.py``, main and extra rules, deep mode,
+no density, two parts) was run on the same GDS. It runs its tables one after another,
+30 to 50 minutes each on this die. After 2 h 20 min the schottky diode and Activ tables had
+finished with no marker, and its nwell table had been stopped by the system at 40 GB of memory.
+It was then stopped, because it could not end within the session and threatened the other runs'
+memory. No own DRC of the top stands in, and none of its other tables has run.
