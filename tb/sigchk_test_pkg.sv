@@ -1795,6 +1795,8 @@ package sigchk_test_pkg;
       wait_streams();
       check_state("tap FIFO overflow");
 
+      overflow_windows();
+
       // Back to 130 MHz, then a clean frame
       drop_lock("normal checker clock");
       must_write(ADDR_PLL_CTRL, PLL_STOP, "dividers 26 and 5");
@@ -1815,6 +1817,139 @@ package sigchk_test_pkg;
       end
       wait_streams();
       check_state("after the overflow, raw row beside the pairs of the row before");
+    endtask
+
+    // Camera 2 sends two windows of full-rate one-beat frames on a 46.4 MHz checker clock, so its
+    // tap FIFO can overflow only inside them, and slower frames in between. Every camera's format
+    // events keep the event queue full throughout, so camera 2's overflow slot waits through both
+    // windows and its first overflow entry must keep a frame of the first window.
+    task overflow_windows();
+      localparam int FIRST = 40;
+      localparam int GAP = 80;
+      localparam int SECOND = 40;
+      localparam int SENT = FIRST + GAP + SECOND;
+      localparam int OTHERS = (FIRST + 3 * GAP + SECOND) / 3;
+      bit [31:0] data;
+      bit [31:0] wptr;
+      bit [31:0] word0;
+      bit [31:0] word1;
+      int taken [4];
+      int middle;
+      int start;
+      int formats;
+      int written;
+      int overflow;
+      int overflow_entries;
+      int first_frame;
+      int rptr;
+
+      // Slow the checker clock to 25 MHz * 13 / 7 and enable every camera
+      drop_lock("slowest checker clock");
+      must_write(ADDR_PLL_CTRL, 32'h0007_0D00, "dividers 13 and 7");
+      expect_all_faults = 1'b0;
+      must_write(ADDR_PLL_CTRL, 32'h0007_0D01, "PLL enable at 46.4 MHz");
+      wait_lock();
+      rebase_pairs();
+      resume_taps();
+      clear_all_flags("clear before the overflow windows");
+      for (int n = 0; n < 4; n++)
+        must_write(cam_address(n, CAM_CTRL), model.cameras[n].cam_ctrl() | 32'h1, "enable");
+      check_state("before the overflow windows");
+
+      // Queue the windows of camera 2 and the steady frames of the others. One beat every three
+      // clk_pix cycles is below the reader's rate, so only the full-rate frames can overflow.
+      start = engines[2].frames.size();
+      add_width_faults(2, FIRST, 0, 1100);
+      add_width_faults(2, GAP, 2, 1200);
+      add_width_faults(2, SECOND, 0, 1300);
+      for (int n = 0; n < 4; n++)
+        if (n != 2)
+          add_width_faults(n, OTHERS, 2, 1400);
+
+      // Check after the first window that camera 2 overflowed, then take its frame number. The
+      // entry of the first overflow holds sts_raw_frame of its event, which came before the flag
+      // was read, so it can be at most this number.
+      while (engines[2].raw_frame < start + FIRST + 8)
+        @(posedge vif.clk_pix);
+      must_read(cam_address(2, CAM_FLAGS), data, "FAULT_FLAGS after the first window");
+      if (!data[FLAG_OVERRUN])
+        fail($sformatf("overflow windows: camera 2 FAULT_FLAGS %h after %0d full-rate frames, no overflow",
+                       data, FIRST));
+      must_read(cam_address(2, CAM_FRAMES), data, "FRAMES after the first window");
+      middle = int'(data[7:0]);
+      if (engines[2].raw_frame >= start + FIRST + GAP)
+        fail("overflow windows: the second window started before FRAMES was read");
+      $display("[%0.1f us] overflow windows: camera 2 at frame %0d after the first window", $realtime / 1000.0,
+               middle);
+      wait_streams();
+      wait_ns(3000.0);
+
+      // Count the frames each tracker took, each owing one format event. The clock change reset
+      // the frame numbers, and these are the first frames since, numbered from 0.
+      formats = 0;
+      for (int n = 0; n < 4; n++) begin
+        must_read(cam_address(n, CAM_FRAMES), data, "FRAMES after the overflow windows");
+        taken[n] = int'(data[7:0]) + 1;
+        formats += taken[n];
+      end
+      if (taken[2] >= SENT)
+        fail($sformatf("overflow windows: camera 2 took all %0d frames", SENT));
+
+      // Read the ring without the model, which cannot follow the beats that the FIFO dropped
+      must_read(ADDR_LOG_WPTR, wptr, "LOG_WPTR");
+      rptr = model.log_rptr;
+      written = 0;
+      overflow_entries = 0;
+      first_frame = -1;
+      while (rptr != int'(wptr[7:0])) begin
+        log_entry_t entry;
+        must_read(ADDR_LOG + 14'(8 * rptr), word0, "log entry");
+        must_read(ADDR_LOG + 14'(8 * rptr + 4), word1, "log entry");
+        entry = model.decode_entry(word0, word1);
+        entries_read++;
+        written++;
+        rptr = (rptr + 1) % 256;
+        if (!(entry.kind == KIND_FORMAT || (entry.kind == KIND_OVERRUN && entry.camera == 2)) ||
+            entry.frame >= taken[entry.camera] || entry.tile != 0 || entry.color != 3 || entry.bin != 0 ||
+            entry.diff != 0) begin
+          fail($sformatf("overflow windows: entry %s", model.entry_text(entry)));
+          continue;
+        end
+        if (entry.kind != KIND_OVERRUN)
+          continue;
+
+        // Check the first overflow entry against the frames of the first window
+        if (overflow_entries == 0) begin
+          first_frame = entry.frame;
+          if (entry.frame > middle)
+            fail($sformatf("overflow windows: first overflow entry of camera 2 in frame %0d, the first overflow came by frame %0d",
+                           entry.frame, middle));
+        end
+        overflow_entries++;
+      end
+      must_write(ADDR_LOG_RPTR, wptr & 32'hFF, "LOG_RPTR");
+      must_read(ADDR_LOG_OVERFLOW, data, "LOG_OVERFLOW");
+      overflow = int'(data[15:0]);
+      $display("[%0.1f us] overflow windows: frames taken %0d %0d %0d %0d, %0d entries (%0d overflow, the first in frame %0d), LOG_OVERFLOW %0d",
+               $realtime / 1000.0, taken[0], taken[1], taken[2], taken[3], written, overflow_entries, first_frame,
+               overflow);
+
+      // Bound the events. The specification fixes neither the beat at which a FIFO overflows nor
+      // how many events a run of lost beats raises, so camera 2's overflow events count at least
+      // one and at most one per beat lost.
+      if (overflow_entries == 0)
+        fail("overflow windows: no overflow entry of camera 2");
+      if (written + overflow < formats + 1 || written + overflow > formats + SENT - taken[2])
+        fail($sformatf("overflow windows: %0d entries and LOG_OVERFLOW %0d, expected %0d to %0d events",
+                       written, overflow, formats + 1, formats + SENT - taken[2]));
+
+      // Clear what the windows left
+      must_write(ADDR_LOG_OVERFLOW, 32'h0, "LOG_OVERFLOW clear");
+      model.settle_entries();
+      model.cameras[2].lose_beats();
+      model.flag_event(2, FLAG_OVERRUN);
+      check_state("overflow windows");
+      clear_all_flags("clear");
     endtask
 
     // One-beat frames two pixels wide: each breaks the width rule and owes its own format entry
