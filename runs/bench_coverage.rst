@@ -83,8 +83,30 @@ most 3. Which events are lost depends on cycle timing that the specification doe
 only these totals are checked. The trackers are then restarted and a clean frame is compared. On
 7b2f21b the dense burst wrote 45 entries (11 or 12 per camera) with ``LOG_OVERFLOW`` 115.
 
+The ``events`` run then checks the frame number of an overflow entry that waits in its pending
+slot, from the top's ports alone. The checker clock is set to 46.4 MHz (dividers 13 and 7), and
+camera 2 sends 40 one-beat frames back to back, 80 frames one beat every three clk_pix cycles and
+40 more back to back. Only the back-to-back frames can overflow the tap FIFO, because one beat
+every three cycles is below the reader's rate. The other cameras send one such frame every three
+cycles throughout, so the event queue stays full and every camera has a format event pending
+when its turn comes. Camera 2's overflow slot therefore waits through both windows. After the
+first window the bench reads ``FAULT_FLAGS``, whose overrun bit shows that an overflow has been
+logged, and then ``FRAMES``. The first overflow entry of camera 2 must carry a frame number no
+higher than that ``FRAMES`` value, since its event came before the flag was read. The frames of
+the second window are numbered higher, because the slow frames between them are all taken.
+
+The specification fixes neither the beat at which a FIFO overflows nor how many events a run of
+lost beats raises. The bench therefore bounds the total. The frame counts after the burst give
+the frames each tracker took, each of which owes one format event, and camera 2 adds at least
+one overflow event and at most one per beat lost. The entries written plus ``LOG_OVERFLOW`` must
+lie within these bounds. On 8133138 camera 2 read frame 37 after the first window, its first
+overflow entry carried frame 4, the trackers took 106, 106, 126 and 106 frames, and 93 entries
+with ``LOG_OVERFLOW`` 377 gave 470 events against the bounds 445 and 478. Format entries of the
+burst are checked for kind, camera and frame range only, because the model cannot follow the
+beats that the FIFO drops.
+
 Each of these checks was seen to fail on a hand-made copy of the log writer, run as
-``log_burst``:
+``log_burst`` for the bursts of ``faults`` and as ``events`` for the last two:
 
 .. list-table:: Log writer copies
    :header-rows: 1
@@ -104,6 +126,10 @@ Each of these checks was seen to fail on a hand-made copy of the log writer, run
        the same count, which is not cleared in between
    * - The writer before commit 903966a
      - Six per camera: 14 of 24 entries. Seventeen: 12 of 17. Dense burst: 30 written and 0 counted
+   * - Camera 2's pending overflow frame overwritten by a later event
+     - Overflow windows: first overflow entry of camera 2 in frame 121, at most 37 allowed
+   * - Lost events not added to ``LOG_OVERFLOW``, run as ``events``
+     - Overflow windows: 93 entries and ``LOG_OVERFLOW`` 0, expected 445 to 478 events
 
 No exclusion was added. Every point still uncovered can be reached by some input, so none
 qualifies:
@@ -206,6 +232,49 @@ bypass of the FIFO reset inverted, ``ref_height`` and the record update's word s
 output shows, the two height-limit mutants, which still survive although camera 0 now sends 1281 lines, so the
 partition mutated in these runs is not the one that frame reaches, and three pairing conditions that act only on an overwrite during a pair.
 
+The sign-off draw on 9c9b730 left seven control mutants of the top alive. They were tried as
+hand-made copies of the RTL where a check was added, and judged from the RTL and the
+specification otherwise:
+
+.. list-table:: Control survivors of the sign-off draw on 9c9b730
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Result
+   * - 96
+     - ``sigchk_log_writer.v:184``, ``config_pending[2]`` inverted in ``config_open``
+     - Caught by ``faults`` since ad681ad, which writes into camera 2's active bank in raw frames
+       3 and 5. On 8133138 the copy logs both entries with frame 0.
+   * - 97
+     - ``sigchk_record_rmw.v:193``, clobber marked at every close (camera 2)
+     - Survives, and no output changes at ``BINS = 8``. Output rows are always double-buffered,
+       so the first line of row ``r + 2`` already marks every tile that a later line reaches.
+   * - 99
+     - ``sigchk_log_writer.v:183``, ``overflow_taken[2]`` inverted in ``overflow_open``
+     - Caught by ``events`` since 8133138. The overflow windows above log frame 121 for camera
+       2's first overflow, which came by frame 37.
+   * - 100
+     - ``sigchk_predictor.v:519``, ``tol_arrives`` stuck at 1 for the bin tolerance
+     - Survives, and no output can change. The count is 1 only until the bin word arrives, and
+       ``tol_bin`` is read only at count 3.
+   * - 101
+     - ``sigchk_regfile.v:222``, ``writing`` stuck at 1 for ``acknowledge_data``
+     - Survives, and no output changes. The read state writes the word again before the
+       acknowledge is sent.
+   * - 106
+     - ``sigchk_pairing.v:113``, ``raw_clobber_valid`` inverted for the overwrite count
+     - Survives. The count is stale for one cycle after a raw overwrite, and the specification
+       fixes no cycle at which a row is queued.
+   * - 108
+     - ``sigchk_predictor.v:1066``, ``~emit_entry`` stuck at 1 (camera 2)
+     - Survives. Camera 2's closing output CRC word must arrive while its previous pair's
+       entries still wait for the log, but they are logged long before its next pair. Catching
+       it needs pairs queued at the link or the log held for about 80 cycles. The specification
+       gives an AHB read of ``u_log_mem`` no priority over a log write. Failed checks of cameras
+       0 and 1 come first, but their nine entries each, one every two cycles, hold camera 2's for
+       about 36 cycles per pair.
+
 Run time
 --------
 
@@ -277,9 +346,72 @@ own CPU time for each run was within 0.03 s of its wall time:
 The log bursts add 94 us of simulated time and about 0.1 s to ``faults``. The total is over the
 40 s that the sign-off command allows, on this load, before and after the change.
 
+The twelve runs were timed on ad681ad and on 8133138 one after another, under a load average
+of about 9 and then 13 from other jobs. They took 71.47 s and 80.50 s. Only ``events`` changed,
+from 2240 us to 2310 us of simulated time. The other runs simulate the same time on both, so
+their spread comes from the load. ``events`` run alone on 8133138 took 16.05 s and 16.37 s.
+
+.. list-table:: Run times on ad681ad and 8133138 (seconds)
+   :header-rows: 1
+
+   * - Run
+     - ad681ad
+     - 8133138
+     - Simulated (us)
+   * - ``workload``
+     - 24.57
+     - 29.71
+     - 3802
+   * - ``reset_alone``
+     - 2.61
+     - 2.79
+     - 390
+   * - ``reset_sweep``
+     - 2.97
+     - 2.98
+     - 448
+   * - ``restart``
+     - 3.69
+     - 3.72
+     - 538
+   * - ``lock_fault``
+     - 2.65
+     - 3.16
+     - 400
+   * - ``ahb``
+     - 0.62
+     - 0.70
+     - 97
+   * - ``narrow``
+     - 5.66
+     - 6.51
+     - 872
+   * - ``tall``
+     - 6.96
+     - 7.58
+     - 1042
+   * - ``commit``
+     - 2.22
+     - 2.28
+     - 336
+   * - ``faults``
+     - 3.09
+     - 2.95
+     - 420
+   * - ``events``
+     - 15.97
+     - 17.59
+     - 2240 and 2310
+   * - ``scan``
+     - 0.45
+     - 0.54
+     - 63
+
 What was not run
 ----------------
 
 Gate-level simulation was not run with the new runs, and neither coverage nor mutants were
-measured again with the log bursts. The mutants check was run with its default
-draw only, and the partition's mutants were not measured again after commit c217c63.
+measured again with the log bursts or the overflow windows. Mutants 96 and 99 were run on
+hand-made copies only, so the sign-off command has not yet confirmed that it catches them. The
+mutants check was run with its default draw only, and the partition's mutants were not measured
+again after commit c217c63.
