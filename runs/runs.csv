@@ -32,4 +32,4 @@ top-final-8,2026-12-23,8d7f58f,sigchk_top,routed with GDS (flow figures),0.570,0
 top-clock-1,2026-12-23,a08c27d,sigchk_top,routed with GDS; sign-off timing failed electrical (select slew 1.025 ns) and clocks (shift port skew 1.48 ns),,,,0,0,,
 top-clock-2,2026-12-23,9da8ac3,sigchk_top,routed with GDS; sign-off timing and flat timing pass (sign-off figures),0.142,0.00,0.094,0,0,,
 cam-final-9,2026-12-23,9c9b730,sigchk_cam,routed with GDS; SIGNOFF PASS from a fresh clone (sign-off figures),0.471,0.00,0.067,0,0,492298,60.1
-top-final-9,2026-12-23,9c9b730,sigchk_top,routed with GDS; sign-off passes all but drc and lvs (sign-off figures),0.011,0.00,0.079,0,0,926115,67.1
+top-final-9,2026-12-23,9c9b730,sigchk_top,routed with GDS; sign-off passes all 28 checks but drc and lvs on f940057 (sign-off figures),0.011,0.00,0.079,0,0,926115,67.1

@@ -293,3 +293,54 @@ no density, two parts) was run on the same GDS. It runs its tables one after ano
 finished with no marker, and its nwell table had been stopped by the system at 40 GB of memory.
 It was then stopped, because it could not end within the session and threatened the other runs'
 memory. No own DRC of the top stands in, and none of its other tables has run.
+
+Sign-off run of the top
+-----------------------
+
+The top's run of every check but ``drc`` and ``lvs`` was made on f940057 from a fresh clone, on
+four threads beside other jobs, in 44 minutes, with ``--record``, beside the partition's whole
+run of 9c9b730 (same RTL and GDS). Coverage was 99.12% of lines and 98.48% of branches, and the
+mutants caught 29 of 30 in all and 15 of 20 in control logic. An earlier run of the same layout
+with the bench of 9c9b730 had caught 13 of 20 in control logic, and the bench's faults and events
+runs then gained checks of the frame number kept in a camera's configuration and tap FIFO
+overflow slots (``runs/bench_coverage.rst``). Report, without its notes::
+
+    signoff 1.6d: sigchk_top (block, ihp-sg13g2); logs in build/signoff/top_rest
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 46 s
+    PASS  placement    3 of 3 items passed, 54 s
+    PASS  antenna      1 of 1 items passed, 142 s
+    PASS  crossings    11 of 11 items passed, 254 s
+    PASS  grid         11 of 11 items passed, 511 s
+    PASS  equiv        6 of 6 items passed, 530 s
+    PASS  routing      6 of 6 items passed, 696 s
+    PASS  coverage     3 of 3 items passed, 710 s
+    PASS  bench        18 of 18 items passed, 939 s
+    PASS  rtl          7 of 7 items passed, 1021 s
+    PASS  power        6 of 6 items passed, 1083 s
+    PASS  parasitics   3 of 3 items passed, 1100 s
+    PASS  electrical   19 of 19 items passed, 1101 s
+    PASS  slack        45 of 45 items passed, 1103 s
+    PASS  corners      12 of 12 items passed, 1103 s
+    PASS  macros       23 of 23 items passed, 1108 s
+    PASS  clocks       10 of 10 items passed, 1428 s
+    PASS  constrained  19 of 19 items passed, 1428 s
+    PASS  exceptions   3 of 3 items passed, 1428 s
+    PASS  sdc          23 of 23 items passed, 1429 s
+    PASS  ir           4 of 4 items passed, 1458 s
+    PASS  gatesim      24 of 24 items passed, 1460 s
+    PASS  mutants      2 of 2 items passed, 2602 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row sigchk_top:record: remove the row
+    figures: bench_pixels_per_clock=2 bench_stream_start_ns=17317 bench_stream_end_ns=3.7806e+06 synth_cells=41259 die_area_um2=6.9936e+06 core_area_um2=6.9569e+06 cell_area_um2=9.3056e+05 wire_length_um=3.3505e+06 power_mw=160.39 period_ns=10 setup_slack_ns=0.010878 hold_slack_ns=0.078527 timed_endpoints=35402 exceptions=25 excepted_endpoints=6418 max_delays_ns=53.076
+    SIGNOFF FAIL sigchk_top (not signed off): 28 passed; failed: record; not applicable: frozen, rebuilt, faults; not run: drc, lvs
+
+The ``record`` failure is the pending row that this run's ``--record`` made obsolete. It was
+removed with the top's rows of ``runs/signoff.csv``.
