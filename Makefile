@@ -12,7 +12,7 @@ include tools/flat_timing.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing scan-shift xcheck-netlist equiv image place-all ci-flow clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing own-drc scan-shift xcheck-netlist equiv image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -245,6 +245,14 @@ flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
 # Scan shift through every chain, and the control outputs after reset, of the placed or routed
 # netlists
 NETLIST ?= final.v
+
+# Windowed DRC of a top GDS with the kit's main rules, while the sign-off drc cannot end
+PYTHON_EXE   ?= python3
+OWN_DRC_GDS  ?= build/sigchk_top/final.gds
+OWN_DRC_OUT  ?= build/own_drc
+OWN_DRC_ARGS ?= --jobs 4 --memory-gb 16
+own-drc:
+	$(PYTHON_EXE) scripts/own_drc.py $(OWN_DRC_GDS) --out $(OWN_DRC_OUT) $(OWN_DRC_ARGS)
 
 scan-shift:
 	scripts/scan_shift.sh sigchk_cam build/sigchk_cam/$(NETLIST)
