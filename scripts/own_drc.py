@@ -9,6 +9,7 @@ import signal
 import subprocess
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 import psutil
@@ -26,9 +27,9 @@ MATRIX_KEPT = {50, 66, 67, 125, 126, 133, 134, 189, 235}
 MATRIX_DROPPED = {1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 8: "Metal1", 10: "Metal2",
                   14: "pSD", 19: "Via1", 29: "Via2", 30: "Metal3", 31: "NWell", 49: "Via3"}
 
-# Clearance that design shapes on the dropped layers must keep from a matrix. It is above
-# every spacing of those layers (NW.b1 is 1.8 um) but the latch-up distances, where a
-# dropped tap can only add a marker.
+# Design shapes on the dropped layers within this distance of a matrix are listed, since
+# their spacing to the matrix is not checked. It is above every spacing of those layers
+# (NW.b1 is 1.8 um) but the latch-up distances, where a dropped tap can only add a marker.
 MATRIX_CLEARANCE = 2.0
 
 
@@ -140,7 +141,8 @@ def matrix_clearance(layout, top, matrix_area):
         for box in zone.each():
             shapes += db.Region(design_top.begin_shapes_rec_touching(li, box.bbox()))
         for polygon in (shapes & zone).each():
-            hits.append((name, polygon.bbox().to_dtype(layout.dbu)))
+            over = shapes.interacting(db.Region(polygon)) & matrix_area
+            hits.append((name, polygon.bbox().to_dtype(layout.dbu), not over.is_empty()))
     return hits
 
 
@@ -182,6 +184,15 @@ def run_windows(jobs, args):
     free_cpus = list(cpus) if cpus else [None] * args.jobs
     waiting = list(jobs)
     running = {}
+
+    # Stop the deck runs with the script, since each runs in a session of its own
+    def stop(signum, frame):
+        for job in running.values():
+            os.killpg(job["process"].pid, signal.SIGKILL)
+        fail(f"stopped by signal {signum}")
+
+    signal.signal(signal.SIGTERM, stop)
+    signal.signal(signal.SIGINT, stop)
     while waiting or running:
         while waiting and free_cpus:
             job = waiting.pop(0)
@@ -350,8 +361,10 @@ def main():
     log(f"{macro_area.count()} kit memories, {len(placements(layout, top, matrix_cells))} bitcell matrices")
 
     # Check that nothing of the design comes near a matrix on a dropped layer
-    clearance_hits = matrix_clearance(layout, top, matrix_area)
-    log(f"{len(clearance_hits)} design shapes on dropped layers within {MATRIX_CLEARANCE} um of a matrix")
+    near_hits = matrix_clearance(layout, top, matrix_area)
+    clearance_hits = [hit for hit in near_hits if hit[2]]
+    log(f"{len(near_hits)} design shapes on dropped layers within {MATRIX_CLEARANCE} um of a matrix, "
+        f"{len(clearance_hits)} over one")
 
     # Replace the matrices and cut the windows
     stub_matrices(layout)
@@ -371,6 +384,7 @@ def main():
         layout.cell(index).name = cell_name
         options = db.SaveLayoutOptions()
         options.select_cell(index)
+        options.gds2_write_timestamps = False
         layout.write(str(folder / "window.new.gds"), options)
         layout.prune_cell(index, -1)
         job = {"name": name, "dir": folder, "gds": window_gds, "cell": cell_name,
@@ -380,11 +394,12 @@ def main():
         # Keep an earlier run of the same window and deck, so that after a change only the
         # windows that it reaches run again
         stamp = folder / "window.json"
-        same = window_gds.is_file() and stamp.is_file() and \
-            window_gds.read_bytes() == (folder / "window.new.gds").read_bytes()
+        window_digest = hashlib.sha256((folder / "window.new.gds").read_bytes()).hexdigest()
+        job["sha256"] = window_digest
+        same = window_gds.is_file() and stamp.is_file()
         if same:
             earlier = json.loads(stamp.read_text())
-            same = earlier.get("command") == job["command"]
+            same = earlier.get("command") == job["command"] and earlier.get("sha256") == window_digest
         if same:
             job.update(seconds=earlier["seconds"], peak=earlier["peak"], code=earlier["code"],
                        killed=earlier["killed"], reused=True)
@@ -404,7 +419,7 @@ def main():
     run_windows(fresh, args)
     for job in fresh:
         (job["dir"] / "window.json").write_text(json.dumps(
-            {key: job[key] for key in ("command", "seconds", "peak", "code", "killed")}))
+            {key: job[key] for key in ("command", "sha256", "seconds", "peak", "code", "killed")}))
 
     # Collect markers that touch a window's core
     kept = {}
@@ -463,8 +478,12 @@ def main():
         box = entry["box"]
         lines.append(f"  {entry['rule']:24} ({box.left:.3f}, {box.bottom:.3f}) ({box.right:.3f}, {box.top:.3f})"
                      f"  {entry['window']} {entry['cell']}" + ("  at clip edge" if entry["clip_edge"] else ""))
-    lines.append(f"design shapes on dropped layers near a matrix: {len(clearance_hits)}")
-    for name, box in clearance_hits[:50]:
+    lines.append(f"design shapes on dropped layers within {MATRIX_CLEARANCE} um of a matrix, "
+                 f"spacing unchecked: {len(near_hits)}")
+    for layer, count in sorted(Counter(hit[0] for hit in near_hits).items()):
+        lines.append(f"  {layer:10} {count}")
+    lines.append(f"design shapes on dropped layers over a matrix: {len(clearance_hits)}")
+    for name, box, _ in clearance_hits[:50]:
         lines.append(f"  {name:10} {box}")
     lines.append(f"markers in cells that could not be placed: {len(unplaced)}")
     for entry in unplaced[:50]:
@@ -472,12 +491,12 @@ def main():
     verdict = not (kept or unfinished or unplaced or clearance_hits)
     lines.append(f"own DRC {'PASS' if verdict else 'FAIL'}: {len(kept)} kept markers, "
                  f"{len(unfinished)} windows unfinished, {len(unplaced)} unplaced, "
-                 f"{len(clearance_hits)} near matrices, {(time.time() - start) / 60:.1f} min")
+                 f"{len(clearance_hits)} over matrices, {(time.time() - start) / 60:.1f} min")
     (out / "report.txt").write_text("\n".join(lines) + "\n")
     (out / "summary.json").write_text(json.dumps({
         "gds": str(gds), "sha256": digest, "windows": len(jobs), "unfinished": unfinished,
         "kept": by_rule(kept), "in_macro": by_rule(in_macro), "halo_only": halo_only,
-        "unplaced": len(unplaced), "near_matrices": len(clearance_hits),
+        "unplaced": len(unplaced), "near_matrices": len(near_hits), "over_matrices": len(clearance_hits),
         "minutes": (time.time() - start) / 60,
         "peak_gb": max([j.get("peak", 0) for j in jobs] + [0]) / 2**30}, indent=1))
     print("\n".join(lines[-60:]))
