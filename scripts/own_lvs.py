@@ -1,0 +1,555 @@
+#!/usr/bin/env python3
+# Own LVS inputs of the top
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# Layer numbers of the kit, with drawing, label and metal resistor datatypes
+METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+                "TopMetal1": 126, "TopMetal2": 134}
+METAL_RESISTOR_MODELS = {"Metal1": "res_metal1", "Metal2": "res_metal2", "Metal3": "res_metal3",
+                         "Metal4": "res_metal4", "Metal5": "res_metal5",
+                         "TopMetal1": "res_topmetal1", "TopMetal2": "res_topmetal2"}
+DRAWING = 0
+LABEL = 25
+RESISTOR_MARK = 29
+
+# Pin stubs of a black box, in um
+STUB_WIDTH = 0.2
+STUB_BASE_LENGTH = 0.6
+STUB_STEP = 0.002
+STUB_TAIL = 0.2
+STUB_CLEARANCE = 0.05
+
+SUPPLIES = {"VDD", "VSS", "VDDA", "VSSA"}
+
+
+def fail(message):
+    print(f"own lvs: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# LEF macros: pins with their ports, each port a layer and its rectangles
+def read_lef(path, macro_name):
+    pins = collections.OrderedDict()
+    uses = {}
+    size = None
+    in_macro = False
+    pin = None
+    port = None
+    layer = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                in_macro = words[1] == macro_name
+                continue
+            if not in_macro:
+                continue
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = []
+            elif words[0] == "USE" and pin:
+                uses[pin] = words[1]
+            elif words[0] == "PORT" and pin:
+                port = []
+                pins[pin].append(port)
+            elif words[0] == "LAYER" and port is not None:
+                layer = words[1]
+            elif words[0] == "RECT" and port is not None:
+                left, bottom, right, top = (float(value) for value in words[1:5])
+                port.append((layer, left, bottom, right, top))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                    port = None
+                elif words[1] == macro_name:
+                    break
+            elif words[0] == "END" and port is not None:
+                port = None
+            elif words[0] == "OBS":
+                pin = None
+                port = None
+    if size is None:
+        fail(f"macro {macro_name} not found in {path}")
+    return size, pins, uses
+
+
+# Stub from one side of a pin rectangle, as a resistor box and a tail box
+def stub_boxes(rect, side, length):
+    left, bottom, right, top = rect
+    half = STUB_WIDTH / 2
+    if side in ("north", "south"):
+        middle = (left + right) / 2
+        span = (middle - half, middle + half)
+        if side == "north":
+            resistor = (span[0], top, span[1], top + length)
+            tail = (span[0], top + length, span[1], top + length + STUB_TAIL)
+        else:
+            resistor = (span[0], bottom - length, span[1], bottom)
+            tail = (span[0], bottom - length - STUB_TAIL, span[1], bottom - length)
+    else:
+        middle = (bottom + top) / 2
+        span = (middle - half, middle + half)
+        if side == "east":
+            resistor = (right, span[0], right + length, span[1])
+            tail = (right + length, span[0], right + length + STUB_TAIL, span[1])
+        else:
+            resistor = (left - length, span[0], left, span[1])
+            tail = (left - length - STUB_TAIL, span[0], left - length, span[1])
+    return resistor, tail
+
+
+def overlaps(a, b, clearance):
+    return (a[0] < b[2] + clearance and b[0] < a[2] + clearance
+            and a[1] < b[3] + clearance and b[1] < a[3] + clearance)
+
+
+def inside(box, size):
+    return box[0] >= 0 and box[1] >= 0 and box[2] <= size[0] and box[3] <= size[1]
+
+
+# Black box of one macro: every port becomes a pin with a metal resistor stub of its own length.
+# The kit deck purges circuits without devices, and with them every pin of a bare black box, so
+# each pin carries a device; its unique length also keeps pins from being taken as swappable.
+def black_box(macro, lef_path, pin_order):
+    size, pins, uses = read_lef(lef_path, macro)
+    missing = [name for name in pin_order if name not in pins]
+    extra = [name for name in pins if name not in pin_order]
+    if missing or extra:
+        fail(f"{macro}: LEF pins differ from the reference, missing {missing[:5]}, extra {extra[:5]}")
+
+    taken = collections.defaultdict(list)
+    for name in pin_order:
+        for port in pins[name]:
+            for layer, *rect in port:
+                taken[layer].append(tuple(rect))
+
+    terminals = []
+    for name in pin_order:
+        ports = pins[name]
+        supply = uses.get(name) in ("POWER", "GROUND")
+        if supply:
+            shapes = [[shape] for port in ports for shape in port]
+        elif len(ports) == 1:
+            shapes = [ports[0]]
+        else:
+            fail(f"{macro}: signal pin {name} has {len(ports)} ports")
+        for number, port in enumerate(shapes, start=1):
+            layer, *rect = port[0]
+            if any(shape[0] != layer for shape in port) or layer not in METAL_LAYERS:
+                fail(f"{macro}: pin {name} on layer {layer}")
+            label = f"{name}_{number}" if len(shapes) > 1 else name
+            length = round(STUB_BASE_LENGTH + STUB_STEP * len(terminals), 3)
+            distances = {"west": rect[0], "south": rect[1],
+                         "east": size[0] - rect[2], "north": size[1] - rect[3]}
+            inward = {"west": "east", "east": "west", "south": "north", "north": "south"}
+            sides = [inward[min(distances, key=distances.get)]]
+            sides += [side for side in ("north", "south", "east", "west") if side not in sides]
+            own = [tuple(shape[1:]) for shape in port]
+            for side in sides:
+                resistor, tail = stub_boxes(tuple(rect), side, length)
+                whole = (min(resistor[0], tail[0]), min(resistor[1], tail[1]),
+                         max(resistor[2], tail[2]), max(resistor[3], tail[3]))
+                if inside(whole, size) and not any(
+                        overlaps(whole, other, STUB_CLEARANCE)
+                        for other in taken[layer] if other not in own):
+                    break
+            else:
+                fail(f"{macro}: no room for the stub of pin {name}")
+            taken[layer].append(whole)
+            terminals.append({"pin": name, "label": label, "layer": layer, "rects": own,
+                              "resistor": resistor, "tail": tail, "length": length})
+    return size, terminals
+
+
+def write_black_box_layout(layout, cell, terminals):
+    cell.prune_subcells()
+    cell.clear()
+    for terminal in terminals:
+        number = METAL_LAYERS[terminal["layer"]]
+        drawing = layout.layer(number, DRAWING)
+        label = layout.layer(number, LABEL)
+        mark = layout.layer(number, RESISTOR_MARK)
+        for box in terminal["rects"] + [terminal["resistor"], terminal["tail"]]:
+            cell.shapes(drawing).insert(db.DBox(*box))
+        cell.shapes(mark).insert(db.DBox(*terminal["resistor"]))
+        left, bottom, right, top = terminal["rects"][0]
+        cell.shapes(label).insert(db.DText(terminal["label"], (left + right) / 2, (bottom + top) / 2))
+
+
+def black_box_subckt(macro, terminals):
+    lines = [f".SUBCKT {macro} " + " ".join(terminal["label"] for terminal in terminals)]
+    for number, terminal in enumerate(terminals, start=1):
+        model = METAL_RESISTOR_MODELS[terminal["layer"]]
+        lines.append(f"R{number} {terminal['label']} stub{number} {model} "
+                     f"w={STUB_WIDTH}u l={terminal['length']}u")
+    lines.append(".ENDS")
+    return lines
+
+
+# Structural Verilog: modules with ports, bus ranges and cell instances by named connection
+TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.directions = {}
+        self.ranges = {}
+        self.instances = []
+
+
+def tokens(text):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+    for match in TOKEN.finditer(text):
+        escaped, word, number, symbol = match.groups()
+        if escaped is not None:
+            yield ("name", escaped)
+        elif word is not None:
+            yield ("name", word)
+        elif number is not None:
+            yield ("number", number)
+        else:
+            yield ("symbol", symbol)
+
+
+def read_verilog(path):
+    with open(path) as source:
+        stream = list(tokens(source.read()))
+    modules = {}
+    position = 0
+
+    def peek():
+        return stream[position][1] if position < len(stream) else None
+
+    def take(expected=None):
+        nonlocal position
+        kind, value = stream[position]
+        if expected is not None and value != expected:
+            fail(f"{path}: expected '{expected}', found '{value}'")
+        position += 1
+        return value
+
+    def bus_range():
+        take("[")
+        msb = int(take())
+        take(":")
+        lsb = int(take())
+        take("]")
+        return msb, lsb
+
+    def expression():
+        if peek() == "{":
+            take("{")
+            bits = []
+            while True:
+                bits += expression()
+                if take() == "}":
+                    return bits
+        if stream[position][0] == "number":
+            fail(f"{path}: constant {take()} in a connection")
+        name = take()
+        if peek() == "[":
+            take("[")
+            msb = int(take())
+            if peek() == ":":
+                take(":")
+                lsb = int(take())
+                take("]")
+                step = -1 if msb >= lsb else 1
+                return [("bit", name, index) for index in range(msb, lsb + step, step)]
+            take("]")
+            return [("bit", name, msb)]
+        return [("whole", name)]
+
+    while position < len(stream):
+        if take() != "module":
+            continue
+        module = Module(take())
+        modules[module.name] = module
+        if peek() == "(":
+            take("(")
+            while peek() != ")":
+                word = take()
+                if word != ",":
+                    module.ports.append(word)
+            take(")")
+        take(";")
+        while peek() != "endmodule":
+            word = take()
+            if word in ("input", "output", "inout", "wire"):
+                width = bus_range() if peek() == "[" else None
+                while True:
+                    name = take()
+                    if word != "wire":
+                        module.directions[name] = word
+                    if width:
+                        module.ranges[name] = width
+                    if take() == ";":
+                        break
+            elif word == "assign":
+                fail(f"{path}: assign statements are not supported")
+            else:
+                cell = word
+                instance = take()
+                connections = {}
+                take("(")
+                while peek() != ")":
+                    if take() == ",":
+                        continue
+                    pin = take()
+                    take("(")
+                    connections[pin] = [] if peek() == ")" else expression()
+                    take(")")
+                take(")")
+                take(";")
+                module.instances.append((cell, instance, connections))
+        take("endmodule")
+    return modules
+
+
+def port_bits(module, name):
+    if name not in module.ranges:
+        return [name]
+    msb, lsb = module.ranges[name]
+    step = -1 if msb >= lsb else 1
+    return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
+
+
+def expand(module, bits):
+    names = []
+    for bit in bits:
+        if bit[0] == "bit":
+            names.append(f"{bit[1]}[{bit[2]}]")
+        else:
+            names += port_bits(module, bit[1])
+    return names
+
+
+# Pin lists of the kit's subcircuits, in CDL order
+def read_cdl_pins(paths):
+    pins = {}
+    for path in paths:
+        with open(path) as cdl:
+            text = cdl.read().replace("\n+", " ")
+        for match in re.finditer(r"^\.SUBCKT\s+(\S+)\s+([^\n]*)", text, flags=re.M | re.I):
+            pins[match.group(1)] = match.group(2).split()
+    return pins
+
+
+def cdl_to_verilog_name(name):
+    return re.sub(r"<(\d+)>$", r"[\1]", name)
+
+
+class SpiceWriter:
+    def __init__(self):
+        self.lines = []
+        self.used = {}
+        self.folded = collections.defaultdict(set)
+        self.floating = 0
+
+    # SPICE names are case-blind in the kit's reader, so nets that differ only in case are renamed
+    def net(self, scope, name):
+        key = (scope, name)
+        if key in self.used:
+            return self.used[key]
+        spice = re.sub(r"[^A-Za-z0-9_\[\].<>!]", "_", name)
+        while spice.lower() in self.folded[scope]:
+            spice += "_"
+        self.folded[scope].add(spice.lower())
+        self.used[key] = spice
+        return spice
+
+    def open_net(self, scope):
+        self.floating += 1
+        return self.net(scope, f"open{self.floating}")
+
+
+def subckt_lines(writer, module, pin_lists, supplies, supply_map):
+    scope = module.name
+    port_names = []
+    for port in module.ports:
+        port_names += port_bits(module, port)
+    header = [writer.net(scope, name) for name in port_names] + list(supplies)
+    writer.lines.append(f".SUBCKT {module.name} " + " ".join(header))
+    for cell, instance, connections in module.instances:
+        if cell not in pin_lists:
+            fail(f"{module.name}: no subcircuit for cell {cell} of {instance}")
+        bits_by_pin = {}
+        for pin, bits in connections.items():
+            bits_by_pin[pin] = expand(module, bits)
+        nets = []
+        used_pins = set()
+        for pin in pin_lists[cell]:
+            verilog_pin = cdl_to_verilog_name(pin)
+            bus = re.sub(r"\[\d+\]$", "", verilog_pin)
+            if pin in supply_map.get(cell, {}):
+                nets.append(supply_map[cell][pin])
+                continue
+            if verilog_pin in bits_by_pin:
+                names = bits_by_pin[verilog_pin]
+                if len(names) != 1:
+                    fail(f"{instance}.{verilog_pin}: {len(names)} bits on a scalar pin")
+                nets.append(writer.net(scope, names[0]))
+                used_pins.add(verilog_pin)
+            elif bus in bits_by_pin and verilog_pin != bus:
+                indices = [int(re.search(r"\[(\d+)\]$", cdl_to_verilog_name(name)).group(1))
+                           for name in pin_lists[cell]
+                           if re.sub(r"\[\d+\]$", "", cdl_to_verilog_name(name)) == bus]
+                names = bits_by_pin[bus]
+                used_pins.add(bus)
+                if len(names) == 0:
+                    nets.append(writer.open_net(scope))
+                    continue
+                if len(names) != len(indices) or sorted(indices) != list(range(len(indices))):
+                    fail(f"{instance}.{bus}: {len(names)} bits on pin bits {sorted(indices)[:4]}")
+                index = int(re.search(r"\[(\d+)\]$", verilog_pin).group(1))
+                nets.append(writer.net(scope, names[len(names) - 1 - index]))
+            else:
+                nets.append(writer.open_net(scope))
+        unknown = set(bits_by_pin) - used_pins
+        unknown = {pin for pin in unknown if bits_by_pin[pin]}
+        if unknown:
+            fail(f"{instance} ({cell}): pins {sorted(unknown)[:5]} not in its subcircuit")
+        writer.lines.append(f"X{re.sub(r'[^A-Za-z0-9_.]', '_', instance)} " + " ".join(nets) + f" {cell}")
+    writer.lines.append(".ENDS")
+
+
+# Mismatches from the deck's database, a few lines of each kind
+def report(path, limit):
+    lvs = db.LayoutVsSchematic()
+    lvs.read(path)
+    cross = lvs.xref()
+    if cross is None:
+        fail(f"{path} holds no comparison")
+    match = db.NetlistCrossReference.Match
+    circuits = 0
+    bad = 0
+    for pair in cross.each_circuit_pair():
+        circuits += 1
+        if pair.status() == match:
+            continue
+        bad += 1
+        layout, schematic = pair.first(), pair.second()
+        print(f"circuit {layout.name if layout else '-'} / {schematic.name if schematic else '-'}: "
+              f"{pair.status()}")
+        for kind, pairs in (("net", cross.each_net_pair(pair)), ("pin", cross.each_pin_pair(pair)),
+                            ("device", cross.each_device_pair(pair)),
+                            ("subcircuit", cross.each_subcircuit_pair(pair))):
+            shown = 0
+            for item in pairs:
+                if item.status() == match or item.status() == db.NetlistCrossReference.MatchWithWarning:
+                    continue
+                if shown < limit:
+                    first = item.first().expanded_name() if item.first() else "-"
+                    second = item.second().expanded_name() if item.second() else "-"
+                    print(f"  {kind} {first} / {second}: {item.status()}")
+                shown += 1
+            if shown > limit:
+                print(f"  ... {shown - limit} more {kind} mismatches")
+    print(f"own lvs: {circuits} circuit pairs, {bad} not matched")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Black-box layout and SPICE netlist for the kit's LVS deck")
+    commands = parser.add_subparsers(dest="command", required=True)
+    summary = commands.add_parser("report", help="list the mismatches of an LVS database")
+    summary.add_argument("lvsdb")
+    summary.add_argument("--limit", type=int, default=8)
+    prepare = commands.add_parser("prepare", help="write the black-boxed GDS and the SPICE netlist")
+    prepare.add_argument("--gds", required=True)
+    prepare.add_argument("--gds-out", required=True)
+    prepare.add_argument("--top-netlist", required=True)
+    prepare.add_argument("--partition-netlist", required=True)
+    prepare.add_argument("--netlist-out", required=True)
+    prepare.add_argument("--cell-cdl", required=True)
+    prepare.add_argument("--sram-dir", required=True)
+    prepare.add_argument("--pll-lef", required=True)
+    prepare.add_argument("--partition-lef", required=True)
+    prepare.add_argument("--partition-black-box", action="store_true")
+    args = parser.parse_args()
+    if args.command == "report":
+        report(args.lvsdb, args.limit)
+        return
+
+    # Read both levels
+    top_modules = read_verilog(args.top_netlist)
+    partition_modules = read_verilog(args.partition_netlist)
+    top = top_modules["sigchk_top"]
+    partition = partition_modules["sigchk_cam"]
+    levels = (top,) if args.partition_black_box else (top, partition)
+    srams = sorted({cell for module in levels for cell, _, _ in module.instances
+                    if cell.startswith("RM_IHPSG13_")})
+    print(f"own lvs: top {len(top.instances)} instances, partition {len(partition.instances)}, "
+          f"memories {', '.join(srams)}")
+
+    # Take cell and memory pin orders from the kit's CDL
+    cell_pins = read_cdl_pins([args.cell_cdl])
+    sram_pins = read_cdl_pins([f"{args.sram_dir}/cdl/{sram}.cdl" for sram in srams])
+
+    # Build the black boxes
+    layout = db.Layout()
+    layout.read(args.gds)
+    boxes = [(sram, f"{args.sram_dir}/lef/{sram}.lef",
+              [cdl_to_verilog_name(pin) for pin in sram_pins[sram]]) for sram in srams]
+    pll_size, pll_pins, _ = read_lef(args.pll_lef, "pll130")
+    boxes.append(("pll130", args.pll_lef, list(pll_pins)))
+    if args.partition_black_box:
+        partition_order = []
+        for port in partition.ports:
+            partition_order += port_bits(partition, port)
+        boxes.append(("sigchk_cam", args.partition_lef, partition_order + ["VDD", "VSS"]))
+
+    pin_lists = dict(cell_pins)
+    supply_map = {}
+    spice = ["* sigchk_top against the kit's LVS deck, black boxes with pin stubs",
+             f".INCLUDE '{os.path.realpath(args.cell_cdl)}'"]
+    for macro, lef_path, order in boxes:
+        if not layout.has_cell(macro):
+            fail(f"cell {macro} is not in {args.gds}")
+        size, terminals = black_box(macro, lef_path, order)
+        write_black_box_layout(layout, layout.cell(macro), terminals)
+        spice += black_box_subckt(macro, terminals)
+        pin_lists[macro] = [terminal["label"] for terminal in terminals]
+        supply_map[macro] = {}
+        for terminal in terminals:
+            if terminal["pin"] in ("VDD!", "VDDARRAY!", "VDD"):
+                supply_map[macro][terminal["label"]] = "VDD"
+            elif terminal["pin"] in ("VSS!", "VSS"):
+                supply_map[macro][terminal["label"]] = "VSS"
+            elif terminal["pin"] in ("VDDA", "VSSA"):
+                supply_map[macro][terminal["label"]] = terminal["pin"]
+        print(f"own lvs: black box {macro}, {len(terminals)} pins from {lef_path}")
+    for cell in cell_pins:
+        supply_map[cell] = {"VDD": "VDD", "VSS": "VSS"}
+
+    # Write the partition, then the top
+    writer = SpiceWriter()
+    if not args.partition_black_box:
+        subckt_lines(writer, partition, pin_lists, ["VDD", "VSS"], supply_map)
+        partition_pins = []
+        for port in partition.ports:
+            partition_pins += port_bits(partition, port)
+        pin_lists["sigchk_cam"] = partition_pins + ["VDD", "VSS"]
+        supply_map["sigchk_cam"] = {"VDD": "VDD", "VSS": "VSS"}
+    subckt_lines(writer, top, pin_lists, ["VDD", "VSS", "VDDA", "VSSA"], supply_map)
+    with open(args.netlist_out, "w") as out:
+        out.write("\n".join(spice + writer.lines) + "\n")
+
+    layout.write(args.gds_out)
+    print(f"own lvs: wrote {args.netlist_out} and {args.gds_out}")
+
+
+if __name__ == "__main__":
+    main()
