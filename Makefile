@@ -12,7 +12,7 @@ include tools/flat_timing.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing own-drc scan-shift xcheck-netlist equiv image place-all ci-flow clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing own-drc scan-shift xcheck-netlist own-lvs equiv image place-all ci-flow clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -261,6 +261,13 @@ scan-shift:
 xcheck-netlist:
 	scripts/xcheck_netlist.sh sigchk_cam build/sigchk_cam/$(NETLIST)
 	scripts/xcheck_netlist.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
+
+# LVS of the routed top with the kit's KLayout deck, with the memories, the PLL and by default
+# the partition as black boxes (OWN_LVS_ARGS="--partition compare" expands the partition)
+OWN_LVS_ARGS ?=
+
+own-lvs:
+	scripts/own_lvs.sh $(OWN_LVS_ARGS)
 
 # Pictures of the placed and the routed level
 runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl
