@@ -187,6 +187,36 @@ def write_black_box_layout(layout, cell, terminals):
         cell.shapes(label).insert(db.DText(terminal["label"], (left + right) / 2, (bottom + top) / 2))
 
 
+# Flatten the router's via cells into their parents. As cells, each of the 730,000 vias of the
+# top and the partition becomes a subcircuit of the layout netlist, and the deck's purge of those
+# device-less circuits then runs for far longer than the extraction itself.
+def flatten_vias(layout, parents):
+    vias = {cell.cell_index(): cell for cell in layout.each_cell() if cell.name.startswith("VIA_")}
+    layers = {index: [layer for layer in layout.layer_indexes() if not cell.shapes(layer).is_empty()]
+              for index, cell in vias.items()}
+    count = 0
+    layout.start_changes()
+    for name in parents:
+        cell = layout.cell(name)
+        kept = []
+        for instance in cell.each_inst():
+            array = instance.cell_inst
+            if array.cell_index not in vias:
+                kept.append(array)
+                continue
+            via = vias[array.cell_index]
+            for trans in array.each_cplx_trans():
+                for layer in layers[array.cell_index]:
+                    cell.shapes(layer).insert(via.shapes(layer), trans)
+                count += 1
+        cell.clear_insts()
+        for array in kept:
+            cell.insert(array)
+    layout.end_changes()
+    layout.delete_cells([index for index in vias if not layout.cell(index).parent_cells()])
+    return count
+
+
 def black_box_subckt(macro, terminals):
     lines = [f".SUBCKT {macro} " + " ".join(terminal["label"] for terminal in terminals)]
     for number, terminal in enumerate(terminals, start=1):
@@ -547,6 +577,8 @@ def main():
     with open(args.netlist_out, "w") as out:
         out.write("\n".join(spice + writer.lines) + "\n")
 
+    parents = ["sigchk_top"] if args.partition_black_box else ["sigchk_top", "sigchk_cam"]
+    print(f"own lvs: flattened {flatten_vias(layout, parents)} via cells into {', '.join(parents)}")
     layout.write(args.gds_out)
     print(f"own lvs: wrote {args.netlist_out} and {args.gds_out}")
 
