@@ -187,12 +187,19 @@ def write_black_box_layout(layout, cell, terminals):
         cell.shapes(label).insert(db.DText(terminal["label"], (left + right) / 2, (bottom + top) / 2))
 
 
-# Flatten the router's via cells into their parents. As cells, each of the 730,000 vias of the
-# top and the partition becomes a subcircuit of the layout netlist, and the deck's purge of those
-# device-less circuits then runs for far longer than the extraction itself.
+# Flatten the router's via cells and the fill cells into their parents. As cells, the 499,000
+# vias of the top and its 36,000 fill cells become device-less subcircuits of the layout netlist,
+# and the deck's purge of those then runs for far longer than the extraction itself. Labels of
+# the fill cells stay behind, and the netlist leaves the fill cells out.
+def is_fill(name):
+    return name.startswith("sg13g2_fill_")
+
+
 def flatten_vias(layout, parents):
-    vias = {cell.cell_index(): cell for cell in layout.each_cell() if cell.name.startswith("VIA_")}
-    layers = {index: [layer for layer in layout.layer_indexes() if not cell.shapes(layer).is_empty()]
+    vias = {cell.cell_index(): cell for cell in layout.each_cell()
+            if cell.name.startswith("VIA_") or is_fill(cell.name)}
+    layers = {index: [layer for layer in layout.layer_indexes()
+                      if not cell.shapes(layer).is_empty() and layout.get_info(layer).datatype != LABEL]
               for index, cell in vias.items()}
     count = 0
     layout.start_changes()
@@ -414,6 +421,8 @@ def subckt_lines(writer, module, pin_lists, supplies, supply_map):
     header = [writer.net(scope, name) for name in port_names] + list(supplies)
     writer.lines.append(f".SUBCKT {module.name} " + " ".join(header))
     for cell, instance, connections in module.instances:
+        if is_fill(cell):
+            continue
         if cell not in pin_lists:
             fail(f"{module.name}: no subcircuit for cell {cell} of {instance}")
         bits_by_pin = {}
@@ -578,7 +587,7 @@ def main():
         out.write("\n".join(spice + writer.lines) + "\n")
 
     parents = ["sigchk_top"] if args.partition_black_box else ["sigchk_top", "sigchk_cam"]
-    print(f"own lvs: flattened {flatten_vias(layout, parents)} via cells into {', '.join(parents)}")
+    print(f"own lvs: flattened {flatten_vias(layout, parents)} via and fill cells into {', '.join(parents)}")
     layout.write(args.gds_out)
     print(f"own lvs: wrote {args.netlist_out} and {args.gds_out}")
 
