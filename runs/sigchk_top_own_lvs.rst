@@ -34,7 +34,7 @@ strapped to its net.
 
 The router's via cells and the fill cells are flattened into the top in the copy, and the fill
 cells are left out of the netlist. As cells they become about 535,000 subcircuits without devices,
-and the deck's purge of those ran for more than 13 minutes after a 4-minute extraction (see below).
+and the deck's purge of those ran for hours after a 4-minute extraction (see below).
 
 The deck runs on one thread, since it sets no thread count and KLayout then takes one, under an
 address-space limit of 16 GB and a time-out of one hour. The script passes only on the deck's
@@ -72,13 +72,13 @@ memory are those of ``/usr/bin/time`` around the deck.
      - Peak memory
    * - Real netlists, via cells kept as cells
      - memories, PLL and partition black-boxed
-     - killed in the deck's purge after 32 min (13 min of purge)
-     - 32 min
+     - stopped after 51 min in the deck's purge (PLL bus bits still reversed by the writer)
+     - 69 min
      - 2.0 GB
    * - Real netlists, via cells flattened
      - as above, 499,000 vias flattened
-     - stopped in the purge after 20 min of it
-     - 39 min
+     - stopped after 2 h 20 min in the deck's purge
+     - 2 h 40 min
      - 1.7 GB
    * - Real netlists, via and fill cells flattened
      - as above, 534,629 cells flattened
