@@ -15,6 +15,9 @@ METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5":
 METAL_RESISTOR_MODELS = {"Metal1": "res_metal1", "Metal2": "res_metal2", "Metal3": "res_metal3",
                          "Metal4": "res_metal4", "Metal5": "res_metal5",
                          "TopMetal1": "res_topmetal1", "TopMetal2": "res_topmetal2"}
+VIA_LAYERS = {"Metal1": (6, 19), "Metal2": (19, 29), "Metal3": (29, 49), "Metal4": (49, 66),
+              "Metal5": (66, 125), "TopMetal1": (125, 133), "TopMetal2": (133,)}
+DBU = 0.001
 DRAWING = 0
 LABEL = 25
 RESISTOR_MARK = 29
@@ -25,6 +28,7 @@ STUB_BASE_LENGTH = 0.6
 STUB_STEP = 0.002
 STUB_TAIL = 0.2
 STUB_CLEARANCE = 0.05
+STUB_SLIDE_STEP = 0.4
 
 SUPPLIES = {"VDD", "VSS", "VDDA", "VSSA"}
 
@@ -84,29 +88,37 @@ def read_lef(path, macro_name):
     return size, pins, uses
 
 
-# Stub from one side of a pin rectangle, as a resistor box and a tail box
-def stub_boxes(rect, side, length):
+# Stub from one side of a pin rectangle, as a resistor box and a tail box, centred on position
+# along that side
+def stub_boxes(rect, side, length, position):
     left, bottom, right, top = rect
     half = STUB_WIDTH / 2
-    if side in ("north", "south"):
-        middle = (left + right) / 2
-        span = (middle - half, middle + half)
-        if side == "north":
-            resistor = (span[0], top, span[1], top + length)
-            tail = (span[0], top + length, span[1], top + length + STUB_TAIL)
-        else:
-            resistor = (span[0], bottom - length, span[1], bottom)
-            tail = (span[0], bottom - length - STUB_TAIL, span[1], bottom - length)
+    span = (position - half, position + half)
+    if side == "north":
+        resistor = (span[0], top, span[1], top + length)
+        tail = (span[0], top + length, span[1], top + length + STUB_TAIL)
+    elif side == "south":
+        resistor = (span[0], bottom - length, span[1], bottom)
+        tail = (span[0], bottom - length - STUB_TAIL, span[1], bottom - length)
+    elif side == "east":
+        resistor = (right, span[0], right + length, span[1])
+        tail = (right + length, span[0], right + length + STUB_TAIL, span[1])
     else:
-        middle = (bottom + top) / 2
-        span = (middle - half, middle + half)
-        if side == "east":
-            resistor = (right, span[0], right + length, span[1])
-            tail = (right + length, span[0], right + length + STUB_TAIL, span[1])
-        else:
-            resistor = (left - length, span[0], left, span[1])
-            tail = (left - length - STUB_TAIL, span[0], left - length, span[1])
+        resistor = (left - length, span[0], left, span[1])
+        tail = (left - length - STUB_TAIL, span[0], left - length, span[1])
     return resistor, tail
+
+
+# Stub positions along one side, from its middle outwards
+def stub_positions(rect, side):
+    low, high = (rect[0], rect[2]) if side in ("north", "south") else (rect[1], rect[3])
+    middle = (low + high) / 2
+    positions = [middle]
+    step = STUB_SLIDE_STEP
+    while middle - step - STUB_WIDTH / 2 >= low:
+        positions += [middle + step, middle - step]
+        step += STUB_SLIDE_STEP
+    return positions
 
 
 def overlaps(a, b, clearance):
@@ -118,10 +130,55 @@ def inside(box, size):
     return box[0] >= 0 and box[1] >= 0 and box[2] <= size[0] and box[3] <= size[1]
 
 
+# Shapes of the levels above a macro that lie over it, in the macro's own coordinates, one box
+# tree per metal layer. A stub must keep clear of them: where a wire or via pad of the parent
+# touches a stub, the deck's hierarchical extraction forms that resistor in the parent, and
+# the black box then misses a pin (the Via4 pads of the top's Metal5 stripes on the memories'
+# VSS! stripes did exactly that).
+def blocked_shapes(layout, top_name, macro, size, black_boxes):
+    top = layout.cell(top_name)
+    target = layout.cell(macro)
+    skipped = [layout.cell(name).cell_index() for name in black_boxes if layout.has_cell(name)]
+    trees = {name: db.Shapes() for name in METAL_LAYERS}
+    sources = collections.defaultdict(list)
+    for info_index in layout.layer_indexes():
+        info = layout.get_info(info_index)
+        if info.datatype == LABEL:
+            continue
+        for name, number in METAL_LAYERS.items():
+            if info.layer == number or info.layer in VIA_LAYERS[name]:
+                sources[name].append(info_index)
+
+    placements = top.begin_instances_rec()
+    placements.targets = [target.cell_index()]
+    placements.unselect_cells(skipped)
+    placements.select_cells([target.cell_index()])
+    count = 0
+    outline = db.DBox(0, 0, *size)
+    while not placements.at_end():
+        if placements.inst_cell().cell_index() == target.cell_index():
+            placement = placements.dtrans() * placements.inst_dtrans()
+            region = outline.transformed(placement).enlarged(1, 1)
+            local = placement.inverted()
+            for name, layers in sources.items():
+                for layer in layers:
+                    shapes = top.begin_shapes_rec_touching(layer, region)
+                    shapes.unselect_cells(skipped)
+                    while not shapes.at_end():
+                        shape = shapes.shape()
+                        if not shape.is_text():
+                            box = shape.dbbox().transformed(shapes.dtrans()).transformed(local)
+                            trees[name].insert(box.to_itype(DBU))
+                            count += 1
+                        shapes.next()
+        placements.next()
+    return trees, count
+
+
 # Black box of one macro: every port becomes a pin with a metal resistor stub of its own length.
 # The kit deck purges circuits without devices, and with them every pin of a bare black box, so
 # each pin carries a device; its unique length also keeps pins from being taken as swappable.
-def black_box(macro, lef_path, pin_order):
+def black_box(macro, lef_path, pin_order, blocked=None):
     size, pins, uses = read_lef(lef_path, macro)
     missing = [name for name in pin_order if name not in pins]
     extra = [name for name in pins if name not in pin_order]
@@ -156,15 +213,24 @@ def black_box(macro, lef_path, pin_order):
             sides = [inward[min(distances, key=distances.get)]]
             sides += [side for side in ("north", "south", "east", "west") if side not in sides]
             own = [tuple(shape[1:]) for shape in port]
+            placed = False
             for side in sides:
-                resistor, tail = stub_boxes(tuple(rect), side, length)
-                whole = (min(resistor[0], tail[0]), min(resistor[1], tail[1]),
-                         max(resistor[2], tail[2]), max(resistor[3], tail[3]))
-                if inside(whole, size) and not any(
-                        overlaps(whole, other, STUB_CLEARANCE)
-                        for other in taken[layer] if other not in own):
+                for position in stub_positions(tuple(rect), side):
+                    resistor, tail = stub_boxes(tuple(rect), side, length, position)
+                    whole = (min(resistor[0], tail[0]), min(resistor[1], tail[1]),
+                             max(resistor[2], tail[2]), max(resistor[3], tail[3]))
+                    if not inside(whole, size) or any(
+                            overlaps(whole, other, STUB_CLEARANCE)
+                            for other in taken[layer] if other not in own):
+                        continue
+                    clear = db.DBox(*whole).enlarged(STUB_CLEARANCE, STUB_CLEARANCE).to_itype(DBU)
+                    if blocked and next(blocked[layer].each_touching(clear), None):
+                        continue
+                    placed = True
                     break
-            else:
+                if placed:
+                    break
+            if not placed:
                 fail(f"{macro}: no room for the stub of pin {name}")
             taken[layer].append(whole)
             terminals.append({"pin": name, "label": label, "layer": layer, "rects": own,
@@ -173,8 +239,6 @@ def black_box(macro, lef_path, pin_order):
 
 
 def write_black_box_layout(layout, cell, terminals):
-    cell.prune_subcells()
-    cell.clear()
     for terminal in terminals:
         number = METAL_LAYERS[terminal["layer"]]
         drawing = layout.layer(number, DRAWING)
@@ -220,7 +284,9 @@ def flatten_vias(layout, parents):
         for array in kept:
             cell.insert(array)
     layout.end_changes()
-    layout.delete_cells([index for index in vias if not layout.cell(index).parent_cells()])
+    unused = [index for index in vias if not layout.cell(index).parent_cells()]
+    if unused:
+        layout.delete_cells(unused)
     return count
 
 
@@ -554,10 +620,19 @@ def main():
     supply_map = {}
     spice = ["* sigchk_top against the kit's LVS deck, black boxes with pin stubs",
              f".INCLUDE '{os.path.realpath(args.cell_cdl)}'"]
-    for macro, lef_path, order in boxes:
+    # Empty every black box first, so that the search for shapes over them stays out of the
+    # memories' own layout
+    black_box_names = [macro for macro, _, _ in boxes]
+    for macro in black_box_names:
         if not layout.has_cell(macro):
             fail(f"cell {macro} is not in {args.gds}")
-        size, terminals = black_box(macro, lef_path, order)
+        layout.cell(macro).prune_subcells()
+        layout.cell(macro).clear()
+    for macro, lef_path, order in boxes:
+        outline = read_lef(lef_path, macro)[0]
+        blocked, count = blocked_shapes(layout, "sigchk_top", macro, outline, black_box_names)
+        print(f"own lvs: {count} shapes of the levels above lie over {macro}")
+        size, terminals = black_box(macro, lef_path, order, blocked)
         write_black_box_layout(layout, layout.cell(macro), terminals)
         spice += black_box_subckt(macro, terminals)
         pin_lists[macro] = [terminal["label"] for terminal in terminals]
