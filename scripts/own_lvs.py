@@ -30,6 +30,10 @@ STUB_TAIL = 0.2
 STUB_CLEARANCE = 0.05
 STUB_SLIDE_STEP = 0.4
 
+# Gaps kept to the wiring above a macro. The narrower one is tried only where the wider one
+# leaves no room: the partition's wires end 0.04 um short of the memories' 0.26 um address pins.
+PARENT_GAPS = (0.05, 0.01)
+
 SUPPLIES = {"VDD", "VSS", "VDDA", "VSSA"}
 
 
@@ -130,6 +134,24 @@ def inside(box, size):
     return box[0] >= 0 and box[1] >= 0 and box[2] <= size[0] and box[3] <= size[1]
 
 
+# First stub position, side by side, that keeps clear of the macro's other pins and stubs and
+# stays at least gap away from the parent levels' shapes
+def place_stub(rect, sides, length, size, taken, own, blocked, gap):
+    for side in sides:
+        for position in stub_positions(tuple(rect), side):
+            resistor, tail = stub_boxes(tuple(rect), side, length, position)
+            whole = (min(resistor[0], tail[0]), min(resistor[1], tail[1]),
+                     max(resistor[2], tail[2]), max(resistor[3], tail[3]))
+            if not inside(whole, size) or any(
+                    overlaps(whole, other, STUB_CLEARANCE) for other in taken if other not in own):
+                continue
+            clear = db.DBox(*whole).enlarged(gap, gap).to_itype(DBU)
+            if blocked is not None and next(blocked.each_touching(clear), None):
+                continue
+            return resistor, tail, whole
+    return None
+
+
 # Shapes of the levels above a macro that lie over it, in the macro's own coordinates, one box
 # tree per metal layer. A stub must keep clear of them: where a wire or via pad of the parent
 # touches a stub, the deck's hierarchical extraction forms that resistor in the parent, and
@@ -213,25 +235,15 @@ def black_box(macro, lef_path, pin_order, blocked=None):
             sides = [inward[min(distances, key=distances.get)]]
             sides += [side for side in ("north", "south", "east", "west") if side not in sides]
             own = [tuple(shape[1:]) for shape in port]
-            placed = False
-            for side in sides:
-                for position in stub_positions(tuple(rect), side):
-                    resistor, tail = stub_boxes(tuple(rect), side, length, position)
-                    whole = (min(resistor[0], tail[0]), min(resistor[1], tail[1]),
-                             max(resistor[2], tail[2]), max(resistor[3], tail[3]))
-                    if not inside(whole, size) or any(
-                            overlaps(whole, other, STUB_CLEARANCE)
-                            for other in taken[layer] if other not in own):
-                        continue
-                    clear = db.DBox(*whole).enlarged(STUB_CLEARANCE, STUB_CLEARANCE).to_itype(DBU)
-                    if blocked and next(blocked[layer].each_touching(clear), None):
-                        continue
-                    placed = True
+            found = None
+            for gap in PARENT_GAPS:
+                found = place_stub(rect, sides, length, size, taken[layer], own,
+                                   blocked[layer] if blocked else None, gap)
+                if found:
                     break
-                if placed:
-                    break
-            if not placed:
+            if not found:
                 fail(f"{macro}: no room for the stub of pin {name}")
+            resistor, tail, whole = found
             taken[layer].append(whole)
             terminals.append({"pin": name, "label": label, "layer": layer, "rects": own,
                               "resistor": resistor, "tail": tail, "length": length})
