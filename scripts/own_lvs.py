@@ -543,39 +543,55 @@ def subckt_lines(writer, module, pin_lists, supplies, supply_map):
     writer.lines.append(".ENDS")
 
 
-# Mismatches from the deck's database, a few lines of each kind
-def report(path, limit):
+# Mismatches from the deck's database, a few lines of each kind, and what was compared
+def report(path, limit, top_name):
     lvs = db.LayoutVsSchematic()
     lvs.read(path)
     cross = lvs.xref()
     if cross is None:
         fail(f"{path} holds no comparison")
-    match = db.NetlistCrossReference.Match
+    good = (db.NetlistCrossReference.Match, db.NetlistCrossReference.MatchWithWarning)
+    kinds = ("net", "pin", "device", "subcircuit")
     circuits = 0
     bad = 0
+    totals = collections.Counter()
     for pair in cross.each_circuit_pair():
         circuits += 1
-        if pair.status() == match:
-            continue
-        bad += 1
         layout, schematic = pair.first(), pair.second()
-        print(f"circuit {layout.name if layout else '-'} / {schematic.name if schematic else '-'}: "
-              f"{pair.status()}")
-        for kind, pairs in (("net", cross.each_net_pair(pair)), ("pin", cross.each_pin_pair(pair)),
-                            ("device", cross.each_device_pair(pair)),
-                            ("subcircuit", cross.each_subcircuit_pair(pair))):
-            shown = 0
-            for item in pairs:
-                if item.status() == match or item.status() == db.NetlistCrossReference.MatchWithWarning:
-                    continue
-                if shown < limit:
+        items = {"net": cross.each_net_pair(pair), "pin": cross.each_pin_pair(pair),
+                 "device": cross.each_device_pair(pair), "subcircuit": cross.each_subcircuit_pair(pair)}
+        matched = collections.Counter()
+        failed = collections.defaultdict(list)
+        for kind in kinds:
+            for item in items[kind]:
+                if item.status() in good:
+                    matched[kind] += 1
+                else:
                     first = item.first().expanded_name() if item.first() else "-"
                     second = item.second().expanded_name() if item.second() else "-"
-                    print(f"  {kind} {first} / {second}: {item.status()}")
-                shown += 1
-            if shown > limit:
-                print(f"  ... {shown - limit} more {kind} mismatches")
-    print(f"own lvs: {circuits} circuit pairs, {bad} not matched")
+                    failed[kind].append(f"  {kind} {first} / {second}: {item.status()}")
+        totals.update(matched)
+        name = layout.name if layout else schematic.name
+        if name == top_name:
+            print(f"own lvs: top {name}: {pair.status()}, matched " +
+                  ", ".join(f"{matched[kind]} {kind}s" for kind in kinds))
+
+            # List top pins paired under another name, which the deck's strict port mode fails
+            for item in cross.each_pin_pair(pair):
+                if item.first() and item.second() and item.first().name().upper() != item.second().name().upper():
+                    print(f"  pin {item.first().name()} / {item.second().name()}: paired under another name")
+        if pair.status() in good:
+            continue
+        bad += 1
+        print(f"circuit {layout.name if layout else '-'} / {schematic.name if schematic else '-'}: "
+              f"{pair.status()}")
+        for kind in kinds:
+            for line in failed[kind][:limit]:
+                print(line)
+            if len(failed[kind]) > limit:
+                print(f"  ... {len(failed[kind]) - limit} more {kind} mismatches")
+    print(f"own lvs: {circuits} circuit pairs, {bad} not matched, matched in all " +
+          ", ".join(f"{totals[kind]} {kind}s" for kind in kinds))
 
 
 def main():
@@ -584,6 +600,7 @@ def main():
     summary = commands.add_parser("report", help="list the mismatches of an LVS database")
     summary.add_argument("lvsdb")
     summary.add_argument("--limit", type=int, default=8)
+    summary.add_argument("--top", default="sigchk_top")
     prepare = commands.add_parser("prepare", help="write the black-boxed GDS and the SPICE netlist")
     prepare.add_argument("--gds", required=True)
     prepare.add_argument("--gds-out", required=True)
@@ -597,7 +614,7 @@ def main():
     prepare.add_argument("--partition-black-box", action="store_true")
     args = parser.parse_args()
     if args.command == "report":
-        report(args.lvsdb, args.limit)
+        report(args.lvsdb, args.limit, args.top)
         return
 
     # Read both levels
