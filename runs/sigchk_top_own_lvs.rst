@@ -4,10 +4,10 @@ Own LVS of the top
 The sign-off command's lvs of the top does not finish. Its first step, which holds the GDS to the
 database, ran for hours in two whole runs (``sigchk_top:lvs`` in ``signoff/pending``).
 ``scripts/own_lvs.sh`` (``make own-lvs``) stands in for it with the kit's own KLayout deck,
-``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/lvs/run_lvs.py`` in deep mode. It was run on
-``build/sigchk_top/final.gds`` of the build of commit 9c9b730 (SHA-256 ``7e704fef...``), copied to a
-scratch folder first, against the routed netlists ``final.v`` of the top and the partition from the
-same build.
+``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/lvs/run_lvs.py`` in deep mode. The runs below
+read ``build/sigchk_top/final.gds``, ``final.v`` and ``build/sigchk_cam/final.v`` and
+``sigchk_cam.lef`` of the build of commit 568f2b8, whose GDS is identical to that of 9c9b730
+(SHA-256 ``7e704fef...``). The script copies the GDS into its output folder before it changes it.
 
 How the check works
 -------------------
@@ -31,6 +31,13 @@ bare black box it would drop the pins and every net to them from both sides unse
 lengths keep the comparer from taking two pins of a black box as swappable. Each supply stripe of
 a black box is a pin of its own (VDD_1 to VDD_18 of the partition), so every stripe must be
 strapped to its net.
+
+A stub must not touch any wire or via of the levels above its macro. Where it does, the deck's
+hierarchical extraction forms that resistor in the parent circuit, and the black box loses the
+pin. The script therefore collects the parent shapes over every placement of the macro on the
+stub's metal layer and the via layers next to it. It tries the pin's sides in turn and slides the
+stub along each from its middle until the stub keeps 0.05 um from those shapes. Only where that
+leaves no room is 0.01 um accepted.
 
 The router's via cells and the fill cells are flattened into the top in the copy, and the fill
 cells are left out of the netlist. As cells they become about 535,000 subcircuits without devices,
@@ -56,43 +63,12 @@ alone also fails the deck against its own CDL (24 s), on the cell ``RSC_IHPSG13_
      pin A / -: Mismatch
      device $3 / -: Mismatch
 
-Runs
-----
+Missing memory pins
+-------------------
 
-Every run below used the stand-in mode (partition as a black box) on one thread. Times and peak
-memory are those of ``/usr/bin/time`` around the deck.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Input
-     - Copy of the GDS
-     - Result
-     - Wall time
-     - Peak memory
-   * - Real netlists, via cells kept as cells
-     - memories, PLL and partition black-boxed
-     - stopped after 51 min in the deck's purge (PLL bus bits still reversed by the writer)
-     - 69 min
-     - 2.0 GB
-   * - Real netlists, via cells flattened
-     - as above, 499,000 vias flattened
-     - stopped after 2 h 20 min in the deck's purge
-     - 2 h 40 min
-     - 1.7 GB
-   * - Real netlists, via and fill cells flattened
-     - as above, 534,629 cells flattened
-     - FAIL, two memory black boxes do not match
-     - 18 min 50 s
-     - 2.2 GB
-   * - Top netlist with ``out_data[59]`` and ``out_data[58]`` of ``u_cam0`` swapped
-     - as above
-     - FAIL, with the same lines
-     - 19 min 9 s
-     - 2.4 GB
-
-The deck also failed, as it must, on a netlist whose include path it could not open (6 s) and on a
-run whose deck was killed (4 min). The report of the last two runs ends:
+The first runs with via and fill cells flattened failed in the 512x16 and 512x32 black boxes.
+From the 145th stub on (``VSS!_1`` of the 512x16 memory, l = 0.888 um), every ``VSS!`` stripe had
+no resistor in the extracted black box, and the comparer then skipped the top:
 
 .. code-block:: text
 
@@ -100,21 +76,123 @@ run whose deck was killed (4 min). The report of the last two runs ends:
      net - / STUB145: Mismatch
      pin - / VSS!_1: Mismatch
      device - / 145: Mismatch
-     ... 28 more device mismatches
-   circuit RM_IHPSG13_1P_512x32_c2_bm_bist / RM_IHPSG13_1P_512X32_C2_BM_BIST: NoMatch
    circuit sigchk_top / SIGCHK_TOP: Skipped
-   own lvs: 63 circuit pairs, 3 not matched
+
+The 116 missing resistors were in the extracted top circuit instead, with one terminal on VSS.
+Every ``VSS!`` stripe of these memories runs the full macro height, so its stub left the stripe
+sideways at mid-height (y = 95.67 um). The top's Metal5 VSS stripe crosses the memories at exactly
+that height, and the Metal4 pads of its Via4 stacks on each ``VSS!`` stripe ended at the stub's
+root. The 256x32 memory is shorter, its mid-height misses the Metal5 stripes, and it matched.
+
+A probe reproduced this in 23 s, on a clip of the routed top around one memory (10 um margin) with
+the deck in net-only mode. The fix described above keeps every stub in its black box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe (one macro, clipped)
+     - Stubs drawn
+     - Extracted in the black box before
+     - Extracted in the black box after
+   * - 512x16 in the top
+     - 164
+     - 144 (20 in the parent)
+     - 164
+   * - 512x32 in the top
+     - 292
+     - 256 (36 in the parent)
+     - 292
+   * - 256x32 in the top
+     - 290
+     - 290
+     - 290
+   * - PLL in the top
+     - 15
+     - 15
+     - 15
+   * - 512x64 in the partition
+     - 548
+     - 480 (68 in the parent)
+     - 548
+
+Runs
+----
+
+Every run below used the stand-in mode (partition as a black box) and the script of commit
+54973a9, on one thread each, with the three runs side by side on a machine that also carried
+other jobs. Times and peak memory are those of ``/usr/bin/time`` around the deck. Preparation
+added about 90 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+     - Deck wall time
+     - Peak memory
+   * - ``real``
+     - real netlists and GDS
+     - PASS, ``Congratulations! Netlists match.``
+     - 22 min 17 s
+     - 2.18 GB
+   * - ``bad_swap``
+     - top netlist with ``out_data[59]`` and ``out_data[58]`` of ``u_cam0`` swapped
+     - FAIL
+     - 22 min 2 s
+     - 2.16 GB
+   * - ``bad_open``
+     - GDS copy without the Via2 at (1766.88, 372.96) um
+     - FAIL
+     - 21 min 18 s
+     - 2.31 GB
+
+Earlier runs on the same GDS, before the fix, failed on the two memory black boxes in 18 min 50 s
+at 2.2 GB (real input and the swapped pins alike), and two runs with the via or fill cells still
+as cells were stopped in the deck's purge after 69 min and 2 h 40 min.
+
+In the passing run the deck compared 63 circuits: the top, the five black boxes (the three
+memory types, the PLL and the partition) and the 57 standard cell types that the top uses. The
+top circuit matched with these figures:
+
+.. code-block:: text
+
+   own lvs: top sigchk_top: Match, matched 56673 nets, 531 pins, 0 devices, 56587 subcircuits
+   own lvs: 63 circuit pairs, 0 not matched, matched in all 59136 nets, 1827 pins, 1438 devices, 56587 subcircuits
+   own lvs: PASS
+
+The 56,587 subcircuits are every instance of the top except its fill cells. The 1,438 devices are
+counted once per circuit: 994 stub resistors of the black boxes and 444 transistors of the cell
+types.
+
+The open (``bad_open``) cuts the pin at (1766.88, 372.54) um off the net
+``g_camera[2].u_predictor.hist_largest[22]``, and the report names it:
+
+.. code-block:: text
+
+   own lvs: top sigchk_top: NoMatch, matched 56672 nets, 531 pins, 0 devices, 56584 subcircuits
+   circuit sigchk_top / SIGCHK_TOP: NoMatch
+     net $76607 / -: Mismatch
+     net $78407 / G_CAMERA[2].U_PREDICTOR.HIST_LARGEST[22]: Mismatch
+     subcircuit - / REBUFFER13665: Mismatch
+     subcircuit - / G_CAMERA_2_.U_PREDICTOR.HIST_LARGEST_22___DFF_P_: Mismatch
    own lvs: FAIL
 
-The black boxes of the 256x32 memory, the PLL and the partition match. In the 512x16 and 512x32
-black boxes the extracted layout has no stub from the 145th pin on (``A_DIN[5]`` of the 512x16
-memory, l = 0.888 um, and every VSS! stripe after it), while the netlist has them. This is a
-fault of the black boxes that the script draws, not a finding on the design, and its cause is not
-yet found. Because the comparer skips the top while two of its subcircuits do not match, the top's
-own wiring has not been compared yet, and the swapped-pin run fails for the same reason as the real
-one. It therefore does not yet show that the check catches a swap. The check stands as a listed
-miss until the two memory black boxes match and the real input passes, after which the swapped
-pins and a GDS copy with one Via2 removed at (1766.88, 372.96) um are to be run again.
+The swap (``bad_swap``) is different. Each of the two nets runs from a top port through one
+buffer to its partition pin, so the swapped netlist has the same graph as the layout, and the
+comparer matched every circuit by pairing the two ports crosswise. The run fails because the
+deck then holds the top's port names in its strict port mode
+(``ERROR : Netlists don't match``). The report lists the pair:
+
+.. code-block:: text
+
+   own lvs: top sigchk_top: Match, matched 56673 nets, 531 pins, 0 devices, 56587 subcircuits
+     pin cam0_out_data[58] / CAM0_OUT_DATA[59]: paired under another name
+     pin cam0_out_data[59] / CAM0_OUT_DATA[58]: paired under another name
+   own lvs: FAIL
+
+The report lines above were read again from the runs' databases with the report of commit
+5c657f5.
 
 What the check leaves out
 -------------------------
@@ -125,6 +203,11 @@ What the check leaves out
 - The inside of the memories and of the PLL, which has no layout here.
 - Whether the pin shapes of the memory and partition GDS lie where their LEF puts them. The
   black boxes are drawn from the LEF, which the router used, not from the GDS.
+- A swap of two nets that ends in the same graph is caught only where named top ports anchor it,
+  as in ``bad_swap``. Between two unnamed nets of identical surroundings no comparer can see it.
 - DRC, antenna rules and soft connections through wells or substrate beyond what the kit's deck
   extracts.
 - The fill cells, which hold no devices.
+- The stubs are placed from the wiring of the layout being checked, so a stub sits wherever the
+  parent levels leave room. A later layout can need other places, and a pin with no room at all
+  stops the preparation, which fails the check.
