@@ -194,6 +194,23 @@ deck then holds the top's port names in its strict port mode
 The report lines above were read again from the runs' databases with the report of commit
 5c657f5.
 
+Partition compare mode
+----------------------
+
+One run (``compare``, commit 6aca305) took the partition as its own subcircuit, with its three
+512x64 memories as black boxes. Preparation flattened 798,055 via and fill cells into the top and
+the partition. The deck then reached its ESD device extraction after 19 minutes and was still in
+the first step there (``Extracting diodevdd_2kv ESD device``) 40 minutes later, at about 2.5 GB,
+when the one-hour time-out ended it:
+
+.. code-block:: text
+
+   own lvs: deck exit status 124 after 3600 s
+   own lvs: FAIL (deck exit status 124)
+
+The partition's inside is therefore not compared by this check. Why that step stalls on the
+partition's layout was not looked into.
+
 What the check leaves out
 -------------------------
 
