@@ -77,12 +77,13 @@ python3 scripts/own_lvs.py prepare --gds "$gds" --gds-out "$out/sigchk_top.gds" 
 
 # Run the kit's deck in deep mode. It sets no thread count, so KLayout runs on one thread.
 # The address-space limit turns a run-away deck into a crash, which fails the check.
+# The time-out sends KILL, because KLayout defers TERM in long steps and outlived the deck's wrapper.
 echo "own lvs: running the kit's deck, log in $out/deck.log"
 rm -rf "$out/run"
 start=$(date +%s)
 (
     ulimit -v $((memory_gb * 1024 * 1024))
-    exec /usr/bin/time -v timeout "$timeout_s" python3 "$deck" --layout="$out/sigchk_top.gds" \
+    exec /usr/bin/time -v timeout --signal=KILL "$timeout_s" python3 "$deck" --layout="$out/sigchk_top.gds" \
         --netlist="$out/sigchk_top.cdl" --topcell=sigchk_top --run_mode=deep --run_dir="$out/run"
 ) > "$out/deck.log" 2>&1
 status=$?
