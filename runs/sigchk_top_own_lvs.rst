@@ -209,7 +209,9 @@ when the one-hour time-out ended it:
    own lvs: FAIL (deck exit status 124)
 
 The partition's inside is therefore not compared by this check. Why that step stalls on the
-partition's layout was not looked into.
+partition's layout was not looked into. KLayout itself ignored the time-out's TERM and went on
+after the deck's wrapper had exited, until it was killed by hand. The script now sends KILL at
+the time-out, and a run with ``--timeout 60`` failed with status 137 and left no process behind.
 
 What the check leaves out
 -------------------------
