@@ -133,7 +133,7 @@ CLOSURE_ENV       = CORNERS="slow fast" SLOW_LIB_FILES="$(call corner_libs,slow)
 CLOSURE_SETTINGS := $(SETTINGS) flow/settings/closure.tcl $(wildcard flow/settings/$(LEVEL).closure.tcl) flow/report.tcl
 
 # Layouts of the cells, memories and blocks
-sigchk_top_BLOCK_GDS := build/sigchk_cam/final.gds
+sigchk_top_BLOCK_GDS := build/sigchk_cam/final.gds build/sigchk_top/pll130_pins.gds
 export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(foreach sram,$($(LEVEL)_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $($(LEVEL)_BLOCK_GDS)
 
@@ -168,6 +168,11 @@ $(B)/eco.hash: $(B)/route.odb $(SDC) $(SHIFT_SDC) $(CLOSURE_SETTINGS) $(CLOSURE_
 $(B)/eco.odb: $(B)/eco.hash
 	$(call run_stage,eco_func,ECO_FROM=route ECO_TO=eco_func $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
 	$(call run_stage,eco_shift,ECO_FROM=eco_func ECO_TO=eco SDC_FILE=$(SHIFT_SDC) $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+
+# The PLL has no layout here, only its LEF pins
+build/sigchk_top/pll130_pins.gds: views/pll130.lef scripts/pll_pins_gds.py
+	@mkdir -p $(dir $@)
+	python3 scripts/pll_pins_gds.py $< $@
 
 $(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl FORCE
 	$(call stamp)
