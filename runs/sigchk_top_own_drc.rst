@@ -93,10 +93,8 @@ with another run for most of their time), 78 minutes for the whole die on four C
 All 114 kept markers lie in window r0c0, at x 42.87 to 157.65 um and y 145.91 to 150.67 um.
 They sit on the two TopVia2 arrays where the VDDA and VSSA TopMetal2 straps (x 40.96 to 70.96 um
 and 130.96 to 160.96 um) end over the PLL. The via cells' TopMetal1 pads stand 0.96 um apart
-against the 1.64 um of TM1.b. The likely cause is that the GDS holds no layout of the PLL, so the TopMetal1 pins
-that would join the pads are not in it. The fix is the PLL's layout (or at least its TopMetal1
-pins) in the GDS, or vias that fill the pin. Until then this check fails on them. Lines from
-the report::
+against the 1.64 um of TM1.b. The cause was that the GDS held an empty PLL cell, so the
+TopMetal1 pins that join the pads were not in it (fixed below). Lines from the report::
 
     kept markers: 114
       TM1.b                    114
@@ -122,6 +120,25 @@ r0c3::
 
 On the real GDS the same two windows kept no marker.
 
+PLL pins in the GDS
+-------------------
+
+From bb8185c the flow streams the PLL's cell from ``scripts/pll_pins_gds.py``, which draws the
+pin shapes of ``views/pll130.lef`` and nothing else (the macro's own layout replaces it at
+tape-out). The top's DEF, netlist and SPEF stayed the same byte for byte, and only the PLL cell
+of the GDS changed. The check was run again on that GDS from the same folder, so only r0c0, the
+one window that the PLL reaches, was run again (6.8 min, 0.93 GB), and the other 31 kept their
+results::
+
+    markers in halos only, dropped: 80791
+    markers inside kit memories, not counted: 14336
+      metal1_pin_Offgrid       14336
+    kept markers: 0
+    design shapes on dropped layers over a matrix: 0
+    markers in cells that could not be placed: 0
+    own DRC PASS: 0 kept markers, 0 windows unfinished, 0 unplaced, 0 over matrices, 10.4 min
+
+
 What it leaves out
 ------------------
 
@@ -129,13 +146,13 @@ What it leaves out
   on the test window, about 5.5 hours for the die on four CPUs. ``--extra-rules`` adds them.
 - Density. Sign-off's configuration of the top runs no density rules, and the GDS holds no fill,
   so the minimum densities would fail by construction.
-- Antenna rules, which sign-off's ``antenna`` check covers.
+- Antenna rules, which sign-off's ``antenna`` check judges (it passed in the top's run of f940057).
 - Rules that reach beyond the 50 um halo. Of the main rules only the pad, MIM, seal ring and
   LBE rules do, and the die has none of those layers.
 - Inside the bitcell matrices, every layer below Metal4, and the spacing to the matrices of 383
   design shapes on Metal1 to Metal3 and Via1 to Via3 that lie within 2 um of a matrix (none lies
   over one). Keeping a frame of a few um of each matrix whole would close this gap.
-- The PLL, which has no layout in the GDS.
+- The PLL, whose cell holds only its pins.
 - Markers inside the kit's memories, which are listed and not counted.
 - Markers in the deck's cell variants are placed through the references in its report. A cell
   with no reference would be counted as unplaced, which fails the check.
