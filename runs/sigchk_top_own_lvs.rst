@@ -213,6 +213,14 @@ partition's layout was not looked into. KLayout itself ignored the time-out's TE
 after the deck's wrapper had exited, until it was killed by hand. The script now sends KILL at
 the time-out, and a run with ``--timeout 60`` failed with status 137 and left no process behind.
 
+After the PLL's cell in the GDS gained its LEF pins (bb8185c), the check was run again on the
+new GDS of the top, alone on one thread, with the script of bb8185c. It passed in 25 min 21 s
+at 2.26 GB with the same figures::
+
+    own lvs: top sigchk_top: Match, matched 56673 nets, 531 pins, 0 devices, 56587 subcircuits
+    own lvs: 63 circuit pairs, 0 not matched, matched in all 59136 nets, 1827 pins, 1438 devices, 56587 subcircuits
+    own lvs: PASS
+
 What the check leaves out
 -------------------------
 
