@@ -12,7 +12,7 @@ include tools/flat_timing.mk
 
 export NUM_CORES ?= 8
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing own-drc scan-shift xcheck-netlist own-lvs equiv image place-all ci-flow clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing own-drc scan-shift xcheck-netlist own-lvs equiv image place-all ci-flow signoff clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -337,6 +337,10 @@ script:
 # Checks of every landing, as the README gives them
 ci:
 	scripts/ci.sh
+
+# Every level from its sources to GDS, the own checks, then the sign-off runs
+signoff:
+	scripts/signoff.sh
 
 # Bench in two-state simulation (every run of the design description), in four-state
 # simulation (RUN names one run), and the four-state check of the control outputs
