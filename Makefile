@@ -172,7 +172,7 @@ $(B)/eco.odb: $(B)/eco.hash
 # The PLL has no layout here, only its LEF pins
 build/sigchk_top/pll130_pins.gds: views/pll130.lef scripts/pll_pins_gds.py
 	@mkdir -p $(dir $@)
-	python3 scripts/pll_pins_gds.py $< $@
+	$(PYTHON_EXE) scripts/pll_pins_gds.py $< $@
 
 $(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl FORCE
 	$(call stamp)

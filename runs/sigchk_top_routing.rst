@@ -292,7 +292,14 @@ no density, two parts) was run on the same GDS. It runs its tables one after ano
 30 to 50 minutes each on this die. After 2 h 20 min the schottky diode and Activ tables had
 finished with no marker, and its nwell table had been stopped by the system at 40 GB of memory.
 It was then stopped, because it could not end within the session and threatened the other runs'
-memory. No own DRC of the top stands in, and none of its other tables has run.
+memory. None of its other tables ran in that attempt.
+
+A later run on the build of 568f2b8, from a fresh clone, with
+eight threads, was still in the same step after four and a half hours. Read on the top's GDS alone, the
+Metal2 layer of that step's walk took 22 min, and 2 min in a copy without the partitions'
+memories, which are not cells of the top's database. Two own checks now stand in, the windowed
+DRC (``runs/sigchk_top_own_drc.rst``) and the LVS with black boxes
+(``runs/sigchk_top_own_lvs.rst``). Both pass on bb8185c.
 
 Sign-off run of the top
 -----------------------
