@@ -137,6 +137,13 @@ sigchk_top_BLOCK_GDS := build/sigchk_cam/final.gds build/sigchk_top/pll130_pins.
 export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(foreach sram,$($(LEVEL)_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $($(LEVEL)_BLOCK_GDS)
 
+# The kit's layouts in a level's GDS, its blocks' memories included. The layout writer appends a
+# cell that two of its GDS files hold to the first copy, so the kit's cells in the top's GDS held
+# the memories' shared cells up to 192 times over and the standard cells twice: the final stage
+# then reads the kit's files again in place of those cells (scripts/gds_kit_cells.py)
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(sort $($(LEVEL)_SRAMS) $(if $($(LEVEL)_BLACKBOXES),$(sigchk_cam_SRAMS))),$(SRAM_DIR)/gds/$(sram).gds)
+
 # Clock trees, global routing, detailed routing and the final layout
 $(B)/cts.hash: $(B)/placed.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/cts.tcl flow/macro_clocks.tcl FORCE
 	$(call stamp)
@@ -174,11 +181,12 @@ build/sigchk_top/pll130_pins.gds: views/pll130.lef scripts/pll_pins_gds.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/pll_pins_gds.py $< $@
 
-$(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl FORCE
+$(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl scripts/gds_kit_cells.py FORCE
 	$(call stamp)
 
 $(B)/final.def: $(B)/final.hash
 	$(call run_stage,final,$(CLOSURE_ENV) $(PNR) flow/final.tcl)
+	$(PYTHON_EXE) scripts/gds_kit_cells.py $(B)/final.gds --top $(LEVEL) $(KIT_GDS)
 	@cat $(B)/final_summary.rpt
 
 $(B)/final.gds $(B)/final.v: $(B)/final.def
