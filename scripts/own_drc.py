@@ -27,10 +27,15 @@ MATRIX_KEPT = {50, 66, 67, 125, 126, 133, 134, 189, 235}
 MATRIX_DROPPED = {1: "Activ", 5: "GatPoly", 6: "Cont", 7: "nSD", 8: "Metal1", 10: "Metal2",
                   14: "pSD", 19: "Via1", 29: "Via2", 30: "Metal3", 31: "NWell", 49: "Via3"}
 
-# Design shapes on the dropped layers within this distance of a matrix are listed, since
-# their spacing to the matrix is not checked. It is above every spacing of those layers
-# (NW.b1 is 1.8 um) but the latch-up distances, where a dropped tap can only add a marker.
+# Design shapes on the dropped layers within this distance of a matrix are listed. It is above
+# every spacing of those layers (NW.b1 is 1.8 um) but the latch-up distances, where a dropped
+# tap can only add a marker.
 MATRIX_CLEARANCE = 2.0
+
+# A frame of this width along each matrix's outline keeps every layer, so that the spacing of
+# the design's shapes near a matrix to the matrix's own shapes is checked. It is wider than the
+# clearance above; the markers at its inner, cut edge lie inside a kit memory and are not counted.
+MATRIX_FRAME = 3.0
 
 
 def log(message):
@@ -96,8 +101,29 @@ def cell_boxes(layout, top, targets):
     return region
 
 
+def add_frame(layout, source, copy, layers):
+    """Every shape of the dropped layers of a matrix that lies within MATRIX_FRAME of its outline."""
+    box = source.bbox()
+    width = int(MATRIX_FRAME / layout.dbu)
+    inner = box.enlarged(-width, -width)
+    frame = db.Region(box) - db.Region(inner)
+    strips = [db.Box(box.left, box.bottom, inner.left, box.top), db.Box(inner.right, box.bottom, box.right, box.top),
+              db.Box(box.left, box.bottom, box.right, inner.bottom), db.Box(box.left, inner.top, box.right, box.top)]
+    count = 0
+    for li in layers:
+        shapes = db.Region()
+        for strip in strips:
+            shapes += db.Region(source.begin_shapes_rec_touching(li, strip))
+        shapes = shapes & frame
+        count += shapes.count()
+        copy.shapes(li).insert(shapes)
+    return count
+
+
 def stub_matrices(layout):
     kept_layers = [li for li in layout.layer_indexes() if layout.get_info(li).layer in MATRIX_KEPT]
+    dropped_layers = [li for li in layout.layer_indexes()
+                      if layout.get_info(li).layer not in MATRIX_KEPT]
     copies = {}
 
     def copy_tree(index):
@@ -117,6 +143,8 @@ def stub_matrices(layout):
     matrices = [c.cell_index() for c in layout.each_cell() if c.name.startswith(MATRIX)]
     for index in matrices:
         stub = copy_tree(index)
+        count = add_frame(layout, layout.cell(index), layout.cell(stub), dropped_layers)
+        log(f"{layout.cell(index).name}: {count} shapes in its {MATRIX_FRAME} um frame kept")
         for parent in list(layout.cell(index).each_parent_cell()):
             for inst in list(layout.cell(parent).each_inst()):
                 if inst.cell_index == index:
@@ -460,7 +488,7 @@ def main():
     lines = [f"own DRC of {args.top} in {gds} (sha256 {digest})",
              f"{len(jobs)} windows of {args.columns} x {args.rows}, halo {args.halo} um, "
              f"deck {DECK_DIR}, main rules{' and extra rules' if args.extra_rules else ''}, deep mode, "
-             "no density, bitcell matrices below Metal4 left out", ""]
+             f"no density, bitcell matrices below Metal4 left out but for a {MATRIX_FRAME} um frame", ""]
     lines.append("window  minutes  peak GB  result")
     for job in jobs:
         result = next((p for n, p in unfinished if n == job["name"]), "finished")
@@ -479,7 +507,7 @@ def main():
         lines.append(f"  {entry['rule']:24} ({box.left:.3f}, {box.bottom:.3f}) ({box.right:.3f}, {box.top:.3f})"
                      f"  {entry['window']} {entry['cell']}" + ("  at clip edge" if entry["clip_edge"] else ""))
     lines.append(f"design shapes on dropped layers within {MATRIX_CLEARANCE} um of a matrix, "
-                 f"spacing unchecked: {len(near_hits)}")
+                 f"checked against its {MATRIX_FRAME} um frame: {len(near_hits)}")
     for layer, count in sorted(Counter(hit[0] for hit in near_hits).items()):
         lines.append(f"  {layer:10} {count}")
     lines.append(f"design shapes on dropped layers over a matrix: {len(clearance_hits)}")
