@@ -1,12 +1,15 @@
 Own DRC of the top
 ==================
 
-The sign-off command's ``drc`` of the top waits on its check that the GDS is the database's,
-which has not ended on the top within five hours. The kit's KLayout deck run whole on the top's
-GDS did not end either, because the bitcell matrices of the 18 memories expand to 4.8e9 GatPoly
-and 1.0e10 Cont shapes flat (the kit's bitcell cell places its sub-cell eight times), and its
-nwell table was stopped at 40 GB. ``make own-drc`` (``scripts/own_drc.py``) stands in for it
-until ``drc`` runs. You give it the GDS with ``OWN_DRC_GDS`` and its folder with ``OWN_DRC_OUT``.
+``make own-drc`` (``scripts/own_drc.py``) runs the kit's main DRC rules on the top's GDS in
+windows. It was written while the sign-off command's ``drc`` of the top could not end, and the
+kit's deck run whole on the top's GDS stalled in its nwell table at 40 GB. Both came from the
+top's GDS of that time, whose kit cells held their sub-cells many times over (the layout
+writer's merge, see the routing record's section on DRC and LVS): flattened, the memories came to
+4.8e9 GatPoly and 1.0e10 Cont shapes. From 8ad6261 the kit's cells are in the GDS once, and the
+sign-off ``drc`` of the top passes (main and extra rules, 88.5 min). The own check stays as a
+second run of the main rules with the memories drawn, where sign-off takes them as black boxes.
+You give it the GDS with ``OWN_DRC_GDS`` and its folder with ``OWN_DRC_OUT``.
 
 How it runs
 -----------
@@ -19,9 +22,11 @@ density. Four windows run at once, each pinned to its own CPU, with a memory lim
 and a time-out of 60 minutes per window.
 
 Before clipping, the four bitcell matrix cells of the memories (``RM_IHPSG13_1P_MATRIX_*``)
-are replaced by copies that keep Metal4 and above and the boundary. That keeps the landing of
-the top's Via4 on the memories' Metal4 in the check and drops the layers that made the deck
-stall. A window's markers are placed in the top's coordinates through the window's hierarchy,
+are replaced by copies that keep Metal4 and above and the boundary, and every layer in a frame
+of 3 um along the matrix's outline (from 2f39fa5). That keeps the landing of the top's Via4 on
+the memories' Metal4 and the spacing of the design's shapes next to a matrix in the check, and
+drops the inner layers that made the deck stall on the GDS of that time. The frame's cut inner
+edge gives markers of its own, which lie inside a memory and are not counted. A window's markers are placed in the top's coordinates through the window's hierarchy,
 or through the report's references for the cell variants that the deck makes. A marker is kept
 when it touches the window's core, so the markers that the clip makes at the halo's edge are
 dropped. A marker wholly inside a kit memory is listed but not counted, because sign-off takes
@@ -85,6 +90,22 @@ Results
      - none
      - none
      - FAIL
+   * - ``build/sigchk_top/final.gds`` of be9316f (kit cells once), with the 3 um frame
+     - 32 of 32 ended
+     - 0
+     - 203,052 (frame edges and metal1_pin_Offgrid)
+     - PASS
+   * - That GDS with a Metal1 rectangle 0.1 um outside a matrix's Metal1
+       (``tests/drc/matrix_edge_gds.py``), window r0c0, with the frame
+     - 1 of 1 ended
+     - 1 (M1.b)
+     - (not read)
+     - FAIL
+   * - The same, without the frame (the script of 24c74fb)
+     - 1 of 1 ended
+     - 0
+     - (not read)
+     - PASS, the gap that the frame closes
 
 The 32 windows of the real GDS took 6.0 to 19.8 minutes each (the two longest shared their CPU
 with another run for most of their time), 78 minutes for the whole die on four CPUs, and at most
@@ -139,6 +160,29 @@ results::
     own DRC PASS: 0 kept markers, 0 windows unfinished, 0 unplaced, 0 over matrices, 10.4 min
 
 
+Run with the frame, on the GDS with the kit's cells once
+--------------------------------------------------------
+
+On the GDS of be9316f (SHA-256 ``4d6f0075f50d41d5``), four windows at a time on CPUs 8 to 11,
+the 32 windows took 4.4 to 7.1 minutes each and at most 1.22 GB, 53 minutes in all. The frames
+keep 40,026 shapes for the 128x128 matrix, 25,210 for 128x64, 17,802 for 128x32 and 19,898 for
+64x64. The 383 design shapes within 2 um of a matrix are now checked against them::
+
+    markers in halos only, dropped: 162365
+    markers inside kit memories, not counted: 203052
+      CntB.h1                  42720
+      V1.c                     31080
+      metal1_pin_Offgrid       14336
+    kept markers: 0
+    design shapes on dropped layers within 2.0 um of a matrix, checked against its 3.0 um frame: 383
+    design shapes on dropped layers over a matrix: 0
+    own DRC PASS: 0 kept markers, 0 windows unfinished, 0 unplaced, 0 over matrices, 53.0 min
+
+The bad input adds a Metal1 rectangle of 0.5 x 0.21 um at x 349.86 to 350.36 um, 0.1 um west of
+a Metal1 shape of the 512x16 memory's west matrix (M1.b asks for 0.18 um). With the frame,
+window r0c0 keeps ``M1.b (350.360, 5.465) (350.460, 5.675)`` and fails (4.2 min); the script
+of 24c74fb passes the same GDS (4.5 min).
+
 What it leaves out
 ------------------
 
@@ -149,9 +193,10 @@ What it leaves out
 - Antenna rules, which sign-off's ``antenna`` check judges (it passed in the top's run of f940057).
 - Rules that reach beyond the 50 um halo. Of the main rules only the pad, MIM, seal ring and
   LBE rules do, and the die has none of those layers.
-- Inside the bitcell matrices, every layer below Metal4, and the spacing to the matrices of 383
-  design shapes on Metal1 to Metal3 and Via1 to Via3 that lie within 2 um of a matrix (none lies
-  over one). Keeping a frame of a few um of each matrix whole would close this gap.
+- Inside the bitcell matrices, every layer below Metal4 farther than 3 um from the matrix's
+  outline. Nothing of the design lies over a matrix on those layers (checked), and the sign-off
+  ``drc`` takes the kit's memories as black boxes in any case. On the GDS with the kit's cells
+  once the matrices would likely no longer need the cut; that was not tried.
 - The PLL, whose cell holds only its pins.
 - Markers inside the kit's memories, which are listed and not counted.
 - Markers in the deck's cell variants are placed through the references in its report. A cell

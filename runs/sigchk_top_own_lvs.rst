@@ -1,9 +1,12 @@
 Own LVS of the top
 ==================
 
-The sign-off command's lvs of the top does not finish. Its first step, which holds the GDS to the
-database, ran for hours in two whole runs (``sigchk_top:lvs`` in ``signoff/pending``).
-``scripts/own_lvs.sh`` (``make own-lvs``) stands in for it with the kit's own KLayout deck,
+The sign-off command's lvs of the top did not finish until 24c74fb. Its first step, which holds
+the GDS to the database, ran for hours, because the top's GDS held the kit's cells many times
+over (see the routing record's section on DRC and LVS). From 8ad6261 the kit's cells are in the
+GDS once, and the sign-off ``lvs`` of the top passes (14 of 14 items, 17 min). This check was
+written while it could not run, and stays as a second comparison of the top's wiring.
+``scripts/own_lvs.sh`` (``make own-lvs``) runs the kit's own KLayout deck,
 ``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/lvs/run_lvs.py`` in deep mode. The runs below
 read ``build/sigchk_top/final.gds``, ``final.v`` and ``build/sigchk_cam/final.v`` and
 ``sigchk_cam.lef`` of the build of commit 568f2b8, whose GDS is identical to that of 9c9b730
@@ -54,7 +57,7 @@ Why black boxes
 
 The whole top with the kit's memory layouts did not get through the deck's layer derivations: an
 extraction-only run stayed 28 minutes in its general derivations at 4.5 GB before it was stopped.
-The memory layouts count 8.9 billion active-area shapes when flattened. The kit's 512x16 memory
+The memory layouts counted 8.9 billion active-area shapes when flattened, in the GDS of that time with the kit's cells repeated; with them once (8ad6261) the whole top holds 8.4 million, and a run with the memories drawn was not tried again. The kit's 512x16 memory
 alone also fails the deck against its own CDL (24 s), on the cell ``RSC_IHPSG13_CDLYX1_DUMMY``:
 
 .. code-block:: text
@@ -220,6 +223,10 @@ at 2.26 GB with the same figures::
     own lvs: top sigchk_top: Match, matched 56673 nets, 531 pins, 0 devices, 56587 subcircuits
     own lvs: 63 circuit pairs, 0 not matched, matched in all 59136 nets, 1827 pins, 1438 devices, 56587 subcircuits
     own lvs: PASS
+
+On the GDS of be9316f, with the kit's cells once (SHA-256 ``4d6f0075f50d41d5``), the check passed
+again with the same figures. The deck took 19 min 5 s at 1.91 GB on one thread, beside the
+sign-off run of the top's ``drc`` and ``lvs``.
 
 What the check leaves out
 -------------------------

@@ -280,26 +280,54 @@ corner, with 2.76 to 3.41 ns of clk_chk insertion at the slow corner against 5.1
 DRC and LVS of the top
 ----------------------
 
-The sign-off command's ``drc`` and ``lvs`` of the top were run on their own on the build of
-903966a, whose GDS is the one of 9c9b730, on four threads. Both first hold the GDS to the database, and that
-step was still running, in one process at full load and 0.8 GB, after more than two and a half
-hours, as in the two runs of the earlier session. The partition's own run spends under three
-minutes on the same step. The items stay open in ``signoff/pending`` with a reason that starts
-with ``tool:``.
+Until 24c74fb the sign-off command's ``drc`` and ``lvs`` of the top never ended. Both first hold
+the GDS to the database, and that step ran for over five hours in each of four attempts (on the
+builds of 903966a and 568f2b8, four and eight threads), while the partition's run spends under
+three minutes on it. The kit's KLayout deck run whole on the top's GDS also stalled: its nwell
+table was stopped by the system at 40 GB. The items were listed as open with reasons that named
+the sign-off command as the cause, and two own checks stood in (``runs/sigchk_top_own_drc.rst``
+and ``runs/sigchk_top_own_lvs.rst``).
 
-To stand in for ``drc``, the kit's KLayout deck (``run_drc.py``, main and extra rules, deep mode,
-no density, two parts) was run on the same GDS. It runs its tables one after another,
-30 to 50 minutes each on this die. After 2 h 20 min the schottky diode and Activ tables had
-finished with no marker, and its nwell table had been stopped by the system at 40 GB of memory.
-It was then stopped, because it could not end within the session and threatened the other runs'
-memory. None of its other tables ran in that attempt.
+The cause was in the top's GDS, not in the command. The layout writer copies the cells of every
+GDS file that it is given, and where two files hold a cell of the same name it appends the second
+copy to the first. The kit's three SRAM files of the top and the partition's GDS (with its own
+SRAM) share the memories' bit-cell and periphery cells, and the partition's GDS holds the standard
+cells again. In the top's GDS of 24c74fb a column of 128 bit cells therefore placed its 16 x 2
+blocks six times where the kit places them twice, each block placed its cells four times over,
+and so on down the hierarchy. Flattened, the top held 8.9e9 Activ, 4.8e9 GatPoly and 1.0e10 Cont
+shapes. The copies lie on one another, so no check saw a wrong shape, only the count.
 
-A later run on the build of 568f2b8, from a fresh clone, with
-eight threads, was still in the same step after four and a half hours. Read on the top's GDS alone, the
-Metal2 layer of that step's walk took 22 min, and 2 min in a copy without the partitions'
-memories, which are not cells of the top's database. Two own checks now stand in, the windowed
-DRC (``runs/sigchk_top_own_drc.rst``) and the LVS with black boxes
-(``runs/sigchk_top_own_lvs.rst``). Both pass on bb8185c.
+From 8ad6261 the final stage runs ``scripts/gds_kit_cells.py`` after the writer. It reads the
+kit's GDS files again in place of the cells of the same names, drops the kit cells that nothing
+uses, and checks that each kit cell then holds what one of the kit's files holds. The kit's files
+themselves differ in 24 shared cells: 21 only in the names of their via sub-cells, and three
+(``RM_IHPSG13_1P_COLCTRL2``, ``RM_IHPSG13_1P_DLY_MUX`` and ``RSC_IHPSG13_CDLYX1``) in a marker
+on layer 189/4 that the 512x32 file draws on 235/4. No deck reads either layer. Where the files
+differ, the last one read (the 512x64 file) gives the cell. The partition's GDS held no such
+copies and is left byte for byte. The top's DEF, netlist and SPEF did not change. After the fix
+the top holds 8.4e6 Activ, 6.6e6 GatPoly and 1.9e7 Cont shapes flattened, about a
+thousandth of before. A fresh clone of be9316f built both levels to the same GDS, DEF, netlist
+and SPEF byte for byte (SHA-256 of the top's GDS starts ``4d6f0075``).
+
+The sign-off command's ``drc`` and ``lvs`` of the top were then run on their own (``--only
+drc,lvs``, eight threads, build of be9316f, with the partition's run of ``drc`` and ``lvs`` on
+the same partition GDS). The GDS check took 4 minutes. Report, without the notes that name the
+black boxes::
+
+    signoff 1.6d: sigchk_top (block, ihp-sg13g2); logs in build/signoff/top_decks
+    PASS  lvs          14 of 14 items passed, 1014 s
+    PASS  drc          3 of 3 items passed, 5312 s
+            note: density was not checked
+    SIGNOFF PARTIAL sigchk_top (not signed off): 2 passed; not run: ...
+
+``drc`` ran the kit's main and extra rules. The extra rules' first part took 79 minutes on one
+thread, most of the check's 88.5 minutes. Its extra rules reported one ``M3.d`` (Metal3 area)
+marker at x 3503.455 to 3503.745 um, y 1854.24 to 1854.44 um. That is the Metal3 pad of a Via2
+of partition 3, 0.56 um inside its north edge. In the whole layout the pad is part of a Metal3
+wire of the partition's own 5.8 um long. The layout that the check writes for its decks
+(``drc/checked.gds``) holds only the pad of the black-boxed partition there, and the check did
+not count the marker, which lies inside the partition and touches no Metal3 of the top. The
+partition's own ``drc`` passes with that wire whole.
 
 Sign-off run of the top
 -----------------------
