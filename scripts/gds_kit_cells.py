@@ -84,6 +84,9 @@ def main():
     before = {layout.cell(i.cell_index).name for i in top.each_inst()}
 
     versions = kit_versions(args.kits)
+    if args.top in versions:
+        log(f"FAIL a kit file holds the design's cell {args.top}")
+        sys.exit(1)
     bad, compared = differing(layout, versions)
     if not compared:
         log(f"FAIL no cell of the kit's files in {args.gds}")
@@ -98,6 +101,7 @@ def main():
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for path in args.kits:
         layout.read(path, options)
+    top = layout.cell(args.top)
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
