@@ -259,7 +259,7 @@ flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
 # netlists
 NETLIST ?= final.v
 
-# Windowed DRC of a top GDS with the kit's main rules, while the sign-off drc cannot end
+# Windowed DRC of a top GDS with the kit's main rules and the memories drawn, a second check beside the sign-off drc
 PYTHON_EXE   ?= python3
 OWN_DRC_GDS  ?= build/sigchk_top/final.gds
 OWN_DRC_OUT  ?= build/own_drc

@@ -33,3 +33,5 @@ top-clock-1,2026-12-23,a08c27d,sigchk_top,routed with GDS; sign-off timing faile
 top-clock-2,2026-12-23,9da8ac3,sigchk_top,routed with GDS; sign-off timing and flat timing pass (sign-off figures),0.142,0.00,0.094,0,0,,
 cam-final-9,2026-12-23,9c9b730,sigchk_cam,routed with GDS; SIGNOFF PASS from a fresh clone (sign-off figures),0.471,0.00,0.067,0,0,492298,60.1
 top-final-9,2026-12-23,9c9b730,sigchk_top,routed with GDS; sign-off passes all 28 checks but drc and lvs on f940057 (sign-off figures),0.011,0.00,0.079,0,0,926115,67.1
+cam-final-10,2026-12-24,be9316f,sigchk_cam,routed with GDS; SIGNOFF PASS from a fresh clone (sign-off figures),0.471,0.00,0.067,0,0,492298,60.1
+top-final-10,2026-12-24,d9b573b,sigchk_top,routed with GDS (kit cells once); SIGNOFF PASS from a fresh clone with drc and lvs (sign-off figures),0.011,0.00,0.079,0,0,926115,67.1

@@ -7,6 +7,13 @@ clone with an empty build folder, on four threads beside other jobs, in 51 minut
 change between them, so ``runs/signoff.csv`` kept its rows. Coverage was 98.86% of lines and 98.65% of branches, and the
 mutants caught 26 of 30 in all and 17 of 20 in control logic.
 
+The whole run passed again on be9316f (run cam-final-10), from a fresh clone with an empty build
+folder, on four threads beside the CI run and the top's checks, in 51 minutes, with all 29 checks
+passed and the same figures, coverage and mutants. Its ``drc`` and ``lvs`` on that GDS (whose
+SHA-256 starts ``e42d2f70``, the same as on 9c9b730, since the kit-cell step of 8ad6261 left it
+as it was) are the ones that the top's sign-off reads for the partition. The partition's GDS
+holds each kit cell once, since its inputs share no cell.
+
 Report of the run on 9c9b730, without its notes::
 
     signoff 1.6d: sigchk_cam (block, ihp-sg13g2); logs in build/signoff/sigchk_cam

@@ -309,6 +309,11 @@ the top holds 8.4e6 Activ, 6.6e6 GatPoly and 1.9e7 Cont shapes flattened, about 
 thousandth of before. A fresh clone of be9316f built both levels to the same GDS, DEF, netlist
 and SPEF byte for byte (SHA-256 of the top's GDS starts ``4d6f0075``).
 
+The step was run on bad inputs by hand. A copy of the partition's GDS with one Metal1 box added
+to ``RM_IHPSG13_1P_BITKIT_CELL_SUB`` was found (1 of 197 kit cells differ) and mended, and a
+second pass left it as it was. A kit file name that does not exist fails it, and so does a kit
+file that holds the design's own top cell (which crashed it before d863884).
+
 The sign-off command's ``drc`` and ``lvs`` of the top were then run on their own (``--only
 drc,lvs``, eight threads, build of be9316f, with the partition's run of ``drc`` and ``lvs`` on
 the same partition GDS). The GDS check took 4 minutes. Report, without the notes that name the
@@ -332,13 +337,62 @@ partition's own ``drc`` passes with that wire whole.
 Sign-off run of the top
 -----------------------
 
-The top's run of every check but ``drc`` and ``lvs`` was made on f940057 from a fresh clone, on
-four threads beside other jobs, in 44 minutes, with ``--record``, beside the partition's whole
-run of 9c9b730 (same RTL and GDS). Coverage was 99.12% of lines and 98.48% of branches, and the
-mutants caught 29 of 30 in all and 15 of 20 in control logic. An earlier run of the same layout
-with the bench of 9c9b730 had caught 13 of 20 in control logic, and the bench's faults and events
-runs then gained checks of the frame number kept in a camera's configuration and tap FIFO
-overflow slots (``runs/bench_coverage.rst``). Report, without its notes::
+The top's whole sign-off run (run top-final-10) passed on d9b573b, from a fresh clone of be9316f
+brought to d9b573b, after the partition's whole run in the same clone, on four threads beside the
+CI run and the own checks, in 106 minutes, with ``--record``. The figures that it wrote to
+``runs/signoff.csv`` equal those of the run on f940057, so the file did not change. Coverage was
+99.12% of lines and 98.48% of branches, and the mutants caught 29 of 30 in all and 15 of 20 in
+control logic, with the same survivors as before (``runs/bench_coverage.rst``). ``drc``, which ran 862
+of the kit's rules, main and extra, ended last, at 6352 s; the bench's runs took 84 s
+together. Report, without its notes::
+
+    signoff 1.6d: sigchk_top (block, ihp-sg13g2); logs in build/signoff/sigchk_top
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  structure    7 of 7 items passed, 125 s
+    PASS  crossings    11 of 11 items passed, 263 s
+    PASS  antenna      1 of 1 items passed, 508 s
+    PASS  equiv        6 of 6 items passed, 519 s
+    PASS  placement    3 of 3 items passed, 794 s
+    PASS  grid         11 of 11 items passed, 918 s
+    PASS  parasitics   3 of 3 items passed, 1074 s
+    PASS  electrical   19 of 19 items passed, 1084 s
+    PASS  corners      12 of 12 items passed, 1107 s
+    PASS  slack        45 of 45 items passed, 1108 s
+    PASS  rtl          7 of 7 items passed, 1303 s
+    PASS  routing      6 of 6 items passed, 1317 s
+    PASS  lvs          14 of 14 items passed, 1725 s
+    PASS  bench        18 of 18 items passed, 1789 s
+    PASS  exceptions   3 of 3 items passed, 2170 s
+    PASS  constrained  19 of 19 items passed, 2170 s
+    PASS  clocks       10 of 10 items passed, 2170 s
+    PASS  sdc          23 of 23 items passed, 2171 s
+    PASS  coverage     3 of 3 items passed, 3164 s
+    PASS  power        6 of 6 items passed, 4471 s
+    PASS  macros       23 of 23 items passed, 4487 s
+    PASS  ir           4 of 4 items passed, 4725 s
+    PASS  gatesim      24 of 24 items passed, 5000 s
+    PASS  mutants      2 of 2 items passed, 6174 s
+    PASS  drc          3 of 3 items passed, 6352 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sigchk_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its notes name the black boxes (the partition, passed in its own run; the kit's memories; the
+PLL, with no transistors drawn), say that density was not checked, and that the PLL's power and
+IR drop are estimates from its Liberty.
+
+The earlier run of every check but ``drc`` and ``lvs`` was made on f940057 from a fresh clone,
+on four threads beside other jobs, in 44 minutes, with ``--record``, beside the partition's whole
+run of 9c9b730 (same RTL and GDS but for the PLL's pin cell and the kit cells). An earlier run of
+the same layout with the bench of 9c9b730 had caught 13 of 20 mutants in control logic, and the
+bench's faults and events runs then gained checks of the frame number kept in a camera's
+configuration and tap FIFO overflow slots. Report, without its notes::
 
     signoff 1.6d: sigchk_top (block, ihp-sg13g2); logs in build/signoff/top_rest
     N/A   rebuilt      no [[rebuilt]] view is listed
