@@ -385,7 +385,14 @@ together. Report, without its notes::
 
 Its notes name the black boxes (the partition, passed in its own run; the kit's memories; the
 PLL, with no transistors drawn), say that density was not checked, and that the PLL's power and
-IR drop are estimates from its Liberty.
+IR drop are estimates from its Liberty. The pending list of that run held only the project's own
+floorplan rows, which the sign-off command does not read::
+
+    floorplan/sigchk_cam/hold   -0.69 ns at memory inputs on the placed layout, ...
+    floorplan/sigchk_top/hold   -0.32 ns at memory inputs on the placed layout, ...
+
+The layout pictures ``runs/sigchk_top_final.png`` and ``runs/sigchk_cam_final.png`` show this
+layout: its DEF is the one they were drawn from.
 
 The earlier run of every check but ``drc`` and ``lvs`` was made on f940057 from a fresh clone,
 on four threads beside other jobs, in 44 minutes, with ``--record``, beside the partition's whole
