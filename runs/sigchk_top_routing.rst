@@ -309,6 +309,11 @@ the top holds 8.4e6 Activ, 6.6e6 GatPoly and 1.9e7 Cont shapes flattened, about 
 thousandth of before. A fresh clone of be9316f built both levels to the same GDS, DEF, netlist
 and SPEF byte for byte (SHA-256 of the top's GDS starts ``4d6f0075``).
 
+The router's own via cells (``VIA_Via*``) have the same names in the partition's GDS and the
+top's, and are still appended: in 48 layers of those cells every shape is there twice, always as
+an exact copy (counted on the GDS of be9316f). No check reads more than a doubled shape there,
+and the step leaves them, since they are not the kit's; mending them too is open.
+
 The step was run on bad inputs by hand. A copy of the partition's GDS with one Metal1 box added
 to ``RM_IHPSG13_1P_BITKIT_CELL_SUB`` was found (1 of 197 kit cells differ) and mended, and a
 second pass left it as it was. A kit file name that does not exist fails it, and so does a kit
