@@ -84,3 +84,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_clock"
 min = 2.0
+
+# Outline fixed at RTL freeze: 3720 x 1880 um (6.99 mm2), within the 7.0 mm2 of the specification
+[[goal]]
+figure = "die_area_um2"
+max = 6994000
