@@ -11,8 +11,9 @@ include tools/tools.mk
 include tools/flat_timing.mk
 
 export NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing own-drc scan-shift xcheck-netlist own-lvs equiv image place-all ci-flow signoff clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing scan-shift xcheck-netlist equiv image place-all ci-flow signoff clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -197,7 +198,7 @@ $(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flo
 
 $(B)/check.ok: $(B)/check.hash
 	$(call run_stage,check,$(PNR) flow/check_floorplan.tcl)
-	@grep -E "^(FAIL|PASS|pending)" $(B)/check.log
+	@grep -E "^(FAIL|PASS|pending|report)" $(B)/check.log
 	@$(CHECK_LOG) $(B)/check.log
 	@touch $@
 
@@ -259,14 +260,6 @@ flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
 # netlists
 NETLIST ?= final.v
 
-# Windowed DRC of a top GDS with the kit's main rules and the memories drawn, a second check beside the sign-off drc
-PYTHON_EXE   ?= python3
-OWN_DRC_GDS  ?= build/sigchk_top/final.gds
-OWN_DRC_OUT  ?= build/own_drc
-OWN_DRC_ARGS ?= --jobs 4 --memory-gb 16
-own-drc:
-	$(PYTHON_EXE) scripts/own_drc.py $(OWN_DRC_GDS) --out $(OWN_DRC_OUT) $(OWN_DRC_ARGS)
-
 scan-shift:
 	scripts/scan_shift.sh sigchk_cam build/sigchk_cam/$(NETLIST)
 	scripts/scan_shift.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
@@ -274,13 +267,6 @@ scan-shift:
 xcheck-netlist:
 	scripts/xcheck_netlist.sh sigchk_cam build/sigchk_cam/$(NETLIST)
 	scripts/xcheck_netlist.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
-
-# LVS of the routed top with the kit's KLayout deck, with the memories, the PLL and by default
-# the partition as black boxes (OWN_LVS_ARGS="--partition compare" expands the partition)
-OWN_LVS_ARGS ?=
-
-own-lvs:
-	scripts/own_lvs.sh $(OWN_LVS_ARGS)
 
 # Pictures of the placed and the routed level
 runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl

@@ -273,7 +273,15 @@ foreach check {setup hold} delay {max min} {
         }
         set worst [tcl::mathfunc::min {*}$slacks]
         set failing [llength [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]]
-        check $check [expr {$worst >= 0}] [format "%s of %s: worst %.3f ns, %d ends failing" $check $name $worst $failing]
+        set message [format "%s of %s: worst %.3f ns, %d ends failing" $check $name $worst $failing]
+
+        # Report hold before the tree without judging it, since ideal clocks and the hold repair
+        # that the tree stage makes decide nothing here
+        if {$check eq "hold" && $choice in {placed cts}} {
+            puts "report: $message, with ideal clocks"
+            continue
+        }
+        check $check [expr {$worst >= 0}] $message
     }
 }
 

@@ -1,6 +1,11 @@
 Own DRC of the top
 ==================
 
+This record is superseded and kept as history. The own DRC of the top was removed, with its
+script and make target, because the sign-off command's ``drc`` of the top runs and passes
+now and the project writes no second check of what sign-off checks. The figures below
+belong to the commits that they name.
+
 ``make own-drc`` (``scripts/own_drc.py``) runs the kit's main DRC rules on the top's GDS in
 windows. It was written while the sign-off command's ``drc`` of the top could not end, and the
 kit's deck run whole on the top's GDS stalled in its nwell table at 40 GB. Both came from the

@@ -1,6 +1,11 @@
 Own LVS of the top
 ==================
 
+This record is superseded and kept as history. The own LVS of the top was removed, with its
+script and make target, because the sign-off command's ``lvs`` of the top runs and passes
+now and the project writes no second check of what sign-off checks. The figures below
+belong to the commits that they name.
+
 The sign-off command's lvs of the top did not finish until 24c74fb. Its first step, which holds
 the GDS to the database, ran for hours, because the top's GDS held the kit's cells many times
 over (see the routing record's section on DRC and LVS). From 8ad6261 the kit's cells are in the

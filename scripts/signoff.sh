@@ -42,8 +42,6 @@ step "netlist four-state check" make xcheck-netlist NETLIST=final.v
 for level in sigchk_cam sigchk_top; do
     step "$level equivalence" make equiv LEVEL=$level
 done
-step "own drc of the top" make own-drc
-step "own lvs of the top" make own-lvs
 
 # Sign-off runs, the partition first, since the top reads its run
 for level in sigchk_cam sigchk_top; do
