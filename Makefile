@@ -242,8 +242,7 @@ $(B)/equiv.ok: $(B)/synth.v $(B)/final.v FORCE
 	@tail -1 $(B)/equiv.log
 	@touch $@
 
-# Flat timing of both levels from the final netlists and the flow's extraction, which has one
-# model for every corner
+# Flat timing of both levels from the final netlists and each corner's extraction
 FLAT_TIMING_ARGS ?= --top-netlist build/sigchk_top/final.v --partition-netlist build/sigchk_cam/final.v \
 	--top-spef build/flat_timing/spef/sigchk_top --partition-spef build/flat_timing/spef/sigchk_cam
 
@@ -251,7 +250,7 @@ flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
 	@for level in sigchk_top sigchk_cam; do \
 		mkdir -p build/flat_timing/spef/$$level; \
 		for corner in slow typ fast; do \
-			ln -sfn $(CURDIR)/build/$$level/final.spef build/flat_timing/spef/$$level/$$corner.spef; \
+			ln -sfn $(CURDIR)/build/$$level/final_$$corner.spef build/flat_timing/spef/$$level/$$corner.spef; \
 		done; \
 	done
 	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh $(FLAT_TIMING_ARGS)

@@ -17,11 +17,10 @@ close $out
 set ::clock_tree_built 1
 read_sdc $results/abstract.sdc
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_cut_resistances
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-
 set corner $::env(CORNER)
+extract_parasitics -for_timing -ext_model_file [corner_rules $corner]
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/$level.lef
 

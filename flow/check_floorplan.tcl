@@ -34,6 +34,7 @@ set core [$block getCoreArea]
 set targets [dict create \
     sigchk_cam {
         utilization_max 62.0
+        utilization_routed_min 61.5
         signal_layer Metal5
         supply_layer TopMetal1
         orientations {u_raw_mem0 MX u_raw_mem1 R0 u_out_mem MX}
@@ -262,7 +263,7 @@ source flow/report.tcl
 if {$choice in {placed cts}} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file [corner_rules slow]
 }
 foreach check {setup hold} delay {max min} {
     foreach clock [all_clocks] {

@@ -50,6 +50,13 @@ check utilization [expr {$utilization <= [dict get $target utilization_max]}] \
         $utilization $by_rows [expr {$row_area / 1e6 / [dbu 1] / [dbu 1]}] $by_core [expr {$free_area / 1e6 / [dbu 1] / [dbu 1]}] \
         [dict get $target utilization_max]]
 
+# Hold the routed partition, with its tree and repair buffers, to the specification's 62% from
+# below too, so that the outline is no larger than its cells need
+if {$choice ni {placed cts}} {
+    set least [dict get $target utilization_routed_min]
+    check utilization [expr {$utilization >= $least}] [format "routed utilization %.1f%% (at least %.1f%%)" $utilization $least]
+}
+
 # Memory stack: flush west, raw_mem0 on the south edge, out_mem back to back on raw_mem1
 set raw_mem0 [[find_macro u_raw_mem0] getBBox]
 set raw_mem1 [[find_macro u_raw_mem1] getBBox]

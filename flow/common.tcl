@@ -52,11 +52,74 @@ proc set_cut_resistances {} {
     }
 }
 
-# Load the timing set-up of the slow corner
+# Return the kind of a timing corner of the session (slow, typ or fast). A session with one
+# corner holds the views that CORNER names, the slow ones by default.
+proc corner_kind {corner} {
+    if {$corner in {slow typ fast}} {
+        return $corner
+    }
+    if {[info exists ::env(CORNER)]} {
+        return $::env(CORNER)
+    }
+    return slow
+}
+
+# Give each corner's wire estimates the platform's values with that corner's capacitance
+proc set_corner_wire_rc {} {
+    global CORNER_CAPACITANCE
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set in [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $in] "\n"]
+    close $in
+    foreach corner [sta::corners] {
+        set scale [dict get $CORNER_CAPACITANCE [corner_kind [$corner name]]]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line] || ![regexp -- {-capacitance\s+(\S+)} $line -> value]} {
+                continue
+            }
+            regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$value * $scale}]" line
+            eval $line -corner [$corner name]
+        }
+    }
+}
+
+# Write the extraction rules of a corner into the results, with every capacitance of the
+# nominal rules scaled, and return the file. Rows of the resistance tables hold widths and
+# spacings where the others hold capacitances, so only their resistances are kept.
+proc corner_rules {kind} {
+    global EXTRACTION_RULES CORNER_CAPACITANCE
+    set scale [dict get $CORNER_CAPACITANCE $kind]
+    set file [file join $::results rcx_$kind.rules]
+    set in [open $EXTRACTION_RULES]
+    set out [open $file.new w]
+    set table ""
+    set scaled 0
+    foreach line [split [read $in] "\n"] {
+        if {[regexp {^Metal \d+ (\S+)} $line -> table]} {
+            puts $out $line
+            continue
+        }
+        if {$table ne "RESOVER" && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> distance coupling fringe resistance]
+            && [string is double -strict $distance] && [string is double -strict $resistance]} {
+            set line "$distance [expr {$coupling * $scale}] [expr {$fringe * $scale}] $resistance"
+            incr scaled
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$scaled == 0} {
+        error "no capacitance rows in $EXTRACTION_RULES"
+    }
+    file rename -force $file.new $file
+    return $file
+}
+
+# Load the timing set-up of the session's corners
 proc read_timing {} {
     global TIMING_DERATE
     read_sdc $::env(SDC_FILE)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_corner_wire_rc
     set_cut_resistances
 
     # Leave the test inputs of FLOW_FREE_INPUTS free in the flow, where their case analysis would

@@ -8,16 +8,22 @@ set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
 
-# Time the extracted wires at every corner
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Extract the wires of each corner with its own capacitance, for the reports, flat timing and the
+# hand-off views, and time each corner on its own
+foreach kind {slow typ fast} {
+    extract_parasitics -ext_model_file [corner_rules $kind]
+    write_spef $results/final_$kind.spef
+}
+foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $results/final_[corner_kind [$corner name]].spef
+}
 source flow/report.tcl
 report_checks -path_delay max -group_path_count 1 > $results/final_paths.rpt
 report_checks -path_delay min -group_path_count 1 >> $results/final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $results/final_paths.rpt
 write_summary $results/final_summary.rpt
 
-# Write the layout, and the extracted wires for flat timing
-write_spef $results/final.spef
+# Write the layout
 write_def $results/final.def
 write_verilog $results/final.v
 write_gds -tech $GDS_TECH -cells $::env(GDS_FILES) -allow_empty $GDS_ALLOW_EMPTY $results/final.gds

@@ -168,3 +168,27 @@ foreach {clock count} $SCAN_CHAINS {
 set west [[find_macro [lindex $LUT_MEMORIES end-3]] getBBox]
 set east [[find_macro [lindex $SHARED_MEMORIES 0]] getBBox]
 place_pin_row $ports south [expr {[microns [$west xMax]] + 10}] [expr {[microns [$east xMin]] - 10}]
+
+# Fence the fault output registers and the OR trees ahead of them between the last tone curve
+# memory and the east edge, beside their pins. Their outputs are due 4.36 ns after the checker
+# clock's edge at the PLL, and the tree reaches them after about 3.3 ns, so the way to the pins
+# must stay short.
+set ys {}
+foreach name $FAULT_PINS {
+    foreach bterm [$block getBTerms] {
+        if {[string match $name [$bterm getName]]} {
+            lappend ys [[$bterm getBBox] yMax]
+        }
+    }
+}
+if {![llength $ys]} {
+    error "no port matches $FAULT_PINS"
+}
+set east_memory [[find_macro $LUT_EAST] getBBox]
+set region [odb::dbRegion_create $block fault_out]
+odb::dbBox_create $region [expr {[$east_memory xMax] + [dbu $MEMORY_HALO]}] [$core yMin] \
+    [$core xMax] [expr {[tcl::mathfunc::max {*}$ys] + [dbu $FAULT_FENCE_REACH]}]
+$region setRegionType INCLUSIVE
+odb::dbGroup_create $region fault_out
+fence_cells fault_out $FAULT_OUT_CELLS
+fence_cones fault_out

@@ -26,7 +26,7 @@ join_fences
 estimate_parasitics -placement
 repair_design
 if {$PLACE_REPAIR_TIMING} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
 }
 join_fences
 detailed_placement
@@ -34,7 +34,7 @@ detailed_placement
 # Repair setup again on the legal placement, since legalizing moves cells out of the memory stack
 if {$PLACE_REPAIR_TIMING} {
     estimate_parasitics -placement
-    repair_timing -setup
+    repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
     join_fences
     detailed_placement
 }

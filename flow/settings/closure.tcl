@@ -48,8 +48,10 @@ set MACRO_CLOCK_BUFFER sg13g2_buf_16
 set MACRO_CLOCK_ADVANCE 0.3
 set MACRO_CLOCK_REACH 400.0
 
-# Margins of the repair on the routed design, against the extraction that sign-off makes again
-set ECO_SETUP_MARGIN 0.05
+# Margins of the repair on the routed design, against the extraction that sign-off makes again.
+# Setup is aimed 0.2 ns above sign-off's, of which 0.15 ns (2% of the checker period) is the
+# margin that the block keeps for the chip.
+set ECO_SETUP_MARGIN 0.2
 set ECO_HOLD_MARGIN 0.05
 
 # Settings of the level for these stages

@@ -55,6 +55,14 @@ set CUT_RESISTANCE {
 set BUFFER_CELL sg13g2_buf_4
 set TIMING_DERATE 0.05
 
+# Setup margin of the repair on the placed design, which legalizing and scan stitching take back
+set PLACE_SETUP_MARGIN 0.1
+
+# Wire capacitance of each corner against the extraction rules' nominal values, as sign-off
+# extracts it: maximum RC at the slow corner, minimum at the fast one
+set EXTRACTION_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules
+set CORNER_CAPACITANCE {slow 1.12 typ 1.0 fast 0.88}
+
 # Width of the strips that a scan chain snakes through
 set SCAN_STRIP_WIDTH 20.0
 

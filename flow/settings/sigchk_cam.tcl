@@ -1,8 +1,8 @@
 # Camera partition settings
 
-# Floorplan
-set DIE_AREA  {0 0 897.6 1440.0}
-set CORE_AREA {0.96 3.78 896.64 1436.4}
+# Floorplan. The height holds 378 rows, which the cells of the routed partition fill to 61.7%.
+set DIE_AREA  {0 0 897.6 1436.22}
+set CORE_AREA {0.96 3.78 896.64 1432.62}
 
 # Memory stack against the west edge, from the south: instance, orientation, space below
 set MACRO_STACK {

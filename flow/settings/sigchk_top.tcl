@@ -42,6 +42,12 @@ set PINS_EAST {
 }
 set PINS_EAST_SPAN {20.0 380.0}
 
+# Fault output registers and their OR trees, fenced east of the last tone curve memory from the
+# south edge to this far above their pins
+set FAULT_PINS {fault_any fault_cam*}
+set FAULT_OUT_CELLS {u_fault_out.*}
+set FAULT_FENCE_REACH 40.0
+
 # Reference clock beside the PLL, the scan ports of each partition under its column, the test
 # clock, modes and the top's own chains west of the shared memories
 set PINS_SOUTH_PLL {clk_ref}
