@@ -296,6 +296,52 @@ if {![llength $clock]} {
     close $file
 }
 
+# Time the listed outputs from the clock's edge at its source. The SDC counts their output delay
+# from the mean arrival at the port registers, where the insertion cancels. Without a reference
+# pin the capture edge is the ideal one at the source (u_pll/CLK for clk_chk), so the port must
+# settle within the period, less the setup uncertainty and the budget, after that edge.
+set source_ports [get_ports -quiet $::env(FLAT_SOURCE_PORTS)]
+set source_budget $::env(FLAT_SOURCE_OUTPUT_DELAY)
+if {![llength $source_ports]} {
+    figure "outputs_from_source $clock_name" "no ports match $::env(FLAT_SOURCE_PORTS)" FAIL
+} elseif {![llength $clock]} {
+    figure "outputs_from_source $clock_name" "no such clock in this mode"
+} elseif {![get_property $clock is_propagated]} {
+    figure "outputs_from_source $clock_name" "not timed, ideal clock" FAIL
+} else {
+    figure "outputs_from_source $clock_name ports" [llength $source_ports]
+    figure "outputs_from_source $clock_name budget" [format_ns $source_budget]
+    set_output_delay -clock $clock -max $source_budget $source_ports
+    set_output_delay -clock $clock -min 0.0 $source_ports
+
+    set file [open $out/source_outputs.rpt w]
+    puts $file "Outputs $::env(FLAT_SOURCE_PORTS) timed from the $clock_name edge at its source, budget $source_budget ns"
+    close $file
+    foreach check {setup hold} delay {max min} {
+        set worst ""
+        set lines {}
+        foreach end [find_timing_paths -path_delay $delay -to $source_ports -group_path_count 1000 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            set endpoint [get_full_name [get_property $end endpoint]]
+            lappend lines [format "%-6s %8.3f %s from %s" $check $slack $endpoint [get_full_name [get_property $end startpoint]]]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set worst_endpoint $endpoint
+            }
+        }
+        if {$worst eq ""} {
+            figure "$check outputs_from_source $clock_name" "no paths" FAIL
+            continue
+        }
+        figure "$check outputs_from_source $clock_name" [format_ns $worst] [verdict [expr {$worst < 0}]]
+        figure "$check outputs_from_source $clock_name timed_ports" [llength $lines] [verdict [expr {[llength $lines] != [llength $source_ports]}]]
+        set file [open $out/source_outputs.rpt a]
+        puts $file [join [lsort $lines] "\n"]
+        close $file
+        report_checks -to $worst_endpoint -path_delay $delay -format full_clock_expanded -fields {slew cap net} -digits 3 >> $out/source_outputs.rpt
+    }
+}
+
 # Write the summary, ending with a line that shows that it is complete
 set file [open $out/summary.txt w]
 foreach line $figures {

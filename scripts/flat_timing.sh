@@ -21,6 +21,8 @@ Usage: scripts/flat_timing.sh [options]
   --corners "NAMES"        default "slow typ fast"
   --out DIR                default build/flat_timing
   --threads N              default 1
+  --fault-output-delay NS  output delay of fault_cam[3:0] and fault_any counted from the clk_chk
+                           edge at u_pll/CLK (default \$FLAT_FAULT_OUTPUT_DELAY, else 3.1)
 EOF
 }
 
@@ -36,6 +38,7 @@ modes="func shift"
 corners="slow typ fast"
 out=build/flat_timing
 threads=1
+source_budget=${FLAT_FAULT_OUTPUT_DELAY:-3.1}
 
 while [ $# -gt 0 ]; do
     case $1 in
@@ -55,6 +58,7 @@ while [ $# -gt 0 ]; do
         --corners) corners=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         --threads) threads=$2; shift 2 ;;
+        --fault-output-delay) source_budget=$2; shift 2 ;;
         -h|--help) usage; exit 0 ;;
         *) echo "flat timing: unknown option $1" >&2; usage >&2; exit 2 ;;
     esac
@@ -155,6 +159,7 @@ for mode in $modes; do
             FLAT_TOP_SDC=$top_sdc FLAT_PARTITION_SDC=$partition_sdc \
             FLAT_TOP_SPEF=$top_spef_file FLAT_PARTITION_SPEF=$partition_spef_file \
             FLAT_INSTANCES="$instances" FLAT_CLOCK=clk_chk FLAT_INSERTION_LIMIT=5.1 \
+            FLAT_SOURCE_PORTS="fault_cam[*] fault_any" FLAT_SOURCE_OUTPUT_DELAY=$source_budget \
             $FLAT_TIMING_TIMER flow/flat_timing.tcl > "$run/flat_timing.log" 2>&1
         status=$?
         milliseconds=$((($(date +%s%N) - start) / 1000000))
