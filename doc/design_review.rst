@@ -150,7 +150,12 @@ which nine of the ten runs pass and ``tall`` fails.
      - serious
      - The five fault output flops (``u_fault_out``) take an early branch of the clk_chk trunk
        at 3.4 ns or less and are fed from flag registers on the balanced tree.
-     - Flat timing of the fault outputs. Not run yet, because the clock tree is not built.
+     - Flat timing of the fault outputs from the clk_chk edge at ``u_pll/CLK``
+       (``outputs_from_source``). Fails: setup at the slow corner misses by 0.625 ns on
+       ``fault_cam[3]`` (all five ports miss, -0.486 to -0.625 ns), because the five flops were
+       placed 1.6 mm from their east-edge ports. Hold at the fast corner passes (+1.883 ns).
+       Run on the routed layout of top-final-10 (Flat timing on bad inputs, Fault outputs from
+       the PLL edge).
    * - S4
      - A bridge request is aborted while the checker is down. Its late acknowledge completes the
        next AHB access with the wrong data.
