@@ -124,6 +124,8 @@ figure partition_crossing_exceptions [read_crossings $::env(FLAT_PARTITION_SDC)]
 if {$::env(FLAT_TOP_SPEF) eq ""} {
     figure parasitics "none, placed netlists" FAIL
 } else {
+    figure "parasitics top" $::env(FLAT_TOP_SPEF)
+    figure "parasitics partition" $::env(FLAT_PARTITION_SPEF)
     read_spef $::env(FLAT_TOP_SPEF)
     foreach instance $instances {
         read_spef -path $instance $::env(FLAT_PARTITION_SPEF)

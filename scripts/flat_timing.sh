@@ -13,8 +13,8 @@ Usage: scripts/flat_timing.sh [options]
   --partition-netlist FILE netlist of sigchk_cam (default build/sigchk_cam/placed.v)
   --top-spef DIR           folder of the top's SPEF files (default: none)
   --partition-spef DIR     folder of the partition's SPEF files (default: none)
-                           A corner's file is CORNER.spef, or named after the cell corner
-                           (slow_1p08V_125C.spef), or typical.spef for typ.
+                           A corner's file is CORNER.spef, final_CORNER.spef, or named after
+                           the cell corner (slow_1p08V_125C.spef), or typical.spef for typ.
   --sdc DIR                folder of LEVEL.MODE.sdc (default constraints)
   --instances "NAMES"      partition copies that take the partition's SPEF (default: every copy)
   --modes "NAMES"          default "func shift"
@@ -83,7 +83,7 @@ summary=$out/summary.txt
 # Find a corner's SPEF in a folder, named after the corner or after its cell corner
 find_spef() {
     local folder=$1 corner=$2 name
-    for name in $corner ${cell_corner[$corner]:-} $([ "$corner" = typ ] && echo typical); do
+    for name in $corner final_$corner ${cell_corner[$corner]:-} $([ "$corner" = typ ] && echo typical); do
         if [ -f "$folder/$name.spef" ]; then
             echo "$folder/$name.spef"
             return
