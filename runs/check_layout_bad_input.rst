@@ -10,6 +10,84 @@ layout that ``CHECK_DB`` names, either a stage (``placed``, ``cts``, ``route``, 
 path to an ``.odb`` or ``.def`` file. A stage is read from its database, or from its DEF where it
 has none, as for ``final``. Without ``CHECK_DB`` they read ``placed``.
 
+PLL check on the routed top
+---------------------------
+
+``make check-pll`` runs ``flow/check_pll.tcl`` on the routed top (``CHECK_DB=final``, which reads
+``build/sigchk_top/final.def``). It was run on the routed top of top-final-10 (SHA-256 of
+``final.def`` starts ``da7211db``), and then on one bad copy per clause of the specification's
+PLL rules. ``tests/pll/run_bad_inputs.sh`` makes each copy with its own script in ``tests/pll/``,
+which reads ``final.def``, changes one thing through the database and writes the copy as an
+``.odb`` under ``build/check_pll_bad``, then runs the check on it and expects the check to exit
+with a failure and print the clause's FAIL line. A copy written with no change must pass, so that
+the round trip through the database adds no fault of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Fault in the copy
+     - Check's verdict
+   * - ``unchanged.tcl``
+     - none
+     - PASS
+   * - ``keepout_cell.tcl``
+     - The cell nearest the keep-out (``clkbuf_0_clk_ref``, from (216.00, 22.68) um) moved to
+       (198.96, 166.22) um, inside the keep-out's north-east corner
+     - FAIL, keep-out holds 1 cell
+   * - ``route_across.tcl``
+     - A Metal3 wire appended to the routed net ``scan_mode`` from x = 5.96 to 240.96 um at
+       y = 80 um, across the body and the east keep-out
+     - FAIL, 1 shape crosses below TopMetal2
+   * - ``supply_pin.tcl``, VDDA
+     - The VDD pin of ``clkbuf_0__3480_``, the standard cell nearest the PLL's signal pins,
+       moved from VDD to VDDA
+     - FAIL, VDDA reaches 1 other pin
+   * - ``supply_grid.tcl``, VDDA
+     - The VDDA strap drawn on north on TopMetal2 from y = 154 um into the VDD stripe at
+       y = 191.28 um
+     - FAIL, VDDA touches VDD, and its strap path and the drop are not judged
+   * - ``supply_pin.tcl``, VSSA
+     - The VSS pin of ``clkbuf_0__3480_`` moved from VSS to VSSA
+     - FAIL, VSSA reaches 1 other pin
+   * - ``supply_grid.tcl``, VSSA
+     - A VSSA piece on TopMetal2 from the strap's east edge into the VSS stripe at y = 131.28 um
+     - FAIL, VSSA touches VSS, and its strap path and the drop are not judged
+
+The routed top passes every line::
+
+    CHECK_DB=final make script LEVEL=sigchk_top SCRIPT=flow/check_pll.tcl NUM_CORES=4
+
+    pass: PLL keep-out holds no cell (0 found)
+    pass: 56669 of 56669 signal nets are routed
+    pass: Metal2 obstructions leave 13 lanes across the north keep-out for 13 PLL signal pins, 2.00 to 2.00 um wide (at most 2.0 um)
+    pass: no route crosses the PLL body or keep-out below TopMetal2 (0 shapes)
+    pass: VDDA reaches u_pll/VDDA and 0 other pins
+    pass: VDDA's 56 shapes touch no other net, pin or obstruction (38 shapes near, 0 touching)
+    pass: VSSA reaches u_pll/VSSA and 0 other pins
+    pass: VSSA's 56 shapes touch no other net, pin or obstruction (38 shapes near, 0 touching)
+    pass: VDDA and VSSA drop 2.34 mV together, 0.195% of 1.2 V (at most 2.0%, 24.0 mV)
+    PASS: sigchk_top keeps its PLL clear and its analog supplies apart
+
+The bad copies, from ``tests/pll/run_bad_inputs.sh`` (NUM_CORES=4, 18 s in all)::
+
+    FAIL: PLL keep-out holds no cell (1 found: clkbuf_0_clk_ref)
+    FAIL: no route crosses the PLL body or keep-out below TopMetal2 (1 shapes: {scan_mode Metal3 (5.86 79.90) (241.06 80.10)})
+    FAIL: VDDA reaches u_pll/VDDA and 1 other pins: clkbuf_0__3480_/VDD
+    FAIL: VDDA's 57 shapes touch no other net, pin or obstruction (263 shapes near, 2 touching: {VDD (pin) on TopMetal2 (0.96 191.28) (3719.04 196.28)} {VDD (wire) on TopMetal2 (0.96 191.28) (3719.04 196.28)})
+    FAIL: VSSA reaches u_pll/VSSA and 1 other pins: clkbuf_0__3480_/VSS
+    FAIL: VSSA's 57 shapes touch no other net, pin or obstruction (314 shapes near, 2 touching: {VSS (pin) on TopMetal2 (217.96 131.28) (3719.04 136.28)} {VSS (wire) on TopMetal2 (217.96 131.28) (3719.04 136.28)})
+    7 passed, 0 failed
+
+Each supply fails alone: the VDDA piece runs north between the straps and the VSSA piece east,
+so neither touches the other analog supply. The moved cell keeps its routes where they were,
+outside the keep-out, so only the keep-out line fails for it. The lanes, the strap density and
+the via density were not given bad copies of the routed top; their bad inputs are the ones on
+the placed database below.
+
+Placed database
+---------------
+
 Each check was run once on a scratch copy of a placed database with one fault, made by an odb
 script in the build folder. The copies were then deleted. Every run below exited with status 2
 from make. The same checks pass on the unchanged placed databases, but for the routing checks,
@@ -71,8 +149,8 @@ which fail there because nothing is routed yet.
      - FAIL, north, not east
      - pass
 
-Runs
-----
+Runs on the placed database
+---------------------------
 
 The keep-out with one cell moved into it::
 
@@ -200,7 +278,8 @@ with the partition, placed again since, at 58.1% among its 33,040 fill cells.
 Not yet checked
 ---------------
 
-The crossing and lane checks have been seen on drawn wires and on the scratch route alone. The drop
+The crossing check has been seen failing on drawn wires only, on the placed database, the
+scratch route and the routed top, and the lane check only on the placed database. The drop
 is a bound: the whole current is charged from the strap's end at the port to the far edge of the
 farthest cut, plus the cuts in parallel. The PLL's own TopMetal1 pin is not counted. The LEF
 gives a cut layer's density per um2 of cut area, which for a 0.9 um TopVia2 cut is stricter than
