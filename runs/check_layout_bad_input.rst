@@ -15,7 +15,7 @@ PLL check on the routed top
 
 ``make check-pll`` runs ``flow/check_pll.tcl`` on the routed top (``CHECK_DB=final``, which reads
 ``build/sigchk_top/final.def``). It was run on the routed top of top-final-10 (SHA-256 of
-``final.def`` starts ``da7211db``), and then on one bad copy per clause of the specification's
+``final.def`` starts ``da7211db``, and of ``final.gds`` ``4d6f0075``, as recorded for be9316f), and then on one bad copy per clause of the specification's
 PLL rules. ``tests/pll/run_bad_inputs.sh`` makes each copy with its own script in ``tests/pll/``,
 which reads ``final.def``, changes one thing through the database and writes the copy as an
 ``.odb`` under ``build/check_pll_bad``, then runs the check on it and expects the check to exit

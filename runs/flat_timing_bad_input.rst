@@ -97,7 +97,7 @@ All runs below are ``scripts/flat_timing.sh`` with four threads on the routed bu
 levels that the sign-off runs top-final-10 and cam-final-10 used, with the flow's
 ``final.spef`` of each level for every corner (SHA-256 of the top's ``final.v`` and
 ``final.spef`` start ``4a0b2f6f`` and ``18d74620``, the partition's ``5536a435`` and
-``0ff35dfa``). Every other line of the summary is the same as in the passing summary (348
+``0ff35dfa``, and the top's GDS ``4d6f0075``, as recorded for be9316f). Every other line of the summary is the same as in the passing summary (348
 lines) that ``make flat-timing`` had left in the build folder.
 
 Routed layout
