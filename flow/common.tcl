@@ -149,6 +149,16 @@ proc read_timing {} {
             }
         }
     }
+    # Tighter bounds between two clocks for the flow alone, each {from to ns} with its reason in
+    # the level's settings. They apply in the modes that have both clocks.
+    global FLOW_CLOCK_MAX_DELAYS
+    if {[info exists FLOW_CLOCK_MAX_DELAYS]} {
+        foreach {from to bound} $FLOW_CLOCK_MAX_DELAYS {
+            if {[llength [get_clocks -quiet $from]] && [llength [get_clocks -quiet $to]]} {
+                set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
+            }
+        }
+    }
     set file [open $::env(SDC_FILE)]
     set sdc [read $file]
     close $file
@@ -213,6 +223,45 @@ proc fence_cones {name} {
         set front $next
     }
     puts "fenced $fenced cells of the cones into $name"
+}
+
+# Add to a fence the combinational cells between the given output ports and the registers that
+# drive them
+proc fence_port_cones {name patterns} {
+    set block [ord::get_db_block]
+    set group [lindex [[$block findRegion $name] getGroups] 0]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend nets [$bterm getNet]
+            }
+        }
+    }
+    set fenced 0
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set source [$driver getInst]
+            set master [$source getMaster]
+            if {[$source getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            $group addInst $source
+            incr fenced
+            foreach iterm [$source getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    puts "fenced $fenced cells between the ports and their registers into $name"
 }
 
 # Add new cells to the fences: those named after fenced cells, and the unfenced ones that

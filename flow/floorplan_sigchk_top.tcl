@@ -192,3 +192,4 @@ $region setRegionType INCLUSIVE
 odb::dbGroup_create $region fault_out
 fence_cells fault_out $FAULT_OUT_CELLS
 fence_cones fault_out
+fence_port_cones fault_out $FAULT_PINS

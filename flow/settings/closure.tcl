@@ -50,9 +50,10 @@ set MACRO_CLOCK_REACH 400.0
 
 # Margins of the repair on the routed design, against the extraction that sign-off makes again.
 # Setup is aimed 0.2 ns above sign-off's, of which 0.15 ns (2% of the checker period) is the
-# margin that the block keeps for the chip.
+# margin that the block keeps for the chip. Hold is aimed 0.1 ns high, because the repair reads
+# the fast corner with the slow corner's wires (see the ECO stage).
 set ECO_SETUP_MARGIN 0.2
-set ECO_HOLD_MARGIN 0.05
+set ECO_HOLD_MARGIN 0.1
 
 # Settings of the level for these stages
 if {[file exists flow/settings/$level.closure.tcl]} {

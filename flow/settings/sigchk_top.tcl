@@ -88,5 +88,11 @@ set PLACE_REPAIR_TIMING 1
 # functional mode lie behind it, so in shift its registers already come last.
 set FLOW_MAX_DELAYS {clk_test u_clock_reset.u_*_mux.u_cell/A1 0.6}
 
+# Bound the lock's way into the partitions' pixel-side reset synchronizers 1.5 ns under the
+# constraints' one pixel period in the flow. The partition's timing view takes its own pixel
+# clock insertion off that bound, which flat timing of both levels does not, and the first
+# routed top with sign-off's wire capacitance missed it there by 0.145 ns.
+set FLOW_CLOCK_MAX_DELAYS {clk_ref clk_pix 8.5}
+
 # Time scan_mode too, whose net runs 1.7 mm from the south edge to the pixel clock multiplexer
 lappend FLOW_FREE_INPUTS scan_mode
