@@ -214,16 +214,15 @@ $(B)/check_pll.ok: $(B)/final.def flow/check_pll.tcl flow/check_vdda.tcl $(TECH_
 	@$(CHECK_LOG) $(B)/check_pll.log
 	@touch $@
 
-# Partition abstract: LEF and one timing view per corner, each in a session of its own
-$(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl FORCE
+# Abstract of a level: LEF and one timing view per corner, each in a session of its own with the
+# views of its cells, memories and blocks at that corner
+$(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl $(call corner_libs,slow) $(call corner_libs,typ) $(call corner_libs,fast) FORCE
 	$(call stamp)
 
 $(B)/$(LEVEL).lef: $(B)/abstract.hash
 	$(call run_stage,abstract_slow,CORNER=slow $(PNR) flow/abstract.tcl)
-	$(call run_stage,abstract_typ,CORNER=typ LIB_FILES="$(subst $(CORNER_slow),$(CORNER_typ),$(CELL_LIB))" \
-		ADDITIONAL_LIBS="$(subst $(CORNER_slow),$(CORNER_typ),$(SRAM_LIBS))" $(PNR) flow/abstract.tcl)
-	$(call run_stage,abstract_fast,CORNER=fast LIB_FILES="$(subst $(CORNER_slow),$(CORNER_fast),$(CELL_LIB))" \
-		ADDITIONAL_LIBS="$(subst $(CORNER_slow),$(SRAM_CORNER_fast),$(SRAM_LIBS))" $(PNR) flow/abstract.tcl)
+	$(call run_stage,abstract_typ,CORNER=typ LIB_FILES="$(call corner_libs,typ)" ADDITIONAL_LIBS= $(PNR) flow/abstract.tcl)
+	$(call run_stage,abstract_fast,CORNER=fast LIB_FILES="$(call corner_libs,fast)" ADDITIONAL_LIBS= $(PNR) flow/abstract.tcl)
 
 $(B)/$(LEVEL)_slow.lib: $(B)/$(LEVEL).lef
 
