@@ -363,3 +363,45 @@ bench-4state:
 xcheck:
 	tb/run_bench.sh files
 	$(SIM_XCHECK)
+
+# Hand-off views
+# Every view of both levels and the PLL goes to one folder, with a manifest of each file's
+# SHA-256, the commit and the stage log that wrote it. The final stage writes one SPEF for all
+# corners, so each corner's name points at it until it writes one a corner.
+HANDOFF         := build/handoff
+HANDOFF_CHECK   := build/handoff_check
+HANDOFF_CORNERS := slow typ fast
+handoff_spef     = build/$(1)/final.spef
+
+handoff_views = $(1).gds:build/$(1)/final.gds:build/$(1)/final.log \
+	$(1).v:build/$(1)/final.v:build/$(1)/final.log \
+	$(1).lef:build/$(1)/$(1).lef:build/$(1)/abstract_slow.log \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:build/$(1)/abstract_$(corner).log) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef:$(call handoff_spef,$(1),$(corner)):build/$(1)/final.log) \
+	$(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:)
+
+HANDOFF_VIEWS := $(call handoff_views,sigchk_top) $(call handoff_views,sigchk_cam) \
+	pll130.lef:views/pll130.lef: pll130.v:views/pll130.v: \
+	$(foreach corner,$(HANDOFF_CORNERS),pll130_$(corner).lib:views/pll130_$(corner).lib:)
+
+.PHONY: handoff handoff-check
+handoff:
+	$(MAKE) final abstract LEVEL=sigchk_cam
+	$(MAKE) final abstract LEVEL=sigchk_top
+	$(PYTHON_EXE) scripts/handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
+
+# Read the views back: the GDS of each level against its LEF, and the top's LEF and Liberty at
+# each corner under a wrapper, timed with the top's SDC. Every check runs, and any failure fails.
+handoff_timing = HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_CORNER=$(1) \
+	HANDOFF_CELL_LIB=$(subst $(CORNER_slow),$(CORNER_$(1)),$(CELL_LIB)) $(PNR) flow/handoff_timing.tcl
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	for level in sigchk_top sigchk_cam; do \
+		$(PYTHON_EXE) scripts/handoff_gds_pins.py $(HANDOFF)/$$level.gds $(HANDOFF)/$$level.lef --top $$level || status=1; \
+	done; \
+	$(foreach corner,$(HANDOFF_CORNERS),echo "running handoff timing at $(corner), log in $(HANDOFF_CHECK)/timing_$(corner).log"; \
+		$(call handoff_timing,$(corner)) > $(HANDOFF_CHECK)/timing_$(corner).log 2>&1 || status=1; \
+		grep -E "^(FAIL|handoff timing: $(corner) (budget|pin|PASS|FAIL))" $(HANDOFF_CHECK)/timing_$(corner).log | grep -v untimed;) \
+	exit $$status
