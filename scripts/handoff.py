@@ -60,11 +60,11 @@ lines = [
     f"commit     {commit} ({tree})",
     f"written    {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
     "",
-    f"{'file':<30} {'sha256':<64}  {'source':<40} stage log",
+    f"{'file':<34} {'sha256':<64}  {'source':<40} stage log",
 ]
-lines += [f"{name:<30} {digest}  {source:<40} {log}" for name, digest, source, log in rows]
+lines += [f"{name:<34} {digest}  {source:<40} {log}" for name, digest, source, log in rows]
 lines += [""]
-lines += [f"{path:<30} {sha256(os.path.join(arguments.folder, path))}  {source}" for source, path in logs.items()]
+lines += [f"{path:<34} {sha256(os.path.join(arguments.folder, path))}  {source}" for source, path in logs.items()]
 with open(os.path.join(arguments.folder, "manifest.txt"), "w") as file:
     file.write("\n".join(lines) + "\n")
 print(f"handoff: {len(rows)} views and {len(logs)} logs in {arguments.folder}, commit {commit[:12]} ({tree})")
