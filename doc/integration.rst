@@ -11,45 +11,114 @@ Plan gives the floorplan and the budgets behind the figures below.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+Run ``make handoff`` once the flow has built both levels. It copies every view into
+``build/handoff/`` and writes ``build/handoff/manifest.txt``, which gives each file's SHA-256,
+the commit it was built from and whether the checkout was clean, and the stage log that wrote the
+file (copied to ``build/handoff/logs/``). Files taken unchanged from the repository are marked
+as committed. ``make handoff-check`` then reads the views back, as ``runs/handoff_views.rst``
+describes.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - Variants
+     - Files
      - Note
    * - GDS
-     - ``sigchk_top``
-     - one
-     - Partitions and SRAMs merged. ``u_pll`` stays an instance of ``pll130``, to be filled with
-       the analog team's layout.
+     - ``sigchk_top.gds``, ``sigchk_cam.gds``
+     - The top's GDS holds the partitions, the SRAMs and the kit's cells. ``u_pll`` is an
+       instance of cell ``pll130``, which holds only the PLL's pins from its LEF, so you must
+       replace that cell with the analog team's layout.
    * - Abstract LEF
-     - ``sigchk_top``, ``sigchk_cam``
-     - one
-     - Pins, obstructions and supply pins
+     - ``sigchk_top.lef``, ``sigchk_cam.lef``
+     - Signal pins, supply pins and obstructions, as described below
    * - Liberty
-     - ``sigchk_top``, ``sigchk_cam``
-     - slow (1.08 V, 125 C), typical, fast
-     - Port timing of the routed block
+     - ``sigchk_top_{slow,typ,fast}.lib``, ``sigchk_cam_{slow,typ,fast}.lib``
+     - Port timing of the routed block in functional mode at 1.08 V and 125 C, 1.2 V and 25 C,
+       and 1.32 V and -40 C, each written in a session that loaded that corner alone
    * - Netlist
-     - both levels
-     - one
-     - Verilog after routing, with the scan chains stitched
+     - ``sigchk_top.v``, ``sigchk_cam.v``
+     - Verilog after routing, with the scan chains stitched. The top instantiates the
+       partitions, the PLL and the SRAMs as cells.
    * - SPEF
-     - both levels
-     - slow with maximum RC, fast with minimum RC, typical
-     -
+     - ``sigchk_top_{slow,typ,fast}.spef``, ``sigchk_cam_...``
+     - The flow extracts with one model, so the three files are the same until the final stage
+       writes one for each corner. The manifest shows this by their equal SHA-256.
    * - SDC
-     - both levels
-     - func, shift
-     - The partition's SDC is its budget within the top.
+     - ``sigchk_top.{func,shift}.sdc``, ``sigchk_cam.{func,shift}.sdc``
+     - The partition's SDC is its budget within the top. Each file sources the sign-off
+       command's ``sdc.tcl`` for ``at_mean_arrival``.
    * - PLL views
-     - ``pll130``
-     - LEF, Liberty for the three corners, behavioral model
+     - ``pll130.lef``, ``pll130_{slow,typ,fast}.lib``, ``pll130.v``
      - Written by the project from the PLL's data sheet. Timing that passes through the PLL rests
        on these views and is an estimate until the analog team confirms them.
+
+The top's LEF blocks Metal1 to TopMetal1 over the whole block. TopMetal2 holds the supply pins,
+so it is blocked only where the ``VDDA`` and ``VSSA`` straps run over the PLL beyond their pins.
+
+.. list-table:: Supply pins of the top's LEF
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Shapes
+   * - ``VDD``
+     - TopMetal2
+     - 47 stripes east-west over the block, 5 um wide
+   * - ``VSS``
+     - TopMetal2
+     - 48 stripes east-west over the block, 5 um wide but for one of 2.5 um at the north edge
+   * - ``VDDA``
+     - TopMetal2
+     - 30 x 30 um at the south edge, x = 40.96 to 70.96 um
+   * - ``VSSA``
+     - TopMetal2
+     - 30 x 30 um at the south edge, x = 130.96 to 160.96 um
+
+Timing model
+------------
+
+The Liberty model of the top gives setup and hold arcs from ``clk_pix`` to the tap ports and
+from ``hclk`` to the AHB inputs and ``hresetn``, and clock-to-output arcs from ``hclk`` to the
+AHB outputs. Every arc counts from the block's clock pin and contains the block's clock
+insertion. The model also states that insertion as the clock-tree arcs of ``clk_pix`` and
+``hclk``, which a chip-level tree can use as the pins' insertion delay.
+
+.. list-table:: Insertion from the clock pins (clock-tree arcs of the model)
+   :header-rows: 1
+
+   * - Clock pin
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_pix`` (to the partitions' registers)
+     - 1.58 to 1.98 ns
+     - 1.04 to 1.34 ns
+     - 0.74 to 0.93 ns
+   * - ``hclk``
+     - 2.76 to 3.20 ns
+     - 1.77 to 2.08 ns
+     - 1.22 to 1.42 ns
+   * - ``clk_ref`` (to the PLL's ``REF`` pin only)
+     - 0.09 to 0.36 ns
+     - 0.06 to 0.26 ns
+     - 0.04 to 0.19 ns
+
+The port budgets below count from the mean clock arrival at the block's registers, so the block
+expects your launching and capturing registers to be clocked at the same time as its own. Balance
+your ``clk_pix`` and ``hclk`` trees to the block's clock pins with the insertion above. If you
+clock the block's pins at the same time as your own registers instead, the AHB inputs need up
+to 2.33 ns of hold at the slow corner and the AHB outputs arrive up to 5.07 ns after the edge.
+
+The model cannot represent ``clk_chk``, because that clock is made by the PLL inside the block
+and has no clock pin. The fault outputs therefore have no arc, and neither has the path from
+``clk_ref`` through the PLL. The block meets the 3.1 ns output budget of the fault outputs
+against its own clk_chk tree, which its sign-off checks. For you they are asynchronous levels,
+and a receiver on any clock must synchronize them. ``ahb_htrans[0]`` also has no arc, because
+the subordinate reads only ``ahb_htrans[1]``.
+
+The model is written in functional mode. In scan shift, time the scan ports from the netlist,
+the SPEF and the shift SDC.
 
 Pins and sides
 --------------
@@ -73,8 +142,10 @@ Pins and sides
        ``clk_test``, ``scan_mode``, ``scan_en`` with chains 20 to 28 between x = 2452 and 2540 um
      - 62 and 2 supply
 
-The exact pin positions and layers are in the LEF. The block uses every layer up to TopMetal2,
-so no chip-level route may cross it.
+The exact pin positions and layers are in the LEF. The block routes on every layer up to
+TopMetal1 over its whole area and carries its supply stripes on TopMetal2, so route no
+chip-level signal across it. The LEF leaves TopMetal2 open between the stripes only so that your
+grid can reach them.
 
 Supplies
 --------
@@ -159,11 +230,146 @@ Port timing
 
 The tap inputs go to flops with no logic ahead of them, and every output of the table comes
 from a flop (the fault outputs through one inverter, because their flops hold the inverted
-value). The fault outputs are timed from the clk_chk edge at the PLL output. They are levels
-that change at most once per clk_chk cycle, and a receiver on any other clock must synchronize
-them. They read 1 while the PLL is unlocked or ``rst_chk_n`` is asserted, so from power-up until
+value). The fault outputs are timed from the mean arrival of clk_chk at the top's registers,
+which is the PLL's output edge plus the tree's insertion (2.76 to 3.41 ns at the slow corner).
+They are levels that change at most once per clk_chk cycle, and a receiver on any other clock
+must synchronize them. They read 1 while the PLL is unlocked or ``rst_chk_n`` is asserted, so from power-up until
 the PLL has locked and ``rst_chk_n`` has been released, and after a loss of lock they stay 1 until
 software clears the lock-lost flag.
+
+Port budgets
+------------
+
+Each level's SDC sets the budgets of its ports, and the partition's SDC is the top's budget for
+each of its four copies. An input budget is the latest (maximum) and earliest (minimum) arrival
+outside the block, and an output budget is the time that the receiver needs before (maximum) or
+after (minimum) the next edge. Most count from the mean arrival of their clock at the level's
+own registers, so the level's clock insertion cancels. Asynchronous inputs are bounded from the
+pin with the clock latency ignored, and have no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Mode
+     - Clock
+     - Input (max, min)
+     - Output (max, min)
+     - Counted from
+   * - top
+     - ``camN_*``
+     - func
+     - clk_pix
+     - 6.5, 0 ns
+     -
+     - The ``clk_pix`` pin of partition N, when the partition is timed by its views. In flat
+       timing, the mean arrival of the partition's clk_pix registers.
+   * - top
+     - ``ahb_*`` inputs, ``hresetn``
+     - func
+     - hclk
+     - 4.5, 0 ns
+     -
+     - Mean arrival of hclk at the top's registers
+   * - top
+     - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - func
+     - hclk
+     -
+     - 4.5, 0 ns
+     - Mean arrival of hclk at the top's registers
+   * - top
+     - ``fault_cam[3:0]``, ``fault_any``
+     - func
+     - clk_chk
+     -
+     - 3.1, 0 ns
+     - Mean arrival of clk_chk at the top's registers (the PLL edge plus insertion)
+   * - top
+     - ``rst_pix_n``, ``rst_chk_n``
+     - func
+     -
+     - at most 7.692 ns
+     -
+     - The pin, as an asynchronous input
+   * - top
+     - ``scan_in*``, ``clk_test``
+     - func
+     -
+     - at most 7.692 ns
+     -
+     - The pin, as an asynchronous input. ``scan_out*`` is not timed.
+   * - top
+     - ``scan_in*``, ``scan_out*``
+     - shift
+     - clk_test
+     - 16, 0 ns
+     - 16, 0 ns
+     - Mean arrival of clk_test at every register
+   * - top
+     - every other input
+     - shift
+     -
+     - at most 20 ns
+     -
+     - The pin, as an asynchronous input. The AHB and fault outputs are not timed.
+   * - partition
+     - ``raw_*``, ``out_*``
+     - func
+     - clk_pix
+     - 6.8, 0 ns
+     -
+     - Mean arrival of clk_pix at the partition's registers
+   * - partition
+     - ``rec_ready``, ``cfg_enable``, ``cfg_bayer``
+     - func
+     - clk_chk
+     - 3.846, 0.1 ns
+     -
+     - Mean arrival of clk_chk at the partition's registers
+   * - partition
+     - ``rec_valid``, ``rec_last``, ``rec_data``, ``sts_*``
+     - func
+     - clk_chk
+     -
+     - 3.846, 0 ns
+     - Mean arrival of clk_chk at the partition's registers
+   * - partition
+     - ``scan_in[0]``, ``scan_out[0]``
+     - func
+     - clk_pix
+     - 3.846, 0 ns
+     - 3.846, 0 ns
+     - Mean arrival of clk_pix at the partition's registers
+   * - partition
+     - ``scan_in[4:1]``, ``scan_out[4:1]``
+     - func
+     - clk_chk
+     - 3.846, 0 ns
+     - 3.846, 0 ns
+     - Mean arrival of clk_chk at the partition's registers
+   * - partition
+     - ``rst_pix_n``, ``rst_chk_n``
+     - func
+     -
+     - at most 7.692 ns
+     -
+     - The pin, as an asynchronous input
+   * - partition
+     - ``scan_in*``, ``scan_out*``
+     - shift
+     - clk_test
+     - 18, 0 ns
+     - 18, 0 ns
+     - Mean arrival of clk_test at the partition's registers
+   * - partition
+     - every other input
+     - shift
+     -
+     - at most 20 ns
+     -
+     - The pin, as an asynchronous input. The link and status outputs are not timed.
 
 Scan access
 -----------
