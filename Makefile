@@ -390,10 +390,19 @@ handoff:
 	$(MAKE) final abstract LEVEL=sigchk_top
 	$(PYTHON_EXE) scripts/handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 
-# Read the views back: the GDS of each level against its LEF, and the top's LEF and Liberty at
-# each corner under a wrapper, timed with the top's SDC. Every check runs, and any failure fails.
+# Read the views back: the GDS of each level against its LEF, the top's LEF and Liberty at each
+# corner under a wrapper, timed with the top's SDC, and each level's netlist with its SPEF and SDC
+# in every mode and corner. Every check runs, and any failure fails.
 handoff_timing = HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_CORNER=$(1) \
 	HANDOFF_CELL_LIB=$(subst $(CORNER_slow),$(CORNER_$(1)),$(CELL_LIB)) $(PNR) flow/handoff_timing.tcl
+
+handoff_kit_libs = $(subst $(CORNER_slow),$(CORNER_$(2)),$(CELL_LIB)) \
+	$(foreach sram,$($(1)_SRAMS),$(call sram_lib,$(sram),$(SRAM_CORNER_$(2))))
+handoff_blocks_sigchk_top := pll130 sigchk_cam
+handoff_blocks_sigchk_cam :=
+handoff_read = HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
+	HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_kit_libs,$(1),$(3))" HANDOFF_BLOCKS="$(handoff_blocks_$(1))" \
+	$(PNR) flow/handoff_read.tcl
 
 handoff-check:
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
@@ -404,4 +413,8 @@ handoff-check:
 	$(foreach corner,$(HANDOFF_CORNERS),echo "running handoff timing at $(corner), log in $(HANDOFF_CHECK)/timing_$(corner).log"; \
 		$(call handoff_timing,$(corner)) > $(HANDOFF_CHECK)/timing_$(corner).log 2>&1 || status=1; \
 		grep -E "^(FAIL|handoff timing: $(corner) (budget|pin|PASS|FAIL))" $(HANDOFF_CHECK)/timing_$(corner).log | grep -v untimed;) \
+	$(foreach level,sigchk_top sigchk_cam,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+		log=$(HANDOFF_CHECK)/read_$(level)_$(mode)_$(corner).log; echo "running handoff read of $(level) $(mode) $(corner), log in $$log"; \
+		$(call handoff_read,$(level),$(mode),$(corner)) > $$log 2>&1 || status=1; \
+		grep -E "^(FAIL|handoff read: $(level) )" $$log;))) \
 	exit $$status
