@@ -67,6 +67,6 @@ for name, shapes in pins.items():
 
 # Leave the date out, so that an unchanged LEF gives the same file
 options = db.SaveLayoutOptions()
-options.gds2_write_timestamp = False
+options.gds2_write_timestamps = False
 layout.write(arguments.gds, options)
 print(f"pll pins: {sum(len(shapes) for shapes in pins.values())} shapes of {len(pins)} pins in {arguments.gds}")
