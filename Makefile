@@ -402,6 +402,7 @@ handoff_blocks_sigchk_top := pll130 sigchk_cam
 handoff_blocks_sigchk_cam :=
 handoff_read = HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
 	HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_kit_libs,$(1),$(3))" HANDOFF_BLOCKS="$(handoff_blocks_$(1))" \
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(call sram_lef,$(sram)))" \
 	$(PNR) flow/handoff_read.tcl
 
 handoff-check:

@@ -16,6 +16,15 @@ proc fail {text} {
 }
 
 # Read the kit's views of this corner, then the blocks' views from the hand-off folder
+foreach lef $::env(HANDOFF_LEFS) {
+    read_lef $lef
+}
+foreach block $::env(HANDOFF_BLOCKS) {
+    read_lef $views/$block.lef
+    if {[[ord::get_db] findMaster $block] eq "NULL"} {
+        fail "$views/$block.lef holds no macro $block"
+    }
+}
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
