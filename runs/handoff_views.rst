@@ -1,0 +1,239 @@
+Hand-off views
+==============
+
+``make handoff`` copies every view of both levels and the PLL into ``build/handoff/`` and writes
+``build/handoff/manifest.txt``. ``make handoff-check`` reads the views back in fresh sessions.
+Both were run on commit f187d93 with a clean checkout, in a build whose routed layouts are those
+of the sign-off runs (top GDS SHA-256 4d6f0075..., DEF da7211db..., netlist 4a0b2f6f...,
+SPEF 18d74620...). A fresh clone of 7176adc on the same build gave the same result, with no
+stage run again.
+
+Building the views
+------------------
+
+The partition's abstract was already written by the flow. The top's abstract is written by the
+same script, ``flow/abstract.tcl``, one corner per session (23.5 s for the three). With the
+layouts and abstracts in place, ``make handoff`` took 7.9 s and ``make handoff-check`` 20 s on
+four threads, in the fresh clone of 7176adc.
+
+.. list-table:: ``build/handoff`` (292 MB)
+   :header-rows: 1
+
+   * - Files
+     - Source
+     - Stage log
+   * - ``sigchk_top.gds``, ``sigchk_cam.gds``
+     - ``build/LEVEL/final.gds``
+     - ``final``
+   * - ``sigchk_top.v``, ``sigchk_cam.v``
+     - ``build/LEVEL/final.v``
+     - ``final``
+   * - ``sigchk_top.lef``, ``sigchk_cam.lef``
+     - ``build/LEVEL/LEVEL.lef``
+     - ``abstract_slow``
+   * - ``LEVEL_{slow,typ,fast}.lib``
+     - ``build/LEVEL/``
+     - ``abstract_CORNER``
+   * - ``LEVEL_{slow,typ,fast}.spef``
+     - ``build/LEVEL/final.spef`` for every corner
+     - ``final``
+   * - ``LEVEL.{func,shift}.sdc``
+     - ``constraints/``
+     - committed
+   * - ``pll130.lef``, ``pll130_{slow,typ,fast}.lib``, ``pll130.v``
+     - ``views/``
+     - committed
+
+The top's abstract was first written with the partition's rule for its LEF, which removed the
+TopMetal1 blockage. The script now treats every layer above a level's routing in the same way
+and blocks it only where supply wires run outside the pins. The partition's LEF and its three
+Liberty files came out the same byte for byte.
+
+.. list-table:: Top LEF obstructions
+   :header-rows: 1
+
+   * - Layer
+     - Partition's rule applied to the top
+     - Now
+   * - Metal1 to Metal5
+     - whole block
+     - whole block
+   * - TopMetal1 (top signal routes)
+     - none
+     - whole block
+   * - TopMetal2 (VDD and VSS pins)
+     - whole block, over the pins
+     - the VDDA and VSSA straps above their pins, 40.96 to 70.96 and 130.96 to 160.96 um,
+       y = 30 to 154 um
+
+GDS against LEF
+---------------
+
+``scripts/handoff_gds_pins.py`` compares the outline (layer 189/4) and every pin shape (pin
+datatype, named by its property) with the LEF, by layer, centre and size::
+
+    handoff pins: outline 3720.000 x 1880.000 um in the GDS, 3720.000 x 1880.000 um in the LEF
+    handoff pins: 532 pins with 625 shapes in the LEF, 532 pins with 625 shapes in the GDS
+    handoff pins: PASS, sigchk_top outline and pins agree
+    handoff pins: 199 pins with 233 shapes in the LEF, 199 pins with 233 shapes in the GDS
+    handoff pins: PASS, sigchk_cam outline and pins agree
+
+The 532 pins of the top include ``VDD`` (47 TopMetal2 shapes), ``VSS`` (48), ``VDDA`` and
+``VSSA``.
+
+Top timing model under a wrapper
+--------------------------------
+
+``flow/handoff_timing.tcl`` reads the top's LEF and the Liberty of one corner, writes a wrapper
+with one instance of ``sigchk_top``, and checks that the LEF and the Liberty have the same 528
+signal pins. It then reads the top's functional SDC. ``clk_chk`` becomes a virtual clock, since
+its source pin lies inside the model, the taps count from the ``clk_pix`` port, and the bound
+into the PLL's control pins is left out. Every port of each group is timed for setup and hold.
+
+The budgets are judged with ideal clocks. The timer then takes the model's clock-tree arcs off
+each clock pin, so the port delays count from the block's registers as the SDC counts them. The
+same groups are then timed with propagated clocks, where every arc keeps the insertion, to show
+what a chip that does not balance to the block would see. That second set is reported, not
+judged.
+
+.. list-table:: Worst slack of each group, budgets (ideal clocks), ns
+   :header-rows: 1
+
+   * - Group
+     - Ports timed
+     - Slow setup, hold
+     - Typical setup, hold
+     - Fast setup, hold
+   * - Taps (clk_pix)
+     - 368 of 368
+     - 1.143, 1.327
+     - 1.914, 0.812
+     - 2.345, 0.529
+   * - AHB inputs (hclk)
+     - 53 of 54
+     - 2.933, 0.493
+     - 3.781, 0.284
+     - 4.280, 0.167
+   * - ``hresetn``
+     - 1 of 1
+     - 2.152, 0.492
+     - 3.273, 0.281
+     - 3.931, 0.173
+   * - AHB outputs (hclk)
+     - 34 of 34
+     - 2.956, 0.605
+     - 3.800, 0.357
+     - 4.280, 0.224
+   * - Fault outputs (clk_chk)
+     - 0 of 5
+     -
+     -
+     -
+
+.. list-table:: The same at the pins (propagated clocks), ns
+   :header-rows: 1
+
+   * - Group
+     - Slow setup, hold
+     - Typical setup, hold
+     - Fast setup, hold
+   * - Taps
+     - 2.772, -0.378
+     - 2.984, -0.309
+     - 3.100, -0.255
+   * - AHB inputs
+     - 5.737, -2.329
+     - 5.581, -1.529
+     - 5.518, -1.086
+   * - AHB outputs
+     - 0.133, 3.409
+     - 1.987, 2.157
+     - 3.026, 1.462
+
+The AHB clock-to-output arcs run from 1.04 to 2.24 ns after the registers' clock at the slow
+corner, and from 3.86 to 5.07 ns after the ``hclk`` pin. The difference is the hclk insertion,
+which the model also gives as its clock-tree arcs (2.76 to 3.20 ns). At the pins the AHB outputs
+keep 0.133 ns of their 4.5 ns budget, and the inputs need 2.33 ns of hold, so the integration
+notes ask for the chip's trees to be balanced to the block's clock pins. The untimed ports are
+the five fault outputs, whose clock comes from the PLL inside the model, and ``ahb_htrans[0]``,
+which reaches no register. Each is listed in the check with that reason.
+
+Netlist, SPEF and SDC
+---------------------
+
+``flow/handoff_read.tcl`` loads the LEFs of the kit, the memories, the PLL and the partition,
+links each level's netlist with the blocks as their Liberty cells, reads the SDC of one mode
+with propagated clocks and the SPEF of one corner, and times every path group. Twelve sessions
+ran, one for each level, mode and corner. Every one linked (92,256 instances at the top with one
+``pll130`` and four ``sigchk_cam``, 57,645 in the partition), read its SDC without an error, and
+left no loaded driver without parasitics. The top's four unannotated drivers are the partitions'
+``rec_last`` outputs, which the top leaves open.
+
+.. list-table:: Worst slack, setup and hold, ns
+   :header-rows: 1
+
+   * - Level and mode
+     - Slow
+     - Typical
+     - Fast
+   * - top, func
+     - 0.111, 0.272
+     - 2.414, 0.164
+     - 2.697, 0.096
+   * - top, shift
+     - 12.581, 0.272
+     - 15.325, 0.164
+     - 16.908, 0.098
+   * - partition, func
+     - 0.502, 0.240
+     - 1.700, 0.154
+     - 2.363, 0.100
+   * - partition, shift
+     - 14.608, 0.240
+     - 16.584, 0.154
+     - 17.760, 0.069
+
+These figures use the flow's one extraction at every corner, with nominal RC, so the top's slow
+setup reads 0.111 ns where the sign-off run, with maximum RC, read 0.011 ns.
+
+Bad inputs
+----------
+
+Each check was run on a copy of ``build/handoff`` with one file changed by a maker in
+``tests/cases/``, and failed on that file alone (make exit status 2, the other 15 or 16 checks
+passing).
+
+A LEF with ``fault_cam[2]`` moved up by one track (``handoff_moved_pin.py --dy 0.42``)::
+
+    FAIL pin fault_cam[2]: LEF shape Metal3 centre (3719.640, 43.260) 0.720 x 0.200 has no equal in the GDS
+    FAIL pin fault_cam[2]: GDS shape Metal3 centre (3719.640, 42.840) 0.720 x 0.200 has no equal in the LEF
+    handoff pins: FAIL, 2 differences between build/handoff_bad/sigchk_top.gds and build/handoff_bad/sigchk_top.lef
+
+The slow Liberty with the two timing groups of ``ahb_hsel`` taken out
+(``handoff_drop_arcs.py``)::
+
+    FAIL budget ahb_inputs port ahb_hsel has no arc in the model
+    FAIL pin ahb_inputs port ahb_hsel has no arc in the model
+    handoff timing: slow FAIL, 2 faults
+
+The top's slow SPEF without net ``_0001_`` (``handoff_drop_net.py``), in both modes::
+
+    FAIL driver u_regfile.acknowledge_data\[0\]$_DFFE_PP0P_/Q has loads and no parasitics
+    handoff read: sigchk_top func slow FAIL, 1 faults
+
+Open and unchecked
+------------------
+
+- The three SPEF files of a level are one file until the final stage writes one for each corner.
+  ``handoff_spef`` in the Makefile names them.
+- The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which an
+  integrator's tool must also have.
+- The Liberty models are written in functional mode only. Shift timing at the chip rests on the
+  netlist, SPEF and shift SDC.
+- The partition's Liberty is read back only as a cell of the top's netlist, and its ports are not
+  timed under a wrapper of their own.
+- ``pll130.v`` is not read by these checks. The bench and both sign-off configurations read it.
+- The ``pll130`` cell of the top's GDS holds only its pins.
+- Before 7176adc the PLL pin cell was written with the date, so each new copy changed the final
+  stage's stamp of the top, and that stage ran again three times in this build with the same
+  outputs byte for byte.
