@@ -159,6 +159,25 @@ proc read_timing {} {
             }
         }
     }
+    # Give the inputs of FLOW_EARLY_INPUTS, {ports clock ns}, an earliest arrival that many ns
+    # before the clock's mean register arrival, in the modes that have the clock
+    global FLOW_EARLY_INPUTS
+    if {[info exists FLOW_EARLY_INPUTS]} {
+        lassign $FLOW_EARLY_INPUTS ports clock early
+        if {[llength [get_clocks -quiet $clock]]} {
+            set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$early}] [get_ports $ports]
+        }
+    }
+
+    # Time the outputs of FLOW_SOURCE_OUTPUTS, {ports clock ns}, from the clock's edge at its
+    # source in the flow too, where the constraints count them from the registers' mean arrival
+    global FLOW_SOURCE_OUTPUTS
+    if {[info exists FLOW_SOURCE_OUTPUTS]} {
+        lassign $FLOW_SOURCE_OUTPUTS ports clock delay
+        if {[llength [get_clocks -quiet $clock]]} {
+            set_output_delay -max -clock $clock $delay [get_ports $ports]
+        }
+    }
     set file [open $::env(SDC_FILE)]
     set sdc [read $file]
     close $file

@@ -18,6 +18,7 @@ foreach region [[ord::get_db_block] getRegions] {
 
 # Build the trees from the clock ports, with the memories off them
 set detached [detach_macro_clocks]
+set early [detach_early_clocks]
 clock_tree_synthesis -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER \
     -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER -max_skew $CTS_MAX_SKEW
 report_clock_skew > $results/cts_skew.rpt
@@ -28,6 +29,7 @@ read_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 attach_macro_clocks $detached
+attach_early_clocks $early
 foreach {clock driver reference} $CLOCK_MATCH {
     match_clock_latency $clock $driver $reference
 }

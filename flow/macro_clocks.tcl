@@ -142,3 +142,125 @@ proc match_clock_latency {clock driver reference} {
     puts [format "clock %s: %d delay cells, mean latency %.3f ns against %.3f ns of %s" \
         $clock $added $mean [expr {$target + 0.05}] $reference]
 }
+
+# Return {iterm net} of the clock pin of every register that EARLY_CLOCK_CELLS names, taken off
+# its net so that the tree builder leaves the registers out of its balance
+proc detach_early_clocks {} {
+    global EARLY_CLOCK_CELLS EARLY_CLOCK_PIN
+    if {![info exists EARLY_CLOCK_CELLS]} {
+        return {}
+    }
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach pattern $EARLY_CLOCK_CELLS {
+            if {[string match $pattern [$inst getName]]} {
+                set iterm [$inst findITerm $EARLY_CLOCK_PIN]
+                lappend detached [list $iterm [$iterm getNet]]
+                $iterm disconnect
+                break
+            }
+        }
+    }
+    if {![llength $detached]} {
+        error "no register matches $EARLY_CLOCK_CELLS"
+    }
+    puts "detached [llength $detached] register clock pins for the early branch"
+    return $detached
+}
+
+# Hang the detached register clock pins on one buffer at their centre, fed from the tree net
+# within reach whose arrival puts the pins nearest EARLY_CLOCK_ADVANCE ahead of the mean arrival
+# of the clock's other registers
+proc attach_early_clocks {detached} {
+    global EARLY_CLOCK EARLY_CLOCK_ADVANCE EARLY_CLOCK_BUFFER EARLY_CLOCK_REACH
+    if {![llength $detached]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set buffer_delay 0.15
+    set x 0
+    set y 0
+    set roots {}
+    foreach entry $detached {
+        lassign $entry iterm root
+        lassign [pin_centre $iterm] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+        if {$root ni $roots} {
+            lappend roots $root
+        }
+    }
+    if {[llength $roots] != 1} {
+        error "the early branch's registers hang on [llength $roots] clock nets"
+    }
+    set x [expr {$x / [llength $detached]}]
+    set y [expr {$y / [llength $detached]}]
+    set mean [mean_register_latency $EARLY_CLOCK]
+    set target [expr {$mean - $EARLY_CLOCK_ADVANCE - $buffer_delay}]
+
+    # Collect the nets of the tree below the registers' own clock net
+    set tree {}
+    set front [list [lindex $roots 0]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            lappend tree $net
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || ![string match clkbuf_* [$inst getName]]} {
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+
+    # Pick the tree net nearest the target among drivers within reach
+    set best ""
+    set best_gap inf
+    set best_arrival 0.0
+    foreach net $tree {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+            continue
+        }
+        lassign [pin_centre $driver] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > [dbu $EARLY_CLOCK_REACH]} {
+            continue
+        }
+        set pin [timing_pin $driver]
+        if {![sta::is_clock $pin]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set gap [expr {abs($arrival - $target)}]
+        if {$gap < $best_gap} {
+            set best $net
+            set best_gap $gap
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} {
+        error "no clock tree net within $EARLY_CLOCK_REACH um of the early branch's registers"
+    }
+
+    set pins {}
+    foreach entry $detached {
+        set iterm [lindex $entry 0]
+        $iterm connect $best
+        lappend pins [timing_pin $iterm]
+    }
+    set buffer [insert_buffer -buffer_cell $EARLY_CLOCK_BUFFER -load_pins $pins \
+        -location [list [microns $x] [microns $y]] -buffer_name early_clock -net_name early_clock]
+    set_dont_touch $buffer
+    puts [format "early branch of %d registers clocked from %s at %.3f ns, target %.3f ns at the buffer input, registers of %s at %.3f ns" \
+        [llength $detached] [$best getName] $best_arrival $target $EARLY_CLOCK $mean]
+}

@@ -94,5 +94,15 @@ set FLOW_MAX_DELAYS {clk_test u_clock_reset.u_*_mux.u_cell/A1 0.6}
 # routed top with sign-off's wire capacitance missed it there by 0.145 ns.
 set FLOW_CLOCK_MAX_DELAYS {clk_ref clk_pix 8.5}
 
+# Pad hold on the scan inputs against an arrival 0.3 ns before the test clock's mean in the
+# flow. The mean that the constraints count from takes in the partitions' own registers in flat
+# timing and sign-off, and only the top's in the flow, and the first routed top with sign-off's
+# wire capacitance missed hold from scan_in[25] by 0.018 ns in flat timing at the fast corner.
+set FLOW_EARLY_INPUTS {scan_in[*] clk_test 0.3}
+
+# Time the fault outputs from the checker clock's edge at the PLL in the flow, as flat timing
+# does, so that repair sees the deadline that the tree's insertion leaves them
+set FLOW_SOURCE_OUTPUTS {{fault_any fault_cam[*]} clk_chk 3.1}
+
 # Time scan_mode too, whose net runs 1.7 mm from the south edge to the pixel clock multiplexer
 lappend FLOW_FREE_INPUTS scan_mode
