@@ -140,8 +140,9 @@ export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 
 # The kit's layouts in a level's GDS, its blocks' memories included. The layout writer appends a
 # cell that two of its GDS files hold to the first copy, so the kit's cells in the top's GDS held
-# the memories' shared cells up to 192 times over and the standard cells twice: the final stage
-# then reads the kit's files again in place of those cells (scripts/gds_kit_cells.py)
+# the memories' shared cells up to 192 times over and the standard cells twice, and the router's
+# via cells twice: the final stage then gives each such cell its source's content once, and
+# fails on a cell name that the GDS defines twice or differently (scripts/gds_cells.py)
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(foreach sram,$(sort $($(LEVEL)_SRAMS) $(if $($(LEVEL)_BLACKBOXES),$(sigchk_cam_SRAMS))),$(SRAM_DIR)/gds/$(sram).gds)
 
@@ -160,7 +161,7 @@ $(B)/groute.odb: $(B)/groute.hash
 	$(call run_stage,groute,$(CLOSURE_ENV) $(PNR) flow/groute.tcl)
 	@cat $(B)/groute_summary.rpt
 
-$(B)/route.hash: $(B)/groute.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/droute.tcl FORCE
+$(B)/route.hash: $(B)/groute.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/droute.tcl tools/pnr_hooks.tcl FORCE
 	$(call stamp)
 
 $(B)/route.odb: $(B)/route.hash
@@ -170,7 +171,7 @@ $(B)/route.odb: $(B)/route.hash
 # the test clock and the crossings between its trees become timed paths
 SHIFT_SDC := $(SRC)/constraints/$(LEVEL).shift.sdc
 
-$(B)/eco.hash: $(B)/route.odb $(SDC) $(SHIFT_SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl FORCE
+$(B)/eco.hash: $(B)/route.odb $(SDC) $(SHIFT_SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl tools/pnr_hooks.tcl FORCE
 	$(call stamp)
 
 $(B)/eco.odb: $(B)/eco.hash
@@ -182,18 +183,19 @@ build/sigchk_top/pll130_pins.gds: views/pll130.lef scripts/pll_pins_gds.py
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/pll_pins_gds.py $< $@
 
-$(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl scripts/gds_kit_cells.py FORCE
+$(B)/final.hash: $(B)/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) $(GDS_FILES) flow/final.tcl scripts/gds_cells.py tools/pnr_hooks.tcl FORCE
 	$(call stamp)
 
 $(B)/final.def: $(B)/final.hash
 	$(call run_stage,final,$(CLOSURE_ENV) $(PNR) flow/final.tcl)
-	$(PYTHON_EXE) scripts/gds_kit_cells.py $(B)/final.gds --top $(LEVEL) $(KIT_GDS)
+	$(PYTHON_EXE) scripts/gds_cells.py $(B)/final.gds --top $(LEVEL) --kit $(KIT_GDS) --block $($(LEVEL)_BLOCK_GDS)
+	$(PYTHON_EXE) scripts/gds_cells.py $(B)/final.gds --top $(LEVEL) --kit $(KIT_GDS) --block $($(LEVEL)_BLOCK_GDS) --check
 	@cat $(B)/final_summary.rpt
 
 $(B)/final.gds $(B)/final.v: $(B)/final.def
 
 # Hold the placed design to the floorplan and scan targets
-$(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending FORCE
+$(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending tools/pnr_hooks.tcl FORCE
 	$(call stamp)
 
 $(B)/check.ok: $(B)/check.hash
@@ -203,7 +205,7 @@ $(B)/check.ok: $(B)/check.hash
 	@touch $@
 
 # Hold the routed design to the same targets, and the top's PLL keep-out and analog supply to theirs
-$(B)/check_final.ok: $(B)/final.def flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending
+$(B)/check_final.ok: $(B)/final.def flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending tools/pnr_hooks.tcl
 	$(call run_stage,check_final,CHECK_DB=final $(PNR) flow/check_floorplan.tcl)
 	@grep -E "^(FAIL|PASS|pending)" $(B)/check_final.log
 	@$(CHECK_LOG) $(B)/check_final.log
@@ -217,7 +219,7 @@ $(B)/check_pll.ok: $(B)/final.def flow/check_pll.tcl flow/check_vdda.tcl $(TECH_
 
 # Abstract of a level: LEF and one timing view per corner, each in a session of its own with the
 # views of its cells, memories and blocks at that corner
-$(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl $(call corner_libs,slow) $(call corner_libs,typ) $(call corner_libs,fast) FORCE
+$(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl tools/pnr_hooks.tcl $(call corner_libs,slow) $(call corner_libs,typ) $(call corner_libs,fast) FORCE
 	$(call stamp)
 
 $(B)/$(LEVEL).lef: $(B)/abstract.hash

@@ -1,6 +1,7 @@
 # Abstract of a level
 
 source flow/common.tcl
+source tools/pnr_hooks.tcl
 
 read_db $results/eco.odb
 
@@ -44,7 +45,7 @@ proc subtract_box {box hole} {
 }
 
 set corner $::env(CORNER)
-extract_parasitics -for_timing -ext_model_file [corner_rules $corner]
+extract_for_timing [corner_rules $corner]
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/$level.lef

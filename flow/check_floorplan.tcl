@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source flow/common.tcl
+source tools/pnr_hooks.tcl
 
 # Read the layout named by CHECK_DB: a stage (placed, route, final), its database or else its
 # DEF, or a path to either, placed by default
@@ -263,7 +264,7 @@ source flow/report.tcl
 if {$choice in {placed cts}} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -for_timing -ext_model_file [corner_rules slow]
+    extract_for_timing [corner_rules slow]
 }
 foreach check {setup hold} delay {max min} {
     foreach clock [all_clocks] {

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/closure.tcl
+source tools/pnr_hooks.tcl
 
 read_db $results/groute.odb
 set ::clock_tree_built 1
@@ -9,6 +10,6 @@ read_timing
 set_propagated_clock [all_clocks]
 
 detailed_route -output_drc $results/route_drc.rpt -verbose 1
-check_wiring
+check_routes
 
 write_db $results/route.odb

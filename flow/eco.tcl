@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/closure.tcl
+source tools/pnr_hooks.tcl
 
 read_db $results/$::env(ECO_FROM).odb
 set ::clock_tree_built 1
@@ -12,9 +13,7 @@ set_propagated_clock [all_clocks]
 # The repair extracts one set of wires for both corners: it takes the slow corner's, on which
 # setup is judged, so hold at the fast corner reads 27% more wire capacitance than sign-off's and
 # is judged again on the fast corner's own wires in the final stage.
-repair_routed_timing -setup_margin $ECO_SETUP_MARGIN -hold_margin $ECO_HOLD_MARGIN \
-    -extract_args [list -ext_model_file [corner_rules slow]] \
-    -design_args [list -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN]
-check_wiring
+repair_on_routes $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN [corner_rules slow] $DESIGN_MARGIN
+check_routes
 
 write_db $results/$::env(ECO_TO).odb

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/closure.tcl
+source tools/pnr_hooks.tcl
 
 read_db $results/eco.odb
 set ::clock_tree_built 1
@@ -26,4 +27,4 @@ write_summary $results/final_summary.rpt
 # Write the layout
 write_def $results/final.def
 write_verilog $results/final.v
-write_gds -tech $GDS_TECH -cells $::env(GDS_FILES) -allow_empty $GDS_ALLOW_EMPTY $results/final.gds
+write_layout_gds $GDS_TECH $::env(GDS_FILES) $GDS_ALLOW_EMPTY $results/final.gds
