@@ -14,13 +14,14 @@ PLL check on the routed top
 ---------------------------
 
 ``make check-pll`` runs ``flow/check_pll.tcl`` on the routed top (``CHECK_DB=final``, which reads
-``build/sigchk_top/final.def``). It was run on the routed top of top-final-10 (SHA-256 of
-``final.def`` starts ``da7211db``, and of ``final.gds`` ``4d6f0075``, as recorded for be9316f), and then on one bad copy per clause of the specification's
-PLL rules. ``tests/pll/run_bad_inputs.sh`` makes each copy with its own script in ``tests/pll/``,
-which reads ``final.def``, changes one thing through the database and writes the copy as an
-``.odb`` under ``build/check_pll_bad``, then runs the check on it and expects the check to exit
-with a failure and print the clause's FAIL line. A copy written with no change must pass, so that
-the round trip through the database adds no fault of its own.
+``build/sigchk_top/final.def``). It was run on the routed top of top-final-11, built from abe2a09
+(SHA-256 of ``final.def`` starts ``89eab94c``, and of ``final.gds`` ``be4b4033``), and then on one
+bad copy per clause of the specification's PLL rules. ``tests/cases/pll/run_bad_inputs.sh`` makes
+each copy with its own script in ``tests/cases/pll/``, which reads ``final.def``, changes one thing
+through the database and writes the copy as an ``.odb`` under ``build/check_pll_bad``, then runs
+the check on it and expects the check to exit with a failure and print the clause's FAIL line. A
+copy written with no change must pass, so that the round trip through the database adds no fault
+of its own.
 
 .. list-table::
    :header-rows: 1
@@ -40,15 +41,15 @@ the round trip through the database adds no fault of its own.
        y = 80 um, across the body and the east keep-out
      - FAIL, 1 shape crosses below TopMetal2
    * - ``supply_pin.tcl``, VDDA
-     - The VDD pin of ``clkbuf_0__3480_``, the standard cell nearest the PLL's signal pins,
-       moved from VDD to VDDA
+     - The VDD pin of ``g_camera[0].u_predictor._08630_`` (``sg13g2_nand2_1``), the standard cell
+       nearest the PLL's signal pins, moved from VDD to VDDA
      - FAIL, VDDA reaches 1 other pin
    * - ``supply_grid.tcl``, VDDA
      - The VDDA strap drawn on north on TopMetal2 from y = 154 um into the VDD stripe at
        y = 191.28 um
      - FAIL, VDDA touches VDD, and its strap path and the drop are not judged
    * - ``supply_pin.tcl``, VSSA
-     - The VSS pin of ``clkbuf_0__3480_`` moved from VSS to VSSA
+     - The VSS pin of the same cell moved from VSS to VSSA
      - FAIL, VSSA reaches 1 other pin
    * - ``supply_grid.tcl``, VSSA
      - A VSSA piece on TopMetal2 from the strap's east edge into the VSS stripe at y = 131.28 um
@@ -59,24 +60,26 @@ The routed top passes every line::
     CHECK_DB=final make script LEVEL=sigchk_top SCRIPT=flow/check_pll.tcl NUM_CORES=4
 
     pass: PLL keep-out holds no cell (0 found)
-    pass: 56669 of 56669 signal nets are routed
+    pass: 59283 of 59283 signal nets are routed
     pass: Metal2 obstructions leave 13 lanes across the north keep-out for 13 PLL signal pins, 2.00 to 2.00 um wide (at most 2.0 um)
     pass: no route crosses the PLL body or keep-out below TopMetal2 (0 shapes)
     pass: VDDA reaches u_pll/VDDA and 0 other pins
     pass: VDDA's 56 shapes touch no other net, pin or obstruction (38 shapes near, 0 touching)
+    pass: VDDA runs on one TopMetal2 (40.96 0.00) (70.96 154.00) strap from its port to 18 TopVia2 cuts on u_pll/VDDA
+    pass: VDDA strap carries 0.200 mA/um (TopMetal2 allows 16.0 mA/um)
     pass: VSSA reaches u_pll/VSSA and 0 other pins
     pass: VSSA's 56 shapes touch no other net, pin or obstruction (38 shapes near, 0 touching)
     pass: VDDA and VSSA drop 2.34 mV together, 0.195% of 1.2 V (at most 2.0%, 24.0 mV)
     PASS: sigchk_top keeps its PLL clear and its analog supplies apart
 
-The bad copies, from ``tests/pll/run_bad_inputs.sh`` (NUM_CORES=4, 18 s in all)::
+The bad copies, from ``NUM_CORES=2 tests/cases/pll/run_bad_inputs.sh`` on the same layout::
 
     FAIL: PLL keep-out holds no cell (1 found: clkbuf_0_clk_ref)
     FAIL: no route crosses the PLL body or keep-out below TopMetal2 (1 shapes: {scan_mode Metal3 (5.86 79.90) (241.06 80.10)})
-    FAIL: VDDA reaches u_pll/VDDA and 1 other pins: clkbuf_0__3480_/VDD
+    FAIL: VDDA reaches u_pll/VDDA and 1 other pins: {g_camera\[0\].u_predictor._08630_/VDD}
     FAIL: VDDA's 57 shapes touch no other net, pin or obstruction (263 shapes near, 2 touching: {VDD (pin) on TopMetal2 (0.96 191.28) (3719.04 196.28)} {VDD (wire) on TopMetal2 (0.96 191.28) (3719.04 196.28)})
-    FAIL: VSSA reaches u_pll/VSSA and 1 other pins: clkbuf_0__3480_/VSS
-    FAIL: VSSA's 57 shapes touch no other net, pin or obstruction (314 shapes near, 2 touching: {VSS (pin) on TopMetal2 (217.96 131.28) (3719.04 136.28)} {VSS (wire) on TopMetal2 (217.96 131.28) (3719.04 136.28)})
+    FAIL: VSSA reaches u_pll/VSSA and 1 other pins: {g_camera\[0\].u_predictor._08630_/VSS}
+    FAIL: VSSA's 57 shapes touch no other net, pin or obstruction (2286 shapes near, 2 touching: {VSS (pin) on TopMetal2 (217.96 131.28) (3719.04 136.28)} {VSS (wire) on TopMetal2 (217.96 131.28) (3719.04 136.28)})
     7 passed, 0 failed
 
 Each supply fails alone: the VDDA piece runs north between the straps and the VSSA piece east,

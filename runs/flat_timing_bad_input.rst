@@ -160,9 +160,9 @@ Bad inputs
 The budget was lowered to 2.4 ns so that the routed layout passes, which shows the figure can
 pass and that the slack moves by exactly the change of budget (fault_cam[3] -0.625 to +0.075).
 A copy of the top's netlist then had one ``sg13g2_dlygate4sd3_1`` put in front of the port
-buffer of ``fault_any`` by ``tests/timing/delay_output_port.py``::
+buffer of ``fault_any`` by ``tests/cases/delay_output_port.py``::
 
-    tests/timing/delay_output_port.py build/sigchk_top/final.v build/flat_edge/bad/sigchk_top_delayed.v --port fault_any --cells 1
+    tests/cases/delay_output_port.py build/sigchk_top/final.v build/flat_edge/bad/sigchk_top_delayed.v --port fault_any --cells 1
     scripts/flat_timing.sh --fault-output-delay 2.4 --top-netlist build/flat_edge/bad/sigchk_top_delayed.v ... --modes func
 
 which failed on that port alone::

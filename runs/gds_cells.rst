@@ -49,10 +49,10 @@ The DEF, netlist and SPEF of both levels do not depend on the step. The sign-off
 Bad inputs
 ----------
 
-``tests/gds/bad_gds.py`` writes two bad copies of the top's final GDS and runs the check on each
+``tests/cases/gds_bad_copies.py`` writes two bad copies of the top's final GDS and runs the check on each
 with the final stage's arguments::
 
-    $PYTHON_EXE tests/gds/bad_gds.py build/sigchk_top/final.gds --out DIR --via VIA_Via1_YY -- \
+    $PYTHON_EXE tests/cases/gds_bad_copies.py build/sigchk_top/final.gds --out DIR --via VIA_Via1_YY -- \
         --top sigchk_top --kit KIT_GDS... --block build/sigchk_cam/final.gds build/sigchk_top/pll130_pins.gds
 
 .. list-table::

@@ -1,6 +1,6 @@
 # Cell moved into the PLL keep-out
 
-source tests/pll/layout_copy.tcl
+source tests/cases/pll/layout_copy.tcl
 
 # Find the standard cell nearest the keep-out
 set corner_x [expr {[$pll_box xMax] + [dbu $PLL_KEEPOUT]}]

@@ -1,5 +1,5 @@
 # Routed top copied without a change
 
-source tests/pll/layout_copy.tcl
+source tests/cases/pll/layout_copy.tcl
 
 write_copy

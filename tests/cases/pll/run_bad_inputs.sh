@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # PLL check on bad copies of the routed top
 set -u
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../../.."
 
 out=${PLL_TEST_OUT:-build/check_pll_bad}
 jobs=${NUM_CORES:-4}
@@ -43,12 +43,12 @@ run_case() {
     fi
 }
 
-run_case unchanged tests/pll/unchanged.tcl PASS
-run_case keepout_cell tests/pll/keepout_cell.tcl "PLL keep-out holds no cell \(1 found"
-run_case route_across tests/pll/route_across.tcl "no route crosses the PLL body or keep-out below TopMetal2 \(1 shapes"
+run_case unchanged tests/cases/pll/unchanged.tcl PASS
+run_case keepout_cell tests/cases/pll/keepout_cell.tcl "PLL keep-out holds no cell \(1 found"
+run_case route_across tests/cases/pll/route_across.tcl "no route crosses the PLL body or keep-out below TopMetal2 \(1 shapes"
 for supply in VDDA VSSA; do
-    run_case supply_pin_$supply tests/pll/supply_pin.tcl "$supply reaches u_pll/$supply and 1 other pins" PLL_TEST_SUPPLY=$supply
-    run_case supply_grid_$supply tests/pll/supply_grid.tcl "$supply's [0-9]+ shapes touch no other net" PLL_TEST_SUPPLY=$supply
+    run_case supply_pin_$supply tests/cases/pll/supply_pin.tcl "$supply reaches u_pll/$supply and 1 other pins" PLL_TEST_SUPPLY=$supply
+    run_case supply_grid_$supply tests/cases/pll/supply_grid.tcl "$supply's [0-9]+ shapes touch no other net" PLL_TEST_SUPPLY=$supply
 done
 
 echo "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
 # Signal wire across the PLL below TopMetal2
 
-source tests/pll/layout_copy.tcl
+source tests/cases/pll/layout_copy.tcl
 
 set net_name [expr {[info exists ::env(PLL_TEST_NET)] ? $::env(PLL_TEST_NET) : "scan_mode"}]
 set layer_name [expr {[info exists ::env(PLL_TEST_LAYER)] ? $::env(PLL_TEST_LAYER) : "Metal3"}]

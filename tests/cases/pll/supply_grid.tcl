@@ -1,6 +1,6 @@
 # Analog supply strap joined to the core grid
 
-source tests/pll/layout_copy.tcl
+source tests/cases/pll/layout_copy.tcl
 
 set supply $::env(PLL_TEST_SUPPLY)
 set core [dict get {VDDA VDD VSSA VSS} $supply]
