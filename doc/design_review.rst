@@ -148,14 +148,17 @@ which nine of the ten runs pass and ``tall`` fails.
        clocked. The mean-arrival argument of R13 does not hold for flops whose clock arrives
        after the data deadline.
      - serious
-     - The five fault output flops (``u_fault_out``) take an early branch of the clk_chk trunk
-       at 3.4 ns or less and are fed from flag registers on the balanced tree.
+     - The five fault output flops (``u_fault_out``) take an early branch of the clk_chk tree,
+       0.85 ns ahead of the other registers' mean arrival at most, and are fenced with their
+       output logic beside the east-edge ports. They are fed from flag registers on the balanced
+       tree.
      - Flat timing of the fault outputs from the clk_chk edge at ``u_pll/CLK``
-       (``outputs_from_source``). Fails: setup at the slow corner misses by 0.625 ns on
-       ``fault_cam[3]`` (all five ports miss, -0.486 to -0.625 ns), because the five flops were
-       placed 1.6 mm from their east-edge ports. Hold at the fast corner passes (+1.883 ns).
-       Run on the routed layout of top-final-10 (Flat timing on bad inputs, Fault outputs from
-       the PLL edge).
+       (``outputs_from_source``). On the routed layout of top-final-10, with the flops on the
+       balanced tree 1.6 mm from their ports, setup at the slow corner missed by 0.625 ns on
+       ``fault_cam[3]`` (Flat timing on bad inputs, Fault outputs from the PLL edge). On
+       top-final-11, with the branch at 2.77 ns and the fence, all five ports pass: setup
+       +0.186 ns at the slow corner, hold +1.497 ns at the fast corner (``make flat-timing`` on
+       abe2a09).
    * - S4
      - A bridge request is aborted while the checker is down. Its late acknowledge completes the
        next AHB access with the wrong data.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The checker is delivered as one hard block, ``sigchk_top``, of 3720 x 1860 um. It contains the
+The checker is delivered as one hard block, ``sigchk_top``, of 3720 x 1880 um (6.99 mm2). It contains the
 four camera partitions (``sigchk_cam``, placed as ``u_cam0`` to ``u_cam3``), 18 SRAMs and its own
 PLL (``u_pll``, cell ``pll130``), which makes the 130 MHz checker clock from a 25 MHz reference.
 You connect its tap ports to the four ISP pipes, its AHB-Lite port to the fabric and its fault
@@ -42,8 +42,8 @@ describes.
        partitions, the PLL and the SRAMs as cells.
    * - SPEF
      - ``sigchk_top_{slow,typ,fast}.spef``, ``sigchk_cam_...``
-     - The flow extracts with one model, so the three files are the same until the final stage
-       writes one for each corner. The manifest shows this by their equal SHA-256.
+     - Extracted by the final stage for each corner from the kit's rules, with the wire
+       capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast) as sign-off scales it
    * - SDC
      - ``sigchk_top.{func,shift}.sdc``, ``sigchk_cam.{func,shift}.sdc``
      - The partition's SDC is its budget within the top. Each file sources the sign-off
@@ -84,38 +84,69 @@ AHB outputs. Every arc counts from the block's clock pin and contains the block'
 insertion. The model also states that insertion as the clock-tree arcs of ``clk_pix`` and
 ``hclk``, which a chip-level tree can use as the pins' insertion delay.
 
-.. list-table:: Insertion from the clock pins (clock-tree arcs of the model)
+.. list-table:: Insertion from each clock port to the block's registers, rising edge at zero input slew
    :header-rows: 1
 
-   * - Clock pin
+   * - Clock
      - Slow
      - Typical
      - Fast
-   * - ``clk_pix`` (to the partitions' registers)
-     - 1.58 to 1.98 ns
-     - 1.04 to 1.34 ns
-     - 0.74 to 0.93 ns
-   * - ``hclk``
-     - 2.76 to 3.20 ns
-     - 1.77 to 2.08 ns
-     - 1.22 to 1.42 ns
-   * - ``clk_ref`` (to the PLL's ``REF`` pin only)
-     - 0.09 to 0.36 ns
-     - 0.06 to 0.26 ns
-     - 0.04 to 0.19 ns
+     - Source
+   * - ``clk_pix``, to the partitions' registers
+     - 1.68 to 1.77 ns
+     - 1.07 to 1.13 ns
+     - 0.74 to 0.78 ns
+     - Clock-tree arcs of the top's Liberty
+   * - ``hclk``, through the delay cells at its root
+     - 3.02 to 3.03 ns
+     - 1.91 to 1.92 ns
+     - 1.30 to 1.31 ns
+     - Clock-tree arcs of the top's Liberty
+   * - ``clk_ref``, to the PLL's ``REF`` pin only
+     - 0.09 ns
+     - 0.06 ns
+     - 0.05 ns
+     - Clock-tree arcs of the top's Liberty
+   * - clk_chk from ``u_pll/CLK``, every sink of both levels
+     - 2.46 to 3.52 ns
+     - 1.59 to 2.24 ns
+     - 1.10 to 1.51 ns
+     - ``make flat-timing``
+   * - ``clk_test``, shift mode
+     - up to 3.58 ns at the top's registers, 0.88 ns to the partitions' pins and 0.85 to 1.83 ns
+       inside them
+     -
+     -
+     - Each level's routed database, slow corner with the 5% derate
 
-The port budgets below count from the mean clock arrival at the block's registers, so the block
-expects your launching and capturing registers to be clocked at the same time as its own. Balance
-your ``clk_pix`` and ``hclk`` trees to the block's clock pins with the insertion above. If you
-clock the block's pins at the same time as your own registers instead, the AHB inputs need up
-to 2.33 ns of hold at the slow corner and the AHB outputs arrive up to 5.07 ns after the edge.
+The arcs grow with the slew at the port, up to 2.05 ns (``clk_pix``) and 3.32 ns (``hclk``) at
+the slow corner for a 1 ns slew. The figures come from the hand-off views and flat timing of
+cam-final-11 and top-final-11.
+
+Every port budget counts from the mean clock arrival at the block's registers, so the block
+expects your launching and capturing registers to be clocked at the same time as its own.
+Balance your ``clk_pix`` and ``hclk`` trees to the block's clock pins with the insertion above.
+A 4.5 ns AHB input budget, for example, means that the input must arrive by 4.5 ns after the
+``hclk`` edge at the block's registers, which is about 3.0 + 4.5 = 7.5 ns after the edge at the
+``hclk`` pin at the slow corner. If you clock the block's pins at the same time as your own
+registers instead, the block's registers are clocked about 3.0 ns after yours at the slow corner,
+so your inputs to the block need that much more hold and its outputs reach you that much later.
 
 The model cannot represent ``clk_chk``, because that clock is made by the PLL inside the block
 and has no clock pin. The fault outputs therefore have no arc, and neither has the path from
-``clk_ref`` through the PLL. The block meets the 3.1 ns output budget of the fault outputs
-against its own clk_chk tree, which its sign-off checks. For you they are asynchronous levels,
-and a receiver on any clock must synchronize them. ``ahb_htrans[0]`` also has no arc, because
-the subordinate reads only ``ahb_htrans[1]``.
+``clk_ref`` through the PLL. ``ahb_htrans[0]`` also has no arc, because the subordinate reads
+only ``ahb_htrans[1]``.
+
+Fault outputs
+~~~~~~~~~~~~~
+
+The fault outputs are timed from the clk_chk edge at the PLL's output pin ``u_pll/CLK``, the only
+edge of clk_chk that exists outside the block's trees. Their data reaches the ports by
+7.692 - 0.231 - 3.1 = 4.36 ns after that edge, so a receiver clocked from the same edge has 3.1 ns
+less its own insertion. Their flops sit on an early branch of the clk_chk tree (see the Plan,
+Fault outputs). Flat timing on the routed layout meets the 4.36 ns by 0.186 ns at the slow corner
+and holds by 1.497 ns at the fast corner. Because clk_chk does not leave the block, a receiver on
+any of your clocks must treat the outputs as asynchronous levels and synchronize them.
 
 The model is written in functional mode. In scan shift, time the scan ports from the netlist,
 the SPEF and the shift SDC.
@@ -158,13 +189,25 @@ Supplies
      - Requirement
    * - ``VDD``, ``VSS``
      - TopMetal2 stripes over the whole block
-     - 1.2 V core supply. Connect the chip grid to the stripes. The block itself drops up to 3%
-       (1.0% in a partition and 2.0% in the top), so the chip grid must keep its own drop within
-       the rest of the chip's budget.
+     - 1.2 V core supply. The block itself may drop 3% (1.0% in a partition and 2.0% in the
+       top), so the chip grid must keep its own drop within the rest of the chip's budget.
    * - ``VDDA``, ``VSSA``
-     - South edge, under the PLL
-     - 1.2 V, 6 mA for the PLL. Keep them apart from ``VDD`` and ``VSS`` up to the pad. The block's
-       straps drop less than 2%.
+     - TopMetal2, 30 x 30 um each at the south edge under the PLL
+     - 1.2 V, 6 mA for the PLL. Keep them apart from ``VDD`` and ``VSS`` up to the pad.
+
+The core stripes run east-west, 5 um wide, with a VDD stripe every 40 um (the first at
+y = 111.28 um in the south strip) and a VSS stripe 20 um above each. They reach from the west
+edge, or from x = 217.96 um above the PLL, to 0.96 um short of the east edge. Because VDD and
+VSS share TopMetal2, a chip-level strap on TopMetal2 must not cross the block. Join the stripes
+at the block's west and east edges instead, by continuing the chip's TopMetal2 stripes in line
+with them or by dropping to TopMetal1 rails outside the block, or place the chip's bumps or pads
+on the stripes themselves. The block's IR-drop figures were taken with the supply applied along
+the stripes, so a grid that feeds them only at one edge must be analysed at chip level.
+
+``VDDA`` lies at x = 40.96 to 70.96 um and ``VSSA`` at x = 130.96 to 160.96 um, both from the
+south edge to y = 30 um. Inside the block each runs on its own TopMetal2 strap to the PLL's pins,
+and neither touches the core grid, which ``make check-pll`` checks on the routed layout. Bring
+each from its own pad to its pin from the south, outside the block.
 
 Clocks and resets
 -----------------
@@ -230,12 +273,10 @@ Port timing
 
 The tap inputs go to flops with no logic ahead of them, and every output of the table comes
 from a flop (the fault outputs through one inverter, because their flops hold the inverted
-value). The fault outputs are timed from the mean arrival of clk_chk at the top's registers,
-which is the PLL's output edge plus the tree's insertion (2.76 to 3.41 ns at the slow corner).
-They are levels that change at most once per clk_chk cycle, and a receiver on any other clock
-must synchronize them. They read 1 while the PLL is unlocked or ``rst_chk_n`` is asserted, so from power-up until
-the PLL has locked and ``rst_chk_n`` has been released, and after a loss of lock they stay 1 until
-software clears the lock-lost flag.
+value). The fault outputs are levels that change at most once per clk_chk cycle. They read 1
+while the PLL is unlocked or ``rst_chk_n`` is asserted, so from power-up until the PLL has locked
+and ``rst_chk_n`` has been released, and after a loss of lock they stay 1 until software clears
+the lock-lost flag.
 
 Port budgets
 ------------
@@ -285,7 +326,8 @@ pin with the clock latency ignored, and have no hold check.
      - clk_chk
      -
      - 3.1, 0 ns
-     - Mean arrival of clk_chk at the top's registers (the PLL edge plus insertion)
+     - Mean arrival of clk_chk at the top's registers in the sign-off constraints. The flow and
+       flat timing also count it from the edge at ``u_pll/CLK``, as the chip sees it.
    * - top
      - ``rst_pix_n``, ``rst_chk_n``
      - func
@@ -380,27 +422,35 @@ chain 20 holds the hclk flops and chains 21 to 28 the top's clk_chk flops. The S
 scanned. In scan mode the PLL is held disabled and every reset synchronizer is bypassed, so the
 resets are controlled from their ports. Only shift is a timed mode.
 
-.. list-table::
+.. list-table:: Chains of the routed netlists (cam-final-11, top-final-11)
    :header-rows: 1
 
    * - Chains
-     - Clock domain
+     - Clock domain in functional mode
      - Length (flops)
    * - 5N (N = 0 to 3)
      - clk_pix of partition N
-     - 848 (run cam-place-6)
-   * - 5N + 1
+     - 848
+   * - 5N + 1 to 5N + 4
      - clk_chk of partition N
-     - 885 (run cam-place-6)
-   * - 5N + 2 to 5N + 4
-     - clk_chk of partition N
-     - 886 (run cam-place-6)
+     - 889 each
    * - 20
      - hclk
-     - measured at the next top placement
-   * - 21 to 28
+     - 119
+   * - 21 to 23, 25 to 27
      - clk_chk of the top
-     - measured at the next top placement
+     - 897 each
+   * - 24 and 28
+     - clk_chk of the top
+     - 898 each
+
+In shift, hold ``scan_mode`` and ``scan_en`` at 1 and clock ``clk_test`` at 25 MHz at most. The
+shift budgets are 16 ns in and out at the top's ports, counted from the mean arrival of
+``clk_test`` at the block's registers (insertion in the table under Timing model). Each chain
+stays in one clock domain, and chain 28 ends on the early-clocked fault output flops, so that
+they drive a ``scan_out`` pin rather than a flop on the balanced tree. ``make scan-shift`` shifts a walking one
+and a 0011 pattern through every chain of both routed netlists in four-state simulation. Capture
+is not a timed mode, so capture at speed and ATPG patterns are the chip's to generate and time.
 
 Software bring-up
 -----------------
@@ -414,7 +464,9 @@ The registers named below are in the Interface. Bring the block up in this order
 #. Write the dividers into ``PLL_CTRL`` with ``EN`` at 0. Their reset values (``NDIV`` 26,
    ``MDIV`` 5) give 130 MHz from 25 MHz.
 #. Set ``PLL_CTRL.EN``.
-#. Poll ``PLL_STATUS`` until the lock bit reads 1.
+#. Poll ``PLL_STATUS`` until the lock bit reads 1. The PLL's behavioral model locks 64 reference
+   cycles (2.56 us) after the enable. Take the lock time of the real PLL from its data sheet, and
+   give the poll a time-out.
 #. Keep ``rst_pix_n`` and ``rst_chk_n`` low for 100 ns more, so that the checker's synchronizers
    see the reset on a running clk_chk, then release both. Poll ``RESET_STATUS`` until the
    checker-down bit reads 0.
@@ -434,32 +486,40 @@ switch then happens at the first pair of the camera's next frame. Because ``CAM_
 enable with the commit bit, read it first and write it back with the commit bit set. A write into
 the active bank of an enabled camera is refused and sets the camera's configuration flag.
 
-Not yet measured
+Fill and density
 ----------------
 
-The figures below are still open, and the README's table of results will carry them once they
-exist. BINS and the partition's size are settled in the Plan (Histogram size).
+The block's GDS holds no metal or active fill, and the kit's density rules were not run on it.
+The layout writer was given no fill rules, and the sign-off configurations leave the density
+deck out. Before tape-out, fill the block at chip level with the kit's fill script or your own,
+run the kit's density rules on the filled chip, and extract the block again with the fill if its
+timing margin is needed. The block keeps 0.186 ns of setup on the fault outputs and 0.199 ns on
+clk_chk in flat timing at the slow corner, which is all the room that fill may take.
+
+What was not checked
+--------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Source
-   * - Cell count and utilization of the top
-     - The next top placement
-   * - Clock insertion and skew, the fault-output branch included
-     - The clock tree of each level
-   * - Setup and hold slack in each mode and corner, flat across both levels
-     - The routed database with extracted parasitics
-   * - Static IR drop on the core rails and on ``VDDA``
-     - The power analysis with the sustained workload's activity
-   * - Power
-     - The sustained workload's activity
-   * - Sustained throughput (pixels per clock per stream)
-     - The sustained workload run
-   * - Lengths of the top's scan chains
-     - The next top placement
-   * - AHB wait states through the bridge (about 10 hclk cycles)
-     - RTL simulation
-   * - PLL lock time
-     - The PLL's data sheet. The model locks after a fixed count of reference cycles.
+   * - Item
+     - Reason
+   * - The PLL's layout
+     - The block holds only the PLL's pin cell. DRC, LVS and antennas across the PLL's edge,
+       and the PLL's own power and drop, must be checked once its layout replaces that cell.
+   * - Timing through the PLL
+     - Its Liberty views are written from its data sheet, so the path from ``clk_ref`` to clk_chk
+       and the PLL's output jitter are not timed. The 5.1 ns insertion limit stands for the jitter
+       budget.
+   * - Density and fill
+     - See Fill and density.
+   * - The chip's supply grid
+     - The block's IR drop was analysed with the supply applied along its TopMetal2 stripes.
+   * - Capture in scan mode
+     - Only shift is a timed mode, and no ATPG patterns were generated.
+   * - Signal integrity
+     - No crosstalk or noise analysis was run.
+   * - Current density
+     - Sign-off judges static drop, not current density. ``make check-pll`` holds the ``VDDA``
+       and ``VSSA`` straps to the technology LEF's DC current density, and the core grid and the
+       signal nets were not checked against it.

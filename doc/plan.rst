@@ -478,14 +478,14 @@ overflowed, so the strip took the 20 um that the 7.0 mm2 limit leaves.
      - y = 1855 to 1880
      - Tap input buffers and the clk_pix tree
    * - Partitions
-     - 897.6 x 1440 each, at x = 20 + 927.6 N, y = 415
+     - 897.6 x 1436.22 each, at x = 20 + 927.6 N, y = 418.78
      - ``u_camN`` under its own 92 tap pins, with 30 um channels between partitions that hold
        routes but no cells
    * - Channel
-     - y = 395 to 415
+     - y = 398.78 to 418.78
      - Routes between the partitions' south pins and the strip
    * - South strip
-     - y = 0 to 395
+     - y = 0 to 398.78
      - Top logic, the six top SRAMs and the PLL
 
 The partitions end at x = 20 + 4 x 897.6 + 3 x 30 = 3700.4 um, which leaves 19.6 um on the east
@@ -544,7 +544,9 @@ the AHB block. ``u_tol_mem`` thus starts under partition 2, central to the four 
 share it. The comparators, the log, the fault flags, ``u_fault_out`` and the AHB block sit north
 of the two shared memories and ``u_lut_mem3``, near the east-edge pins. The floorplan check
 requires this order from west to east, gaps of at least 10 um, at most 40.5 um east of
-``u_lut_mem3`` and the centre of each tone-curve memory under its own partition.
+``u_lut_mem3`` and the centre of each tone-curve memory under its own partition. The cells of
+``u_fault_out`` and the logic between them and the fault pins are fenced east of ``u_lut_mem3``,
+from the south edge to 40 um above those pins, so that the output wires stay short.
 
 .. list-table:: South edge, west to east (positions on the 0.48 um grid)
    :header-rows: 1
@@ -584,37 +586,44 @@ requires this order from west to east, gaps of at least 10 um, at most 40.5 um e
      - Area (mm2)
      - Derivation
    * - Four partitions
-     - 5.17
-     - 4 x 897.6 x 1440 um
+     - 5.16
+     - 4 x 897.6 x 1436.22 um
    * - Partition SRAM
      - 1.80
      - 12 x 784.48 x 191.34 um
    * - Partition placeable area
-     - 0.82 each
-     - 1.293 mm2 less 3 macros with their halos (792.48 x 199.34 um each)
+     - 0.815 each
+     - 1.289 mm2 less 3 macros with their halos (792.48 x 199.34 um each), 0.816 mm2 of rows
    * - Partition cells at 62%
-     - 0.51 each
-     - 0.62 x 0.82 mm2
+     - 0.505 each
+     - 0.62 x 0.815 mm2
    * - South strip
-     - 1.47
-     - 3720 x 395 um
+     - 1.48
+     - 3720 x 398.78 um
    * - Strip SRAM and PLL
      - 0.35
      - 4 x 236.8 x 191.34 + 416.64 x 118.78 + 416.64 x 191.34 um, and the PLL with its keep-out
        (215 x 175 um)
    * - Strip placeable area
-     - 1.08
-     - 1.47 less 0.35 less about 0.04 of macro halos and keep-out
+     - 1.09
+     - 1.48 less 0.35 less about 0.04 of macro halos and keep-out
    * - Channels and margins
      - 0.35
-     - 3 x 30 x 1440, (20 + 19.6) x 1440, 20 x 3720 and 25 x 3720 um
+     - 3 x 30 x 1436.22, (20 + 19.6) x 1436.22, 20 x 3720 and 25 x 3720 um
    * - Outline
      - 6.99
-     - 5.17 + 1.47 + 0.35
+     - 5.16 + 1.48 + 0.35
 
 Partition utilization is the standard-cell area, tree and repair buffers included and fill
-excluded, over the placeable area. The routed partition holds 0.49 mm2 of cells, 59.7% of its
-rows, and the routed top 0.86 mm2, 62.6% of its rows (cam-final-2, top-final-2).
+excluded, over the placeable area. The partition's height is derived from its measured cell area.
+With the flow timed at sign-off's wire capacitance, the routed partition at 1440 um held
+503,159 um2 of cells, 61.4% of its 379 rows. Each row north of the memory stack holds
+895.68 x 3.78 = 3,386 um2, so 378 rows (1436.22 um) give 61.7% and 377 rows 61.9%. The
+partition has 378 rows, since 377 would leave nothing for the repair cells that a tighter
+placement adds. The routed partition then holds 502,514 um2 of cells, 61.6% of its 0.816 mm2 of
+rows, and the routed top 951,490 um2, 68.3% of its rows (cam-final-11, top-final-11 in
+``runs/runs.csv``, ``runs/closure_height_rc.rst``). The floorplan check holds the placed
+partition to at most 62.0% and the routed one to at least 61.5%.
 
 Power
 -----
@@ -652,33 +661,31 @@ registers to the partitions' internal sinks, not to their pins, so that the link
 partitions keep their hold at the fast corner. Every tree keeps the library's fanout limit of 8
 at its leaves.
 
-.. list-table:: Trees as built, slow corner (cam-final-2, top-final-2)
+.. list-table:: Trees as built, slow corner (cam-final-11, top-final-11, ``make flat-timing``)
    :header-rows: 1
 
    * - Tree
      - Latency
      - Note
-   * - Partition clk_chk
-     - 1.42 to 1.51 ns, 88 ps skew
-     - Leaf slews under 90 ps
+   * - clk_chk at the partitions' registers, from ``u_pll/CLK``
+     - 2.46 to 3.14 ns
+     - 1.53 ns mean and 1.83 ns at most from the partition's clock pin
+   * - clk_chk at the top's registers, from ``u_pll/CLK``
+     - 2.77 to 3.52 ns
+     - Balanced to the partitions' sinks. The earliest are the five flops of ``u_fault_out``
+       on their early branch.
    * - Partition clk_pix
-     - 0.92 to 0.95 ns
-     -
-   * - Top clk_chk to the partition pins
-     - 1.05 to 1.24 ns
-     - Partition sinks then at about 2.5 to 2.7 ns
-   * - Top clk_chk registers
-     - about 2.5 ns median, 2.75 ns at most
-     - Balanced to the partitions' sinks
+     - 0.98 ns mean, 1.01 ns at most
+     - From the partition's clock pin
    * - Top hclk
-     - about 3.3 ns mean
-     - Four delay cells at its root (see below)
+     - 2.76 to 3.20 ns from the ``hclk`` pin
+     - Delay cells at its root (see below)
 
-Every clk_chk sink of both levels thus arrives within about 2.8 ns, well inside the 5.1 ns
-insertion limit, and the flat timing script reports the exact figure for each sink. The trees
-came out shorter than the 4.8 ns that the budget allowed, so the five flops of ``u_fault_out``
-need no early branch: on the balanced tree their clock arrives at about 2.5 ns, inside the
-3.4 ns that the fault-output budget asks (see Fault outputs).
+Every clk_chk sink of both levels thus arrives within 3.52 ns of the PLL's edge at the slow
+corner, inside the 5.1 ns insertion limit, and 1.51 ns at the fast corner. The flat timing script
+checks every one of the 21,420 sinks against the limit. The trees came out shorter than the
+4.8 ns that the budget allowed, but the fault outputs still need the early branch (see Fault
+outputs).
 
 Each SRAM clock pin is taken off the tree while it is built and then hung on a buffer of its
 own beside the pin, fed from the tree net that puts the pin about 0.3 ns ahead of the registers
@@ -735,10 +742,13 @@ Timing budgets
      - Leaves 10 - 4.5 - 0.3 = 5.2 ns inside, with registered outputs
    * - Fault outputs
      - 3.1 ns output delay on clk_chk
-     - From the early-branch flops of ``u_fault_out`` (see below)
+     - Counted from the edge at ``u_pll/CLK``, met by the early-branch flops of ``u_fault_out``
+       (see below)
 
 Port budgets in the sign-off constraints count from the mean clock arrival at the port
-registers, so the insertion delay cancels there.
+registers, so the insertion delay cancels there. The fault outputs are the exception that the chip sees,
+so the flow and ``make flat-timing`` also time them from the clk_chk edge at ``u_pll/CLK``, with
+the clock propagated from there.
 
 Fault outputs
 ~~~~~~~~~~~~~
@@ -750,25 +760,30 @@ allows, a flop on the balanced tree would get its clock later than the deadline,
 could drive these ports. The mean-arrival budget of the sign-off constraints hides this, because there the
 insertion cancels.
 
-The trees as built arrive far earlier than the budget's 4.8 ns (see Clock trees), so the five
-output flops of ``u_fault_out`` stay on the balanced tree, at about 2.5 ns. The derivation below
-keeps the early branch for a tree that would come out late. In it, the flops take the early
-branch. They are fed from the flag registers, which stay on the balanced tree, and are placed together at the east edge. Each
-flop (``sg13g2_sdfrbpq_1``, a scan flop with asynchronous clear) holds the inverted output, and
-an inverter and the port buffer follow it. Estimated from the kit's slow-corner Liberty before
-placement, the output path is 0.35 ns of clock-to-output into the inverter, 0.08 ns for the
-inverter (``sg13g2_inv_1``) into the buffer, and 0.19 ns for the buffer (``sg13g2_buf_4``) into
-the 20 fF port load and a short wire. With the 5% derate that is 0.65 ns. The branch clock, also
-derated by 5%, must then arrive by (4.36 - 0.65) / 1.05 = 3.53 ns. The branch budget stays at
-3.4 ns from ``u_pll/CLK`` to the five clock pins, which must agree within 0.15 ns.
+On the balanced tree the five output flops of ``u_fault_out`` would be clocked at about
+3.3 ns, and the outputs missed the 4.36 ns by 0.63 ns on the first layout that timed them from the
+PLL edge. The flops therefore take an early branch. After the tree is built their clock pins are
+taken off it and hung on one ``sg13g2_buf_4`` at their centre, fed from the tree net within
+600 um whose arrival puts them nearest 0.85 ns ahead of the mean arrival of the other clk_chk
+registers. They are fed from the flag registers, which stay on the balanced tree, and are fenced
+with their output logic at the east edge (see Floorplan). Each flop (``sg13g2_sdfrbpq_1``, a scan
+flop with asynchronous clear) holds the inverted output, and an inverter and the port buffer
+follow it. Estimated from the kit's slow-corner Liberty before placement, the output path is
+0.35 ns of clock-to-output into the inverter, 0.08 ns for the inverter (``sg13g2_inv_1``) into the
+buffer, and 0.19 ns for the buffer (``sg13g2_buf_4``) into the 20 fF port load and a short wire.
+With the 5% derate that is 0.65 ns, so the branch clock, also derated by 5%, must arrive by
+(4.36 - 0.65) / 1.05 = 3.53 ns. As built the branch arrives at 2.77 ns at the slow corner, and
+the output path with its routed wires takes 1.17 ns. The outputs then meet the 3.1 ns counted
+from the edge at ``u_pll/CLK`` by 0.186 ns at the slow corner, and hold by 1.497 ns at the fast
+corner (``make flat-timing``, the check of outputs from the clock's source).
 
-The path from the flag registers into ``u_fault_out`` launches 1.4 ns later than its capture
-clock. It keeps 7.692 - 1.4 - 0.231 - 0.05 x (4.8 + 3.4) = 5.65 ns for the mask and the OR of up
-to seven terms, and its hold gains the 1.4 ns. The release of the asynchronous clear comes from
-the reset synchronizer ``u_fault_set`` on the balanced tree and is timed the same way. Paths
-that leave ``u_fault_out`` for the balanced tree lose the 1.4 ns on hold. The ``FAULT_SUMMARY``
-read path needs hold buffering for it, and in scan the five flops end their chain, so that they
-drive a ``scan_out`` pin rather than a balanced flop.
+The path from the flag registers into ``u_fault_out`` launches about 0.6 ns later than its
+capture clock at the slow corner. It keeps about 7.692 - 0.6 - 0.231 = 6.9 ns, less the derate,
+for the mask and the OR of up to seven terms, and its hold gains the 0.6 ns. The release of the
+asynchronous clear comes from the reset synchronizer ``u_fault_set`` on the balanced tree and is
+timed the same way. Paths that leave ``u_fault_out`` for the balanced tree lose the 0.6 ns on
+hold. The ``FAULT_SUMMARY`` read path takes hold buffering for it, and in scan the five flops end
+their chain, so that they drive a ``scan_out`` pin rather than a balanced flop.
 
 Test
 ----

@@ -35,3 +35,5 @@ cam-final-9,2026-12-23,9c9b730,sigchk_cam,routed with GDS; SIGNOFF PASS from a f
 top-final-9,2026-12-23,9c9b730,sigchk_top,routed with GDS; sign-off passes all 28 checks but drc and lvs on f940057 (sign-off figures),0.011,0.00,0.079,0,0,926115,67.1
 cam-final-10,2026-12-24,be9316f,sigchk_cam,routed with GDS; SIGNOFF PASS from a fresh clone (sign-off figures),0.471,0.00,0.067,0,0,492298,60.1
 top-final-10,2026-12-24,d9b573b,sigchk_top,routed with GDS (kit cells once); SIGNOFF PASS from a fresh clone with drc and lvs (sign-off figures),0.011,0.00,0.079,0,0,926115,67.1
+cam-final-11,2026-12-24,abe2a09,sigchk_cam,routed with GDS; 378 rows; flow timed at sign-off RC; sign-off slack and placement on this build (sign-off figures),0.581,0.00,0.076,0,0,502514,61.6
+top-final-11,2026-12-24,abe2a09,sigchk_top,routed with GDS (every cell once); early branch for the fault outputs; sign-off slack and placement on this build (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3

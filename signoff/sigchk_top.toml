@@ -119,8 +119,8 @@ modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The fault output flops take an early branch of the checker clock tree, 1.4 ns ahead of the
-# balanced registers, so that their outputs meet 3.1 ns from the PLL's edge
+# The fault output flops take an early branch of the checker clock tree, about 0.6 ns ahead of
+# the balanced registers at the slow corner, so that their outputs meet 3.1 ns from the PLL's edge
 [[timing.offset]]
 name = ["u_fault_out.*"]
 reason = "clocked early on purpose for the fault output budget, which counts from the PLL output edge"
