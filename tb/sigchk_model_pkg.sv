@@ -1005,11 +1005,14 @@ package sigchk_model_pkg;
       end
       if (entry.kind > KIND_CONFIG)
         return $sformatf("entry of unknown kind %s", entry_text(entry));
-      for (int pass = 0; pass < 2; pass++)
+      // Try the entries owed for a known frame before those for any frame, since a pair's own
+      // entry and an event of the partition may reach the log in either order
+      for (int pass = 0; pass < 3; pass++)
         foreach (camera.loose[i]) begin
           loose_entry_t candidate;
           candidate = camera.loose[i];
-          if (candidate.kind == entry.kind && candidate.optional == (pass == 1) &&
+          if (candidate.kind == entry.kind && candidate.optional == (pass == 2) &&
+              (pass != 0 || candidate.frame >= 0) &&
               (candidate.frame < 0 || entry.frame == candidate.frame || entry.frame == candidate.alt_frame ||
                entry.frame == candidate.late_frame) &&
               (candidate.tile < 0 || entry.tile == candidate.tile || entry.tile == candidate.alt_tile)) begin

@@ -1484,6 +1484,24 @@ package sigchk_test_pkg;
       check_state("720 lines without blanking");
       if (model.cameras[0].flags != (1 << FLAG_OVERRUN))
         fail("the model expected no overrun without the blanking");
+      clear_all_flags("clear");
+
+      // Two tiles per row and a one-line last row without blanking: the next frame's first line
+      // overwrites both raw records of row 0 before the output row ends, so both pairs are
+      // invalid. The raw pause puts the output row's last line in the first tile of a raw line.
+      for (int n = 0; n < 4; n++) begin
+        frame_t frame;
+        frame = camera_frame(n, 256, 65, 530, 1'b1, 8);
+        frame.raw_stall_line = 64;
+        frame.raw_stall = 96;
+        engines[n].add(frame);
+        engines[n].add(camera_frame(n, 256, 8, 540, 1'b1, 8));
+      end
+      wait_streams();
+      check_state("one-line row of two tiles without blanking");
+      for (int n = 0; n < 4; n++)
+        if (model.cameras[n].flags != (1 << FLAG_OVERRUN))
+          fail($sformatf("the model expected flags %h for camera %0d without the blanking", model.cameras[n].flags, n));
     endtask
 
     // Configuration committed in mid-stream, and odd frame heights
