@@ -215,16 +215,15 @@ $(B)/check_pll.ok: $(B)/final.def flow/check_pll.tcl flow/check_vdda.tcl $(TECH_
 	@$(CHECK_LOG) $(B)/check_pll.log
 	@touch $@
 
-# Partition abstract: LEF and one timing view per corner, each in a session of its own
-$(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl FORCE
+# Abstract of a level: LEF and one timing view per corner, each in a session of its own with the
+# views of its cells, memories and blocks at that corner
+$(B)/abstract.hash: $(B)/eco.odb $(SDC) $(SETTINGS) flow/abstract.tcl $(call corner_libs,slow) $(call corner_libs,typ) $(call corner_libs,fast) FORCE
 	$(call stamp)
 
 $(B)/$(LEVEL).lef: $(B)/abstract.hash
 	$(call run_stage,abstract_slow,CORNER=slow $(PNR) flow/abstract.tcl)
-	$(call run_stage,abstract_typ,CORNER=typ LIB_FILES="$(subst $(CORNER_slow),$(CORNER_typ),$(CELL_LIB))" \
-		ADDITIONAL_LIBS="$(subst $(CORNER_slow),$(CORNER_typ),$(SRAM_LIBS))" $(PNR) flow/abstract.tcl)
-	$(call run_stage,abstract_fast,CORNER=fast LIB_FILES="$(subst $(CORNER_slow),$(CORNER_fast),$(CELL_LIB))" \
-		ADDITIONAL_LIBS="$(subst $(CORNER_slow),$(SRAM_CORNER_fast),$(SRAM_LIBS))" $(PNR) flow/abstract.tcl)
+	$(call run_stage,abstract_typ,CORNER=typ LIB_FILES="$(call corner_libs,typ)" ADDITIONAL_LIBS= $(PNR) flow/abstract.tcl)
+	$(call run_stage,abstract_fast,CORNER=fast LIB_FILES="$(call corner_libs,fast)" ADDITIONAL_LIBS= $(PNR) flow/abstract.tcl)
 
 $(B)/$(LEVEL)_slow.lib: $(B)/$(LEVEL).lef
 
@@ -349,3 +348,58 @@ bench-4state:
 xcheck:
 	tb/run_bench.sh files
 	$(SIM_XCHECK)
+
+# Hand-off views
+# Every view of both levels and the PLL goes to one folder, with a manifest of each file's
+# SHA-256, the commit and the stage log that wrote it.
+HANDOFF         := build/handoff
+HANDOFF_CHECK   := build/handoff_check
+HANDOFF_CORNERS := slow typ fast
+handoff_spef     = build/$(1)/final_$(2).spef
+
+handoff_views = $(1).gds:build/$(1)/final.gds:build/$(1)/final.log \
+	$(1).v:build/$(1)/final.v:build/$(1)/final.log \
+	$(1).lef:build/$(1)/$(1).lef:build/$(1)/abstract_slow.log \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:build/$(1)/abstract_$(corner).log) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef:$(call handoff_spef,$(1),$(corner)):build/$(1)/final.log) \
+	$(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:)
+
+HANDOFF_VIEWS := $(call handoff_views,sigchk_top) $(call handoff_views,sigchk_cam) \
+	pll130.lef:views/pll130.lef: pll130.v:views/pll130.v: \
+	$(foreach corner,$(HANDOFF_CORNERS),pll130_$(corner).lib:views/pll130_$(corner).lib:)
+
+.PHONY: handoff handoff-check
+handoff:
+	$(MAKE) final abstract LEVEL=sigchk_cam
+	$(MAKE) final abstract LEVEL=sigchk_top
+	$(PYTHON_EXE) scripts/handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
+
+# Read the views back: the GDS of each level against its LEF, the top's LEF and Liberty at each
+# corner under a wrapper, timed with the top's SDC, and each level's netlist with its SPEF and SDC
+# in every mode and corner. Every check runs, and any failure fails.
+handoff_timing = HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_CORNER=$(1) \
+	HANDOFF_CELL_LIB=$(subst $(CORNER_slow),$(CORNER_$(1)),$(CELL_LIB)) $(PNR) flow/handoff_timing.tcl
+
+handoff_kit_libs = $(subst $(CORNER_slow),$(CORNER_$(2)),$(CELL_LIB)) \
+	$(foreach sram,$($(1)_SRAMS),$(call sram_lib,$(sram),$(SRAM_CORNER_$(2))))
+handoff_blocks_sigchk_top := pll130 sigchk_cam
+handoff_blocks_sigchk_cam :=
+handoff_read = HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
+	HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_kit_libs,$(1),$(3))" HANDOFF_BLOCKS="$(handoff_blocks_$(1))" \
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(call sram_lef,$(sram)))" \
+	$(PNR) flow/handoff_read.tcl
+
+handoff-check:
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	@status=0; \
+	for level in sigchk_top sigchk_cam; do \
+		$(PYTHON_EXE) scripts/handoff_gds_pins.py $(HANDOFF)/$$level.gds $(HANDOFF)/$$level.lef --top $$level || status=1; \
+	done; \
+	$(foreach corner,$(HANDOFF_CORNERS),echo "running handoff timing at $(corner), log in $(HANDOFF_CHECK)/timing_$(corner).log"; \
+		$(call handoff_timing,$(corner)) > $(HANDOFF_CHECK)/timing_$(corner).log 2>&1 || status=1; \
+		grep -E "^(FAIL|handoff timing: $(corner) (budget|pin|PASS|FAIL))" $(HANDOFF_CHECK)/timing_$(corner).log | grep -v untimed;) \
+	$(foreach level,sigchk_top sigchk_cam,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+		log=$(HANDOFF_CHECK)/read_$(level)_$(mode)_$(corner).log; echo "running handoff read of $(level) $(mode) $(corner), log in $$log"; \
+		$(call handoff_read,$(level),$(mode),$(corner)) > $$log 2>&1 || status=1; \
+		grep -E "^(FAIL|handoff read: $(level) )" $$log;))) \
+	exit $$status
