@@ -175,6 +175,10 @@ Mutants
      - c217c63
      - 27 of 30
      - 14 of 20
+   * - top
+     - 72e4ea8
+     - 29 of 30
+     - 16 of 20
    * - partition
      - as at ff1013b, less ``tall``
      - 25 of 30
@@ -191,6 +195,15 @@ Mutants
      - c217c63, with the partition's bench
      - 26 of 30
      - 15 of 20
+   * - partition
+     - 72e4ea8, with the partition's bench
+     - 26 of 30
+     - 17 of 20
+
+The rows of 72e4ea8 come from ``signoff run signoff/sigchk_top.toml --only mutants -j 4`` and the
+same for ``sigchk_cam.toml``, run on the committed tree with the default draw. The top run took
+1345 s and the partition's 1312 s. At the partition the top's bench alone catches 25 of 30 and 16
+of 20 (the command's note gives 83.3 % and 80.0 %), which is what binds at a release.
 
 Before any mutant could be judged at the top, ``reset_sweep`` failed on the RTL as synthesis reads
 it, from a random start::
@@ -227,10 +240,30 @@ alone sees ``rec_last`` and the raw sums (at a release only the top's bench coun
      - A datapath reset inside a pair, an overwrite during a pair, and a frozen frame of camera 2
        ending on a tile with bit 1 set; none of the runs hits them on that instance.
 
-At the partition (c217c63) the survivors are the queue-full term with ``pop`` stuck at 1, the scan
+At the partition (c217c63) the survivors were the queue-full term with ``pop`` stuck at 1, the scan
 bypass of the FIFO reset inverted, ``ref_height`` and the record update's word step, which no
-output shows, the two height-limit mutants, which still survive although camera 0 now sends 1281 lines, so the
-partition mutated in these runs is not the one that frame reaches, and three pairing conditions that act only on an overwrite during a pair.
+output shows, the two height-limit mutants, and three pairing conditions that act only on an
+overwrite during a pair.
+
+The height-limit mutants (``sigchk_raw_tracker.v:73``, ``~in_eof`` inverted or stuck at 0 in
+``too_many_lines``, numbers 91 and 94 of the draw) did not survive because the 1281-line frame
+missed the mutated copy. The sign-off command writes the mutated partition as the module
+``sigchk_cam`` itself and renames the RTL's own, so all four copies in the top's bench carry the
+mutant at once. They survived because the output tracker raises the same format event eight lines
+later, with the same frame number. Since ab246e2 every camera sends the 1281-line frame and the
+next frame follows at once, so an event left to the output tracker carries the next frame's
+number. The sign-off draw on 72e4ea8 counts both as caught by ``events``, and hand-made copies of
+the raw tracker with each change fail ``events`` with the same line::
+
+    [1294086.7 ns] ERROR output count behind, camera disabled in mid-frame, queued rows, 1281
+    lines: log incomplete: camera 0 owes an entry of kind 4 (frame 0, tile 0); camera 1 owes an
+    entry of kind 4 (frame 3, tile 0); ...
+
+No test was added for them. On 72e4ea8 the partition's survivors are 4 (``pop`` stuck at 1 in
+``queue_full``), 11 (the scan bypass of the FIFO reset), 20 (``ref_height`` never reset) and 26
+(``step < LAST_WRITE`` stuck at 1 in the raw record update) of the whole draw, and 95, 100 and 109
+(``pair_start`` and ``push_second`` of the pairing) of the control draw. Their reasons were not
+examined again.
 
 The sign-off draw on 9c9b730 left seven control mutants of the top alive. They were tried as
 hand-made copies of the RTL where a check was added, and judged from the RTL and the
@@ -264,16 +297,61 @@ specification otherwise:
        acknowledge is sent.
    * - 106
      - ``sigchk_pairing.v:113``, ``raw_clobber_valid`` inverted for the overwrite count
-     - Survives. The count is stale for one cycle after a raw overwrite, and the specification
-       fixes no cycle at which a row is queued.
+     - Caught by ``tall`` since 02ba7ff, in the draw on 72e4ea8 (in ``u_cam0``). The one-line
+       row of two tiles lets the next frame overwrite both raw records of row 0, and both pairs
+       must then be invalid.
    * - 108
      - ``sigchk_predictor.v:1066``, ``~emit_entry`` stuck at 1 (camera 2)
-     - Survives. Camera 2's closing output CRC word must arrive while its previous pair's
-       entries still wait for the log, but they are logged long before its next pair. Catching
-       it needs pairs queued at the link or the log held for about 80 cycles. The specification
-       gives an AHB read of ``u_log_mem`` no priority over a log write. Failed checks of cameras
-       0 and 1 come first, but their nine entries each, one every two cycles, hold camera 2's for
-       about 36 cycles per pair.
+     - Survives, and no output changes from reset on. The previous pair's entries are always
+       logged before the output CRC word is in front, as shown below.
+
+The sign-off draw on 72e4ea8 leaves one mutant of the whole draw at the top, 0 (``acc_valid`` of
+camera 3's predictor never reset, which needs a datapath reset inside a pair), and four of the
+control draw: 97, 100, 101 and 108, for the reasons in the table.
+
+Output CRC hold of camera 2
+---------------------------
+
+The predictor holds the output CRC word of a pair (``front`` at ``F_OCRC``) until the previous
+pair's entries are logged, so that the frame and tile fields of a frozen-frame event belong to the
+closing pair. Mutant 108 drops that hold. It can change an output only if ``emitting`` is non-zero
+while the word is in front, and that never happens:
+
+- ``emitting`` is loaded only at a verdict, which needs it to be zero, and between verdicts its
+  bits are only cleared, lowest first, as the log writer takes the entries.
+- Each of the nine checks of the next pair waits while the previous pair's entry from the same
+  result register is waiting (``slot_busy``: the bin limit on bit ``3c``, the sum and square steps
+  on bits ``3c + 1`` and ``3c + 2``). All nine pass before ``F_RCRC``, so every bit has been seen
+  clear, and stays clear, by the time the output CRC word arrives.
+
+The log writer alone would not hold the entries that long either. It takes one entry every two
+cycles, reads of ``u_log_mem`` over AHB get only the cycles in which no entry word is written, and
+cameras 0 and 1 give at most nine entries each per pair. In a scratch test of three frozen frames
+of three tiles, with cameras 0 to 2 failing all nine checks of every pair and the pairs queued at
+the link, camera 2's entries were taken 35 to 47 cycles after its verdict. The next pair needed 78
+cycles from its header to its output CRC word.
+
+What was tried, on copies of the RTL in a scratch folder:
+
+.. list-table:: Copies for mutant 108
+   :header-rows: 1
+
+   * - Copy
+     - Runs
+     - Result
+   * - A display whenever ``front`` is ``F_OCRC`` with ``emitting`` non-zero, in every predictor
+     - The twelve runs and the scratch test
+     - All pass, and the display never fired
+   * - The mutant itself (``out_crc_open`` without ``~emit_entry``)
+     - The twelve runs and the scratch test
+     - All pass
+   * - The ``slot_busy`` holds removed
+     - The scratch test
+     - The display never fired. The run fails on log entries whose bin and difference are
+       overwritten by the next pair
+
+No test was added, because none can show this mutant. The sign-off prover does not decide it
+within its time, so it stays a survivor of the draw.
 
 Run time
 --------
@@ -410,8 +488,8 @@ their spread comes from the load. ``events`` run alone on 8133138 took 16.05 s a
 What was not run
 ----------------
 
-Gate-level simulation was not run with the new runs, and neither coverage nor mutants were
-measured again with the log bursts or the overflow windows. Mutants 96 and 99 were run on
-hand-made copies only, so the sign-off command has not yet confirmed that it catches them. The
-mutants check was run with its default draw only, and the partition's mutants were not measured
-again after commit c217c63.
+Gate-level simulation was not run, and the mutants check was run with its default draw only.
+The runs on 72e4ea8 confirm that the sign-off command catches mutants 96, 99 and 106 of the top
+(by ``faults``, ``events`` and ``tall``) and the two height-limit mutants of the partition (by
+``events``). The copies for mutant 108 show only that no run reaches the state in which it acts.
+The argument above, not a proof, says that no input does.
