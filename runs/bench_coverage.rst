@@ -58,6 +58,21 @@ Coverage
      - twelve runs and the partition's bench
      - 98.86 %
      - 98.65 %
+   * - top
+     - 72e4ea8
+     - twelve runs
+     - 99.12 %
+     - 98.48 %
+   * - partition
+     - 72e4ea8
+     - twelve runs and the partition's bench
+     - 98.86 %
+     - 98.65 %
+
+The rows of 72e4ea8 come from ``signoff run signoff/sigchk_top.toml --only bench,coverage -j 4``
+and the same for ``sigchk_cam.toml``, on the committed tree. Every run passed at both levels. The
+top covers 1578 of 1592 lines and 778 of 790 branches, and the partition 692 of 700 lines and 292
+of 296 branches, with 98.9 % of lines and 98.6 % of branches by the top's bench alone.
 
 Two runs were added. ``events`` drains pairs without a comparison (a lost output frame, so the
 frame numbers of a pair differ, and a camera disabled in mid-frame), queues a one-line row behind
@@ -152,6 +167,8 @@ qualifies:
        read held up by pending entries would reach it.
    * - ``sigchk_frozen.v:61``, the frozen run count at 255
      - 256 frozen frames in a row, at least 8 ms of simulated time.
+   * - ``sigchk_log_writer.v:337``, ``LOG_OVERFLOW`` held at 65535
+     - 65536 lost entries or events without a clear, far more than any run loses.
 
 Mutants
 -------
@@ -484,6 +501,12 @@ their spread comes from the load. ``events`` run alone on 8133138 took 16.05 s a
      - 0.45
      - 0.54
      - 63
+
+The sign-off bench check on 72e4ea8 measured 114 s for the twelve runs at the top and 119 s with
+the partition's bench, under a load average of about 15 from other jobs. Only ``tall`` changed
+since the tables above. The two frames of 02ba7ff (256 pixels wide, 65 and 8 lines) take it from
+1042 us to 1158 us of simulated time, about 0.8 s at its earlier rate. Every other run simulates
+the same time as on 8133138.
 
 What was not run
 ----------------
