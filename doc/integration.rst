@@ -144,7 +144,7 @@ The fault outputs are timed from the clk_chk edge at the PLL's output pin ``u_pl
 edge of clk_chk that exists outside the block's trees. Their data reaches the ports by
 7.692 - 0.231 - 3.1 = 4.36 ns after that edge, so a receiver clocked from the same edge has 3.1 ns
 less its own insertion. Their flops sit on an early branch of the clk_chk tree (see the Plan,
-Fault outputs). Flat timing on the routed layout meets the 4.36 ns by 0.186 ns at the slow corner
+Fault outputs). Flat timing of top-final-11 meets the 4.36 ns by 0.186 ns at the slow corner
 and holds by 1.497 ns at the fast corner. Because clk_chk does not leave the block, a receiver on
 any of your clocks must treat the outputs as asynchronous levels and synchronize them.
 
@@ -493,8 +493,9 @@ The block's GDS holds no metal or active fill, and the kit's density rules were 
 The layout writer was given no fill rules, and the sign-off configurations leave the density
 deck out. Before tape-out, fill the block at chip level with the kit's fill script or your own,
 run the kit's density rules on the filled chip, and extract the block again with the fill if its
-timing margin is needed. The block keeps 0.186 ns of setup on the fault outputs and 0.199 ns on
-clk_chk in flat timing at the slow corner, which is all the room that fill may take.
+timing margin is needed. In flat timing of top-final-11 the block keeps 0.186 ns of setup on the
+fault outputs and 0.199 ns on clk_chk at the slow corner, which is all the room that fill may
+take.
 
 What was not checked
 --------------------

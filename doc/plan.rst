@@ -809,9 +809,9 @@ clock domain and aims at about 1000 flops, and the SRAMs are not scanned.
        ``scan_in[5N + k]`` and ``scan_out[5N + k]``), chain 20 on hclk and chains 21 to 28 on the
        top's clk_chk flops
 
-Chain lengths are measured after stitching. On the routed netlists of de919bc the partition's
-chains hold 848 and four times 889 flops, and the top's own chains 119 (hclk) and 847 or 848
-(clk_chk). ``make scan-shift`` shifts a walking one and a 0011 pattern through every chain of
+Chain lengths are measured after stitching. On the routed netlists of cam-final-11 and
+top-final-11 the partition's chains hold 848 and four times 889 flops, and the top's own chains
+119 (hclk) and 897 or 898 (clk_chk). ``make scan-shift`` shifts a walking one and a 0011 pattern through every chain of
 both levels, in four-state simulation, and checks that the PLL stays off.
 
 RTL freeze
@@ -830,6 +830,7 @@ event of each kind and camera, so it wrote 14 of 24 entries and left ``LOG_OVERF
 against the interface's rule that every flag event writes one entry. The log writer now queues
 those events (16 shared by the cameras) and counts a lost event in ``LOG_OVERFLOW``. The
 synthesized top grew from 39,461 to 41,270 cells, and the routed top came to 67.1% (run
-top-final-9), against 64.0% at 8d7f58f (top-final-8). Other commits after the freeze change
-only the flow, the constraints, the bench and the documents.
+top-final-9), against 64.0% at 8d7f58f (top-final-8), and 68.3% once the flow timed at
+sign-off's capacitance (top-final-11). Other commits after the freeze change only the flow, the
+constraints, the bench and the documents.
 
