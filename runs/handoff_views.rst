@@ -3,20 +3,20 @@ Hand-off views
 
 ``make handoff`` copies every view of both levels and the PLL into ``build/handoff/`` and writes
 ``build/handoff/manifest.txt``. ``make handoff-check`` reads the views back in fresh sessions.
-Both were run on commit f187d93 with a clean checkout, in a build whose routed layouts are those
-of the sign-off runs (top GDS SHA-256 4d6f0075..., DEF da7211db..., netlist 4a0b2f6f...,
-SPEF 18d74620...). A fresh clone of 7176adc on the same build gave the same result, with no
-stage run again.
+Both were run in the fresh clone of a864599 in which ``make signoff`` had just rebuilt both levels
+and signed them off (``runs/release_1.0.rst``), so the views are those of the signed-off layout
+(top GDS SHA-256 be4b4033..., netlist 5a706f24..., slow SPEF 474ee9df...). The manifest names
+commit a8645999cd4f as clean.
 
 Building the views
 ------------------
 
 The partition's abstract was already written by the flow. The top's abstract is written by the
-same script, ``flow/abstract.tcl``, one corner per session (23.5 s for the three). With the
-layouts and abstracts in place, ``make handoff`` took 7.9 s and ``make handoff-check`` 20 s on
-four threads, in the fresh clone of 7176adc.
+same script, ``flow/abstract.tcl``, one corner per session. With the layouts in place,
+``make handoff`` took 10 s, the top's three abstract sessions included, and ``make
+handoff-check`` 11 s on eight threads.
 
-.. list-table:: ``build/handoff`` (292 MB)
+.. list-table:: ``build/handoff`` (591 MB)
    :header-rows: 1
 
    * - Files
@@ -35,7 +35,7 @@ four threads, in the fresh clone of 7176adc.
      - ``build/LEVEL/``
      - ``abstract_CORNER``
    * - ``LEVEL_{slow,typ,fast}.spef``
-     - ``build/LEVEL/final.spef`` for every corner
+     - ``build/LEVEL/final_CORNER.spef``
      - ``final``
    * - ``LEVEL.{func,shift}.sdc``
      - ``constraints/``
@@ -75,6 +75,7 @@ datatype, named by its property) with the LEF, by layer, centre and size::
     handoff pins: outline 3720.000 x 1880.000 um in the GDS, 3720.000 x 1880.000 um in the LEF
     handoff pins: 532 pins with 625 shapes in the LEF, 532 pins with 625 shapes in the GDS
     handoff pins: PASS, sigchk_top outline and pins agree
+    handoff pins: outline 897.600 x 1436.220 um in the GDS, 897.600 x 1436.220 um in the LEF
     handoff pins: 199 pins with 233 shapes in the LEF, 199 pins with 233 shapes in the GDS
     handoff pins: PASS, sigchk_cam outline and pins agree
 
@@ -106,24 +107,24 @@ judged.
      - Fast setup, hold
    * - Taps (clk_pix)
      - 368 of 368
-     - 1.143, 1.327
-     - 1.914, 0.812
-     - 2.345, 0.529
+     - 1.106, 1.335
+     - 1.901, 0.825
+     - 2.343, 0.545
    * - AHB inputs (hclk)
      - 53 of 54
-     - 2.933, 0.493
-     - 3.781, 0.284
-     - 4.280, 0.167
+     - 3.049, 0.531
+     - 3.891, 0.304
+     - 4.358, 0.184
    * - ``hresetn``
      - 1 of 1
-     - 2.152, 0.492
-     - 3.273, 0.281
-     - 3.931, 0.173
+     - 3.358, 0.554
+     - 4.062, 0.319
+     - 4.455, 0.194
    * - AHB outputs (hclk)
      - 34 of 34
-     - 2.956, 0.605
-     - 3.800, 0.357
-     - 4.280, 0.224
+     - 4.291, 0.319
+     - 4.643, 0.175
+     - 4.840, 0.093
    * - Fault outputs (clk_chk)
      - 0 of 5
      -
@@ -138,25 +139,25 @@ judged.
      - Typical setup, hold
      - Fast setup, hold
    * - Taps
-     - 2.772, -0.378
-     - 2.984, -0.309
-     - 3.100, -0.255
+     - 2.837, -0.486
+     - 3.004, -0.342
+     - 3.101, -0.255
    * - AHB inputs
-     - 5.737, -2.329
-     - 5.581, -1.529
-     - 5.518, -1.086
+     - 6.120, -2.554
+     - 5.831, -1.647
+     - 5.680, -1.146
    * - AHB outputs
-     - 0.133, 3.409
-     - 1.987, 2.157
-     - 3.026, 1.462
+     - 1.206, 3.390
+     - 2.692, 2.115
+     - 3.510, 1.415
 
-The AHB clock-to-output arcs run from 1.04 to 2.24 ns after the registers' clock at the slow
-corner, and from 3.86 to 5.07 ns after the ``hclk`` pin. The difference is the hclk insertion,
-which the model also gives as its clock-tree arcs (2.76 to 3.20 ns). At the pins the AHB outputs
-keep 0.133 ns of their 4.5 ns budget, and the inputs need 2.33 ns of hold, so the integration
-notes ask for the chip's trees to be balanced to the block's clock pins. The untimed ports are
-the five fault outputs, whose clock comes from the PLL inside the model, and ``ahb_htrans[0]``,
-which reaches no register. Each is listed in the check with that reason.
+The AHB clock-to-output arcs run from 0.73 to 0.91 ns after the registers' clock at the slow
+corner, and from 3.82 to 3.99 ns after the ``hclk`` pin. The difference, about 3.1 ns, is the
+hclk insertion with its delay cells. At the pins the AHB outputs keep 1.21 ns of their 4.5 ns
+budget, and the inputs need 2.55 ns of hold, so the integration notes ask for the chip's trees to
+be balanced to the block's clock pins. The untimed ports are the five fault outputs, whose clock
+comes from the PLL inside the model, and ``ahb_htrans[0]``, which reaches no register. Each is
+listed in the check with that reason. Flat timing times the fault outputs from ``u_pll/CLK``.
 
 Netlist, SPEF and SDC
 ---------------------
@@ -164,8 +165,8 @@ Netlist, SPEF and SDC
 ``flow/handoff_read.tcl`` loads the LEFs of the kit, the memories, the PLL and the partition,
 links each level's netlist with the blocks as their Liberty cells, reads the SDC of one mode
 with propagated clocks and the SPEF of one corner, and times every path group. Twelve sessions
-ran, one for each level, mode and corner. Every one linked (92,256 instances at the top with one
-``pll130`` and four ``sigchk_cam``, 57,645 in the partition), read its SDC without an error, and
+ran, one for each level, mode and corner. Every one linked (92,307 instances at the top with one
+``pll130`` and four ``sigchk_cam``, 57,228 in the partition), read its SDC without an error, and
 left no loaded driver without parasitics. The top's four unannotated drivers are the partitions'
 ``rec_last`` outputs, which the top leaves open.
 
@@ -177,30 +178,32 @@ left no loaded driver without parasitics. The top's four unannotated drivers are
      - Typical
      - Fast
    * - top, func
-     - 0.111, 0.272
-     - 2.414, 0.164
-     - 2.697, 0.096
+     - 0.198, 0.364
+     - 2.394, 0.196
+     - 2.682, 0.108
    * - top, shift
-     - 12.581, 0.272
-     - 15.325, 0.164
-     - 16.908, 0.098
+     - 12.806, 0.364
+     - 15.641, 0.196
+     - 17.226, 0.108
    * - partition, func
-     - 0.502, 0.240
-     - 1.700, 0.154
-     - 2.363, 0.100
+     - 0.579, 0.231
+     - 1.823, 0.140
+     - 2.490, 0.080
    * - partition, shift
-     - 14.608, 0.240
-     - 16.584, 0.154
-     - 17.760, 0.069
+     - 14.546, 0.231
+     - 16.643, 0.140
+     - 17.848, 0.080
 
-These figures use the flow's one extraction at every corner, with nominal RC, so the top's slow
-setup reads 0.111 ns where the sign-off run, with maximum RC, read 0.011 ns.
+Each corner reads its own SPEF, extracted with sign-off's capacitance for that corner. The top's
+slow setup of 0.198 ns is the checker path into ``u_lut_mem0``'s address. Flat timing, which reads
+the partitions as netlists, gives that path +0.208 ns and its worst, the configuration reset into
+camera 0's pairing clock gate, +0.199 ns. Sign-off gives the clock-gate path +0.278 ns.
 
 Bad inputs
 ----------
 
-Each check was run on a copy of ``build/handoff`` with one file changed by a maker in
-``tests/cases/``, and failed on that file alone (make exit status 2, the other 15 or 16 checks
+Each check was run once, on the views of f187d93, on a copy of ``build/handoff`` with one file
+changed by a maker in ``tests/cases/``, and failed on that file alone (make exit status 2, the other 15 or 16 checks
 passing).
 
 A LEF with ``fault_cam[2]`` moved up by one track (``handoff_moved_pin.py --dy 0.42``)::
@@ -224,8 +227,6 @@ The top's slow SPEF without net ``_0001_`` (``handoff_drop_net.py``), in both mo
 Open and unchecked
 ------------------
 
-- The three SPEF files of a level are one file until the final stage writes one for each corner.
-  ``handoff_spef`` in the Makefile names them.
 - The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which an
   integrator's tool must also have.
 - The Liberty models are written in functional mode only. Shift timing at the chip rests on the
@@ -234,6 +235,3 @@ Open and unchecked
   timed under a wrapper of their own.
 - ``pll130.v`` is not read by these checks. The bench and both sign-off configurations read it.
 - The ``pll130`` cell of the top's GDS holds only its pins.
-- Before 7176adc the PLL pin cell was written with the date, so each new copy changed the final
-  stage's stamp of the top, and that stage ran again three times in this build with the same
-  outputs byte for byte.
