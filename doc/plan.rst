@@ -834,3 +834,32 @@ top-final-9), against 64.0% at 8d7f58f (top-final-8), and 68.3% once the flow ti
 sign-off's capacitance (top-final-11). Other commits after the freeze change only the flow, the
 constraints, the bench and the documents.
 
+
+Sign-off
+--------
+
+Release 1.0 is commit a864599, whose layout is that of cam-final-11 and top-final-11. A fresh
+clone of it rebuilt both levels to the same GDS, netlist and SPEF, and both sign-off runs ended
+SIGNOFF PASS (runs cam-release-1.0 and top-release-1.0).
+
+.. list-table:: Sign-off figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup slack, worst mode and corner
+     - +0.581 ns
+     - +0.278 ns
+   * - Hold slack, worst mode and corner
+     - +0.076 ns
+     - +0.099 ns
+   * - Routed utilization
+     - 61.6% of the rows
+     - south strip 68.3%
+   * - Static IR drop, worst rail
+     - 0.045%
+     - 0.043%, VDDA 0.092%
+
+Flat timing of both levels together meets setup by 0.199 ns at the slow corner and hold by
+0.080 ns at the fast corner, with at most 3.515 ns of clk_chk insertion at any sink.
