@@ -304,15 +304,37 @@ Each level's timing view is written in a session that loads only its own corner,
 view carries fast delays: the partition's ``rec_valid`` output rises 2.34 ns after its clock in
 the slow view, 1.47 ns in the typical view and 0.97 ns in the fast one, at the smallest load.
 
+Release bars
+------------
+
+``signoff run ... --release`` then ran on both levels in the same clone (``-j 6``, each with its
+own ``--out``). At a release an extra bench does not count, so the partition is judged by the
+top's bench alone, and the drc leaves out the kit's extra rules. The top passed all 30 checks.
+The partition failed on mutants alone::
+
+    FAIL  mutants      1 of 2 items passed, 978 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+    SIGNOFF FAIL sigchk_cam (not signed off): 27 passed; failed: mutants; ...
+
+    SIGNOFF PASS sigchk_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Besides the four survivors of the normal run, mutant 23 (bit 28 of a raw square sum stuck at 0)
+survives, and in the control draw mutant 106 (``rec_last`` stuck at 0), which leaves that draw at
+16 of 20, above its bar. Only the partition's own bench catches these two. The top's predictor
+takes the raw sum and square words of each record and discards them (the ``F_RSUM`` step), and
+the top leaves ``rec_last`` open, so no output of the top can show either mutant. The release bar
+of the partition can therefore be met only by a bench of the partition that is its design bench,
+which the project does not have.
+
 Open items
 ----------
 
 - Mutants that survive and that no output can show: ``sigchk_top`` 0, 97, 100, 101 and 108,
   ``sigchk_cam`` 4, 11, 20 and 26, each with its argument in ``runs/bench_coverage.rst``. Both
   levels are above their bars.
-- The sign-off command's ``--release`` run was not made. It would judge each level by the
-  design's own bench alone, where the partition's share from the top's bench is below the bars
-  (``runs/bench_coverage.rst``).
+- The partition fails the ``--release`` bar of mutants, 25 of 30 against 26, because its design
+  bench is the top's, which cannot show mutants 23 and 106 (see Release bars). The top passes
+  ``--release``.
 - The bench's runs took 49 s at the partition and 51 s at the top, over the 40 s after which the
   command notes that gate-level simulation and mutants slow down.
 - The GDS holds no fill, and density was not checked by sign-off or by the project. The
