@@ -5,8 +5,8 @@ The plan was reviewed twice before design work, with only the requirements and t
 Each case below was worked through the plan step by step and showed a fault, and the plan was
 then fixed. Rows R1 to R13 come from the first review and S1 to S5 from the second. The last
 column names the testbench run (``+test=...``), check or flow step that covers the case, with
-its status on the current RTL. The runs are those of the sign-off command's bench check, in
-which nine of the ten runs pass and ``tall`` fails.
+its status on release 1.0 (a864599). The runs are those of the sign-off command's bench check,
+in which all twelve runs of the top's bench pass.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,9 @@ which nine of the ten runs pass and ``tall`` fails.
      - serious
      - The top's registers are balanced to the partitions' internal sinks within the 5.1 ns
        insertion, and each partition budget states a minimum input delay.
-     - Flat timing with hold at the fast corner on every link, insertion at most 5.1 ns. Not run
-       yet, because the clock tree is not built.
+     - Flat timing with hold at the fast corner on every link, insertion at most 5.1 ns. Passes
+       on the release run: worst link hold +0.326 ns (out of ``u_cam0``), clk_chk insertion at
+       most 3.515 ns at the slow corner.
    * - R8
      - Width 128, one tile per line. The next segment needs the CRC of the line just closed,
        which reaches memory only during that segment, so the tile CRC chains alternate lines. At
@@ -98,29 +99,32 @@ which nine of the ten runs pass and ``tall`` fails.
      - A format rule asks for at least 50 - h lines of vertical blanking after a short last tile
        row of h lines, and a frame that breaks it raises the overrun. A pair whose record is
        overwritten after its header has left is marked in bit 16 of its last word.
-     - ``tall``: 720-line frames with and without that blanking. Fails. The partition marks the
-       late overwrite in the last word, but the top does not yet honour the mark and compares the
-       pair.
+     - ``tall``: 720-line frames with and without that blanking. Passes since the predictor
+       honours the late-overwrite mark (Plan, RTL freeze).
    * - R10
      - In shift, ``EN`` and the dividers come from scan flops, so the PLL runs on shifted values
        and LOCK toggles.
      - minor
      - ``EN`` is forced low and the lock term of the checker reset is bypassed while
        ``scan_mode`` is 1.
-     - Scan shift simulation with the PLL model. Not written yet.
+     - ``make scan-shift`` on the routed top, with the PLL model: ``EN``, ``LOCK`` and ``CLK``
+       stay 0 and each partition's ``rst_chk_n`` stays high on every test clock cycle. Passes
+       (run record Scan shift and control outputs of the netlists).
    * - R11
      - A 784.48 um macro with 8.7 um halos on both sides and the 100 um column needs 901.9 um of
        the 897.6 um partition width.
      - minor
      - No halo on the partition-edge side and 8 um on the column side.
-     - Floorplan check and the placement runs. Passes on run cam-place-6.
+     - Floorplan check and the placement runs. Passes on every placement since run
+       cam-place-6, the release run included.
    * - R12
      - At 32 bins about 5000 flops per partition, as scan flops, take 0.32 mm2, and the cells
        need more than 62% of the placeable area.
      - minor
      - BINS is 8, 16 or 32, set at the first synthesis and lowered until the cells fit at 62%.
        BINS = 8 is built, because 16 did not fit (Plan, Histogram size).
-     - Floorplan check and the placement runs. Passes on run cam-place-6 at 56.7%.
+     - Floorplan check and the placement runs. Passes on run cam-place-6 at 56.7%, and on the
+       release run at 61.6% of the rows, routed.
    * - R13
      - Fault outputs miss their 3.1 ns once the top's registers are balanced late.
      - serious
