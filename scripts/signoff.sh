@@ -7,12 +7,11 @@ passed=0
 failed=0
 failures=""
 
-# Run one step, counting it as passed or failed
-step() {
+# Count one step as passed or failed
+count() {
     local name=$1
-    shift
-    echo "signoff: $name"
-    if "$@"; then
+    local status=$2
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "signoff: $name passed"
     else
@@ -22,15 +21,44 @@ step() {
     fi
 }
 
-# Pass only on the verdict line of a whole run
+# Run one step
+step() {
+    local name=$1
+    shift
+    echo "signoff: $name"
+    "$@"
+    count "$name" $?
+}
+
+# Run one sign-off configuration into its own folder. Only SIGNOFF PASS on the last line passes:
+# OPEN, PARTIAL, FAIL and ERROR all fail the step.
 verdict() {
     local log=$1
     shift
-    "$@" 2>&1 | tee "$log"
-    [ "${PIPESTATUS[0]}" -eq 0 ] && tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)'
+    "$@" >"$log" 2>&1
+    local status=$?
+    tail -n 1 "$log"
+    [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -Eq '^SIGNOFF PASS( |$)'
 }
 
-mkdir -p build/signoff
+# Run the normal and the release sign-off of one level side by side, as two steps. The top's
+# runs read the partition's normal run in build/signoff, so each level's pair ends before the next.
+level_pair() {
+    local level=$1
+    echo "signoff: $level sign-off and $level release sign-off, side by side"
+    verdict build/signoff/$level.log \
+        signoff run signoff/$level.toml -j "${SIGNOFF_CORES:-8}" --out build/signoff/$level &
+    local normal=$!
+    verdict build/signoff_release/$level.log \
+        signoff run signoff/$level.toml --release -j "${RELEASE_CORES:-7}" --out build/signoff_release/$level &
+    local release=$!
+    wait $normal
+    count "$level sign-off" $?
+    wait $release
+    count "$level release sign-off" $?
+}
+
+mkdir -p build/signoff build/signoff_release
 
 # Both levels to GDS, with the floorplan, scan and PLL checks
 step "flow" make ci-flow
@@ -43,10 +71,9 @@ for level in sigchk_cam sigchk_top; do
     step "$level equivalence" make equiv LEVEL=$level
 done
 
-# Sign-off runs, the partition first, since the top reads its run
+# Sign-off runs, the partition first
 for level in sigchk_cam sigchk_top; do
-    step "$level sign-off" verdict build/signoff/$level.log \
-        signoff run signoff/$level.toml -j "${SIGNOFF_CORES:-4}" --out build/signoff/$level
+    level_pair $level
 done
 
 if [ -n "$failures" ]; then
