@@ -343,7 +343,91 @@ For each color ``c``, with raw counts ``R[b]`` and output counts ``M[b]``:
 #. Sum check: ``D = |MS * Nr - PS * No|`` fails if ``D > Tsum * Nr``.
 #. Square check: ``D = |MQ * Nr - PQ * No|`` fails if ``D > Tsq * 256 * Nr``.
 
-The raw sums and CRC are carried for the frozen-frame detector and the log and are not compared.
+The top counts the words of a pair from its header and does not use ``rec_last``. Every word is
+taken from the link, and the table below gives the unit that reads each field. The raw sums and
+squares and both pixel counts are read by no unit, so the predictor takes those words and drops
+them. A pair that is not compared (see below) is dropped in the same way, except its header and
+its two CRC words.
+
+.. list-table:: Use of the pair's words at the top
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Read by
+     - Use
+   * - Header
+     - 63:56
+     - predictor
+     - Raw frame number, compared with the output frame number. A new value starts a frame for
+       the shadowed configuration. It is the frame number of the pair's log entries.
+   * -
+     - 55:48
+     - predictor
+     - Output frame number, compared with the raw frame number only
+   * -
+     - 47:39
+     - predictor
+     - Tile row and column, giving the tile index ``15r + t`` for the tolerance class and the log
+   * -
+     - 38:32
+     - none
+     - Lines in the tile row, dropped
+   * -
+     - 31
+     - frozen-frame detector
+     - Last tile, closes the frame
+   * -
+     - 30
+     - frozen-frame detector
+     - First tile, restarts both frame signatures
+   * -
+     - 29
+     - predictor
+     - Overrun, sets the overrun flag and stops the comparison
+   * -
+     - 28:27
+     - none
+     - ``cfg_bayer``, dropped
+   * - Raw histogram, ``c * W + k``
+     - 63:0
+     - predictor
+     - ``R[b]`` and ``Nr``
+   * - Output histogram, ``c * W + k``
+     - 63:0
+     - predictor
+     - ``M[o]`` and ``No``
+   * - Raw sums, ``3 * W + c``
+     - 63:0
+     - none
+     - Dropped by the predictor
+   * - Output sums, ``3 * W + c``
+     - 25:0, 63:26
+     - predictor
+     - ``MS`` and ``MQ`` of the sum and square checks
+   * - Raw CRC, ``3 * W + 3``
+     - 63:32
+     - frozen-frame detector
+     - Raw frame signature
+   * -
+     - 15:0
+     - none
+     - Pixel count, dropped
+   * - Output CRC, ``3 * W + 3``
+     - 63:32
+     - frozen-frame detector
+     - Output frame signature
+   * -
+     - 16
+     - predictor
+     - Late overwrite mark, treated as the header's overrun bit
+   * -
+     - 15:0
+     - none
+     - Pixel count, dropped
+
+The log takes no word of the record directly. Its entries get the camera, the raw frame number
+and the tile index of the pair from the predictor (see Failure log).
 
 ``gain[c]`` is the camera's active gain, 12 bits with 8 fraction bits (0x100 is 1.0). ``bank`` is
 the camera's active tone-curve bank. The tolerance class of tile index ``i`` of camera ``n`` is
@@ -356,7 +440,10 @@ A failed histogram check sets the camera's histogram flag, and a failed sum or s
 sum flag. Each failed check writes one log entry for that color with the largest ``D`` (for the
 histogram, over all bins, the lowest bin on a tie). A pair whose raw and output frame numbers
 differ sets the format flag and is not compared. A pair with the overrun bit sets the overrun flag
-and is not compared. The top processes a pair within 140 clk_chk cycles from its header.
+and is not compared. A pair that has both sets both flags. The enable that counts is the
+camera's ``CAM_CTRL`` enable when the header arrives, and a pair that arrives while the camera is
+disabled is not compared and sets no flag. The top processes a pair within 140 clk_chk cycles
+from its header.
 
 Shadowed configuration
 ----------------------
