@@ -459,17 +459,29 @@ freely, and a commit then takes effect at once.
 Frozen-frame detection
 ----------------------
 
-For each camera the top folds the raw and the output tile CRCs of every pair, in link order, into
-a raw and an output frame signature (CRC-32 as above over the 32-bit CRC values, from 0xFFFFFFFF
-at the frame's first tile). At the pair with the last-tile bit, the frame closes. If its output
-signature equals the previous frame's and its raw signature differs from the previous frame's,
-the frozen run count rises by one, otherwise it returns to 0. When the count reaches
-``CAM_CTRL.frozen_limit`` (1 to 255, 0 turns detection off) the frozen flag is set. A frame with
-an invalid pair, a format fault or a missing first tile is not judged, and the next frame is
+For each camera the top folds the raw and the output tile CRCs (bits 63:32 of the two CRC words)
+of every pair, compared or not, in link order, into a raw and an output frame signature (CRC-32
+as above over the 32-bit CRC values, from 0xFFFFFFFF at the frame's first tile). The pixel counts
+are not used. At the pair with the last-tile bit, the frame closes. A closing frame is compared
+with the previous frame if it is clean and the previous frame is still its reference. If its
+output signature equals the previous frame's and its raw signature differs from the previous
+frame's, the frozen run count rises by one (it stays at 255), otherwise it returns to 0. A frame
+that is not compared also returns the count to 0.
+
+While the count is at least ``CAM_CTRL.frozen_limit`` (1 to 255), every frozen frame sets the
+frozen flag and writes a frozen log entry, so a flag that software clears is set again at the
+next frozen frame. A limit of 0 turns the flag and the entries off, and the count still runs.
+
+A frame is clean when it begins with its first tile, every one of its pairs is compared (see
+Prediction and comparison), and no ``sts_format`` event arrives from the output CRC word of its
+first pair until before that of its last. A clean frame becomes the reference when it closes. It
+stops being one at an ``sts_format`` event, and when a first tile arrives while a frame is still
+open, which abandons the open frame. A frame that follows one that was not clean is therefore
 compared with none.
 
 A frame's signatures are stored in ``RAW_SIGNATURE`` and ``OUT_SIGNATURE`` when it closes,
-whether or not it is judged.
+whether or not it is compared. A checker datapath reset clears the run count and the reference.
+The two registers keep their values through a loss of lock and clear only with ``rst_chk_n``.
 
 Fault flags and outputs
 -----------------------
@@ -517,13 +529,15 @@ a ring. An entry is written only if the ring is not full (``LOG_WPTR + 1 = LOG_R
 otherwise ``LOG_OVERFLOW`` rises by one (it saturates at 65535). ``LOG_WPTR`` advances once both
 words are written, so the log writes one entry every two clk_chk cycles at most.
 
-Check results wait at their predictor until the log takes them. Every other event is held with
-its fields in a pending slot of its own (frozen, format, overrun, tap FIFO overflow and
-configuration, for each camera), and one slot a cycle moves into a queue of 16 events shared by
-the four cameras. The cameras are taken in turn, and within a camera the slots in the order
-listed. The log writes check results first, then the queue in order. An event that arrives
-while its slot is still full is lost and counted in ``LOG_OVERFLOW``. That happens only when the
-queue is full or when events keep arriving faster than one a cycle.
+Check results wait at their predictor until the log takes them, and so do the format and overrun
+entries of a pair (unequal frame numbers, the overrun bit or the late overwrite mark), the format
+entry first. Every other event is held with its fields in a pending slot of its own (frozen,
+``sts_format``, ``sts_overrun``, ``sts_overflow`` and configuration, for each camera), and one
+slot a cycle moves into a queue of 16 events shared by the four cameras. The cameras are taken in
+turn, and within a camera the slots in the order listed. The log writes check results first,
+then the queue in order. An event that arrives while its slot is still full is lost and counted
+in ``LOG_OVERFLOW``. That happens only when the queue is full or when events keep arriving faster
+than one a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +550,8 @@ queue is full or when events keep arriving faster than one a cycle.
      - Camera
    * -
      - 29:27
-     - Kind: 0 histogram, 1 sum, 2 square, 3 frozen, 4 format, 5 overrun, 6 configuration
+     - Kind: 0 histogram, 1 sum, 2 square, 3 frozen, 4 format, 5 overrun or tap FIFO overflow,
+       6 configuration
    * -
      - 26:19
      - Raw frame number
@@ -556,7 +571,9 @@ queue is full or when events keep arriving faster than one a cycle.
 Every flag event writes one entry, unless it is lost ahead of the queue or dropped at a full
 ring, and both count in ``LOG_OVERFLOW``. An event that is not tied to a pair (``sts_*`` and
 configuration events) has tile index 0, color 3 and the camera's ``sts_raw_frame`` as frame
-number. Entries of one pair are written in the order histogram, sum, square
+number. The format and overrun entries of a pair have color 3 and the pair's raw frame number and
+tile index. A frozen entry has color 3 and the raw frame number and tile index of the pair that
+closed the frame. Entries of one pair are written in the order histogram, sum, square
 for color 0, then color 1 and color 2.
 
 AHB-Lite and registers
