@@ -210,7 +210,8 @@ use, within 8.
        ``u_lut_memN`` into a predicted histogram, sum and sum of squares. The raw and output
        sample counts of each color (Nr and No) are taken from the histograms themselves, and the
        comparison is by cross-multiplication, so every ratio is exact at any frame height. A color
-       with no raw samples is not predicted, and its other checks go on. A pair takes at most
+       with no raw samples is not predicted, and its other checks go on. The raw sums and squares
+       and both pixel counts are not used, and the predictor drops them. A pair takes at most
        140 cycles.
    * - Configuration commit
      - Shadow gains and two 256-entry tone-curve banks in each ``u_lut_memN``. A commit bit
