@@ -357,6 +357,8 @@ xcheck:
 HANDOFF         := build/handoff
 HANDOFF_CHECK   := build/handoff_check
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+handoff_sdc_file = build/$(1)/sdc/$(1).$(2).$(3).sdc
 handoff_spef     = build/$(1)/final_$(2).spef
 
 handoff_views = $(1).gds:build/$(1)/final.gds:build/$(1)/final.log \
@@ -364,7 +366,7 @@ handoff_views = $(1).gds:build/$(1)/final.gds:build/$(1)/final.log \
 	$(1).lef:build/$(1)/$(1).lef:build/$(1)/abstract_slow.log \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:build/$(1)/abstract_$(corner).log) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef:$(call handoff_spef,$(1),$(corner)):build/$(1)/final.log) \
-	$(foreach mode,func shift,$(1).$(mode).sdc:constraints/$(1).$(mode).sdc:)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc:$(call handoff_sdc_file,$(1),$(mode),$(corner)):build/$(1)/sdc/$(mode)_$(corner).log))
 
 HANDOFF_VIEWS := $(call handoff_views,sigchk_top) $(call handoff_views,sigchk_cam) \
 	pll130.lef:views/pll130.lef: pll130.v:views/pll130.v: \
@@ -374,6 +376,10 @@ HANDOFF_VIEWS := $(call handoff_views,sigchk_top) $(call handoff_views,sigchk_ca
 handoff:
 	$(MAKE) final abstract LEVEL=sigchk_cam
 	$(MAKE) final abstract LEVEL=sigchk_top
+	@$(foreach level,sigchk_cam sigchk_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		log=build/$(level)/sdc/$(mode)_$(corner).log; mkdir -p build/$(level)/sdc; \
+		echo "writing the plain $(mode) SDC of $(level) at $(corner), log in $$log"; \
+		$(call handoff_sdc,$(level),$(mode),$(corner)) > $$log 2>&1 || { tail -n 5 $$log; exit 1; };)))
 	$(PYTHON_EXE) scripts/handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
 
 # Read the views back: the GDS of each level against its LEF, the top's LEF and Liberty at each
@@ -386,10 +392,27 @@ handoff_kit_libs = $(subst $(CORNER_slow),$(CORNER_$(2)),$(CELL_LIB)) \
 	$(foreach sram,$($(1)_SRAMS),$(call sram_lib,$(sram),$(SRAM_CORNER_$(2))))
 handoff_blocks_sigchk_top := pll130 sigchk_cam
 handoff_blocks_sigchk_cam :=
-handoff_read = HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
+
+# Write the plain SDC of a level, mode and corner from the committed constraints, in a session
+# with the final netlist, this corner's SPEF and the blocks' views of this corner
+handoff_block_lefs = $(foreach block,$(handoff_blocks_$(1)),$(if $(filter pll130,$(block)),views/pll130.lef,build/$(block)/$(block).lef))
+handoff_block_libs = $(foreach block,$(handoff_blocks_$(1)),$(if $(filter pll130,$(block)),views/pll130_$(2).lib,build/$(block)/$(block)_$(2).lib))
+handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) \
+	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(call sram_lef,$(sram))) $(call handoff_block_lefs,$(1))" \
+	HANDOFF_LIBS="$(call handoff_kit_libs,$(1),$(3)) $(call handoff_block_libs,$(1),$(3))" \
+	HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
+	HANDOFF_CONSTRAINTS=constraints/$(1).$(2).sdc $(PNR) flow/handoff_sdc.tcl
+
+# Read a level back in one mode and corner, with the SDC given last. The session on the plain
+# SDC runs in a mount namespace in which the sign-off command's folder is an empty one, so that
+# nothing of it can be sourced.
+SIGNOFF_HOME := /opt/signoff
+handoff_hide = unshare --map-root-user --mount sh -c 'mount --bind "$$0" $(SIGNOFF_HOME) && exec "$$@"' $(HANDOFF_CHECK)/empty
+handoff_read = env HANDOFF_DIR=$(HANDOFF) HANDOFF_CHECK_DIR=$(HANDOFF_CHECK)/$(5) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) \
 	HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(call handoff_kit_libs,$(1),$(3))" HANDOFF_BLOCKS="$(handoff_blocks_$(1))" \
 	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(call sram_lef,$(sram)))" \
-	$(PNR) flow/handoff_read.tcl
+	HANDOFF_SDC=$(4) HANDOFF_BUDGETS=$(HANDOFF_CHECK)/budgets_$(5)_$(1)_$(2)_$(3).txt \
+	$(if $(filter plain,$(5)),HANDOFF_HIDDEN=$(SIGNOFF_HOME)/sdc.tcl) $(PNR) flow/handoff_read.tcl
 
 handoff-check:
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
@@ -400,8 +423,15 @@ handoff-check:
 	$(foreach corner,$(HANDOFF_CORNERS),echo "running handoff timing at $(corner), log in $(HANDOFF_CHECK)/timing_$(corner).log"; \
 		$(call handoff_timing,$(corner)) > $(HANDOFF_CHECK)/timing_$(corner).log 2>&1 || status=1; \
 		grep -E "^(FAIL|handoff timing: $(corner) (budget|pin|PASS|FAIL))" $(HANDOFF_CHECK)/timing_$(corner).log | grep -v untimed;) \
-	$(foreach level,sigchk_top sigchk_cam,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
-		log=$(HANDOFF_CHECK)/read_$(level)_$(mode)_$(corner).log; echo "running handoff read of $(level) $(mode) $(corner), log in $$log"; \
-		$(call handoff_read,$(level),$(mode),$(corner)) > $$log 2>&1 || status=1; \
-		grep -E "^(FAIL|handoff read: $(level) )" $$log;))) \
+	mkdir -p $(HANDOFF_CHECK)/empty; \
+	$(foreach level,sigchk_top sigchk_cam,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+		log=$(HANDOFF_CHECK)/read_$(level)_$(mode)_$(corner).log; echo "running handoff read of $(level) $(mode) $(corner) on the committed constraints, log in $$log"; \
+		$(call handoff_read,$(level),$(mode),$(corner),constraints/$(level).$(mode).sdc,committed) > $$log 2>&1 || status=1; \
+		grep -E "^(FAIL|handoff read: $(level) )" $$log; \
+		log=$(HANDOFF_CHECK)/read_plain_$(level)_$(mode)_$(corner).log; echo "running handoff read of $(level) $(mode) $(corner) on the plain SDC, sign-off files hidden, log in $$log"; \
+		$(handoff_hide) $(call handoff_read,$(level),$(mode),$(corner),$(HANDOFF)/$(level).$(mode).$(corner).sdc,plain) > $$log 2>&1 || status=1; \
+		grep -E "^(FAIL|handoff read: $(level) )" $$log; \
+		$(PYTHON_EXE) scripts/handoff_budgets.py --label "$(level) $(mode) $(corner)" \
+			$(HANDOFF_CHECK)/budgets_committed_$(level)_$(mode)_$(corner).txt \
+			$(HANDOFF_CHECK)/budgets_plain_$(level)_$(mode)_$(corner).txt || status=1;))) \
 	exit $$status

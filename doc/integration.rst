@@ -45,9 +45,9 @@ describes.
      - Extracted by the final stage for each corner from the kit's rules, with the wire
        capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast) as sign-off scales it
    * - SDC
-     - ``sigchk_top.{func,shift}.sdc``, ``sigchk_cam.{func,shift}.sdc``
-     - The partition's SDC is its budget within the top. Each file sources the sign-off
-       command's ``sdc.tcl`` for ``at_mean_arrival``.
+     - ``sigchk_top.{func,shift}.{slow,typ,fast}.sdc``, ``sigchk_cam...``
+     - Plain SDC, one file for each mode and corner, with every object and reference pin
+       resolved. The partition's SDC is its budget within the top.
    * - PLL views
      - ``pll130.lef``, ``pll130_{slow,typ,fast}.lib``, ``pll130.v``
      - Written by the project from the PLL's data sheet. Timing that passes through the PLL rests
@@ -282,7 +282,11 @@ Port budgets
 ------------
 
 Each level's SDC sets the budgets of its ports, and the partition's SDC is the top's budget for
-each of its four copies. An input budget is the latest (maximum) and earliest (minimum) arrival
+each of its four copies. The committed constraints compute the reference pin of each budget when
+they are read, so the hand-off SDC is written from them for each mode and corner, in a session
+that has read the final netlist and that corner's SPEF. Each file names the register clock pin
+that the committed constraints chose at its corner, and the pin can differ between corners, so
+read the file of the corner that you time. An input budget is the latest (maximum) and earliest (minimum) arrival
 outside the block, and an output budget is the time that the receiver needs before (maximum) or
 after (minimum) the next edge. Most count from the mean arrival of their clock at the level's
 own registers, so the level's clock insertion cancels. Asynchronous inputs are bounded from the

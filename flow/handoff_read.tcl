@@ -49,16 +49,6 @@ foreach block $::env(HANDOFF_BLOCKS) {
     }
 }
 
-# Read the SDC of this mode behind the built tree, so that the budgets take the mean arrival
-set ::clock_tree_built 1
-read_sdc $views/$level.$mode.sdc
-foreach clock [all_clocks] {
-    if {[llength [get_property $clock sources]]} {
-        set_propagated_clock $clock
-    }
-}
-puts "handoff read: clocks [lmap clock [all_clocks] {get_name $clock}]"
-
 # Read the extracted wires of this corner, and count the drivers left without them
 read_spef $views/${level}_$corner.spef
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
@@ -90,6 +80,22 @@ if {[regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unanno
     fail "the parasitic annotation report could not be read"
 }
 
+# Read the constraints behind the built tree, after the wires, so that the budgets count from
+# this corner's extracted clock arrival. A session on the plain SDC runs where the sign-off
+# command's files are hidden, and makes sure of it.
+set sdc $::env(HANDOFF_SDC)
+if {[info exists ::env(HANDOFF_HIDDEN)] && [file exists $::env(HANDOFF_HIDDEN)]} {
+    fail "$::env(HANDOFF_HIDDEN) can be read in a session that must not see it"
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+foreach clock [all_clocks] {
+    if {[llength [get_property $clock sources]]} {
+        set_propagated_clock $clock
+    }
+}
+puts "handoff read: $sdc read, clocks [lmap clock [all_clocks] {get_name $clock}]"
+
 # Time every path group
 foreach delay {max min} kind {setup hold} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
@@ -105,6 +111,34 @@ foreach delay {max min} kind {setup hold} {
     }
 }
 report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded > $out/paths.rpt
+
+# Write the worst setup and hold slack through each port that is not a clock source
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set table [open $::env(HANDOFF_BUDGETS) w]
+set timed 0
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+        set paths [find_timing_paths $side $port -path_delay $delay]
+        set slack none
+        if {[llength $paths]} {
+            set slack [format %.4f [get_property [lindex $paths 0] slack]]
+            incr timed
+        }
+        puts $table "$name $delay $slack"
+    }
+}
+close $table
+puts "handoff read: $level $mode $corner $timed port checks timed, table in $::env(HANDOFF_BUDGETS)"
 
 if {[llength $check_faults]} {
     puts "handoff read: $level $mode $corner FAIL, [llength $check_faults] faults"

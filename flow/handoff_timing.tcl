@@ -79,10 +79,11 @@ foreach name [lsort $liberty_pins] {
 }
 puts "handoff timing: [llength $liberty_pins] pins in the Liberty"
 
-# Take the top's SDC as it stands, but for the objects inside the block, which the model hides.
-# clk_chk, created on the PLL's output pin, becomes a virtual clock, the taps count from the
-# clk_pix port since the wrapper holds no partition, and the bounds into the PLL's pins go.
-set in [open $views/$top.func.sdc]
+# Take the top's committed constraints, but for the objects inside the block, which the model
+# hides. clk_chk, created on the PLL's output pin, becomes a virtual clock, the taps count from
+# the clk_pix port since the wrapper holds no partition, and the bounds into the PLL's pins go.
+# The plain SDC cannot serve here, since its budgets count from pins inside the block.
+set in [open constraints/$top.func.sdc]
 set text [read $in]
 close $in
 set virtual [regsub -all {(create_clock [^\n\[]*)\[get_pins [^\]]+\]} $text {\1} text]

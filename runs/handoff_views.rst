@@ -37,9 +37,9 @@ handoff-check`` 11 s on eight threads.
    * - ``LEVEL_{slow,typ,fast}.spef``
      - ``build/LEVEL/final_CORNER.spef``
      - ``final``
-   * - ``LEVEL.{func,shift}.sdc``
-     - ``constraints/``
-     - committed
+   * - ``LEVEL.{func,shift}.{slow,typ,fast}.sdc``
+     - ``build/LEVEL/sdc/``, written from ``constraints/`` by ``flow/handoff_sdc.tcl``
+     - ``sdc/MODE_CORNER``
    * - ``pll130.lef``, ``pll130_{slow,typ,fast}.lib``, ``pll130.v``
      - ``views/``
      - committed
@@ -163,8 +163,8 @@ Netlist, SPEF and SDC
 ---------------------
 
 ``flow/handoff_read.tcl`` loads the LEFs of the kit, the memories, the PLL and the partition,
-links each level's netlist with the blocks as their Liberty cells, reads the SDC of one mode
-with propagated clocks and the SPEF of one corner, and times every path group. Twelve sessions
+links each level's netlist with the blocks as their Liberty cells, reads the SPEF of one corner
+and then an SDC of one mode with propagated clocks, and times every path group. Twelve sessions
 ran, one for each level, mode and corner. Every one linked (92,307 instances at the top with one
 ``pll130`` and four ``sigchk_cam``, 57,228 in the partition), read its SDC without an error, and
 left no loaded driver without parasitics. The top's four unannotated drivers are the partitions'
@@ -187,8 +187,8 @@ left no loaded driver without parasitics. The top's four unannotated drivers are
      - 17.226, 0.108
    * - partition, func
      - 0.579, 0.231
-     - 1.823, 0.140
-     - 2.490, 0.080
+     - 1.847, 0.140
+     - 2.512, 0.080
    * - partition, shift
      - 14.546, 0.231
      - 16.643, 0.140
@@ -198,6 +198,57 @@ Each corner reads its own SPEF, extracted with sign-off's capacitance for that c
 slow setup of 0.198 ns is the checker path into ``u_lut_mem0``'s address. Flat timing, which reads
 the partitions as netlists, gives that path +0.208 ns and its worst, the configuration reset into
 camera 0's pairing clock gate, +0.199 ns. Sign-off gives the clock-gate path +0.278 ns.
+
+The table comes from the committed constraints, read after the SPEF, in the main checkout's
+rebuild of the release 1.0 layout (same GDS, netlist and SPEF checksums). Reading the SPEF first
+moved the partition's typical and fast setup from 1.823 and 2.490 ns to 1.847 and 2.512 ns,
+because the reference pins are then chosen on the extracted tree. No other figure moved.
+
+Plain SDC
+---------
+
+The committed constraints source the sign-off command's ``sdc.tcl``, whose ``at_mean_arrival``
+picks, for each clock, the register clock pin nearest the mean arrival, and count the budgets
+from it. An integrator's tool does not have that file. ``make handoff`` therefore runs
+``flow/handoff_sdc.tcl`` once for each level, mode and corner: it reads the final netlist, the
+blocks' views of that corner and the SPEF, then the committed constraints behind the built tree,
+and writes them with ``write_sdc``. The files hold ``set_propagated_clock`` for every clock and
+``-reference_pin`` on every budget, and the script fails on a file that still has a ``source``
+line or holds no port delay. The chosen pins differ between corners (at the partition in func,
+``u_out_stats.crc0[7]`` at slow and ``u_out_fifo.g_entry[3]...`` at typical and fast), so one
+file per corner is written. Writing all twelve takes about 1 s each.
+
+``make handoff-check`` reads each level, mode and corner twice. The first session reads the
+committed constraints. The second reads the plain SDC inside a mount namespace (``unshare
+--map-root-user --mount``) in which the sign-off command's folder is an empty folder, and it fails
+if ``sdc.tcl`` can still be seen. Each session writes the worst setup and hold slack through
+every port that is not a clock source, and ``scripts/handoff_budgets.py`` compares the two tables.
+It fails on a slack that differs by more than 1 ps, on a port that is timed in one session and
+not in the other, and on a table that is missing, empty or holds a line that it cannot read.
+
+.. list-table:: Plain SDC against the committed constraints, every port, setup and hold
+   :header-rows: 1
+
+   * - Level and mode
+     - Port checks timed at each corner
+     - Worst difference, slow, typical, fast
+   * - top, func
+     - 954
+     - 0.0, 0.0, 0.0 ps
+   * - top, shift
+     - 542
+     - 0.0, 0.0, 0.0 ps
+   * - partition, func
+     - 384
+     - 0.0, 0.0, 0.0 ps
+   * - partition, shift
+     - 118
+     - 0.0, 0.0, 0.0 ps
+
+A port check is one port and one of setup or hold. Ports without a budget in a mode (the taps in
+shift, for example) are untimed in both sessions and are not counted. The check of the top's
+Liberty under a wrapper still reads the committed constraints, because the plain SDC counts the
+taps from pins inside the partitions, which the model hides.
 
 Bad inputs
 ----------
@@ -224,11 +275,25 @@ The top's slow SPEF without net ``_0001_`` (``handoff_drop_net.py``), in both mo
     FAIL driver u_regfile.acknowledge_data\[0\]$_DFFE_PP0P_/Q has loads and no parasitics
     handoff read: sigchk_top func slow FAIL, 1 faults
 
+The plain SDC checks were run once on the views of the main checkout's rebuild of release 1.0,
+on a copy of ``build/handoff`` changed by ``tests/cases/handoff_sdc_edit.py``. The partition's
+slow func SDC with ``source /opt/signoff/sdc.tcl`` put back at its head (``--source``) stops the
+session in which the sign-off command's folder is hidden::
+
+    Error: sigchk_cam.func.slow.sdc, 1 couldn't read file "/opt/signoff/sdc.tcl": no such file or directory
+    handoff budgets: sigchk_cam func slow FAIL, cannot read build/handoff_check_bad/budgets_plain_sigchk_cam_func_slow.txt: [Errno 2] No such file or directory: 'build/handoff_check_bad/budgets_plain_sigchk_cam_func_slow.txt'
+
+The top's fast func SDC without the two budget lines of ``ahb_hwdata[5]`` (``--drop-port``)::
+
+    FAIL sigchk_top func fast ahb_hwdata[5] max: 4.6777 with the committed constraints, none with the plain SDC
+    FAIL sigchk_top func fast ahb_hwdata[5] min: 0.1281 with the committed constraints, none with the plain SDC
+    handoff budgets: sigchk_top func fast FAIL, 952 port checks, worst difference 0.0 ps, 2 faults
+
+Both runs ended with make exit status 2, and every other comparison passed.
+
 Open and unchecked
 ------------------
 
-- The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which an
-  integrator's tool must also have.
 - The Liberty models are written in functional mode only. Shift timing at the chip rests on the
   netlist, SPEF and shift SDC.
 - The partition's Liberty is read back only as a cell of the top's netlist, and its ports are not
