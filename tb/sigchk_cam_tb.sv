@@ -52,6 +52,9 @@ module sigchk_cam_tb;
   wire sts_overrun;
   wire [7:0] sts_raw_frame;
   wire [7:0] sts_out_frame;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [4:0] scan_in = 5'd0;
   wire [4:0] scan_out;
 
   sigchk_cam dut (
@@ -80,9 +83,9 @@ module sigchk_cam_tb;
     .sts_overrun   (sts_overrun),
     .sts_raw_frame (sts_raw_frame),
     .sts_out_frame (sts_out_frame),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (5'd0),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -96,6 +99,11 @@ module sigchk_cam_tb;
   int pairs_checked = 0;
   int format_events = 0;
   int other_events = 0;
+  int overrun_events = 0;
+  int overflow_events = 0;
+  int overrun_pairs = 0;
+  real watchdog_ns = 2.0e6;
+  bit [2:0] frame_config [$];
 
   function void fail(string text);
     errors++;
@@ -127,6 +135,14 @@ module sigchk_cam_tb;
           camera.out_beat_taken(out_sof, out_eol, out_eof, out_data);
       end
       engine.step(raw_next, out_next);
+      if (raw_next.valid && raw_next.sof && frame_config.size() > engine.raw_frame) begin
+        cfg_enable <= frame_config[engine.raw_frame][2];
+        cfg_bayer <= frame_config[engine.raw_frame][1:0];
+        camera.enable = frame_config[engine.raw_frame][2];
+        camera.bayer = frame_config[engine.raw_frame][1:0];
+      end
+      if (scan_mode)
+        scan_in <= 5'($urandom);
       raw_valid <= raw_next.valid;
       raw_sof <= raw_next.sof;
       raw_eol <= raw_next.eol;
@@ -182,6 +198,39 @@ module sigchk_cam_tb;
     return (position == 6) ? crc_word(pair.raw) : crc_word(pair.out);
   endfunction
 
+  // Check an invalid pair: the raw record may be overwritten, so only the header and the output
+  // record are known, and the overrun may show in the header or as the late mark of the last word
+  typedef bit [64 * PAIR_WORDS - 1:0] pair_bits_t;
+
+  function automatic void check_overrun_pair(pair_bits_t got, link_pair_t want);
+    bit [63:0] header;
+    bit [63:0] last;
+    header = got[63:0];
+    last = got[64 * (PAIR_WORDS - 1) +: 64];
+    overrun_pairs++;
+    if ((header & ~64'(1 << 29)) !== (expected_word(want, 0) & ~64'(1 << 29)))
+      fail($sformatf("invalid pair of row %0d tile %0d: header %h, expected %h", want.header.row,
+                     want.header.tile, header, expected_word(want, 0)));
+    if (header[29] !== 1'b1 && last[16] !== 1'b1)
+      fail($sformatf("invalid pair of row %0d tile %0d: no overrun bit and no late mark", want.header.row,
+                     want.header.tile));
+    for (int k = 1; k < PAIR_WORDS; k++) begin
+      bit [63:0] mask;
+      int position;
+      position = k - 1;
+      if (position < 6 * HIST_WORDS && position % (2 * HIST_WORDS) < HIST_WORDS)
+        continue;
+      if (position >= 6 * HIST_WORDS && position < 6 * HIST_WORDS + 3)
+        continue;
+      if (k == PAIR_WORDS - 2)
+        continue;
+      mask = (k == PAIR_WORDS - 1) ? ~64'(1 << 16) : '1;
+      if ((got[64 * k +: 64] & mask) !== (expected_word(want, k) & mask))
+        fail($sformatf("invalid pair of row %0d tile %0d, output word %0d: %h, expected %h", want.header.row,
+                       want.header.tile, k, got[64 * k +: 64], expected_word(want, k)));
+    end
+  endfunction
+
   // Take words under a random ready
   typedef bit [64 * PAIR_WORDS - 1:0] pair_words_t;
 
@@ -209,10 +258,14 @@ module sigchk_cam_tb;
       link_pair_t want;
       got = received.pop_front();
       want = camera.sent.pop_front();
-      for (int k = 0; k < PAIR_WORDS; k++)
-        if ((k == 0 || !want.header.overrun) && got[64 * k +: 64] !== expected_word(want, k))
-          fail($sformatf("pair of row %0d tile %0d, word %0d: %h, expected %h", want.header.row,
-                         want.header.tile, k, got[64 * k +: 64], expected_word(want, k)));
+      if (!want.header.overrun) begin
+        for (int k = 0; k < PAIR_WORDS; k++)
+          if (got[64 * k +: 64] !== expected_word(want, k))
+            fail($sformatf("pair of row %0d tile %0d, word %0d: %h, expected %h", want.header.row,
+                           want.header.tile, k, got[64 * k +: 64], expected_word(want, k)));
+      end else begin
+        check_overrun_pair(got, want);
+      end
       pairs_checked++;
     end
   end
@@ -223,6 +276,10 @@ module sigchk_cam_tb;
       format_events++;
     if (sts_overflow === 1'b1 || sts_overrun === 1'b1)
       other_events++;
+    if (sts_overrun === 1'b1)
+      overrun_events++;
+    if (sts_overflow === 1'b1)
+      overflow_events++;
   end
 
   // Wait until the streams and the link have been quiet for 500 cycles
@@ -231,7 +288,7 @@ module sigchk_cam_tb;
     int quiet;
     waited = 0;
     quiet = 0;
-    while (quiet < 500 && waited < 200000) begin
+    while (quiet < 500) begin
       @(posedge clk_chk);
       waited++;
       if (engine.busy() || camera.sent.size() != 0 || received.size() != 0 || word_index != 0 || rec_valid)
@@ -257,8 +314,12 @@ module sigchk_cam_tb;
     end else if (format_events != 0) begin
       fail($sformatf("%s: %0d sts_format events for good frames", what, format_events));
     end
-    if (other_events != 0)
+    if ((camera.flags >> FLAG_OVERRUN) & 1) begin
+      if (overrun_events == 0)
+        fail($sformatf("%s: no sts_overrun for an overwritten record", what));
+    end else if (other_events != 0) begin
       fail($sformatf("%s: %0d overflow or overrun events", what, other_events));
+    end
     $display("[%0.1f us] %s: %0d pairs checked, %0d format events", $realtime / 1000.0, what, pairs_checked,
              format_events);
   endtask
@@ -301,6 +362,134 @@ module sigchk_cam_tb;
       fail($sformatf("the model expected flags %h", camera.flags));
   endtask
 
+
+  // Full frames at two pixels per cycle on both taps
+  task test_workload();
+    frame_t frame;
+    real lowest;
+    real ratio;
+    watchdog_ns = 13.5e6;
+    camera.enable = 1'b1;
+    camera.bayer = 1;
+    cfg_enable = 1'b1;
+    cfg_bayer = 2'd1;
+    frame = default_frame(1920, 1280, 1300);
+    frame.bayer = 1;
+    frame.curve = 3;
+    frame.exact = 0;
+    engine.add(frame);
+    wait_link();
+    check_counters("1920 x 1280");
+    if (pairs_checked != 300)
+      fail($sformatf("workload: %0d of 300 pairs", pairs_checked));
+    if (camera.flags != 0)
+      fail($sformatf("workload: the model expected flags %h", camera.flags));
+
+    // Report pixels taken per clk_pix cycle, the lower of the two taps
+    lowest = 2.0 * engine.raw_beats / (engine.raw_last - engine.raw_first + 1);
+    ratio = 2.0 * engine.out_beats / (engine.out_last - engine.out_first + 1);
+    if (ratio < lowest)
+      lowest = ratio;
+    if (errors != 0)
+      lowest = 0.0;
+    $display("FIGURE pixels_per_clock %0.3f", lowest);
+  endtask
+
+  // Smallest frame, then a frame one line taller than the limit
+  task test_limits();
+    frame_t frame;
+    watchdog_ns = 4.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    frame = default_frame(128, 1, 1400);
+    frame.lag = 1;
+    frame.vblank = 49;
+    engine.add(frame);
+    engine.add(default_frame(128, 64, 1410));
+    wait_link();
+    check_counters("128 x 1 and 128 x 64");
+    if (pairs_checked != 2 || camera.flags != 0)
+      fail($sformatf("smallest frame: %0d pairs, flags %h", pairs_checked, camera.flags));
+
+    frame = default_frame(128, 1281, 1420);
+    frame.out_height = 1281;
+    frame.vblank = 60;
+    engine.add(frame);
+    engine.add(default_frame(128, 64, 1430));
+    wait_link();
+    check_counters("128 x 1281");
+    if (camera.flags != (1 << FLAG_FORMAT))
+      fail($sformatf("1281 lines: the model expected flags %h", camera.flags));
+  endtask
+
+  // Output 48 lines behind, with and without the blanking that a short last row needs
+  task test_lag();
+    frame_t frame;
+    watchdog_ns = 6.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    frame = default_frame(128, 720, 1500);
+    frame.lag = 48;
+    frame.vblank = 34;
+    engine.add(frame);
+    frame = default_frame(128, 720, 1510);
+    frame.lag = 48;
+    engine.add(frame);
+    frame = default_frame(128, 64, 1520);
+    frame.lag = 48;
+    engine.add(frame);
+    wait_link();
+    check_counters("720 lines at a lag of 48");
+    if (camera.flags != (1 << FLAG_OVERRUN))
+      fail($sformatf("lag: the model expected flags %h", camera.flags));
+    if (overrun_pairs == 0)
+      fail("lag: no invalid pair");
+    $display("lag: %0d invalid pairs, %0d overrun events", overrun_pairs, overrun_events);
+  endtask
+
+  // Enable and Bayer phase changed between frames
+  task test_config();
+    watchdog_ns = 4.0e6;
+    frame_config = '{3'b100, 3'b101, 3'b010, 3'b110, 3'b111, 3'b011, 3'b100};
+    for (int k = 0; k < frame_config.size(); k++) begin
+      frame_t frame;
+      frame = default_frame(256, 64, 1600 + k);
+      frame.bayer = frame_config[k][1:0];
+      frame.vblank = 4;
+      engine.add(frame);
+    end
+    wait_link();
+    check_counters("enable and Bayer phase by frame");
+    if (pairs_checked != 5 * 2 || camera.flags != 0)
+      fail($sformatf("config: %0d of 10 pairs, flags %h", pairs_checked, camera.flags));
+  endtask
+
+  // Scan mode with the shift held off: reset synchronizers bypassed, function unchanged
+  task test_scan();
+    watchdog_ns = 3.0e6;
+    scan_mode = 1'b1;
+    rst_pix_n = 1'b0;
+    rst_chk_n = 1'b0;
+    #(RESET_NS);
+    rst_pix_n = 1'b1;
+    rst_chk_n = 1'b1;
+    camera.reset_checker();
+    camera.enable = 1'b1;
+    camera.bayer = 3;
+    cfg_enable = 1'b1;
+    cfg_bayer = 2'd3;
+    begin
+      frame_t frame;
+      frame = default_frame(384, 64, 1700);
+      frame.bayer = 3;
+      engine.add(frame);
+    end
+    wait_link();
+    check_counters("scan mode");
+    if (pairs_checked != 3)
+      fail($sformatf("scan mode: %0d of 3 pairs", pairs_checked));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "link";
@@ -326,6 +515,11 @@ module sigchk_cam_tb;
 
     case (test_name)
       "link": test_link();
+      "workload": test_workload();
+      "limits": test_limits();
+      "lag": test_lag();
+      "config": test_config();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -333,8 +527,10 @@ module sigchk_cam_tb;
 
   // Watchdog
   initial begin
-    #2.0e6;
-    fail("watchdog: still running at 2 ms");
+    #1000.0;
+    while ($realtime < watchdog_ns)
+      #1000.0;
+    fail($sformatf("watchdog: still running at %0.0f us", watchdog_ns / 1000.0));
     finish_run();
   end
 
