@@ -30,31 +30,21 @@
     }
   ],
   "bench": {
-    "top": "sigchk_tb",
+    "top": "sigchk_cam_tb",
     "files": [
-      "rtl/top/*.v",
       "tb/sigchk_model_pkg.sv",
       "tb/sigchk_isp_pkg.sv",
-      "tb/sigchk_tb_if.sv",
-      "tb/sigchk_test_pkg.sv",
-      "tb/sigchk_tb.sv"
+      "tb/sigchk_cam_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_cam0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_alone",
-      "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=restart",
-      "+test=lock_fault",
-      "+test=ahb",
-      "+test=narrow",
-      "+test=tall",
-      "+test=commit",
-      "+test=faults",
-      "+test=events",
+      "+test=link",
+      "+test=limits",
+      "+test=lag",
+      "+test=config",
       "+test=scan"
     ],
     "timescale": "1ns/1ps"
