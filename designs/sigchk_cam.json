@@ -44,6 +44,7 @@
       "+test=link",
       "+test=limits",
       "+test=lag",
+      "+test=resets",
       "+test=config",
       "+test=scan"
     ],

@@ -490,6 +490,79 @@ module sigchk_cam_tb;
       fail($sformatf("scan mode: %0d of 3 pairs", pairs_checked));
   endtask
 
+
+  // Wait for a line of the raw frame being sent
+  task wait_raw_line(int frame_index, int line);
+    while (!(engine.raw_active && engine.raw_frame == frame_index && engine.raw_line_now() >= line))
+      @(posedge clk_pix);
+  endtask
+
+  // Each reset alone in mid-frame at its minimum length, with traffic in the first cycle after it
+  task test_resets();
+    watchdog_ns = 4.0e6;
+    camera.enable = 1'b1;
+    camera.bayer = 2;
+    cfg_enable = 1'b1;
+    cfg_bayer = 2'd2;
+    for (int k = 0; k < 6; k++) begin
+      frame_t frame;
+      frame = default_frame(256, 64, 1800 + k);
+      frame.bayer = 2;
+      frame.vblank = 12;
+      engine.add(frame);
+    end
+
+    // rst_pix_n while the raw stream is in line 40 of frame 1
+    wait_raw_line(1, 40);
+    while (received.size() != 0 || word_index != 0 || rec_valid)
+      @(posedge clk_chk);
+    @(posedge clk_pix);
+    #1.0;
+    rst_pix_n = 1'b0;
+    taking = 1'b0;
+    camera.reset_trackers();
+    #(RESET_NS);
+    @(posedge clk_pix);
+    #1.0;
+    rst_pix_n = 1'b1;
+    if (!engine.raw_active)
+      fail("rst_pix_n: the raw stream was idle in the first cycle after the reset");
+    repeat (8)
+      @(posedge clk_pix);
+    taking = 1'b1;
+
+    // rst_chk_n while the raw stream is in line 40 of frame 3
+    wait_raw_line(3, 40);
+    while (received.size() != 0 || word_index != 0 || rec_valid)
+      @(posedge clk_chk);
+    @(posedge clk_chk);
+    #1.0;
+    rst_chk_n = 1'b0;
+    taking = 1'b0;
+    camera.reset_checker();
+    camera.enable = 1'b1;
+    camera.bayer = 2;
+    #1.0;
+    if (rec_valid !== 1'b0 || sts_overflow !== 1'b0 || sts_format !== 1'b0 || sts_overrun !== 1'b0)
+      fail("rst_chk_n: link or status outputs active during the reset");
+    #(RESET_NS - 1.0);
+    @(posedge clk_chk);
+    #1.0;
+    rst_chk_n = 1'b1;
+    rec_ready = 1'b1;
+    @(posedge clk_chk);
+    if (rec_valid !== 1'b0 || sts_raw_frame !== 8'd0 || sts_out_frame !== 8'd0)
+      fail($sformatf("first cycle after rst_chk_n: rec_valid %b, frames %0d/%0d", rec_valid, sts_raw_frame,
+                     sts_out_frame));
+    repeat (8)
+      @(posedge clk_pix);
+    taking = 1'b1;
+    wait_link();
+    check_counters("rst_pix_n and rst_chk_n alone");
+    if (pairs_checked != 4 * 2 || camera.flags != 0)
+      fail($sformatf("resets: %0d of 8 pairs, flags %h", pairs_checked, camera.flags));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "link";
@@ -520,6 +593,7 @@ module sigchk_cam_tb;
       "lag": test_lag();
       "config": test_config();
       "scan": test_scan();
+      "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
