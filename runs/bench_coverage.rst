@@ -81,9 +81,9 @@ output, a pair whose raw row completes after its output row and a raw frame cut 
 the tap FIFOs overflow on a 92.9 MHz checker clock (dividers 26 and 7). ``scan`` powers up in scan
 mode, where the PLL enable reads 0, the resets bypass their synchronizers and the fault outputs
 follow the flags without the lock term, and then checks a frame after scan mode. The partition
-also has a bench of its own (``tb/sigchk_cam_tb.sv``), which checks every word of the record link
-under a random ready, because the top ignores ``rec_last`` and compares neither raw sums nor raw
-CRCs.
+is signed off on a bench of its own (``tb/sigchk_cam_tb.sv``), its design bench, which checks every
+word of the record link, because the top ignores ``rec_last`` and compares neither raw sums nor raw
+CRCs. Its runs and figures are in the record of the partition testbench.
 
 The ``faults`` run also holds the log bursts, which ``+test=log_burst`` runs alone. Each burst
 is made of one-beat frames two pixels wide, and every such frame breaks the width rule and owes
@@ -374,7 +374,7 @@ Run time
 --------
 
 All twelve runs of the top's bench took 35.2 s one after another in the simulator on an idle
-share of the machine, and the partition's own bench 0.3 s. Under the load of other jobs the
+share of the machine, and the partition's own bench, then one run, 0.3 s. Under the load of other jobs the
 sign-off command measured 41 s to 47 s for the same runs, with the note that over 40 s slows
 gate-level simulation and mutants.
 
