@@ -46,7 +46,8 @@
       "+test=lag",
       "+test=resets",
       "+test=config",
-      "+test=scan"
+      "+test=scan",
+      "+test=stall"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,9 +23,11 @@ module sigchk_cam_tb;
     forever #(pix_period / 2.0) clk_pix = ~clk_pix;
   end
 
+  real chk_period = CHK_PERIOD;
+
   initial begin
     #2.3;
-    forever #(CHK_PERIOD / 2.0) clk_chk = ~clk_chk;
+    forever #(chk_period / 2.0) clk_chk = ~clk_chk;
   end
 
   // Pins
@@ -491,6 +493,75 @@ module sigchk_cam_tb;
   endtask
 
 
+  // Link held off for a tile row and a half, then a checker clock too slow for the taps. The tap
+  // FIFOs are read in every clk_chk cycle, whatever the link does, so a stalled link must neither
+  // stop the taps nor overflow the FIFOs; only a clk_chk slower than the beats overflows them.
+  task test_stall();
+    frame_t frame;
+    watchdog_ns = 4.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+
+    // Stall the link from the first beat until raw line 100, past output row 0's end
+    ready_percent = 0;
+    frame = default_frame(1920, 128, 1900);
+    frame.curve = 1;
+    frame.exact = 0;
+    engine.add(frame);
+    wait_raw_line(0, 100);
+    if (rec_valid !== 1'b1)
+      fail("stall: no pair waiting on the stalled link at raw line 100");
+    if (received.size() != 0 || word_index != 0)
+      fail("stall: words taken while rec_ready was low");
+    ready_percent = 100;
+    wait_link();
+    check_counters("link stalled for 100 lines");
+    if (pairs_checked != 30 || overflow_events != 0 || camera.flags != 0)
+      fail($sformatf("stall: %0d of 30 pairs, %0d overflow events, flags %h", pairs_checked, overflow_events,
+                     camera.flags));
+
+    // A 12 ns checker clock under full-rate beats of a disabled camera: overflow events alone
+    cfg_enable = 1'b0;
+    camera.enable = 1'b0;
+    taking = 1'b0;
+    repeat (4)
+      @(posedge clk_chk);
+    chk_period = 12.0;
+    frame = default_frame(256, 8, 1910);
+    engine.add(frame);
+    wait_link();
+    if (overflow_events == 0)
+      fail("stall: no sts_overflow with a 12 ns checker clock");
+    if (pairs_checked != 30)
+      fail($sformatf("stall: %0d pairs sent for a disabled camera", pairs_checked - 30));
+    $display("[%0.1f us] stall: %0d overflow events at a 12 ns checker clock", $realtime / 1000.0,
+             overflow_events);
+
+    // Back to 130 MHz, both resets, then a clean frame
+    chk_period = CHK_PERIOD;
+    repeat (4)
+      @(posedge clk_chk);
+    rst_pix_n = 1'b0;
+    rst_chk_n = 1'b0;
+    #(RESET_NS + 3.0);
+    rst_pix_n = 1'b1;
+    rst_chk_n = 1'b1;
+    camera.reset_checker();
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    repeat (8)
+      @(posedge clk_pix);
+    overflow_events = 0;
+    other_events = 0;
+    pairs_checked = 0;
+    taking = 1'b1;
+    engine.add(default_frame(256, 64, 1920));
+    wait_link();
+    check_counters("after the overflow and both resets");
+    if (pairs_checked != 2 || camera.flags != 0)
+      fail($sformatf("stall: %0d of 2 pairs after the overflow, flags %h", pairs_checked, camera.flags));
+  endtask
+
   // Wait for a line of the raw frame being sent
   task wait_raw_line(int frame_index, int line);
     while (!(engine.raw_active && engine.raw_frame == frame_index && engine.raw_line_now() >= line))
@@ -594,6 +665,7 @@ module sigchk_cam_tb;
       "config": test_config();
       "scan": test_scan();
       "resets": test_resets();
+      "stall": test_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
