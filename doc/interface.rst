@@ -172,6 +172,16 @@ frame, ``eol`` the last beat of each line and ``eof`` the last beat of the frame
 with ``eol``). Markers on a cycle without ``valid`` are ignored. Beat ``i`` of a line holds
 pixels ``2i`` (upper half) and ``2i + 1``.
 
+The partition never stalls a tap. Each tap's beats cross into clk_chk through a FIFO that is read
+in every clk_chk cycle, whatever the link does. A link held off by ``rec_ready`` therefore never
+stops the capture or fills the FIFOs: once it is held off for longer than the two tile rows of
+records can cover, records are overwritten as described under Record pair on the link. A FIFO
+overflows only when clk_chk is too slow for the beat rate (for example below 100 MHz under
+beats in every clk_pix cycle). A beat that arrives at a full FIFO is lost, and ``sts_overflow``
+pulses for one cycle for each change of the lost-beat toggle that clk_chk sees, so two losses close
+together can show as none. The count of pulses is therefore not the count of lost beats, and the
+records of that frame are undefined.
+
 The width is measured from the first line of the frame and must be a multiple of 128 pixels from
 128 to 1920 (64 to 960 beats). Every line must have that width, and the frame has 1 to 1280
 lines. The output frame must have the raw frame's width and height, and its ``sof`` must come at
