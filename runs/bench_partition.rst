@@ -51,6 +51,14 @@ Runs
      - ``scan_mode`` high with ``scan_en`` low and random ``scan_in``. Both resets pulse with their
        synchronizers bypassed, then one frame must be paired exactly.
      - 0.1
+   * - ``stall``
+     - ``rec_ready`` held low from the first beat of a 1920 x 128 frame until raw line 100, past
+       the end of output row 0: a pair must be waiting and no word taken, and once the link runs
+       all 30 pairs must match with no overflow or overrun, because the tap FIFOs drain in every
+       checker cycle. Then a 12 ns checker clock under full-rate beats of a disabled camera: the
+       FIFOs overflow (334 ``sts_overflow`` pulses) and no pair is sent. Back at 7.692 ns, both
+       resets and one clean frame, whose two pairs must match.
+     - 0.7
 
 Times are wall-clock seconds of each run alone in the simulator on 76755dd, while three sign-off
 runs shared the machine, so they are upper bounds. The sign-off bench check gave
@@ -92,6 +100,12 @@ release counts.
      - 97.64% (289 of 296)
      - 27 of 30
      - 16 of 20
+   * - d37959a
+     - 8
+     - 96.57% (676 of 700)
+     - 97.97% (290 of 296)
+     - 27 of 30
+     - 16 of 20
 
 The bars are 90% of lines and branches, and 26 of 30 and 14 of 20 mutants.
 
@@ -127,6 +141,12 @@ line 55).
 Gate-level simulation
 ---------------------
 
+With the ``stall`` run (d37959a), ``signoff run signoff/sigchk_cam.toml --only
+design,bench,coverage,mutants,gatesim -j 7`` gave ``rtl_simulation_s`` 11.5 s for the eight runs,
+the figures in the last row above, the same seven survivors, and gate-level simulation passing on
+both netlists (16 of 16 items). The stall run reached the tap FIFO's overflow branch and one more
+line of the pairing.
+
 ``signoff run signoff/sigchk_cam.toml --only gatesim -j 6`` passed all seven runs on the
 synthesized and the final netlist of 76755dd, built with ``make final LEVEL=sigchk_cam
 NUM_CORES=6`` (14 of 14 items, 80 s).
@@ -134,9 +154,12 @@ NUM_CORES=6`` (14 of 14 items, 80 s).
 Not checked
 -----------
 
-- ``rec_ready`` held low long enough to back up the tap FIFOs into overflow. The specification
-  does not say whether a stalled link stops the record writes or lets pairs overrun, so no run
-  was written for it, and ``sts_overflow`` is only checked to stay low.
+- ``rec_ready`` held low until the tap FIFOs overflow. The FIFOs are read in every checker
+  cycle and have no ready, so the link cannot back them up (the interface specification, Tap
+  streams, now says so). The ``stall`` run holds the link off for 100 lines and shows that no
+  FIFO overflows, and overflows them with a slow checker clock instead. A stall long enough to
+  overwrite records was not run: which pairs it overwrites depends on the link's timing, which
+  the reference model does not follow. The ``lag`` run covers the overrun itself.
 - The raw words of an invalid pair, and which of the header bit or the late mark shows it.
 - The scan chains themselves (``scan_en`` high), because the RTL drives ``scan_out`` low and the
   chains exist only in the stitched netlist. The project's scan shift simulation covers them.
