@@ -841,9 +841,13 @@ Sign-off
 
 Release 1.0 is commit a864599, whose layout is that of cam-final-11 and top-final-11. A fresh
 clone of it rebuilt both levels to the same GDS, netlist and SPEF, and both sign-off runs ended
-SIGNOFF PASS (runs cam-release-1.0 and top-release-1.0).
+SIGNOFF PASS (runs cam-release-1.0 and top-release-1.0). Release 1.0.1 (c03186a) keeps that
+layout byte for byte, judges the partition on its own bench, and passed the normal and the
+``--release`` run at both levels (runs cam-release-1.0.1 and top-release-1.0.1). The figures
+below are those of both releases. Only the power moved: the partition's workload power is
+33.863 mW on its own bench and the top's 164.155 mW (33.183 and 161.433 mW in 1.0).
 
-.. list-table:: Sign-off figures of the release run
+.. list-table:: Sign-off figures of the release runs
    :header-rows: 1
 
    * - Figure

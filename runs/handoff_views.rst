@@ -3,10 +3,12 @@ Hand-off views
 
 ``make handoff`` copies every view of both levels and the PLL into ``build/handoff/`` and writes
 ``build/handoff/manifest.txt``. ``make handoff-check`` reads the views back in fresh sessions.
-Both were run in the fresh clone of a864599 in which ``make signoff`` had just rebuilt both levels
-and signed them off (``runs/release_1.0.rst``), so the views are those of the signed-off layout
-(top GDS SHA-256 be4b4033..., netlist 5a706f24..., slow SPEF 474ee9df...). The manifest names
-commit a8645999cd4f as clean.
+Both were first run in the fresh clone of a864599 in which ``make signoff`` had just rebuilt both
+levels and signed them off (``runs/release_1.0.rst``), so the views are those of the signed-off
+layout (top GDS SHA-256 be4b4033..., netlist 5a706f24..., slow SPEF 474ee9df...). The manifest
+named commit a8645999cd4f as clean. For release 1.0.1 both ran again in the fresh clone of
+c03186a (``runs/release_1.0.1.rst``), on the same layout, with the plain SDC described below.
+The manifest names commit c03186a30bda as clean and holds 35 views.
 
 Building the views
 ------------------
@@ -14,7 +16,8 @@ Building the views
 The partition's abstract was already written by the flow. The top's abstract is written by the
 same script, ``flow/abstract.tcl``, one corner per session. With the layouts in place,
 ``make handoff`` took 10 s, the top's three abstract sessions included, and ``make
-handoff-check`` 11 s on eight threads.
+handoff-check`` 11 s on eight threads. With the twelve SDC sessions and the second read of each
+level, mode and corner, they took 17 s and 18 s on c03186a.
 
 .. list-table:: ``build/handoff`` (591 MB)
    :header-rows: 1
@@ -200,7 +203,8 @@ the partitions as netlists, gives that path +0.208 ns and its worst, the configu
 camera 0's pairing clock gate, +0.199 ns. Sign-off gives the clock-gate path +0.278 ns.
 
 The table comes from the committed constraints, read after the SPEF, in the main checkout's
-rebuild of the release 1.0 layout (same GDS, netlist and SPEF checksums). Reading the SPEF first
+rebuild of the release 1.0 layout (same GDS, netlist and SPEF checksums), and the run on
+c03186a gave the same figures. Reading the SPEF first
 moved the partition's typical and fast setup from 1.823 and 2.490 ns to 1.847 and 2.512 ns,
 because the reference pins are then chosen on the extracted tree. No other figure moved.
 

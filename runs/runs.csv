@@ -39,3 +39,5 @@ cam-final-11,2026-12-24,abe2a09,sigchk_cam,routed with GDS; 378 rows; flow timed
 top-final-11,2026-12-24,abe2a09,sigchk_top,routed with GDS (every cell once); early branch for the fault outputs; sign-off slack and placement on this build (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
 cam-release-1.0,2026-12-24,a864599,sigchk_cam,make signoff from a fresh clone: rebuilt to GDS (same files as cam-final-11); SIGNOFF PASS 28 checks (sign-off figures),0.581,0.00,0.076,0,0,502514,61.6
 top-release-1.0,2026-12-24,a864599,sigchk_top,make signoff from a fresh clone: rebuilt to GDS (same files as top-final-11); flat timing passes; SIGNOFF PASS 30 checks with the die goal (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
+cam-release-1.0.1,2026-12-24,c03186a,sigchk_cam,make signoff from a fresh clone: rebuilt to GDS (same files as release 1.0); own bench as design bench; SIGNOFF PASS 29 checks in the normal and the --release run (sign-off figures),0.581,0.00,0.076,0,0,502514,61.6
+top-release-1.0.1,2026-12-24,c03186a,sigchk_top,make signoff from a fresh clone: rebuilt to GDS (same files as release 1.0); flat timing passes; SIGNOFF PASS 30 checks in the normal and the --release run with both goals (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
