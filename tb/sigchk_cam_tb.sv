@@ -502,20 +502,24 @@ module sigchk_cam_tb;
     camera.enable = 1'b1;
     cfg_enable = 1'b1;
 
-    // Stall the link from the first beat until raw line 100, past output row 0's end
+    // Stall the link through a whole frame of two tile rows, so that the second row queues
+    // behind the first, whose pairs cannot leave
     ready_percent = 0;
     frame = default_frame(1920, 128, 1900);
     frame.curve = 1;
     frame.exact = 0;
     engine.add(frame);
-    wait_raw_line(0, 100);
+    while (engine.busy())
+      @(posedge clk_pix);
+    repeat (500)
+      @(posedge clk_chk);
     if (rec_valid !== 1'b1)
-      fail("stall: no pair waiting on the stalled link at raw line 100");
+      fail("stall: no pair waiting on the stalled link after the frame");
     if (received.size() != 0 || word_index != 0)
       fail("stall: words taken while rec_ready was low");
     ready_percent = 100;
     wait_link();
-    check_counters("link stalled for 100 lines");
+    check_counters("link stalled for a whole frame");
     if (pairs_checked != 30 || overflow_events != 0 || camera.flags != 0)
       fail($sformatf("stall: %0d of 30 pairs, %0d overflow events, flags %h", pairs_checked, overflow_events,
                      camera.flags));
