@@ -55,7 +55,7 @@ Runs
      - ``rec_ready`` held low from the first beat of a 1920 x 128 frame until raw line 100, past
        the end of output row 0: a pair must be waiting and no word taken, and once the link runs
        all 30 pairs must match with no overflow or overrun, because the tap FIFOs drain in every
-       checker cycle. Then a 12 ns checker clock under full-rate beats of a disabled camera: the
+       checker cycle. Since 8370394 the link is held off through the whole frame. Then a 12 ns checker clock under full-rate beats of a disabled camera: the
        FIFOs overflow (334 ``sts_overflow`` pulses) and no pair is sent. Back at 7.692 ns, both
        resets and one clean frame, whose two pairs must match.
      - 0.7
@@ -106,6 +106,12 @@ release counts.
      - 97.97% (290 of 296)
      - 27 of 30
      - 16 of 20
+   * - 8370394
+     - 8
+     - 98.86% (692 of 700)
+     - 98.31% (291 of 296)
+     - 27 of 30
+     - 16 of 20
 
 The bars are 90% of lines and branches, and 26 of 30 and 14 of 20 mutants.
 
@@ -146,6 +152,13 @@ design,bench,coverage,mutants,gatesim -j 7`` gave ``rtl_simulation_s`` 11.5 s fo
 the figures in the last row above, the same seven survivors, and gate-level simulation passing on
 both netlists (16 of 16 items). The stall run reached the tap FIFO's overflow branch and one more
 line of the pairing.
+
+After release 1.0.1, whose bench is that of d37959a, the ``stall`` run holds the link off
+through its whole frame of two tile rows (8370394), so that the second row's descriptor queues
+behind the first in the pairing. That reached the pairing's second queue entry (line 277 and 16
+more lines) with the same command, and gate-level simulation passed again (16 of 16 items), but
+no survivor was caught. Mutant 109 (``push_second`` stuck at 0) survives with its branch now
+reached, so the pairing recovers the lost descriptor in some other way, which was not traced.
 
 ``signoff run signoff/sigchk_cam.toml --only gatesim -j 6`` passed all seven runs on the
 synthesized and the final netlist of 76755dd, built with ``make final LEVEL=sigchk_cam
