@@ -74,7 +74,7 @@ Results
 -------
 
 Both figures were taken with
-``signoff run signoff/sigchk_cam.toml --only design,bench,coverage,mutants -j 6``. The brief form
+``signoff run signoff/sigchk_cam.toml --only design,bench,coverage,mutants -j 6``. The same form
 with ``--release`` is refused by the command together with ``--only`` ("a release runs every
 check"). The bench has no extra bench any more, so the mutant draw counts the same runs that a
 release counts.
