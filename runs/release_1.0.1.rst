@@ -89,6 +89,11 @@ Each of the four runs ended with the same line for its level. ``lock`` is not ap
 clone, which has no locked limits beside it. In the main checkout ``signoff lock`` gave LOCK
 PASS on c03186a.
 
+The step's verdict function of ``scripts/signoff.sh`` was run once alone on stand-in commands
+that print a verdict line and exit. ``SIGNOFF PASS sigchk_cam: 28 passed`` with exit 0 passed
+the step. ``SIGNOFF OPEN ...`` and ``SIGNOFF PARTIAL ...`` with exit 0, a line ``SIGNOFF PASSED``,
+and ``SIGNOFF PASS x`` with exit 1 each failed it.
+
 Release bars
 ~~~~~~~~~~~~
 
