@@ -246,7 +246,9 @@ Open items
 - The partition's bench does not hold the link off long enough to overwrite records, since the
   reference model does not follow the link's timing, and it does not time ``sts_format`` (the
   specification gives no latency for it at the partition).
-- CI took 31.6 minutes on a864599, against an aim of 30. CI of c03186a was not timed here.
+- CI was not timed on c03186a itself. On 8beacf8, whose bench differs only in the ``stall``
+  run's longer hold-off, ``.ci/run`` from a fresh clone with an empty ``HOME`` passed all ten
+  steps in 28.3 minutes on eight threads, within the aim of 30 (31.6 minutes on a864599).
 - The GDS holds no fill, and density was not checked. The PLL's cell holds only its pins, so its
   power and drop are estimates. The top's ``drc`` and ``lvs`` take the partitions, memories and
   PLL as black boxes.
