@@ -89,3 +89,7 @@ min = 2.0
 [[goal]]
 figure = "die_area_um2"
 max = 6994000
+
+# Density of the filled block, measured over the whole outline with the partitions' layout in it
+[decks]
+density = true
