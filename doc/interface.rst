@@ -326,11 +326,48 @@ the two halves of ``u_out_mem`` (words 0 and 256 onward), on a count of tile row
 across frames, so that a frame's first row never reuses the memory of the previous frame's last
 row. Output records are kept for two tile rows at once in this way whenever
 ``2 * tiles * RECORD`` fits in 512 words, which holds for every width at ``BINS = 8`` and
-``BINS = 16``. A pair can therefore wait for up to one tile row. If the raw record of row ``r``
-is about to be overwritten by row ``r + 2``, or the output record by row ``r + 2``, before the pair
-has been sent, the partition raises ``sts_overrun`` and sends the pair with the overrun bit set.
-When the overwrite comes after the header has left, the partition sets bit 16 of the pair's last
-word instead, and the top treats the pair exactly as one whose header has the overrun bit.
+``BINS = 16``. A pair can therefore wait for up to one tile row, for example while the top holds
+``rec_ready`` low.
+
+The record of tile ``(r, t)`` is overwritten when the first line of row ``r + 2`` of the same stream
+passes tile ``t``: the raw record by raw row ``r + 2`` and the output record by output row ``r + 2``
+(``r + 1`` where the output memory holds only one row). The partition reads the words of a pair
+from the record memories into a buffer just ahead of the link, at most five words ahead of the
+word being taken, the header counting as a word. A word on the link does not change while
+``rec_valid`` is high and ``rec_ready`` is low. A pair whose record is overwritten while it waits
+is therefore sent in one of the forms below, decided by the first overwrite of either record.
+
+.. list-table:: Pair whose record is overwritten
+   :header-rows: 1
+
+   * - The overwrite comes
+     - The pair is sent with
+   * - before the header is presented on the link (``rec_valid`` high with the header)
+     - the overrun bit (bit 29) set in the header and bit 16 of the last word clear
+   * - after the header is presented and before the pair's last word is read
+     - the header as it was presented, and the late overwrite mark (bit 16) set in the last word
+   * - after the pair's last word is read
+     - no mark, and every word exact
+
+The last word is read after word ``2 * RECORD - 5`` of the pair (word 15 at ``BINS = 8``, the
+header being word 0) has been taken, and before the last word is presented. A pair never carries
+both marks. In a marked pair the header is exact apart from bit 29, and so are the words of a
+record that was overwritten only after the pair's last word was presented. The words of a record
+overwritten earlier are undefined, because some of them are read before the overwrite and some
+after. A pair without a mark is always exact.
+
+The partition holds the pairs of two output rows at most. A row's pairs are queued when its last
+line begins (when the frame ends, for a short last tile row), and a pair starts when the partition
+reads its header, which is after the previous pair's last word has been read. If a row is queued
+while the pairs of two earlier rows are still held, the pairs of the oldest row that have not
+started are dropped and never sent. Both of their records have been overwritten by then. A pair
+that has started is always sent to its last word.
+
+``sts_overrun`` pulses exactly once for each marked pair and once for each dropped pair, however
+many of its records are overwritten and however often. Once ``rec_ready`` is high again, the pairs
+still held are sent in order, each marked or exact as above, and the rows after them are sent
+exact with no further event, without a reset. The top treats a pair with the late overwrite mark
+exactly as one whose header has the overrun bit.
 
 Prediction and comparison
 -------------------------
