@@ -15,6 +15,17 @@ package sigchk_model_pkg;
   // Raw beats after an event within which a new start of frame may already be in its entry
   localparam int EVENT_SLACK_BEATS = 8;
 
+  // Time from a segment's last beat at the tap until its record is written: the segment's drain
+  // and read-modify-write take at most about 150 checker cycles, so this leaves room
+  localparam real OVERWRITE_NS = 2000.0;
+  localparam real NEVER_NS = 1.0e30;
+
+  // Form of a pair on a link held off past an overwrite
+  localparam int MARK_UNCLEAR = -1;
+  localparam int MARK_NONE = 0;
+  localparam int MARK_HEADER = 1;
+  localparam int MARK_LATE = 2;
+
   localparam int KIND_HIST = 0;
   localparam int KIND_SUM = 1;
   localparam int KIND_SQUARE = 2;
@@ -85,12 +96,14 @@ package sigchk_model_pkg;
     bit overrun;
   } pair_header_t;
 
-  // A pair as the partition sends it
+  // A pair as the partition sends it, with the rows that hold its records
   typedef struct {
     pair_header_t header;
     int bayer;
     tile_record_t raw;
     tile_record_t out;
+    int raw_row;
+    int out_row;
   } link_pair_t;
 
   // Build the byte table of the CRC
@@ -360,6 +373,25 @@ package sigchk_model_pkg;
     bit keep_pairs;
     link_pair_t sent [$];
 
+    // Link timing, for a testbench that holds the link off: when the first line of each row
+    // reached each tile (by row count and tile), how many pairs at the front of sent have started,
+    // and whether the next one may have started unseen
+    bit link_timing;
+    real now;
+    real raw_reach_begin [longint];
+    real raw_reach_end [longint];
+    real out_reach_begin [longint];
+    real out_reach_end [longint];
+    int out_row_global;
+    int out_row_of [longint];
+    int link_started;
+    bit link_may_start;
+    int overrun_pulses;
+    int dropped_pairs;
+    int header_marks;
+    int late_marks;
+    string link_unclear [$];
+
     function new(int index, checker_model parent);
       this.index = index;
       this.parent = parent;
@@ -370,6 +402,12 @@ package sigchk_model_pkg;
       loose_logged = 0;
       raw_beats_taken = 0;
       keep_pairs = 0;
+      link_timing = 0;
+      now = 0.0;
+      overrun_pulses = 0;
+      dropped_pairs = 0;
+      header_marks = 0;
+      late_marks = 0;
       for (int i = 0; i < 512; i++)
         lut[i] = 16'h0000;
     endfunction
@@ -407,7 +445,15 @@ package sigchk_model_pkg;
       raw_number = 0;
       out_number = 0;
       raw_row_global = 0;
+      out_row_global = 0;
       frames_known = 1;
+      raw_reach_begin.delete();
+      raw_reach_end.delete();
+      out_reach_begin.delete();
+      out_reach_end.delete();
+      out_row_of.delete();
+      link_started = 0;
+      link_may_start = 1;
       reset_trackers();
     endfunction
 
@@ -471,6 +517,7 @@ package sigchk_model_pkg;
     // The partition raises one event for each pair whose record is overwritten
     function void overrun_event(int tiles);
       parent.flag_event(index, FLAG_OVERRUN);
+      overrun_pulses += tiles;
       for (int t = 0; t < tiles; t++)
         expect_loose(KIND_OVERRUN, -1, -1, 0, 0, 0);
     endfunction
@@ -556,6 +603,12 @@ package sigchk_model_pkg;
         row_global[key] = raw_row_global;
         raw_row_global++;
       end
+
+      // Note when the row's first line reaches each tile, which overwrites the row two before it
+      if (raw_line % 64 == 0 && raw_beat % 64 == 0)
+        raw_reach_begin[longint'(raw_row_global - 1) * 16 + raw_beat / 64] = now;
+      if (raw_line % 64 == 0 && raw_beat % 64 == 63)
+        raw_reach_end[longint'(raw_row_global - 1) * 16 + raw_beat / 64] = now;
 
       // Fold both pixels into the tile
       begin
@@ -690,9 +743,20 @@ package sigchk_model_pkg;
         return;
       end
 
-      if (out_beat == 0 && out_line % 64 == 0)
+      if (out_beat == 0 && out_line % 64 == 0) begin
         for (int t = 0; t < MAX_TILES; t++)
           clear_record(out_acc[t]);
+        out_row_of[longint'(out_uid) * 32 + out_line / 64] = out_row_global;
+        out_row_global++;
+      end
+      if (out_line % 64 == 0 && out_beat % 64 == 0)
+        out_reach_begin[longint'(out_row_global - 1) * 16 + out_beat / 64] = now;
+      if (out_line % 64 == 0 && out_beat % 64 == 63)
+        out_reach_end[longint'(out_row_global - 1) * 16 + out_beat / 64] = now;
+
+      // Queue a full row at the start of its last line
+      if (out_beat == 0 && out_line % 64 == 63)
+        link_queue_row(out_row_of[longint'(out_uid) * 32 + out_line / 64]);
 
       begin
         int tile;
@@ -750,6 +814,8 @@ package sigchk_model_pkg;
       bit overrun;
       key = longint'(out_uid) * 32 + row;
       overrun = row_overrun.exists(key);
+      if (lines != 64)
+        link_queue_row(out_row_of[key]);
       foreach (pending_rows[i])
         if (pending_rows[i] == key) begin
           pending_rows.delete(i);
@@ -787,11 +853,102 @@ package sigchk_model_pkg;
           pair.bayer = frames[out_uid].bayer;
           pair.raw = raw;
           pair.out = out_acc[t];
+          pair.raw_row = missing ? -1 : row_global[key];
+          pair.out_row = out_row_of[key];
           sent.push_back(pair);
         end
         process_pair(header, raw, out_acc[t]);
         raw_rows.delete(key * 16 + t);
       end
+    endfunction
+
+    // Drop the pairs of the oldest of three queued rows that have not started. The pair after
+    // the last one seen starting may have started unseen once its predecessor's reads are done.
+    function void link_queue_row(int out_row);
+      if (!link_timing)
+        return;
+      for (int i = sent.size() - 1; i >= link_started; i--) begin
+        if (sent[i].out_row > out_row - 2)
+          continue;
+        if (i == link_started && link_may_start) begin
+          link_unclear.push_back($sformatf("pair of row %0d tile %0d may have started when output row %0d was queued",
+                                           sent[i].header.row, sent[i].header.tile, out_row));
+          continue;
+        end
+        if (!sent[i].header.overrun)
+          overrun_event(1);
+        dropped_pairs++;
+        sent.delete(i);
+      end
+    endfunction
+
+    // Window in which the row two after a record's row overwrites it, or never so far. Two output
+    // rows fit in the output memory at every width at BINS = 8.
+    function void overwrite_window(bit raw, int row, int tile, output real begin_ns, output real end_ns);
+      longint key;
+      begin_ns = NEVER_NS;
+      end_ns = NEVER_NS;
+      if (row < 0) begin
+        begin_ns = 0.0;
+        end_ns = 0.0;
+        return;
+      end
+      key = longint'(row + 2) * 16 + tile;
+      if (raw && raw_reach_begin.exists(key)) begin
+        begin_ns = raw_reach_begin[key];
+        end_ns = (raw_reach_end.exists(key) ? raw_reach_end[key] : now) + OVERWRITE_NS;
+      end
+      if (!raw && out_reach_begin.exists(key)) begin
+        begin_ns = out_reach_begin[key];
+        end_ns = (out_reach_end.exists(key) ? out_reach_end[key] : now) + OVERWRITE_NS;
+      end
+    endfunction
+
+    // Form of a pair from when its header was presented, when the word after which its last word
+    // may be read was taken, and when its last word was presented; a record is exact only if no
+    // overwrite of it began before the last word was presented
+    function int judge_pair(link_pair_t pair, real header_ns, real read_ns, real last_ns,
+                            output bit raw_exact, output bit out_exact);
+      real begin_ns [2];
+      real end_ns [2];
+      bit must_header;
+      bit may_header;
+      bit must_mark;
+      bit may_mark;
+      int mark;
+      overwrite_window(1, pair.raw_row, pair.header.tile, begin_ns[0], end_ns[0]);
+      overwrite_window(0, pair.out_row, pair.header.tile, begin_ns[1], end_ns[1]);
+      raw_exact = begin_ns[0] > last_ns;
+      out_exact = begin_ns[1] > last_ns;
+      must_header = pair.header.overrun;
+      may_header = pair.header.overrun;
+      must_mark = 0;
+      may_mark = 0;
+      for (int k = 0; k < 2; k++) begin
+        must_header |= end_ns[k] < header_ns;
+        may_header |= begin_ns[k] < header_ns;
+        must_mark |= end_ns[k] < read_ns;
+        may_mark |= begin_ns[k] < last_ns;
+      end
+      if (must_header)
+        mark = MARK_HEADER;
+      else if (may_header)
+        mark = MARK_UNCLEAR;
+      else if (must_mark)
+        mark = MARK_LATE;
+      else if (may_mark)
+        mark = MARK_UNCLEAR;
+      else
+        mark = MARK_NONE;
+
+      // Count the pulse of a pair marked on the link; one marked before it was queued has its own
+      if (mark == MARK_LATE || (mark == MARK_HEADER && !pair.header.overrun))
+        overrun_event(1);
+      if (mark == MARK_HEADER)
+        header_marks++;
+      if (mark == MARK_LATE)
+        late_marks++;
+      return mark;
     endfunction
 
     // Top: commit, prediction, comparison, signatures
