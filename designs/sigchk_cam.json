@@ -47,7 +47,8 @@
       "+test=resets",
       "+test=config",
       "+test=scan",
-      "+test=stall"
+      "+test=stall",
+      "+test=overwrite"
     ],
     "timescale": "1ns/1ps"
   },

@@ -131,6 +131,7 @@ module sigchk_cam_tb;
     beat_t out_next;
     if (engine != null) begin
       if (taking) begin
+        camera.now = $realtime;
         if (raw_valid)
           camera.raw_beat_taken(raw_sof, raw_eol, raw_eof, raw_data);
         if (out_valid)
@@ -204,6 +205,12 @@ module sigchk_cam_tb;
   // record are known, and the overrun may show in the header or as the late mark of the last word
   typedef bit [64 * PAIR_WORDS - 1:0] pair_bits_t;
 
+  typedef struct {
+    real header_ns;
+    real read_ns;
+    real last_ns;
+  } pair_times_t;
+
   function automatic void check_overrun_pair(pair_bits_t got, link_pair_t want);
     bit [63:0] header;
     bit [63:0] last;
@@ -233,34 +240,130 @@ module sigchk_cam_tb;
     end
   endfunction
 
-  // Take words under a random ready
+  // Take words under a random ready, noting when each pair's header and last word were presented
+  // and when the word was taken after which the partition may read its last word
   typedef bit [64 * PAIR_WORDS - 1:0] pair_words_t;
 
   int word_index = 0;
   pair_words_t words;
   pair_words_t received [$];
+  pair_times_t link_times;
+  pair_times_t received_times [$];
+  bit word_shown = 1'b0;
 
   always @(posedge clk_chk) begin
+    if (rec_valid === 1'b1 && !word_shown) begin
+      if (word_index == 0) begin
+        link_times.header_ns = $realtime;
+        if (camera.link_timing) begin
+          camera.link_started++;
+          camera.link_may_start = 1'b0;
+        end
+      end
+      if (word_index == PAIR_WORDS - 1)
+        link_times.last_ns = $realtime;
+    end
+    word_shown = (rec_valid === 1'b1) && (rec_ready !== 1'b1);
     if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
       if (rec_last !== (word_index == PAIR_WORDS - 1))
         fail($sformatf("rec_last %b on word %0d of a pair", rec_last, word_index));
       words[64 * word_index +: 64] = rec_data;
+      if (word_index == PAIR_WORDS - 6) begin
+        link_times.read_ns = $realtime;
+        camera.link_may_start = 1'b1;
+      end
       word_index = (word_index == PAIR_WORDS - 1) ? 0 : word_index + 1;
-      if (word_index == 0)
+      if (word_index == 0) begin
         received.push_back(words);
+        received_times.push_back(link_times);
+      end
     end
     rec_ready <= ($urandom_range(99) < ready_percent);
   end
+
+  // Say whether a word of a pair comes from the raw record
+  function automatic bit raw_word(int index);
+    int position;
+    position = index - 1;
+    if (position < 6 * HIST_WORDS)
+      return position % (2 * HIST_WORDS) < HIST_WORDS;
+    position -= 6 * HIST_WORDS;
+    return position < 3 || position == 6;
+  endfunction
+
+  // Check a pair against the form that the link's timing gives it: the header exact apart from
+  // the overrun bit, the expected mark alone, and every word of a record not overwritten in time
+  function automatic void check_timed_pair(pair_bits_t got, link_pair_t want, pair_times_t times);
+    int mark;
+    bit raw_exact;
+    bit out_exact;
+    bit [63:0] header;
+    bit [63:0] last;
+    bit [63:0] overrun_bit;
+    string tile;
+    string record;
+    string raw_form;
+    string out_form;
+    overrun_bit = 64'(1) << 29;
+    tile = $sformatf("frame %0d row %0d tile %0d", want.header.raw_frame, want.header.row, want.header.tile);
+    mark = camera.judge_pair(want, times.header_ns, times.read_ns, times.last_ns, raw_exact, out_exact);
+    if (mark == MARK_UNCLEAR) begin
+      fail($sformatf("pair of %s: an overwrite too close to the link's timing to call", tile));
+      return;
+    end
+    header = got[63:0];
+    last = got[64 * (PAIR_WORDS - 1) +: 64];
+    if ((header & ~overrun_bit) !== (expected_word(want, 0) & ~overrun_bit))
+      fail($sformatf("pair of %s: header %h, expected %h", tile, header, expected_word(want, 0)));
+    if (header[29] !== (mark == MARK_HEADER))
+      fail($sformatf("pair of %s: overrun bit %b in the header, expected %b", tile, header[29],
+                     mark == MARK_HEADER));
+    if (last[16] !== (mark == MARK_LATE))
+      fail($sformatf("pair of %s: late mark %b in the last word, expected %b", tile, last[16], mark == MARK_LATE));
+    for (int k = 1; k < PAIR_WORDS; k++) begin
+      bit [63:0] mask;
+      if (!(raw_word(k) ? raw_exact : out_exact))
+        continue;
+      mask = (k == PAIR_WORDS - 1) ? ~(64'(1) << 16) : '1;
+      record = "output";
+      if (raw_word(k))
+        record = "raw";
+      if ((got[64 * k +: 64] & mask) !== (expected_word(want, k) & mask))
+        fail($sformatf("pair of %s, %s word %0d: %h, expected %h", tile, record, k, got[64 * k +: 64],
+                       expected_word(want, k)));
+    end
+
+    // Report each marked pair
+    if (mark != MARK_NONE) begin
+      overrun_pairs++;
+      record = "late mark";
+      if (mark == MARK_HEADER)
+        record = "overrun bit";
+      raw_form = "undefined";
+      if (raw_exact)
+        raw_form = "exact";
+      out_form = "undefined";
+      if (out_exact)
+        out_form = "exact";
+      $display("[%0.1f us] pair of %s due with the %s, raw words %s, output words %s", $realtime / 1000.0, tile,
+               record, raw_form, out_form);
+    end
+  endfunction
 
   // Match each pair with the model's, which sends a row at the end of its last line while the
   // partition may send the first tiles earlier; check only the header of a pair marked invalid
   always @(posedge clk_chk) begin
     while (received.size() != 0 && camera.sent.size() != 0) begin
       pair_words_t got;
+      pair_times_t times;
       link_pair_t want;
       got = received.pop_front();
+      times = received_times.pop_front();
       want = camera.sent.pop_front();
-      if (!want.header.overrun) begin
+      if (camera.link_timing) begin
+        camera.link_started--;
+        check_timed_pair(got, want, times);
+      end else if (!want.header.overrun) begin
         for (int k = 0; k < PAIR_WORDS; k++)
           if (got[64 * k +: 64] !== expected_word(want, k))
             fail($sformatf("pair of row %0d tile %0d, word %0d: %h, expected %h", want.header.row,
@@ -280,6 +383,9 @@ module sigchk_cam_tb;
       other_events++;
     if (sts_overrun === 1'b1)
       overrun_events++;
+    if (sts_overrun === 1'b1 && camera.link_timing)
+      $display("[%0.1f us] sts_overrun at raw line %0d of frame %0d", $realtime / 1000.0, engine.raw_line_now(),
+               engine.raw_frame);
     if (sts_overflow === 1'b1)
       overflow_events++;
   end
@@ -566,6 +672,64 @@ module sigchk_cam_tb;
       fail($sformatf("stall: %0d of 2 pairs after the overflow, flags %h", pairs_checked, camera.flags));
   endtask
 
+  // Compare the pulses with the model's count, and check that the stall reached its cases
+  task check_overwrite(string what, int pairs, int header_marks, int late_marks, int dropped);
+    check_counters(what);
+    foreach (camera.link_unclear[i])
+      fail($sformatf("%s: %s", what, camera.link_unclear[i]));
+    camera.link_unclear.delete();
+    if (overrun_events != camera.overrun_pulses)
+      fail($sformatf("%s: %0d sts_overrun pulses, expected %0d", what, overrun_events, camera.overrun_pulses));
+    if (pairs_checked != pairs || camera.header_marks != header_marks || camera.late_marks != late_marks ||
+        camera.dropped_pairs != dropped)
+      fail($sformatf("%s: %0d pairs, %0d with the overrun bit, %0d with the late mark, %0d dropped, where the stall is set up for %0d, %0d, %0d and %0d",
+                     what, pairs_checked, camera.header_marks, camera.late_marks, camera.dropped_pairs, pairs,
+                     header_marks, late_marks, dropped));
+    $display("[%0.1f us] %s: %0d sts_overrun pulses (model %0d), %0d overrun bits, %0d late marks, %0d dropped",
+             $realtime / 1000.0, what, overrun_events, camera.overrun_pulses, camera.header_marks, camera.late_marks,
+             camera.dropped_pairs);
+  endtask
+
+  // Link held off until records are overwritten, first past the raw overwrite of the pair being
+  // sent, then past the queueing of a third row. The model judges each pair from the link's timing.
+  task test_overwrite();
+    frame_t frame;
+    watchdog_ns = 3.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    camera.link_timing = 1'b1;
+
+    // Hold a 256 x 192 frame at a lag of 48 to raw line 150, after raw row 2 passed row 0 (raw
+    // line 128) and before output row 2 does (raw line 176)
+    ready_percent = 0;
+    frame = default_frame(256, 192, 2100);
+    frame.lag = 48;
+    engine.add(frame);
+    wait_raw_line(0, 150);
+    ready_percent = 100;
+    $display("[%0.1f us] rec_ready high at raw line 150", $realtime / 1000.0);
+    wait_link();
+    check_overwrite("256 x 192 held to raw line 150", 6, 1, 1, 0);
+
+    // Hold a 384 x 320 frame at a lag of 8 to raw line 232. Output row 2 is queued at raw line 199
+    // behind rows 0 and 1, and raw row 3 and output row 3 pass row 1 at raw lines 192 and 200.
+    overrun_events = 0;
+    other_events = 0;
+    pairs_checked = 0;
+    camera.overrun_pulses = 0;
+    camera.header_marks = 0;
+    camera.late_marks = 0;
+    ready_percent = 0;
+    frame = default_frame(384, 320, 2110);
+    frame.curve = 2;
+    engine.add(frame);
+    wait_raw_line(1, 232);
+    ready_percent = 100;
+    $display("[%0.1f us] rec_ready high at raw line 232", $realtime / 1000.0);
+    wait_link();
+    check_overwrite("384 x 320 held to raw line 232", 13, 3, 1, 2);
+  endtask
+
   // Wait for a line of the raw frame being sent
   task wait_raw_line(int frame_index, int line);
     while (!(engine.raw_active && engine.raw_frame == frame_index && engine.raw_line_now() >= line))
@@ -670,6 +834,7 @@ module sigchk_cam_tb;
       "scan": test_scan();
       "resets": test_resets();
       "stall": test_stall();
+      "overwrite": test_overwrite();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
