@@ -59,16 +59,127 @@ Runs
        FIFOs overflow (334 ``sts_overflow`` pulses) and no pair is sent. Back at 7.692 ns, both
        resets and one clean frame, whose two pairs must match.
      - 0.7
+   * - ``overwrite``
+     - ``rec_ready`` held low past overwrites, as the interface specification's Record pair on
+       the link gives them. A 256 x 192 frame at a lag of 48 is held to raw line 150, after raw
+       row 2 has passed row 0, then a 384 x 320 frame at a lag of 8 is held to raw line 232, after
+       output row 2 has been queued behind rows 0 and 1. The model judges every pair from the
+       link's timing and the bench checks its mark, its exact words, the dropped pairs and the
+       ``sts_overrun`` pulses. Fails on the partition as it stands (see below).
+     - 0.8
 
 Times are wall-clock seconds of each run alone in the simulator on 76755dd, while three sign-off
-runs shared the machine, so they are upper bounds. The sign-off bench check gave
-``rtl_simulation_s`` 6.8 s for the six runs of ed39b81 and 7.4 s for the seven runs of 76755dd
-on the same machine, well under the 40 s limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time.
+runs shared the machine, so they are upper bounds. The ``overwrite`` run took 0.8 to 0.9 s alone on
+829b42b. The sign-off bench check gave ``rtl_simulation_s`` 6.8 s for the six runs of ed39b81,
+7.4 s for the seven runs of 76755dd and 10.2 s for the nine runs of 829b42b (with other sessions
+loading the machine), well under the 40 s limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time.
 
 A pair marked invalid is checked as far as the specification allows. Its header must match the
 model apart from the overrun bit, and the overrun must show either in that bit or as the late
 mark (bit 16 of the last word). The output histogram, sum and CRC words must match, because only
 the raw record can have been overwritten in these runs. The raw words are not checked.
+
+Link held off past an overwrite
+-------------------------------
+
+The ``overwrite`` run (829b42b) checks the rule of the interface specification, Record pair on
+the link, for a link held off until records are overwritten. The model follows the link's timing
+in this run. It notes when the first line of each raw and output row reaches each tile, and takes
+the record two rows back as overwritten from that tile's first beat at the tap until 2 us after
+its last beat. The bench gives it the cycle in which each header and each last word were
+presented and the cycle in which word 15 was taken, after which the last word may be read. From
+these the model gives each pair's form (overrun bit, late mark or none) and which of its records
+must be exact, drops the unstarted pairs of the oldest row when a third row is queued, and counts
+one ``sts_overrun`` pulse for each marked or dropped pair. An overwrite whose window straddles one
+of those cycles fails the run as too close to call, and none did.
+
+The run fails on the partition as it stands, and stays in as a listed miss
+(``signoff/pending``). The RTL is unchanged here, because a fix would change the netlists.
+
+.. list-table:: Outcome on 829b42b
+   :header-rows: 1
+
+   * - Pair or event
+     - Expected by the rule
+     - Came
+   * - Frame 0 (256 x 192, lag 48, held to raw line 150), row 0 tile 0
+     - Header presented at raw line 111, raw record overwritten at raw line 128, so the late
+       mark, with the output words exact
+     - Miss: neither mark. The output words are exact, and raw words 5, 6, 9, 10, 13 to 15 and
+       19 come from raw row 2's partial record (pixel count 0x0b00 for 0x2000)
+   * - Frame 0, row 0 tile 1
+     - Overrun bit, output words exact
+     - As expected
+   * - Frame 0, rows 1 and 2
+     - Exact
+     - Exact
+   * - Frame 0, ``sts_overrun``
+     - 2 pulses
+     - 2 pulses
+   * - Frame 1 (384 x 320, lag 8, held to raw line 232), row 0 tile 0
+     - Header presented before raw row 2 reached it, so the late mark, with both records undefined
+     - Miss: neither mark
+   * - Frame 1, row 0 tiles 1 and 2
+     - Dropped when output row 2 is queued (raw line 199)
+     - Dropped
+   * - Frame 1, row 1 tiles 0 to 2
+     - Overrun bit, both records undefined
+     - As expected
+   * - Frame 1, rows 2 to 4
+     - Exact
+     - Exact
+   * - Frame 1, ``sts_overrun``
+     - 6 pulses (1 for the marked pair in progress, 2 for the dropped pairs, 3 for row 1)
+     - Miss: 12 pulses, at raw lines 128, 136, 192, 192, 193, 199, 200, 200, 201, 232, 232 and 232
+
+The failing lines of the run::
+
+  [192536.9 ns] ERROR pair of frame 0 row 0 tile 0: late mark 0 in the last word, expected 1
+  [757529.7 ns] ERROR pair of frame 1 row 0 tile 0: late mark 0 in the last word, expected 1
+  [945845.2 ns] ERROR 384 x 320 held to raw line 232: 12 sts_overrun pulses, expected 6
+
+Both misses were traced in ``sigchk_pairing.v`` and with a local, uncommitted print of its
+signals. The register that carries a late overwrite to the last word (``pair_hit``) is cleared by
+the next pair's ``pair_start``. When the link resumes, the next pair is already due and starts in
+the cycle after the last read is issued, two cycles before that word is written into the link
+buffer, so the mark is lost and the top would compare a pair with overwritten words::
+
+  PEEK 192.5 us pair_start 1 tile 1 live_hit 0 pair_hit 1 tag_last2 0 busy 0
+  PEEK 192.5 us pair_start 0 tile 2 live_hit 0 pair_hit 0 tag_last2 1 busy 1
+
+The extra pulses come from ``live_hit``, which raises the event at every overwrite that matches
+the pair in progress (its own tile from the row two ahead, and every tile from rows three and four
+ahead, of both streams), and from the drop, which raises one pulse for the row whatever the number
+of pairs it loses. The fix, a later RTL change of its own, is to hold the mark until the pair's
+last word is buffered, to raise the event once for a pair (at its first mark) and once for each
+dropped pair. From reading the same code, a pair whose header already has the overrun bit also
+gets the late mark at a later overwrite, against the rule that a pair never carries both. No run
+reaches that case.
+
+Bad input
+~~~~~~~~~
+
+The new checks were seen to fail on four local, uncommitted edits of the model, each a wrong
+expectation, on 829b42b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - First failing lines
+   * - Overrun bit and late mark swapped in the judgement
+     - ``pair of frame 0 row 0 tile 1: overrun bit 1 in the header, expected 0`` and
+       ``384 x 320 held to raw line 232: 13 pairs, 1 with the overrun bit, 3 with the late mark,
+       2 dropped, where the stall is set up for 13, 3, 1 and 2`` (12 errors)
+   * - No drop when a third row is queued
+     - ``pair of frame 1 row 0 tile 1: header 0101084020000000, expected 010100c000000000`` and
+       ``pair of frame 1 row 2 tile 0, raw word 1: 00000000027f00bc, expected 0000000000000000``
+   * - Raw record always taken as exact
+     - ``pair of frame 0 row 0 tile 0, raw word 5: 0000000001f90089, expected 0000000000000000``
+       (40 errors printed)
+   * - Records overwritten one row later instead of two
+     - ``pair of frame 0 row 1 tile 0: overrun bit 0 in the header, expected 1`` and
+       ``256 x 192 held to raw line 150: 2 sts_overrun pulses, expected 4`` (13 errors)
 
 Results
 -------
@@ -113,7 +224,30 @@ release counts.
      - 27 of 30
      - 16 of 20
 
+   * - 829b42b
+     - 9
+     - not run
+     - not run
+     - not run
+     - not run
+
 The bars are 90% of lines and branches, and 26 of 30 and 14 of 20 mutants.
+
+On 829b42b neither check can run, because the ``overwrite`` run fails with no mutant on
+(``signoff run signoff/sigchk_cam.toml --only coverage,mutants -j 4``, out folder
+``build/so_cam_covmut``, verdict SIGNOFF FAIL, "with no mutant on, run test=overwrite of
+sigchk_cam_tb does not pass"). Both stand in ``signoff/pending`` with the figures of 8370394. To
+see what the run reaches, the same command was run on a local, uncommitted copy of the bench that
+lets the two misses pass (a lost late mark, and more pulses than the model counts) and checks the
+rest as committed (out folder ``build/so_cam_covmut_tolerant``). It gave 99.43% of lines (696 of
+700), 98.99% of branches (293 of 296), 28 of 30 and 17 of 20 mutants. Mutants 4 and 109 are
+caught there, and the lines not reached are those that set the overrun bit of a header still in
+the link buffer (``sigchk_pairing.v`` lines 459 to 463) and line 123. These figures are not
+those of any commit.
+
+``signoff run signoff/sigchk_cam.toml --only design,bench -j 4`` on 829b42b (out folder
+``build/so_cam_bench``) gave SIGNOFF FAIL with the ``overwrite`` run as the only failed item (12 of
+13), and with the pending row (``build/so_cam_bench_pending``) bench OPEN and SIGNOFF PARTIAL.
 
 Survivors
 ---------
@@ -138,6 +272,9 @@ were not given a test within the time of this work:
      - ``pair_start`` stuck at 0 and inverted in the pairing's raw sequence and double-row logic
    * - 109 (control)
      - ``push_second`` stuck at 0 in the pairing's ``row_double``
+
+With the ``overwrite`` run on the uncommitted copy described under Results, mutants 4 and 109
+were caught and the other five survived.
 
 Most sit in the pairing's queue for a second pending row and in the height limit, which the
 runs reach only in the short cases above. The uncovered branches point the same way
@@ -167,13 +304,19 @@ NUM_CORES=6`` (14 of 14 items, 80 s).
 Not checked
 -----------
 
+- The ``overwrite`` run's two misses (above), open until the RTL is changed.
 - ``rec_ready`` held low until the tap FIFOs overflow. The FIFOs are read in every checker
   cycle and have no ready, so the link cannot back them up (the interface specification, Tap
   streams, now says so). The ``stall`` run holds the link off for 100 lines and shows that no
-  FIFO overflows, and overflows them with a slow checker clock instead. A stall long enough to
-  overwrite records was not run: which pairs it overwrites depends on the link's timing, which
-  the reference model does not follow. The ``lag`` run covers the overrun itself.
-- The raw words of an invalid pair, and which of the header bit or the late mark shows it.
+  FIFO overflows, and overflows them with a slow checker clock instead. The ``overwrite`` run holds
+  it long enough to overwrite records.
+- An overwrite of a pair that has started but whose header is still in the link buffer, which
+  needs the link to stop within the last five words of the pair before it. No run does this.
+- A third row queued while the oldest row has only its last pair in progress, for which the rule
+  gives no pulse and the code, as read, gives one, and a short last tile row queued at the end of
+  its frame. No run does either.
+- The raw words of an invalid pair in the ``lag`` run, and which of the header bit or the late
+  mark shows it there. The ``overwrite`` run checks both, with the model following the link.
 - The scan chains themselves (``scan_en`` high), because the RTL drives ``scan_out`` low and the
   chains exist only in the stitched netlist. The project's scan shift simulation covers them.
 - Resets together, from a random start and in each cycle of a transfer between clocks, which the
