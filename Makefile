@@ -13,7 +13,7 @@ include tools/flat_timing.mk
 export NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll flat-timing scan-shift xcheck-netlist equiv image place-all ci-flow signoff clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image place-all ci-flow signoff clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -194,6 +194,24 @@ $(B)/final.def: $(B)/final.hash
 
 $(B)/final.gds $(B)/final.v: $(B)/final.def
 
+# Fill of the final layout, in the GDS alone, with each layer's density at the level (flow/fill.toml).
+# The top takes the partition's fill into its copy of the partition cell.
+sigchk_top_FILL_INPUTS := build/sigchk_cam/fill.gds
+sigchk_top_FILL_ARGS   := --partition-gds build/sigchk_cam/fill.gds
+
+ifeq ($(LEVEL),sigchk_top)
+build/sigchk_cam/fill.gds: FORCE
+	$(MAKE) fill LEVEL=sigchk_cam
+endif
+
+$(B)/fill.hash: $(B)/final.def $(B)/final.gds flow/fill.toml scripts/fill.py $($(LEVEL)_FILL_INPUTS) FORCE
+	$(call stamp)
+
+$(B)/fill.gds: $(B)/fill.hash
+	$(call run_stage,fill,$(PYTHON_EXE) scripts/fill.py --gds $(B)/final.gds --def $(B)/final.def --level $(LEVEL) \
+		--out $@ --report $(B)/fill.rpt --threads $(NUM_CORES) $($(LEVEL)_FILL_ARGS))
+	@cat $(B)/fill.rpt
+
 # Hold the placed design to the floorplan and scan targets
 $(B)/check.hash: $(B)/placed.odb $(SDC) $(SETTINGS) flow/check_floorplan.tcl flow/check_floorplan_$(LEVEL).tcl flow/report.tcl signoff/pending tools/pnr_hooks.tcl FORCE
 	$(call stamp)
@@ -211,10 +229,11 @@ $(B)/check_final.ok: $(B)/final.def flow/check_floorplan.tcl flow/check_floorpla
 	@$(CHECK_LOG) $(B)/check_final.log
 	@touch $@
 
-$(B)/check_pll.ok: $(B)/final.def flow/check_pll.tcl flow/check_vdda.tcl $(TECH_LEF) signoff/pending
+$(B)/check_pll.ok: $(B)/final.def $(B)/fill.gds flow/check_pll.tcl flow/check_vdda.tcl scripts/check_fill_keepout.py $(TECH_LEF) signoff/pending
 	$(call run_stage,check_pll,CHECK_DB=final $(PNR) flow/check_pll.tcl)
 	@grep -E "^(FAIL|PASS|pending|allowed)" $(B)/check_pll.log
 	@$(CHECK_LOG) $(B)/check_pll.log
+	$(PYTHON_EXE) scripts/check_fill_keepout.py $(B)/fill.gds --top $(LEVEL) --lef $(SRC)/views/pll130.lef --keepout 15.0
 	@touch $@
 
 # Abstract of a level: LEF and one timing view per corner, each in a session of its own with the
@@ -256,6 +275,37 @@ flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
 	done
 	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh $(FLAT_TIMING_ARGS)
 
+# Timing estimate with the fill as grounded metal. A copy of each level's database takes its own
+# fill as wires of VSS and is extracted as the final stage extracts; each level is then timed alone
+# on that extraction and on the final one, and both levels flat on it, at the slow and fast
+# corners in both modes. Sign-off's extraction reads the database, which holds no fill.
+FILL_TIMING  := build/fill_timing
+FILL_CORNERS := slow fast
+fill_views = FILL_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(call sram_lef,$(sram))) $(call handoff_block_lefs,$(1))" \
+	FILL_LIBS="$(call handoff_kit_libs,$(1),$(2)) $(call handoff_block_libs,$(1),$(2))" FILL_NETLIST=build/$(1)/final.v
+
+fill-timing:
+	$(MAKE) fill LEVEL=sigchk_top
+	@$(foreach level,sigchk_cam sigchk_top, \
+		mkdir -p $(FILL_TIMING)/$(level) && \
+		$(PYTHON_EXE) scripts/fill_rects.py build/$(level)/fill.gds --top $(level) --out $(FILL_TIMING)/$(level)/rects.txt && \
+		echo "running fill ground extraction of $(level), log in $(FILL_TIMING)/$(level)/ground.log" && \
+		$(MAKE) -s script LEVEL=$(level) SCRIPT=flow/fill_ground.tcl FILL_RECTS=$(FILL_TIMING)/$(level)/rects.txt \
+			FILL_GROUND_DIR=$(FILL_TIMING)/$(level) FILL_CORNERS="$(FILL_CORNERS)" > $(FILL_TIMING)/$(level)/ground.log 2>&1 || \
+			{ tail -n 5 $(FILL_TIMING)/$(level)/ground.log; exit 1; };)
+	@rm -f $(FILL_TIMING)/levels.txt
+	@$(foreach level,sigchk_cam sigchk_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(FILL_CORNERS), \
+		$(foreach label,final ground, \
+			log=$(FILL_TIMING)/$(level)/$(mode)_$(corner)_$(label).log; \
+			FILL_LEVEL=$(level) FILL_MODE=$(mode) FILL_CORNER=$(corner) FILL_LABEL=$(label) FILL_OUT=$(FILL_TIMING)/$(level)/$(mode)_$(corner) \
+			FILL_SPEF=$(if $(filter final,$(label)),build/$(level)/final_$(corner).spef,$(FILL_TIMING)/$(level)/$(corner).spef) \
+			FILL_SDC=constraints/$(level).$(mode).sdc $(call fill_views,$(level),$(corner)) \
+			$(PNR) flow/fill_timing.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+			grep "^fill timing:" $$log | tee -a $(FILL_TIMING)/levels.txt;))))
+	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh --top-netlist build/sigchk_top/final.v \
+		--partition-netlist build/sigchk_cam/final.v --top-spef $(FILL_TIMING)/sigchk_top \
+		--partition-spef $(FILL_TIMING)/sigchk_cam --corners "$(FILL_CORNERS)" --out $(FILL_TIMING)/flat --threads $(NUM_CORES)
+
 # Scan shift through every chain, and the control outputs after reset, of the placed or routed
 # netlists
 NETLIST ?= final.v
@@ -289,6 +339,7 @@ groute:    $(B)/groute.odb
 route:     $(B)/route.odb
 eco:       $(B)/eco.odb
 final:     $(B)/final.def
+fill:      $(B)/fill.gds
 abstract:  $(B)/$(LEVEL).lef
 equiv:     $(B)/equiv.ok
 image:     runs/$(LEVEL)_placed.png runs/$(LEVEL)_final.png
@@ -307,8 +358,8 @@ place-all:
 # or check that fails fails the run
 ci-flow:
 	@status=0; \
-	$(MAKE) final check check-final abstract LEVEL=sigchk_cam || status=1; \
-	$(MAKE) final check check-final check-pll LEVEL=sigchk_top || status=1; \
+	$(MAKE) final check check-final abstract fill LEVEL=sigchk_cam || status=1; \
+	$(MAKE) final check check-final fill check-pll LEVEL=sigchk_top || status=1; \
 	exit $$status
 
 # Copy the last commit's design sources, to build from committed files while others edit the checkout
@@ -361,7 +412,7 @@ HANDOFF_MODES   := func shift
 handoff_sdc_file = build/$(1)/sdc/$(1).$(2).$(3).sdc
 handoff_spef     = build/$(1)/final_$(2).spef
 
-handoff_views = $(1).gds:build/$(1)/final.gds:build/$(1)/final.log \
+handoff_views = $(1).gds:build/$(1)/fill.gds:build/$(1)/fill.log \
 	$(1).v:build/$(1)/final.v:build/$(1)/final.log \
 	$(1).lef:build/$(1)/$(1).lef:build/$(1)/abstract_slow.log \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:build/$(1)/abstract_$(corner).log) \
@@ -374,8 +425,8 @@ HANDOFF_VIEWS := $(call handoff_views,sigchk_top) $(call handoff_views,sigchk_ca
 
 .PHONY: handoff handoff-check
 handoff:
-	$(MAKE) final abstract LEVEL=sigchk_cam
-	$(MAKE) final abstract LEVEL=sigchk_top
+	$(MAKE) final abstract fill LEVEL=sigchk_cam
+	$(MAKE) final abstract fill LEVEL=sigchk_top
 	@$(foreach level,sigchk_cam sigchk_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 		log=build/$(level)/sdc/$(mode)_$(corner).log; mkdir -p build/$(level)/sdc; \
 		echo "writing the plain $(mode) SDC of $(level) at $(corner), log in $$log"; \

@@ -65,6 +65,7 @@ step "flow" make ci-flow
 
 # Project's own checks of the routed levels
 step "flat timing" make flat-timing
+step "fill timing estimate" make fill-timing
 step "scan shift" make scan-shift NETLIST=final.v
 step "netlist four-state check" make xcheck-netlist NETLIST=final.v
 for level in sigchk_cam sigchk_top; do

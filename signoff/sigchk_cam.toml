@@ -6,7 +6,7 @@ design = "designs/sigchk_cam.json"
 [files]
 synth = "build/sigchk_cam/synth.v"
 def = "build/sigchk_cam/final.def"
-gds = "build/sigchk_cam/final.gds"
+gds = "build/sigchk_cam/fill.gds"
 
 [[mode]]
 name = "func"

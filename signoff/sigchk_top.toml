@@ -10,7 +10,7 @@ partition = "build/sigchk_cam"
 [files]
 synth = "build/sigchk_top/synth.v"
 def = "build/sigchk_top/final.def"
-gds = "build/sigchk_top/final.gds"
+gds = "build/sigchk_top/fill.gds"
 
 [[mode]]
 name = "func"
@@ -48,7 +48,7 @@ model = ["views/pll130.v"]
 [[macro]]
 name = "sigchk_cam"
 lef = "$partition/sigchk_cam.lef"
-gds = "$partition/final.gds"
+gds = "$partition/fill.gds"
 lib = { slow = "$partition/sigchk_cam_slow.lib", typical = "$partition/sigchk_cam_typ.lib", fast = "$partition/sigchk_cam_fast.lib" }
 
 # AHB-Lite lets a subordinate decode HTRANS[1] alone: IDLE and BUSY both mean no transfer
