@@ -493,13 +493,116 @@ the active bank of an enabled camera is refused and sets the camera's configurat
 Fill and density
 ----------------
 
-The block's GDS holds no metal or active fill, and the kit's density rules were not run on it.
-The layout writer was given no fill rules, and the sign-off configurations leave the density
-deck out. Before tape-out, fill the block at chip level with the kit's fill script or your own,
-run the kit's density rules on the filled chip, and extract the block again with the fill if its
-timing margin is needed. In flat timing of top-final-11 the block keeps 0.186 ns of setup on the
-fault outputs and 0.199 ns on clk_chk at the slow corner, which is all the room that fill may
-take.
+The block's GDS is filled and passes the kit's density rules as a finished cell. Take it as
+such: keep your fill tool out of the block's outline, and fill only around it. The fill is drawn
+on each layer's filler datatype (22) in the block's own cells, the partition's in
+``sigchk_cam`` and the top's in ``sigchk_top``, and the DEF, netlist and SPEF hold none.
+
+.. list-table:: What each cell fills
+   :header-rows: 1
+
+   * - Cell
+     - Layers
+     - Where
+   * - ``sigchk_cam``
+     - Activ, Metal1 to Metal5
+     - Its whole outline but a 2 um margin, outside its cells on Activ and outside its memories
+       on Activ and Metal1 to Metal4
+   * - ``sigchk_top``
+     - Activ, Metal1 to Metal5
+     - The south strip, outside the partitions, its cells and its memories
+   * - ``sigchk_top``
+     - TopMetal1, TopMetal2
+     - The whole die, over the partitions too, 3 um from any TopMetal wire
+
+The PLL body and its 15 um keep-out hold no fill on any layer. The PLL's own layout must bring
+its density when it replaces the pin cell, and you should run the density rules again then,
+because the 200 x 160 um body lies inside the south-west windows.
+
+.. list-table:: Density of the filled block (kit's density deck, release 1.1)
+   :header-rows: 1
+
+   * - Layer
+     - Global
+     - Lowest 800 um window
+     - Highest 800 um window
+     - Limits (global, window)
+   * - Activ
+     - 37.70%
+     - 35.85%
+     - 39.36%
+     - 35 to 55%, 25 to 65%
+   * - GatPoly
+     - 19.39%
+     -
+     -
+     - at least 15%
+   * - Metal1
+     - 43.01%
+     - 39.43%
+     - 45.90%
+     - 35 to 60%, 25 to 75%
+   * - Metal2
+     - 36.18%
+     - 31.74%
+     - 39.26%
+     - 35 to 60%, 25 to 75%
+   * - Metal3
+     - 39.90%
+     - 33.84%
+     - 43.15%
+     - 35 to 60%, 25 to 75%
+   * - Metal4
+     - 38.58%
+     - 32.43%
+     - 44.86%
+     - 35 to 60%, 25 to 75%
+   * - Metal5
+     - 41.86%
+     - 35.08%
+     - 52.30%
+     - 35 to 60%, 25 to 75%
+   * - TopMetal1
+     - 40.26%
+     -
+     -
+     - 25 to 70%
+   * - TopMetal2
+     - 43.45%
+     -
+     -
+     - 25 to 70%
+
+Global figures are the kit's density deck on the filled top, and window figures the fill stage's
+own measurement over the same windows. Metal2 has the least room, 1.18 points above its limit.
+A chip window that reaches over the block's edge takes the block's density in its part, so fill
+the surroundings to at least the block's figures.
+
+Fill adds capacitance to the wires beside it. Sign-off's extraction reads the database, so the
+delivered SPEF and the sign-off timing leave the fill out. Timed with every fill shape as
+grounded metal, which bounds floating fill from above, the block keeps all its slack positive:
+
+.. list-table:: Timing with the fill as grounded metal (estimates, slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - Figure
+     - Without fill
+     - Grounded fill
+   * - Flat clk_chk setup
+     - +0.199 ns
+     - +0.120 ns
+   * - Flat hold
+     - +0.080 ns
+     - +0.096 ns
+   * - Fault outputs from the PLL edge
+     - +0.186 ns
+     - +0.123 ns
+   * - clk_chk insertion (largest)
+     - 3.515 ns
+     - 3.528 ns
+
+If you extract the block with its fill, extract the fill as floating metal. A grounded extraction
+needs no more than the margins above, and the 5.1 ns insertion limit holds either way.
 
 What was not checked
 --------------------
@@ -516,8 +619,9 @@ What was not checked
      - Its Liberty views are written from its data sheet, so the path from ``clk_ref`` to clk_chk
        and the PLL's output jitter are not timed. The 5.1 ns insertion limit stands for the jitter
        budget.
-   * - Density and fill
-     - See Fill and density.
+   * - Density in the PLL's windows
+     - The PLL body and its keep-out hold no fill, so the density of the south-west windows
+       depends on the PLL's own layout (see Fill and density).
    * - The chip's supply grid
      - The block's IR drop was analysed with the supply applied along its TopMetal2 stripes.
    * - Capture in scan mode

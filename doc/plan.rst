@@ -786,6 +786,195 @@ timed the same way. Paths that leave ``u_fault_out`` for the balanced tree lose 
 hold. The ``FAULT_SUMMARY`` read path takes hold buffering for it, and in scan the five flops end
 their chain, so that they drive a ``scan_out`` pin rather than a balanced flop.
 
+Fill
+----
+
+The block is delivered filled, so that its GDS passes the kit's density rules as a finished cell.
+Each level fills its own cell after its final layout (``make fill``, ``scripts/fill.py`` with the
+plan in ``flow/fill.toml``) and writes ``build/LEVEL/fill.gds``. The top takes the partition's
+filled cell, so the top's density run measures every window with the partitions' fill in it.
+
+Density limits and aims
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's density deck measures each layer over the whole outline (global) and in windows of
+800 x 800 um stepped by 400 um. Drawn and fill shapes count alike. The aims keep at least one
+point of room inside each limit, and the stage fails when a level misses one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global limit (rule)
+     - Window limit (rule)
+     - Global aim
+     - Window aim
+   * - Activ
+     - 35 to 55% (AFil.g, AFil.g1)
+     - 25 to 65% (AFil.g2, AFil.g3)
+     - 36 to 52%
+     - 28 to 62%
+   * - GatPoly
+     - at least 15% (GFil.g)
+     -
+     - at least 16.5%
+     -
+   * - Metal1 to Metal5
+     - 35 to 60% (M1.j, M1.k, Mn.j, Mn.k)
+     - 25 to 75% (MnFil.h, MnFil.k)
+     - 37 to 57%, Metal2 36 to 57%
+     - 28 to 72%
+   * - TopMetal1, TopMetal2
+     - 25 to 70% (TM1.c, TM1.d, TM2.c, TM2.d)
+     -
+     - 28 to 65%
+     -
+
+Unfilled, the partition has 34.8% Activ, 32.5% Metal1, 20 to 23% on Metal2 to Metal4 and 14.2%
+on Metal5, and the top 12.7% TopMetal1 and 25.1% TopMetal2 (the kit's density deck on release
+1.0.1). GatPoly is 19.4% at the top from the cells alone and is not filled. Metal2 has the least
+room: its free space lies between the partition's routes, and at the least spacing that the kit
+allows the partition reaches 36.2%. This is why Metal2 aims at 36% and why fill stands at that
+spacing beside signal wires on Metal1 to Metal3.
+
+Shapes
+~~~~~~
+
+Fill shapes are drawn on each layer's filler datatype (22), cut from the free area by a grid of
+square tiles. A tile is cut back to the free area, pieces narrower than the smallest width are
+removed, and a piece that still breaks the width or the space of its layer is dropped whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile (um)
+     - Gap (um)
+     - Smallest piece
+     - Rules
+   * - Activ
+     - 4.0
+     - 1.0
+     - 1.0 um wide, 1 um2
+     - AFil.a (5 um at most), AFil.a1, AFil.b
+   * - Metal1 to Metal4
+     - 5.0
+     - 0.6
+     - 1.0 um wide, 4 um2
+     - MFil.a1, MFil.a2 (5 um at most), MFil.b
+   * - Metal5
+     - 5.0
+     - 1.5
+     - 1.0 um wide, 4 um2
+     - as Metal1, with a wider gap so that an open window stays under 60%
+   * - TopMetal1, TopMetal2
+     - 10.0
+     - 3.0
+     - 5.0 um wide, 25 um2
+     - TM1Fil.a, TM1Fil.a1 (10 um at most), TM1Fil.b, and TM2Fil alike
+
+A full tile field covers 64% of an open area on Activ, 80% on Metal1 to Metal4, 59% on Metal5
+and 59% on the top metals. Only Metal5 and the top metals have open windows (over the memories
+and the partitions), so the 75% window limit never binds on Metal1 to Metal4.
+
+Keep-outs and spacing
+~~~~~~~~~~~~~~~~~~~~~
+
+Activ fill stays 1.5 um outside every cell outline, because the cells' NWell reaches 0.39 um
+beyond their outline and AFil.d asks 1.0 um from NWell, and AFil.c asks 1.1 um from Cont and
+GatPoly. It also stays 1.0 um from any NWell. Activ and every layer that the memories' views use
+(GatPoly and Metal1 to Metal4) stay 1.0 um outside the memories. The PLL body and its 15 um
+keep-out hold no fill on any layer, since the PLL's own layout will carry its density, and
+``make check-pll`` checks that on the filled GDS. Fill stays 2 um inside each level's outline.
+
+Metal fill keeps its distance from the drawn metal of its own layer by the kind of wire beside it.
+The distance to supply wires, to the cells' own metal and to the memories' pins is the kit's
+0.42 um (MFil.c) or 3 um on the top metals (TM1Fil.c, TM2Fil.c). Beside a signal or clock wire,
+fill adds capacitance, so the distance is chosen for the coupling that the layer can afford:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Signal wires (um)
+     - Clock wires (um)
+   * - Metal1 to Metal3
+     - 0.42
+     - 1.0
+   * - Metal4, Metal5
+     - 1.0
+     - 2.0
+   * - TopMetal1, TopMetal2
+     - 3.0
+     - 4.0
+
+Wider distances were tried on the partition and cost Metal2 its limit: 1.0 um beside every
+signal wire left Metal2 at 28.7% and Metal3 at 33.5%, and 2.0 um beside clock wires on Metal1 to
+Metal3 left Metal2 at 33.8%. At the top, fill also stays off the clock wires of the layers
+directly above and below each filled layer, by the clock distance. Without that, the top's
+clk_chk tree took fill under and over its TopMetal1 and Metal5 trunks and lost 0.15 ns of setup
+slack in the grounded estimate (see Timing with the fill). The partition does not need it.
+
+Levels over a partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition fills Activ and Metal1 to Metal5, the layers that its abstract obstructs over its
+whole area. The top fills the same layers in the south strip and TopMetal1 and TopMetal2 over the
+whole die, over the partitions too, around its own wires and the partitions' TopMetal1 supply
+pins. No fill shape of one level touches the other's metal. Partition fill stays 2 um inside the
+partition's outline, the top's Metal1 to Metal5 fill 1 um outside it, and the top's TopMetal1
+fill 3 um from the partitions' stripes.
+
+Where the fill lives
+~~~~~~~~~~~~~~~~~~~~
+
+The fill is in the GDS alone, in each level's own top cell, and the routed database and its DEF
+hold none. The kit's fill rules apply to the filler datatype, which the database cannot carry for
+Activ. Keeping it out of the database keeps the netlist, DEF and extraction of both levels those
+of release 1.0.1, and sign-off's drc holds the GDS to the database with the fill as extra shapes
+of the top cell. The kit's drc rules check the fill's spacing to every drawn shape of its layer,
+which also catches a short to a wire.
+
+Sign-off's extraction reads the database and therefore does not see the fill. Its timing is the
+unfilled timing, and the fill's effect is estimated separately (Timing with the fill).
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+``make fill-timing`` takes a copy of each level's final database, draws its own fill as wires of
+VSS, extracts it as the final stage does, and times each level alone and both levels flat at the
+slow and fast corners in both modes. Grounded fill bounds floating fill from above, so these
+figures are estimates and upper bounds of the fill's cost. Activ fill is not drawn, because the
+extraction has no layer for it. Sign-off's own timing groups also run on the grounded copies
+(``-D routed=build/fill_timing/LEVEL/ground.def``).
+
+.. list-table:: Slack with the fill as grounded metal (estimates; runs/fill.rst)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Grounded fill
+   * - Partition setup and hold (sign-off's timing)
+     - +0.581, +0.076 ns
+     - +0.580, +0.091 ns
+   * - Top setup and hold (sign-off's timing)
+     - +0.278, +0.099 ns
+     - +0.209, +0.107 ns
+   * - Flat clk_chk setup and hold (flat timing)
+     - +0.199, +0.080 ns
+     - +0.120, +0.096 ns
+   * - Fault outputs from the PLL edge
+     - +0.186 ns
+     - +0.123 ns
+   * - clk_chk insertion, largest
+     - 3.515 ns
+     - 3.528 ns
+
+Hold improves, because the added capacitance slows data more than the balanced clock. The top
+loses most setup, on paths that leave the south strip's clk_chk tree late, which is why its fill
+stays off the clock wires of the neighbouring layers.
+
+
 Test
 ----
 

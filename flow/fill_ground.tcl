@@ -21,6 +21,9 @@ while {[gets $in line] >= 0} {
     if {$layer eq "NULL"} {
         error "fill rectangle on unknown layer $name"
     }
+    # A DEF wire needs an even width, so an odd rectangle loses 1 nm on its upper side
+    set x2 [expr {$x2 - ($x2 - $x1) % 2}]
+    set y2 [expr {$y2 - ($y2 - $y1) % 2}]
     odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 NONE
     incr count
 }
@@ -29,6 +32,9 @@ if {$count == 0} {
     error "no fill rectangle in $::env(FILL_RECTS)"
 }
 puts "fill ground: $count rectangles on VSS"
+
+# Keep the copy for a sign-off timing run on it
+write_def $out/ground.def
 
 # Extract each corner as the final stage does, keeping its rules with the estimate
 set results $out

@@ -386,7 +386,10 @@ def main():
 
     # Write the filled layout
     if not arguments.measure_only:
-        layout.write(arguments.out)
+        # Leave the dates out, so that a rerun writes the same bytes
+        options = db.SaveLayoutOptions()
+        options.gds2_write_timestamps = False
+        layout.write(arguments.out, options)
         say(f"wrote {arguments.out}")
 
     # Measure the filled layout

@@ -7,9 +7,12 @@ design = "designs/sigchk_top.json"
 [vars]
 partition = "build/sigchk_cam"
 
+# Routed database; a timing run may point it at the copy with the fill as grounded metal
+routed = "build/sigchk_top/final.def"
+
 [files]
 synth = "build/sigchk_top/synth.v"
-def = "build/sigchk_top/final.def"
+def = "$routed"
 gds = "build/sigchk_top/fill.gds"
 
 [[mode]]
