@@ -13,7 +13,7 @@ include tools/flat_timing.mk
 export NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image place-all ci-flow signoff clean-level FORCE
+.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image image-fill place-all ci-flow signoff clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -325,6 +325,10 @@ runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl
 runs/$(LEVEL)_final.png: $(B)/final.def flow/image.tcl
 	$(call run_stage,image_final,IMAGE_DEF=$< IMAGE_FILE=$@ $(VIEWER) flow/image.tcl)
 
+# Picture of the filled layout, Metal2, TopMetal1 and TopMetal2 with their fill and the Activ fill
+runs/$(LEVEL)_fill.png: $(B)/fill.gds scripts/fill_image.py
+	$(PYTHON_EXE) scripts/fill_image.py $< $@ $(if $(filter sigchk_top,$(LEVEL)),--width 1600 --height 820,--width 700 --height 1100)
+
 # Targets by stage
 synth:     $(B)/synth.v
 floorplan: $(B)/floorplan.odb
@@ -343,6 +347,7 @@ fill:      $(B)/fill.gds
 abstract:  $(B)/$(LEVEL).lef
 equiv:     $(B)/equiv.ok
 image:     runs/$(LEVEL)_placed.png runs/$(LEVEL)_final.png
+image-fill: runs/$(LEVEL)_fill.png
 
 # The partition is placed and abstracted before the top
 ifeq ($(LEVEL),sigchk_top)
