@@ -26,9 +26,10 @@ describes.
      - Note
    * - GDS
      - ``sigchk_top.gds``, ``sigchk_cam.gds``
-     - The top's GDS holds the partitions, the SRAMs and the kit's cells. ``u_pll`` is an
-       instance of cell ``pll130``, which holds only the PLL's pins from its LEF, so you must
-       replace that cell with the analog team's layout.
+     - The top's GDS holds the partitions, the SRAMs, the kit's cells and the fill of both
+       levels (see Fill and density). ``u_pll`` is an instance of cell ``pll130``, which holds
+       only the PLL's pins from its LEF, so you must replace that cell with the analog team's
+       layout.
    * - Abstract LEF
      - ``sigchk_top.lef``, ``sigchk_cam.lef``
      - Signal pins, supply pins and obstructions, as described below

@@ -1057,3 +1057,9 @@ below are those of both releases. Only the power moved: the partition's workload
 
 Flat timing of both levels together meets setup by 0.199 ns at the slow corner and hold by
 0.080 ns at the fast corner, with at most 3.515 ns of clk_chk insertion at any sink.
+
+Release 1.1 (f244032) adds the fill and the kit's density rules at the top, with the same
+netlists and layout, and gives the same sign-off figures. The top passes density, drc and lvs
+with the fill. Neither level is signed off on it: the partition's new ``overwrite`` run fails on
+the RTL, so the partition is SIGNOFF OPEN with that listed miss and the top is open through its
+``levels`` check (runs cam-release-1.1 and top-release-1.1, ``runs/release_1.1.rst``).

@@ -8,7 +8,9 @@ levels and signed them off (``runs/release_1.0.rst``), so the views are those of
 layout (top GDS SHA-256 be4b4033..., netlist 5a706f24..., slow SPEF 474ee9df...). The manifest
 named commit a8645999cd4f as clean. For release 1.0.1 both ran again in the fresh clone of
 c03186a (``runs/release_1.0.1.rst``), on the same layout, with the plain SDC described below.
-The manifest names commit c03186a30bda as clean and holds 35 views.
+The manifest names commit c03186a30bda as clean and holds 35 views. For release 1.1 both ran
+in the fresh clone of f244032 (``runs/release_1.1.rst``) and the GDS views are the filled ones;
+the manifest names commit f2440329c9e6 as clean.
 
 Building the views
 ------------------
@@ -26,8 +28,8 @@ level, mode and corner, they took 17 s and 18 s on c03186a.
      - Source
      - Stage log
    * - ``sigchk_top.gds``, ``sigchk_cam.gds``
-     - ``build/LEVEL/final.gds``
-     - ``final``
+     - ``build/LEVEL/fill.gds``, the final layout with its fill (from release 1.1)
+     - ``fill``
    * - ``sigchk_top.v``, ``sigchk_cam.v``
      - ``build/LEVEL/final.v``
      - ``final``

@@ -41,3 +41,5 @@ cam-release-1.0,2026-12-24,a864599,sigchk_cam,make signoff from a fresh clone: r
 top-release-1.0,2026-12-24,a864599,sigchk_top,make signoff from a fresh clone: rebuilt to GDS (same files as top-final-11); flat timing passes; SIGNOFF PASS 30 checks with the die goal (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
 cam-release-1.0.1,2026-12-24,c03186a,sigchk_cam,make signoff from a fresh clone: rebuilt to GDS (same files as release 1.0); own bench as design bench; SIGNOFF PASS 29 checks in the normal and the --release run (sign-off figures),0.581,0.00,0.076,0,0,502514,61.6
 top-release-1.0.1,2026-12-24,c03186a,sigchk_top,make signoff from a fresh clone: rebuilt to GDS (same files as release 1.0); flat timing passes; SIGNOFF PASS 30 checks in the normal and the --release run with both goals (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
+cam-release-1.1,2026-12-24,f244032,sigchk_cam,make signoff from a fresh clone: same files as release 1.0.1 plus fill (drc and lvs pass with it); SIGNOFF OPEN (overwrite run fails: bench; gatesim; coverage and mutants cannot run); --release FAIL on those checks (sign-off figures),0.581,0.00,0.076,0,0,502514,61.6
+top-release-1.1,2026-12-24,f244032,sigchk_top,make signoff from a fresh clone: same files as release 1.0.1 plus fill; density deck with no marker; drc and lvs pass with the fill; SIGNOFF OPEN on levels alone (the partition's run is OPEN); --release FAIL on levels alone (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
