@@ -268,6 +268,7 @@ Open items
   south-west windows must be measured again with the PLL's layout. The top's ``drc`` and
   ``lvs`` take the partitions, memories and PLL as black boxes.
 - Activ fill is left out of the grounded estimate, and floating fill was not extracted.
-- CI was not run on f244032. Its flow step now includes the fill of both levels, which took
-  about 2 and 4 minutes in this run on eight threads, on top of the 28.3 minutes of the last
-  timed CI run.
+- CI takes 30.4 minutes with the fill in its flow step, 0.4 minutes over its aim: ``.ci/run``
+  from a fresh clone of 35a3187 (this record's commit, with the sources and flow of f244032) and
+  an empty ``HOME`` passed all ten steps in 1,821 s on eight threads, against 28.3 minutes on
+  8beacf8 before the fill.
