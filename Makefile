@@ -5,7 +5,23 @@ LEVEL  ?= sigchk_cam
 # Design sources: the checkout, or with SRC=build/src a copy of the last commit
 SRC    ?= .
 LEVELS := sigchk_cam sigchk_top
-B      := build/$(LEVEL)
+B      ?= build/$(LEVEL)
+
+# Folders of the levels that the own checks and the hand-off take, and the partition whose views
+# the top takes: the frozen ones, or the ECO's
+CAM    ?= build/sigchk_cam
+TOPB   ?= build/sigchk_top
+
+# Functional ECO of release 1.2: the frozen partition's database, changed to the RTL and bench
+# that the patch in eco/ gives in a copy of the sources, and the frozen top with it
+ECO_PATCH := eco/sigchk_cam.patch
+ECO_SRC   := build/eco_src
+ECO_CAM   := build/sigchk_cam_eco
+ECO_TOP   := build/sigchk_top_eco
+
+# Arguments of a make of the partition from the top's make, which would otherwise inherit the
+# top's folder from the command line
+CAM_MAKE = LEVEL=sigchk_cam B=$(CAM) SRC=$(SRC)
 
 include tools/tools.mk
 include tools/flat_timing.mk
@@ -48,8 +64,8 @@ sigchk_cam_BLOCK_LIBS :=
 sigchk_top_RTL        := $(sort $(wildcard $(SRC)/rtl/lib/*.v $(SRC)/rtl/cam/*.v $(SRC)/rtl/top/*.v))
 sigchk_top_SRAMS      := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 sigchk_top_BLACKBOXES := sigchk_cam
-sigchk_top_BLOCK_LEFS := $(SRC)/views/pll130.lef build/sigchk_cam/sigchk_cam.lef
-sigchk_top_BLOCK_LIBS := $(SRC)/views/pll130_slow.lib build/sigchk_cam/sigchk_cam_slow.lib
+sigchk_top_BLOCK_LEFS := $(SRC)/views/pll130.lef $(CAM)/sigchk_cam.lef
+sigchk_top_BLOCK_LIBS := $(SRC)/views/pll130_slow.lib $(CAM)/sigchk_cam_slow.lib
 
 SRAM_LEFS  := $(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lef,$(sram)))
 SRAM_LIBS  := $(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lib,$(sram),$(CORNER_slow)))
@@ -125,7 +141,7 @@ $(B)/placed.def $(B)/placed.v: $(B)/placed.odb
 # Views of each corner from the clock tree on, where repair works at the slow and fast corners
 SRAM_CORNER_slow := $(CORNER_slow)
 SRAM_CORNER_typ  := $(CORNER_typ)
-sigchk_top_BLOCK_LIBS_AT = $(SRC)/views/pll130_$(1).lib build/sigchk_cam/sigchk_cam_$(1).lib
+sigchk_top_BLOCK_LIBS_AT = $(SRC)/views/pll130_$(1).lib $(CAM)/sigchk_cam_$(1).lib
 corner_libs = $(subst $(CORNER_slow),$(CORNER_$(1)),$(CELL_LIB)) \
 	$(foreach sram,$($(LEVEL)_SRAMS),$(call sram_lib,$(sram),$(SRAM_CORNER_$(1)))) \
 	$(call $(LEVEL)_BLOCK_LIBS_AT,$(1))
@@ -134,7 +150,7 @@ CLOSURE_ENV       = CORNERS="slow fast" SLOW_LIB_FILES="$(call corner_libs,slow)
 CLOSURE_SETTINGS := $(SETTINGS) flow/settings/closure.tcl $(wildcard flow/settings/$(LEVEL).closure.tcl) flow/report.tcl
 
 # Layouts of the cells, memories and blocks
-sigchk_top_BLOCK_GDS := build/sigchk_cam/final.gds build/sigchk_top/pll130_pins.gds
+sigchk_top_BLOCK_GDS := $(CAM)/final.gds build/sigchk_top/pll130_pins.gds
 export GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(foreach sram,$($(LEVEL)_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $($(LEVEL)_BLOCK_GDS)
 
@@ -171,12 +187,32 @@ $(B)/route.odb: $(B)/route.hash
 # the test clock and the crossings between its trees become timed paths
 SHIFT_SDC := $(SRC)/constraints/$(LEVEL).shift.sdc
 
+ifeq ($(B),$(ECO_CAM))
+$(B)/eco.hash: build/sigchk_cam/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco_overwrite.tcl tools/pnr_hooks.tcl tools/eco_hooks.tcl FORCE
+	$(call stamp)
+
+$(B)/eco.odb: $(B)/eco.hash
+	$(call run_stage,eco_overwrite,ECO_BASE=build/sigchk_cam $(CLOSURE_ENV) $(PNR) flow/eco_overwrite.tcl)
+	@cat $(B)/eco_size.rpt | grep -v "^placed"
+
+build/sigchk_cam/eco.odb: FORCE
+	$(MAKE) eco LEVEL=sigchk_cam B=build/sigchk_cam SRC=. CAM=build/sigchk_cam
+else ifeq ($(B),$(ECO_TOP))
+$(B)/eco.odb: build/sigchk_top/eco.odb
+	@mkdir -p $(B)
+	cp $< $@
+	cp build/sigchk_top/place.log $(B)/place.log
+
+build/sigchk_top/eco.odb: FORCE
+	$(MAKE) eco LEVEL=sigchk_top B=build/sigchk_top SRC=. CAM=build/sigchk_cam
+else
 $(B)/eco.hash: $(B)/route.odb $(SDC) $(SHIFT_SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl tools/pnr_hooks.tcl FORCE
 	$(call stamp)
 
 $(B)/eco.odb: $(B)/eco.hash
 	$(call run_stage,eco_func,ECO_FROM=route ECO_TO=eco_func $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
 	$(call run_stage,eco_shift,ECO_FROM=eco_func ECO_TO=eco SDC_FILE=$(SHIFT_SDC) $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+endif
 
 # The PLL has no layout here, only its LEF pins
 build/sigchk_top/pll130_pins.gds: views/pll130.lef scripts/pll_pins_gds.py
@@ -196,12 +232,12 @@ $(B)/final.gds $(B)/final.v: $(B)/final.def
 
 # Fill of the final layout, in the GDS alone, with each layer's density at the level (flow/fill.toml).
 # The top takes the partition's fill into its copy of the partition cell.
-sigchk_top_FILL_INPUTS := build/sigchk_cam/fill.gds
-sigchk_top_FILL_ARGS   := --partition-gds build/sigchk_cam/fill.gds
+sigchk_top_FILL_INPUTS := $(CAM)/fill.gds
+sigchk_top_FILL_ARGS   := --partition-gds $(CAM)/fill.gds
 
 ifeq ($(LEVEL),sigchk_top)
-build/sigchk_cam/fill.gds: FORCE
-	$(MAKE) fill LEVEL=sigchk_cam
+$(CAM)/fill.gds: FORCE
+	$(MAKE) fill $(CAM_MAKE)
 endif
 
 $(B)/fill.hash: $(B)/final.def $(B)/final.gds flow/fill.toml scripts/fill.py $($(LEVEL)_FILL_INPUTS) FORCE
@@ -263,15 +299,18 @@ $(B)/equiv.ok: $(B)/synth.v $(B)/final.v FORCE
 	@touch $@
 
 # Flat timing of both levels from the final netlists and each corner's extraction
-FLAT_TIMING_ARGS ?= --top-netlist build/sigchk_top/final.v --partition-netlist build/sigchk_cam/final.v \
-	--top-spef build/flat_timing/spef/sigchk_top --partition-spef build/flat_timing/spef/sigchk_cam
+FLAT_TIMING_OUT  ?= build/flat_timing
+FLAT_TIMING_ARGS ?= --top-netlist $(TOPB)/final.v --partition-netlist $(CAM)/final.v \
+	--top-spef $(FLAT_TIMING_OUT)/spef/sigchk_top --partition-spef $(FLAT_TIMING_OUT)/spef/sigchk_cam \
+	--out $(FLAT_TIMING_OUT)
 
-flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
+flat-timing: $(TOPB)/final.def $(CAM)/final.def
 	@for level in sigchk_top sigchk_cam; do \
-		mkdir -p build/flat_timing/spef/$$level; \
-		for corner in slow typ fast; do \
-			ln -sfn $(CURDIR)/build/$$level/final_$$corner.spef build/flat_timing/spef/$$level/$$corner.spef; \
-		done; \
+		mkdir -p $(FLAT_TIMING_OUT)/spef/$$level; \
+	done
+	@for corner in slow typ fast; do \
+		ln -sfn $(CURDIR)/$(TOPB)/final_$$corner.spef $(FLAT_TIMING_OUT)/spef/sigchk_top/$$corner.spef; \
+		ln -sfn $(CURDIR)/$(CAM)/final_$$corner.spef $(FLAT_TIMING_OUT)/spef/sigchk_cam/$$corner.spef; \
 	done
 	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh $(FLAT_TIMING_ARGS)
 
@@ -279,18 +318,20 @@ flat-timing: build/sigchk_top/final.def build/sigchk_cam/final.def
 # fill as wires of VSS and is extracted as the final stage extracts; each level is then timed alone
 # on that extraction and on the final one, and both levels flat on it, at the slow and fast
 # corners in both modes. Sign-off's extraction reads the database, which holds no fill.
-FILL_TIMING  := build/fill_timing
+FILL_TIMING  ?= build/fill_timing
+dir_sigchk_cam = $(CAM)
+dir_sigchk_top = $(TOPB)
 FILL_CORNERS := slow fast
 fill_views = FILL_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(call sram_lef,$(sram))) $(call handoff_block_lefs,$(1))" \
-	FILL_LIBS="$(call handoff_kit_libs,$(1),$(2)) $(call handoff_block_libs,$(1),$(2))" FILL_NETLIST=build/$(1)/final.v
+	FILL_LIBS="$(call handoff_kit_libs,$(1),$(2)) $(call handoff_block_libs,$(1),$(2))" FILL_NETLIST=$(dir_$(1))/final.v
 
 fill-timing:
-	$(MAKE) fill LEVEL=sigchk_top
+	$(MAKE) fill LEVEL=sigchk_top B=$(TOPB) CAM=$(CAM)
 	@$(foreach level,sigchk_cam sigchk_top, \
 		mkdir -p $(FILL_TIMING)/$(level) && \
-		$(PYTHON_EXE) scripts/fill_rects.py build/$(level)/fill.gds --top $(level) --out $(FILL_TIMING)/$(level)/rects.txt && \
+		$(PYTHON_EXE) scripts/fill_rects.py $(dir_$(level))/fill.gds --top $(level) --out $(FILL_TIMING)/$(level)/rects.txt && \
 		echo "running fill ground extraction of $(level), log in $(FILL_TIMING)/$(level)/ground.log" && \
-		$(MAKE) -s script LEVEL=$(level) SCRIPT=flow/fill_ground.tcl FILL_RECTS=$(FILL_TIMING)/$(level)/rects.txt \
+		$(MAKE) -s script LEVEL=$(level) B=$(dir_$(level)) CAM=$(CAM) SCRIPT=flow/fill_ground.tcl FILL_RECTS=$(FILL_TIMING)/$(level)/rects.txt \
 			FILL_GROUND_DIR=$(FILL_TIMING)/$(level) FILL_CORNERS="$(FILL_CORNERS)" > $(FILL_TIMING)/$(level)/ground.log 2>&1 || \
 			{ tail -n 5 $(FILL_TIMING)/$(level)/ground.log; exit 1; };)
 	@rm -f $(FILL_TIMING)/levels.txt
@@ -298,12 +339,12 @@ fill-timing:
 		$(foreach label,final ground, \
 			log=$(FILL_TIMING)/$(level)/$(mode)_$(corner)_$(label).log; \
 			FILL_LEVEL=$(level) FILL_MODE=$(mode) FILL_CORNER=$(corner) FILL_LABEL=$(label) FILL_OUT=$(FILL_TIMING)/$(level)/$(mode)_$(corner) \
-			FILL_SPEF=$(if $(filter final,$(label)),build/$(level)/final_$(corner).spef,$(FILL_TIMING)/$(level)/$(corner).spef) \
+			FILL_SPEF=$(if $(filter final,$(label)),$(dir_$(level))/final_$(corner).spef,$(FILL_TIMING)/$(level)/$(corner).spef) \
 			FILL_SDC=constraints/$(level).$(mode).sdc $(call fill_views,$(level),$(corner)) \
 			$(PNR) flow/fill_timing.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 			grep "^fill timing:" $$log | tee -a $(FILL_TIMING)/levels.txt;))))
-	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh --top-netlist build/sigchk_top/final.v \
-		--partition-netlist build/sigchk_cam/final.v --top-spef $(FILL_TIMING)/sigchk_top \
+	FLAT_TIMING_TIMER="$(FLAT_TIMING_TIMER)" scripts/flat_timing.sh --top-netlist $(TOPB)/final.v \
+		--partition-netlist $(CAM)/final.v --top-spef $(FILL_TIMING)/sigchk_top \
 		--partition-spef $(FILL_TIMING)/sigchk_cam --corners "$(FILL_CORNERS)" --out $(FILL_TIMING)/flat --threads $(NUM_CORES)
 
 # Scan shift through every chain, and the control outputs after reset, of the placed or routed
@@ -311,12 +352,12 @@ fill-timing:
 NETLIST ?= final.v
 
 scan-shift:
-	scripts/scan_shift.sh sigchk_cam build/sigchk_cam/$(NETLIST)
-	scripts/scan_shift.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
+	scripts/scan_shift.sh sigchk_cam $(CAM)/$(NETLIST)
+	scripts/scan_shift.sh sigchk_top $(TOPB)/$(NETLIST) $(CAM)/$(NETLIST)
 
 xcheck-netlist:
-	scripts/xcheck_netlist.sh sigchk_cam build/sigchk_cam/$(NETLIST)
-	scripts/xcheck_netlist.sh sigchk_top build/sigchk_top/$(NETLIST) build/sigchk_cam/$(NETLIST)
+	scripts/xcheck_netlist.sh sigchk_cam $(CAM)/$(NETLIST)
+	scripts/xcheck_netlist.sh sigchk_top $(TOPB)/$(NETLIST) $(CAM)/$(NETLIST)
 
 # Pictures of the placed and the routed level
 runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl
@@ -351,8 +392,8 @@ image-fill: runs/$(LEVEL)_fill.png
 
 # The partition is placed and abstracted before the top
 ifeq ($(LEVEL),sigchk_top)
-build/sigchk_cam/sigchk_cam.lef build/sigchk_cam/sigchk_cam_slow.lib: FORCE
-	$(MAKE) abstract LEVEL=sigchk_cam
+$(CAM)/sigchk_cam.lef $(CAM)/sigchk_cam_slow.lib: FORCE
+	$(MAKE) abstract $(CAM_MAKE)
 endif
 
 place-all:
@@ -366,6 +407,19 @@ ci-flow:
 	$(MAKE) final check check-final abstract fill LEVEL=sigchk_cam || status=1; \
 	$(MAKE) final check check-final fill check-pll LEVEL=sigchk_top || status=1; \
 	exit $$status
+
+# Functional ECO of release 1.2. The patched copy of the sources holds the fixed RTL and bench;
+# the ECO stage changes the frozen partition's database to that RTL, and the frozen top's layout
+# takes the changed partition. Each level goes to its filled GDS and views, with its checks.
+.PHONY: eco-src eco-flow
+eco-src:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb constraints views designs $(ECO_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+
+eco-flow: eco-src
+	$(MAKE) synth eco final fill abstract check-final LEVEL=sigchk_cam B=$(ECO_CAM) SRC=$(ECO_SRC) CAM=$(ECO_CAM)
+	$(MAKE) final fill check-final check-pll LEVEL=sigchk_top B=$(ECO_TOP) SRC=$(ECO_SRC) CAM=$(ECO_CAM)
 
 # Copy the last commit's design sources, to build from committed files while others edit the checkout
 snapshot:

@@ -13,7 +13,8 @@ if [ $# -lt 2 ]; then
     echo "usage: $0 LEVEL NETLIST..." >&2
     echo "  sigchk_cam: the partition's netlist" >&2
     echo "  sigchk_top: the top's netlist, then the partition's" >&2
-    echo "The flow's stitching log (place.log) must lie beside each netlist." >&2
+    echo "The flow's stitching log (place.log), or an ECO's chain report (chains.rpt), must lie" >&2
+    echo "beside each netlist." >&2
     fail "no level or netlist given"
 fi
 level=$1
@@ -25,8 +26,12 @@ started=$(date +%s)
 check_netlists "$level" "$@"
 reports=()
 for netlist in "$@"; do
-    need "$(dirname "$netlist")/place.log"
-    reports+=(--report "$(module_of "$netlist")=$(dirname "$netlist")/place.log")
+    report=$(dirname "$netlist")/place.log
+    if [ -e "$(dirname "$netlist")/chains.rpt" ]; then
+        report=$(dirname "$netlist")/chains.rpt
+    fi
+    need "$report"
+    reports+=(--report "$(module_of "$netlist")=$report")
 done
 run=$(run_folder "$level" "$@")
 mkdir -p "$run"

@@ -1,0 +1,82 @@
+{
+  "top": "sigchk_cam",
+  "files": [
+    "build/eco_src/rtl/lib/*.v",
+    "build/eco_src/rtl/cam/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_pix",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_chk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    }
+  ],
+  "reset": {
+    "port": "rst_chk_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_pix_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sigchk_cam_tb",
+    "files": [
+      "build/eco_src/tb/sigchk_model_pkg.sv",
+      "build/eco_src/tb/sigchk_isp_pkg.sv",
+      "build/eco_src/tb/sigchk_cam_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=link",
+      "+test=limits",
+      "+test=lag",
+      "+test=resets",
+      "+test=config",
+      "+test=scan",
+      "+test=stall",
+      "+test=overwrite"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco_src/tb/sigchk_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "pll130"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings/sigchk_cam.tcl",
+    "sdc": [
+      "constraints/sigchk_cam.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A VHDL Implementation of BIST Technique in UART Design, section 6.6.2 (MISR)",
+      "FPGA BIST modification program (comparison-based output response analyzers)"
+    ]
+  }
+}
