@@ -468,29 +468,39 @@ HANDOFF         := build/handoff
 HANDOFF_CHECK   := build/handoff_check
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
-handoff_sdc_file = build/$(1)/sdc/$(1).$(2).$(3).sdc
-handoff_spef     = build/$(1)/final_$(2).spef
+handoff_sdc_file = $(dir_$(1))/sdc/$(1).$(2).$(3).sdc
+handoff_spef     = $(dir_$(1))/final_$(2).spef
 
-handoff_views = $(1).gds:build/$(1)/fill.gds:build/$(1)/fill.log \
-	$(1).v:build/$(1)/final.v:build/$(1)/final.log \
-	$(1).lef:build/$(1)/$(1).lef:build/$(1)/abstract_slow.log \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:build/$(1)/$(1)_$(corner).lib:build/$(1)/abstract_$(corner).log) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef:$(call handoff_spef,$(1),$(corner)):build/$(1)/final.log) \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc:$(call handoff_sdc_file,$(1),$(mode),$(corner)):build/$(1)/sdc/$(mode)_$(corner).log))
+handoff_views = $(1).gds:$(dir_$(1))/fill.gds:$(dir_$(1))/fill.log \
+	$(1).v:$(dir_$(1))/final.v:$(dir_$(1))/final.log \
+	$(1).lef:$(dir_$(1))/$(1).lef:$(dir_$(1))/abstract_slow.log \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:$(dir_$(1))/$(1)_$(corner).lib:$(dir_$(1))/abstract_$(corner).log) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef:$(call handoff_spef,$(1),$(corner)):$(dir_$(1))/final.log) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc:$(call handoff_sdc_file,$(1),$(mode),$(corner)):$(dir_$(1))/sdc/$(mode)_$(corner).log))
 
 HANDOFF_VIEWS := $(call handoff_views,sigchk_top) $(call handoff_views,sigchk_cam) \
 	pll130.lef:views/pll130.lef: pll130.v:views/pll130.v: \
 	$(foreach corner,$(HANDOFF_CORNERS),pll130_$(corner).lib:views/pll130_$(corner).lib:)
 
-.PHONY: handoff handoff-check
-handoff:
-	$(MAKE) final abstract fill LEVEL=sigchk_cam
-	$(MAKE) final abstract fill LEVEL=sigchk_top
+# The delivered design is the ECO's; HANDOFF_CAM, HANDOFF_TOP and HANDOFF_SRC may name the frozen
+# folders and sources instead. The manifest says which views changed since release 1.1.
+HANDOFF_CAM   ?= $(ECO_CAM)
+HANDOFF_TOP   ?= $(ECO_TOP)
+HANDOFF_SRC   ?= $(ECO_SRC)
+HANDOFF_SINCE ?= runs/release_1.1_views.sha256
+
+.PHONY: handoff handoff-views handoff-check
+handoff: $(if $(filter $(ECO_CAM),$(HANDOFF_CAM)),eco-flow)
+	$(MAKE) handoff-views CAM=$(HANDOFF_CAM) TOPB=$(HANDOFF_TOP) SRC=$(HANDOFF_SRC)
+
+handoff-views:
+	$(MAKE) final abstract fill $(CAM_MAKE)
+	$(MAKE) final abstract fill LEVEL=sigchk_top B=$(TOPB) CAM=$(CAM) SRC=$(SRC)
 	@$(foreach level,sigchk_cam sigchk_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-		log=build/$(level)/sdc/$(mode)_$(corner).log; mkdir -p build/$(level)/sdc; \
+		log=$(dir_$(level))/sdc/$(mode)_$(corner).log; mkdir -p $(dir_$(level))/sdc; \
 		echo "writing the plain $(mode) SDC of $(level) at $(corner), log in $$log"; \
 		$(call handoff_sdc,$(level),$(mode),$(corner)) > $$log 2>&1 || { tail -n 5 $$log; exit 1; };)))
-	$(PYTHON_EXE) scripts/handoff.py $(HANDOFF) $(HANDOFF_VIEWS)
+	$(PYTHON_EXE) scripts/handoff.py $(HANDOFF) $(HANDOFF_VIEWS) --target handoff --since $(HANDOFF_SINCE)
 
 # Read the views back: the GDS of each level against its LEF, the top's LEF and Liberty at each
 # corner under a wrapper, timed with the top's SDC, and each level's netlist with its SPEF and SDC
@@ -505,12 +515,12 @@ handoff_blocks_sigchk_cam :=
 
 # Write the plain SDC of a level, mode and corner from the committed constraints, in a session
 # with the final netlist, this corner's SPEF and the blocks' views of this corner
-handoff_block_lefs = $(foreach block,$(handoff_blocks_$(1)),$(if $(filter pll130,$(block)),views/pll130.lef,build/$(block)/$(block).lef))
-handoff_block_libs = $(foreach block,$(handoff_blocks_$(1)),$(if $(filter pll130,$(block)),views/pll130_$(2).lib,build/$(block)/$(block)_$(2).lib))
+handoff_block_lefs = $(foreach block,$(handoff_blocks_$(1)),$(if $(filter pll130,$(block)),views/pll130.lef,$(dir_$(block))/$(block).lef))
+handoff_block_libs = $(foreach block,$(handoff_blocks_$(1)),$(if $(filter pll130,$(block)),views/pll130_$(2).lib,$(dir_$(block))/$(block)_$(2).lib))
 handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) \
 	HANDOFF_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(call sram_lef,$(sram))) $(call handoff_block_lefs,$(1))" \
 	HANDOFF_LIBS="$(call handoff_kit_libs,$(1),$(3)) $(call handoff_block_libs,$(1),$(3))" \
-	HANDOFF_NETLIST=build/$(1)/final.v HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
+	HANDOFF_NETLIST=$(dir_$(1))/final.v HANDOFF_SPEF=$(call handoff_spef,$(1),$(3)) \
 	HANDOFF_CONSTRAINTS=constraints/$(1).$(2).sdc $(PNR) flow/handoff_sdc.tcl
 
 # Read a level back in one mode and corner, with the SDC given last. The session on the plain

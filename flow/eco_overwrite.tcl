@@ -68,7 +68,11 @@ proc touch {net} {
     }
 }
 
+# Make a net, its brackets escaped as in the frozen netlist, so that a bit stays a net of its own
 proc new_net {name} {
+    if {![string match {*\\\[*} $name]} {
+        set name [string map {[ \\[ ] \\]} $name]
+    }
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
         error "eco: net $name exists already"
@@ -122,21 +126,112 @@ proc reconnect {name master pin net_name} {
 
 # Return a net with the signal of the given one and room for one more load under the library's
 # fanout limit: the net itself, or the output of a buffer that it drives
-proc spare {net_name} {
+proc spare {net_name {room 1}} {
     set net [net $net_name]
-    if {[llength [$net getITerms]] - 1 < 8} {
+    if {[llength [$net getITerms]] - 1 + $room <= 8} {
         return $net_name
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             set copy [pin_net $inst X]
-            if {[llength [$copy getITerms]] - 1 < 8} {
+            if {[llength [$copy getITerms]] - 1 + $room <= 8} {
                 return [$copy getName]
             }
         }
     }
-    error "eco: $net_name has no copy with room for another load"
+    # Buffer the net beside its driver, and move a scan input from the net onto the buffer where
+    # the net would otherwise pass the limit
+    set name u_pairing.eco_copy[incr ::copies]
+    add_cell $name sg13g2_buf_1 [list A $net_name X u_pairing.eco_net_copy$::copies]
+    set ::place_beside($name) $net_name
+    if {[llength [$net getITerms]] - 1 > 8} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+                $iterm disconnect
+                $iterm connect [net u_pairing.eco_net_copy$::copies]
+                break
+            }
+        }
+    }
+    if {[llength [$net getITerms]] - 1 > 8} {
+        error "eco: $net_name has no copy with room for another load"
+    }
+    return u_pairing.eco_net_copy$::copies
+}
+set copies 0
+
+# Return a copy of a net of another unit, buffered beside its driver so that the long wire to the
+# pairing unit has a driver of its own; copies are made once and shared while they have room
+proc far_copy {net_name {room 1}} {
+    foreach copy [expr {[info exists ::far_copies($net_name)] ? $::far_copies($net_name) : {}}] {
+        if {[llength [[net $copy] getITerms]] - 1 + $room <= 8} {
+            return $copy
+        }
+    }
+    set source [spare $net_name]
+    set name u_pairing.eco_far[incr ::copies]
+    add_cell $name sg13g2_buf_2 [list A $source X u_pairing.eco_net_far$::copies]
+    set ::place_beside($name) $source
+    lappend ::far_copies($net_name) u_pairing.eco_net_far$::copies
+    return u_pairing.eco_net_far$::copies
+}
+
+# Return the nets of bits 0 to width - 1 of a register, each with room for the given loads
+proc q_nets {register width {room 1}} {
+    set nets {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend nets [spare "$register\[$bit\]" $room]
+    }
+    return $nets
+}
+
+# Return the output net of a flop of the frozen netlist
+proc flop_q {name} {
+    return [[pin_net [frozen_cell $name sg13g2_sdfrbpq_1] Q] getName]
+}
+
+# Subtract two numbers of equal width, bits given lowest first, with an optional borrow in, and
+# return the nets of the difference
+proc add_subtract {prefix minuend subtrahend {borrow ""}} {
+    set difference {}
+    set width [llength $minuend]
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set a [lindex $minuend $bit]
+        set b [lindex $subtrahend $bit]
+        if {$borrow eq ""} {
+            add_cell ${prefix}_d$bit sg13g2_xor2_1 [list A $a B $b X ${prefix}_net_d$bit]
+            if {$bit < $width - 1} {
+                add_cell ${prefix}_borrow[expr {$bit + 1}] sg13g2_nor2b_1 [list A $a B_N $b Y ${prefix}_net_borrow[expr {$bit + 1}]]
+            }
+        } else {
+            add_cell ${prefix}_same$bit sg13g2_xnor2_1 [list A $a B $b Y ${prefix}_net_same$bit]
+            add_cell ${prefix}_d$bit sg13g2_xnor2_1 [list A ${prefix}_net_same$bit B $borrow Y ${prefix}_net_d$bit]
+            if {$bit < $width - 1} {
+                add_cell ${prefix}_below$bit sg13g2_nor2b_1 [list A $a B_N $b Y ${prefix}_net_below$bit]
+                add_cell ${prefix}_borrow[expr {$bit + 1}] sg13g2_a21o_1 [list A1 ${prefix}_net_same$bit A2 $borrow \
+                    B1 ${prefix}_net_below$bit X ${prefix}_net_borrow[expr {$bit + 1}]]
+            }
+        }
+        lappend difference ${prefix}_net_d$bit
+        set borrow ${prefix}_net_borrow[expr {$bit + 1}]
+    }
+    return $difference
+}
+
+# Compare two four-bit numbers, bits given lowest first, and return the net that is high when the
+# first is at least the second
+proc add_at_least {prefix first second} {
+    add_cell ${prefix}_r0 sg13g2_nand2b_1 [list A_N [lindex $first 0] B [lindex $second 0] Y ${prefix}_net_r0]
+    for {set bit 1} {$bit < 4} {incr bit} {
+        set a [lindex $first $bit]
+        set b [lindex $second $bit]
+        add_cell ${prefix}_same$bit sg13g2_xnor2_1 [list A $a B $b Y ${prefix}_net_same$bit]
+        add_cell ${prefix}_above$bit sg13g2_nor2b_1 [list A $b B_N $a Y ${prefix}_net_above$bit]
+        add_cell ${prefix}_r$bit sg13g2_a21o_1 [list A1 ${prefix}_net_same$bit A2 ${prefix}_net_r[expr {$bit - 1}] \
+            B1 ${prefix}_net_above$bit X ${prefix}_net_r$bit]
+    }
+    return ${prefix}_net_r3
 }
 
 # Nets of the frozen pairing unit that the change reads. Each is checked at the cell that
@@ -200,44 +295,70 @@ add_cell u_pairing.eco_pair_hit_next sg13g2_nand2_1 [list A u_pairing.eco_net_la
 remove_cell u_pairing._4379_ sg13g2_a21o_1
 [$pair_hit_flop findITerm D] connect [net u_pairing.eco_net_pair_hit_next]
 
+# Judge a starting pair with the overwrites of its start cycle. Entry 0's tile is overwritten now
+# when an overwrite of its stream comes exactly the row distance ahead, at this tile or beyond, or
+# further ahead within four rows.
+set pair_overrun_n u_pairing._2136_
+expect_pin u_pairing._4332_ sg13g2_and3_1 X $pair_overrun_n
+expect_pin u_pairing._4333_ sg13g2_a21oi_1 A1 $pair_overrun_n
+foreach stream {out raw} {
+    set seq [lmap bit {0 1 2} {far_copy [flop_q "u_${stream}_rmw.clobber_seq\[$bit\]\$_DFF_PP0_"] 2}]
+    set event_tile [lmap bit {0 1 2 3} {far_copy [flop_q "u_${stream}_rmw.clobber_tile\[$bit\]\$_DFF_PP0_"] 2}]
+    set valid [far_copy [flop_q "u_${stream}_rmw.clobber_valid\$_DFF_PP0_"]]
+    set prefix u_pairing.eco_${stream}_now
+    lassign [add_subtract ${prefix}_ahead $seq [q_nets "u_pairing.row_${stream}_seq\[0\]" 3 2]] a0 a1 a2
+    add_cell ${prefix}_is4_low sg13g2_nor2_1 [list A $a1 B $a0 Y ${prefix}_net_is4_low]
+    add_cell ${prefix}_is4 sg13g2_and2_1 [list A $a2 B ${prefix}_net_is4_low X ${prefix}_net_is4]
+    add_cell ${prefix}_is2_low sg13g2_nor2b_1 [list A $a0 B_N $a1 Y ${prefix}_net_is2_low]
+    if {$stream eq "out"} {
+        # Distance 1, or 2 for a row of the double-buffered output memory
+        set double [spare {u_pairing.row_double[0]} 2]
+        add_cell ${prefix}_is1_low sg13g2_nor2b_1 [list A $a1 B_N $a0 Y ${prefix}_net_is1_low]
+        add_cell ${prefix}_distance_low sg13g2_mux2_1 [list A0 ${prefix}_net_is1_low A1 ${prefix}_net_is2_low S $double \
+            X ${prefix}_net_distance_low]
+        add_cell ${prefix}_at_distance sg13g2_nor2b_1 [list A $a2 B_N ${prefix}_net_distance_low Y ${prefix}_net_at_distance]
+        add_cell ${prefix}_from3 sg13g2_nand2b_1 [list A_N $a0 B $double Y ${prefix}_net_from3]
+        add_cell ${prefix}_mid sg13g2_and2_1 [list A $a1 B ${prefix}_net_from3 X ${prefix}_net_mid]
+    } else {
+        add_cell ${prefix}_at_distance sg13g2_nor2b_1 [list A $a2 B_N ${prefix}_net_is2_low Y ${prefix}_net_at_distance]
+        add_cell ${prefix}_mid sg13g2_and2_1 [list A $a1 B $a0 X ${prefix}_net_mid]
+    }
+    add_cell ${prefix}_is_mid sg13g2_nor2b_1 [list A $a2 B_N ${prefix}_net_mid Y ${prefix}_net_is_mid]
+    add_cell ${prefix}_beyond sg13g2_or2_1 [list A ${prefix}_net_is4 B ${prefix}_net_is_mid X ${prefix}_net_beyond]
+    set reaches [add_at_least ${prefix}_reach $event_tile [q_nets u_pairing.tile 4 2]]
+    add_cell ${prefix}_here sg13g2_and2_1 [list A ${prefix}_net_at_distance B $reaches X ${prefix}_net_here]
+    add_cell ${prefix}_any sg13g2_or2_1 [list A ${prefix}_net_here B ${prefix}_net_beyond X ${prefix}_net_any]
+    add_cell ${prefix} sg13g2_and2_1 [list A $valid B ${prefix}_net_any X ${prefix}_net]
+}
+add_cell u_pairing.eco_start_hit_n sg13g2_nor2_1 [list A u_pairing.eco_out_now_net B u_pairing.eco_raw_now_net Y u_pairing.eco_net_start_hit_n]
+add_cell u_pairing.eco_pair_overrun_n sg13g2_and2_1 [list A $pair_overrun_n B u_pairing.eco_net_start_hit_n X u_pairing.eco_net_pair_overrun_n]
+reconnect u_pairing._4333_ sg13g2_a21oi_1 A1 u_pairing.eco_net_pair_overrun_n
+
 # Count a marked pair once: at the start of a pair with the overrun bit, or at its first hit
 add_cell u_pairing.eco_marks_gate sg13g2_nand2b_1 [list A_N $pair_start B $header_mark Y u_pairing.eco_net_marks_gate]
 add_cell u_pairing.eco_pair_marks sg13g2_and2_2 [list A $header_mark_next B u_pairing.eco_net_marks_gate X u_pairing.eco_net_pair_marks]
 
-# Count the pairs of a dropped row that had not started: row_tiles[0] - tile
+# Count the pairs of a dropped row that had not started: row_tiles[0] - tile, less one for a pair
+# that starts in the same cycle
 add_cell u_pairing.eco_drop_row sg13g2_nor2b_1 [list A $queue_push_full_n B_N $pop_n Y u_pairing.eco_net_drop_row]
 add_cell u_pairing.eco_row_dropped sg13g2_nor2b_1 [list A {u_pairing.row_cancel[0]} B_N u_pairing.eco_net_drop_row Y u_pairing.eco_net_row_dropped]
+set unstarted [add_subtract u_pairing.eco_sub [q_nets u_pairing.row_tiles\[0\] 4 2] [q_nets u_pairing.tile 4 2] \
+    [spare $pair_start 2]]
 for {set bit 0} {$bit < 4} {incr bit} {
-    set tiles($bit) [spare "u_pairing.row_tiles\[0\]\[$bit\]"]
-    set tile($bit) [spare "u_pairing.tile\[$bit\]"]
-}
-add_cell u_pairing.eco_sub_d0 sg13g2_xor2_1 [list A $tiles(0) B $tile(0) X u_pairing.eco_net_sub_d0]
-add_cell u_pairing.eco_sub_b1 sg13g2_nor2b_1 [list A $tiles(0) B_N $tile(0) Y u_pairing.eco_net_sub_b1]
-for {set bit 1} {$bit < 4} {incr bit} {
-    add_cell u_pairing.eco_sub_x${bit}n sg13g2_xnor2_1 [list A $tiles($bit) B $tile($bit) Y u_pairing.eco_net_sub_x${bit}n]
-    add_cell u_pairing.eco_sub_d$bit sg13g2_xnor2_1 [list A u_pairing.eco_net_sub_x${bit}n B u_pairing.eco_net_sub_b$bit Y u_pairing.eco_net_sub_d$bit]
-    if {$bit < 3} {
-        set next [expr {$bit + 1}]
-        add_cell u_pairing.eco_sub_g$bit sg13g2_nor2b_1 [list A $tiles($bit) B_N $tile($bit) Y u_pairing.eco_net_sub_g$bit]
-        add_cell u_pairing.eco_sub_b$next sg13g2_a21o_1 [list A1 u_pairing.eco_net_sub_x${bit}n A2 u_pairing.eco_net_sub_b$bit \
-            B1 u_pairing.eco_net_sub_g$bit X u_pairing.eco_net_sub_b$next]
-    }
-}
-for {set bit 0} {$bit < 4} {incr bit} {
-    add_cell u_pairing.eco_dropped$bit sg13g2_and2_1 [list A u_pairing.eco_net_sub_d$bit B u_pairing.eco_net_row_dropped X u_pairing.eco_net_dropped$bit]
+    add_cell u_pairing.eco_dropped$bit sg13g2_and2_1 [list A [lindex $unstarted $bit] B u_pairing.eco_net_row_dropped X u_pairing.eco_net_dropped$bit]
 }
 
-# Add the dropped pairs to the pulses owed. A new mark arrives late, from the overwrite compare,
+# Add the dropped pairs, kept for a cycle, to the pulses owed. A new mark arrives late, from the overwrite compare,
 # so it only selects the result: with a mark the sum is owed again and a pulse is given, without
 # one a pulse is given and the sum less one owed while the sum is not zero.
-add_cell u_pairing.eco_add_s0 sg13g2_xor2_1 [list A {u_pairing.overrun_owed[0]} B u_pairing.eco_net_dropped0 X u_pairing.eco_net_add_s0]
-add_cell u_pairing.eco_add_c1 sg13g2_and2_1 [list A {u_pairing.overrun_owed[0]} B u_pairing.eco_net_dropped0 X u_pairing.eco_net_add_c1]
+add_cell u_pairing.eco_add_s0 sg13g2_xor2_1 [list A {u_pairing.overrun_owed[0]} B {u_pairing.dropped_pairs[0]} X u_pairing.eco_net_add_s0]
+add_cell u_pairing.eco_add_c1 sg13g2_and2_1 [list A {u_pairing.overrun_owed[0]} B {u_pairing.dropped_pairs[0]} X u_pairing.eco_net_add_c1]
 for {set bit 1} {$bit < 4} {incr bit} {
     set owed "u_pairing.overrun_owed\[$bit\]"
     set next [expr {$bit + 1}]
-    add_cell u_pairing.eco_add_p$bit sg13g2_xor2_1 [list A $owed B u_pairing.eco_net_dropped$bit X u_pairing.eco_net_add_p$bit]
+    add_cell u_pairing.eco_add_p$bit sg13g2_xor2_1 [list A $owed B "u_pairing.dropped_pairs\[$bit\]" X u_pairing.eco_net_add_p$bit]
     add_cell u_pairing.eco_add_s$bit sg13g2_xor2_1 [list A u_pairing.eco_net_add_p$bit B u_pairing.eco_net_add_c$bit X u_pairing.eco_net_add_s$bit]
-    add_cell u_pairing.eco_add_g$bit sg13g2_and2_1 [list A $owed B u_pairing.eco_net_dropped$bit X u_pairing.eco_net_add_g$bit]
+    add_cell u_pairing.eco_add_g$bit sg13g2_and2_1 [list A $owed B "u_pairing.dropped_pairs\[$bit\]" X u_pairing.eco_net_add_g$bit]
     add_cell u_pairing.eco_add_c$next sg13g2_a21o_1 [list A1 u_pairing.eco_net_add_p$bit A2 u_pairing.eco_net_add_c$bit \
         B1 u_pairing.eco_net_add_g$bit X u_pairing.eco_net_add_c$next]
 }
@@ -248,7 +369,7 @@ add_cell u_pairing.eco_owed_z2 sg13g2_nor2_1 [list A u_pairing.eco_net_add_s0 B 
 add_cell u_pairing.eco_owed_z3 sg13g2_nor3_1 [list A u_pairing.eco_net_add_s0 B u_pairing.eco_net_add_s1 C u_pairing.eco_net_add_s2 Y u_pairing.eco_net_owed_z3]
 add_cell u_pairing.eco_owed_z4 sg13g2_nor4_1 [list A u_pairing.eco_net_add_s0 B u_pairing.eco_net_add_s1 C u_pairing.eco_net_add_s2 \
     D u_pairing.eco_net_add_s3 Y u_pairing.eco_net_owed_z4]
-add_cell u_pairing.eco_owed_any sg13g2_nand2b_1 [list A_N u_pairing.eco_net_add_s4 B u_pairing.eco_net_owed_z4 Y u_pairing.eco_net_owed_any]
+add_cell u_pairing.eco_owed_any sg13g2_nand2b_2 [list A_N u_pairing.eco_net_add_s4 B u_pairing.eco_net_owed_z4 Y u_pairing.eco_net_owed_any]
 add_cell u_pairing.eco_owed_less0 sg13g2_nor2b_1 [list A u_pairing.eco_net_add_s0 B_N u_pairing.eco_net_owed_any Y u_pairing.eco_net_owed_less0]
 add_cell u_pairing.eco_owed_t1 sg13g2_xnor2_1 [list A u_pairing.eco_net_add_s1 B u_pairing.eco_net_add_s0 Y u_pairing.eco_net_owed_t1]
 foreach bit {2 3 4} {
@@ -267,11 +388,57 @@ add_cell u_pairing.eco_event_next sg13g2_or2_1 [list A u_pairing.eco_net_pair_ma
 remove_cell u_pairing._4389_ sg13g2_nand2_1
 [$event_flop findITerm D] connect [net u_pairing.eco_net_event_next]
 
-# New registers: scan flops named as synthesis names them, each beside the logic that it feeds
+# Give the rows being queued the latest raw overwrite with this cycle's included: the logic that
+# turns it into the queued row's count reads the next state of its three registers in place of
+# their outputs. Each register's own hold path keeps its output.
+proc cone {net depth} {
+    set cells {}
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $depth == 0} {
+        return $cells
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        return $cells
+    }
+    lappend cells [$inst getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend cells {*}[cone [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $cells
+}
+set next_readers 0
+foreach register {raw_clobber_seq_q[0] raw_clobber_seq_q[1] raw_clobber_seq_q[2] raw_clobber_count[0] raw_clobber_count[1]
+        raw_clobber_count[2] raw_clobber_count[3] raw_clobber_count[4]} {
+    set flop [frozen_cell "u_pairing.[string map {[ \\[ ] \\]} $register]\$_DFFE_PP0P_" sg13g2_sdfrbpq_1]
+    set next [pin_net $flop D]
+    set hold [cone $next 3]
+    foreach iterm [[pin_net $flop Q] getITerms] {
+        set reader [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD" || [lsearch -exact $hold [$reader getName]] >= 0} {
+            continue
+        }
+        reconnect [$reader getName] [[$reader getMaster] getName] [[$iterm getMTerm] getName] [$next getName]
+        incr next_readers
+    }
+}
+set seen_flop [frozen_cell {u_pairing.raw_clobber_seen$_DFFE_PP0P_} sg13g2_sdfrbpq_1]
+expect_pin u_pairing._3778_ sg13g2_inv_1 A u_pairing.raw_clobber_seen
+expect_pin u_pairing._3779_ sg13g2_a21oi_1 B1 u_pairing._1582_
+add_cell u_pairing.eco_seen_next_n sg13g2_inv_1 [list A [[pin_net $seen_flop D] getName] Y u_pairing.eco_net_seen_next_n]
+reconnect u_pairing._3779_ sg13g2_a21oi_1 B1 u_pairing.eco_net_seen_next_n
+puts "eco: $next_readers gates of the queued row's count read the raw overwrite registers' next state"
+
+# New registers: scan flops named as synthesis names them
 set new_flops [list \
     {u_pairing.header_out$_DFFE_PP0P_} u_pairing.header_out u_pairing.eco_net_header_out_next]
 for {set bit 0} {$bit < 5} {incr bit} {
     lappend new_flops "u_pairing.overrun_owed\[$bit\]\$_DFF_PP0_" "u_pairing.overrun_owed\[$bit\]" u_pairing.eco_net_owed_next$bit
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+    lappend new_flops "u_pairing.dropped_pairs\[$bit\]\$_DFF_PP0_" "u_pairing.dropped_pairs\[$bit\]" u_pairing.eco_net_dropped$bit
 }
 foreach {name q d} $new_flops {
     add_cell $name sg13g2_sdfrbpq_1 [list D $d Q $q]
@@ -306,49 +473,115 @@ while {$swept} {
     }
 }
 
-# Place each new cell at the mean of the frozen cells that share its signal nets, in rounds, so
-# that cells wired only to new cells follow those
+# Place each new cell at the mean of the cells that share its signal nets, in rounds, so that
+# cells wired only to new cells follow those. Only cells of the pairing unit's own region count,
+# within 200 um of pair_hit, so that the logic gathers there; copies of other units' signals sit
+# beside their drivers and drive the long wires.
 proc signal_net {net} {
     return [expr {[$net getSigType] eq "SIGNAL" && ![string match clknet* [$net getName]]}]
 }
 set anchor [$pair_hit_flop getLocation]
+set cluster_reach [dbu 200.0]
 foreach name $eco_added {
     set inst [$block findInst $name]
     $inst setLocation {*}$anchor
     set placed($name) 0
 }
-for {set round 0} {$round < 4} {incr round} {
-    foreach name $eco_added {
-        set inst [$block findInst $name]
-        set x 0
-        set y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![signal_net $net]} {
+proc neighbour_mean {inst} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![signal_net $net]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} {
                 continue
             }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} {
-                    continue
-                }
-                set neighbour_name [$neighbour getName]
-                if {[info exists placed($neighbour_name)] && !$placed($neighbour_name)} {
-                    continue
-                }
-                lassign [$neighbour getLocation] nx ny
-                incr x $nx
-                incr y $ny
-                incr count
+            set neighbour_name [$neighbour getName]
+            if {[info exists ::placed($neighbour_name)] && !$::placed($neighbour_name)} {
+                continue
             }
+            if {[lsearch -exact $::far_cells $neighbour_name] >= 0} {
+                continue
+            }
+            lassign [$neighbour getLocation] nx ny
+            if {abs($nx - [lindex $::anchor 0]) + abs($ny - [lindex $::anchor 1]) > $::cluster_reach} {
+                continue
+            }
+            incr x $nx
+            incr y $ny
+            incr count
         }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+# Logic whose inputs all come from copies of other units' signals, or from such logic, is placed
+# at the mean of its drivers instead, next to those units
+proc far_logic {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![signal_net $net]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [lsearch -exact $::far_cells [[$driver getInst] getName]] < 0} {
+            return 0
+        }
+        incr inputs
+    }
+    return [expr {$inputs > 0}]
+}
+set far_cells [array names place_beside]
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach name $eco_added {
+        if {[lsearch -exact $far_cells $name] < 0 && [far_logic [$block findInst $name]]} {
+            lappend far_cells $name
+            set grown 1
+        }
+    }
+}
+proc driver_mean {inst} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [signal_net $net]} {
+            lassign [[[$net getFirstOutput] getInst] getLocation] nx ny
+            incr x $nx
+            incr y $ny
+            incr count
+        }
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+for {set round 0} {$round < 6} {incr round} {
+    foreach name $eco_added {
+        set inst [$block findInst $name]
         if {[info exists place_beside($name)]} {
             set driver [[[net $place_beside($name)] getFirstOutput] getInst]
             $inst setLocation {*}[$driver getLocation]
             set placed($name) 1
-        } elseif {$count > 0} {
-            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+            continue
+        }
+        if {[lsearch -exact $far_cells $name] >= 0} {
+            $inst setLocation {*}[driver_mean $inst]
+            set placed($name) 1
+            continue
+        }
+        set mean [neighbour_mean $inst]
+        if {$mean ne ""} {
+            $inst setLocation {*}$mean
             set placed($name) 1
         }
     }
@@ -553,8 +786,20 @@ foreach inst [$block getInsts] {
     }
 }
 filler_placement $FILL_CELLS
+# Take the wires off every net whose pins changed, so that each is routed again whole to its new
+# pins; the other nets keep their wires
+set unrouted 0
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+puts "eco: $unrouted nets with new or changed pins lose their wires and are routed again"
 set result [route_edits]
 puts "eco: routing of the changed nets: $result"
+
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

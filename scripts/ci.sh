@@ -35,19 +35,57 @@ verdict() {
     tail -1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# Run steps in the background with their output in a log, and count them when they end
+background=()
+start_step() {
+    local name=$1
+    shift
+    echo "ci: $name, started in the background, log in build/ci/$(echo "$name" | tr ' ' '_').step.log"
+    "$@" > "build/ci/$(echo "$name" | tr ' ' '_').step.log" 2>&1 &
+    background+=("$!:$name")
+}
+
+wait_steps() {
+    local entry
+    for entry in "${background[@]}"; do
+        local pid=${entry%%:*}
+        local name=${entry#*:}
+        if wait "$pid"; then
+            passed=$((passed + 1))
+            echo "ci: $name passed"
+        else
+            failed=$((failed + 1))
+            failures="$failures $name"
+            echo "ci: $name FAILED"
+        fi
+        grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF) ' "build/ci/$(echo "$name" | tr ' ' '_').step.log" || true
+    done
+    background=()
+}
+
 mkdir -p build/ci
 
-# Function checks on the sources, with coverage and mutants since the RTL freeze
-for level in $levels; do
-    step "$level function" verdict build/ci/$level.function.log \
-        signoff run signoff/$level.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/$level.function
-done
+# Patched copy of the sources for the ECO configurations
+step "ECO sources" make eco-src
+
+# Function checks on the sources, beside the flow. The frozen RTL gets lock, design and bench:
+# its coverage and mutants are those of release 1.1, and the ECO configurations measure them on
+# the same bench with the RTL that is delivered.
+start_step "frozen function" sh -c '
+    for level in sigchk_cam sigchk_top; do
+        signoff run signoff/$level.toml -j 3 --only lock,design,bench --out build/ci/$level.function || exit 1
+    done'
+start_step "sigchk_cam_eco function" \
+    signoff run signoff/sigchk_cam_eco.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/sigchk_cam_eco.function
+start_step "sigchk_top_eco function" \
+    signoff run signoff/sigchk_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/sigchk_top_eco.function
 
 # Control outputs known after reset, in four-state simulation
 step "four-state check" make xcheck
 
-# Flow at full size, with the floorplan and scan check
-step "flow" make ci-flow
+# Flow at full size, with the floorplan and scan checks, then the ECO stage and both levels after it
+step "flow" make ci-flow NUM_CORES=5
+step "ECO flow" make eco-flow NUM_CORES=5
 
 # Constraints and taps on each placed level
 for level in $levels; do
@@ -59,14 +97,20 @@ for level in $levels; do
     fi
 done
 
-# Scan shift through every chain, and the control outputs after reset, on the routed netlists
+# Scan shift through every chain, and the control outputs after reset, on the routed netlists,
+# frozen and after the ECO
 step "scan shift" make scan-shift NETLIST=final.v
+step "ECO scan shift" make scan-shift NETLIST=final.v CAM=build/sigchk_cam_eco TOPB=build/sigchk_top_eco
 step "netlist four-state check" make xcheck-netlist NETLIST=final.v
+step "ECO netlist four-state check" make xcheck-netlist NETLIST=final.v CAM=build/sigchk_cam_eco TOPB=build/sigchk_top_eco
 
-# Last netlist of the flow against the RTL
+# Last netlist of the flow against the RTL, and the ECO's netlist against the patched RTL
 for level in $levels; do
     step "$level equivalence" make equiv LEVEL=$level
 done
+step "sigchk_cam_eco equivalence" make equiv LEVEL=sigchk_cam B=build/sigchk_cam_eco SRC=build/eco_src CAM=build/sigchk_cam_eco
+
+wait_steps
 
 if [ -n "$failures" ]; then
     echo "ci: failed:$failures"
