@@ -180,3 +180,172 @@ in which all twelve runs of the top's bench pass.
        and No) and compares by cross-multiplication, so every ratio is exact. A color with no
        raw samples is not predicted, and its other checks go on.
      - ``commit``: frames of 65 and 67 lines. Passes.
+
+Review of the overwrite handling in the pairing unit
+----------------------------------------------------
+
+The first version of the release 1.2 fix in the pairing unit, which marks each overwritten pair
+once and owes one ``sts_overrun`` pulse for each marked or dropped pair, was reviewed against the
+Interface, Record pair on the link, by a reviewer who had not written it. Each case was worked
+through the RTL cycle by cycle and then run in a directed testbench around the pairing unit, with
+both record update units and the memory pin registers as in the partition. Where a fault showed
+there, it was also run in the partition testbench with the link held and released at a chosen
+checker cycle. Those directed runs are not part of the bench. Rows P1 to P6 are faults and P7 to
+P13 are cases that hold.
+
+P1 to P3 are fixed in the ECO's RTL patch (``eco/sigchk_cam.patch``), P1 as proposed below, P2
+with the dropped count kept a cycle in a register before it is added, and P3 by taking the queued
+row's raw count from the latest overwrite with the event of the queueing cycle included. P1 was
+found by the bench's author as well, and the ``overwrite_at_start`` runs now hold the link so that
+a pair starts in each of the cycles around its overwrite. The old pairing unit fails one of them
+(delay 68) and the fixed one passes all nine. P4 concerns the cancel of a frame, not the overwrite
+rule, and stays open for a later RTL change. P5, P6, P11 and P13 are gaps in the Interface or the
+bench's model, listed and not changed in this release, because the overwrite rule is kept as it
+stands in release 1.1.
+
+In the directed runs the overwrite event is the cycle in which ``raw_clobber_valid`` or
+``out_clobber_valid`` is high. It comes one cycle after the overwriting segment closes. The
+update unit issues the record's first write three cycles after the event, and every read issued
+before that write returns the old word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - An overwrite event in the cycle in which a pair starts is lost. The start takes the overrun
+       bit from the registered overwrite counts, and the live check is gated by ``busy``, which
+       rises a cycle later. A 256 x 192 frame at a lag of 48, with the link held and released 62
+       checker cycles after raw row 2 overwrites the raw record of row 0 tile 0: pair (0, 1) starts
+       in the cycle in which raw row 2 overwrites its raw record. It is sent with neither mark, its
+       raw CRC word holds a pixel count of 128 instead of 8192, and ``sts_overrun`` pulses once for
+       two invalid pairs. Released one cycle earlier, the same pair carries the overrun bit. The
+       fault was present before this change.
+     - serious
+     - Fixed: the overrun bit at the start is taken from the counts that include this cycle's
+       events (``out_gone_next[0]`` and ``raw_gone_next[0]``). In a start cycle these belong to
+       the entry that the pair comes from, also when that entry is dropped in the same cycle (P2).
+     - ``overwrite_at_start`` at delays 64 to 72: the old pairing unit fails at 68, the fixed one
+       passes all nine.
+   * - P2
+     - A row dropped in the cycle in which a pair of that row starts counts that pair twice. The
+       pair is sent, with its own pulse when it is marked, and it is also counted among the
+       dropped pairs. A 384 x 320 frame at a lag of 8 with 40 pixel cycles of horizontal blanking
+       and the link released at checker cycle 60029: row 2 is queued in the cycle in which pair
+       (0, 1) starts, and 15 pairs queued, 14 started, 5 sent marked and 1 dropped give 7 pulses
+       where the rule gives 6. Released one cycle later, the pair is dropped and 6 pulses are
+       given.
+     - minor
+     - Fixed: the starting pair is left out of the count (``row_tiles[0] - tile - pair_start``),
+       which is kept a cycle in ``dropped_pairs`` before it is added to the pulses owed.
+     - ``drop`` and ``overwrite_again`` check the pulses of drops of 0, 1, 14 and 15 pairs. No run
+       reaches a drop in the start cycle itself.
+   * - P3
+     - A raw overwrite event in the cycle in which a row is queued is lost for that row, because
+       the row takes its raw count from the registered last overwrite. The next tile's overwrite
+       repairs the count before the next tile's pair can start, so only the last tile of a row
+       escapes. A 256 x 192 frame at a lag of 48 whose output stalls for 2304 pixel cycles at
+       output line 40, with a 10.05 ns pixel clock: row 0 is queued in the cycle in which raw row 2
+       overwrites the raw record of tile 1. Pair (0, 1) is sent with neither mark and a raw pixel
+       count of 256, and one pulse is given for two invalid pairs. It needs an output more than 64
+       lines behind its raw input, which the Interface does not forbid after the output
+       ``sof``. The fault was present before this change.
+     - minor
+     - Fixed otherwise: the queued row takes its raw count from the latest raw overwrite with this
+       cycle's event included, which is the next state of the registers that hold it. Rows overwrite
+       their tiles in order and later rows come later, so the latest overwrite gives the highest
+       count.
+     - No run reaches it. The ECO's netlist is proved equal to the patched RTL.
+   * - P4
+     - A cancel in the cycle in which a row of the same frame is queued is lost, because the push
+       clears ``row_cancel``. The output tracker raises the cancel for a lost raw frame and the
+       push for the first beat of a row's last line from the same cycle, so the two can meet. In
+       the directed testbench the three pairs of the row are sent, while a cancel one cycle later
+       stops all of them.
+     - minor
+     - Open: at a push, set ``row_cancel`` from a cancel of the same cycle whose frame matches. Not
+       part of this ECO, which keeps to the overwrite rule.
+     - Not covered
+   * - P5
+     - The Interface does not tie the overwrite to a cycle. The RTL decides the form by the
+       overwrite event. An event in the cycle in which the header moves from the buffer to the
+       link register gives the late mark, although the header is presented only in the next
+       cycle. An event in the cycle of the last read gives the late mark with every word exact.
+       The bench judges the form from pixel times with a margin, so it cannot check this
+       boundary.
+     - minor
+     - None needed in the RTL, whose choice keeps one mark per pair. The Interface should say
+       that the form is decided by the cycle of the overwrite event, and that a header loaded into
+       the link register in that cycle counts as presented.
+     - To be covered
+   * - P6
+     - The partition queues a row several checker cycles after its last line begins at the tap,
+       while the bench's model drops pairs at the tap time. With the link of P2 released at
+       checker cycles 60026 to 60028, pair (0, 1) starts a few cycles before row 2 is queued and is
+       sent, as the Interface asks of a started pair. The model has already dropped it, and the run
+       then compares every later pair with the wrong one (212 errors). The pulse count is right in
+       these runs.
+     - minor
+     - The Interface should give the queueing point at the partition, and the model should treat
+       the oldest unstarted pair as undecided for that latency.
+     - To be covered
+   * - P7
+     - The last read of a pair issued in the cycle of an overwrite event.
+     - none
+     - None needed. The pair gets the late mark and every word is exact, because the last read is
+       issued three cycles before the first write. An event one cycle later gives no mark, since
+       ``busy`` has fallen.
+     - To be covered
+   * - P8
+     - Back-to-back pairs with an overwrite event between the last read of one pair and the
+       buffer write of that word.
+     - none
+     - None needed, apart from P1 in the start cycle. An event for the finished pair gives no mark
+       and the pair stays exact. An event for the next pair marks the next pair in its header.
+       The late mark of the finished pair is kept until its last word is buffered, and the next
+       pair's header cannot reach the buffer before that word.
+     - ``overwrite`` for the forms, to be covered for the cycle
+   * - P9
+     - An overwrite event in the cycle in which the header is pushed into the buffer, while it
+       waits there, and in the cycle in which it leaves for the link register.
+     - none
+     - None needed. The first two give the overrun bit, from the pushed word and from the
+       buffer entry. The third gives the late mark (see P5). No sweep gave both marks.
+     - To be covered
+   * - P10
+     - Drops of a row with 1 and with 15 unstarted pairs, and a drop in the cycle of a mark of the
+       pair in flight.
+     - none
+     - None needed. The drops give 1 and 15 pulses on consecutive cycles, and the drop with a
+       mark gives one pulse for each. The owed count cannot overflow its 5 bits, because rows are
+       queued at least one line of 64 or more beats apart and at most 16 pulses are added in one
+       cycle.
+     - ``overwrite`` drops 2 pairs, to be covered for 15
+   * - P11
+     - A drop in the cycle in which the dropped row's frame is cancelled.
+     - minor
+     - None needed in the RTL. The drop is counted first, so that row's unstarted pairs each give
+       a pulse, while a cancel one cycle earlier gives none. The Interface should state that
+       order.
+     - To be covered
+   * - P12
+     - Both records of one pair overwritten, in one cycle or apart, and again by the next row.
+     - none
+     - None needed. The first event marks the pair and sets its header's bit 29, which stops
+       every later mark and pulse for that pair.
+     - ``overwrite`` in part, to be covered for the same cycle
+   * - P13
+     - ``rst_chk_n`` while a pair waits with its late mark pending and 13 pulses owed.
+     - minor
+     - None needed in the RTL. The queue, the sequencer, ``header_out``, ``pair_hit`` and the owed
+       count are reset. The link buffer is not, but it is never read while its count is 0, and a
+       pair after the reset is exact with no mark and no pulse. The owed pulses are lost, and so
+       they are after a loss of PLL lock, which keeps the top's flags. The first pulse of a drop or
+       mark comes one cycle after it, so the top's overrun flag is already set unless the reset
+       comes in that cycle. The Interface's reset table should say that owed pulses are lost.
+     - ``resets`` with the link idle, to be covered in a pair

@@ -30,8 +30,9 @@ Runs
      - 0.2
    * - ``limits``
      - The smallest frame (128 x 1), then a frame of 1281 lines on both taps, which must raise
-       exactly the format event and still send the pairs of its first 20 rows.
-     - 0.8
+       exactly the format event and still send the pairs of its first 20 rows. Since the second bench patch the
+       same at 256 pixels, where only the raw tracker's line limit keeps row 19 from being sent.
+     - 1.9
    * - ``lag``
      - Frames of 720 lines with the output 48 lines behind, first with the 34 lines of blanking
        that the short last row needs, then without. The raw double buffer is overwritten, so
@@ -67,12 +68,23 @@ Runs
        link's timing and the bench checks its mark, its exact words, the dropped pairs and the
        ``sts_overrun`` pulses. Fails on the partition as it stands (see below).
      - 0.8
+   * - ``overwrite_again``
+     - The link stopped word by word, so that pairs whose header already has the overrun bit are
+       overwritten again before their last word is read, and rows are queued behind a held pair
+       (see Pairs overwritten again and dropped rows).
+     - 0.7
+   * - ``drop``
+     - The first pair of a 1920 x 64 frame held while the rows of a 1920 x 192 frame are queued,
+       so that 14 and then 15 unstarted pairs are dropped.
+     - 2.0
 
 Times are wall-clock seconds of each run alone in the simulator on 76755dd, while three sign-off
-runs shared the machine, so they are upper bounds. The ``overwrite`` run took 0.8 to 0.9 s alone on
-829b42b. The sign-off bench check gave ``rtl_simulation_s`` 6.8 s for the six runs of ed39b81,
-7.4 s for the seven runs of 76755dd and 10.2 s for the nine runs of 829b42b (with other sessions
-loading the machine), well under the 40 s limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time.
+runs shared the machine, so they are upper bounds. Those of ``limits``, ``overwrite_again`` and
+``drop`` come from the bench check of the second bench patch (``build/signoff/b3``), at a load average near 13. The
+``overwrite`` run took 0.8 to 0.9 s alone on 829b42b. The sign-off bench check gave
+``rtl_simulation_s`` 6.8 s for the six runs of ed39b81, 7.4 s for the seven runs of 76755dd and
+10.2 s for the nine runs of 829b42b (with other sessions loading the machine), well under the 40 s
+limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time.
 
 A pair marked invalid is checked as far as the specification allows. Its header must match the
 model apart from the overrun bit, and the overrun must show either in that bit or as the late
@@ -181,6 +193,207 @@ expectation, on 829b42b:
      - ``pair of frame 0 row 1 tile 0: overrun bit 0 in the header, expected 1`` and
        ``256 x 192 held to raw line 150: 2 sts_overrun pulses, expected 4`` (13 errors)
 
+Pairs overwritten again and dropped rows
+----------------------------------------
+
+These runs were written for release 1.2 against the first version of the fix, the one reviewed in
+the design review (Review of the overwrite handling in the pairing unit), in two bench patches on
+a working branch. Both patches and the fixes of that review now stand in the ECO's patch
+(``eco/sigchk_cam.patch``), whose results are in the release 1.2 record. The figures below are
+those of the working versions, as their runs gave them.
+
+The ``overwrite_again`` and ``drop`` runs check the cases of the rule in the interface
+specification, Record pair on the link, that the ``overwrite`` run does not reach. They hold
+``rec_ready`` low and then take a set number of words, so that the partition stops with a chosen
+word presented. Each step compares the ``sts_overrun`` pulses since the step before with the
+count that the rule gives, so that a pulse is tied to its pair. Each run also checks with the
+model that it reached its cases, so that it cannot pass on a stall that missed them: the marked
+pairs whose records were overwritten again between the presented header and the read of the last
+word, the unmarked pairs overwritten after their last read, and the pairs dropped each time a row
+is queued behind a held pair. The RTL is the first version of the fix throughout.
+
+.. list-table:: ``overwrite_again``, 384 x 320 at a lag of 8, then 256 x 256 with the output paused
+   :header-rows: 1
+
+   * - Pair or event
+     - How the link holds it
+     - Expected and checked
+   * - Row 0 tile 0
+     - Last word presented about 0.5 us before raw row 2 reaches row 0 (raw line 128), taken at
+       raw line 131
+     - Exact and unmarked, although overwritten while its last word was on the link
+   * - Row 0 tile 1
+     - Started, with its header in the link buffer when raw row 2 passes it. Header presented at
+       raw line 131 and held to 203, past output row 2, raw row 3 and output row 3
+     - Overrun bit, no late mark, one pulse (at raw line 128) and none while its header is held
+   * - Row 0 tile 2
+     - Not started when output row 2 is queued at raw line 199
+     - Dropped, one pulse
+   * - Row 1 tile 0
+     - Starts with the overrun bit (raw row 3). Header held from raw line 203 to 260, past raw
+       row 4
+     - Overrun bit, no late mark, one pulse at its start
+   * - Row 1 tile 2
+     - Header held from raw line 260 to 267, while output row 3 is queued behind it (row 1's
+       last pair in progress) and output row 4 passes
+     - Overrun bit, no late mark, one pulse, and no pulse for the queueing
+   * - Rows 2 to 4
+     - Sent after raw line 267
+     - Row 2 with the overrun bit (both records overwritten), rows 3 and 4 exact
+   * - 256 x 256, row 0 tile 1
+     - The output stream pauses for 140 lines after row 0, so this is the last pair queued.
+       Marked in the buffer by raw row 2, header presented at raw line 132 and held past raw
+       row 3, then taken with no pair after it
+     - Overrun bit, no late mark, one pulse
+
+.. list-table:: ``drop``, 1920 x 64 then 1920 x 192 at a lag of 8
+   :header-rows: 1
+
+   * - Pair or event
+     - How the link holds it
+     - Expected and checked
+   * - Row 0 tile 0
+     - Header presented from raw line 71 and held into the last output line of the second frame
+     - Late mark (both records overwritten), one pulse
+   * - Row 0 tiles 1 to 14
+     - Not started when output row 2 is queued
+     - Dropped, 14 pulses
+   * - Row 1, all 15 tiles
+     - Not started when output row 3 is queued, with row 0 tile 0 still on the link
+     - Dropped, 15 pulses
+   * - Rows 2 and 3
+     - Sent after the release
+     - Exact, no pulse
+
+The reached counts as the runs print them with the second bench patch (``build/signoff/b3``)::
+
+  [634.3 us] 384 x 320 stopped word by word: 8 sts_overrun pulses (model 8), 7 overrun bits, 0 late marks, 1 dropped
+  [634.3 us] 384 x 320 stopped word by word: 3 marked pairs overwritten again, 1 unmarked pairs overwritten after the last read, drops (1 0)
+  [1155.8 us] 256 x 256 with the output paused: 3 sts_overrun pulses (model 3), 3 overrun bits, 0 late marks, 0 dropped
+  [1155.8 us] 256 x 256 with the output paused: 1 marked pairs overwritten again, 1 unmarked pairs overwritten after the last read, drops ()
+  [2539.9 us] 1920 x 64 and 1920 x 192 held: 30 sts_overrun pulses (model 30), 0 overrun bits, 1 late marks, 29 dropped
+  [2539.9 us] 1920 x 64 and 1920 x 192 held: 0 marked pairs overwritten again, 0 unmarked pairs overwritten after the last read, drops (14 15)
+
+``drops (1 0)`` means one pair dropped at the first row queued behind a held pair and none at the
+second.
+
+To see that the runs are not passed by any pairing, the bench was also run on a scratch copy
+outside the repository with ``sigchk_pairing.v`` of 8821eb6, the pairing before the fix
+(``signoff run signoff/sigchk_cam.toml --only bench``, out folders ``build/signoff/old1`` on
+the first and ``old2`` on the second bench patch in that copy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First version of the fix (``b2`` and ``b3``, first and second bench patch)
+     - 8821eb6's pairing (``old1``, ``old2``)
+   * - ``overwrite``
+     - Pass
+     - Fail, as recorded above
+   * - ``overwrite_again``
+     - Pass
+     - Fail, 8 errors
+   * - ``drop``
+     - Pass
+     - Fail, 5 errors
+   * - The other eight runs
+     - Pass
+     - Pass
+
+Some of the failing lines on 8821eb6's pairing::
+
+  [380336.7 ns] ERROR output row 2 and raw row 3 over row 0 tile 1: 4 sts_overrun pulses, expected 0
+  [499376.7 ns] ERROR raw row 4 over row 1 tile 0: 3 sts_overrun pulses, expected 0
+  [512816.7 ns] ERROR output row 3 queued behind the last pair of row 1, output row 4 over row 1 tile 2: 4 sts_overrun pulses, expected 0
+  [885378.4 ns] ERROR pair of frame 1 row 0 tile 1: late mark 1 in the last word, expected 0
+  [2208176.7 ns] ERROR output row 2 queued: 31 sts_overrun pulses, expected 14
+  [2528051.2 ns] ERROR output row 3 queued: 1 sts_overrun pulses, expected 15
+  [2528251.2 ns] ERROR pair of frame 0 row 0 tile 0: late mark 0 in the last word, expected 1
+
+In the 384 x 320 step the old pairing gives no late mark to the pairs that already have the
+overrun bit, because the next pair starts before their last word is buffered and clears the mark.
+The paused step, where no pair follows, shows the pair with both marks that reading the old code
+had predicted (frame 1 above).
+
+The new checks were seen to fail on three local, uncommitted edits of the first bench patch: the paused step's
+hold ended at raw line 140 instead of 196 (``0 marked pairs overwritten again ... expected 1``),
+the model's count of overwrites between two times held at zero (both steps of
+``overwrite_again`` fail their reached counts), and the ``drop`` run released before output row 3
+is queued (``drops (14), expected 0, 0 and (14 15)``, with the pulse counts of the last two
+steps wrong).
+
+The bench check gave ``rtl_simulation_s`` 14.4 s for the eleven runs with the first bench patch
+(``b2``, 30 s for the whole check) and 18.5 s with the second (``b3``, 31 s, at a load average near 13), within the
+40 s of the design's bench settings.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sigchk_cam.toml --only coverage,mutants -j 4`` with the first bench patch (``cm1``) reached
+every line and branch and caught 28 of 30 and 18 of 20 mutants. Mutants 4, 95 and 109, survivors
+since ed39b81, are caught by ``overwrite_again``. Of the four survivors, mutant 94 was given a
+better test: the ``limits`` run now adds a 256 x 1281 frame (second bench patch), where tile 0 of row 19 is
+final before the output tracker's own fault at the end of its line 1279, so only the raw
+tracker's line limit keeps that row from being sent. With the limit cleared, the row's pairs
+reach the link, which then never goes quiet, and the run ends at its watchdog. The re-run on
+second bench patch (``cm2``) has the same draw, with mutant 94 caught by ``limits``.
+
+Both checks pass their bars. Sign-off still fails them, and the bench, only because the rows of
+the ``overwrite`` run, coverage and mutants in ``signoff/pending`` have nothing failing under them
+any more. The pending list was not changed here.
+
+Reading the mutated lines shows that the other three survivors cannot change an output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no test can catch it
+   * - 20 (all)
+     - ``u_out_tracker.ref_height`` never reset
+     - Every read of ``ref_height`` is gated by ``ref_ended`` (``too_high`` needs it, and
+       ``wrong_height`` is true on ``~ref_ended`` alone), which is reset, and both are written
+       in the same statements, at the output start of frame and while the raw frame is followed
+   * - 26 (all)
+     - ``step < LAST_WRITE`` stuck at 1 in the raw RMW's word step
+     - ``word`` also steps after the last write (steps 21, 23 and 25 at ``BINS = 8``). That only
+       changes the drained word, which reaches nothing but the write data, taken by the memory
+       at write steps alone, and ``close_valid`` clears ``word`` before the next segment's first
+       write
+   * - 100 (control)
+     - ``pair_start`` inverted as the load of ``u_pairing.pair_double``
+     - At ``BINS = 8`` two output rows fit in the output memory at every width (15 tiles of 10
+       words in 256), so every descriptor has ``desc_double`` set, and ``pair_double``, read
+       only while a pair is sent, is 1 whether it is loaded at the pair's start or in every other
+       cycle. Another ``BINS`` would show it, and the bench does not override parameters
+
+Pair started in the cycle of its overwrite
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the fix broke the rule when an overwrite event of a pair came in the cycle
+in which the pair started. A run holds row 0 of a 128 x 256 frame (lag 8) on the link, takes its
+first 16 words a set number of checker cycles after raw line 192 begins (row 0's last word is then
+read and row 1 starts), and releases the link at raw line 197, after raw row 3 has overwritten row 1
+and before output row 3 does. The model calls every pair of it. Over delays of 0 to 160 cycles the
+run passed at every delay but 68. There, a local print showed ``pair_start`` and the raw record's
+overwrite event in the same cycle (123.747 us) with ``busy``, ``live_hit`` and ``pair_overrun`` all
+0, and row 1 went out with neither mark, with raw words from raw row 3's partial record (pixel
+count 0x0280 for 0x2000) and without a pulse::
+
+  [126662.6 ns] ERROR pair of frame 0 row 1 tile 0: overrun bit 0 in the header, expected 1
+  [173491.5 ns] ERROR 128 x 256, row 1 started near its overwrite: 1 sts_overrun pulses, expected 2
+
+``live_hit`` needs ``busy``, and ``pair_overrun`` was taken from the registered counts of
+overwritten tiles, so neither saw an event in the start cycle. 8821eb6's pairing misses it at the
+same delay. The design review found the same fault (P1), and a row queued in the cycle of a raw
+overwrite event (P3). The ECO's patch fixes both and adds this run as ``overwrite_at_start`` at
+delays 64 to 72, one run each. With the fixed pairing all nine pass, and with the first version of
+the fix the run at delay 68 fails as above (a scratch copy, ``signoff run ... --only bench``). It
+hits the start cycle through that one delay, so a change of the pairing's latency can move it off
+the window, and the run would then pass without testing the case.
+
 Results
 -------
 
@@ -230,8 +443,22 @@ release counts.
      - not run
      - not run
      - not run
+   * - First bench patch
+     - 11
+     - 100% (708 of 708)
+     - 100% (300 of 300)
+     - 28 of 30
+     - 18 of 20
+   * - Second bench patch
+     - 11
+     - 100% (708 of 708)
+     - 100% (300 of 300)
+     - 28 of 30
+     - 19 of 20
 
-The bars are 90% of lines and branches, and 26 of 30 and 14 of 20 mutants.
+The bars are 90% of lines and branches, and 26 of 30 and 14 of 20 mutants. The rows of the two
+bench patches were taken with ``--only coverage,mutants -j 4`` on the first version of the fix (out folders
+``build/signoff/cm1`` and ``cm2``, see Coverage and mutants above).
 
 On 829b42b neither check can run, because the ``overwrite`` run fails with no mutant on
 (``signoff run signoff/sigchk_cam.toml --only coverage,mutants -j 4``, out folder
@@ -304,17 +531,15 @@ NUM_CORES=6`` (14 of 14 items, 80 s).
 Not checked
 -----------
 
-- The ``overwrite`` run's two misses (above), open until the RTL is changed.
+- The ``overwrite`` run's two misses (above) on 829b42b, in the frozen RTL. The run passes on the ECO's RTL.
+- An overwrite event in the cycle in which its pair starts, which the partition misses (see Pair
+  started in the cycle of its overwrite), and a row queued in the cycle of a raw overwrite event.
 - ``rec_ready`` held low until the tap FIFOs overflow. The FIFOs are read in every checker
   cycle and have no ready, so the link cannot back them up (the interface specification, Tap
   streams, now says so). The ``stall`` run holds the link off for 100 lines and shows that no
   FIFO overflows, and overflows them with a slow checker clock instead. The ``overwrite`` run holds
   it long enough to overwrite records.
-- An overwrite of a pair that has started but whose header is still in the link buffer, which
-  needs the link to stop within the last five words of the pair before it. No run does this.
-- A third row queued while the oldest row has only its last pair in progress, for which the rule
-  gives no pulse and the code, as read, gives one, and a short last tile row queued at the end of
-  its frame. No run does either.
+- A short last tile row queued at the end of its frame while the link is held. No run does this.
 - The raw words of an invalid pair in the ``lag`` run, and which of the header bit or the late
   mark shows it there. The ``overwrite`` run checks both, with the model following the link.
 - The scan chains themselves (``scan_en`` high), because the RTL drives ``scan_out`` low and the
