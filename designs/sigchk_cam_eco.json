@@ -51,15 +51,7 @@
       "+test=overwrite",
       "+test=overwrite_again",
       "+test=drop",
-      "+test=overwrite_at_start +delay=64",
-      "+test=overwrite_at_start +delay=65",
-      "+test=overwrite_at_start +delay=66",
-      "+test=overwrite_at_start +delay=67",
-      "+test=overwrite_at_start +delay=68",
-      "+test=overwrite_at_start +delay=69",
-      "+test=overwrite_at_start +delay=70",
-      "+test=overwrite_at_start +delay=71",
-      "+test=overwrite_at_start +delay=72"
+      "+test=overwrite_at_start"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1025,6 +1025,67 @@ sign-off's capacitance (top-final-11). Other commits after the freeze change onl
 constraints, the bench and the documents.
 
 
+Overwrite ECO
+-------------
+
+Release 1.1's partition breaks the rule for a record link held off past an overwrite (Interface,
+Record pair on the link): a pair can lose its late mark, or carry both marks, and ``sts_overrun``
+pulses once for each overwrite seen instead of once for each marked or dropped pair. A review of
+the first fix found three more misses, present since 1.0: an overwrite in the cycle in which a pair
+starts, one in the cycle in which a row is queued, and a pair that starts in the cycle in which its
+row is dropped (Design review, Review of the overwrite handling in the pairing unit). Release 1.0.1
+is closed and handed off, so the fix is a functional ECO on its routed partition. The top's own
+layout does not change.
+
+The fix lives in the pairing unit alone. The header's overrun bit marks the pair, so a pair is
+marked once: in its header until the header has left the link buffer (``header_out``), and after
+that in its last word, whose late mark (``pair_hit``) is kept until that word is buffered. A pair
+is judged at its start with the overwrites of that cycle, and a queued row takes the latest raw
+overwrite with that cycle's included. Pulses are owed in a five-bit count (``overrun_owed``): a
+new mark takes the pulse of its cycle, and a dropped row's unstarted pairs, less a pair that starts
+in the drop cycle, are added from a register (``dropped_pairs``) a cycle later. Rows are queued at
+least one line apart and at most 16 pulses are added in a cycle, so the count cannot overflow.
+
+The frozen RTL and flow scripts stay as they are, so that ``make`` rebuilds release 1.1's database
+byte for byte. The RTL and bench changes stand in ``eco/sigchk_cam.patch``, which ``make eco-src``
+applies to a copy of the sources in ``build/eco_src``. The ECO stage (``flow/eco_overwrite.tcl``)
+reads the frozen partition's routed database and changes it to the patched RTL by a list of
+edits, each checked against the frozen cell and pin it expects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+   * - The header word takes a live overwrite as it enters the buffer
+     - One gate added, one pin moved
+   * - Buffered last words are no longer marked, and the last word takes ``pair_hit`` alone
+     - Five gates removed, four added
+   * - ``header_out`` and the late mark kept until the last word is buffered
+     - One flop and about ten gates
+   * - The start of a pair judged with the overwrites of its cycle
+     - Two compares of about 25 gates each, with buffered copies of the record units' signals
+   * - The queued row's raw count from the registers' next state
+     - Ten gate pins moved, one inverter added
+   * - The owed pulses, the dropped pairs and their count
+     - Nine flops and about 50 gates, two old next-state gates removed
+
+The stage places each new cell in the free space nearest the mean of the cells that it connects,
+counting only cells within 200 um of ``pair_hit``, so that the logic gathers beside the pairing
+registers. Logic fed only by other units' signals sits next to those units, and their long wires
+get buffers of their own. Free space is a run of filler cells in a row, which gives way, and every
+frozen cell stays where it is. New flops are scan flops on an existing leaf of the ungated checker
+clock, with the reset and scan enable of the nearest pairing flop that has room under the fanout
+limit of 8, and are stitched into the chain of ``pair_hit``. Each net whose pins changed loses its
+wires and is routed again, and the rest keep theirs. The final stage, the fill, the abstract and
+the checks then run as for any level.
+
+The ECO's own targets, which its sign-off configuration holds as goals: no frozen cell moved, at
+most 180 cells added, the partition's utilization at most 62% and its setup and hold slack at
+least those of the sign-off margins. The top takes the changed partition's GDS and Liberty, and
+its netlist, placement and wiring stay those of release 1.1.
+
+
 Sign-off
 --------
 

@@ -176,7 +176,7 @@ index b74380f..2ad990e 100644
      end
  
 diff --git a/tb/sigchk_cam_tb.sv b/tb/sigchk_cam_tb.sv
-index 641135b..cf6cc30 100644
+index 641135b..f283baa 100644
 --- a/tb/sigchk_cam_tb.sv
 +++ b/tb/sigchk_cam_tb.sv
 @@ -104,6 +104,9 @@ module sigchk_cam_tb;
@@ -267,7 +267,7 @@ index 641135b..cf6cc30 100644
    endtask
  
    // Output 48 lines behind, with and without the blanking that a short last row needs
-@@ -736,6 +770,231 @@ module sigchk_cam_tb;
+@@ -736,6 +770,273 @@ module sigchk_cam_tb;
        @(posedge clk_pix);
    endtask
  
@@ -472,34 +472,76 @@ index 641135b..cf6cc30 100644
 +  // Let row 1 start in the cycles around raw row 3's overwrite of it: hold row 0's header
 +  // from raw line 71, take its first 16 words a set number of checker cycles after raw line 192
 +  // begins (its last word is then read and row 1 starts), and release the link at raw line 197,
-+  // after that overwrite and before output row 3 overwrites row 1 at raw line 200
++  // after that overwrite and before output row 3 overwrites row 1 at raw line 200. One frame is
++  // sent for each delay from 64 to 72 cycles, or for the delay of +delay=N alone.
 +  task test_overwrite_at_start();
-+    frame_t frame;
-+    int delay;
-+    if (!$value$plusargs("delay=%d", delay))
-+      delay = 0;
-+    watchdog_ns = 2.0e6;
++    int first_delay;
++    int last_delay;
 +    camera.enable = 1'b1;
 +    cfg_enable = 1'b1;
 +    camera.link_timing = 1'b1;
++    first_delay = 64;
++    last_delay = 72;
++    if ($value$plusargs("delay=%d", first_delay))
++      last_delay = first_delay;
++    for (int delay = first_delay; delay <= last_delay; delay++) begin
++      if (delay != first_delay)
++        restart_counts();
++      overwrite_at_start_step(delay);
++    end
++  endtask
++
++  // Send one frame of the overwrite_at_start run with the given delay
++  task overwrite_at_start_step(int delay);
++    frame_t frame;
++    int index;
++    longint pix_ps;
++    longint chk_ps;
++    longint phase_cycles;
++    longint start;
++    watchdog_ns = $realtime + 2.0e6;
 +    ready_words = 0;
 +    frame = default_frame(128, 256, 2500);
 +    frame.vblank = 0;
++    index = engine.frames.size();
++
++    // Start a later frame at the phase of clk_chk that the first frame started at, so that each
++    // delay meets the partition as in a run of its own. The phases repeat every phase_cycles.
++    if (index != 0) begin
++      pix_ps = 2 * longint'($rtoi(pix_period * 500.0 + 0.5));
++      chk_ps = 2 * longint'($rtoi(chk_period * 500.0 + 0.5));
++      phase_cycles = chk_ps / greatest_divisor(pix_ps, chk_ps);
++      start = engine.raw_start[0] + ((engine.cycle - engine.raw_start[0]) / phase_cycles + 1) * phase_cycles;
++      engine.raw_free_at = start;
++    end
 +    engine.add(frame);
-+    wait_raw_cycle(0, 192, 0);
++    $display("[%0.1f us] overwrite_at_start: frame %0d with a delay of %0d checker cycles", $realtime / 1000.0,
++             index, delay);
++
++    wait_raw_cycle(index, 192, 0);
 +    repeat (delay)
 +      @(posedge clk_chk);
 +    take_words(PAIR_WORDS - 5);
-+    wait_raw_line(0, 197);
++    wait_raw_line(index, 197);
 +    ready_words = -1;
 +    wait_link();
-+    check_overwrite("128 x 256, row 1 started near its overwrite", 4, 1, 1, 0);
++    check_overwrite($sformatf("128 x 256 at a delay of %0d, row 1 started near its overwrite", delay), 4, 1, 1, 0);
 +  endtask
++
++  function automatic longint greatest_divisor(longint a, longint b);
++    while (b != 0) begin
++      longint rest;
++      rest = a % b;
++      a = b;
++      b = rest;
++    end
++    return a;
++  endfunction
 +
    // Each reset alone in mid-frame at its minimum length, with traffic in the first cycle after it
    task test_resets();
      watchdog_ns = 4.0e6;
-@@ -835,6 +1094,9 @@ module sigchk_cam_tb;
+@@ -835,6 +1136,9 @@ module sigchk_cam_tb;
        "resets": test_resets();
        "stall": test_stall();
        "overwrite": test_overwrite();

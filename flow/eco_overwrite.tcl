@@ -69,6 +69,7 @@ proc touch {net} {
 }
 
 # Make a net, its brackets escaped as in the frozen netlist, so that a bit stays a net of its own
+# and the layout and netlist views name it alike
 proc new_net {name} {
     if {![string match {*\\\[*} $name]} {
         set name [string map {[ \\[ ] \\]} $name]
@@ -82,6 +83,9 @@ proc new_net {name} {
 
 # Add a cell with its pins on the given nets, made first where they do not exist
 proc add_cell {name master pins} {
+    if {![string match {*\\\[*} $name]} {
+        set name [string map {[ \\[ ] \\]} $name]
+    }
     set lib_master [[ord::get_db] findMaster $master]
     set inst [odb::dbInst_create $::block $lib_master $name]
     if {$inst eq "NULL"} {
@@ -161,8 +165,10 @@ proc spare {net_name {room 1}} {
 }
 set copies 0
 
-# Return a copy of a net of another unit, buffered beside its driver so that the long wire to the
-# pairing unit has a driver of its own; copies are made once and shared while they have room
+# Return a copy of a net, buffered beside its driver, so that the new logic's long wire has a
+# driver of its own: for the signals of other units, whose wires to the pairing unit are longest
+# and get the stronger buffer, and for pairing nets with no slew to spare. Copies are made once and
+# shared while they have room.
 proc far_copy {net_name {room 1}} {
     foreach copy [expr {[info exists ::far_copies($net_name)] ? $::far_copies($net_name) : {}}] {
         if {[llength [[net $copy] getITerms]] - 1 + $room <= 8} {
@@ -171,7 +177,11 @@ proc far_copy {net_name {room 1}} {
     }
     set source [spare $net_name]
     set name u_pairing.eco_far[incr ::copies]
-    add_cell $name sg13g2_buf_2 [list A $source X u_pairing.eco_net_far$::copies]
+    set master sg13g2_buf_4
+    if {![string match u_pairing.* [[[[net $source] getFirstOutput] getInst] getName]]} {
+        set master sg13g2_buf_8
+    }
+    add_cell $name $master [list A $source X u_pairing.eco_net_far$::copies]
     set ::place_beside($name) $source
     lappend ::far_copies($net_name) u_pairing.eco_net_far$::copies
     return u_pairing.eco_net_far$::copies
@@ -249,7 +259,7 @@ set queue_push_full_n u_pairing._0070_
 expect_pin u_pairing._2266_ sg13g2_nand3_1 Y $queue_push_full_n
 set pop_n u_pairing._0069_
 expect_pin u_pairing._2265_ sg13g2_nand2b_1 Y $pop_n
-set buffer_push [[pin_net [frozen_cell {u_pairing.tag_valid[2]$_DFF_PP0_} sg13g2_sdfrbpq_1] Q] getName]
+set buffer_push [far_copy [[pin_net [frozen_cell {u_pairing.tag_valid[2]$_DFF_PP0_} sg13g2_sdfrbpq_1] Q] getName]]
 set pair_hit u_pairing.pair_hit
 set pair_hit_flop [frozen_cell {u_pairing.pair_hit$_DFFE_PP0P_} sg13g2_sdfrbpq_1]
 set event_flop [frozen_cell {u_pairing.overrun_event$_DFF_PP0_} sg13g2_sdfrbpq_1]
@@ -280,7 +290,7 @@ add_cell u_pairing.eco_last_mark_n sg13g2_nand2_1 [list A $pair_hit B {u_pairing
 # Follow the header to the link register: the entry being read holds a header word
 add_cell u_pairing.eco_header_at_read sg13g2_mux4_1 [list \
     A0 {u_pairing.buffer[0][65]} A1 {u_pairing.buffer[1][65]} A2 {u_pairing.buffer[2][65]} A3 {u_pairing.buffer[3][65]} \
-    S0 {u_pairing.read_pointer[0]} S1 {u_pairing.read_pointer[1]} X u_pairing.eco_net_header_at_read]
+    S0 [far_copy {u_pairing.read_pointer[0]}] S1 [far_copy {u_pairing.read_pointer[1]}] X u_pairing.eco_net_header_at_read]
 add_cell u_pairing.eco_buffer_pop sg13g2_buf_1 [list A $buffer_pop X u_pairing.eco_net_buffer_pop]
 set place_beside(u_pairing.eco_buffer_pop) [[pin_net [frozen_cell u_pairing._2291_ sg13g2_inv_2] A] getName]
 add_cell u_pairing.eco_header_leaving sg13g2_and2_1 [list A u_pairing.eco_net_buffer_pop B u_pairing.eco_net_header_at_read X u_pairing.eco_net_header_leaving]
@@ -366,9 +376,8 @@ add_cell u_pairing.eco_add_s4 sg13g2_xor2_1 [list A {u_pairing.overrun_owed[4]} 
 
 # Decrement the sum, held at zero
 add_cell u_pairing.eco_owed_z2 sg13g2_nor2_1 [list A u_pairing.eco_net_add_s0 B u_pairing.eco_net_add_s1 Y u_pairing.eco_net_owed_z2]
-add_cell u_pairing.eco_owed_z3 sg13g2_nor3_1 [list A u_pairing.eco_net_add_s0 B u_pairing.eco_net_add_s1 C u_pairing.eco_net_add_s2 Y u_pairing.eco_net_owed_z3]
-add_cell u_pairing.eco_owed_z4 sg13g2_nor4_1 [list A u_pairing.eco_net_add_s0 B u_pairing.eco_net_add_s1 C u_pairing.eco_net_add_s2 \
-    D u_pairing.eco_net_add_s3 Y u_pairing.eco_net_owed_z4]
+add_cell u_pairing.eco_owed_z3 sg13g2_nor2b_1 [list A u_pairing.eco_net_add_s2 B_N u_pairing.eco_net_owed_z2 Y u_pairing.eco_net_owed_z3]
+add_cell u_pairing.eco_owed_z4 sg13g2_nor2b_2 [list A u_pairing.eco_net_add_s3 B_N u_pairing.eco_net_owed_z3 Y u_pairing.eco_net_owed_z4]
 add_cell u_pairing.eco_owed_any sg13g2_nand2b_2 [list A_N u_pairing.eco_net_add_s4 B u_pairing.eco_net_owed_z4 Y u_pairing.eco_net_owed_any]
 add_cell u_pairing.eco_owed_less0 sg13g2_nor2b_1 [list A u_pairing.eco_net_add_s0 B_N u_pairing.eco_net_owed_any Y u_pairing.eco_net_owed_less0]
 add_cell u_pairing.eco_owed_t1 sg13g2_xnor2_1 [list A u_pairing.eco_net_add_s1 B u_pairing.eco_net_add_s0 Y u_pairing.eco_net_owed_t1]
@@ -431,14 +440,14 @@ add_cell u_pairing.eco_seen_next_n sg13g2_inv_1 [list A [[pin_net $seen_flop D] 
 reconnect u_pairing._3779_ sg13g2_a21oi_1 B1 u_pairing.eco_net_seen_next_n
 puts "eco: $next_readers gates of the queued row's count read the raw overwrite registers' next state"
 
-# New registers: scan flops named as synthesis names them
+# New registers: scan flops named as synthesis names them, brackets escaped as in the frozen netlist
 set new_flops [list \
     {u_pairing.header_out$_DFFE_PP0P_} u_pairing.header_out u_pairing.eco_net_header_out_next]
 for {set bit 0} {$bit < 5} {incr bit} {
-    lappend new_flops "u_pairing.overrun_owed\[$bit\]\$_DFF_PP0_" "u_pairing.overrun_owed\[$bit\]" u_pairing.eco_net_owed_next$bit
+    lappend new_flops "u_pairing.overrun_owed\\\[$bit\\\]\$_DFF_PP0_" "u_pairing.overrun_owed\[$bit\]" u_pairing.eco_net_owed_next$bit
 }
 for {set bit 0} {$bit < 4} {incr bit} {
-    lappend new_flops "u_pairing.dropped_pairs\[$bit\]\$_DFF_PP0_" "u_pairing.dropped_pairs\[$bit\]" u_pairing.eco_net_dropped$bit
+    lappend new_flops "u_pairing.dropped_pairs\\\[$bit\\\]\$_DFF_PP0_" "u_pairing.dropped_pairs\[$bit\]" u_pairing.eco_net_dropped$bit
 }
 foreach {name q d} $new_flops {
     add_cell $name sg13g2_sdfrbpq_1 [list D $d Q $q]
