@@ -370,6 +370,22 @@ runs/$(LEVEL)_final.png: $(B)/final.def flow/image.tcl
 runs/$(LEVEL)_fill.png: $(B)/fill.gds scripts/fill_image.py
 	$(PYTHON_EXE) scripts/fill_image.py $< $@ $(if $(filter sigchk_top,$(LEVEL)),--width 1600 --height 820,--width 700 --height 1100)
 
+# Pictures of the partition after the ECO, its new cells marked: the whole partition, and the
+# strip between the memories where the pairing unit and most of the change stand
+ECO_IMAGE = $(PYTHON_EXE) scripts/eco_image.py $(ECO_CAM)/final.def $(1) --lef $(SC_LEF) \
+	$(foreach sram,$(sigchk_cam_SRAMS),--lef $(call sram_lef,$(sram))) --added $(ECO_CAM)/eco_size.rpt $(2)
+
+.PHONY: image-eco
+image-eco: runs/sigchk_cam_eco.png runs/sigchk_cam_eco_pairing.png
+
+runs/sigchk_cam_eco.png: $(ECO_CAM)/final.def $(ECO_CAM)/eco_size.rpt scripts/eco_image.py
+	$(call ECO_IMAGE,$@,--width 500 --height 900)
+
+runs/sigchk_cam_eco_pairing.png: $(ECO_CAM)/final.def $(ECO_CAM)/eco_size.rpt scripts/eco_image.py
+	$(call ECO_IMAGE,$@,--area 100$(comma)180$(comma)560$(comma)380 --width 900 --height 400)
+
+comma := ,
+
 # Targets by stage
 synth:     $(B)/synth.v
 floorplan: $(B)/floorplan.odb
