@@ -99,7 +99,8 @@ in which all twelve runs of the top's bench pass.
      - A format rule asks for at least 50 - h lines of vertical blanking after a short last tile
        row of h lines, and a frame that breaks it raises the overrun. A pair whose record is
        overwritten after its header has left is marked in bit 16 of its last word.
-     - ``tall``: 720-line frames with and without that blanking. Passes since the predictor
+     - ``tall``: 80-line frames (one full row and a short row of 16 lines) with and without
+       that blanking, the same geometry at the short row as 720 lines. Passes since the predictor
        honours the late-overwrite mark (Plan, RTL freeze).
    * - R10
      - In shift, ``EN`` and the dividers come from scan flops, so the PLL runs on shifted values

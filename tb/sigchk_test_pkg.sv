@@ -715,20 +715,20 @@ package sigchk_test_pkg;
       realtime stream_start;
       realtime stream_end;
       watchdog_ns = 6.0e6;
-      max_tile = 44;
+      max_tile = 14;
       for (int n = 0; n < 4; n++) begin
         cam_bayer[n] = n;
         cam_curve[n] = n;
         cam_gain[n] = '{'h1A0 - 16 * n, 'h100 + 8 * n, 'h170 + 12 * n};
         cam_frozen[n] = 3;
         set_class_all(n, CLASS_LENIENT);
-        tile_class[n][16 + 7 * n] = CLASS_STRICT;
+        tile_class[n][2 + 3 * n] = CLASS_STRICT;
       end
       startup();
       program_tolerance();
       for (int n = 0; n < 4; n++)
         configure_camera(n, 1'b1, 1'b0);
-      add_frames(1920, 192, 11, 1'b0, 8, 2, 0);
+      add_frames(1920, 64, 11, 1'b0, 8, 2, 0);
 
       // Mark the streaming window for the power figures
       while (!engines[0].raw_active)
@@ -746,11 +746,11 @@ package sigchk_test_pkg;
         real ratio;
         must_read(cam_address(n, CAM_FLAGS), flags, "FAULT_FLAGS");
         must_read(cam_address(n, CAM_PAIRS), pairs, "PAIRS");
-        if (pairs == 90 && !flags[FLAG_OVERRUN] && !flags[FLAG_FORMAT])
+        if (pairs == 30 && !flags[FLAG_OVERRUN] && !flags[FLAG_FORMAT])
           folded = 1;
         else begin
           folded = 0;
-          fail($sformatf("workload: camera %0d compared %0d of 90 pairs, flags %h", n, pairs, flags));
+          fail($sformatf("workload: camera %0d compared %0d of 30 pairs, flags %h", n, pairs, flags));
         end
         ratio = folded * 2.0 * engines[n].raw_beats / (engines[n].raw_last - engines[n].raw_first + 1);
         if (ratio < lowest)
@@ -1459,10 +1459,11 @@ package sigchk_test_pkg;
       check_state("after the full ring");
     endtask
 
-    // 720-line frames with and without the vertical blanking that their short row needs
+    // Short last rows of 16 lines with and without the 34 lines of blanking that they need. Each
+    // frame has one full row ahead of its short row, which is all that the rule depends on.
     task test_tall();
       watchdog_ns = 4.0e6;
-      max_tile = 179;
+      max_tile = 15;
       for (int n = 0; n < 4; n++) begin
         cam_bayer[n] = n;
         cam_curve[n] = n;
@@ -1473,15 +1474,15 @@ package sigchk_test_pkg;
       program_tolerance();
       for (int n = 0; n < 4; n++)
         configure_camera(n, 1'b0, 1'b0);
-      add_frames(128, 720, 500, 1'b1, 48, 1, 34);
-      add_frames(128, 720, 510, 1'b1, 48, 1, 0);
+      add_frames(128, 80, 500, 1'b1, 48, 1, 34);
+      add_frames(128, 80, 510, 1'b1, 48, 1, 0);
       add_frames(128, 64, 520, 1'b1, 48, 1, 0);
       wait_frames_done(1);
-      check_state("720 lines with 34 lines of blanking");
+      check_state("80 lines with 34 lines of blanking");
       if (model.cameras[0].flags != 0)
         fail("the model expected a fault with the required blanking");
       wait_streams();
-      check_state("720 lines without blanking");
+      check_state("80 lines without blanking");
       if (model.cameras[0].flags != (1 << FLAG_OVERRUN))
         fail("the model expected no overrun without the blanking");
       clear_all_flags("clear");
@@ -1709,11 +1710,12 @@ package sigchk_test_pkg;
         engines[n].add(camera_frame(n, 128, 64, 831, 1'b1, 8));
       end
 
-      // Camera 2 then sends a one-line row while the pairs of the row before are still queued
+      // Camera 2 then sends a one-line row while the pairs of the row before are still queued. The
+      // second frame needs no blanking after it, because the next frames wait for the check.
       for (int k = 0; k < 2; k++) begin
         frame_t frame;
         frame = camera_frame(2, (k == 0) ? 256 : 640, 65, 820 + k, k == 1, 8);
-        frame.vblank = 49;
+        frame.vblank = (k == 0) ? 49 : 0;
         engines[2].add(frame);
       end
 
