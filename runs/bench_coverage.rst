@@ -68,6 +68,11 @@ Coverage
      - twelve runs and the partition's bench
      - 98.86 %
      - 98.65 %
+   * - top
+     - 78873e7
+     - twelve runs, shortened
+     - 99.12 %
+     - 98.48 %
 
 The rows of 72e4ea8 come from ``signoff run signoff/sigchk_top.toml --only bench,coverage -j 4``
 and the same for ``sigchk_cam.toml``, on the committed tree. Every run passed at both levels. The
@@ -196,6 +201,10 @@ Mutants
      - 72e4ea8
      - 29 of 30
      - 16 of 20
+   * - top
+     - 78873e7
+     - 29 of 30
+     - 16 of 20
    * - partition
      - as at ff1013b, less ``tall``
      - 25 of 30
@@ -219,8 +228,10 @@ Mutants
 
 The rows of 72e4ea8 come from ``signoff run signoff/sigchk_top.toml --only mutants -j 4`` and the
 same for ``sigchk_cam.toml``, run on the committed tree with the default draw. The top run took
-1345 s and the partition's 1312 s. At the partition the top's bench alone catches 25 of 30 and 16
-of 20 (the command's note gives 83.3 % and 80.0 %), which is what binds at a release.
+1345 s and the partition's 1312 s. The row of 78873e7 is the same command's run ``mutants_2``,
+which took 879 s, with the bench shortened as described under Run time. At the partition the
+top's bench alone catches 25 of 30 and 16 of 20 (the command's note gives 83.3 % and 80.0 %),
+which is what binds at a release.
 
 Before any mutant could be judged at the top, ``reset_sweep`` failed on the RTL as synthesis reads
 it, from a random start::
@@ -282,36 +293,57 @@ No test was added for them. On 72e4ea8 the partition's survivors are 4 (``pop`` 
 (``pair_start`` and ``push_second`` of the pairing) of the control draw. Their reasons were not
 examined again.
 
-The sign-off draw on 9c9b730 left seven control mutants of the top alive. They were tried as
-hand-made copies of the RTL where a check was added, and judged from the RTL and the
-specification otherwise:
+The sign-off draw on 9c9b730 left seven control mutants of the top alive, and the draw on
+72e4ea8 also left mutant 0 of the whole draw. They were tried as hand-made copies of the RTL where
+a check was added, and judged from the RTL and the specification otherwise. The draw on 8821eb6
+(run ``mutants_1``) gave the same numbers and places for the five that still survive:
 
-.. list-table:: Control survivors of the sign-off draw on 9c9b730
+.. list-table:: Survivors of the top's sign-off draw
    :header-rows: 1
 
    * - Mutant
      - Place
      - Result
+   * - 0
+     - ``sigchk_predictor.v:856``, ``acc_valid`` of camera 3's predictor never reset
+     - Survives, and no output can change. ``acc_valid`` takes ``acc_enable`` at every clk_chk
+       edge, and ``acc_enable`` is 0 while ``mul_valid`` is held in reset, so the mutant differs
+       from the RTL only from a datapath reset to the next clock edge. In that time it can open
+       only the clock gates of ``hist_largest``, the three histogram results and the six sum and
+       square results, which have no reset. ``failed`` takes nothing, because ``tol_enables`` is
+       reset too, and ``front`` is back at the header, so no verdict is due. Each of these
+       registers is written again in the next pair before it is read:
+       ``hist_largest`` by the bin-0 pass of each color, and a color's result register by the pass
+       that sets its failed bit.
    * - 96
      - ``sigchk_log_writer.v:184``, ``config_pending[2]`` inverted in ``config_open``
      - Caught by ``faults`` since ad681ad, which writes into camera 2's active bank in raw frames
        3 and 5. On 8133138 the copy logs both entries with frame 0.
    * - 97
-     - ``sigchk_record_rmw.v:193``, clobber marked at every close (camera 2)
-     - Survives, and no output changes at ``BINS = 8``. Output rows are always double-buffered,
-       so the first line of row ``r + 2`` already marks every tile that a later line reaches.
+     - ``sigchk_record_rmw.v:193``, clobber marked at every close of camera 2's output records
+     - Survives, and no test was found. The first line of row ``r + 2`` has already marked every
+       tile that a later line reaches, so the queued rows see no change. An output changes only
+       if a pair of row ``r`` is still being read when a later line of row ``r + 2``, or any line
+       of rows ``r + 3`` and ``r + 4``, closes a segment, which pulses ``sts_overrun`` once more.
+       The link must then be more than two output rows behind the stream. Rows that keep the
+       format rule come at least 50 lines apart, and no run of the bench comes near that.
    * - 99
      - ``sigchk_log_writer.v:183``, ``overflow_taken[2]`` inverted in ``overflow_open``
      - Caught by ``events`` since 8133138. The overflow windows above log frame 121 for camera
        2's first overflow, which came by frame 37.
    * - 100
      - ``sigchk_predictor.v:519``, ``tol_arrives`` stuck at 1 for the bin tolerance
-     - Survives, and no output can change. The count is 1 only until the bin word arrives, and
-       ``tol_bin`` is read only at count 3.
+     - Survives, and no output can change. The count is 1 only from the class word to the bin
+       word, and the gate's last edge at count 1 takes the bin word itself, so ``tol_bin`` is the
+       same from count 2 on. Only a limit pass reads it, and that waits for count 3. ``op_x_b``
+       takes the other value meanwhile, but only in cycles that issue nothing.
    * - 101
      - ``sigchk_regfile.v:222``, ``writing`` stuck at 1 for ``acknowledge_data``
-     - Survives, and no output changes. The read state writes the word again before the
-       acknowledge is sent.
+     - Survives, and no output can change. A read then clears ``acknowledge_data`` at its memory
+       grant, and ``S_READ`` always writes the memory word before ``S_DONE`` flips the toggle. The
+       bus side takes ``acknowledge_data`` only in ``S_WAIT`` once the synchronized toggle equals
+       its own, and the word holds until the next request. Either reset clears both halves at
+       once, and a lock loss ends ``S_WAIT`` with ERROR.
    * - 106
      - ``sigchk_pairing.v:113``, ``raw_clobber_valid`` inverted for the overwrite count
      - Caught by ``tall`` since 02ba7ff, in the draw on 72e4ea8 (in ``u_cam0``). The one-line
@@ -322,9 +354,44 @@ specification otherwise:
      - Survives, and no output changes from reset on. The previous pair's entries are always
        logged before the output CRC word is in front, as shown below.
 
-The sign-off draw on 72e4ea8 leaves one mutant of the whole draw at the top, 0 (``acc_valid`` of
-camera 3's predictor never reset, which needs a datapath reset inside a pair), and four of the
-control draw: 97, 100, 101 and 108, for the reasons in the table.
+The sign-off draw on 78873e7 (run ``mutants_2``, after the bench was shortened) leaves the same
+five, 0 of the whole draw and 97, 100, 101 and 108 of the control draw, and catches 29 of 30 and
+16 of 20 as on 8821eb6. No test was added. Four of them cannot change any output, and 97 needs a
+link that is more than two output rows behind.
+
+Copies of the RTL for the survivors
+-----------------------------------
+
+Each survivor was also put into a copy of the RTL outside the repository, and every top output
+(``HRDATA``, ``HRESP``, ``HREADYOUT``, ``fault_cam`` and ``fault_any``) was written at every
+hclk and clk_pix edge and compared with the RTL's. The copies apply 97 to the output records of
+all four cameras, which is the stronger test.
+
+.. list-table:: Survivors in copies of the RTL
+   :header-rows: 1
+
+   * - Mutant
+     - Runs
+     - Result
+   * - 0, in all four predictors
+     - A test that asserts ``rst_chk_n`` (eight times) or disables the PLL (eight times) in a
+       cycle when camera 3's accumulator holds a result, of each of the seven kinds in turn
+     - The same 266,913 output samples as the RTL. No run of the bench reaches a datapath reset
+       with ``acc_valid`` set, except the random start of ``reset_sweep`` before the PLL runs
+   * - 97, 100, 101, 108
+     - The twelve runs of the bench on 78873e7
+     - The same verdicts and output samples as the RTL in every run, although the mutated
+       terms act in most of them. A later line closes camera 2's output records 63 to 2764 times
+       a run, camera 0's bin tolerance gate opens 3 to 102 cycles more, and in seven runs 26 to
+       850 reads clear a non-zero acknowledge word. Camera 2's output CRC word was never in front
+       with entries waiting, in any run
+   * - 97
+     - Camera 2 sends 6 to 30 one-line frames back to back, then a 64-line frame, at 100 to
+       130 MHz on the checker clock (95 MHz and less overflow the tap FIFO)
+     - The same log, flags and ``LOG_OVERFLOW`` as the RTL. The link stayed within one row of the
+       stream. At 100 to 115 MHz the RTL itself pulsed ``sts_overrun`` 29 times for 11 to 19
+       marked pairs, the partition's fault that ``signoff/pending`` lists, so a count from the
+       interface specification fails on the RTL wherever the link falls behind
 
 Output CRC hold of camera 2
 ---------------------------
@@ -508,6 +575,117 @@ since the tables above. The two frames of 02ba7ff (256 pixels wide, 65 and 8 lin
 1042 us to 1158 us of simulated time, about 0.8 s at its earlier rate. Every other run simulates
 the same time as on 8133138.
 
+Shorter runs on 78873e7
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 78873e7 takes the bench from 10.8 ms to 7.4 ms of simulated time. The simulator spends
+nearly all of its time evaluating the design at each clock edge (the stimulus and the model take
+about 4 % in a profile of ``workload``), so only a shorter stimulus could help. Three runs were
+shortened:
+
+- ``workload`` sends two 1920 x 64 frames instead of two 1920 x 192 frames. Tile rows alternate
+  in the record memories on a count that runs on across frames, so a row change between frames
+  loads the memories as one inside a frame. The run still checks every pair compared at two
+  pixels per clk_pix cycle with no overrun, now 30 pairs per camera instead of 90.
+- ``tall`` sends frames of 80 lines (one full row and a short row of 16 lines) instead of 720
+  lines, with and without the 34 lines of blanking. The rule depends only on the short row and
+  the row before it. Both heights pass at 34 and 33 lines of blanking, and both fail on the raw
+  signature at 31. On a copy of the partition before 706ffdf the 80-line frames fail as the
+  720-line frames did, with ``FAULT_FLAGS`` 0x13 for 0x10 and an overrun entry for the short
+  row's pair.
+- ``events`` no longer leaves 49 lines of blanking after camera 2's last frame of the first part,
+  since the next frames wait for the check anyway. That blanking held the frozen-output frames of
+  camera 2 back by 108 us.
+
+Coverage stays at 1578 of 1592 lines and 778 of 790 branches (``--only coverage``, run
+``coverage_1``), and the mutant draw catches the same mutants (run ``mutants_2``).
+
+The load of other jobs moves the measured time by a third from one run to the next, so the old
+and the new bench were measured in turn on four cores, the old one from a copy of 8821eb6:
+
+.. list-table:: Sign-off bench check, seconds for the twelve runs
+   :header-rows: 1
+
+   * - Run
+     - Bench
+     - Load average
+     - Seconds
+     - Simulated (ms)
+   * - ``bench_1``
+     - 8821eb6
+     - 0.5 to 2.4
+     - 52.6
+     - 10.8
+   * - ``bench_old_1``
+     - 8821eb6
+     - 7.6 to 9.0
+     - 54.9
+     - 10.8
+   * - ``bench_new_1``
+     - 78873e7
+     - 9.0 to 9.4
+     - 40.5
+     - 7.4
+   * - ``bench_old_2``
+     - 8821eb6
+     - 9.4 to 7.7
+     - 66.9
+     - 10.8
+   * - ``bench_new_2``
+     - 78873e7
+     - 7.7 to 6.3
+     - 37.1
+     - 7.4
+
+Each run is ``signoff run signoff/sigchk_top.toml --only bench -j 4`` with its own ``--out``, and
+every one passed. The new bench is at the 40 s of the sign-off command rather than clearly under
+it. What remains is mostly stimulus that a check needs: the 1281-line frame of ``events`` (820 us
+at the smallest width of 128 pixels), the two full-width frames of ``workload``, and 64-line
+frames, each a whole tile row, for the resets, restarts and faults.
+
+.. list-table:: Simulated time by run (us)
+   :header-rows: 1
+
+   * - Run
+     - 8821eb6
+     - 78873e7
+   * - ``workload``
+     - 3802
+     - 1346
+   * - ``events``
+     - 2310
+     - 2204
+   * - ``tall``
+     - 1158
+     - 331
+   * - ``narrow``
+     - 872
+     - 872
+   * - ``restart``
+     - 538
+     - 538
+   * - ``reset_sweep``
+     - 448
+     - 448
+   * - ``faults``
+     - 420
+     - 420
+   * - ``lock_fault``
+     - 400
+     - 400
+   * - ``reset_alone``
+     - 390
+     - 390
+   * - ``commit``
+     - 336
+     - 336
+   * - ``ahb``
+     - 97
+     - 97
+   * - ``scan``
+     - 63
+     - 63
+
 What was not run
 ----------------
 
@@ -515,4 +693,14 @@ Gate-level simulation was not run, and the mutants check was run with its defaul
 The runs on 72e4ea8 confirm that the sign-off command catches mutants 96, 99 and 106 of the top
 (by ``faults``, ``events`` and ``tall``) and the two height-limit mutants of the partition (by
 ``events``). The copies for mutant 108 show only that no run reaches the state in which it acts.
-The argument above, not a proof, says that no input does.
+The argument above, not a proof, says that no input does, and the same holds for the arguments
+for mutants 0, 100 and 101. No proof was run for them. The partition's own bench and its
+mutants were not run after 78873e7, because that commit changes only the top's bench.
+
+A copy of ``tall`` run below the blanking rule shows a fault that the bench does not check. With
+30 lines of blanking after a 720-line frame (four lines short of the rule), camera 0 compared the pair of
+row 10 with raw words that the next frame had begun to overwrite, and logged histogram, sum and
+square failures for tile 150 where the rule asks for an overrun (``PAIRS`` 0xc for 0xb,
+``FAULT_FLAGS`` 0x3 for 0x10). The next frame's first line reaches that record about when row 10
+is queued. The cause was not traced further. The bench sends 34 lines of blanking or none, so
+no run reaches this case.
