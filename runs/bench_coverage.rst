@@ -697,10 +697,10 @@ The argument above, not a proof, says that no input does, and the same holds for
 for mutants 0, 100 and 101. No proof was run for them. The partition's own bench and its
 mutants were not run after 78873e7, because that commit changes only the top's bench.
 
-A copy of ``tall`` run below the blanking rule shows a fault that the bench does not check. With
-30 lines of blanking after a 720-line frame (four lines short of the rule), camera 0 compared the pair of
-row 10 with raw words that the next frame had begun to overwrite, and logged histogram, sum and
-square failures for tile 150 where the rule asks for an overrun (``PAIRS`` 0xc for 0xb,
-``FAULT_FLAGS`` 0x3 for 0x10). The next frame's first line reaches that record about when row 10
-is queued. The cause was not traced further. The bench sends 34 lines of blanking or none, so
-no run reaches this case.
+A copy of ``tall`` run below the blanking rule shows a fault that the bench does not check.
+With 30 lines of blanking after a 720-line frame (four lines short of the rule), camera 0
+compared the pair of row 10 with raw words that the next frame had begun to overwrite, and
+logged histogram, sum and square failures for tile 150 where the rule asks for an overrun
+(``PAIRS`` 0xc for 0xb, ``FAULT_FLAGS`` 0x3 for 0x10). The next frame's first line reaches that
+record about when row 10 is queued. The cause was not traced further. The bench sends 34 lines
+of blanking or none, so no run reaches this case.
