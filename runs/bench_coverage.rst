@@ -636,9 +636,14 @@ and the new bench were measured in turn on four cores, the old one from a copy o
      - 7.7 to 6.3
      - 37.1
      - 7.4
+   * - ``bench_final``
+     - 080efe9, the bench of 78873e7
+     - 3.6 to 5.8
+     - 38.8
+     - 7.4
 
-Each run is ``signoff run signoff/sigchk_top.toml --only bench -j 4`` with its own ``--out``, and
-every one passed. The new bench is at the 40 s of the sign-off command rather than clearly under
+Each run is ``signoff run signoff/sigchk_top.toml --only bench -j 4`` with its own ``--out``
+(``bench_final`` also with ``design``), and every one passed. The new bench is at the 40 s of the sign-off command rather than clearly under
 it. What remains is mostly stimulus that a check needs: the 1281-line frame of ``events`` (820 us
 at the smallest width of 128 pixels), the two full-width frames of ``workload``, and 64-line
 frames, each a whole tile row, for the resets, restarts and faults.
