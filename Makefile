@@ -19,6 +19,11 @@ ECO_SRC   := build/eco_src
 ECO_CAM   := build/sigchk_cam_eco
 ECO_TOP   := build/sigchk_top_eco
 
+# The ECO's folders always build from the patched copy of the sources, whatever a caller gives
+ifneq ($(filter $(ECO_CAM) $(ECO_TOP),$(B)),)
+override SRC := $(ECO_SRC)
+endif
+
 # Arguments of a make of the partition from the top's make, which would otherwise inherit the
 # top's folder from the command line
 CAM_MAKE = LEVEL=sigchk_cam B=$(CAM) SRC=$(SRC)
@@ -326,7 +331,7 @@ fill_views = FILL_LEFS="$(TECH_LEF) $(SC_LEF) $(foreach sram,$($(1)_SRAMS),$(cal
 	FILL_LIBS="$(call handoff_kit_libs,$(1),$(2)) $(call handoff_block_libs,$(1),$(2))" FILL_NETLIST=$(dir_$(1))/final.v
 
 fill-timing:
-	$(MAKE) fill LEVEL=sigchk_top B=$(TOPB) CAM=$(CAM)
+	$(MAKE) fill LEVEL=sigchk_top B=$(TOPB) CAM=$(CAM) SRC=$(SRC)
 	@$(foreach level,sigchk_cam sigchk_top, \
 		mkdir -p $(FILL_TIMING)/$(level) && \
 		$(PYTHON_EXE) scripts/fill_rects.py $(dir_$(level))/fill.gds --top $(level) --out $(FILL_TIMING)/$(level)/rects.txt && \
@@ -432,6 +437,11 @@ eco-src:
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb constraints views designs $(ECO_SRC)/
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+
+# The frozen layout rebuilds to release 1.1's files, byte for byte
+.PHONY: check-frozen
+check-frozen:
+	grep -v '^#' runs/release_1.1_frozen.sha256 | sha256sum --check --strict
 
 eco-flow: eco-src
 	$(MAKE) synth eco final fill abstract check-final LEVEL=sigchk_cam B=$(ECO_CAM) SRC=$(ECO_SRC) CAM=$(ECO_CAM)

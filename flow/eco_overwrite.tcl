@@ -600,45 +600,6 @@ foreach name $eco_added {
     puts "eco: target of $name [join [lmap v [[$block findInst $name] getLocation] {microns $v}] { }]"
 }
 
-# Give each new flop the clock leaf, reset and scan enable of the nearest pairing flop whose nets
-# have room for one more load, so that it sits on an existing leaf of the ungated checker clock
-proc room {net} {
-    return [expr {[llength [$net getITerms]] - 1 < 8}]
-}
-proc nearest_pin_net {inst pin pattern} {
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach other [$::block getInsts] {
-        if {$other eq $inst || [[$other getMaster] getName] ne "sg13g2_sdfrbpq_1" || ![string match u_pairing.* [$other getName]]} {
-            continue
-        }
-        set net [[$other findITerm $pin] getNet]
-        if {$net eq "NULL" || ![string match $pattern [$net getName]] || ![room $net]} {
-            continue
-        }
-        lassign [$other getLocation] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no net with room on $pin near [$inst getName]"
-    }
-    return $best
-}
-foreach {name q d} $new_flops {
-    set inst [$block findInst $name]
-    foreach {pin pattern} {CLK clknet_leaf_*_clk_chk RESET_B * SCE *} {
-        set net [nearest_pin_net $inst $pin $pattern]
-        [$inst findITerm $pin] connect $net
-        touch $net
-        puts "eco: $name $pin on [$net getName]"
-    }
-}
-
 # Stitch the new flops into the chain of pair_hit, right behind it
 set chain_next ""
 foreach iterm [[net $pair_hit] getITerms] {
@@ -795,6 +756,66 @@ foreach inst [$block getInsts] {
     }
 }
 filler_placement $FILL_CELLS
+# Give each new flop, where it now stands, the clock leaf whose buffer is nearest among the
+# ungated checker clock's leaves with room for one more sink, and the reset and scan enable of the
+# nearest pairing flop whose nets have room for one more load
+proc room {net} {
+    return [expr {[llength [$net getITerms]] - 1 < 8}]
+}
+proc distance {inst other} {
+    lassign [$inst getLocation] x y
+    lassign [$other getLocation] ox oy
+    return [expr {abs($ox - $x) + abs($oy - $y)}]
+}
+proc nearest_leaf {inst} {
+    set best ""
+    set best_distance 1e18
+    foreach net [$::block getNets] {
+        if {![string match clknet_leaf_*_clk_chk [$net getName]] || ![room $net]} {
+            continue
+        }
+        set leaf_distance [distance $inst [[$net getFirstOutput] getInst]]
+        if {$leaf_distance < $best_distance} {
+            set best $net
+            set best_distance $leaf_distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no clock leaf with room near [$inst getName]"
+    }
+    return $best
+}
+proc nearest_pin_net {inst pin} {
+    set best ""
+    set best_distance 1e18
+    foreach other [$::block getInsts] {
+        if {$other eq $inst || [[$other getMaster] getName] ne "sg13g2_sdfrbpq_1" || ![string match u_pairing.* [$other getName]]} {
+            continue
+        }
+        set net [[$other findITerm $pin] getNet]
+        if {$net eq "NULL" || ![room $net]} {
+            continue
+        }
+        set other_distance [distance $inst $other]
+        if {$other_distance < $best_distance} {
+            set best $net
+            set best_distance $other_distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no net with room on $pin near [$inst getName]"
+    }
+    return $best
+}
+foreach {name q d} $new_flops {
+    set inst [$block findInst $name]
+    foreach {pin net} [list CLK [nearest_leaf $inst] RESET_B [nearest_pin_net $inst RESET_B] SCE [nearest_pin_net $inst SCE]] {
+        [$inst findITerm $pin] connect $net
+        touch $net
+        puts "eco: $name $pin on [$net getName]"
+    }
+}
+
 # Take the wires off every net whose pins changed, so that each is routed again whole to its new
 # pins; the other nets keep their wires
 set unrouted 0

@@ -600,6 +600,13 @@ shortened:
 Coverage stays at 1578 of 1592 lines and 778 of 790 branches (``--only coverage``, run
 ``coverage_1``), and the mutant draw catches the same mutants (run ``mutants_2``).
 
+The shorter ``workload`` was taken back before release 1.2. With one tile row per frame the run no
+longer changes rows inside a full-width frame, and it is the sustained run that gives the power
+figures, so the argument above was not judged enough to drop two full tile rows of it. The
+committed bench keeps the two 1920 x 192 frames and takes the shorter ``tall`` and ``events``,
+which saves about 1 ms of the 3.4 ms. The timings below are those of 78873e7, with the shorter
+workload, and the bench stays above 40 s (release 1.2 record).
+
 The load of other jobs moves the measured time by a third from one run to the next, so the old
 and the new bench were measured in turn on four cores, the old one from a copy of 8821eb6:
 

@@ -715,20 +715,20 @@ package sigchk_test_pkg;
       realtime stream_start;
       realtime stream_end;
       watchdog_ns = 6.0e6;
-      max_tile = 14;
+      max_tile = 44;
       for (int n = 0; n < 4; n++) begin
         cam_bayer[n] = n;
         cam_curve[n] = n;
         cam_gain[n] = '{'h1A0 - 16 * n, 'h100 + 8 * n, 'h170 + 12 * n};
         cam_frozen[n] = 3;
         set_class_all(n, CLASS_LENIENT);
-        tile_class[n][2 + 3 * n] = CLASS_STRICT;
+        tile_class[n][16 + 7 * n] = CLASS_STRICT;
       end
       startup();
       program_tolerance();
       for (int n = 0; n < 4; n++)
         configure_camera(n, 1'b1, 1'b0);
-      add_frames(1920, 64, 11, 1'b0, 8, 2, 0);
+      add_frames(1920, 192, 11, 1'b0, 8, 2, 0);
 
       // Mark the streaming window for the power figures
       while (!engines[0].raw_active)
@@ -746,11 +746,11 @@ package sigchk_test_pkg;
         real ratio;
         must_read(cam_address(n, CAM_FLAGS), flags, "FAULT_FLAGS");
         must_read(cam_address(n, CAM_PAIRS), pairs, "PAIRS");
-        if (pairs == 30 && !flags[FLAG_OVERRUN] && !flags[FLAG_FORMAT])
+        if (pairs == 90 && !flags[FLAG_OVERRUN] && !flags[FLAG_FORMAT])
           folded = 1;
         else begin
           folded = 0;
-          fail($sformatf("workload: camera %0d compared %0d of 30 pairs, flags %h", n, pairs, flags));
+          fail($sformatf("workload: camera %0d compared %0d of 90 pairs, flags %h", n, pairs, flags));
         end
         ratio = folded * 2.0 * engines[n].raw_beats / (engines[n].raw_last - engines[n].raw_first + 1);
         if (ratio < lowest)
