@@ -76,6 +76,36 @@ so it is blocked only where the ``VDDA`` and ``VSSA`` straps run over the PLL be
      - TopMetal2
      - 30 x 30 um at the south edge, x = 130.96 to 160.96 um
 
+Release 1.2: overwrite ECO
+--------------------------
+
+Release 1.2 changes the camera partition by a functional ECO on its routed layout, to meet the
+Interface's rule for a record link held off past an overwrite (Record pair on the link). The top's
+own netlist, placement, wiring, pins and SDC are those of release 1.1. What you see changes only
+in the partition:
+
+- A pair whose record is overwritten while it waits now carries exactly one mark, the overrun bit
+  in its header or the late mark in its last word, and ``sts_overrun`` pulses once for each marked
+  pair and once for each dropped pair. Pulses can come on consecutive checker cycles, up to 16 for
+  one queued row. The pulses of a dropped row begin a cycle later than before.
+- The ports, their names, sides and shapes are those of release 1.1, and so is the partition's
+  LEF, byte for byte. The top's LEF is unchanged.
+- The partition's Liberty is written again from the changed layout, one corner a session. The
+  new logic sits behind the pairing unit's registers and behind ``rec_ready``, whose input arc
+  can therefore move. The release 1.2 record compares the arcs and the flat timing with 1.1.
+
+Replace these views of release 1.1 with those of release 1.2, which ``make handoff`` writes and
+whose manifest marks each view as changed or the same since release 1.1: the partition's GDS,
+netlist, SPEF and Liberty, and the top's GDS, which holds the partition. The top's netlist, DEF,
+SDC and LEF and the partition's LEF and SDC stay the same. The top's Liberty is written again with
+the partition's new views, and the manifest says whether it moved.
+
+The frozen design of release 1.1 still builds from the repository (``make final fill``), and
+``make eco-flow`` builds release 1.2 from it: the patched sources in ``build/eco_src``, the changed
+partition in ``build/sigchk_cam_eco`` and the top around it in ``build/sigchk_top_eco``. The
+delivered design is the ECO's, signed off by ``signoff/sigchk_cam_eco.toml`` and
+``signoff/sigchk_top_eco.toml``.
+
 Timing model
 ------------
 

@@ -440,7 +440,8 @@ add_cell u_pairing.eco_seen_next_n sg13g2_inv_1 [list A [[pin_net $seen_flop D] 
 reconnect u_pairing._3779_ sg13g2_a21oi_1 B1 u_pairing.eco_net_seen_next_n
 puts "eco: $next_readers gates of the queued row's count read the raw overwrite registers' next state"
 
-# New registers: scan flops named as synthesis names them, brackets escaped as in the frozen netlist
+# New registers: scan flops named as synthesis names them, brackets escaped as in the frozen netlist,
+# of the stronger size because they stand by their clock leaves, away from the logic that they drive
 set new_flops [list \
     {u_pairing.header_out$_DFFE_PP0P_} u_pairing.header_out u_pairing.eco_net_header_out_next]
 for {set bit 0} {$bit < 5} {incr bit} {
@@ -450,7 +451,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
     lappend new_flops "u_pairing.dropped_pairs\\\[$bit\\\]\$_DFF_PP0_" "u_pairing.dropped_pairs\[$bit\]" u_pairing.eco_net_dropped$bit
 }
 foreach {name q d} $new_flops {
-    add_cell $name sg13g2_sdfrbpq_1 [list D $d Q $q]
+    add_cell $name sg13g2_sdfrbpq_2 [list D $d Q $q]
 }
 
 # Remove the gates that fed only what the change replaced
@@ -672,6 +673,57 @@ close $in
 close $out
 puts "eco: chain $chain gains [expr {[llength $new_flops] / 3}] flops, see $results/chains.rpt"
 
+# Choose each new flop's clock leaf before it is placed: the leaf of the ungated checker clock,
+# with room for one more sink, whose sinks lie nearest the flop's logic. The flop then goes beside
+# those sinks. Most leaves in the pairing strip are full, and a flop far from its leaf's sinks
+# would stretch the leaf's wire past the clock slew limit.
+proc sink_centre {net} {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] sx sy
+            incr x $sx
+            incr y $sy
+            incr count
+        }
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clk_chk [$net getName]]} {
+        lappend leaves [list $net [expr {[llength [$net getITerms]] - 1}] [sink_centre $net]]
+    }
+}
+array set flop_leaf {}
+foreach {name q d} $new_flops {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best -1
+    set best_distance 1e18
+    set index 0
+    foreach leaf $leaves {
+        lassign $leaf net sinks centre
+        lassign $centre cx cy
+        set leaf_distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$sinks < 8 && $leaf_distance < $best_distance} {
+            set best $index
+            set best_distance $leaf_distance
+        }
+        incr index
+    }
+    if {$best < 0} {
+        error "eco: no clock leaf with room for $name"
+    }
+    lassign [lindex $leaves $best] net sinks centre
+    set leaves [lreplace $leaves $best $best [list $net [expr {$sinks + 1}] $centre]]
+    set flop_leaf($name) $net
+    $inst setLocation {*}$centre
+    puts "eco: $name goes to clock leaf [$net getName], [microns $best_distance] um from its logic"
+}
+
 # Place the new cells in the free space nearest their targets: runs of filler cells, which give
 # way, in rows whose sites take the cell. Flops go first, being the widest. The rows are filled
 # again afterwards.
@@ -756,8 +808,7 @@ foreach inst [$block getInsts] {
     }
 }
 filler_placement $FILL_CELLS
-# Give each new flop, where it now stands, the clock leaf whose buffer is nearest among the
-# ungated checker clock's leaves with room for one more sink, and the reset and scan enable of the
+# Give each new flop, where it now stands, its clock leaf, and the reset and scan enable of the
 # nearest pairing flop whose nets have room for one more load
 proc room {net} {
     return [expr {[llength [$net getITerms]] - 1 < 8}]
@@ -766,24 +817,6 @@ proc distance {inst other} {
     lassign [$inst getLocation] x y
     lassign [$other getLocation] ox oy
     return [expr {abs($ox - $x) + abs($oy - $y)}]
-}
-proc nearest_leaf {inst} {
-    set best ""
-    set best_distance 1e18
-    foreach net [$::block getNets] {
-        if {![string match clknet_leaf_*_clk_chk [$net getName]] || ![room $net]} {
-            continue
-        }
-        set leaf_distance [distance $inst [[$net getFirstOutput] getInst]]
-        if {$leaf_distance < $best_distance} {
-            set best $net
-            set best_distance $leaf_distance
-        }
-    }
-    if {$best eq ""} {
-        error "eco: no clock leaf with room near [$inst getName]"
-    }
-    return $best
 }
 proc nearest_pin_net {inst pin} {
     set best ""
@@ -809,7 +842,7 @@ proc nearest_pin_net {inst pin} {
 }
 foreach {name q d} $new_flops {
     set inst [$block findInst $name]
-    foreach {pin net} [list CLK [nearest_leaf $inst] RESET_B [nearest_pin_net $inst RESET_B] SCE [nearest_pin_net $inst SCE]] {
+    foreach {pin net} [list CLK $flop_leaf($name) RESET_B [nearest_pin_net $inst RESET_B] SCE [nearest_pin_net $inst SCE]] {
         [$inst findITerm $pin] connect $net
         touch $net
         puts "eco: $name $pin on [$net getName]"
