@@ -809,7 +809,8 @@ foreach inst [$block getInsts] {
 }
 filler_placement $FILL_CELLS
 # Give each new flop, where it now stands, its clock leaf, and the reset and scan enable of the
-# nearest pairing flop whose nets have room for one more load
+# nearest pairing flop whose nets have room for one more load. Only flops with a reset in the RTL
+# lend theirs: the link buffer's flops have none, and their reset pins are tied high.
 proc room {net} {
     return [expr {[llength [$net getITerms]] - 1 < 8}]
 }
@@ -826,7 +827,10 @@ proc nearest_pin_net {inst pin} {
             continue
         }
         set net [[$other findITerm $pin] getNet]
-        if {$net eq "NULL" || ![room $net]} {
+        if {$net eq "NULL" || ![room $net] || [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+            continue
+        }
+        if {$pin eq "RESET_B" && ![string match {*$_DFF*_PP0*} [$other getName]]} {
             continue
         }
         set other_distance [distance $inst $other]
