@@ -14,19 +14,19 @@ sigchk_cam,synth_cells,20805
 sigchk_cam,timed_endpoints,26452
 sigchk_cam,wire_length_um,1.59444e+06
 sigchk_cam_eco,bench_pixels_per_clock,2
-sigchk_cam_eco,cell_area_um2,505499
+sigchk_cam_eco,cell_area_um2,505517
 sigchk_cam_eco,core_area_um2,1.27978e+06
 sigchk_cam_eco,die_area_um2,1.28915e+06
 sigchk_cam_eco,excepted_endpoints,9063
 sigchk_cam_eco,exceptions,13
-sigchk_cam_eco,hold_slack_ns,0.06181
+sigchk_cam_eco,hold_slack_ns,0.074882
 sigchk_cam_eco,max_delays_ns,27.692
 sigchk_cam_eco,period_ns,10
-sigchk_cam_eco,power_mw,34.0705
-sigchk_cam_eco,setup_slack_ns,0.57551
+sigchk_cam_eco,power_mw,33.9611
+sigchk_cam_eco,setup_slack_ns,0.529794
 sigchk_cam_eco,synth_cells,20882
 sigchk_cam_eco,timed_endpoints,26512
-sigchk_cam_eco,wire_length_um,1.63531e+06
+sigchk_cam_eco,wire_length_um,1.63258e+06
 sigchk_top,bench_pixels_per_clock,2
 sigchk_top,bench_stream_end_ns,3.78056e+06
 sigchk_top,bench_stream_start_ns,17317
@@ -54,7 +54,7 @@ sigchk_top_eco,exceptions,25
 sigchk_top_eco,hold_slack_ns,0.098927
 sigchk_top_eco,max_delays_ns,53.076
 sigchk_top_eco,period_ns,10
-sigchk_top_eco,power_mw,28.702
+sigchk_top_eco,power_mw,164.546
 sigchk_top_eco,setup_slack_ns,0.277618
 sigchk_top_eco,synth_cells,41283
 sigchk_top_eco,timed_endpoints,35402
