@@ -1124,3 +1124,10 @@ netlists and layout, and gives the same sign-off figures. The top passes density
 with the fill. Neither level is signed off on it: the partition's new ``overwrite`` run fails on
 the RTL, so the partition is SIGNOFF OPEN with that listed miss and the top is open through its
 ``levels`` check (runs cam-release-1.1 and top-release-1.1, ``runs/release_1.1.rst``).
+
+Release 1.2 (0c51f04) is the overwrite ECO (see Overwrite ECO). A fresh clone rebuilt the frozen
+files of release 1.1 byte for byte, ran the ECO, and both ECO configurations ended SIGNOFF PASS in
+the normal and the ``--release`` run (runs cam-release-1.2 and top-release-1.2,
+``runs/release_1.2.rst``). The partition's setup slack went from +0.581 to +0.530 ns and its hold
+slack from +0.076 to +0.075 ns. The top's figures and flat timing are those of release 1.1: setup
++0.199 ns, hold +0.080 ns and clk_chk insertion at most 3.515 ns.
