@@ -1125,7 +1125,7 @@ with the fill. Neither level is signed off on it: the partition's new ``overwrit
 the RTL, so the partition is SIGNOFF OPEN with that listed miss and the top is open through its
 ``levels`` check (runs cam-release-1.1 and top-release-1.1, ``runs/release_1.1.rst``).
 
-Release 1.2 (0c51f04) is the overwrite ECO (see Overwrite ECO). A fresh clone rebuilt the frozen
+Release 1.2 (7ca869e) is the overwrite ECO (see Overwrite ECO). A fresh clone rebuilt the frozen
 files of release 1.1 byte for byte, ran the ECO, and both ECO configurations ended SIGNOFF PASS in
 the normal and the ``--release`` run (runs cam-release-1.2 and top-release-1.2,
 ``runs/release_1.2.rst``). The partition's setup slack went from +0.581 to +0.530 ns and its hold

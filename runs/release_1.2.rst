@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 0c51f04. It fixes the partition's handling of a record link held off past
+Release 1.2 is commit 7ca869e. It fixes the partition's handling of a record link held off past
 an overwrite by a functional ECO on the routed partition of release 1.1, and signs both levels off
 again. The frozen design of release 1.1 still builds from the repository byte for byte, and the
 ECO changes it: ``make eco-src`` applies the RTL and bench patch in ``eco/sigchk_cam.patch`` to a
@@ -91,7 +91,7 @@ which the equivalence check found. Both were fixed in the stage.
 Steps and verdicts
 ------------------
 
-The clone was made on 2026-12-25 at 01:56 UTC from 0c51f04 and run with only ``PATH``,
+The clone was made on 2026-12-25 at 02:45 UTC from 7ca869e and run with only ``PATH``,
 ``PDK_ROOT``, ``PYTHON_EXE``, ``FLOW_HOME`` and ``LANG`` set and an empty ``HOME``::
 
     make signoff
@@ -101,7 +101,55 @@ STEPS
 Before and after
 ----------------
 
-RELEASE_TIMING
+Sign-off's timing of the ECO'd partition, and flat timing and the grounded-fill estimate with the
+ECO'd partition in all four places, against release 1.1 (``runs/release_1.1.rst``). The top's
+own layout and netlist did not change, and neither did its sign-off figures.
+
+.. list-table:: Before and after, ns (grounded figures are estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Partition setup, hold (sign-off, worst mode and corner)
+     - +0.581, +0.076
+     - +0.530, +0.075
+   * - Top setup, hold (sign-off)
+     - +0.278, +0.099
+     - +0.278, +0.099
+   * - Flat setup, slow; hold, fast (both modes, ``make flat-timing``)
+     - +0.199, +0.080
+     - +0.199, +0.080
+   * - Fault outputs from the PLL edge: setup slow, hold fast
+     - +0.186, +1.497
+     - +0.186, +1.497
+   * - clk_chk insertion, slow, over all sinks
+     - 2.457 to 3.515 over 21,420 sinks
+     - 2.458 to 3.515 over 21,460 sinks
+   * - Flat with the fill grounded: setup, hold
+     - +0.120, +0.096
+     - +0.120, +0.095
+   * - Fault outputs with the fill grounded, setup
+     - +0.123
+     - +0.123
+   * - clk_chk insertion with the fill grounded
+     - 3.528
+     - 3.528
+   * - Partition in the flow's timer (``make fill-timing``): setup, hold, final and grounded
+     - +0.579, +0.080; +0.574, +0.096
+     - +0.503, +0.075; +0.468, +0.083
+   * - Partition power on its own workload
+     - 33.863 mW
+     - 33.961 mW
+   * - Top power on its workload
+     - 164.155 mW
+     - 164.546 mW
+
+Every slack stays positive in both modes at the slow, typical and fast corners, and the insertion
+stays under 5.1 ns. The partition's worst setup slack fell by 0.051 ns; which path sets it was
+not examined. The paths through the new logic keep +0.44 ns of setup and +0.35 ns of
+hold in the flow's timer (``build/sigchk_cam_eco/eco_paths.rpt``). The 40 new sinks (ten in each partition) are the only change in the clk_chk
+tree.
 
 Hand-off
 --------
@@ -111,4 +159,22 @@ HANDOFF
 Open items
 ----------
 
-OPEN
+- The frozen configurations stay open on their rows in ``signoff/pending``, because the frozen
+  RTL still breaks the overwrite rule. They were not run in this release's ``make signoff``; their
+  last runs are those of release 1.1.
+- Review row P4 (a cancel in the cycle in which a row of the same frame is queued is lost) is
+  outside the overwrite rule and waits for an RTL change of its own. It was shown at unit level
+  only. Rows P5, P6, P11 and P13 are gaps of the interface and the bench's model, listed and not
+  changed here. No run reaches a drop in the cycle of a pair's start or a raw overwrite in the
+  cycle of a row's queueing, whose fixes rest on the review and the proof of equivalence.
+- ``overwrite_at_start`` hits the start cycle through one delay of its sweep and one clock
+  phase, so a change of the pairing's latency could move it off the window.
+- Survivors of the mutant draws: 20 and 26 of the whole draw and 100 of the control draw at the
+  partition, 0 of the whole draw and 97, 100, 101 and 108 of the control draw at the top. All but
+  97 are argued from the RTL to change no output; 97 acts only while the link is more than two
+  output rows behind, which no top run reaches.
+- The top's bench takes about 50 s, above the 40 s after which gate-level simulation and mutants
+  slow down; the shorter workload that would have brought it near 38 s was not kept.
+- The PLL's cell holds only its pins, the top's drc and lvs take the partitions, memories and
+  PLL as black boxes, and the grounded-fill figures are estimates (sign-off's extraction does not
+  see the fill).
