@@ -96,9 +96,11 @@ in the partition:
 
 Replace these views of release 1.1 with those of release 1.2, which ``make handoff`` writes and
 whose manifest marks each view as changed or the same since release 1.1: the partition's GDS,
-netlist, SPEF and Liberty, and the top's GDS, which holds the partition. The top's netlist, DEF,
-SDC and LEF and the partition's LEF and SDC stay the same. The top's Liberty is written again with
-the partition's new views, and the manifest says whether it moved.
+netlist, SPEF and Liberty, the top's GDS, which holds the partition, and the top's Liberty, which
+is written again with the partition's new views. The partition's plain SDC at the typical and
+fast corners names other port registers as reference pins, with the same budgets. The top's
+netlist, DEF, SPEF, SDC and LEF, the partition's LEF and its plain SDC at the slow corner are the
+same, byte for byte.
 
 The frozen design of release 1.1 still builds from the repository (``make final fill``), and
 ``make eco-flow`` builds release 1.2 from it: the patched sources in ``build/eco_src``, the changed

@@ -96,7 +96,92 @@ The clone was made on 2026-12-25 at 02:45 UTC from 7ca869e and run with only ``P
 
     make signoff
 
-STEPS
+.. list-table:: Steps of ``make signoff`` on 7ca869e
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Flow of both frozen levels to GDS and fill, with the floorplan, layout and PLL checks
+     - passed
+   * - Frozen files against release 1.1 (``make check-frozen``)
+     - passed: ``final.v``, ``final.def`` and ``fill.gds`` of both levels equal release 1.1's
+       (``sigchk_cam`` final.v eda7a6be50cc7fc6, final.def 8ef6402eb172a733, fill.gds
+       beb9ba25438cf0fa)
+   * - ECO flow: patched sources, patched synthesis, ECO stage, final, fill, abstract and checks
+       of the partition; final, fill, floorplan and PLL checks of the top around it
+     - passed
+   * - Flat timing, fill timing estimate, scan shift, netlist four-state check on the ECO'd levels
+     - passed
+   * - Equivalence of the frozen partition and top with their RTL, and of the ECO'd partition
+       with the patched RTL
+     - passed
+   * - Sign-off run of ``sigchk_cam_eco``
+     - SIGNOFF PASS, 30 passed
+   * - ``--release`` run of ``sigchk_cam_eco``
+     - SIGNOFF PASS, 30 passed
+   * - Sign-off run of ``sigchk_top_eco``
+     - SIGNOFF PASS, 31 passed (drc with the kit's extra rules and density, 2,998 s)
+   * - ``--release`` run of ``sigchk_top_eco``
+     - SIGNOFF PASS, 31 passed
+
+The verdict lines::
+
+    SIGNOFF PASS sigchk_cam_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS sigchk_cam_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS sigchk_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+    SIGNOFF PASS sigchk_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+``lock`` is not applicable in a clone outside the project's folder, where the locked limits are
+not at hand; the main checkout's ``signoff lock`` compares them. Some lines of the partition's
+runs::
+
+    PASS  frozen       7 of 7 items passed, 172 s
+            note: placement: frozen.except allows 11 changes
+            note: clock_tree: frozen.except allows 10 changes
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+
+and of the top's::
+
+    PASS  frozen       19 of 19 items passed, 403 s
+    PASS  levels       1 of 1 items passed, 0 s
+            sigchk_cam: build/signoff/sigchk_cam_eco/report.json says PASS
+    PASS  record       18 of 18 items passed
+
+The partition's bench passed its 12 runs on the RTL and at gate level on the synthesized and the
+final netlist. Its coverage is 100% of lines (711 of 711) and branches (305 of 305), and the
+mutant draw caught 28 of 30 and 19 of 20. The top's bench passed its 12 runs with the patched
+partition, with 99.25% of lines, 98.50% of branches, 29 of 30 and 16 of 20. The ECO goals hold
+(0 cells moved, 164 added of at most 180). Static drop is 0.047% at the partition and 0.043%,
+with VDDA 0.092%, at the top.
+
+The run ended after 84.6 minutes with::
+
+    14 passed, 0 failed
+
+The top's normal run ran the kit's density deck on the filled top with the ECO'd partitions in
+it, with no marker::
+
+    Activ      Density % = 37.73%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 19.36%  [Min = 15.00%]
+    Metal1     Density % = 42.99%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 36.10%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 39.92%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 38.48%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 41.85%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 40.26%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 43.45%  [Min = 25.00%,  Max = 70.00%]
+
+The ECO'd files of this clone equal those that the main checkout built from the same sources
+(partition ``final.v`` b3cf3da6279437b1, ``final.def`` 6426b989aef67028, ``fill.gds``
+678f8682885b55ef; top ``fill.gds`` b154ec188db9c0c4), so the ECO stage repeats byte for byte.
+
+The frozen top's own DEF is unchanged byte for byte, and sign-off's frozen check refuses a start
+whose bytes equal the final layout's (``frozen.start is the final layout itself``, seen in a first
+run of this release). Its start is therefore release 1.1's top layout written as a database from
+that DEF (``build/sigchk_top_eco/frozen_start.odb``), and the check then compares all 19 kinds of
+the table with it.
 
 Before and after
 ----------------
@@ -154,7 +239,34 @@ tree.
 Hand-off
 --------
 
-HANDOFF
+``make handoff`` (24 s) and ``make handoff-check`` (18 s) then ran in the same clone, and both
+ended with exit status 0. The manifest names commit 7ca869e8bafb (clean), holds the 35 views and
+compares each with release 1.1's (``runs/release_1.1_views.sha256``)::
+
+    since      release 1.1: 19 views the same, 16 changed, 0 new
+
+.. list-table:: Views against release 1.1
+   :header-rows: 1
+
+   * - Changed
+     - The same, byte for byte
+   * - ``sigchk_cam.gds``, ``sigchk_cam.v``, ``sigchk_cam_{slow,typ,fast}.lib``,
+       ``sigchk_cam_{slow,typ,fast}.spef``; ``sigchk_top.gds``; ``sigchk_top_{slow,typ,fast}.lib``;
+       the partition's plain SDC at the typical and fast corners in both modes
+     - ``sigchk_cam.lef``; ``sigchk_top.v``, ``sigchk_top.lef``, ``sigchk_top_{slow,typ,fast}.spef``,
+       ``sigchk_top.{func,shift}.{slow,typ,fast}.sdc``; the partition's plain SDC at the slow corner
+       in both modes; the PLL's five views
+
+The partition's DEF is not a hand-off view; it changed with the ECO, and the top's DEF did not
+(sign-off's frozen check). The views differ from the list that the change predicted in two ways.
+The top's Liberty is written again with the partition's new timing views, so it changes with them. The
+partition's plain SDC at the typical and fast corners names another port register as the
+reference pin of its port budgets, chosen from the clock arrivals at the port registers, which
+the new sinks on the clock leaves moved. The budgets' values are unchanged (the diff against
+release 1.1's file shows only the reference pins). ``make handoff-check`` passed every check: the GDS
+of each level against its LEF, the top's Liberty at three corners, and each level, mode and corner
+read on the committed constraints and on the plain SDC with 954, 542, 384 and 118 port checks and
+0.0 ps between them.
 
 Open items
 ----------
@@ -170,9 +282,9 @@ Open items
 - ``overwrite_at_start`` hits the start cycle through one delay of its sweep and one clock
   phase, so a change of the pairing's latency could move it off the window.
 - Survivors of the mutant draws: 20 and 26 of the whole draw and 100 of the control draw at the
-  partition, 0 of the whole draw and 97, 100, 101 and 108 of the control draw at the top. All but
-  97 are argued from the RTL to change no output; 97 acts only while the link is more than two
-  output rows behind, which no top run reaches.
+  partition, 0 of the whole draw and 98, 101, 102 and 108 of the control draw at the top (the
+  frozen top's 0, 97, 100, 101 and 108). All but 98 are argued from the RTL to change no output;
+  98 acts only while the link is more than two output rows behind, which no top run reaches.
 - The top's bench takes about 50 s, above the 40 s after which gate-level simulation and mutants
   slow down; the shorter workload that would have brought it near 38 s was not kept.
 - The PLL's cell holds only its pins, the top's drc and lvs take the partitions, memories and

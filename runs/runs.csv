@@ -43,4 +43,6 @@ cam-release-1.0.1,2026-12-24,c03186a,sigchk_cam,make signoff from a fresh clone:
 top-release-1.0.1,2026-12-24,c03186a,sigchk_top,make signoff from a fresh clone: rebuilt to GDS (same files as release 1.0); flat timing passes; SIGNOFF PASS 30 checks in the normal and the --release run with both goals (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
 cam-release-1.1,2026-12-24,f244032,sigchk_cam,make signoff from a fresh clone: same files as release 1.0.1 plus fill (drc and lvs pass with it); SIGNOFF OPEN (overwrite run fails: bench; gatesim; coverage and mutants cannot run); --release FAIL on those checks (sign-off figures),0.581,0.00,0.076,0,0,502514,61.6
 top-release-1.1,2026-12-24,f244032,sigchk_top,make signoff from a fresh clone: same files as release 1.0.1 plus fill; density deck with no marker; drc and lvs pass with the fill; SIGNOFF OPEN on levels alone (the partition's run is OPEN); --release FAIL on levels alone (sign-off figures),0.278,0.00,0.099,0,0,951490,68.3
-cam-eco-1.2,2026-12-25,7ca869e,sigchk_cam,functional ECO on the frozen routed partition: 164 cells added; 11 removed; 0 moved; 113 nets routed again; router DRC 0; equivalent to the patched RTL (sign-off figures),0.530,0.00,0.075,0,0,505517,62.0
+cam-eco-1.2,2026-12-25,7ca869e,sigchk_cam,functional ECO on the frozen routed partition: 164 cells added; 11 removed; 0 moved; 113 nets routed again; router DRC 0; equivalent to the patched RTL (sign-off figures),0.530,0.00,0.075,0,0,505517,61.95
+cam-release-1.2,2026-12-25,7ca869e,sigchk_cam_eco,make signoff from a fresh clone: frozen files equal release 1.1; ECO stage repeats byte for byte; SIGNOFF PASS 30 checks in the normal and the --release run (sign-off figures),0.530,0.00,0.075,0,0,505517,61.95
+top-release-1.2,2026-12-25,7ca869e,sigchk_top_eco,make signoff from a fresh clone: top layout unchanged (frozen check 19 items); flat timing passes; density deck with no marker; SIGNOFF PASS 31 checks in the normal and the --release run (sign-off figures),0.278,0.00,0.099,0,0,955801,68.3
