@@ -234,6 +234,13 @@ package sigchk_isp_pkg;
       return int'((cycle - raw_start[raw_frame]) / line_period(raw_frame));
     endfunction
 
+    // Line of the output frame being sent, or -1 between frames
+    function int out_line_now();
+      if (!out_active)
+        return -1;
+      return int'((cycle - out_begin) / line_period(out_frame));
+    endfunction
+
     // Stop both streams at once, as an ISP would after a restart
     function void cut();
       if (raw_active)

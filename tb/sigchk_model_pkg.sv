@@ -390,6 +390,7 @@ package sigchk_model_pkg;
     int dropped_pairs;
     int header_marks;
     int late_marks;
+    int drop_sizes [$];
     string link_unclear [$];
 
     function new(int index, checker_model parent);
@@ -865,8 +866,11 @@ package sigchk_model_pkg;
     // Drop the pairs of the oldest of three queued rows that have not started. The pair after
     // the last one seen starting may have started unseen once its predecessor's reads are done.
     function void link_queue_row(int out_row);
+      int dropped;
+      bit held;
       if (!link_timing)
         return;
+      dropped = 0;
       for (int i = sent.size() - 1; i >= link_started; i--) begin
         if (sent[i].out_row > out_row - 2)
           continue;
@@ -878,8 +882,17 @@ package sigchk_model_pkg;
         if (!sent[i].header.overrun)
           overrun_event(1);
         dropped_pairs++;
+        dropped++;
         sent.delete(i);
       end
+
+      // Note the pairs dropped each time a row is queued while the oldest row is still held
+      held = 0;
+      for (int i = 0; i < link_started && i < sent.size(); i++)
+        if (sent[i].out_row <= out_row - 2)
+          held = 1;
+      if (dropped != 0 || held)
+        drop_sizes.push_back(dropped);
     endfunction
 
     // Window in which the row two after a record's row overwrites it, or never so far. Two output
@@ -902,6 +915,40 @@ package sigchk_model_pkg;
         begin_ns = out_reach_begin[key];
         end_ns = (out_reach_end.exists(key) ? out_reach_end[key] : now) + OVERWRITE_NS;
       end
+    endfunction
+
+    // Count the overwrites of a pair's records that began and ended between two times: by the row
+    // two after at the pair's tile, and by the rows three and four after at any tile
+    function int overwrites_between(link_pair_t pair, real from_ns, real to_ns);
+      int count;
+      count = 0;
+      for (int k = 0; k < 2; k++) begin
+        int row;
+        row = (k == 0) ? pair.raw_row : pair.out_row;
+        if (row < 0)
+          continue;
+        for (int ahead = 2; ahead <= 4; ahead++)
+          for (int t = 0; t < MAX_TILES; t++) begin
+            longint key;
+            real begin_ns;
+            real end_ns;
+            if (ahead == 2 && t != pair.header.tile)
+              continue;
+            key = longint'(row + ahead) * 16 + t;
+            if (k == 0 && raw_reach_begin.exists(key) && raw_reach_end.exists(key)) begin
+              begin_ns = raw_reach_begin[key];
+              end_ns = raw_reach_end[key] + OVERWRITE_NS;
+            end else if (k == 1 && out_reach_begin.exists(key) && out_reach_end.exists(key)) begin
+              begin_ns = out_reach_begin[key];
+              end_ns = out_reach_end[key] + OVERWRITE_NS;
+            end else begin
+              continue;
+            end
+            if (begin_ns > from_ns && end_ns < to_ns)
+              count++;
+          end
+      end
+      return count;
     endfunction
 
     // Form of a pair from when its header was presented, when the word after which its last word

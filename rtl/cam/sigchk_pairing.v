@@ -100,26 +100,33 @@ module sigchk_pairing #(
         end
     end
 
-    // Latest raw overwrite, for rows queued after it
-    reg [2:0] raw_clobber_seq_q;
-    reg [4:0] raw_clobber_count;
-    reg       raw_clobber_seen;
+    // Latest raw overwrite, this cycle's included, for rows queued after it
+    reg  [2:0] raw_clobber_seq_q;
+    reg  [4:0] raw_clobber_count;
+    reg        raw_clobber_seen;
+    wire [2:0] raw_clobber_seq_next;
+    wire [4:0] raw_clobber_count_next;
+    wire       raw_clobber_seen_next;
+
+    assign raw_clobber_seq_next = raw_clobber_valid ? raw_clobber_seq : raw_clobber_seq_q;
+    assign raw_clobber_count_next = raw_clobber_valid ? {1'b0, raw_clobber_tile} + 5'd1 : raw_clobber_count;
+    assign raw_clobber_seen_next = raw_clobber_seen | raw_clobber_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             raw_clobber_seq_q <= 3'd0;
             raw_clobber_count <= 5'd0;
             raw_clobber_seen <= 1'b0;
-        end else if (raw_clobber_valid) begin
-            raw_clobber_seen <= 1'b1;
-            raw_clobber_seq_q <= raw_clobber_seq;
-            raw_clobber_count <= {1'b0, raw_clobber_tile} + 5'd1;
+        end else begin
+            raw_clobber_seen <= raw_clobber_seen_next;
+            raw_clobber_seq_q <= raw_clobber_seq_next;
+            raw_clobber_count <= raw_clobber_count_next;
         end
     end
 
-    wire [2:0] push_raw_ahead = raw_clobber_seq_q - desc_raw_seq;
-    wire [4:0] push_raw_gone = ~raw_clobber_seen ? 5'd0
-                             : (push_raw_ahead == 3'd2) ? raw_clobber_count
+    wire [2:0] push_raw_ahead = raw_clobber_seq_next - desc_raw_seq;
+    wire [4:0] push_raw_gone = ~raw_clobber_seen_next ? 5'd0
+                             : (push_raw_ahead == 3'd2) ? raw_clobber_count_next
                              : ((push_raw_ahead > 3'd2) & (push_raw_ahead <= 3'd4)) ? 5'd16 : 5'd0;
 
     // Row queue: entry 0 is being paired, entry 1 waits
@@ -157,9 +164,6 @@ module sigchk_pairing #(
                                           : (out_ahead <= 3'd3);
     assign raw_complete = (raw_ahead == 3'd0) ? (raw_final_count > {1'b0, tile})
                                              : (raw_ahead <= 3'd3);
-    assign pair_overrun = row_bad[0] | ~raw_complete
-                        | ({1'b0, tile} < row_out_gone[0])
-                        | ({1'b0, tile} < row_raw_gone[0]);
     assign row_done = row_cancel[0] | (tile == row_tiles[0]);
     assign pair_start = ~busy & row_valid[0] & ~row_done & out_ready;
     assign pop = ~busy & row_valid[0] & row_done;
@@ -182,6 +186,11 @@ module sigchk_pairing #(
             assign last_next[slot] = row_last[slot] | (desc_last_update & (row_out_seq[slot] == desc_out_seq));
         end
     endgenerate
+
+    // Judge the pair with this cycle's overwrites, which its live check does not see yet
+    assign pair_overrun = row_bad[0] | ~raw_complete
+                        | ({1'b0, tile} < out_gone_next[0])
+                        | ({1'b0, tile} < raw_gone_next[0]);
 
     // Update the row queue
     wire queue_full;
@@ -426,14 +435,16 @@ module sigchk_pairing #(
     reg  [1:0]  read_pointer;
     reg  [2:0]  count;
     wire [63:0] arriving;
+    wire [63:0] header_word;
     wire        buffer_push;
     wire        buffer_pop;
     wire [2:0]  in_flight;
 
-    assign arriving = (tag_source[5:4] == 2'd0) ? header
+    assign arriving = (tag_source[5:4] == 2'd0) ? header_word
                     : (tag_source[5:4] == 2'd1) ? raw0_data
                     : (tag_source[5:4] == 2'd2) ? raw1_data
                     : out_data;
+    assign header_word = {header[63:30], header[29] | live_hit, header[28:0]};
     assign buffer_push = tag_valid[2];
     assign buffer_pop = (count != 3'd0) & (~rec_valid | rec_ready);
     assign in_flight = {2'd0, tag_valid[0]} + {2'd0, tag_valid[1]} + {2'd0, tag_valid[2]};
@@ -441,16 +452,38 @@ module sigchk_pairing #(
 
     integer entry;
 
-    // Remember an overwrite that comes after the header has left, for the pair's last word
-    reg pair_hit;
+    // Mark each pair once: in its header until the header is presented, later in its last word.
+    // The header's overrun bit is set at the pair's first mark, wherever that mark goes.
+    reg  header_out;
+    reg  pair_hit;
+    wire pair_marked;
+    wire header_at_read;
+    wire header_leaving;
+    wire late_hit;
+
+    assign pair_marked = header[29];
+    assign header_at_read = buffer[read_pointer][65];
+    assign header_leaving = buffer_pop & header_at_read;
+    assign late_hit = live_hit & ~pair_marked & (header_out | header_leaving);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pair_hit <= 1'b0;
+            header_out <= 1'b0;
         end else if (pair_start) begin
+            header_out <= 1'b0;
+        end else if (header_leaving) begin
+            header_out <= 1'b1;
+        end
+    end
+
+    // Keep the late mark until the pair's last word is buffered, since the next pair may start before
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             pair_hit <= 1'b0;
-        end else if (live_hit) begin
+        end else if (late_hit) begin
             pair_hit <= 1'b1;
+        end else if (buffer_push & tag_last[2]) begin
+            pair_hit <= 1'b0;
         end
     end
 
@@ -459,13 +492,10 @@ module sigchk_pairing #(
             if (live_hit & buffer[entry][65]) begin
                 buffer[entry][29] <= 1'b1;
             end
-            if (live_hit & buffer[entry][64]) begin
-                buffer[entry][16] <= 1'b1;
-            end
         end
         if (buffer_push) begin
             buffer[write_pointer] <= {tag_source[5:4] == 2'd0, tag_last[2], arriving[63:17],
-                                      arriving[16] | (tag_last[2] & (pair_hit | live_hit)), arriving[15:0]};
+                                      arriving[16] | (tag_last[2] & pair_hit), arriving[15:0]};
         end
     end
 
@@ -506,11 +536,28 @@ module sigchk_pairing #(
                             | (raw_clobber_valid & (((live_raw_ahead == 3'd2) & (raw_clobber_tile == pair_tile))
                                                   | ((live_raw_ahead > 3'd2) & (live_raw_ahead <= 3'd4)))));
 
+    // Pulse once for each marked pair and each dropped pair, one pulse a cycle. A new mark takes
+    // the cycle's pulse, and the pulses still owed wait. The count of a dropped row is added a
+    // cycle later.
+    reg  [4:0] overrun_owed;
+    reg  [3:0] dropped_pairs;
+    wire       pair_marks;
+    wire       row_dropped;
+    wire [4:0] owed;
+
+    assign pair_marks = (pair_start & pair_overrun) | (live_hit & ~pair_marked);
+    assign row_dropped = desc_push & queue_full & ~row_cancel[0];
+    assign owed = overrun_owed + {1'b0, dropped_pairs};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             overrun_event <= 1'b0;
+            overrun_owed <= 5'd0;
+            dropped_pairs <= 4'd0;
         end else begin
-            overrun_event <= (pair_start & pair_overrun) | live_hit | (desc_push & queue_full);
+            overrun_event <= pair_marks | (owed != 5'd0);
+            overrun_owed <= pair_marks ? owed : owed - {4'd0, owed != 5'd0};
+            dropped_pairs <= row_dropped ? row_tiles[0] - tile - {3'd0, pair_start} : 4'd0;
         end
     end
 
