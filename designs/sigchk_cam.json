@@ -48,7 +48,10 @@
       "+test=config",
       "+test=scan",
       "+test=stall",
-      "+test=overwrite"
+      "+test=overwrite",
+      "+test=overwrite_again",
+      "+test=drop",
+      "+test=overwrite_at_start"
     ],
     "timescale": "1ns/1ps"
   },
