@@ -180,22 +180,29 @@ overflows only when clk_chk is too slow for the beat rate (for example below 100
 beats in every clk_pix cycle). A beat that arrives at a full FIFO is lost, and ``sts_overflow``
 pulses for one cycle for each change of the lost-beat toggle that clk_chk sees, so two losses close
 together can show as none. The count of pulses is therefore not the count of lost beats, and the
-records of that frame are undefined.
+records of that frame are undefined. The record schedule needs clk_chk at 130 MHz. With a slower
+checker clock, pairs can be overrun at the full beat rate.
 
 The width is measured from the first line of the frame and must be a multiple of 128 pixels from
 128 to 1920 (64 to 960 beats). Every line must have that width, and the frame has 1 to 1280
 lines. The output frame must have the raw frame's width and height, and its ``sof`` must come at
-least one line and at most 48 lines after the raw ``sof`` of the same frame. After a tile row of
-``h`` lines that is shorter than 64, at least ``50 - h`` lines of vertical blanking must follow
-before the next raw start of frame.
+least one line and at most 48 lines after the raw ``sof`` of the same frame. Each output line must
+begin after the raw line of the same index has ended. A raw frame without an output frame raises
+no ``sts_format``, and the pairs of later frames then carry unequal frame numbers until a reset.
+After a tile row of ``h`` lines that is shorter than 64, at least ``50 - h`` lines of vertical
+blanking must follow before the next raw start of frame. A breach raises no ``sts_format``. Pairs
+whose records it overwrites are sent marked or dropped, as under Record pair on the link.
+Blanking is counted in lines of the frame that ends, each as long as its longest line with its
+horizontal blanking. A frame that starts while ``cfg_enable`` is 0 needs no blanking after it.
 
-A stream that breaks a rule raises ``sts_format`` once for that frame. A ``sof`` that arrives
-while a frame is incomplete is a fault of the old frame and starts the new one. The output lag is
-judged at the output ``sof``, when the raw frame must have completed 1 to 48 lines. Beats outside
-a frame are ignored, and a frame that starts while ``cfg_enable`` is 0 is ignored entirely
-(its frame number still counts). Its tracker then discards
-beats until the next ``sof``, and no further pair of that frame is sent. Output lines that do not
-match the raw frame's width or height count as the same fault.
+A stream that breaks a rule raises ``sts_format`` once for that frame. Its tracker then discards
+beats until the next ``sof``, and no further pair of that frame is sent. When both streams of a
+frame break a rule, ``sts_format`` pulses once or twice. A ``sof`` that arrives while a frame is
+incomplete is a fault of the old frame and starts the new one. The output lag is judged at the
+output ``sof``, when the raw frame must have completed 1 to 48 lines. Beats outside a frame are
+ignored, and a frame that starts while ``cfg_enable`` is 0 is ignored entirely (its frame number
+still counts). Output lines that do not match the raw frame's width or height count as the same
+fault.
 
 Tiles and statistics
 --------------------
@@ -317,7 +324,8 @@ added into its output record, without waiting for the rest of the row. A pair ha
    * - 26:0
      - Zero
 
-Frame numbers count the ``sof`` taken by each tracker since its reset, from 0, modulo 256.
+Frame numbers count the ``sof`` taken by each tracker since its reset, from 0, modulo 256. The
+first frame after a reset has number 0.
 After either reset the output tracker is armed only when the raw tracker takes a ``sof``, and its
 first output frame then takes that raw frame's number.
 
@@ -360,8 +368,7 @@ The partition holds the pairs of two output rows at most. A row's pairs are queu
 line begins (when the frame ends, for a short last tile row), and a pair starts when the partition
 reads its header, which is after the previous pair's last word has been read. If a row is queued
 while the pairs of two earlier rows are still held, the pairs of the oldest row that have not
-started are dropped and never sent. Both of their records have been overwritten by then. A pair
-that has started is always sent to its last word.
+started are dropped and never sent. A pair that has started is always sent to its last word.
 
 ``sts_overrun`` pulses exactly once for each marked pair and once for each dropped pair, however
 many of its records are overwritten and however often. Once ``rec_ready`` is high again, the pairs
@@ -501,7 +508,8 @@ bank at the first pair whose raw frame number differs from that of the camera's 
 (that is, at the first tile of a new frame; the first pair after a reset counts as one), before
 that pair is predicted, and clears ``commit``. A write into the active bank of an enabled camera is not performed and sets the
 camera's configuration flag. While the camera is disabled both banks and the gains can be written
-freely, and a commit then takes effect at once.
+freely, and a commit then takes effect at once. Writing 0 to ``commit`` leaves a pending commit
+pending. A commit that is pending when the camera is disabled takes effect at once.
 
 Frozen-frame detection
 ----------------------
@@ -615,12 +623,12 @@ than one a cycle.
      - 31:0
      - Largest difference ``D``, saturated at 0xFFFFFFFF (0 where the kind has none)
 
-Every flag event writes one entry, unless it is lost ahead of the queue or dropped at a full
-ring, and both count in ``LOG_OVERFLOW``. An event that is not tied to a pair (``sts_*`` and
-configuration events) has tile index 0, color 3 and the camera's ``sts_raw_frame`` as frame
-number. The format and overrun entries of a pair have color 3 and the pair's raw frame number and
-tile index. A frozen entry has color 3 and the raw frame number and tile index of the pair that
-closed the frame. Entries of one pair are written in the order histogram, sum, square
+Every flag event writes one entry, unless it is lost ahead of the queue or dropped at a full ring,
+and both count in ``LOG_OVERFLOW``. An event that is not tied to a pair (``sts_*`` and
+configuration events) has tile index 0, color 3 and the camera's ``sts_raw_frame`` in the cycle of
+the event as frame number. The format and overrun entries of a pair have color 3 and the pair's raw
+frame number and tile index. A frozen entry has color 3 and the raw frame number and tile index of
+the pair that closed the frame. Entries of one pair are written in the order histogram, sum, square
 for color 0, then color 1 and color 2.
 
 AHB-Lite and registers
@@ -631,7 +639,8 @@ The subordinate decodes a 16 KB window on ``ahb_haddr[13:0]``. Only 32-bit acces
 response and has no effect. An address that holds nothing reads 0, and a write to it is ignored.
 ``HREADYOUT``, ``HRESP`` and ``HRDATA`` come from flops. Registers in the hclk domain answer with
 one wait state. Everything at 0x0100 and above is in the clk_chk domain and is reached through a
-request and acknowledge bridge, which adds wait states (about 10 hclk cycles).
+request and acknowledge bridge, which adds wait states (about 10 hclk cycles). Bits that the
+tables do not list read 0, and writes to them are ignored.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -714,7 +723,8 @@ request and acknowledge bridge, which adds wait states (about 10 hclk cycles).
      - ``rst_chk_n`` asserted (synchronized)
 
 The divider fields are written only when ``EN`` is 0 before the write, so they never change
-while the PLL runs. ``EN`` reads and drives 0 in scan mode. CLK runs at ``25 MHz * NDIV / MDIV``.
+while the PLL runs. ``EN`` reads and drives 0 in scan mode. Entering scan mode with ``EN`` at 1
+sets ``lock_lost``. CLK runs at ``25 MHz * NDIV / MDIV``.
 
 .. list-table:: Checker registers (camera ``N`` at ``0x200 + 0x40 * N``)
    :header-rows: 1
@@ -863,7 +873,10 @@ Resets
 
 Each domain has an asynchronous reset, asserted low, whose release is synchronized inside. Each
 must stay low for at least 100 ns, and every clock that the reset reaches (its own, and clk_chk
-or clk_pix for the tap FIFOs and the bridge) must run during the release.
+or clk_pix for the tap FIFOs and the bridge) must run during the release. The taps are taken
+from the third clk_pix cycle after the release of ``rst_pix_n`` or ``rst_chk_n``. A frame whose
+``sof`` comes earlier may be ignored entirely, its number uncounted. The subordinate takes a
+transfer from the first hclk cycle after ``hresetn`` is released.
 
 .. list-table::
    :header-rows: 1
@@ -873,7 +886,8 @@ or clk_pix for the tap FIFOs and the bridge) must run during the release.
    * - ``rst_pix_n``
      - Tap capture and both pointers of each tap FIFO. The checker side of the FIFOs is reset with
        it. The trackers discard beats until the next raw ``sof``. Taps are not taken while it is
-       asserted.
+       asserted. A frame in progress ends without ``sts_format``, and the pairs of its output frame
+       that have not started are not sent.
    * - ``rst_chk_n``
      - The checker datapath (trackers, statistics, record memories' controllers, pairing,
        predictors), the configuration registers, the flags, the log pointers and the clk_chk half
@@ -884,7 +898,7 @@ or clk_pix for the tap FIFOs and the bridge) must run during the release.
        and ``rst_chk_n`` the hclk half.
    * - PLL lock lost
      - The checker datapath only (which includes the clk_pix side of the tap FIFOs), asynchronously.
-       Configuration, flags, the log and the clk_chk half of the bridge are kept.
+       Configuration, flags, the log, ``PAIRS`` and the clk_chk half of the bridge are kept.
        ``PLL_STATUS.lock_lost`` is set and the fault outputs are set at once.
 
 The checker is down while the synchronized lock is 0 or ``rst_chk_n`` is asserted (which takes
@@ -892,9 +906,10 @@ effect asynchronously). While it is down every AHB access to clk_chk space ends 
 request that is waiting for the checker is ended with ERROR. After such an abort the bridge sends
 no new request until the aborted one has been acknowledged or both bridge halves have been reset,
 so an old acknowledge can never complete a new access. An access that ended with ERROR may or
-may not have been performed, and software must repeat it. Both bridge halves are released from
-reset with the clk_chk half first, and the checker counts as down until the hclk half has seen
-that release.
+may not have been performed, and software must repeat it. Each bridge half leaves reset on its
+own clock, and a request sent while the clk_chk half is in reset is served once it leaves. An
+access into clk_chk space before ``RESET_STATUS`` shows the checker up ends with ERROR or
+completes.
 
 Scan
 ----

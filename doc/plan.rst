@@ -149,10 +149,9 @@ from hanging when clk_chk stops.
 
 After such an abort the hclk half of the bridge sends no new request until the aborted one has
 been acknowledged or both halves have been reset. Otherwise the late acknowledge of the old
-request could complete a new access with the old data. At the release of ``rst_chk_n`` or
-``hresetn`` the clk_chk half leaves reset first, and the hclk half follows once that release has
-crossed into hclk, so a request is never sent into a half that is still in reset. An access into
-clk_chk space that arrives before the hclk half is released waits.
+request could complete a new access with the old data. Each bridge half leaves reset on its own
+clock, and a request sent while the clk_chk half is in reset is served once it leaves. An access
+into clk_chk space before ``RESET_STATUS`` shows the checker up ends with ERROR or completes.
 
 Data flow
 ---------
@@ -339,7 +338,7 @@ lines after it, and the pairs need two more lines, so the raw row after row r, w
 blanking that follows it, must last at least 50 lines. Full rows of 64 lines always do. A short
 last tile row of h lines must therefore be followed by at least 50 - h lines of vertical blanking,
 and so must a frame shorter than 50 lines. The Interface gives this as a format rule, and a frame
-that breaks it raises the overrun.
+that breaks it can overrun pairs.
 
 SRAM read timing. In the kit's slow-corner Liberty the read access time is 6.25 to 6.56 ns for the
 512-word macros and 5.15 ns for the 256x32, against the 7.692 ns period. With the 5% derate the
