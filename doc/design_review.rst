@@ -97,7 +97,7 @@ in which all twelve runs of the top's bench pass.
        memory of row 10 after 80 lines, but row 10 is paired only after 112.
      - minor
      - A format rule asks for at least 50 - h lines of vertical blanking after a short last tile
-       row of h lines, and a frame that breaks it raises the overrun. A pair whose record is
+       row of h lines, and a frame that breaks it can overrun pairs. A pair whose record is
        overwritten after its header has left is marked in bit 16 of its last word.
      - ``tall``: 80-line frames (one full row and a short row of 16 lines) with and without
        that blanking, the same geometry at the short row as 720 lines. Passes since the predictor
