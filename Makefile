@@ -8,21 +8,9 @@ LEVELS := sigchk_cam sigchk_top
 B      ?= build/$(LEVEL)
 
 # Folders of the levels that the own checks and the hand-off take, and the partition whose views
-# the top takes: the frozen ones, or the ECO's
+# the top takes
 CAM    ?= build/sigchk_cam
 TOPB   ?= build/sigchk_top
-
-# Functional ECO of release 1.2: the frozen partition's database, changed to the RTL and bench
-# that the patch in eco/ gives in a copy of the sources, and the frozen top with it
-ECO_PATCH := eco/sigchk_cam.patch
-ECO_SRC   := build/eco_src
-ECO_CAM   := build/sigchk_cam_eco
-ECO_TOP   := build/sigchk_top_eco
-
-# The ECO's folders always build from the patched copy of the sources, whatever a caller gives
-ifneq ($(filter $(ECO_CAM) $(ECO_TOP),$(B)),)
-override SRC := $(ECO_SRC)
-endif
 
 # Arguments of a make of the partition from the top's make, which would otherwise inherit the
 # top's folder from the command line
@@ -192,32 +180,12 @@ $(B)/route.odb: $(B)/route.hash
 # the test clock and the crossings between its trees become timed paths
 SHIFT_SDC := $(SRC)/constraints/$(LEVEL).shift.sdc
 
-ifeq ($(B),$(ECO_CAM))
-$(B)/eco.hash: build/sigchk_cam/eco.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco_overwrite.tcl tools/pnr_hooks.tcl tools/eco_hooks.tcl FORCE
-	$(call stamp)
-
-$(B)/eco.odb: $(B)/eco.hash
-	$(call run_stage,eco_overwrite,ECO_BASE=build/sigchk_cam $(CLOSURE_ENV) $(PNR) flow/eco_overwrite.tcl)
-	@cat $(B)/eco_size.rpt | grep -v "^placed"
-
-build/sigchk_cam/eco.odb: FORCE
-	$(MAKE) eco LEVEL=sigchk_cam B=build/sigchk_cam SRC=. CAM=build/sigchk_cam
-else ifeq ($(B),$(ECO_TOP))
-$(B)/eco.odb: build/sigchk_top/eco.odb
-	@mkdir -p $(B)
-	cp $< $@
-	cp build/sigchk_top/place.log $(B)/place.log
-
-build/sigchk_top/eco.odb: FORCE
-	$(MAKE) eco LEVEL=sigchk_top B=build/sigchk_top SRC=. CAM=build/sigchk_cam
-else
 $(B)/eco.hash: $(B)/route.odb $(SDC) $(SHIFT_SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl tools/pnr_hooks.tcl FORCE
 	$(call stamp)
 
 $(B)/eco.odb: $(B)/eco.hash
 	$(call run_stage,eco_func,ECO_FROM=route ECO_TO=eco_func $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
 	$(call run_stage,eco_shift,ECO_FROM=eco_func ECO_TO=eco SDC_FILE=$(SHIFT_SDC) $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
-endif
 
 # The PLL has no layout here, only its LEF pins
 build/sigchk_top/pll130_pins.gds: views/pll130.lef scripts/pll_pins_gds.py
@@ -375,21 +343,6 @@ runs/$(LEVEL)_final.png: $(B)/final.def flow/image.tcl
 runs/$(LEVEL)_fill.png: $(B)/fill.gds scripts/fill_image.py
 	$(PYTHON_EXE) scripts/fill_image.py $< $@ $(if $(filter sigchk_top,$(LEVEL)),--width 1600 --height 820,--width 700 --height 1100)
 
-# Pictures of the partition after the ECO, its new cells marked: the whole partition, and the
-# strip between the memories where the pairing unit and most of the change stand
-ECO_IMAGE = $(PYTHON_EXE) scripts/eco_image.py $(ECO_CAM)/final.def $(1) --lef $(SC_LEF) \
-	$(foreach sram,$(sigchk_cam_SRAMS),--lef $(call sram_lef,$(sram))) --added $(ECO_CAM)/eco_size.rpt $(2)
-
-.PHONY: image-eco
-image-eco: runs/sigchk_cam_eco.png runs/sigchk_cam_eco_pairing.png
-
-runs/sigchk_cam_eco.png: $(ECO_CAM)/final.def $(ECO_CAM)/eco_size.rpt scripts/eco_image.py
-	$(call ECO_IMAGE,$@,--width 500 --height 900)
-
-runs/sigchk_cam_eco_pairing.png: $(ECO_CAM)/final.def $(ECO_CAM)/eco_size.rpt scripts/eco_image.py
-	$(call ECO_IMAGE,$@,--area 100$(comma)180$(comma)560$(comma)380 --width 900 --height 400)
-
-comma := ,
 
 # Targets by stage
 synth:     $(B)/synth.v
@@ -428,30 +381,6 @@ ci-flow:
 	$(MAKE) final check check-final abstract fill LEVEL=sigchk_cam || status=1; \
 	$(MAKE) final check check-final fill check-pll LEVEL=sigchk_top || status=1; \
 	exit $$status
-
-# Functional ECO of release 1.2. The patched copy of the sources holds the fixed RTL and bench;
-# the ECO stage changes the frozen partition's database to that RTL, and the frozen top's layout
-# takes the changed partition. Each level goes to its filled GDS and views, with its checks.
-.PHONY: eco-src eco-flow
-eco-src:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb constraints views designs $(ECO_SRC)/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-
-# The frozen layout rebuilds to release 1.1's files, byte for byte
-.PHONY: check-frozen
-check-frozen:
-	grep -v '^#' runs/release_1.1_frozen.sha256 | sha256sum --check --strict
-
-eco-flow: eco-src
-	$(MAKE) synth eco final fill abstract check-final LEVEL=sigchk_cam B=$(ECO_CAM) SRC=$(ECO_SRC) CAM=$(ECO_CAM)
-	$(MAKE) final fill check-final check-pll $(ECO_TOP)/frozen_start.odb LEVEL=sigchk_top B=$(ECO_TOP) SRC=$(ECO_SRC) CAM=$(ECO_CAM)
-
-# The start of the top's frozen check: release 1.1's top layout, read from its DEF and written as
-# a database by the open tools, which sign-off reads. The top's own DEF is unchanged by the ECO,
-# byte for byte, and the frozen check refuses a start whose bytes equal the final layout's.
-$(ECO_TOP)/frozen_start.odb: build/sigchk_top/final.def flow/frozen_start.tcl
-	$(call run_stage,frozen_start,FROZEN_DEF=$< FROZEN_DB=$@ $(VIEWER) flow/frozen_start.tcl)
 
 # Copy the last commit's design sources, to build from committed files while others edit the checkout
 snapshot:
@@ -514,16 +443,12 @@ HANDOFF_VIEWS := $(call handoff_views,sigchk_top) $(call handoff_views,sigchk_ca
 	pll130.lef:views/pll130.lef: pll130.v:views/pll130.v: \
 	$(foreach corner,$(HANDOFF_CORNERS),pll130_$(corner).lib:views/pll130_$(corner).lib:)
 
-# The delivered design is the ECO's; HANDOFF_CAM, HANDOFF_TOP and HANDOFF_SRC may name the frozen
-# folders and sources instead. The manifest says which views changed since release 1.1.
-HANDOFF_CAM   ?= $(ECO_CAM)
-HANDOFF_TOP   ?= $(ECO_TOP)
-HANDOFF_SRC   ?= $(ECO_SRC)
+# The manifest says which views changed since release 1.1
 HANDOFF_SINCE ?= runs/release_1.1_views.sha256
 
 .PHONY: handoff handoff-views handoff-check
-handoff: $(if $(filter $(ECO_CAM),$(HANDOFF_CAM)),eco-flow)
-	$(MAKE) handoff-views CAM=$(HANDOFF_CAM) TOPB=$(HANDOFF_TOP) SRC=$(HANDOFF_SRC)
+handoff:
+	$(MAKE) handoff-views
 
 handoff-views:
 	$(MAKE) final abstract fill $(CAM_MAKE)

@@ -65,27 +65,17 @@ wait_steps() {
 
 mkdir -p build/ci
 
-# Patched copy of the sources for the ECO configurations
-step "ECO sources" make eco-src
-
-# Function checks on the sources, beside the flow. The frozen RTL gets lock, design and bench:
-# its coverage and mutants are those of release 1.1, and the ECO configurations measure them on
-# the same bench with the RTL that is delivered.
-start_step "frozen function" sh -c '
-    for level in sigchk_cam sigchk_top; do
-        signoff run signoff/$level.toml -j 3 --only lock,design,bench --out build/ci/$level.function || exit 1
-    done'
-start_step "sigchk_cam_eco function" \
-    signoff run signoff/sigchk_cam_eco.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/sigchk_cam_eco.function
-start_step "sigchk_top_eco function" \
-    signoff run signoff/sigchk_top_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/sigchk_top_eco.function
+# Function checks on the sources, beside the flow
+start_step "sigchk_cam function" \
+    signoff run signoff/sigchk_cam.toml -j 3 --only lock,design,bench,coverage,mutants --out build/ci/sigchk_cam.function
+start_step "sigchk_top function" \
+    signoff run signoff/sigchk_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/sigchk_top.function
 
 # Control outputs known after reset, in four-state simulation
 step "four-state check" make xcheck
 
-# Flow at full size, with the floorplan and scan checks, then the ECO stage and both levels after it
+# Flow at full size, with the floorplan and scan checks
 step "flow" make ci-flow NUM_CORES=5
-step "ECO flow" make eco-flow NUM_CORES=5
 
 # Constraints and taps on each placed level
 for level in $levels; do
@@ -97,18 +87,14 @@ for level in $levels; do
     fi
 done
 
-# Scan shift through every chain, and the control outputs after reset, on the routed netlists,
-# frozen and after the ECO
+# Scan shift through every chain, and the control outputs after reset, on the routed netlists
 step "scan shift" make scan-shift NETLIST=final.v
-step "ECO scan shift" make scan-shift NETLIST=final.v CAM=build/sigchk_cam_eco TOPB=build/sigchk_top_eco
 step "netlist four-state check" make xcheck-netlist NETLIST=final.v
-step "ECO netlist four-state check" make xcheck-netlist NETLIST=final.v CAM=build/sigchk_cam_eco TOPB=build/sigchk_top_eco
 
-# Last netlist of the flow against the RTL, and the ECO's netlist against the patched RTL
+# Last netlist of the flow against the RTL
 for level in $levels; do
     step "$level equivalence" make equiv LEVEL=$level
 done
-step "sigchk_cam_eco equivalence" make equiv LEVEL=sigchk_cam B=build/sigchk_cam_eco SRC=build/eco_src CAM=build/sigchk_cam_eco
 
 wait_steps
 

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of the delivered design: the frozen levels rebuilt, the ECO on them, the own
-# checks and the sign-off runs of the ECO configurations. The frozen configurations are not run
-# here, since their RTL still breaks the overwrite rule and they stay open on its listed rows.
+# Whole sign-off: both levels from their sources to GDS, the own checks and the sign-off runs
 set -u
 cd "$(dirname "$0")/.."
 
@@ -62,26 +60,19 @@ level_pair() {
 
 mkdir -p build/signoff build/signoff_release
 
-# Both frozen levels to GDS, with the floorplan, scan and PLL checks, and their files against
-# release 1.1's
+# Both levels to GDS, with the floorplan, scan and PLL checks
 step "flow" make ci-flow
-step "frozen files" make check-frozen
 
-# The ECO on the frozen partition, and the frozen top around it, with their checks
-step "ECO flow" make eco-flow
-eco="CAM=build/sigchk_cam_eco TOPB=build/sigchk_top_eco SRC=build/eco_src"
-
-# Project's own checks of the delivered, ECO'd levels
-step "flat timing" make flat-timing $eco FLAT_TIMING_OUT=build/flat_timing_eco
-step "fill timing estimate" make fill-timing $eco FILL_TIMING=build/fill_timing_eco
-step "scan shift" make scan-shift NETLIST=final.v $eco
-step "netlist four-state check" make xcheck-netlist NETLIST=final.v $eco
+# Project's own checks
+step "flat timing" make flat-timing
+step "fill timing estimate" make fill-timing
+step "scan shift" make scan-shift NETLIST=final.v
+step "netlist four-state check" make xcheck-netlist NETLIST=final.v
 step "sigchk_cam equivalence" make equiv LEVEL=sigchk_cam
 step "sigchk_top equivalence" make equiv LEVEL=sigchk_top
-step "sigchk_cam_eco equivalence" make equiv LEVEL=sigchk_cam B=build/sigchk_cam_eco $eco
 
-# Sign-off runs of the delivered configurations, the partition first
-for level in sigchk_cam_eco sigchk_top_eco; do
+# Sign-off runs, the partition first
+for level in sigchk_cam sigchk_top; do
     level_pair $level
 done
 
