@@ -120,7 +120,6 @@ module sigchk_cam #(
     wire        raw_ok;
     wire        raw_ended;
     wire [9:0]  raw_width;
-    wire        raw_width_known;
     wire [10:0] raw_lines;
     wire [4:0]  raw_row;
     wire [2:0]  raw_seq;
@@ -157,7 +156,6 @@ module sigchk_cam #(
         .ok              (raw_ok),
         .ended           (raw_ended),
         .width           (raw_width),
-        .width_known     (raw_width_known),
         .lines           (raw_lines),
         .row             (raw_row),
         .seq             (raw_seq),
@@ -227,7 +225,6 @@ module sigchk_cam #(
         .raw_ok           (raw_ok),
         .raw_ended        (raw_ended),
         .raw_width        (raw_width),
-        .raw_width_known  (raw_width_known),
         .raw_lines        (raw_lines),
         .raw_row          (raw_row),
         .raw_seq          (raw_seq),

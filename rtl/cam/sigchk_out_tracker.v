@@ -17,7 +17,6 @@ module sigchk_out_tracker #(
     input  wire        raw_ok,
     input  wire        raw_ended,
     input  wire [9:0]  raw_width,
-    input  wire        raw_width_known,
     input  wire [10:0] raw_lines,
     input  wire [4:0]  raw_row,
     input  wire [2:0]  raw_seq,
@@ -92,7 +91,7 @@ module sigchk_out_tracker #(
     assign line = start ? 11'd0 : lines;
     assign line_next = line + 11'd1;
     assign width = start ? raw_width : ref_width;
-    assign eligible = raw_enabled & raw_ok & raw_width_known;
+    assign eligible = raw_enabled & raw_ok;
     assign lag_ok = (raw_lines != 11'd0) & (raw_lines <= 11'd48);
     assign active = start ? (eligible & lag_ok) : in_frame;
 

@@ -17,7 +17,6 @@ module sigchk_raw_tracker (
     output reg         ok,
     output reg         ended,
     output reg  [9:0]  width,
-    output reg         width_known,
     output reg  [10:0] lines,
     output reg  [4:0]  row,
     output reg  [2:0]  seq,
@@ -39,6 +38,7 @@ module sigchk_raw_tracker (
 );
 
     reg       started;
+    reg       width_known;
     reg       in_frame;
     reg [9:0] column;
     reg       bank;
