@@ -73,6 +73,7 @@ module sigchk_out_tracker #(
     reg [2:0]  row_raw_seq;
     reg        row_bad;
     reg [2:0]  ref_seq;
+    reg        final_line;
 
     // Place the beat in the frame
     wire        take;
@@ -122,15 +123,41 @@ module sigchk_out_tracker #(
     assign raw_lost = in_frame & ~ref_ok;
 
     // Mark rows and the last line of each row
-    wire row_start;
-    wire push_line;
-    wire push_end;
-    wire last_update;
+    wire        line_start;
+    wire        height_known;
+    wire [10:0] height;
+    wire        final_start;
+    wire        final_now;
+    wire        row_start;
+    wire        push_line;
+    wire        push_short;
+    wire        last_update;
 
-    assign row_start = accept & (position == 10'd0) & (line[5:0] == 6'd0);
-    assign push_line = accept & (position == 10'd0) & (line[5:0] == 6'd63);
-    assign push_end = accept & in_eof & (line[5:0] != 6'd63);
+    assign line_start = accept & (position == 10'd0);
+    assign height_known = start ? raw_ended : ref_ended;
+    assign height = start ? raw_lines : ref_height;
+    assign final_start = height_known & (line_next == height);
+    assign final_now = (position == 10'd0) ? final_start : final_line;
+    assign row_start = line_start & (line[5:0] == 6'd0);
+    assign push_line = line_start & (line[5:0] == 6'd63);
     assign last_update = accept & in_eof & (line[5:0] == 6'd63);
+
+    // Queue a short last row as its last line begins, or at the eof while the raw height is unknown
+    assign push_short = accept & (line[5:0] != 6'd63)
+                      & ((position == 10'd0) ? final_start : in_eof & ~final_line);
+
+    // Take the frame and row values of this beat, since a one-line row is queued as it starts
+    wire [7:0] frame_now;
+    wire [2:0] seq_now;
+    wire [2:0] row_raw_seq_now;
+    wire       row_bad_now;
+    wire       double_now;
+
+    assign frame_now = ~start ? frame : started ? frame + 8'd1 : raw_frame;
+    assign seq_now = row_start ? seq + 3'd1 : seq;
+    assign row_raw_seq_now = ~row_start ? row_raw_seq : start ? raw_seq : ref_seq + line[8:6];
+    assign row_bad_now = row_start ? start & (raw_row != 5'd0) : row_bad;
+    assign double_now = start ? (raw_width[9:6] * RECORD <= 256) : double;
 
     // Find the tile of the segment after next
     wire       segment_last;
@@ -162,6 +189,7 @@ module sigchk_out_tracker #(
             ref_ended <= 1'b0;
             ref_height <= 11'd0;
             double <= 1'b0;
+            final_line <= 1'b0;
             row_raw_seq <= 3'd0;
             row_bad <= 1'b0;
             format_event <= 1'b0;
@@ -185,7 +213,7 @@ module sigchk_out_tracker #(
             end
 
             if (start) begin
-                frame <= started ? frame + 8'd1 : raw_frame;
+                frame <= frame_now;
                 started <= 1'b1;
                 in_frame <= eligible & lag_ok;
                 follow <= 1'b1;
@@ -196,7 +224,7 @@ module sigchk_out_tracker #(
                 ref_ok <= raw_ok;
                 ref_ended <= raw_ended;
                 ref_height <= raw_lines;
-                double <= (raw_width[9:6] * RECORD <= 256);
+                double <= double_now;
                 column <= 10'd0;
                 lines <= 11'd0;
             end
@@ -212,11 +240,15 @@ module sigchk_out_tracker #(
                 end
             end
 
+            if (line_start) begin
+                final_line <= final_start;
+            end
+
             // Pair each output row with the raw row held at its start
             if (row_start) begin
-                seq <= seq + 3'd1;
-                row_raw_seq <= start ? raw_seq : ref_seq + line[8:6];
-                row_bad <= start & (raw_row != 5'd0);
+                seq <= seq_now;
+                row_raw_seq <= row_raw_seq_now;
+                row_bad <= row_bad_now;
             end
             if (accept & segment_last) begin
                 bank <= ~bank;
@@ -247,19 +279,19 @@ module sigchk_out_tracker #(
             desc_bad <= 1'b0;
             desc_double <= 1'b0;
         end else begin
-            desc_push <= push_line | push_end;
+            desc_push <= push_line | push_short;
             desc_last_update <= last_update;
-            desc_raw_frame <= ref_frame;
-            desc_out_frame <= frame;
-            desc_bayer <= ref_bayer;
+            desc_raw_frame <= start ? raw_frame : ref_frame;
+            desc_out_frame <= frame_now;
+            desc_bayer <= start ? raw_bayer : ref_bayer;
             desc_row <= line[10:6];
-            desc_tiles <= ref_width[9:6];
-            desc_lines <= push_end ? {1'b0, line[5:0]} + 7'd1 : 7'd64;
-            desc_last_row <= push_end;
-            desc_out_seq <= seq;
-            desc_raw_seq <= row_raw_seq;
-            desc_bad <= row_bad;
-            desc_double <= double;
+            desc_tiles <= width[9:6];
+            desc_lines <= push_short ? {1'b0, line[5:0]} + 7'd1 : 7'd64;
+            desc_last_row <= push_short;
+            desc_out_seq <= seq_now;
+            desc_raw_seq <= row_raw_seq_now;
+            desc_bad <= row_bad_now;
+            desc_double <= double_now;
         end
     end
 
@@ -290,9 +322,9 @@ module sigchk_out_tracker #(
             beat_tile <= position[9:6];
             beat_next_tile <= next_tile;
             beat_first_line <= (line[5:0] == 6'd0);
-            beat_last_line <= (line[5:0] == 6'd63) | in_eof;
-            beat_seq <= row_start ? seq + 3'd1 : seq;
-            beat_double <= start ? (raw_width[9:6] * RECORD <= 256) : double;
+            beat_last_line <= (line[5:0] == 6'd63) | final_now | in_eof;
+            beat_seq <= seq_now;
+            beat_double <= double_now;
         end
     end
 
