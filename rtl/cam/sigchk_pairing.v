@@ -76,6 +76,22 @@ module sigchk_pairing #(
         end
     endfunction
 
+    // Count the tiles of a raw row that later rows of its memory have passed
+    function [4:0] raw_passed;
+        input [4:0] current;
+        input       event_valid;
+        input [2:0] event_seq;
+        input [3:0] event_tile;
+        input [2:0] entry_seq;
+        begin
+            if (event_valid & (event_seq[0] == entry_seq[0]) & ({1'b0, event_tile} >= current)) begin
+                raw_passed = {1'b0, event_tile} + 5'd1;
+            end else begin
+                raw_passed = current;
+            end
+        end
+    endfunction
+
     // Track the rows finalized in each memory
     reg [2:0] out_final_seq_q;
     reg [4:0] out_final_count;
@@ -100,34 +116,72 @@ module sigchk_pairing #(
         end
     end
 
-    // Latest raw overwrite, this cycle's included, for rows queued after it
-    reg  [2:0] raw_clobber_seq_q;
-    reg  [4:0] raw_clobber_count;
-    reg        raw_clobber_seen;
-    wire [2:0] raw_clobber_seq_next;
-    wire [4:0] raw_clobber_count_next;
-    wire       raw_clobber_seen_next;
+    // Keep the tiles passed by the last three raw rows of each memory, this cycle's event included,
+    // for rows queued after them. A row that sent no event counts as passing no tile.
+    wire [4:0] memory_gone [0:1];
 
-    assign raw_clobber_seq_next = raw_clobber_valid ? raw_clobber_seq : raw_clobber_seq_q;
-    assign raw_clobber_count_next = raw_clobber_valid ? {1'b0, raw_clobber_tile} + 5'd1 : raw_clobber_count;
-    assign raw_clobber_seen_next = raw_clobber_seen | raw_clobber_valid;
+    genvar memory;
+    generate
+        for (memory = 0; memory < 2; memory = memory + 1) begin : g_memory
+            reg  [2:0] seq;
+            reg  [4:0] latest;
+            reg  [4:0] prior;
+            reg  [4:0] oldest;
+            reg        seen;
+            wire       hit;
+            wire [2:0] gap;
+            wire       next_row;
+            wire       second;
+            wire       third;
+            wire [2:0] seq_next;
+            wire [4:0] latest_next;
+            wire [4:0] prior_next;
+            wire [4:0] oldest_next;
+            wire       seen_next;
+            wire [2:0] ahead;
+            wire [4:0] with_prior;
+            wire [4:0] with_oldest;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            raw_clobber_seq_q <= 3'd0;
-            raw_clobber_count <= 5'd0;
-            raw_clobber_seen <= 1'b0;
-        end else begin
-            raw_clobber_seen <= raw_clobber_seen_next;
-            raw_clobber_seq_q <= raw_clobber_seq_next;
-            raw_clobber_count <= raw_clobber_count_next;
+            assign hit = raw_clobber_valid & (raw_clobber_seq[0] == memory);
+            assign gap = raw_clobber_seq - seq;
+            assign next_row = hit & (gap != 3'd0);
+            assign second = seen & (gap == 3'd2);
+            assign third = seen & (gap == 3'd4);
+
+            assign seq_next = hit ? raw_clobber_seq : seq;
+            assign latest_next = hit ? {1'b0, raw_clobber_tile} + 5'd1 : latest;
+            assign prior_next = ~next_row ? prior : second ? latest : 5'd0;
+            assign oldest_next = ~next_row ? oldest : second ? prior : third ? latest : 5'd0;
+            assign seen_next = seen | hit;
+
+            // Take the largest count of the rows after the queued one
+            assign ahead = seq_next - desc_raw_seq;
+            assign with_prior = (prior_next > latest_next) ? prior_next : latest_next;
+            assign with_oldest = (oldest_next > with_prior) ? oldest_next : with_prior;
+            assign memory_gone[memory] = ~seen_next ? 5'd0
+                                       : (ahead == 3'd2) ? latest_next
+                                       : (ahead == 3'd4) ? with_prior
+                                       : (ahead == 3'd6) ? with_oldest : 5'd0;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    seq <= 3'd0;
+                    latest <= 5'd0;
+                    prior <= 5'd0;
+                    oldest <= 5'd0;
+                    seen <= 1'b0;
+                end else begin
+                    seq <= seq_next;
+                    latest <= latest_next;
+                    prior <= prior_next;
+                    oldest <= oldest_next;
+                    seen <= seen_next;
+                end
+            end
         end
-    end
+    endgenerate
 
-    wire [2:0] push_raw_ahead = raw_clobber_seq_next - desc_raw_seq;
-    wire [4:0] push_raw_gone = ~raw_clobber_seen_next ? 5'd0
-                             : (push_raw_ahead == 3'd2) ? raw_clobber_count_next
-                             : ((push_raw_ahead > 3'd2) & (push_raw_ahead <= 3'd4)) ? 5'd16 : 5'd0;
+    wire [4:0] push_raw_gone = memory_gone[desc_raw_seq[0]];
 
     // Row queue: entry 0 is being paired, entry 1 waits
     reg       row_valid      [0:1];
@@ -180,8 +234,8 @@ module sigchk_pairing #(
             assign out_gone_next[slot] = clobbered(row_out_gone[slot], out_clobber_valid, out_clobber_seq,
                                                    out_clobber_tile, row_out_seq[slot],
                                                    row_double[slot] ? 3'd2 : 3'd1);
-            assign raw_gone_next[slot] = clobbered(row_raw_gone[slot], raw_clobber_valid, raw_clobber_seq,
-                                                   raw_clobber_tile, row_raw_seq[slot], 3'd2);
+            assign raw_gone_next[slot] = raw_passed(row_raw_gone[slot], raw_clobber_valid, raw_clobber_seq,
+                                                    raw_clobber_tile, row_raw_seq[slot]);
             assign cancel_next[slot] = row_cancel[slot] | (cancel_valid & (row_out_frame[slot] == cancel_frame));
             assign last_next[slot] = row_last[slot] | (desc_last_update & (row_out_seq[slot] == desc_out_seq));
         end
@@ -318,7 +372,6 @@ module sigchk_pairing #(
     reg [8:0]  raw_base;
     reg [8:0]  out_base;
     reg [2:0]  pair_out_seq;
-    reg [2:0]  pair_raw_seq;
     reg        pair_double;
     reg [3:0]  pair_tile;
     reg [63:0] header;
@@ -362,7 +415,6 @@ module sigchk_pairing #(
             raw_base <= 9'd0;
             out_base <= 9'd0;
             pair_out_seq <= 3'd0;
-            pair_raw_seq <= 3'd0;
             pair_double <= 1'b0;
             pair_tile <= 4'd0;
             header <= 64'd0;
@@ -377,7 +429,6 @@ module sigchk_pairing #(
                 raw_base <= tile * RECORD;
                 out_base <= start_out_base;
                 pair_out_seq <= row_out_seq[0];
-                pair_raw_seq <= row_raw_seq[0];
                 pair_double <= row_double[0];
                 pair_tile <= tile;
                 header <= {row_raw_frame[0], row_out_frame[0], row_index[0], tile, row_lines[0],
@@ -526,15 +577,12 @@ module sigchk_pairing #(
     // Report overruns: a pair sent invalid, a record overwritten while read, a row dropped
     wire [2:0] live_out_distance;
     wire [2:0] live_out_ahead;
-    wire [2:0] live_raw_ahead;
 
     assign live_out_distance = pair_double ? 3'd2 : 3'd1;
     assign live_out_ahead = out_clobber_seq - pair_out_seq;
-    assign live_raw_ahead = raw_clobber_seq - pair_raw_seq;
     assign live_hit = busy & ((out_clobber_valid & (((live_out_ahead == live_out_distance) & (out_clobber_tile == pair_tile))
                                                   | ((live_out_ahead > live_out_distance) & (live_out_ahead <= 3'd4))))
-                            | (raw_clobber_valid & (((live_raw_ahead == 3'd2) & (raw_clobber_tile == pair_tile))
-                                                  | ((live_raw_ahead > 3'd2) & (live_raw_ahead <= 3'd4)))));
+                            | (raw_clobber_valid & (raw_clobber_seq[0] == raw_memory) & (raw_clobber_tile == pair_tile)));
 
     // Pulse once for each marked pair and each dropped pair, one pulse a cycle. A new mark takes
     // the cycle's pulse, and the pulses still owed wait. The count of a dropped row is added a
