@@ -335,7 +335,8 @@ module sigchk_cam #(
         .final_tile       (raw_final_tile),
         .clobber_valid    (raw_clobber_valid),
         .clobber_seq      (raw_clobber_seq),
-        .clobber_tile     (raw_clobber_tile)
+        .clobber_tile     (raw_clobber_tile),
+        .clobber_upper    ()
     );
 
     // Output statistics and record update
@@ -356,6 +357,7 @@ module sigchk_cam #(
     wire        out_clobber_valid;
     wire [2:0]  out_clobber_seq;
     wire [3:0]  out_clobber_tile;
+    wire        out_clobber_upper;
     reg  [63:0] out_mem_read_q;
 
     sigchk_stats #(
@@ -412,7 +414,8 @@ module sigchk_cam #(
         .final_tile       (out_final_tile),
         .clobber_valid    (out_clobber_valid),
         .clobber_seq      (out_clobber_seq),
-        .clobber_tile     (out_clobber_tile)
+        .clobber_tile     (out_clobber_tile),
+        .clobber_upper    (out_clobber_upper)
     );
 
     // Pairing and link
@@ -457,6 +460,7 @@ module sigchk_cam #(
         .out_clobber_valid (out_clobber_valid),
         .out_clobber_seq   (out_clobber_seq),
         .out_clobber_tile  (out_clobber_tile),
+        .out_clobber_upper (out_clobber_upper),
         .raw_clobber_valid (raw_clobber_valid),
         .raw_clobber_seq   (raw_clobber_seq),
         .raw_clobber_tile  (raw_clobber_tile),

@@ -29,6 +29,7 @@ module sigchk_pairing #(
     input  wire        out_clobber_valid,
     input  wire [2:0]  out_clobber_seq,
     input  wire [3:0]  out_clobber_tile,
+    input  wire        out_clobber_upper,
     input  wire        raw_clobber_valid,
     input  wire [2:0]  raw_clobber_seq,
     input  wire [3:0]  raw_clobber_tile,
@@ -54,27 +55,8 @@ module sigchk_pairing #(
     localparam [8:0]  RECORD = RECORD_WORDS[8:0];
     localparam [31:0] SUM_WORD = 3 * WORDS;
     localparam [31:0] CRC_WORD = 3 * WORDS + 3;
-
-    // Count the tiles of a row that a later row has already overwritten
-    function [4:0] clobbered;
-        input [4:0] current;
-        input       event_valid;
-        input [2:0] event_seq;
-        input [3:0] event_tile;
-        input [2:0] entry_seq;
-        input [2:0] distance;
-        reg   [2:0] ahead;
-        begin
-            ahead = event_seq - entry_seq;
-            if (event_valid & (ahead == distance) & ({1'b0, event_tile} >= current)) begin
-                clobbered = {1'b0, event_tile} + 5'd1;
-            end else if (event_valid & (ahead > distance) & (ahead <= 3'd4)) begin
-                clobbered = 5'd16;
-            end else begin
-                clobbered = current;
-            end
-        end
-    endfunction
+    localparam [31:0] HALF_TILES = 256 / RECORD_WORDS;
+    localparam        HALF_SPLIT = (256 % RECORD_WORDS) != 0;
 
     // Count the tiles of a raw row that later rows of its memory have passed
     function [4:0] raw_passed;
@@ -88,6 +70,34 @@ module sigchk_pairing #(
                 raw_passed = {1'b0, event_tile} + 5'd1;
             end else begin
                 raw_passed = current;
+            end
+        end
+    endfunction
+
+    // Find the held output records whose words a first-line update overlaps. The upper half starts
+    // at word 256, which need not be a whole number of records, so one update can reach two tiles of
+    // a row in the other layout.
+    wire [15:0] clobber_same;
+    wire [15:0] clobber_lower;
+    wire [15:0] clobber_upper;
+
+    assign clobber_same = 16'd1 << out_clobber_tile;
+    assign clobber_lower = (clobber_same << HALF_TILES) | (HALF_SPLIT ? clobber_same << (HALF_TILES + 1) : 16'd0);
+    assign clobber_upper = (clobber_same >> HALF_TILES) | (HALF_SPLIT ? clobber_same >> (HALF_TILES + 1) : 16'd0);
+
+    function [15:0] out_hits;
+        input        held_upper;
+        input        event_upper;
+        input [15:0] same;
+        input [15:0] lower;
+        input [15:0] upper;
+        begin
+            if (held_upper == event_upper) begin
+                out_hits = same;
+            end else if (held_upper) begin
+                out_hits = upper;
+            end else begin
+                out_hits = lower;
             end
         end
     endfunction
@@ -184,21 +194,21 @@ module sigchk_pairing #(
     wire [4:0] push_raw_gone = memory_gone[desc_raw_seq[0]];
 
     // Row queue: entry 0 is being paired, entry 1 waits
-    reg       row_valid      [0:1];
-    reg       row_cancel     [0:1];
-    reg [7:0] row_raw_frame  [0:1];
-    reg [7:0] row_out_frame  [0:1];
-    reg [1:0] row_bayer      [0:1];
-    reg [4:0] row_index      [0:1];
-    reg [3:0] row_tiles      [0:1];
-    reg [6:0] row_lines      [0:1];
-    reg       row_last       [0:1];
-    reg [2:0] row_out_seq    [0:1];
-    reg [2:0] row_raw_seq    [0:1];
-    reg       row_bad        [0:1];
-    reg       row_double     [0:1];
-    reg [4:0] row_out_gone   [0:1];
-    reg [4:0] row_raw_gone   [0:1];
+    reg        row_valid      [0:1];
+    reg        row_cancel     [0:1];
+    reg [7:0]  row_raw_frame  [0:1];
+    reg [7:0]  row_out_frame  [0:1];
+    reg [1:0]  row_bayer      [0:1];
+    reg [4:0]  row_index      [0:1];
+    reg [3:0]  row_tiles      [0:1];
+    reg [6:0]  row_lines      [0:1];
+    reg        row_last       [0:1];
+    reg [2:0]  row_out_seq    [0:1];
+    reg [2:0]  row_raw_seq    [0:1];
+    reg        row_bad        [0:1];
+    reg        row_upper      [0:1];
+    reg [15:0] row_out_gone   [0:1];
+    reg [4:0]  row_raw_gone   [0:1];
     reg [3:0] tile;
 
     // Judge the next pair of entry 0
@@ -223,7 +233,7 @@ module sigchk_pairing #(
     assign pop = ~busy & row_valid[0] & row_done;
 
     // Apply overwrites, cancels and the last-row mark
-    wire [4:0] out_gone_next [0:1];
+    wire [15:0] out_gone_next [0:1];
     wire [4:0] raw_gone_next [0:1];
     wire       cancel_next   [0:1];
     wire       last_next     [0:1];
@@ -231,9 +241,12 @@ module sigchk_pairing #(
     genvar slot;
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
-            assign out_gone_next[slot] = clobbered(row_out_gone[slot], out_clobber_valid, out_clobber_seq,
-                                                   out_clobber_tile, row_out_seq[slot],
-                                                   row_double[slot] ? 3'd2 : 3'd1);
+            // Skip the row's own updates, since a one-line row is queued before its line passes its tiles
+            assign out_gone_next[slot] = row_out_gone[slot]
+                                       | ((out_clobber_valid & (out_clobber_seq != row_out_seq[slot]))
+                                          ? out_hits(row_upper[slot], out_clobber_upper, clobber_same,
+                                                     clobber_lower, clobber_upper)
+                                          : 16'd0);
             assign raw_gone_next[slot] = raw_passed(row_raw_gone[slot], raw_clobber_valid, raw_clobber_seq,
                                                     raw_clobber_tile, row_raw_seq[slot]);
             assign cancel_next[slot] = row_cancel[slot] | (cancel_valid & (row_out_frame[slot] == cancel_frame));
@@ -243,7 +256,7 @@ module sigchk_pairing #(
 
     // Judge the pair with this cycle's overwrites, which its live check does not see yet
     assign pair_overrun = row_bad[0] | ~raw_complete
-                        | ({1'b0, tile} < out_gone_next[0])
+                        | out_gone_next[0][tile]
                         | ({1'b0, tile} < raw_gone_next[0]);
 
     // Update the row queue
@@ -271,8 +284,8 @@ module sigchk_pairing #(
             row_out_seq[0] <= 3'd0;
             row_raw_seq[0] <= 3'd0;
             row_bad[0] <= 1'b0;
-            row_double[0] <= 1'b0;
-            row_out_gone[0] <= 5'd0;
+            row_upper[0] <= 1'b0;
+            row_out_gone[0] <= 16'd0;
             row_raw_gone[0] <= 5'd0;
             tile <= 4'd0;
         end else if (push_first) begin
@@ -288,8 +301,8 @@ module sigchk_pairing #(
             row_out_seq[0] <= desc_out_seq;
             row_raw_seq[0] <= desc_raw_seq;
             row_bad[0] <= desc_bad;
-            row_double[0] <= desc_double;
-            row_out_gone[0] <= 5'd0;
+            row_upper[0] <= desc_double & desc_out_seq[0];
+            row_out_gone[0] <= 16'd0;
             row_raw_gone[0] <= push_raw_gone;
             tile <= 4'd0;
         end else if (shift) begin
@@ -305,7 +318,7 @@ module sigchk_pairing #(
             row_out_seq[0] <= row_out_seq[1];
             row_raw_seq[0] <= row_raw_seq[1];
             row_bad[0] <= row_bad[1];
-            row_double[0] <= row_double[1];
+            row_upper[0] <= row_upper[1];
             row_out_gone[0] <= out_gone_next[1];
             row_raw_gone[0] <= raw_gone_next[1];
             tile <= 4'd0;
@@ -334,8 +347,8 @@ module sigchk_pairing #(
             row_out_seq[1] <= 3'd0;
             row_raw_seq[1] <= 3'd0;
             row_bad[1] <= 1'b0;
-            row_double[1] <= 1'b0;
-            row_out_gone[1] <= 5'd0;
+            row_upper[1] <= 1'b0;
+            row_out_gone[1] <= 16'd0;
             row_raw_gone[1] <= 5'd0;
         end else if (push_second) begin
             row_valid[1] <= 1'b1;
@@ -350,8 +363,8 @@ module sigchk_pairing #(
             row_out_seq[1] <= desc_out_seq;
             row_raw_seq[1] <= desc_raw_seq;
             row_bad[1] <= desc_bad;
-            row_double[1] <= desc_double;
-            row_out_gone[1] <= 5'd0;
+            row_upper[1] <= desc_double & desc_out_seq[0];
+            row_out_gone[1] <= 16'd0;
             row_raw_gone[1] <= push_raw_gone;
         end else if (shift) begin
             row_valid[1] <= 1'b0;
@@ -371,8 +384,7 @@ module sigchk_pairing #(
     reg        raw_memory;
     reg [8:0]  raw_base;
     reg [8:0]  out_base;
-    reg [2:0]  pair_out_seq;
-    reg        pair_double;
+    reg        pair_upper;
     reg [3:0]  pair_tile;
     reg [63:0] header;
 
@@ -402,7 +414,7 @@ module sigchk_pairing #(
     assign read_raw1 = issue & ~header_phase & ~side & raw_memory;
     assign read_out = issue & ~header_phase & side;
     assign read_address = (side ? out_base : raw_base) + {4'd0, word};
-    assign start_out_base = ((row_double[0] & row_out_seq[0][0]) ? 9'd256 : 9'd0) + tile * RECORD;
+    assign start_out_base = (row_upper[0] ? 9'd256 : 9'd0) + tile * RECORD;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -414,8 +426,7 @@ module sigchk_pairing #(
             raw_memory <= 1'b0;
             raw_base <= 9'd0;
             out_base <= 9'd0;
-            pair_out_seq <= 3'd0;
-            pair_double <= 1'b0;
+            pair_upper <= 1'b0;
             pair_tile <= 4'd0;
             header <= 64'd0;
         end else begin
@@ -428,8 +439,7 @@ module sigchk_pairing #(
                 raw_memory <= row_raw_seq[0][0];
                 raw_base <= tile * RECORD;
                 out_base <= start_out_base;
-                pair_out_seq <= row_out_seq[0];
-                pair_double <= row_double[0];
+                pair_upper <= row_upper[0];
                 pair_tile <= tile;
                 header <= {row_raw_frame[0], row_out_frame[0], row_index[0], tile, row_lines[0],
                            row_last[0] & (tile == row_tiles[0] - 4'd1),
@@ -575,14 +585,12 @@ module sigchk_pairing #(
     end
 
     // Report overruns: a pair sent invalid, a record overwritten while read, a row dropped
-    wire [2:0] live_out_distance;
-    wire [2:0] live_out_ahead;
+    wire [15:0] pair_out_hits;
 
-    assign live_out_distance = pair_double ? 3'd2 : 3'd1;
-    assign live_out_ahead = out_clobber_seq - pair_out_seq;
-    assign live_hit = busy & ((out_clobber_valid & (((live_out_ahead == live_out_distance) & (out_clobber_tile == pair_tile))
-                                                  | ((live_out_ahead > live_out_distance) & (live_out_ahead <= 3'd4))))
-                            | (raw_clobber_valid & (raw_clobber_seq[0] == raw_memory) & (raw_clobber_tile == pair_tile)));
+    assign pair_out_hits = out_hits(pair_upper, out_clobber_upper, clobber_same, clobber_lower, clobber_upper);
+    assign live_hit = busy & ((out_clobber_valid & pair_out_hits[pair_tile])
+                            | (raw_clobber_valid & (raw_clobber_seq[0] == raw_memory)
+                               & (raw_clobber_tile == pair_tile)));
 
     // Pulse once for each marked pair and each dropped pair, one pulse a cycle. A new mark takes
     // the cycle's pulse, and the pulses still owed wait. The count of a dropped row is added a

@@ -30,7 +30,8 @@ module sigchk_record_rmw #(
     output reg  [3:0]  final_tile,
     output reg         clobber_valid,
     output reg  [2:0]  clobber_seq,
-    output reg  [3:0]  clobber_tile
+    output reg  [3:0]  clobber_tile,
+    output reg         clobber_upper
 );
 
     localparam [31:0] WORDS = BINS / 4;
@@ -186,6 +187,7 @@ module sigchk_record_rmw #(
             clobber_valid <= 1'b0;
             clobber_seq <= 3'd0;
             clobber_tile <= 4'd0;
+            clobber_upper <= 1'b0;
         end else begin
             final_valid <= done & last_line;
             final_seq <= seq;
@@ -193,6 +195,7 @@ module sigchk_record_rmw #(
             clobber_valid <= close_valid & close_first_line;
             clobber_seq <= close_seq;
             clobber_tile <= close_tile;
+            clobber_upper <= half_base[8];
         end
     end
 
