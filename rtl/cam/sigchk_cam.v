@@ -120,7 +120,6 @@ module sigchk_cam #(
     wire        raw_ok;
     wire        raw_ended;
     wire [9:0]  raw_width;
-    wire        raw_width_known;
     wire [10:0] raw_lines;
     wire [4:0]  raw_row;
     wire [2:0]  raw_seq;
@@ -157,7 +156,6 @@ module sigchk_cam #(
         .ok              (raw_ok),
         .ended           (raw_ended),
         .width           (raw_width),
-        .width_known     (raw_width_known),
         .lines           (raw_lines),
         .row             (raw_row),
         .seq             (raw_seq),
@@ -227,7 +225,6 @@ module sigchk_cam #(
         .raw_ok           (raw_ok),
         .raw_ended        (raw_ended),
         .raw_width        (raw_width),
-        .raw_width_known  (raw_width_known),
         .raw_lines        (raw_lines),
         .raw_row          (raw_row),
         .raw_seq          (raw_seq),
@@ -338,7 +335,8 @@ module sigchk_cam #(
         .final_tile       (raw_final_tile),
         .clobber_valid    (raw_clobber_valid),
         .clobber_seq      (raw_clobber_seq),
-        .clobber_tile     (raw_clobber_tile)
+        .clobber_tile     (raw_clobber_tile),
+        .clobber_upper    ()
     );
 
     // Output statistics and record update
@@ -359,6 +357,7 @@ module sigchk_cam #(
     wire        out_clobber_valid;
     wire [2:0]  out_clobber_seq;
     wire [3:0]  out_clobber_tile;
+    wire        out_clobber_upper;
     reg  [63:0] out_mem_read_q;
 
     sigchk_stats #(
@@ -415,7 +414,8 @@ module sigchk_cam #(
         .final_tile       (out_final_tile),
         .clobber_valid    (out_clobber_valid),
         .clobber_seq      (out_clobber_seq),
-        .clobber_tile     (out_clobber_tile)
+        .clobber_tile     (out_clobber_tile),
+        .clobber_upper    (out_clobber_upper)
     );
 
     // Pairing and link
@@ -460,6 +460,7 @@ module sigchk_cam #(
         .out_clobber_valid (out_clobber_valid),
         .out_clobber_seq   (out_clobber_seq),
         .out_clobber_tile  (out_clobber_tile),
+        .out_clobber_upper (out_clobber_upper),
         .raw_clobber_valid (raw_clobber_valid),
         .raw_clobber_seq   (raw_clobber_seq),
         .raw_clobber_tile  (raw_clobber_tile),
