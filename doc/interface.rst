@@ -199,10 +199,10 @@ A stream that breaks a rule raises ``sts_format`` once for that frame. Its track
 beats until the next ``sof``, and no further pair of that frame is sent. When both streams of a
 frame break a rule, ``sts_format`` pulses once or twice. A ``sof`` that arrives while a frame is
 incomplete is a fault of the old frame and starts the new one. The output lag is judged at the
-output ``sof``, when the raw frame must have completed 1 to 48 lines. Beats outside a frame are
-ignored, and a frame that starts while ``cfg_enable`` is 0 is ignored entirely (its frame number
-still counts). Output lines that do not match the raw frame's width or height count as the same
-fault.
+output ``sof``, when the raw frame must have completed 1 to 48 lines. An output ``sof`` before raw
+line 0 has ended breaks this rule. Beats outside a frame are ignored, and a frame that starts while
+``cfg_enable`` is 0 is ignored entirely (its frame number still counts). Output lines that do not
+match the raw frame's width or height count as the same fault.
 
 Tiles and statistics
 --------------------
@@ -329,21 +329,27 @@ first frame after a reset has number 0.
 After either reset the output tracker is armed only when the raw tracker takes a ``sof``, and its
 first output frame then takes that raw frame's number.
 
-Raw tile rows alternate between ``u_raw_mem0`` and ``u_raw_mem1``, and output tile rows between
-the two halves of ``u_out_mem`` (words 0 and 256 onward), on a count of tile rows that runs on
-across frames, so that a frame's first row never reuses the memory of the previous frame's last
-row. Output records are kept for two tile rows at once in this way whenever
+Raw tile rows alternate between ``u_raw_mem0`` and ``u_raw_mem1``, and output tile rows between the
+two halves of ``u_out_mem`` (words 0 and 256 onward), on a count of tile rows that runs on across
+frames, so that a frame's first row never reuses the memory of the previous frame's last row.
+Output records are kept for two tile rows at once in this way (the two-row layout) whenever
 ``2 * tiles * RECORD`` fits in 512 words, which holds for every width at ``BINS = 8`` and
 ``BINS = 16``. A pair can therefore wait for up to one tile row, for example while the top holds
-``rec_ready`` low.
+``rec_ready`` low. Otherwise every output row starts at word 0 (the one-row layout).
 
-The record of tile ``(r, t)`` is overwritten when the first line of row ``r + 2`` of the same stream
-passes tile ``t``: the raw record by raw row ``r + 2`` and the output record by output row ``r + 2``
-(``r + 1`` where the output memory holds only one row). The partition reads the words of a pair
-from the record memories into a buffer just ahead of the link, at most five words ahead of the
-word being taken, the header counting as a word. A word on the link does not change while
-``rec_valid`` is high and ``rec_ready`` is low. A pair whose record is overwritten while it waits
-is therefore sent in one of the forms below, decided by the first overwrite of either record.
+A raw record of tile ``(r, t)`` is overwritten when the first line of a later raw row of the same
+memory (``r + 2``, ``r + 4`` and so on) passes tile ``t``. A row of the other memory never
+overwrites it, and a narrower row passes only its own tiles. The output record of tile ``t`` of a
+row is held at words ``B + t * RECORD`` of ``u_out_mem``, where ``B`` is 256 when the row's frame
+uses the two-row layout and the row's count is odd, and 0 otherwise. It is overwritten when the
+first line of any later output row passes a tile whose words overlap it. Within one layout that is
+tile ``t`` of row ``r + 2`` (``r + 1`` in the one-row layout). When the layout changes between
+frames at ``BINS = 32``, a row of the other layout can overwrite it, and one tile of that row can
+reach two records. The partition reads the words of a pair from the record memories into a buffer
+just ahead of the link, at most five words ahead of the word being taken, the header counting as a
+word. A word on the link does not change while ``rec_valid`` is high and ``rec_ready`` is low. A
+pair whose record is overwritten while it waits is therefore sent in one of the forms below,
+decided by the first overwrite of either record.
 
 .. list-table:: Pair whose record is overwritten
    :header-rows: 1
@@ -365,10 +371,11 @@ overwritten earlier are undefined, because some of them are read before the over
 after. A pair without a mark is always exact.
 
 The partition holds the pairs of two output rows at most. A row's pairs are queued when its last
-line begins (when the frame ends, for a short last tile row), and a pair starts when the partition
-reads its header, which is after the previous pair's last word has been read. If a row is queued
-while the pairs of two earlier rows are still held, the pairs of the oldest row that have not
-started are dropped and never sent. A pair that has started is always sent to its last word.
+line begins. A short last tile row is queued at the end of the frame instead when the raw frame has
+not ended by the time its last line begins. A pair starts when the partition reads its header,
+which is after the previous pair's last word has been read. If a row is queued while the pairs of
+two earlier rows are still held, the pairs of the oldest row that have not started are dropped and
+never sent. A pair that has started is always sent to its last word.
 
 ``sts_overrun`` pulses exactly once for each marked pair and once for each dropped pair, however
 many of its records are overwritten and however often. Once ``rec_ready`` is high again, the pairs
