@@ -194,15 +194,14 @@ there, it was also run in the partition testbench with the link held and release
 checker cycle. Those directed runs are not part of the bench. Rows P1 to P6 are faults and P7 to
 P13 are cases that hold.
 
-P1 to P3 are fixed in the ECO's RTL patch (``eco/sigchk_cam.patch``), P1 as proposed below, P2
-with the dropped count kept a cycle in a register before it is added, and P3 by taking the queued
-row's raw count from the latest overwrite with the event of the queueing cycle included. P1 was
-found by the bench's author as well, and the ``overwrite_at_start`` runs now hold the link so that
-a pair starts in each of the cycles around its overwrite. The old pairing unit fails one of them
-(delay 68) and the fixed one passes all nine. P4 concerns the cancel of a frame, not the overwrite
-rule, and stays open for a later RTL change. P5, P6, P11 and P13 are gaps in the Interface or the
-bench's model, listed and not changed in this release, because the overwrite rule is kept as it
-stands in release 1.1.
+P1 to P3 are fixed in the pairing unit since release 1.2, P1 as proposed below, P2 with the dropped
+count kept a cycle in a register before it is added, and P3 by taking the queued row's raw count
+with the event of the queueing cycle included. P1 was found by the bench's author as well, and the
+``overwrite_at_start`` runs now hold the link so that a pair starts in each of the cycles around
+its overwrite. The old pairing unit fails one of them (delay 68) and the fixed one passes all nine.
+P4 concerns the cancel of a frame, not the overwrite rule, and stays open for a later RTL change.
+P5, P6, P11 and P13 are gaps in the Interface or the bench's model, listed and not changed in this
+release, because the overwrite rule is kept as it stands in release 1.1.
 
 In the directed runs the overwrite event is the cycle in which ``raw_clobber_valid`` or
 ``out_clobber_valid`` is high. It comes one cycle after the overwriting segment closes. The

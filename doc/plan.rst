@@ -291,7 +291,8 @@ when they do not. It must end before either of its records is rewritten, and the
 * With one output row per memory, the next row rewrites tile t at 83.2 n + 83.2 (t + 1), so
   P <= 166.4 - F / n.
 * With output rows in two halves, the rewrite comes from row r + 2, 64 lines later, and the output
-  memory no longer limits P.
+  memory no longer limits P. At BINS = 32 a change between the one-row and two-row layouts can
+  rewrite a held output record from row r + 1, and the pair is then marked.
 * The raw record of row r is rewritten by raw row r + 2. With the blanking rule below at its
   limit, that row starts 3 lines after the last output line of row r starts and rewrites tile t at
   3 x 83.2 n + 83.2 (t + 1), so P <= 332.8 - F / n.
@@ -1013,76 +1014,32 @@ partition flags raw records overwritten before their row is queued and gives eac
 the raw sequence of its own frame (the ``tall`` run). The outline of 3720 x 1880 um was fixed
 with it, from the routed top.
 
-One RTL change came after the freeze, in commit 903966a, because a test failed. The ``log_burst``
-run sends six format events per camera within 18 clk_pix cycles, and the log kept one pending
-event of each kind and camera, so it wrote 14 of 24 entries and left ``LOG_OVERFLOW`` at 0,
-against the interface's rule that every flag event writes one entry. The log writer now queues
-those events (16 shared by the cameras) and counts a lost event in ``LOG_OVERFLOW``. The
-synthesized top grew from 39,461 to 41,270 cells, and the routed top came to 67.1% (run
-top-final-9), against 64.0% at 8d7f58f (top-final-8), and 68.3% once the flow timed at
-sign-off's capacitance (top-final-11). Other commits after the freeze change only the flow, the
-constraints, the bench and the documents.
+RTL changes after the freeze came from failing tests and from checks against the Interface: the
+log writer's event queue (903966a), the overwrite handling of the pairing unit (release 1.2), and
+in release 1.3 the lag judged before raw line 0 ends, short last rows queued at their last line,
+raw and output overwrites judged by memory, tile and word, and the bus and bridge resets
+(``runs/release_1.3.rst``). Both levels were laid out again from the sources for release 1.3.
 
 
-Overwrite ECO
--------------
+Overwrite marks
+---------------
 
-Release 1.1's partition breaks the rule for a record link held off past an overwrite (Interface,
-Record pair on the link): a pair can lose its late mark, or carry both marks, and ``sts_overrun``
-pulses once for each overwrite seen instead of once for each marked or dropped pair. A review of
-the first fix found three more misses, present since 1.0: an overwrite in the cycle in which a pair
-starts, one in the cycle in which a row is queued, and a pair that starts in the cycle in which its
-row is dropped (Design review, Review of the overwrite handling in the pairing unit). Release 1.0.1
-is closed and handed off, so the fix is a functional ECO on its routed partition. The top's own
-layout does not change.
+The pairing unit marks each pair once. The header's overrun bit is set at the pair's first mark
+while the header has not left the link buffer (``header_out``), and after that the late mark is
+kept in ``pair_hit`` until the pair's last word is buffered, since the next pair may start before.
+A pair is judged at its start with the overwrites of that cycle. Pulses are owed in a five-bit
+count (``overrun_owed``): a new mark takes the pulse of its cycle, and a dropped row's unstarted
+pairs, less a pair that starts in the drop cycle, are added from ``dropped_pairs`` a cycle later.
+Rows are queued at least one line apart and at most 16 pulses are added in a cycle, so the count
+cannot overflow.
 
-The fix lives in the pairing unit alone. The header's overrun bit marks the pair, so a pair is
-marked once: in its header until the header has left the link buffer (``header_out``), and after
-that in its last word, whose late mark (``pair_hit``) is kept until that word is buffered. A pair
-is judged at its start with the overwrites of that cycle, and a queued row takes the latest raw
-overwrite with that cycle's included. Pulses are owed in a five-bit count (``overrun_owed``): a
-new mark takes the pulse of its cycle, and a dropped row's unstarted pairs, less a pair that starts
-in the drop cycle, are added from a register (``dropped_pairs``) a cycle later. Rows are queued at
-least one line apart and at most 16 pulses are added in a cycle, so the count cannot overflow.
-
-The frozen RTL and flow scripts stay as they are, so that ``make`` rebuilds release 1.1's database
-byte for byte. The RTL and bench changes stand in ``eco/sigchk_cam.patch``, which ``make eco-src``
-applies to a copy of the sources in ``build/eco_src``. The ECO stage (``flow/eco_overwrite.tcl``)
-reads the frozen partition's routed database and changes it to the patched RTL by a list of
-edits, each checked against the frozen cell and pin it expects:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Cells
-   * - The header word takes a live overwrite as it enters the buffer
-     - One gate added, one pin moved
-   * - Buffered last words are no longer marked, and the last word takes ``pair_hit`` alone
-     - Five gates removed, four added
-   * - ``header_out`` and the late mark kept until the last word is buffered
-     - One flop and about ten gates
-   * - The start of a pair judged with the overwrites of its cycle
-     - Two compares of about 25 gates each, with buffered copies of the record units' signals
-   * - The queued row's raw count from the registers' next state
-     - Ten gate pins moved, one inverter added
-   * - The owed pulses, the dropped pairs and their count
-     - Nine flops and about 50 gates, two old next-state gates removed
-
-The stage places each new cell in the free space nearest the mean of the cells that it connects,
-counting only cells within 200 um of ``pair_hit``, so that the logic gathers beside the pairing
-registers. Logic fed only by other units' signals sits next to those units, and their long wires
-get buffers of their own. Free space is a run of filler cells in a row, which gives way, and every
-frozen cell stays where it is. New flops are scan flops on an existing leaf of the ungated checker
-clock, with the reset and scan enable of the nearest pairing flop that has room under the fanout
-limit of 8, and are stitched into the chain of ``pair_hit``. Each net whose pins changed loses its
-wires and is routed again, and the rest keep theirs. The final stage, the fill, the abstract and
-the checks then run as for any level.
-
-The ECO's own targets, which its sign-off configuration holds as goals: no frozen cell moved, at
-most 180 cells added, the partition's utilization at most 62% and its setup and hold slack at
-least those of the sign-off margins. The top takes the changed partition's GDS and Liberty, and
-its netlist, placement and wiring stay those of release 1.1.
+Overwrites are counted tile by tile. A raw update counts against a held row only if its row writes
+the same raw memory, and a queued row keeps the count of tiles passed. At the queueing of a row,
+the tiles passed by the last three rows of each raw memory give its start count, which is exact
+for rows up to six ahead. An output update carries the half of ``u_out_mem`` that its row uses,
+and each queued row keeps a mask of 16 tiles, because across a change of layout the overwritten
+tiles need not start at tile 0. In the same half an update reaches the same tile, and across
+halves tiles 256 / RECORD and 256 / RECORD + 1 apart, which only BINS = 32 can reach.
 
 
 Sign-off
@@ -1124,7 +1081,7 @@ with the fill. Neither level is signed off on it: the partition's new ``overwrit
 the RTL, so the partition is SIGNOFF OPEN with that listed miss and the top is open through its
 ``levels`` check (runs cam-release-1.1 and top-release-1.1, ``runs/release_1.1.rst``).
 
-Release 1.2 (7ca869e) is the overwrite ECO (see Overwrite ECO). A fresh clone rebuilt the frozen
+Release 1.2 (7ca869e) is the overwrite ECO (``runs/release_1.2.rst``). A fresh clone rebuilt the frozen
 files of release 1.1 byte for byte, ran the ECO, and both ECO configurations ended SIGNOFF PASS in
 the normal and the ``--release`` run (runs cam-release-1.2 and top-release-1.2,
 ``runs/release_1.2.rst``). The partition's setup slack went from +0.581 to +0.530 ns and its hold
