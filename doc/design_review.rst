@@ -200,8 +200,7 @@ with the event of the queueing cycle included. P1 was found by the bench's autho
 ``overwrite_at_start`` runs now hold the link so that a pair starts in each of the cycles around
 its overwrite. The old pairing unit fails one of them (delay 68) and the fixed one passes all nine.
 P4 concerns the cancel of a frame, not the overwrite rule, and stays open for a later RTL change.
-P5, P6, P11 and P13 are gaps in the Interface or the bench's model, listed and not changed in this
-release, because the overwrite rule is kept as it stands in release 1.1.
+P5, P6, P11 and P13 are gaps in the Interface or the bench's model, and stay open.
 
 In the directed runs the overwrite event is the cycle in which ``raw_clobber_valid`` or
 ``out_clobber_valid`` is high. It comes one cycle after the overwriting segment closes. The
