@@ -512,7 +512,7 @@ memory stack, flush with the partition's west edge.
    * - ``u_raw_mem1``
      - R0
      - Back to back with ``u_out_mem``, pins down
-   * - Channel, 150 um
+      * - Channel, 165 um
      -
      - Raw RMW, pairing and link logic, with the 8 um pin-side halos of both neighbours
    * - ``u_raw_mem0``
@@ -530,7 +530,8 @@ Metal2 and Metal4. The first global routes of the partition needed 445 to 465 ne
 because placement had put the adders between the raw memories' read and write registers beside
 the raw statistics engine, so that both memory buses ran up the column and back. The channel
 therefore holds the raw record update and the pairing with all the logic ahead of their
-registers, fenced there, and grew from 70 to 150 um to take them. The column beside
+registers, fenced there, and is 165 um tall to take them. At 150 um the pairing unit with its
+overwrite masks (about 3,000 cells) overflowed the global routes at the channel's east end. The column beside
 ``u_raw_mem1`` and ``u_out_mem`` holds no cells, so that all its tracks carry the buses
 (``runs/sigchk_cam_routing.rst``).
 

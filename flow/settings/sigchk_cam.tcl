@@ -7,7 +7,7 @@ set CORE_AREA {0.96 3.78 896.64 1432.62}
 # Memory stack against the west edge, from the south: instance, orientation, space below
 set MACRO_STACK {
     u_raw_mem0 MX 0
-    u_raw_mem1 R0 150
+    u_raw_mem1 R0 165
     u_out_mem  MX 0
 }
 
