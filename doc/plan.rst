@@ -512,7 +512,7 @@ memory stack, flush with the partition's west edge.
    * - ``u_raw_mem1``
      - R0
      - Back to back with ``u_out_mem``, pins down
-      * - Channel, 165 um
+   * - Channel, 165 um
      -
      - Raw RMW, pairing and link logic, with the 8 um pin-side halos of both neighbours
    * - ``u_raw_mem0``
