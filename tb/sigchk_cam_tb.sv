@@ -316,15 +316,36 @@ module sigchk_cam_tb;
     string out_form;
     overrun_bit = 64'(1) << 29;
     tile = $sformatf("frame %0d row %0d tile %0d", want.header.raw_frame, want.header.row, want.header.tile);
+    header = got[63:0];
+    last = got[64 * (PAIR_WORDS - 1) +: 64];
     mark = camera.judge_pair(want, times.header_ns, times.read_ns, times.last_ns, raw_exact, out_exact);
+
+    // Take the form that came where the timing allows more than one
+    if (mark == MARK_UNCLEAR && camera.link_tolerant) begin
+      int seen;
+      seen = header[29] ? MARK_HEADER : (last[16] ? MARK_LATE : MARK_NONE);
+      if (header[29] && last[16]) begin
+        fail($sformatf("pair of %s: both the overrun bit and the late mark", tile));
+        return;
+      end
+      mark = camera.settle_pair(want, times.header_ns, times.read_ns, times.last_ns, seen, raw_exact, out_exact);
+      if (mark == MARK_UNCLEAR) begin
+        fail($sformatf("pair of %s: overrun bit %b and late mark %b, which its overwrites do not allow", tile,
+                       header[29], last[16]));
+        return;
+      end
+    end
     if (mark == MARK_UNCLEAR) begin
       fail($sformatf("pair of %s: an overwrite too close to the link's timing to call", tile));
       return;
     end
-    header = got[63:0];
-    last = got[64 * (PAIR_WORDS - 1) +: 64];
     if ((header & ~overrun_bit) !== (expected_word(want, 0) & ~overrun_bit))
       fail($sformatf("pair of %s: header %h, expected %h", tile, header, expected_word(want, 0)));
+    // A pair without a mark must be exact whatever the timing gave
+    if (header[29] === 1'b0 && last[16] === 1'b0) begin
+      raw_exact = 1'b1;
+      out_exact = 1'b1;
+    end
     if (header[29] !== (mark == MARK_HEADER))
       fail($sformatf("pair of %s: overrun bit %b in the header, expected %b", tile, header[29],
                      mark == MARK_HEADER));
@@ -387,6 +408,10 @@ module sigchk_cam_tb;
         camera.link_started--;
         check_timed_pair(got, want, times);
       end else if (!want.header.overrun) begin
+        if (got[29] !== 1'b0 || got[64 * (PAIR_WORDS - 1) + 16] !== 1'b0)
+          fail($sformatf("pair of frame %0d row %0d tile %0d: overrun bit %b and late mark %b, expected neither",
+                         want.header.raw_frame, want.header.row, want.header.tile, got[29],
+                         got[64 * (PAIR_WORDS - 1) + 16]));
         for (int k = 0; k < PAIR_WORDS; k++)
           if (got[64 * k +: 64] !== expected_word(want, k))
             fail($sformatf("pair of row %0d tile %0d, word %0d: %h, expected %h", want.header.row,
@@ -846,9 +871,10 @@ module sigchk_cam_tb;
     take_words(1);
     $display("[%0.1f us] row 0 tile 1 held with its header presented", $realtime / 1000.0);
 
-    // Output row 2 and raw row 3 overwrite tile 1 again while its header is on the link
+    // Output row 2 overwrites tile 1 again while its header is on the link, and raw row 3 passes
+    // it in the other memory
     wait_raw_line(0, 198);
-    expect_pulses("output row 2 and raw row 3 over row 0 tile 1", 0);
+    expect_pulses("output row 2 over row 0 tile 1", 0);
 
     // Output row 2 is queued at raw line 199 and drops tile 2, and output row 3 passes row 0
     wait_raw_line(0, 203);
@@ -859,27 +885,28 @@ module sigchk_cam_tb;
     $display("[%0.1f us] row 1 tile 0 held with its header presented", $realtime / 1000.0);
     expect_pulses("row 0 tile 1 taken, row 1 tile 0 started", 1);
 
-    // Raw row 4 overwrites row 1 again from raw line 256
+    // Raw row 4 passes row 1 from raw line 256 in the other memory
     wait_raw_line(0, 260);
-    expect_pulses("raw row 4 over row 1 tile 0", 0);
+    expect_pulses("raw row 4 past row 1 tile 0", 0);
 
     // Hold row 1 tile 2 past the queueing of output row 3 and past output row 4
     take_words(2 * PAIR_WORDS);
     $display("[%0.1f us] row 1 tile 2 held with its header presented", $realtime / 1000.0);
     expect_pulses("row 1 tiles 1 and 2 started", 2);
     wait_raw_line(0, 267);
-    expect_pulses("output row 3 queued behind the last pair of row 1, output row 4 over row 1 tile 2", 0);
+    expect_pulses("output row 3 queued behind the last pair of row 1, output row 4 past row 1 tile 2", 0);
 
     ready_words = -1;
     $display("[%0.1f us] rec_ready high at raw line 267", $realtime / 1000.0);
     wait_link();
     expect_pulses("row 2 and the rest of the frame", 3);
     check_overwrite("384 x 320 stopped word by word", 14, 7, 0, 1);
-    check_reached("384 x 320 stopped word by word", 3, 1, "1 0");
+    check_reached("384 x 320 stopped word by word", 1, 1, "1 0");
 
     // Pause the output stream after row 0 of a 256 x 256 frame, so that row 0 tile 1 is the last
-    // pair queued while raw rows 2 and 3 overwrite it, and its last word is buffered with no pair
-    // after it. Raw row 3 also overwrites row 1 before its output completes.
+    // pair queued while raw row 2 overwrites it and raw row 3 passes it in the other memory, and
+    // its last word is buffered with no pair after it. Raw row 3 overwrites row 1 before its
+    // output completes.
     restart_counts();
     ready_words = 0;
     frame = default_frame(256, 256, 2210);
@@ -899,9 +926,9 @@ module sigchk_cam_tb;
     take_words(1);
     $display("[%0.1f us] row 0 tile 1 held with its header presented", $realtime / 1000.0);
 
-    // Overwrite tile 1 again
+    // Hold tile 1 past raw row 3
     wait_raw_line(1, 196);
-    expect_pulses("raw row 3 over row 0 tile 1 and row 1", 0);
+    expect_pulses("raw row 3 over row 1 and past row 0 tile 1", 0);
 
     // Take tile 1 with no pair after it
     take_words(PAIR_WORDS);
@@ -914,7 +941,7 @@ module sigchk_cam_tb;
     wait_link();
     expect_pulses("rows 1 to 3 after the pause", 2);
     check_overwrite("256 x 256 with the output paused", 8, 3, 0, 0);
-    check_reached("256 x 256 with the output paused", 1, 1, "");
+    check_reached("256 x 256 with the output paused", 0, 1, "");
   endtask
 
   // Start the counts of a new step of a run
@@ -930,6 +957,21 @@ module sigchk_cam_tb;
     camera.late_marks = 0;
     camera.dropped_pairs = 0;
     camera.drop_sizes.delete();
+    camera.settled_pairs = 0;
+  endtask
+
+  // Start the next run of a list in the same simulation, with the model's flags cleared
+  task next_test();
+    restart_counts();
+    format_events = 0;
+    overflow_events = 0;
+    overrun_pairs = 0;
+    camera.flags = 0;
+    camera.link_timing = 1'b0;
+    camera.link_tolerant = 1'b0;
+    camera.link_unclear.delete();
+    ready_words = -1;
+    ready_percent = 100;
   endtask
 
   // Hold the first pair of a 1920 x 64 frame while the three rows of a 1920 x 192 frame are
@@ -1103,7 +1145,28 @@ module sigchk_cam_tb;
       fail($sformatf("resets: %0d of 8 pairs, flags %h", pairs_checked, camera.flags));
   endtask
 
+  // Run one test of a list
+  task run_test(string name);
+    case (name)
+      "link": test_link();
+      "workload": test_workload();
+      "limits": test_limits();
+      "lag": test_lag();
+      "config": test_config();
+      "scan": test_scan();
+      "resets": test_resets();
+      "stall": test_stall();
+      "overwrite": test_overwrite();
+      "overwrite_again": test_overwrite_again();
+      "drop": test_drop();
+      "overwrite_at_start": test_overwrite_at_start();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string names [$];
+    int from;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "link";
     $display("test %s, clk_pix period %0.3f ns", test_name, pix_period);
@@ -1126,21 +1189,20 @@ module sigchk_cam_tb;
     taking = 1'b1;
     engine.hold = 1'b0;
 
-    case (test_name)
-      "link": test_link();
-      "workload": test_workload();
-      "limits": test_limits();
-      "lag": test_lag();
-      "config": test_config();
-      "scan": test_scan();
-      "resets": test_resets();
-      "stall": test_stall();
-      "overwrite": test_overwrite();
-      "overwrite_again": test_overwrite_again();
-      "drop": test_drop();
-      "overwrite_at_start": test_overwrite_at_start();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the tests of a comma-separated list one after the other
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i != 0) begin
+        next_test();
+        $display("[%0.1f us] test %s", $realtime / 1000.0, names[i]);
+      end
+      run_test(names[i]);
+    end
     finish_run();
   end
 

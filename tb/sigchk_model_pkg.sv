@@ -4,11 +4,18 @@
 
 package sigchk_model_pkg;
 
+  // Bins per color of the partition under test; the partition's own default unless the build
+  // sets another
+`ifdef SIGCHK_BINS
+  localparam int BINS = `SIGCHK_BINS;
+`else
   localparam int BINS = 8;
-  localparam int BIN_LOG2 = 3;
+`endif
+  localparam int BIN_LOG2 = $clog2(BINS);
   localparam int HIST_WORDS = BINS / 4;
   localparam int RECORD_WORDS = 3 * HIST_WORDS + 4;
   localparam int MAX_TILES = 15;
+  localparam int OUT_HALF = 256;
   localparam int CAMERAS = 4;
   localparam int LOG_ENTRIES = 256;
 
@@ -360,7 +367,7 @@ package sigchk_model_pkg;
     frame_info_t frames [int];
     tile_record_t raw_rows [longint];
     int row_global [longint];
-    bit row_overrun [longint];
+    bit tile_overrun [longint];
     bit row_consumed [longint];
     longint pending_rows [$];
     int next_uid;
@@ -384,6 +391,9 @@ package sigchk_model_pkg;
     real out_reach_end [longint];
     int out_row_global;
     int out_row_of [longint];
+    int out_row_base [int];
+    bit out_row_double [int];
+    bit out_row_queued [int];
     int link_started;
     bit link_may_start;
     int overrun_pulses;
@@ -392,6 +402,11 @@ package sigchk_model_pkg;
     int late_marks;
     int drop_sizes [$];
     string link_unclear [$];
+
+    // Accept either form of a pair whose overwrite is too close to the link's timing to call,
+    // as long as the form is one that the overwrite allows
+    bit link_tolerant;
+    int settled_pairs;
 
     function new(int index, checker_model parent);
       this.index = index;
@@ -404,6 +419,8 @@ package sigchk_model_pkg;
       raw_beats_taken = 0;
       keep_pairs = 0;
       link_timing = 0;
+      link_tolerant = 0;
+      settled_pairs = 0;
       now = 0.0;
       overrun_pulses = 0;
       dropped_pairs = 0;
@@ -453,6 +470,9 @@ package sigchk_model_pkg;
       out_reach_begin.delete();
       out_reach_end.delete();
       out_row_of.delete();
+      out_row_base.delete();
+      out_row_double.delete();
+      out_row_queued.delete();
       link_started = 0;
       link_may_start = 1;
       reset_trackers();
@@ -468,7 +488,7 @@ package sigchk_model_pkg;
       pending_rows.delete();
       raw_rows.delete();
       row_global.delete();
-      row_overrun.delete();
+      tile_overrun.delete();
       row_consumed.delete();
       frames.delete();
     endfunction
@@ -597,7 +617,6 @@ package sigchk_model_pkg;
       // Start of a tile row
       if (raw_beat == 0 && raw_line % 64 == 0) begin
         longint key;
-        start_raw_row();
         for (int t = 0; t < MAX_TILES; t++)
           clear_record(raw_acc[t]);
         key = longint'(raw_uid) * 32 + raw_line / 64;
@@ -605,9 +624,12 @@ package sigchk_model_pkg;
         raw_row_global++;
       end
 
-      // Note when the row's first line reaches each tile, which overwrites the row two before it
-      if (raw_line % 64 == 0 && raw_beat % 64 == 0)
+      // Note when the row's first line reaches each tile, which overwrites that tile of the earlier
+      // rows in the same memory
+      if (raw_line % 64 == 0 && raw_beat % 64 == 0) begin
         raw_reach_begin[longint'(raw_row_global - 1) * 16 + raw_beat / 64] = now;
+        overwrite_raw_tile(raw_beat / 64);
+      end
       if (raw_line % 64 == 0 && raw_beat % 64 == 63)
         raw_reach_end[longint'(raw_row_global - 1) * 16 + raw_beat / 64] = now;
 
@@ -667,20 +689,24 @@ package sigchk_model_pkg;
       key = longint'(raw_uid) * 32 + row;
       for (int t = 0; t < raw_width / 64; t++)
         raw_rows[key * 16 + t] = raw_acc[t];
-      if (!row_consumed.exists(key))
+      if (!row_consumed.exists(key) && !frames[raw_uid].bad)
         pending_rows.push_back(key);
     endfunction
 
-    // A new raw row reuses the memory of the row two before it
-    function void start_raw_row();
-      int overwritten;
-      overwritten = raw_row_global - 2;
+    // Raw rows alternate between the two memories, so the first line of the current row
+    // overwrites this tile of every earlier row of the same parity whose pairs are not queued yet
+    function void overwrite_raw_tile(int tile);
+      int current;
+      current = raw_row_global - 1;
       foreach (pending_rows[i]) begin
         longint key;
+        int distance;
         key = pending_rows[i];
-        if (row_global[key] <= overwritten && !row_overrun.exists(key)) begin
-          row_overrun[key] = 1;
-          overrun_event(frames[int'(key / 32)].width / 64);
+        distance = current - row_global[key];
+        if (distance > 0 && distance % 2 == 0 && tile < frames[int'(key / 32)].width / 64 &&
+            !tile_overrun.exists(key * 16 + tile)) begin
+          tile_overrun[key * 16 + tile] = 1;
+          overrun_event(1);
         end
       end
     endfunction
@@ -744,10 +770,16 @@ package sigchk_model_pkg;
         return;
       end
 
+      // Place the row in the output memory: in the upper half for every other row where two rows
+      // fit, else from word 0. The first row after a checker reset takes the upper half.
       if (out_beat == 0 && out_line % 64 == 0) begin
+        bit double;
         for (int t = 0; t < MAX_TILES; t++)
           clear_record(out_acc[t]);
         out_row_of[longint'(out_uid) * 32 + out_line / 64] = out_row_global;
+        double = (frames[out_uid].width / 64) * RECORD_WORDS <= OUT_HALF;
+        out_row_double[out_row_global] = double;
+        out_row_base[out_row_global] = (double && out_row_global % 2 == 0) ? OUT_HALF : 0;
         out_row_global++;
       end
       if (out_line % 64 == 0 && out_beat % 64 == 0)
@@ -755,8 +787,8 @@ package sigchk_model_pkg;
       if (out_line % 64 == 0 && out_beat % 64 == 63)
         out_reach_end[longint'(out_row_global - 1) * 16 + out_beat / 64] = now;
 
-      // Queue a full row at the start of its last line
-      if (out_beat == 0 && out_line % 64 == 63)
+      // Queue a row at the start of its last line, a short last row once the raw frame has ended
+      if (out_beat == 0 && (out_line % 64 == 63 || out_line + 1 == frames[out_uid].height))
         link_queue_row(out_row_of[longint'(out_uid) * 32 + out_line / 64]);
 
       begin
@@ -812,9 +844,7 @@ package sigchk_model_pkg;
     // Send the pairs of one completed output row
     function void emit_row(int row, bit last_row, int lines);
       longint key;
-      bit overrun;
       key = longint'(out_uid) * 32 + row;
-      overrun = row_overrun.exists(key);
       if (lines != 64)
         link_queue_row(out_row_of[key]);
       foreach (pending_rows[i])
@@ -845,7 +875,7 @@ package sigchk_model_pkg;
         header.lines = lines;
         header.last = last_row && (t == out_width / 64 - 1);
         header.first = (row == 0) && (t == 0);
-        header.overrun = overrun || missing;
+        header.overrun = tile_overrun.exists(key * 16 + t) || missing;
         record_unknown = missing;
         emitted_pairs++;
         if (keep_pairs) begin
@@ -868,8 +898,9 @@ package sigchk_model_pkg;
     function void link_queue_row(int out_row);
       int dropped;
       bit held;
-      if (!link_timing)
+      if (!link_timing || out_row_queued.exists(out_row))
         return;
+      out_row_queued[out_row] = 1;
       dropped = 0;
       for (int i = sent.size() - 1; i >= link_started; i--) begin
         if (sent[i].out_row > out_row - 2)
@@ -895,10 +926,49 @@ package sigchk_model_pkg;
         drop_sizes.push_back(dropped);
     endfunction
 
-    // Window in which the row two after a record's row overwrites it, or never so far. Two output
-    // rows fit in the output memory at every width at BINS = 8.
+    // Windows in which later rows overwrite a record: raw rows of the same memory at the record's
+    // tile, and output rows at any tile whose words overlap the record's, which covers a change of
+    // layout between frames. Each window runs from the tile's first beat of the row's first line
+    // at the tap until OVERWRITE_NS after its last, and a row still in that line has no end yet.
+    function void record_overwrites(bit raw, int row, int tile, ref real begins [$], ref real ends [$],
+                                    ref bit crossed [$]);
+      int rows;
+      rows = raw ? raw_row_global : out_row_global;
+      for (int later = row + 1; later < rows; later++) begin
+        if (raw && (later - row) % 2 != 0)
+          continue;
+        for (int t = 0; t < MAX_TILES; t++) begin
+          longint key;
+          key = longint'(later) * 16 + t;
+          if (raw) begin
+            if (t != tile || !raw_reach_begin.exists(key))
+              continue;
+            begins.push_back(raw_reach_begin[key]);
+            ends.push_back((raw_reach_end.exists(key) ? raw_reach_end[key] : now) + OVERWRITE_NS);
+            crossed.push_back(1'b0);
+          end else begin
+            int held;
+            int written;
+            if (!out_reach_begin.exists(key))
+              continue;
+            held = out_row_base[row] + tile * RECORD_WORDS;
+            written = out_row_base[later] + t * RECORD_WORDS;
+            if (written + RECORD_WORDS <= held || held + RECORD_WORDS <= written)
+              continue;
+            begins.push_back(out_reach_begin[key]);
+            ends.push_back((out_reach_end.exists(key) ? out_reach_end[key] : now) + OVERWRITE_NS);
+            crossed.push_back(out_row_double[later] != out_row_double[row]);
+          end
+        end
+      end
+    endfunction
+
+    // Earliest begin and earliest end of the overwrites of a record, or never so far. A record
+    // never completed counts as overwritten from the start.
     function void overwrite_window(bit raw, int row, int tile, output real begin_ns, output real end_ns);
-      longint key;
+      real begins [$];
+      real ends [$];
+      bit crossed [$];
       begin_ns = NEVER_NS;
       end_ns = NEVER_NS;
       if (row < 0) begin
@@ -906,63 +976,58 @@ package sigchk_model_pkg;
         end_ns = 0.0;
         return;
       end
-      key = longint'(row + 2) * 16 + tile;
-      if (raw && raw_reach_begin.exists(key)) begin
-        begin_ns = raw_reach_begin[key];
-        end_ns = (raw_reach_end.exists(key) ? raw_reach_end[key] : now) + OVERWRITE_NS;
-      end
-      if (!raw && out_reach_begin.exists(key)) begin
-        begin_ns = out_reach_begin[key];
-        end_ns = (out_reach_end.exists(key) ? out_reach_end[key] : now) + OVERWRITE_NS;
+      record_overwrites(raw, row, tile, begins, ends, crossed);
+      foreach (begins[i]) begin
+        if (begins[i] < begin_ns)
+          begin_ns = begins[i];
+        if (ends[i] < end_ns)
+          end_ns = ends[i];
       end
     endfunction
 
-    // Count the overwrites of a pair's records that began and ended between two times: by the row
-    // two after at the pair's tile, and by the rows three and four after at any tile
+    // Count the overwrites of a pair's records that began and ended between two times
     function int overwrites_between(link_pair_t pair, real from_ns, real to_ns);
       int count;
       count = 0;
       for (int k = 0; k < 2; k++) begin
+        real begins [$];
+        real ends [$];
+        bit crossed [$];
         int row;
         row = (k == 0) ? pair.raw_row : pair.out_row;
         if (row < 0)
           continue;
-        for (int ahead = 2; ahead <= 4; ahead++)
-          for (int t = 0; t < MAX_TILES; t++) begin
-            longint key;
-            real begin_ns;
-            real end_ns;
-            if (ahead == 2 && t != pair.header.tile)
-              continue;
-            key = longint'(row + ahead) * 16 + t;
-            if (k == 0 && raw_reach_begin.exists(key) && raw_reach_end.exists(key)) begin
-              begin_ns = raw_reach_begin[key];
-              end_ns = raw_reach_end[key] + OVERWRITE_NS;
-            end else if (k == 1 && out_reach_begin.exists(key) && out_reach_end.exists(key)) begin
-              begin_ns = out_reach_begin[key];
-              end_ns = out_reach_end[key] + OVERWRITE_NS;
-            end else begin
-              continue;
-            end
-            if (begin_ns > from_ns && end_ns < to_ns)
-              count++;
-          end
+        record_overwrites(k == 0, row, pair.header.tile, begins, ends, crossed);
+        foreach (begins[i])
+          if (begins[i] > from_ns && ends[i] < to_ns)
+            count++;
       end
       return count;
     endfunction
 
-    // Form of a pair from when its header was presented, when the word after which its last word
-    // may be read was taken, and when its last word was presented; a record is exact only if no
-    // overwrite of it began before the last word was presented
-    function int judge_pair(link_pair_t pair, real header_ns, real read_ns, real last_ns,
-                            output bit raw_exact, output bit out_exact);
+    // Say whether a row of the other output layout began to overwrite a pair's output record
+    // before a time
+    function bit layout_overwrite(link_pair_t pair, real before_ns);
+      real begins [$];
+      real ends [$];
+      bit crossed [$];
+      if (pair.out_row < 0)
+        return 0;
+      record_overwrites(0, pair.out_row, pair.header.tile, begins, ends, crossed);
+      foreach (begins[i])
+        if (crossed[i] && begins[i] < before_ns)
+          return 1;
+      return 0;
+    endfunction
+
+    // Bounds on a pair's form from when its header was presented, when the word after which its
+    // last word may be read was taken, and when its last word was presented; a record is exact
+    // only if no overwrite of it began before the last word was presented
+    function void pair_bounds(link_pair_t pair, real header_ns, real read_ns, real last_ns,
+                              output bit must_header, output bit may_header, output bit must_mark,
+                              output bit may_mark, output bit raw_exact, output bit out_exact);
       real begin_ns [2];
       real end_ns [2];
-      bit must_header;
-      bit may_header;
-      bit must_mark;
-      bit may_mark;
-      int mark;
       overwrite_window(1, pair.raw_row, pair.header.tile, begin_ns[0], end_ns[0]);
       overwrite_window(0, pair.out_row, pair.header.tile, begin_ns[1], end_ns[1]);
       raw_exact = begin_ns[0] > last_ns;
@@ -977,6 +1042,29 @@ package sigchk_model_pkg;
         must_mark |= end_ns[k] < read_ns;
         may_mark |= begin_ns[k] < last_ns;
       end
+    endfunction
+
+    // Count the pulse and the mark of a pair marked on the link; one marked before it was
+    // queued has its own pulse
+    function void count_mark(link_pair_t pair, int mark);
+      if (mark == MARK_LATE || (mark == MARK_HEADER && !pair.header.overrun))
+        overrun_event(1);
+      if (mark == MARK_HEADER)
+        header_marks++;
+      if (mark == MARK_LATE)
+        late_marks++;
+    endfunction
+
+    // Form of a pair from the link's timing, or MARK_UNCLEAR
+    function int judge_pair(link_pair_t pair, real header_ns, real read_ns, real last_ns,
+                            output bit raw_exact, output bit out_exact);
+      bit must_header;
+      bit may_header;
+      bit must_mark;
+      bit may_mark;
+      int mark;
+      pair_bounds(pair, header_ns, read_ns, last_ns, must_header, may_header, must_mark, may_mark, raw_exact,
+                  out_exact);
       if (must_header)
         mark = MARK_HEADER;
       else if (may_header)
@@ -987,15 +1075,37 @@ package sigchk_model_pkg;
         mark = MARK_UNCLEAR;
       else
         mark = MARK_NONE;
-
-      // Count the pulse of a pair marked on the link; one marked before it was queued has its own
-      if (mark == MARK_LATE || (mark == MARK_HEADER && !pair.header.overrun))
-        overrun_event(1);
-      if (mark == MARK_HEADER)
-        header_marks++;
-      if (mark == MARK_LATE)
-        late_marks++;
+      if (mark != MARK_UNCLEAR)
+        count_mark(pair, mark);
       return mark;
+    endfunction
+
+    // Take the form that a pair came with if its overwrites allow it, else return MARK_UNCLEAR. A
+    // pair that came without a mark must then be exact in every word.
+    function int settle_pair(link_pair_t pair, real header_ns, real read_ns, real last_ns, int seen,
+                             output bit raw_exact, output bit out_exact);
+      bit must_header;
+      bit may_header;
+      bit must_mark;
+      bit may_mark;
+      bit allowed;
+      pair_bounds(pair, header_ns, read_ns, last_ns, must_header, may_header, must_mark, may_mark, raw_exact,
+                  out_exact);
+      case (seen)
+        MARK_HEADER: allowed = may_header;
+        MARK_LATE: allowed = !must_header && may_mark;
+        MARK_NONE: allowed = !must_header && !must_mark;
+        default: allowed = 0;
+      endcase
+      if (!allowed)
+        return MARK_UNCLEAR;
+      if (seen == MARK_NONE) begin
+        raw_exact = 1;
+        out_exact = 1;
+      end
+      settled_pairs++;
+      count_mark(pair, seen);
+      return seen;
     endfunction
 
     // Top: commit, prediction, comparison, signatures
