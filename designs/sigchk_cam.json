@@ -43,7 +43,7 @@
       "+test=workload",
       "+test=link",
       "+test=limits",
-      "+test=lag",
+      "+test=lag,lag_first_line",
       "+test=resets",
       "+test=config",
       "+test=scan",

@@ -974,6 +974,62 @@ module sigchk_cam_tb;
     ready_percent = 100;
   endtask
 
+  // Compare the pairs and the sts_format pulses of a step with those the rule gives, and check
+  // that no other event came
+  int step_pairs = 0;
+  int step_formats = 0;
+
+  task expect_step(string what, int pairs, int formats);
+    if (pairs_checked - step_pairs != pairs || format_events - step_formats != formats)
+      fail($sformatf("%s: %0d pairs and %0d sts_format pulses, expected %0d and %0d", what,
+                     pairs_checked - step_pairs, format_events - step_formats, pairs, formats));
+    if (other_events != 0)
+      fail($sformatf("%s: %0d overflow or overrun events", what, other_events));
+    if (sts_raw_frame !== 8'(camera.raw_number) || sts_out_frame !== 8'(camera.out_number))
+      fail($sformatf("%s: frame counters %0d/%0d, expected %0d/%0d", what, sts_raw_frame, sts_out_frame,
+                     camera.raw_number, camera.out_number));
+    $display("[%0.1f us] %s: %0d pairs and %0d sts_format pulses, expected %0d and %0d", $realtime / 1000.0, what,
+             pairs_checked - step_pairs, format_events - step_formats, pairs, formats);
+    step_pairs = pairs_checked;
+    step_formats = format_events;
+  endtask
+
+  // Output start of frame before raw line 0 has ended, early and late in that line, between
+  // frames at the lowest lags that hold. The lag is judged at the output start of frame, so each
+  // early frame must raise one sts_format and send no pair.
+  task test_lag_first_line();
+    frame_t frame;
+    int offsets [2];
+    watchdog_ns = $realtime + 2.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    step_pairs = pairs_checked;
+    step_formats = format_events;
+    frame = default_frame(128, 64, 2600);
+    frame.lag = 4;
+    frame.vblank = 6;
+    engine.add(frame);
+    wait_link();
+    expect_step("128 x 64 at a lag of 4 lines", 1, 0);
+
+    offsets = '{4, 56};
+    foreach (offsets[k]) begin
+      frame = default_frame(128, 64, 2610 + k);
+      frame.lag = 0;
+      frame.lag_cycles = offsets[k];
+      frame.vblank = 70;
+      engine.add(frame);
+      wait_link();
+      expect_step($sformatf("output start of frame in cycle %0d of raw line 0", offsets[k]), 0, 1);
+    end
+
+    frame = default_frame(128, 64, 2620);
+    frame.lag = 1;
+    engine.add(frame);
+    wait_link();
+    expect_step("128 x 64 at a lag of 1 line", 1, 0);
+  endtask
+
   // Hold the first pair of a 1920 x 64 frame while the three rows of a 1920 x 192 frame are
   // queued, so that the other 14 pairs of the first row and then all 15 of the next are dropped
   task test_drop();
@@ -1160,6 +1216,7 @@ module sigchk_cam_tb;
       "overwrite_again": test_overwrite_again();
       "drop": test_drop();
       "overwrite_at_start": test_overwrite_at_start();
+      "lag_first_line": test_lag_first_line();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

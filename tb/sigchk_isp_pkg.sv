@@ -16,6 +16,7 @@ package sigchk_isp_pkg;
     int hblank;
     int vblank;
     int lag;
+    int lag_cycles;
     int seed;
     int salt;
     int source_seed;
@@ -130,6 +131,7 @@ package sigchk_isp_pkg;
     frame.hblank = 0;
     frame.vblank = 0;
     frame.lag = 8;
+    frame.lag_cycles = 0;
     frame.seed = seed;
     frame.salt = 0;
     frame.source_seed = seed;
@@ -303,7 +305,8 @@ package sigchk_isp_pkg;
       beat.data = '0;
       if (!out_active && out_frame < frames.size() && raw_start[out_frame] >= 0) begin
         longint planned;
-        planned = raw_start[out_frame] + longint'(frames[out_frame].lag) * line_period(out_frame);
+        planned = raw_start[out_frame] + longint'(frames[out_frame].lag) * line_period(out_frame) +
+                  frames[out_frame].lag_cycles;
         if (planned < out_free_at)
           planned = out_free_at;
         if (cycle >= planned) begin
