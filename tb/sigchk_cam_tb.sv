@@ -107,6 +107,7 @@ module sigchk_cam_tb;
   int marked_again = 0;
   int unmarked_after_read = 0;
   int pulses_checked = 0;
+  int marked_seen = 0;
   real watchdog_ns = 2.0e6;
   bit [2:0] frame_config [$];
 
@@ -408,6 +409,8 @@ module sigchk_cam_tb;
         camera.link_started--;
         check_timed_pair(got, want, times);
       end else if (!want.header.overrun) begin
+        if (got[29] !== 1'b0 || got[64 * (PAIR_WORDS - 1) + 16] !== 1'b0)
+          marked_seen++;
         if (got[29] !== 1'b0 || got[64 * (PAIR_WORDS - 1) + 16] !== 1'b0)
           fail($sformatf("pair of frame %0d row %0d tile %0d: overrun bit %b and late mark %b, expected neither",
                          want.header.raw_frame, want.header.row, want.header.tile, got[29],
@@ -1030,6 +1033,43 @@ module sigchk_cam_tb;
     expect_step("128 x 64 at a lag of 1 line", 1, 0);
   endtask
 
+  // Check that the frames of a run take the one-row output layout, which only BINS = 32 gives
+  task need_one_row(string what, int tiles);
+    if (tiles * RECORD_WORDS <= OUT_HALF) begin
+      fail($sformatf("%s: %0d tiles take the two-row output layout at BINS = %0d, so the run reaches nothing; build the bench at BINS = 32",
+                     what, tiles, BINS));
+      finish_run();
+    end
+  endtask
+
+  // Short last tile rows of one-row frames back to back at full rate, with the link always
+  // ready: every pair must be exact, with no event
+  task test_short_row_rate();
+    int widths [3];
+    int heights [3];
+    need_one_row("short_row_rate", 10);
+    watchdog_ns = $realtime + 5.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    widths = '{1920, 1280, 1536};
+    heights = '{127, 114, 120};
+    foreach (widths[k]) begin
+      frame_t frame;
+      frame = default_frame(widths[k], heights[k], 2900 + k);
+      frame.lag = 6;
+      frame.curve = k;
+      frame.exact = (k != 1);
+      engine.add(frame);
+    end
+    wait_link();
+    check_counters("15 x 127, 10 x 114 and 12 x 120 tiles at full rate");
+    if (pairs_checked != 2 * (15 + 10 + 12) || marked_seen != 0 || overrun_events != 0 || camera.flags != 0)
+      fail($sformatf("short_row_rate: %0d of %0d pairs, %0d with a mark, %0d sts_overrun pulses, flags %h",
+                     pairs_checked, 2 * (15 + 10 + 12), marked_seen, overrun_events, camera.flags));
+    $display("[%0.1f us] short_row_rate: %0d pairs, %0d with a mark, %0d sts_overrun pulses", $realtime / 1000.0,
+             pairs_checked, marked_seen, overrun_events);
+  endtask
+
   // Hold the first pair of a 1920 x 64 frame while the three rows of a 1920 x 192 frame are
   // queued, so that the other 14 pairs of the first row and then all 15 of the next are dropped
   task test_drop();
@@ -1217,6 +1257,7 @@ module sigchk_cam_tb;
       "drop": test_drop();
       "overwrite_at_start": test_overwrite_at_start();
       "lag_first_line": test_lag_first_line();
+      "short_row_rate": test_short_row_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
