@@ -49,7 +49,7 @@
       "+test=scan",
       "+test=stall",
       "+test=overwrite",
-      "+test=overwrite_again",
+      "+test=overwrite_again,overwrite_narrow",
       "+test=drop",
       "+test=overwrite_at_start"
     ],

@@ -1070,6 +1070,52 @@ module sigchk_cam_tb;
              pairs_checked, marked_seen, overrun_events);
   endtask
 
+  // Hold a pair in flight while later rows, narrower than its row, write both raw memories:
+  // frame A of 6 tiles and 70 lines, then C of 1 tile and D of 2 tiles. C's first line overwrites
+  // tile 0 of A's row 0 and D's first line tiles 0 and 1 of A's row 1. No record of tile 4 of
+  // A's row 0 is overwritten, so it must go out exact, with no mark and no pulse.
+  task test_overwrite_narrow();
+    frame_t frame;
+    int first;
+    watchdog_ns = $realtime + 2.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    camera.link_timing = 1'b1;
+    restart_counts();
+    ready_words = 0;
+    first = engine.frames.size();
+    frame = default_frame(768, 70, 2700);
+    frame.lag = 6;
+    frame.vblank = 44;
+    engine.add(frame);
+    frame = default_frame(128, 62, 2710);
+    frame.lag = 6;
+    engine.add(frame);
+    frame = default_frame(256, 62, 2720);
+    frame.lag = 6;
+    frame.curve = 1;
+    engine.add(frame);
+
+    // Take A's row 0 up to word 8 of tile 4
+    wait_out_line(first, 64);
+    take_words(4 * PAIR_WORDS + 8);
+    $display("[%0.1f us] A row 0 tile 4 held after 8 words", $realtime / 1000.0);
+    expect_pulses("A row 0 tile 4 held", 0);
+
+    // Hold it past C's and D's first raw lines, while A's row 1 and C's row are queued behind
+    // it and C's row drops A's tile 5
+    wait_raw_cycle(first + 2, 0, 128);
+    repeat (500)
+      @(posedge clk_chk);
+    expect_pulses("C and D over tile 0 of A's rows 0 and 1, A row 0 tile 5 dropped", 1);
+
+    ready_words = -1;
+    $display("[%0.1f us] rec_ready high 500 cycles after D's first raw line", $realtime / 1000.0);
+    wait_link();
+    expect_pulses("A row 0 tile 4, then A row 1 with tiles 0 and 1 overwritten", 2);
+    check_overwrite("6, 1 and 2 tiles with A row 0 tile 4 held", 5 + 6 + 1 + 2, 2, 0, 1);
+  endtask
+
   // Hold the first pair of a 1920 x 64 frame while the three rows of a 1920 x 192 frame are
   // queued, so that the other 14 pairs of the first row and then all 15 of the next are dropped
   task test_drop();
@@ -1258,6 +1304,7 @@ module sigchk_cam_tb;
       "overwrite_at_start": test_overwrite_at_start();
       "lag_first_line": test_lag_first_line();
       "short_row_rate": test_short_row_rate();
+      "overwrite_narrow": test_overwrite_narrow();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
