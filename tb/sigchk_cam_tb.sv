@@ -107,6 +107,7 @@ module sigchk_cam_tb;
   int marked_again = 0;
   int unmarked_after_read = 0;
   int pulses_checked = 0;
+  int layout_pairs = 0;
   int marked_seen = 0;
   real watchdog_ns = 2.0e6;
   bit [2:0] frame_config [$];
@@ -320,25 +321,13 @@ module sigchk_cam_tb;
     header = got[63:0];
     last = got[64 * (PAIR_WORDS - 1) +: 64];
     mark = camera.judge_pair(want, times.header_ns, times.read_ns, times.last_ns, raw_exact, out_exact);
-
-    // Take the form that came where the timing allows more than one
-    if (mark == MARK_UNCLEAR && camera.link_tolerant) begin
-      int seen;
-      seen = header[29] ? MARK_HEADER : (last[16] ? MARK_LATE : MARK_NONE);
-      if (header[29] && last[16]) begin
-        fail($sformatf("pair of %s: both the overrun bit and the late mark", tile));
-        return;
-      end
-      mark = camera.settle_pair(want, times.header_ns, times.read_ns, times.last_ns, seen, raw_exact, out_exact);
-      if (mark == MARK_UNCLEAR) begin
-        fail($sformatf("pair of %s: overrun bit %b and late mark %b, which its overwrites do not allow", tile,
-                       header[29], last[16]));
-        return;
-      end
-    end
     if (mark == MARK_UNCLEAR) begin
       fail($sformatf("pair of %s: an overwrite too close to the link's timing to call", tile));
       return;
+    end
+    if (camera.layout_overwrite(want, times.last_ns)) begin
+      layout_pairs++;
+      $display("[%0.1f us] pair of %s overwritten by a row of the other output layout", $realtime / 1000.0, tile);
     end
     if ((header & ~overrun_bit) !== (expected_word(want, 0) & ~overrun_bit))
       fail($sformatf("pair of %s: header %h, expected %h", tile, header, expected_word(want, 0)));
@@ -960,7 +949,7 @@ module sigchk_cam_tb;
     camera.late_marks = 0;
     camera.dropped_pairs = 0;
     camera.drop_sizes.delete();
-    camera.settled_pairs = 0;
+    layout_pairs = 0;
   endtask
 
   // Start the next run of a list in the same simulation, with the model's flags cleared
@@ -971,7 +960,6 @@ module sigchk_cam_tb;
     overrun_pairs = 0;
     camera.flags = 0;
     camera.link_timing = 1'b0;
-    camera.link_tolerant = 1'b0;
     camera.link_unclear.delete();
     ready_words = -1;
     ready_percent = 100;
@@ -1040,6 +1028,66 @@ module sigchk_cam_tb;
                      what, tiles, BINS));
       finish_run();
     end
+  endtask
+
+  // Change between the two output layouts with pairs held, then at full rate. A row of the other
+  // layout overwrites a held output record wherever their words overlap. Every pair must be exact
+  // or marked with one sts_overrun pulse, and a pair may carry a mark only if a record of it was
+  // overwritten.
+  task test_layout_change();
+    frame_t frame;
+    int first;
+    int widths [4];
+    int heights [4];
+    need_one_row("layout_change", 10);
+    watchdog_ns = $realtime + 6.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    camera.link_timing = 1'b1;
+
+    // Frames of 9, 9 and 12 tiles at a lag of 4. The link takes the first frame's pairs, then
+    // holds the second frame's first pair on the link until the third frame's first output line
+    // has passed its last tile and its overwrites have landed.
+    first = engine.frames.size();
+    ready_words = 9 * PAIR_WORDS;
+    for (int k = 0; k < 3; k++) begin
+      frame = default_frame(k == 2 ? 1536 : 1152, 64, 2800 + k);
+      frame.lag = 4;
+      frame.curve = k;
+      engine.add(frame);
+    end
+    wait_out_line(first + 1, 63);
+    repeat (400)
+      @(posedge clk_chk);
+    if (rec_valid !== 1'b1 || rec_data[42:39] !== 4'd0 || rec_data[55:48] !== 8'(camera.out_number))
+      fail($sformatf("9, 9 and 12 tiles: the second frame's first header is not on the held link (rec_valid %b, data %h)",
+                     rec_valid, rec_data));
+    expect_pulses("second frame's first pair held", 0);
+    wait_out_line(first + 2, 2);
+    ready_words = -1;
+    $display("[%0.1f us] rec_ready high in the third frame's output line 2", $realtime / 1000.0);
+    wait_link();
+    check_overwrite("9, 9 and 12 tiles held", 9 + 9 + 12, 8, 1, 0);
+    if (layout_pairs != 9)
+      fail($sformatf("9, 9 and 12 tiles held: %0d pairs overwritten by the other layout, expected 9", layout_pairs));
+
+    // Alternate layouts at full rate with the link always ready, so that the last tiles of a
+    // one-row frame are overwritten by the first tiles of the two-row frame after it before
+    // their pairs start
+    restart_counts();
+    widths = '{1280, 640, 1536, 896};
+    heights = '{64, 50, 64, 56};
+    foreach (widths[k]) begin
+      frame = default_frame(widths[k], heights[k], 2810 + k);
+      frame.lag = 6;
+      frame.curve = k;
+      engine.add(frame);
+    end
+    wait_link();
+    check_overwrite("10, 5, 12 and 7 tiles at full rate", 10 + 5 + 12 + 7, 4, 0, 0);
+    if (layout_pairs != 4)
+      fail($sformatf("10, 5, 12 and 7 tiles at full rate: %0d pairs overwritten by the other layout, expected 4",
+                     layout_pairs));
   endtask
 
   // Short last tile rows of one-row frames back to back at full rate, with the link always
@@ -1303,6 +1351,7 @@ module sigchk_cam_tb;
       "drop": test_drop();
       "overwrite_at_start": test_overwrite_at_start();
       "lag_first_line": test_lag_first_line();
+      "layout_change": test_layout_change();
       "short_row_rate": test_short_row_rate();
       "overwrite_narrow": test_overwrite_narrow();
       default: fail($sformatf("unknown test %s", name));

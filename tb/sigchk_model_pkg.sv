@@ -403,11 +403,6 @@ package sigchk_model_pkg;
     int drop_sizes [$];
     string link_unclear [$];
 
-    // Accept either form of a pair whose overwrite is too close to the link's timing to call,
-    // as long as the form is one that the overwrite allows
-    bit link_tolerant;
-    int settled_pairs;
-
     function new(int index, checker_model parent);
       this.index = index;
       this.parent = parent;
@@ -419,8 +414,6 @@ package sigchk_model_pkg;
       raw_beats_taken = 0;
       keep_pairs = 0;
       link_timing = 0;
-      link_tolerant = 0;
-      settled_pairs = 0;
       now = 0.0;
       overrun_pulses = 0;
       dropped_pairs = 0;
@@ -1020,14 +1013,18 @@ package sigchk_model_pkg;
       return 0;
     endfunction
 
-    // Bounds on a pair's form from when its header was presented, when the word after which its
-    // last word may be read was taken, and when its last word was presented; a record is exact
-    // only if no overwrite of it began before the last word was presented
-    function void pair_bounds(link_pair_t pair, real header_ns, real read_ns, real last_ns,
-                              output bit must_header, output bit may_header, output bit must_mark,
-                              output bit may_mark, output bit raw_exact, output bit out_exact);
+    // Form of a pair from when its header was presented, when the word after which its last word
+    // may be read was taken, and when its last word was presented; a record is exact only if no
+    // overwrite of it began before the last word was presented
+    function int judge_pair(link_pair_t pair, real header_ns, real read_ns, real last_ns,
+                            output bit raw_exact, output bit out_exact);
       real begin_ns [2];
       real end_ns [2];
+      bit must_header;
+      bit may_header;
+      bit must_mark;
+      bit may_mark;
+      int mark;
       overwrite_window(1, pair.raw_row, pair.header.tile, begin_ns[0], end_ns[0]);
       overwrite_window(0, pair.out_row, pair.header.tile, begin_ns[1], end_ns[1]);
       raw_exact = begin_ns[0] > last_ns;
@@ -1042,29 +1039,6 @@ package sigchk_model_pkg;
         must_mark |= end_ns[k] < read_ns;
         may_mark |= begin_ns[k] < last_ns;
       end
-    endfunction
-
-    // Count the pulse and the mark of a pair marked on the link; one marked before it was
-    // queued has its own pulse
-    function void count_mark(link_pair_t pair, int mark);
-      if (mark == MARK_LATE || (mark == MARK_HEADER && !pair.header.overrun))
-        overrun_event(1);
-      if (mark == MARK_HEADER)
-        header_marks++;
-      if (mark == MARK_LATE)
-        late_marks++;
-    endfunction
-
-    // Form of a pair from the link's timing, or MARK_UNCLEAR
-    function int judge_pair(link_pair_t pair, real header_ns, real read_ns, real last_ns,
-                            output bit raw_exact, output bit out_exact);
-      bit must_header;
-      bit may_header;
-      bit must_mark;
-      bit may_mark;
-      int mark;
-      pair_bounds(pair, header_ns, read_ns, last_ns, must_header, may_header, must_mark, may_mark, raw_exact,
-                  out_exact);
       if (must_header)
         mark = MARK_HEADER;
       else if (may_header)
@@ -1075,37 +1049,15 @@ package sigchk_model_pkg;
         mark = MARK_UNCLEAR;
       else
         mark = MARK_NONE;
-      if (mark != MARK_UNCLEAR)
-        count_mark(pair, mark);
-      return mark;
-    endfunction
 
-    // Take the form that a pair came with if its overwrites allow it, else return MARK_UNCLEAR. A
-    // pair that came without a mark must then be exact in every word.
-    function int settle_pair(link_pair_t pair, real header_ns, real read_ns, real last_ns, int seen,
-                             output bit raw_exact, output bit out_exact);
-      bit must_header;
-      bit may_header;
-      bit must_mark;
-      bit may_mark;
-      bit allowed;
-      pair_bounds(pair, header_ns, read_ns, last_ns, must_header, may_header, must_mark, may_mark, raw_exact,
-                  out_exact);
-      case (seen)
-        MARK_HEADER: allowed = may_header;
-        MARK_LATE: allowed = !must_header && may_mark;
-        MARK_NONE: allowed = !must_header && !must_mark;
-        default: allowed = 0;
-      endcase
-      if (!allowed)
-        return MARK_UNCLEAR;
-      if (seen == MARK_NONE) begin
-        raw_exact = 1;
-        out_exact = 1;
-      end
-      settled_pairs++;
-      count_mark(pair, seen);
-      return seen;
+      // Count the pulse of a pair marked on the link; one marked before it was queued has its own
+      if (mark == MARK_LATE || (mark == MARK_HEADER && !pair.header.overrun))
+        overrun_event(1);
+      if (mark == MARK_HEADER)
+        header_marks++;
+      if (mark == MARK_LATE)
+        late_marks++;
+      return mark;
     endfunction
 
     // Top: commit, prediction, comparison, signatures
