@@ -77,6 +77,22 @@ Runs
      - The first pair of a 1920 x 64 frame held while the rows of a 1920 x 192 frame are queued,
        so that 14 and then 15 unstarted pairs are dropped.
      - 2.0
+   * - ``lag_first_line``
+     - Output start of frame in cycle 4 and in cycle 56 of raw line 0, between frames at lags of
+       4 lines and 1 line. Runs behind ``lag`` in one simulation (see Lag, layouts, short rows and
+       narrow rows).
+     - 0.3
+   * - ``overwrite_narrow``
+     - A pair held on the link while narrower rows three and four ahead write both raw memories.
+       Runs behind ``overwrite_again``.
+     - 0.5
+   * - ``layout_change``
+     - Rows of the one-row and the two-row output layout over held and late pairs. At 32 bins
+       only, by hand.
+     - 2.4
+   * - ``short_row_rate``
+     - Short last tile rows of one-row frames back to back at full rate. At 32 bins only, by hand.
+     - 2.7
 
 Times are wall-clock seconds of each run alone in the simulator on 76755dd, while three sign-off
 runs shared the machine, so they are upper bounds. Those of ``limits``, ``overwrite_again`` and
@@ -84,7 +100,9 @@ runs shared the machine, so they are upper bounds. Those of ``limits``, ``overwr
 ``overwrite`` run took 0.8 to 0.9 s alone on 829b42b. The sign-off bench check gave
 ``rtl_simulation_s`` 6.8 s for the six runs of ed39b81, 7.4 s for the seven runs of 76755dd and
 10.2 s for the nine runs of 829b42b (with other sessions loading the machine), well under the 40 s
-limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time.
+limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time. The
+times of the last four rows are those of each run alone on 8793078's partition, the last two at
+32 bins.
 
 A pair marked invalid is checked as far as the specification allows. Its header must match the
 model apart from the overrun bit, and the overrun must show either in that bit or as the late
@@ -96,9 +114,10 @@ Link held off past an overwrite
 
 The ``overwrite`` run (829b42b) checks the rule of the interface specification, Record pair on
 the link, for a link held off until records are overwritten. The model follows the link's timing
-in this run. It notes when the first line of each raw and output row reaches each tile, and takes
-the record two rows back as overwritten from that tile's first beat at the tap until 2 us after
-its last beat. The bench gives it the cycle in which each header and each last word were
+in this run. It notes when the first line of each raw and output row reaches each tile. A raw
+record is taken as overwritten by each later raw row of the same memory at its tile, and an output
+record by each later output row at any tile whose words overlap its own, from that tile's first
+beat at the tap until 2 us after its last beat. The bench gives it the cycle in which each header and each last word were
 presented and the cycle in which word 15 was taken, after which the last word may be read. From
 these the model gives each pair's form (overrun bit, late mark or none) and which of its records
 must be exact, drops the unstarted pairs of the oldest row when a third row is queued, and counts
@@ -394,6 +413,91 @@ the fix the run at delay 68 fails as above (a scratch copy, ``signoff run ... --
 hits the start cycle through that one delay, so a change of the pairing's latency can move it off
 the window, and the run would then pass without testing the case.
 
+Lag, layouts, short rows and narrow rows
+----------------------------------------
+
+Four runs check rules of the interface specification that release 1.2 broke. Each was run on
+release 1.2 (f6ca78d) and on the partition's mended RTL, a copy of its ``rtl/`` outside the tree
+at the commit named. The bench holds twelve runs at most, so ``lag_first_line`` and
+``overwrite_narrow`` run in one simulation behind ``lag`` and ``overwrite_again``
+(``+test=lag,lag_first_line`` and ``+test=overwrite_again,overwrite_narrow``). You can run any
+test alone with ``tb/run_cam_bench.sh NAME``.
+
+``lag_first_line`` (Tap streams) sends four 128 x 64 frames, each after the previous output has
+ended. The output start of frame of the second and the third comes in cycle 4 and in cycle 56 of
+raw line 0, each with 70 lines of blanking after it. The lag is judged at the output start of
+frame, when 1 to 48 raw lines must have completed, so each of them must raise exactly one
+``sts_format`` and send no pair. The first and the last frame, at lags of 4 lines and 1 line, must
+send their pair exactly with no event.
+
+``overwrite_narrow`` (Record pair on the link) sends frame A of 6 tiles and 70 lines, then C of
+1 tile and D of 2 tiles, 62 lines each, at a lag of 6. The link takes A's row 0 up to word 8 of
+tile 4 and is held until 500 checker cycles after D's first raw line has passed tile 1. C passes
+only tile 0 of A's row 0, and D, in the other raw memory, only tiles 0 and 1 of A's row 1. Tile 4
+must go out exact with no mark, tile 5 is dropped when C's row is queued, and A's row 1 goes out
+with the overrun bit on tiles 0 and 1. The pulses are checked step by step (0, 1, then 2).
+
+``layout_change`` and ``short_row_rate`` need 32 bins, where a record has 28 words. Rows of up to
+9 tiles then take two rows in the output memory, at word 0 or 256 by the row count, and wider
+rows take one, from word 0. The partition is built at 8 bins and the bench does not override
+parameters, so you build them by hand, for example
+``BENCH_BINS=32 BENCH_SOURCES=DIR tb/run_cam_bench.sh layout_change short_row_rate``. The script
+sets the default of ``BINS`` in a copy of the partition's sources and the model's bin count with
+it. At 8 or 16 bins both runs fail at once, because every width takes the two-row layout there.
+
+``layout_change`` first sends frames of 9, 9 and 12 tiles at a lag of 4 and holds the second
+frame's first header on the link until the third frame's first line has overwritten all of its
+records. Tile 0 must come with the late mark and tiles 1 to 8 with the overrun bit. It then sends
+frames of 10, 5, 12 and 7 tiles back to back at full rate, where the first tiles of each two-row
+frame, at word 256, overwrite the last tiles of the one-row frame before it (tile 9 and tiles 9 to
+11) before their pairs start. Each step checks every pair against the model's call, one pulse for
+each marked pair, and that it reached its pairs overwritten by the other layout (9 and 4).
+``short_row_rate`` sends 15 x 127, 10 x 114 and 12 x 120 tiles back to back at full rate with the
+link always ready, and all 74 pairs must be exact with no mark and no pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.2 (f6ca78d)
+     - Mended RTL
+   * - ``lag_first_line``, 8 and 32 bins
+     - Fails: no ``sts_format`` for either early frame
+     - Passes on 20a3f6e and later
+   * - ``overwrite_narrow``, 8 and 32 bins
+     - Fails: tile 4 with the late mark, 4 pulses for 3
+     - Passes on 3300877 and later
+   * - ``layout_change``, 32 bins
+     - Fails: no pair of either step marked, the held pair's output words all from the third
+       frame, 0 pulses for 9 and 4
+     - Passes on 8793078
+   * - ``short_row_rate``, 32 bins
+     - Fails: 20 of 74 pairs with the late mark, all in the short rows, 20 pulses
+     - Passes on 70fedc3 and later
+
+Some of the failing lines on release 1.2::
+
+  ERROR output start of frame in cycle 4 of raw line 0: 0 pairs and 0 sts_format pulses, expected 0 and 1
+  ERROR pair of frame 2 row 0 tile 4: late mark 1 in the last word, expected 0
+  ERROR 6, 1 and 2 tiles with A row 0 tile 4 held: 4 sts_overrun pulses, expected 3
+  ERROR pair of frame 1 row 0 tile 0: late mark 0 in the last word, expected 1
+  ERROR pair of frame 1 row 0 tile 0, output word 9: 00540000005c001c, expected 0050000000000000
+  ERROR pair of frame 0 row 1 tile 0: overrun bit 0 and late mark 1, expected neither
+
+The sign-off bench check (``signoff run signoff/sigchk_cam.toml --only bench -j 4``) on a copy of
+the tree with 8793078's ``rtl/`` passed all twelve runs of the list, with ``rtl_simulation_s``
+14.3 s (27 s for the whole check). On release 1.2 it failed exactly the two lists above, at
+16.6 s. In both it also fails the row for the ``overwrite`` run in ``signoff/pending``, under which
+nothing fails any more. The top's bench check passed 18 of 18 items with the same model.
+
+The model now takes a row three ahead as the other raw memory and a row of the other output half
+as no overwrite, so ``overwrite_again`` reaches one marked pair overwritten again in its first
+step (row 0 tile 1, by output row 2) where the counts above give three, and none in the paused
+step, whose pair is held past raw row 3 in the other memory. Its stimulus and pulse counts are
+unchanged. To see the word overlap matter, the model was run with output overwrites taken only at
+the same tile and half (a local edit). ``layout_change`` then failed on 8793078 with
+``pair of frame 3 row 0 tile 9: overrun bit 1 in the header, expected 0``.
+
 Results
 -------
 
@@ -539,7 +643,12 @@ Not checked
   streams, now says so). The ``stall`` run holds the link off for 100 lines and shows that no
   FIFO overflows, and overflows them with a slow checker clock instead. The ``overwrite`` run holds
   it long enough to overwrite records.
-- A short last tile row queued at the end of its frame while the link is held. No run does this.
+- The cycle in which a short last tile row is queued on a held link. ``overwrite_narrow`` queues
+  two short rows behind a held pair, and the second drops a pair, but the hold spans both the start
+  of the row's last line and the end of its frame, so either would pass. ``short_row_rate`` shows
+  the queueing time only through full-rate throughput.
+- ``layout_change`` and ``short_row_rate`` in sign-off. They need the partition at 32 bins, which
+  the bench cannot set, so coverage, mutants and gate-level simulation never run them.
 - The raw words of an invalid pair in the ``lag`` run, and which of the header bit or the late
   mark shows it there. The ``overwrite`` run checks both, with the model following the link.
 - The scan chains themselves (``scan_en`` high), because the RTL drives ``scan_out`` low and the
