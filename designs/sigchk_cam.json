@@ -43,13 +43,13 @@
       "+test=workload",
       "+test=link",
       "+test=limits",
-      "+test=lag",
+      "+test=lag,lag_first_line",
       "+test=resets",
       "+test=config",
       "+test=scan",
       "+test=stall",
       "+test=overwrite",
-      "+test=overwrite_again",
+      "+test=overwrite_again,overwrite_narrow",
       "+test=drop",
       "+test=overwrite_at_start"
     ],

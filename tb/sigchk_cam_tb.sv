@@ -107,6 +107,8 @@ module sigchk_cam_tb;
   int marked_again = 0;
   int unmarked_after_read = 0;
   int pulses_checked = 0;
+  int layout_pairs = 0;
+  int marked_seen = 0;
   real watchdog_ns = 2.0e6;
   bit [2:0] frame_config [$];
 
@@ -316,15 +318,24 @@ module sigchk_cam_tb;
     string out_form;
     overrun_bit = 64'(1) << 29;
     tile = $sformatf("frame %0d row %0d tile %0d", want.header.raw_frame, want.header.row, want.header.tile);
+    header = got[63:0];
+    last = got[64 * (PAIR_WORDS - 1) +: 64];
     mark = camera.judge_pair(want, times.header_ns, times.read_ns, times.last_ns, raw_exact, out_exact);
     if (mark == MARK_UNCLEAR) begin
       fail($sformatf("pair of %s: an overwrite too close to the link's timing to call", tile));
       return;
     end
-    header = got[63:0];
-    last = got[64 * (PAIR_WORDS - 1) +: 64];
+    if (camera.layout_overwrite(want, times.last_ns)) begin
+      layout_pairs++;
+      $display("[%0.1f us] pair of %s overwritten by a row of the other output layout", $realtime / 1000.0, tile);
+    end
     if ((header & ~overrun_bit) !== (expected_word(want, 0) & ~overrun_bit))
       fail($sformatf("pair of %s: header %h, expected %h", tile, header, expected_word(want, 0)));
+    // A pair without a mark must be exact whatever the timing gave
+    if (header[29] === 1'b0 && last[16] === 1'b0) begin
+      raw_exact = 1'b1;
+      out_exact = 1'b1;
+    end
     if (header[29] !== (mark == MARK_HEADER))
       fail($sformatf("pair of %s: overrun bit %b in the header, expected %b", tile, header[29],
                      mark == MARK_HEADER));
@@ -387,6 +398,12 @@ module sigchk_cam_tb;
         camera.link_started--;
         check_timed_pair(got, want, times);
       end else if (!want.header.overrun) begin
+        if (got[29] !== 1'b0 || got[64 * (PAIR_WORDS - 1) + 16] !== 1'b0)
+          marked_seen++;
+        if (got[29] !== 1'b0 || got[64 * (PAIR_WORDS - 1) + 16] !== 1'b0)
+          fail($sformatf("pair of frame %0d row %0d tile %0d: overrun bit %b and late mark %b, expected neither",
+                         want.header.raw_frame, want.header.row, want.header.tile, got[29],
+                         got[64 * (PAIR_WORDS - 1) + 16]));
         for (int k = 0; k < PAIR_WORDS; k++)
           if (got[64 * k +: 64] !== expected_word(want, k))
             fail($sformatf("pair of row %0d tile %0d, word %0d: %h, expected %h", want.header.row,
@@ -846,9 +863,10 @@ module sigchk_cam_tb;
     take_words(1);
     $display("[%0.1f us] row 0 tile 1 held with its header presented", $realtime / 1000.0);
 
-    // Output row 2 and raw row 3 overwrite tile 1 again while its header is on the link
+    // Output row 2 overwrites tile 1 again while its header is on the link, and raw row 3 passes
+    // it in the other memory
     wait_raw_line(0, 198);
-    expect_pulses("output row 2 and raw row 3 over row 0 tile 1", 0);
+    expect_pulses("output row 2 over row 0 tile 1", 0);
 
     // Output row 2 is queued at raw line 199 and drops tile 2, and output row 3 passes row 0
     wait_raw_line(0, 203);
@@ -859,27 +877,28 @@ module sigchk_cam_tb;
     $display("[%0.1f us] row 1 tile 0 held with its header presented", $realtime / 1000.0);
     expect_pulses("row 0 tile 1 taken, row 1 tile 0 started", 1);
 
-    // Raw row 4 overwrites row 1 again from raw line 256
+    // Raw row 4 passes row 1 from raw line 256 in the other memory
     wait_raw_line(0, 260);
-    expect_pulses("raw row 4 over row 1 tile 0", 0);
+    expect_pulses("raw row 4 past row 1 tile 0", 0);
 
     // Hold row 1 tile 2 past the queueing of output row 3 and past output row 4
     take_words(2 * PAIR_WORDS);
     $display("[%0.1f us] row 1 tile 2 held with its header presented", $realtime / 1000.0);
     expect_pulses("row 1 tiles 1 and 2 started", 2);
     wait_raw_line(0, 267);
-    expect_pulses("output row 3 queued behind the last pair of row 1, output row 4 over row 1 tile 2", 0);
+    expect_pulses("output row 3 queued behind the last pair of row 1, output row 4 past row 1 tile 2", 0);
 
     ready_words = -1;
     $display("[%0.1f us] rec_ready high at raw line 267", $realtime / 1000.0);
     wait_link();
     expect_pulses("row 2 and the rest of the frame", 3);
     check_overwrite("384 x 320 stopped word by word", 14, 7, 0, 1);
-    check_reached("384 x 320 stopped word by word", 3, 1, "1 0");
+    check_reached("384 x 320 stopped word by word", 1, 1, "1 0");
 
     // Pause the output stream after row 0 of a 256 x 256 frame, so that row 0 tile 1 is the last
-    // pair queued while raw rows 2 and 3 overwrite it, and its last word is buffered with no pair
-    // after it. Raw row 3 also overwrites row 1 before its output completes.
+    // pair queued while raw row 2 overwrites it and raw row 3 passes it in the other memory, and
+    // its last word is buffered with no pair after it. Raw row 3 overwrites row 1 before its
+    // output completes.
     restart_counts();
     ready_words = 0;
     frame = default_frame(256, 256, 2210);
@@ -899,9 +918,9 @@ module sigchk_cam_tb;
     take_words(1);
     $display("[%0.1f us] row 0 tile 1 held with its header presented", $realtime / 1000.0);
 
-    // Overwrite tile 1 again
+    // Hold tile 1 past raw row 3
     wait_raw_line(1, 196);
-    expect_pulses("raw row 3 over row 0 tile 1 and row 1", 0);
+    expect_pulses("raw row 3 over row 1 and past row 0 tile 1", 0);
 
     // Take tile 1 with no pair after it
     take_words(PAIR_WORDS);
@@ -914,7 +933,7 @@ module sigchk_cam_tb;
     wait_link();
     expect_pulses("rows 1 to 3 after the pause", 2);
     check_overwrite("256 x 256 with the output paused", 8, 3, 0, 0);
-    check_reached("256 x 256 with the output paused", 1, 1, "");
+    check_reached("256 x 256 with the output paused", 0, 1, "");
   endtask
 
   // Start the counts of a new step of a run
@@ -930,6 +949,219 @@ module sigchk_cam_tb;
     camera.late_marks = 0;
     camera.dropped_pairs = 0;
     camera.drop_sizes.delete();
+    layout_pairs = 0;
+  endtask
+
+  // Start the next run of a list in the same simulation, with the model's flags cleared
+  task next_test();
+    restart_counts();
+    format_events = 0;
+    overflow_events = 0;
+    overrun_pairs = 0;
+    camera.flags = 0;
+    camera.link_timing = 1'b0;
+    camera.link_unclear.delete();
+    ready_words = -1;
+    ready_percent = 100;
+  endtask
+
+  // Compare the pairs and the sts_format pulses of a step with those the rule gives, and check
+  // that no other event came
+  int step_pairs = 0;
+  int step_formats = 0;
+
+  task expect_step(string what, int pairs, int formats);
+    if (pairs_checked - step_pairs != pairs || format_events - step_formats != formats)
+      fail($sformatf("%s: %0d pairs and %0d sts_format pulses, expected %0d and %0d", what,
+                     pairs_checked - step_pairs, format_events - step_formats, pairs, formats));
+    if (other_events != 0)
+      fail($sformatf("%s: %0d overflow or overrun events", what, other_events));
+    if (sts_raw_frame !== 8'(camera.raw_number) || sts_out_frame !== 8'(camera.out_number))
+      fail($sformatf("%s: frame counters %0d/%0d, expected %0d/%0d", what, sts_raw_frame, sts_out_frame,
+                     camera.raw_number, camera.out_number));
+    $display("[%0.1f us] %s: %0d pairs and %0d sts_format pulses, expected %0d and %0d", $realtime / 1000.0, what,
+             pairs_checked - step_pairs, format_events - step_formats, pairs, formats);
+    step_pairs = pairs_checked;
+    step_formats = format_events;
+  endtask
+
+  // Output start of frame before raw line 0 has ended, early and late in that line, between
+  // frames at the lowest lags that hold. The lag is judged at the output start of frame, so each
+  // early frame must raise one sts_format and send no pair.
+  task test_lag_first_line();
+    frame_t frame;
+    int offsets [2];
+    watchdog_ns = $realtime + 2.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    step_pairs = pairs_checked;
+    step_formats = format_events;
+    frame = default_frame(128, 64, 2600);
+    frame.lag = 4;
+    frame.vblank = 6;
+    engine.add(frame);
+    wait_link();
+    expect_step("128 x 64 at a lag of 4 lines", 1, 0);
+
+    offsets = '{4, 56};
+    foreach (offsets[k]) begin
+      frame = default_frame(128, 64, 2610 + k);
+      frame.lag = 0;
+      frame.lag_cycles = offsets[k];
+      frame.vblank = 70;
+      engine.add(frame);
+      wait_link();
+      expect_step($sformatf("output start of frame in cycle %0d of raw line 0", offsets[k]), 0, 1);
+    end
+
+    frame = default_frame(128, 64, 2620);
+    frame.lag = 1;
+    engine.add(frame);
+    wait_link();
+    expect_step("128 x 64 at a lag of 1 line", 1, 0);
+  endtask
+
+  // Check that the frames of a run take the one-row output layout, which only BINS = 32 gives
+  task need_one_row(string what, int tiles);
+    if (tiles * RECORD_WORDS <= OUT_HALF) begin
+      fail($sformatf("%s: %0d tiles take the two-row output layout at BINS = %0d, so the run reaches nothing; build the bench at BINS = 32",
+                     what, tiles, BINS));
+      finish_run();
+    end
+  endtask
+
+  // Change between the two output layouts with pairs held, then at full rate. A row of the other
+  // layout overwrites a held output record wherever their words overlap. Every pair must be exact
+  // or marked with one sts_overrun pulse, and a pair may carry a mark only if a record of it was
+  // overwritten.
+  task test_layout_change();
+    frame_t frame;
+    int first;
+    int widths [4];
+    int heights [4];
+    need_one_row("layout_change", 10);
+    watchdog_ns = $realtime + 6.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    camera.link_timing = 1'b1;
+
+    // Frames of 9, 9 and 12 tiles at a lag of 4. The link takes the first frame's pairs, then
+    // holds the second frame's first pair on the link until the third frame's first output line
+    // has passed its last tile and its overwrites have landed.
+    first = engine.frames.size();
+    ready_words = 9 * PAIR_WORDS;
+    for (int k = 0; k < 3; k++) begin
+      frame = default_frame(k == 2 ? 1536 : 1152, 64, 2800 + k);
+      frame.lag = 4;
+      frame.curve = k;
+      engine.add(frame);
+    end
+    wait_out_line(first + 1, 63);
+    repeat (400)
+      @(posedge clk_chk);
+    if (rec_valid !== 1'b1 || rec_data[42:39] !== 4'd0 || rec_data[55:48] !== 8'(camera.out_number))
+      fail($sformatf("9, 9 and 12 tiles: the second frame's first header is not on the held link (rec_valid %b, data %h)",
+                     rec_valid, rec_data));
+    expect_pulses("second frame's first pair held", 0);
+    wait_out_line(first + 2, 2);
+    ready_words = -1;
+    $display("[%0.1f us] rec_ready high in the third frame's output line 2", $realtime / 1000.0);
+    wait_link();
+    check_overwrite("9, 9 and 12 tiles held", 9 + 9 + 12, 8, 1, 0);
+    if (layout_pairs != 9)
+      fail($sformatf("9, 9 and 12 tiles held: %0d pairs overwritten by the other layout, expected 9", layout_pairs));
+
+    // Alternate layouts at full rate with the link always ready, so that the last tiles of a
+    // one-row frame are overwritten by the first tiles of the two-row frame after it before
+    // their pairs start
+    restart_counts();
+    widths = '{1280, 640, 1536, 896};
+    heights = '{64, 50, 64, 56};
+    foreach (widths[k]) begin
+      frame = default_frame(widths[k], heights[k], 2810 + k);
+      frame.lag = 6;
+      frame.curve = k;
+      engine.add(frame);
+    end
+    wait_link();
+    check_overwrite("10, 5, 12 and 7 tiles at full rate", 10 + 5 + 12 + 7, 4, 0, 0);
+    if (layout_pairs != 4)
+      fail($sformatf("10, 5, 12 and 7 tiles at full rate: %0d pairs overwritten by the other layout, expected 4",
+                     layout_pairs));
+  endtask
+
+  // Short last tile rows of one-row frames back to back at full rate, with the link always
+  // ready: every pair must be exact, with no event
+  task test_short_row_rate();
+    int widths [3];
+    int heights [3];
+    need_one_row("short_row_rate", 10);
+    watchdog_ns = $realtime + 5.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    widths = '{1920, 1280, 1536};
+    heights = '{127, 114, 120};
+    foreach (widths[k]) begin
+      frame_t frame;
+      frame = default_frame(widths[k], heights[k], 2900 + k);
+      frame.lag = 6;
+      frame.curve = k;
+      frame.exact = (k != 1);
+      engine.add(frame);
+    end
+    wait_link();
+    check_counters("15 x 127, 10 x 114 and 12 x 120 tiles at full rate");
+    if (pairs_checked != 2 * (15 + 10 + 12) || marked_seen != 0 || overrun_events != 0 || camera.flags != 0)
+      fail($sformatf("short_row_rate: %0d of %0d pairs, %0d with a mark, %0d sts_overrun pulses, flags %h",
+                     pairs_checked, 2 * (15 + 10 + 12), marked_seen, overrun_events, camera.flags));
+    $display("[%0.1f us] short_row_rate: %0d pairs, %0d with a mark, %0d sts_overrun pulses", $realtime / 1000.0,
+             pairs_checked, marked_seen, overrun_events);
+  endtask
+
+  // Hold a pair in flight while later rows, narrower than its row, write both raw memories:
+  // frame A of 6 tiles and 70 lines, then C of 1 tile and D of 2 tiles. C's first line overwrites
+  // tile 0 of A's row 0 and D's first line tiles 0 and 1 of A's row 1. No record of tile 4 of
+  // A's row 0 is overwritten, so it must go out exact, with no mark and no pulse.
+  task test_overwrite_narrow();
+    frame_t frame;
+    int first;
+    watchdog_ns = $realtime + 2.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    camera.link_timing = 1'b1;
+    restart_counts();
+    ready_words = 0;
+    first = engine.frames.size();
+    frame = default_frame(768, 70, 2700);
+    frame.lag = 6;
+    frame.vblank = 44;
+    engine.add(frame);
+    frame = default_frame(128, 62, 2710);
+    frame.lag = 6;
+    engine.add(frame);
+    frame = default_frame(256, 62, 2720);
+    frame.lag = 6;
+    frame.curve = 1;
+    engine.add(frame);
+
+    // Take A's row 0 up to word 8 of tile 4
+    wait_out_line(first, 64);
+    take_words(4 * PAIR_WORDS + 8);
+    $display("[%0.1f us] A row 0 tile 4 held after 8 words", $realtime / 1000.0);
+    expect_pulses("A row 0 tile 4 held", 0);
+
+    // Hold it past C's and D's first raw lines, while A's row 1 and C's row are queued behind
+    // it and C's row drops A's tile 5
+    wait_raw_cycle(first + 2, 0, 128);
+    repeat (500)
+      @(posedge clk_chk);
+    expect_pulses("C and D over tile 0 of A's rows 0 and 1, A row 0 tile 5 dropped", 1);
+
+    ready_words = -1;
+    $display("[%0.1f us] rec_ready high 500 cycles after D's first raw line", $realtime / 1000.0);
+    wait_link();
+    expect_pulses("A row 0 tile 4, then A row 1 with tiles 0 and 1 overwritten", 2);
+    check_overwrite("6, 1 and 2 tiles with A row 0 tile 4 held", 5 + 6 + 1 + 2, 2, 0, 1);
   endtask
 
   // Hold the first pair of a 1920 x 64 frame while the three rows of a 1920 x 192 frame are
@@ -1103,7 +1335,32 @@ module sigchk_cam_tb;
       fail($sformatf("resets: %0d of 8 pairs, flags %h", pairs_checked, camera.flags));
   endtask
 
+  // Run one test of a list
+  task run_test(string name);
+    case (name)
+      "link": test_link();
+      "workload": test_workload();
+      "limits": test_limits();
+      "lag": test_lag();
+      "config": test_config();
+      "scan": test_scan();
+      "resets": test_resets();
+      "stall": test_stall();
+      "overwrite": test_overwrite();
+      "overwrite_again": test_overwrite_again();
+      "drop": test_drop();
+      "overwrite_at_start": test_overwrite_at_start();
+      "lag_first_line": test_lag_first_line();
+      "layout_change": test_layout_change();
+      "short_row_rate": test_short_row_rate();
+      "overwrite_narrow": test_overwrite_narrow();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string names [$];
+    int from;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "link";
     $display("test %s, clk_pix period %0.3f ns", test_name, pix_period);
@@ -1126,21 +1383,20 @@ module sigchk_cam_tb;
     taking = 1'b1;
     engine.hold = 1'b0;
 
-    case (test_name)
-      "link": test_link();
-      "workload": test_workload();
-      "limits": test_limits();
-      "lag": test_lag();
-      "config": test_config();
-      "scan": test_scan();
-      "resets": test_resets();
-      "stall": test_stall();
-      "overwrite": test_overwrite();
-      "overwrite_again": test_overwrite_again();
-      "drop": test_drop();
-      "overwrite_at_start": test_overwrite_at_start();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the tests of a comma-separated list one after the other
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i != 0) begin
+        next_test();
+        $display("[%0.1f us] test %s", $realtime / 1000.0, names[i]);
+      end
+      run_test(names[i]);
+    end
     finish_run();
   end
 
