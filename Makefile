@@ -22,7 +22,7 @@ include tools/flat_timing.mk
 export NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image image-fill place-all ci-flow signoff clean-level FORCE
+.PHONY: ci bench bench-bins32 bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image image-fill place-all ci-flow signoff clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -413,6 +413,10 @@ RUN ?= +test=workload
 
 bench:
 	tb/run_bench.sh run
+
+# Partition runs that need 32 bins, on a copy of the sources built at that count
+bench-bins32:
+	BENCH_BINS=32 tb/run_cam_bench.sh layout_change short_row_rate
 
 bench-4state:
 	tb/run_bench.sh files

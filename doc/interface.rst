@@ -331,9 +331,10 @@ first output frame then takes that raw frame's number.
 
 Raw tile rows alternate between ``u_raw_mem0`` and ``u_raw_mem1``, and output tile rows between the
 two halves of ``u_out_mem`` (words 0 and 256 onward), on a count of tile rows that runs on across
-frames, so that a frame's first row never reuses the memory of the previous frame's last row.
-Output records are kept for two tile rows at once in this way (the two-row layout) whenever
-``2 * tiles * RECORD`` fits in 512 words, which holds for every width at ``BINS = 8`` and
+frames, so that a frame's first row never reuses the memory of the previous frame's last row. The
+count is odd for the first row after a reset, which therefore takes ``u_raw_mem1`` and words 256
+onward. Output records are kept for two tile rows at once in this way (the two-row layout)
+whenever ``2 * tiles * RECORD`` fits in 512 words, which holds for every width at ``BINS = 8`` and
 ``BINS = 16``. A pair can therefore wait for up to one tile row, for example while the top holds
 ``rec_ready`` low. Otherwise every output row starts at word 0 (the one-row layout).
 

@@ -71,8 +71,9 @@ start_step "sigchk_cam function" \
 start_step "sigchk_top function" \
     signoff run signoff/sigchk_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/sigchk_top.function
 
-# Control outputs known after reset, in four-state simulation
+# Control outputs known after reset, in four-state simulation, and the partition runs at 32 bins
 step "four-state check" make xcheck
+step "partition bench at 32 bins" make bench-bins32
 
 # Flow at full size, with the floorplan and scan checks
 step "flow" make ci-flow NUM_CORES=5

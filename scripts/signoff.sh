@@ -64,6 +64,7 @@ mkdir -p build/signoff build/signoff_release
 step "flow" make ci-flow
 
 # Project's own checks
+step "partition bench at 32 bins" make bench-bins32
 step "flat timing" make flat-timing
 step "fill timing estimate" make fill-timing
 step "scan shift" make scan-shift NETLIST=final.v
