@@ -24,3 +24,9 @@ proc check_routes {} {
 proc write_layout_gds {tech cells allow_empty path} {
     write_gds -tech $tech -cells $cells -allow_empty $allow_empty $path
 }
+
+# Repair setup on the failing paths alone, since the router's repair otherwise sizes every cell
+# for slack and area, which cost the partition 0.7% of area on paths that already met
+proc repair_failing_setup {margin} {
+    repair_timing -setup -setup_margin $margin -few_cells
+}
