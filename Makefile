@@ -163,7 +163,7 @@ $(B)/cts.odb: $(B)/cts.hash
 	$(call run_stage,cts,$(CLOSURE_ENV) $(PNR) flow/cts.tcl)
 	@cat $(B)/cts_summary.rpt
 
-$(B)/groute.hash: $(B)/cts.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/groute.tcl flow/block_antennas.tcl FORCE
+$(B)/groute.hash: $(B)/cts.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/groute.tcl flow/block_antennas.tcl tools/pnr_hooks.tcl FORCE
 	$(call stamp)
 
 $(B)/groute.odb: $(B)/groute.hash

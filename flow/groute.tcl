@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/closure.tcl
+source tools/pnr_hooks.tcl
 
 read_db $results/cts.odb
 set ::clock_tree_built 1
@@ -34,7 +35,7 @@ global_route -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN
-repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_failing_setup $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 join_fences
 detailed_placement
