@@ -65,7 +65,7 @@ module sigchk_ahb (
     );
 
     wire checker_down = ~lock | ~rst_chk_sync_n;
-    wire bridge_ready = rst_n & rst_bridge_n;
+    wire bridge_ready = rst_n & rst_chk_sync_n;
     wire handshake_idle = (acknowledge == request_toggle);
     wire bridge_free = ~aborted | handshake_idle;
 
@@ -161,7 +161,10 @@ module sigchk_ahb (
                         ahb_hrdata <= writing ? 32'd0 : acknowledge_data;
                     end
                 end
+                // Return to idle from idle and from any unused state code
                 default: begin
+                    state <= S_IDLE;
+                    ahb_hreadyout <= 1'b1;
                     ahb_hresp <= 1'b0;
                 end
             endcase
@@ -193,22 +196,26 @@ module sigchk_ahb (
     always @(posedge hclk or negedge rst_bridge_n) begin
         if (!rst_bridge_n) begin
             request_toggle <= 1'b0;
-            request_address <= 12'd0;
-            request_write <= 1'b0;
-            request_data <= 32'd0;
             aborted <= 1'b0;
         end else begin
             if (send) begin
                 request_toggle <= ~request_toggle;
-                request_address <= address;
-                request_write <= writing;
-                request_data <= ahb_hwdata;
             end
             if ((state == S_WAIT) & checker_down & ~handshake_idle) begin
                 aborted <= 1'b1;
             end else if (handshake_idle) begin
                 aborted <= 1'b0;
             end
+        end
+    end
+
+    // Hold the request words without a reset. The checker half may take them in the same cycle
+    // as the bus reset falls, and a cleared word would then be half old and half zero.
+    always @(posedge hclk) begin
+        if (send) begin
+            request_address <= address;
+            request_write <= writing;
+            request_data <= ahb_hwdata;
         end
     end
 

@@ -68,12 +68,19 @@ module sigchk_clock_reset (
         .rst_sync_n (rst_datapath_n)
     );
 
-    sigchk_reset_sync u_bridge_chk_reset (
-        .clk        (clk_chk),
-        .rst_n      (rst_chk_n & hresetn),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (rst_bridge_chk_n)
+    // Take hresetn as data into the checker clock. The checker half of the bridge drives writes
+    // into registers and memories that hresetn keeps, so it must enter reset on a checker clock
+    // edge and never in the middle of a write.
+    wire bus_running_chk;
+
+    sigchk_sync u_bridge_chk_reset (
+        .clk   (clk_chk),
+        .rst_n (rst_chk_n),
+        .in    (hresetn),
+        .out   (bus_running_chk)
     );
+
+    assign rst_bridge_chk_n = scan_mode ? (rst_chk_n & hresetn) : bus_running_chk;
 
     // Set the fault outputs while the checker is unlocked or in reset, so that a checker that is
     // not checking never reads as healthy
@@ -95,19 +102,21 @@ module sigchk_clock_reset (
         .rst_sync_n (rst_bus_n)
     );
 
-    sigchk_reset_sync u_bridge_bus_reset (
-        .clk        (bus_clk),
-        .rst_n      (hresetn & rst_chk_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (rst_bridge_bus_n)
+    // Take rst_chk_n as data into the bus clock. The AHB transfer state, which only hresetn
+    // resets, decides on it, so both its assertion and its release must arrive on a bus clock
+    // edge. The bus half of the bridge takes the same term as its reset.
+    wire chk_running_bus;
+
+    sigchk_sync u_chk_bus_reset (
+        .clk   (bus_clk),
+        .rst_n (hresetn),
+        .in    (rst_chk_n),
+        .out   (chk_running_bus)
     );
 
-    sigchk_reset_sync u_chk_bus_reset (
-        .clk        (bus_clk),
-        .rst_n      (rst_chk_n),
-        .scan_mode  (scan_mode),
-        .rst_sync_n (rst_chk_bus_n)
-    );
+    // Bypass both in scan mode, as every reset synchronizer is
+    assign rst_chk_bus_n = scan_mode ? rst_chk_n : chk_running_bus;
+    assign rst_bridge_bus_n = scan_mode ? (hresetn & rst_chk_n) : chk_running_bus;
 
     sigchk_sync u_lock_bus (
         .clk   (bus_clk),

@@ -185,6 +185,18 @@ module sigchk_regfile (
         end
     end
 
+    // Hold the answer without a reset. The bus half may take it in the same cycle as rst_chk_n
+    // falls, and a cleared word would then complete the read with a wrong value.
+    always @(posedge clk) begin
+        if (state == S_REGISTER) begin
+            acknowledge_data <= writing ? 32'd0 : read_value;
+        end else if (in_memory & memory_grant & writing) begin
+            acknowledge_data <= 32'd0;
+        end else if ((state == S_READ) & memory_valid) begin
+            acknowledge_data <= memory_read;
+        end
+    end
+
     // Serve one request at a time and answer with a toggle
     always @(posedge clk or negedge rst_bridge_n) begin
         if (!rst_bridge_n) begin
@@ -194,7 +206,6 @@ module sigchk_regfile (
             writing <= 1'b0;
             data <= 32'd0;
             acknowledge_toggle <= 1'b0;
-            acknowledge_data <= 32'd0;
         end else begin
             case (state)
                 S_IDLE: begin
@@ -215,13 +226,11 @@ module sigchk_regfile (
                 end
                 S_REGISTER: begin
                     state <= S_DONE;
-                    acknowledge_data <= writing ? 32'd0 : read_value;
                 end
                 S_MEMORY: begin
                     if (memory_grant) begin
                         if (writing) begin
                             state <= S_DONE;
-                            acknowledge_data <= 32'd0;
                         end else begin
                             state <= S_READ;
                         end
@@ -230,7 +239,6 @@ module sigchk_regfile (
                 S_READ: begin
                     if (memory_valid) begin
                         state <= S_DONE;
-                        acknowledge_data <= memory_read;
                     end
                 end
                 default: begin
