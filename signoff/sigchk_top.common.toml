@@ -146,13 +146,20 @@ reason = "loss of lock asserts the checker datapath reset, the partitions' check
 [[crossing]]
 scheme = "reset"
 from = ["rst_chk_n"]
-reason = "asynchronous reset, released through a two-flop reset synchronizer in every clock that it reaches"
+to = ["u_clock_reset.u_config_reset.*", "u_clock_reset.u_datapath_reset.*", "u_clock_reset.u_fault_set.*", "u_clock_reset.u_bridge_chk_reset.*"]
+reason = "the checker reset clears the checker clock's own logic at once, and its release passes a two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
+from = ["rst_chk_n"]
+to = ["u_clock_reset.u_chk_bus_reset.*"]
+reason = "the bus clock takes the checker reset as data of the transfer state machine and as the reset of the bridge's bus half, so its assertion and its release both pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["hresetn"]
 to = ["u_clock_reset.u_bridge_chk_reset.*"]
-reason = "the bus reset, released on an hclk edge, reaches the checker clock only through the bridge's reset synchronizer"
+reason = "the bus reset reaches the checker clock only as the reset of the bridge's checker half, whose decodes write configuration, flags and memories that the bus reset keeps, so its assertion and its release both pass a two-flop synchronizer"
 
 # Scan inputs outside shift
 [[crossing]]
