@@ -902,22 +902,24 @@ transfer from the first hclk cycle after ``hresetn`` is released.
        of the AHB bridge. It also resets the clk_pix side of the tap FIFOs.
    * - ``hresetn``
      - The AHB subordinate, the hclk registers and the hclk half of the bridge. Because the bridge
-       must restart from a known state, ``hresetn`` also resets the clk_chk half of the bridge,
-       and ``rst_chk_n`` the hclk half.
+       must restart from a known state, ``hresetn`` also resets the clk_chk half of the bridge two
+       to three clk_chk cycles after it falls, and ``rst_chk_n`` resets the hclk half two to three
+       hclk cycles after it falls. A write that the clk_chk half has begun then either completes
+       or is not made, and configuration, flags and memories are otherwise kept.
    * - PLL lock lost
      - The checker datapath only (which includes the clk_pix side of the tap FIFOs), asynchronously.
        Configuration, flags, the log, ``PAIRS`` and the clk_chk half of the bridge are kept.
        ``PLL_STATUS.lock_lost`` is set and the fault outputs are set at once.
 
-The checker is down while the synchronized lock is 0 or ``rst_chk_n`` is asserted (which takes
-effect asynchronously). While it is down every AHB access to clk_chk space ends with ERROR, and a
-request that is waiting for the checker is ended with ERROR. After such an abort the bridge sends
-no new request until the aborted one has been acknowledged or both bridge halves have been reset,
-so an old acknowledge can never complete a new access. An access that ended with ERROR may or
-may not have been performed, and software must repeat it. Each bridge half leaves reset on its
-own clock, and a request sent while the clk_chk half is in reset is served once it leaves. An
-access into clk_chk space before ``RESET_STATUS`` shows the checker up ends with ERROR or
-completes.
+The checker is down while the synchronized lock is 0 or the hclk-synchronized ``rst_chk_n`` is 0,
+which follows ``rst_chk_n`` after two to three hclk cycles. While it is down every AHB access to
+clk_chk space ends with ERROR, and a request that is waiting for the checker is ended with ERROR.
+After such an abort the bridge sends no new request until the aborted one has been acknowledged or
+both bridge halves have been reset, so an old acknowledge can never complete a new access. An
+access that ended with ERROR may or may not have been performed, and software must repeat it. Each
+bridge half leaves reset on its own clock, and a request sent while the clk_chk half is in reset is
+served once it leaves. An access into clk_chk space before ``RESET_STATUS`` shows the checker up
+ends with ERROR or completes.
 
 Scan
 ----

@@ -102,8 +102,11 @@ Resets
 
 Each functional clock has its own asynchronous reset input, asserted low. The assertion reaches
 every flop at once, and the release is synchronized by a two-flop synchronizer
-(``sigchk_reset_sync``) in every clock that the reset reaches. The Interface gives the effect of
-each reset on the registers under Resets. The table gives the clocks that each reset reaches.
+(``sigchk_reset_sync``) in every clock that the reset reaches. The exceptions are hclk, which takes
+``rst_chk_n``, and clk_chk, which takes ``hresetn``, each as data through a two-flop synchronizer
+(``sigchk_sync``), so that both the assertion and the release arrive there on a clock edge. The
+Interface gives the effect of each reset on the registers under Resets. The table gives the clocks
+that each reset reaches.
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +144,11 @@ asynchronously, so they read 1 from power-up until the PLL has locked and ``rst_
 released. The output flops hold the inverted value, so that their asynchronous clear reads as a
 fault at the port and needs no clock edge.
 
-The hclk side decides that the checker is down while the hclk-synchronized LOCK is 0 or
-``rst_chk_n`` is low, and ``rst_chk_n`` sets it asynchronously. While the checker is down, and
-so while ``rst_chk_n`` is held, the hclk registers answer, and every access into clk_chk space
-ends with ERROR, including one that is already waiting for its acknowledge. This keeps the bus
-from hanging when clk_chk stops.
+The hclk side decides that the checker is down while the hclk-synchronized LOCK or the
+hclk-synchronized ``rst_chk_n`` is 0, so ``rst_chk_n`` sets it two to three hclk cycles after it
+falls. While the checker is down, and so while ``rst_chk_n`` is held, the hclk registers answer,
+and every access into clk_chk space ends with ERROR, including one that is already waiting for its
+acknowledge. This keeps the bus from hanging when clk_chk stops.
 
 After such an abort the hclk half of the bridge sends no new request until the aborted one has
 been acknowledged or both halves have been reset. Otherwise the late acknowledge of the old
