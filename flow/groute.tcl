@@ -35,7 +35,11 @@ global_route -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN
-repair_failing_setup $SETUP_MARGIN
+if {$GROUTE_SETUP_REPAIR eq "failing"} {
+    repair_failing_setup $SETUP_MARGIN
+} else {
+    repair_timing -setup -setup_margin $SETUP_MARGIN
+}
 repair_timing -hold -hold_margin $HOLD_MARGIN
 join_fences
 detailed_placement

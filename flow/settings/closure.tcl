@@ -13,6 +13,10 @@ set CTS_CLUSTER_DIAMETER 100
 set SETUP_MARGIN 0.05
 set HOLD_MARGIN 0.1
 
+# Setup repair at global routing on the failing paths alone, which keeps the partition within its
+# area budget, or on every cell (all)
+set GROUTE_SETUP_REPAIR failing
+
 # Slew and load kept 20% under their limits, since sign-off reads the slow corner with the
 # extraction's largest wire capacitance
 set DESIGN_MARGIN 20

@@ -14,3 +14,7 @@ set EARLY_CLOCK clk_chk
 set EARLY_CLOCK_ADVANCE 0.85
 set EARLY_CLOCK_BUFFER sg13g2_buf_4
 set EARLY_CLOCK_REACH 600.0
+
+# Size every cell at global routing. With the failing paths alone, the checker reset's buffer
+# chain to the log writer missed recovery by 7 ps at sign-off.
+set GROUTE_SETUP_REPAIR all
