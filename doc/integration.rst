@@ -76,37 +76,29 @@ so it is blocked only where the ``VDDA`` and ``VSSA`` straps run over the PLL be
      - TopMetal2
      - 30 x 30 um at the south edge, x = 130.96 to 160.96 um
 
-Release 1.2: overwrite ECO
---------------------------
+Release 1.3
+-----------
 
-Release 1.2 changes the camera partition by a functional ECO on its routed layout, to meet the
-Interface's rule for a record link held off past an overwrite (Record pair on the link). The top's
-own netlist, placement, wiring, pins and SDC are those of release 1.1. What you see changes only
-in the partition:
+Release 1.3 lays both levels out again from the sources, so every view of the partition and of
+the top changes. The ports, their names, sides and order, the outlines and the supply pins are
+those of release 1.2. What you see at the ports changes as follows:
 
-- A pair whose record is overwritten while it waits now carries exactly one mark, the overrun bit
-  in its header or the late mark in its last word, and ``sts_overrun`` pulses once for each marked
-  pair and once for each dropped pair. Pulses can come on consecutive checker cycles, up to 16 for
-  one queued row. The pulses of a dropped row begin a cycle later than before.
-- The ports, their names, sides and shapes are those of release 1.1, and so is the partition's
-  LEF, byte for byte. The top's LEF is unchanged.
-- The partition's Liberty is written again from the changed layout, one corner a session. The
-  new logic sits behind the pairing unit's registers and behind ``rec_ready``, whose input arc
-  can therefore move. The release 1.2 record compares the arcs and the flat timing with 1.1.
+- An output ``sof`` that comes before raw line 0 has ended breaks the lag rule and raises
+  ``sts_format`` once, where the frame was dropped silently before.
+- A pair is marked only when one of its records was overwritten: a raw record by a later row of
+  the same raw memory at its own tile, an output record by a later row whose words overlap it,
+  which at ``BINS = 32`` includes a row of the other output layout. Narrower rows after a held
+  pair no longer mark it.
+- A short last tile row is queued when its last line begins, so its pairs no longer wait for the
+  end of the frame.
+- The checker-down status, and with it ``RESET_STATUS`` and the ERROR answer to clk_chk space,
+  follows ``rst_chk_n`` two to three hclk cycles late, since hclk takes it through a synchronizer.
+  ``hresetn`` resets the clk_chk half of the bridge two to three clk_chk cycles after it falls.
 
-Replace these views of release 1.1 with those of release 1.2, which ``make handoff`` writes and
-whose manifest marks each view as changed or the same since release 1.1: the partition's GDS,
-netlist, SPEF and Liberty, the top's GDS, which holds the partition, and the top's Liberty, which
-is written again with the partition's new views. The partition's plain SDC at the typical and
-fast corners names other port registers as reference pins, with the same budgets. The top's
-netlist, DEF, SPEF, SDC and LEF, the partition's LEF and its plain SDC at the slow corner are the
-same, byte for byte.
-
-The frozen design of release 1.1 still builds from the repository (``make final fill``), and
-``make eco-flow`` builds release 1.2 from it: the patched sources in ``build/eco_src``, the changed
-partition in ``build/sigchk_cam_eco`` and the top around it in ``build/sigchk_top_eco``. The
-delivered design is the ECO's, signed off by ``signoff/sigchk_cam_eco.toml`` and
-``signoff/sigchk_top_eco.toml``.
+Take every view from ``make handoff``, whose manifest says which files changed since release 1.1.
+The release 1.2 ECO's scripts (``eco/sigchk_cam.patch``, ``flow/eco_overwrite.tcl``,
+``flow/frozen_start.tcl``, ``signoff/*_eco.toml``, ``designs/*_eco.json``) stay in the repository
+but are not used by the build. They run at commit 175a806 (``make eco-flow``).
 
 Timing model
 ------------
@@ -126,43 +118,45 @@ insertion. The model also states that insertion as the clock-tree arcs of ``clk_
      - Fast
      - Source
    * - ``clk_pix``, to the partitions' registers
-     - 1.68 to 1.77 ns
-     - 1.07 to 1.13 ns
-     - 0.74 to 0.78 ns
+     - 1.66 to 1.77 ns
+     - 1.06 to 1.13 ns
+     - 0.73 to 0.78 ns
      - Clock-tree arcs of the top's Liberty
    * - ``hclk``, through the delay cells at its root
-     - 3.02 to 3.03 ns
-     - 1.91 to 1.92 ns
-     - 1.30 to 1.31 ns
+     - 1.94 to 1.95 ns
+     - 1.23 ns
+     - 0.83 to 0.84 ns
      - Clock-tree arcs of the top's Liberty
    * - ``clk_ref``, to the PLL's ``REF`` pin only
      - 0.09 ns
      - 0.06 ns
-     - 0.05 ns
+     - 0.04 ns
      - Clock-tree arcs of the top's Liberty
    * - clk_chk from ``u_pll/CLK``, every sink of both levels
-     - 2.46 to 3.52 ns
-     - 1.59 to 2.24 ns
-     - 1.10 to 1.51 ns
+     - 2.40 to 3.45 ns
+     - 1.51 to 2.18 ns
+     - 1.00 to 1.48 ns
      - ``make flat-timing``
    * - ``clk_test``, shift mode
-     - up to 3.58 ns at the top's registers, 0.88 ns to the partitions' pins and 0.85 to 1.83 ns
-       inside them
+     - mean arrival 2.71 ns at the top's registers and 1.30 ns inside a partition from its pin
      -
      -
-     - Each level's routed database, slow corner with the 5% derate
+     - Sign-off of each level, slow corner
 
-The arcs grow with the slew at the port, up to 2.05 ns (``clk_pix``) and 3.32 ns (``hclk``) at
-the slow corner for a 1 ns slew. The figures come from the hand-off views and flat timing of
-cam-final-11 and top-final-11.
+The arcs grow with the slew at the port, as the Liberty tables give. The figures come from the
+release 1.3 views, flat timing and sign-off runs (``runs/release_1.3.rst``). The hclk tree's
+delay cells are sized at the clock-tree stage to bring its mean latency to that of clk_chk, but
+the routed hclk registers are clocked about 1.1 ns before the top's clk_chk registers at the slow
+corner (sign-off's mean arrivals 1.99 and 3.09 ns). No timed path depends on that match in
+functional mode, and shift mode meets hold with it.
 
 Every port budget counts from the mean clock arrival at the block's registers, so the block
 expects your launching and capturing registers to be clocked at the same time as its own.
 Balance your ``clk_pix`` and ``hclk`` trees to the block's clock pins with the insertion above.
 A 4.5 ns AHB input budget, for example, means that the input must arrive by 4.5 ns after the
-``hclk`` edge at the block's registers, which is about 3.0 + 4.5 = 7.5 ns after the edge at the
+``hclk`` edge at the block's registers, which is about 1.95 + 4.5 = 6.45 ns after the edge at the
 ``hclk`` pin at the slow corner. If you clock the block's pins at the same time as your own
-registers instead, the block's registers are clocked about 3.0 ns after yours at the slow corner,
+registers instead, the block's registers are clocked about 1.95 ns after yours at the slow corner,
 so your inputs to the block need that much more hold and its outputs reach you that much later.
 
 The model cannot represent ``clk_chk``, because that clock is made by the PLL inside the block
@@ -177,8 +171,8 @@ The fault outputs are timed from the clk_chk edge at the PLL's output pin ``u_pl
 edge of clk_chk that exists outside the block's trees. Their data reaches the ports by
 7.692 - 0.231 - 3.1 = 4.36 ns after that edge, so a receiver clocked from the same edge has 3.1 ns
 less its own insertion. Their flops sit on an early branch of the clk_chk tree (see the Plan,
-Fault outputs). Flat timing of top-final-11 meets the 4.36 ns by 0.186 ns at the slow corner
-and holds by 1.497 ns at the fast corner. Because clk_chk does not leave the block, a receiver on
+Fault outputs). Flat timing of release 1.3 meets the 4.36 ns by 0.216 ns at the slow corner and
+holds by 1.469 ns at the fast corner. Because clk_chk does not leave the block, a receiver on
 any of your clocks must treat the outputs as asynchronous levels and synchronize them.
 
 The model is written in functional mode. In scan shift, time the scan ports from the netlist,

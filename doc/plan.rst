@@ -666,29 +666,29 @@ registers to the partitions' internal sinks, not to their pins, so that the link
 partitions keep their hold at the fast corner. Every tree keeps the library's fanout limit of 8
 at its leaves.
 
-.. list-table:: Trees as built, slow corner (cam-final-11, top-final-11, ``make flat-timing``)
+.. list-table:: Trees as built, slow corner (release 1.3, ``make flat-timing`` and sign-off)
    :header-rows: 1
 
    * - Tree
      - Latency
      - Note
    * - clk_chk at the partitions' registers, from ``u_pll/CLK``
-     - 2.46 to 3.14 ns
-     - 1.53 ns mean and 1.83 ns at most from the partition's clock pin
+     - 2.77 to 3.23 ns
+     - 1.38 ns mean from the partition's clock pin
    * - clk_chk at the top's registers, from ``u_pll/CLK``
-     - 2.77 to 3.52 ns
+     - 2.40 to 3.45 ns
      - Balanced to the partitions' sinks. The earliest are the five flops of ``u_fault_out``
        on their early branch.
    * - Partition clk_pix
-     - 0.98 ns mean, 1.01 ns at most
+     - 0.93 ns mean
      - From the partition's clock pin
    * - Top hclk
-     - 2.76 to 3.20 ns from the ``hclk`` pin
+     - 1.99 ns mean from the ``hclk`` pin
      - Delay cells at its root (see below)
 
-Every clk_chk sink of both levels thus arrives within 3.52 ns of the PLL's edge at the slow
-corner, inside the 5.1 ns insertion limit, and 1.51 ns at the fast corner. The flat timing script
-checks every one of the 21,420 sinks against the limit. The trees came out shorter than the
+Every clk_chk sink of both levels thus arrives within 3.45 ns of the PLL's edge at the slow
+corner, inside the 5.1 ns insertion limit, and 1.48 ns at the fast corner. The flat timing script
+checks every one of the 21,648 sinks against the limit. The trees came out shorter than the
 4.8 ns that the budget allowed, but the fault outputs still need the early branch (see Fault
 outputs).
 
@@ -697,13 +697,15 @@ own beside the pin, fed from the tree net that puts the pin about 0.3 ns ahead o
 that capture its read data. The read path then gains the 0.3 ns that the memory schedule allows,
 and the memory inputs gain it on hold.
 
-In shift mode every tree carries clk_test, so the crossings between them become timed paths.
-Inside a partition the pixel tree (0.93 ns) feeds the checker tree (1.45 ns) through the FIFO
-pointer synchronizers, which a second hold repair in shift mode pads. At the top the bus tree
-fed the checker tree through the register bridge, 0.7 ns apart, and padding those paths broke a
-checker path in functional mode by 1.69 ns. The hclk tree therefore takes delay cells at its
-root until its registers arrive with the checker registers, which costs hclk nothing because the
-AHB budgets count from the mean arrival.
+In shift mode every tree carries clk_test, so the crossings between them become timed paths. Inside
+a partition the pixel tree (0.93 ns) feeds the checker tree (1.45 ns) through the FIFO pointer
+synchronizers, which a second hold repair in shift mode pads. At the top the bus tree fed the
+checker tree through the register bridge, 0.7 ns apart, and padding those paths broke a checker
+path in functional mode by 1.69 ns. The hclk tree therefore takes delay cells at its root until, at
+the tree stage, its registers' mean latency reaches that of the checker registers, which costs hclk
+nothing because the AHB budgets count from the mean arrival. In the routed top of release 1.3 the
+bus registers are clocked about 1.1 ns before the top's checker registers at the slow corner, and
+both modes still meet setup and hold.
 
 clk_pix runs from the middle of the north edge through the north margin to the four partitions'
 clk_pix pins. clk_ref reaches only the PLL's REF pin. clk_test is routed from the south edge to
