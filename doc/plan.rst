@@ -621,14 +621,14 @@ from the south edge to 40 um above those pins, so that the output wires stay sho
 
 Partition utilization is the standard-cell area, tree and repair buffers included and fill
 excluded, over the placeable area. The partition's height is derived from its measured cell area.
-With the flow timed at sign-off's wire capacitance, the routed partition at 1440 um held
-503,159 um2 of cells, 61.4% of its 379 rows. Each row north of the memory stack holds
-895.68 x 3.78 = 3,386 um2, so 378 rows (1436.22 um) give 61.7% and 377 rows 61.9%. The
-partition has 378 rows, since 377 would leave nothing for the repair cells that a tighter
-placement adds. The routed partition then holds 502,514 um2 of cells, 61.6% of its 0.816 mm2 of
-rows, and the routed top 951,490 um2, 68.3% of its rows (cam-final-11, top-final-11 in
-``runs/runs.csv``, ``runs/closure_height_rc.rst``). The floorplan check holds the placed
-partition to at most 62.0% and the routed one to at least 61.5%.
+With the flow timed at sign-off's wire capacitance, the routed partition at 1440 um held 503,159
+um2 of cells, 61.4% of its 379 rows. Each row north of the memory stack holds 895.68 x 3.78 = 3,386
+um2, so 378 rows (1436.22 um) give 61.7% and 377 rows 61.9%. The partition has 378 rows, since 377
+would leave nothing for the repair cells that a tighter placement adds. With the mended RTL of
+release 1.3 the routed partition holds 505,107 um2 of cells, 61.9% of its 0.816 mm2 of rows, and
+the routed top 968,111 um2, 69.5% of its rows (the flow's final reports, runs cam-release-1.3 and
+top-release-1.3 in ``runs/runs.csv``). The floorplan check holds the placed partition to at most
+62.0% and the routed one to at least 61.5%.
 
 Power
 -----
@@ -1005,10 +1005,10 @@ clock domain and aims at about 1000 flops, and the SRAMs are not scanned.
        ``scan_in[5N + k]`` and ``scan_out[5N + k]``), chain 20 on hclk and chains 21 to 28 on the
        top's clk_chk flops
 
-Chain lengths are measured after stitching. On the routed netlists of cam-final-11 and
-top-final-11 the partition's chains hold 848 and four times 889 flops, and the top's own chains
-119 (hclk) and 897 or 898 (clk_chk). ``make scan-shift`` shifts a walking one and a 0011 pattern through every chain of
-both levels, in four-state simulation, and checks that the PLL stays off.
+Chain lengths are measured after stitching. On the routed netlists of release 1.3 the partition's
+chains hold 848, three times 903 and 904 flops, and the top's own chains 117 (hclk) and 897 or 898
+(clk_chk). ``make scan-shift`` shifts a walking one and a 0011 pattern through every chain of both
+levels, in four-state simulation, and checks that the PLL stays off.
 
 RTL freeze
 ----------
