@@ -49,7 +49,7 @@
       "+test=scan",
       "+test=stall",
       "+test=overwrite",
-      "+test=overwrite_again,overwrite_narrow",
+      "+test=overwrite_again,overwrite_narrow,overwrite_queued_late",
       "+test=drop",
       "+test=overwrite_at_start"
     ],

@@ -86,6 +86,11 @@ Runs
      - A pair held on the link while narrower rows three and four ahead write both raw memories.
        Runs behind ``overwrite_again``.
      - 0.5
+   * - ``overwrite_queued_late``
+     - Rows queued after two later raw rows of their memory have started, the later one
+       narrower, so that the first of them sets which tiles are marked. Runs behind
+       ``overwrite_narrow`` (see Survivors of the mended partition).
+     - 1.0
    * - ``layout_change``
      - Rows of the one-row and the two-row output layout over held and late pairs. At 32 bins
        only, by hand.

@@ -1164,6 +1164,45 @@ module sigchk_cam_tb;
     check_overwrite("6, 1 and 2 tiles with A row 0 tile 4 held", 5 + 6 + 1 + 2, 2, 0, 1);
   endtask
 
+  // Queue rows after two later raw rows of their memory have started, the later one narrower:
+  // frame A of 3 tiles and 4 rows, then B of 1 tile and 2 rows. A's output pauses before its
+  // line 63 until B's row 0 has begun, and B's lines last as long as A's, so rows 0 and 1 of A,
+  // one in each raw memory, are queued while B's row after A's rows 2 and 3 is in progress.
+  // They lose all three tiles to A's rows 2 and 3, although B's rows pass only tile 0, and rows
+  // 2 and 3 lose tile 0 alone. B's output follows A's, too late for the lag rule.
+  task test_overwrite_queued_late();
+    frame_t frame;
+    int first;
+    watchdog_ns = $realtime + 2.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    camera.link_timing = 1'b1;
+    restart_counts();
+    format_events = 0;
+    first = engine.frames.size();
+    frame = default_frame(384, 256, 2800);
+    frame.out_stall_line = 63;
+    frame.out_stall = 40128;
+    engine.add(frame);
+    frame = default_frame(128, 128, 2810);
+    frame.hblank = 128;
+    engine.add(frame);
+
+    // Check that rows 0 and 1 of A are queued inside B's rows 0 and 1
+    for (int row = 0; row < 2; row++) begin
+      wait_out_line(first, 64 * row + 63);
+      if (!(engine.raw_active && engine.raw_frame == first + 1 && engine.raw_line_now() >= 64 * row + 8 &&
+            engine.raw_line_now() < 64 * row + 56))
+        fail($sformatf("A row %0d queued outside B's row %0d", row, row));
+      $display("[%0.1f us] A row %0d queued at raw line %0d of B", $realtime / 1000.0, row, engine.raw_line_now());
+    end
+
+    wait_link();
+    if (format_events != 1)
+      fail($sformatf("%0d sts_format pulses for B's late output, expected 1", format_events));
+    check_overwrite("3 and 1 tiles, A's rows queued behind B's", 12, 8, 0, 0);
+  endtask
+
   // Hold the first pair of a 1920 x 64 frame while the three rows of a 1920 x 192 frame are
   // queued, so that the other 14 pairs of the first row and then all 15 of the next are dropped
   task test_drop();
@@ -1354,6 +1393,7 @@ module sigchk_cam_tb;
       "layout_change": test_layout_change();
       "short_row_rate": test_short_row_rate();
       "overwrite_narrow": test_overwrite_narrow();
+      "overwrite_queued_late": test_overwrite_queued_late();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -236,11 +236,18 @@ package sigchk_isp_pkg;
       return int'((cycle - raw_start[raw_frame]) / line_period(raw_frame));
     endfunction
 
-    // Line of the output frame being sent, or -1 between frames
+    // Line of the output frame being sent, or -1 between frames. A pause counts as the end of
+    // the line before it.
     function int out_line_now();
+      longint offset;
+      int period;
       if (!out_active)
         return -1;
-      return int'((cycle - out_begin) / line_period(out_frame));
+      period = line_period(out_frame);
+      offset = unpaused(cycle - out_begin, period, frames[out_frame].out_stall_line, frames[out_frame].out_stall);
+      if (offset < 0)
+        return frames[out_frame].out_stall_line - 1;
+      return int'(offset / period);
     endfunction
 
     // Stop both streams at once, as an ISP would after a restart
