@@ -617,6 +617,79 @@ runs reach only in the short cases above. The uncovered branches point the same 
 (``sigchk_pairing.v`` lines 123, 277, 380, 452, 459 and 462, and the tap FIFO's overflow at
 line 55).
 
+Survivors of the mended partition
+---------------------------------
+
+Sign-off's mutant draw on the mended partition (e870d7c, whose RTL has the lag judged before raw
+line 0 ends, short last rows queued at their last line and overwrites judged by memory, tile and
+word) left four survivors. Mutant 98 now has a run that catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 21 (all)
+     - ``u_out_tracker.ref_height`` never reset (``sigchk_out_tracker.v`` line 174)
+     - Survives
+   * - 27 (all)
+     - ``step < LAST_WRITE`` stuck at 1 in the step of ``u_raw_rmw.word``
+       (``sigchk_record_rmw.v`` line 98)
+     - Survives
+   * - 98 (control)
+     - ``gap != 3'd0`` inverted in ``next_row`` of ``u_pairing.g_memory[0]``
+       (``sigchk_pairing.v`` line 157)
+     - Caught by ``overwrite_queued_late``
+   * - 109 (control)
+     - ``u_raw_tracker.bank`` never reset (``sigchk_raw_tracker.v`` line 96)
+     - Survives
+
+Mutant 98
+~~~~~~~~~
+
+The pairing keeps, for each raw memory, the tiles passed by the last three raw rows of that
+memory (``latest``, ``prior`` and ``oldest``), and a row queued after them starts with the largest
+count of the rows after it. With the mutation, every later tile of the same raw row clears
+``prior`` and ``oldest``, and a new row never moves ``latest`` into them, so only the newest row
+counts. That differs from the RTL only when a row is queued after rows ``r + 2`` and ``r + 4`` of
+its memory have started and row ``r + 4`` has passed fewer tiles. No run queued a row that late.
+
+``overwrite_queued_late`` sends frame A (384 x 256) and then B (128 x 128, with 128 beats of
+horizontal blanking, so that its lines last as long as A's). A's output pauses for 40128 pixel
+cycles before its line 63, so A's rows 0 and 1 are queued at raw lines 24 and 88 of B, inside B's
+rows 0 and 1, and the run checks that they are. By the rule of Record pair on the link, A's rows
+2 and 3 have overwritten every tile of rows 0 and 1, and B's rows, one tile wide, pass only tile 0
+of each row of A. So every pair of rows 0 and 1 and tile 0 of rows 2 and 3 must carry the overrun
+bit, with 8 ``sts_overrun`` pulses, and the other pairs must be exact. B's output follows A's and
+comes too late for the lag rule, so it raises one ``sts_format`` and sends no pair. Rows 0 and 1
+of A lie in different raw memories, so the run catches the mutation in either.
+
+The mutation was made by hand in a scratch copy of ``rtl/`` outside the tree and run with
+``BENCH_SOURCES``, alone and behind ``overwrite_again`` and ``overwrite_narrow`` as in the bench
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - ``overwrite_queued_late``
+   * - e870d7c
+     - Pass, 12 pairs, 8 with the overrun bit, 8 pulses, 1 ``sts_format``, also at 32 bins
+   * - Mutant 98 (``g_memory[0]``)
+     - Fail, tiles 1 and 2 of A's row 1 without the overrun bit, raw words from A's row 3
+   * - The same change in ``g_memory[1]``
+     - Fail, tiles 1 and 2 of A's row 0
+
+Some of the failing lines with mutant 98::
+
+  [662579.6 ns] ERROR pair of frame 0 row 1 tile 1: overrun bit 0 in the header, expected 1
+  [662579.6 ns] ERROR pair of frame 0 row 1 tile 1, raw word 1: 0515000000000000, expected 010c06c000340000
+  [663079.6 ns] ERROR pair of frame 0 row 1 tile 2: overrun bit 0 in the header, expected 1
+
+The check of where A's rows are queued was seen to fail on the run's first version, whose wait for
+A's line 63 did not count the pause and returned at raw line 71 of A.
+
 Gate-level simulation
 ---------------------
 
@@ -652,6 +725,15 @@ Not checked
   two short rows behind a held pair, and the second drops a pair, but the hold spans both the start
   of the row's last line and the end of its frame, so either would pass. ``short_row_rate`` shows
   the queueing time only through full-rate throughput.
+- Raw rows overwritten while their raw frame waits for an output frame that never comes. The
+  model counts an ``sts_overrun`` pulse for each such overwrite at once, but the partition never
+  queues those rows and raises none, so a run with that case fails on the model (a first version
+  of ``overwrite_queued_late`` with B of three rows and no output frame gave 8 pulses for the
+  model's 9). The model
+  drops the rows only at the next output start of frame. ``overwrite_queued_late`` therefore gives
+  B two rows, which lie in different raw memories, and an output frame of its own.
+- The per-memory summary for a row queued with rows ``r + 2``, ``r + 4`` and ``r + 6`` of its
+  memory all started (``oldest``). ``overwrite_queued_late`` reaches ``prior`` only.
 - ``layout_change`` and ``short_row_rate`` in sign-off. They need the partition at 32 bins, which
   the bench cannot set, so coverage, mutants and gate-level simulation never run them.
 - The raw words of an invalid pair in the ``lag`` run, and which of the header bit or the late
