@@ -622,7 +622,9 @@ Survivors of the mended partition
 
 Sign-off's mutant draw on the mended partition (e870d7c, whose RTL has the lag judged before raw
 line 0 ends, short last rows queued at their last line and overwrites judged by memory, tile and
-word) left four survivors. Mutant 98 now has a run that catches it.
+word) left four survivors. Mutant 98 now has a run that catches it. The other three change a
+register but no output under any input that the interface specification allows, as the RTL lines
+below show.
 
 .. list-table::
    :header-rows: 1
@@ -632,18 +634,18 @@ word) left four survivors. Mutant 98 now has a run that catches it.
      - Outcome
    * - 21 (all)
      - ``u_out_tracker.ref_height`` never reset (``sigchk_out_tracker.v`` line 174)
-     - Survives
+     - No output can change (below)
    * - 27 (all)
      - ``step < LAST_WRITE`` stuck at 1 in the step of ``u_raw_rmw.word``
        (``sigchk_record_rmw.v`` line 98)
-     - Survives
+     - No output can change (below)
    * - 98 (control)
      - ``gap != 3'd0`` inverted in ``next_row`` of ``u_pairing.g_memory[0]``
        (``sigchk_pairing.v`` line 157)
      - Caught by ``overwrite_queued_late``
    * - 109 (control)
      - ``u_raw_tracker.bank`` never reset (``sigchk_raw_tracker.v`` line 96)
-     - Survives
+     - No output can change (below)
 
 Mutant 98
 ~~~~~~~~~
@@ -689,6 +691,62 @@ Some of the failing lines with mutant 98::
 
 The check of where A's rows are queued was seen to fail on the run's first version, whose wait for
 A's line 63 did not count the pause and returned at raw line 71 of A.
+
+Mutants that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 21. ``ref_height`` is read in three places, and each needs ``ref_ended``: ``too_high``
+includes it, ``wrong_height`` is true on ``~ref_ended`` without reading the height, and
+``final_start`` needs ``height_known``, which is ``ref_ended`` outside the start cycle (where
+``raw_lines`` is used instead). ``ref_ended`` is reset, and it is written only in the statements
+that also write ``ref_height`` (lines 210 to 212 and 224 to 226). After a reset, the height is
+therefore written before any read can see it.
+
+Mutant 27. With the mutation, ``word`` also steps after the last write (steps 21, 23 and 25 at
+``BINS = 8``). ``word`` is read as the write address, on write steps only, which end at
+``LAST_WRITE``. It is also read as ``drain_index``, which selects ``drain_word``, and by
+``kind_histogram`` and ``kind_crc``. All three reach only ``mem_write_data``, which the memory
+takes on write steps alone (``raw0_write`` and ``raw1_write`` in ``sigchk_cam.v``).
+``close_valid`` clears ``word`` at each segment's step 0, so steps 0 to ``LAST_WRITE`` see the
+same values as in the RTL, and ``drain_word`` at the first write (step 3) comes from word 0 in
+both.
+
+Mutant 109. The raw tracker's ``bank`` only chooses which of two identical statistics banks
+(``u_bank0`` and ``u_bank1``, ``crc0`` and ``crc1``) a segment uses, and it reaches the raw
+record update as ``drain_bank`` and ``preload_bank``. Both banks reset to the same state and are
+used alike, and the one-tile CRC start takes the other bank in either case. ``bank`` changes only
+at each segment's last beat, so the mutant's bank is the RTL's or its complement for ever, and a
+run with the banks exchanged writes the same records.
+
+To show the outputs equal, each mutant was run beside the RTL in a scratch copy of the bench
+outside the tree: both partitions (the mutant's modules renamed) take the same inputs, and every
+output is compared at each falling edge of clk_chk, while the mutated register is compared as
+well. The runs were the twelve entries of the bench list, in Verilator with random initial values
+(``+verilator+rand+reset+2``), on 08d77aa's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Checker cycles compared
+     - Cycles with the register different
+     - Cycles with an output different
+   * - 21, ``u_out_tracker.ref_height``
+     - 3,592,275
+     - 58,352 (8,687 of them in ``resets``)
+     - 0
+   * - 27, ``u_raw_rmw.word``
+     - 3,592,275
+     - 2,718,906
+     - 0
+   * - 109, ``u_raw_tracker.bank``
+     - 3,592,275
+     - 3,592,275 (the mutant's bank started at 1)
+     - 0
+
+The comparison was seen to fail on mutant 98 in ``overwrite_queued_late``, where the outputs first
+differ at 662.2 us, the missing ``sts_overrun`` pulse of A's row 1 tile 1. Mutant 27 was compared
+at ``BINS = 8`` only, and the argument above does not depend on ``BINS``.
 
 Gate-level simulation
 ---------------------
