@@ -106,8 +106,9 @@ runs shared the machine, so they are upper bounds. Those of ``limits``, ``overwr
 ``rtl_simulation_s`` 6.8 s for the six runs of ed39b81, 7.4 s for the seven runs of 76755dd and
 10.2 s for the nine runs of 829b42b (with other sessions loading the machine), well under the 40 s
 limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time. The
-times of the last four rows are those of each run alone on 8793078's partition, the last two at
-32 bins.
+times of ``lag_first_line``, ``overwrite_narrow``, ``layout_change`` and ``short_row_rate`` are
+those of each run alone on 8793078's partition, the last two at 32 bins, and that of
+``overwrite_queued_late`` is its run alone on 08d77aa.
 
 A pair marked invalid is checked as far as the specification allows. Its header must match the
 model apart from the overrun bit, and the overrun must show either in that bit or as the late
@@ -692,6 +693,13 @@ Some of the failing lines with mutant 98::
 The check of where A's rows are queued was seen to fail on the run's first version, whose wait for
 A's line 63 did not count the pause and returned at raw line 71 of A.
 
+``signoff run signoff/sigchk_cam.toml --only bench,coverage,mutants -j 3`` on b5c6064 (out folder
+``build/so_mut``) drew the same mutants and caught mutant 98 in the entry
+``test=overwrite_again,overwrite_narrow,overwrite_queued_late``. It caught 28 of 30 and 19 of 20
+mutants, the survivors being 21, 27 and 109, and reached 100% of lines (732 of 732) and 99.41% of
+branches (337 of 339). ``rtl_simulation_s`` was 19.7 s for the twelve entries at a load average
+near 11, and 24.7 s in the bench check of 08d77aa (``build/so_bench_1``) at a load average near 12.
+
 Mutants that change no output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -791,7 +799,9 @@ Not checked
   drops the rows only at the next output start of frame. ``overwrite_queued_late`` therefore gives
   B two rows, which lie in different raw memories, and an output frame of its own.
 - The per-memory summary for a row queued with rows ``r + 2``, ``r + 4`` and ``r + 6`` of its
-  memory all started (``oldest``). ``overwrite_queued_late`` reaches ``prior`` only.
+  memory all started, and a row four after the last one of its memory (``oldest``).
+  ``overwrite_queued_late`` reaches ``prior`` only, and sign-off's coverage lists these two as the
+  only branches not reached (``sigchk_pairing.v`` lines 164 and 174).
 - ``layout_change`` and ``short_row_rate`` in sign-off. They need the partition at 32 bins, which
   the bench cannot set, so coverage, mutants and gate-level simulation never run them.
 - The raw words of an invalid pair in the ``lag`` run, and which of the header bit or the late
