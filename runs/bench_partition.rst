@@ -86,6 +86,11 @@ Runs
      - A pair held on the link while narrower rows three and four ahead write both raw memories.
        Runs behind ``overwrite_again``.
      - 0.5
+   * - ``overwrite_queued_late``
+     - Rows queued after two later raw rows of their memory have started, the later one
+       narrower, so that the first of them sets which tiles are marked. Runs behind
+       ``overwrite_narrow`` (see Survivors of the mended partition).
+     - 1.0
    * - ``layout_change``
      - Rows of the one-row and the two-row output layout over held and late pairs. At 32 bins
        only, by hand.
@@ -101,8 +106,9 @@ runs shared the machine, so they are upper bounds. Those of ``limits``, ``overwr
 ``rtl_simulation_s`` 6.8 s for the six runs of ed39b81, 7.4 s for the seven runs of 76755dd and
 10.2 s for the nine runs of 829b42b (with other sessions loading the machine), well under the 40 s
 limit. The workload takes most of it, because a full frame is 12.4 ms of simulated time. The
-times of the last four rows are those of each run alone on 8793078's partition, the last two at
-32 bins.
+times of ``lag_first_line``, ``overwrite_narrow``, ``layout_change`` and ``short_row_rate`` are
+those of each run alone on 8793078's partition, the last two at 32 bins, and that of
+``overwrite_queued_late`` is its run alone on 08d77aa.
 
 A pair marked invalid is checked as far as the specification allows. Its header must match the
 model apart from the overrun bit, and the overrun must show either in that bit or as the late
@@ -612,6 +618,144 @@ runs reach only in the short cases above. The uncovered branches point the same 
 (``sigchk_pairing.v`` lines 123, 277, 380, 452, 459 and 462, and the tap FIFO's overflow at
 line 55).
 
+Survivors of the mended partition
+---------------------------------
+
+Sign-off's mutant draw on the mended partition (e870d7c, whose RTL has the lag judged before raw
+line 0 ends, short last rows queued at their last line and overwrites judged by memory, tile and
+word) left four survivors. Mutant 98 now has a run that catches it. The other three change a
+register but no output under any input that the interface specification allows, as the RTL lines
+below show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 21 (all)
+     - ``u_out_tracker.ref_height`` never reset (``sigchk_out_tracker.v`` line 174)
+     - No output can change (below)
+   * - 27 (all)
+     - ``step < LAST_WRITE`` stuck at 1 in the step of ``u_raw_rmw.word``
+       (``sigchk_record_rmw.v`` line 98)
+     - No output can change (below)
+   * - 98 (control)
+     - ``gap != 3'd0`` inverted in ``next_row`` of ``u_pairing.g_memory[0]``
+       (``sigchk_pairing.v`` line 157)
+     - Caught by ``overwrite_queued_late``
+   * - 109 (control)
+     - ``u_raw_tracker.bank`` never reset (``sigchk_raw_tracker.v`` line 96)
+     - No output can change (below)
+
+Mutant 98
+~~~~~~~~~
+
+The pairing keeps, for each raw memory, the tiles passed by the last three raw rows of that
+memory (``latest``, ``prior`` and ``oldest``), and a row queued after them starts with the largest
+count of the rows after it. With the mutation, every later tile of the same raw row clears
+``prior`` and ``oldest``, and a new row never moves ``latest`` into them, so only the newest row
+counts. That differs from the RTL only when a row is queued after rows ``r + 2`` and ``r + 4`` of
+its memory have started and row ``r + 4`` has passed fewer tiles. No run queued a row that late.
+
+``overwrite_queued_late`` sends frame A (384 x 256) and then B (128 x 128, with 128 beats of
+horizontal blanking, so that its lines last as long as A's). A's output pauses for 40128 pixel
+cycles before its line 63, so A's rows 0 and 1 are queued at raw lines 24 and 88 of B, inside B's
+rows 0 and 1, and the run checks that they are. By the rule of Record pair on the link, A's rows
+2 and 3 have overwritten every tile of rows 0 and 1, and B's rows, one tile wide, pass only tile 0
+of each row of A. So every pair of rows 0 and 1 and tile 0 of rows 2 and 3 must carry the overrun
+bit, with 8 ``sts_overrun`` pulses, and the other pairs must be exact. B's output follows A's and
+comes too late for the lag rule, so it raises one ``sts_format`` and sends no pair. Rows 0 and 1
+of A lie in different raw memories, so the run catches the mutation in either.
+
+The mutation was made by hand in a scratch copy of ``rtl/`` outside the tree and run with
+``BENCH_SOURCES``, alone and behind ``overwrite_again`` and ``overwrite_narrow`` as in the bench
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - ``overwrite_queued_late``
+   * - e870d7c
+     - Pass, 12 pairs, 8 with the overrun bit, 8 pulses, 1 ``sts_format``, also at 32 bins
+   * - Mutant 98 (``g_memory[0]``)
+     - Fail, tiles 1 and 2 of A's row 1 without the overrun bit, raw words from A's row 3
+   * - The same change in ``g_memory[1]``
+     - Fail, tiles 1 and 2 of A's row 0
+
+Some of the failing lines with mutant 98::
+
+  [662579.6 ns] ERROR pair of frame 0 row 1 tile 1: overrun bit 0 in the header, expected 1
+  [662579.6 ns] ERROR pair of frame 0 row 1 tile 1, raw word 1: 0515000000000000, expected 010c06c000340000
+  [663079.6 ns] ERROR pair of frame 0 row 1 tile 2: overrun bit 0 in the header, expected 1
+
+The check of where A's rows are queued was seen to fail on the run's first version, whose wait for
+A's line 63 did not count the pause and returned at raw line 71 of A.
+
+``signoff run signoff/sigchk_cam.toml --only bench,coverage,mutants -j 3`` on b5c6064 (out folder
+``build/so_mut``) drew the same mutants and caught mutant 98 in the entry
+``test=overwrite_again,overwrite_narrow,overwrite_queued_late``. It caught 28 of 30 and 19 of 20
+mutants, the survivors being 21, 27 and 109, and reached 100% of lines (732 of 732) and 99.41% of
+branches (337 of 339). ``rtl_simulation_s`` was 19.7 s for the twelve entries at a load average
+near 11, and 24.7 s in the bench check of 08d77aa (``build/so_bench_1``) at a load average near 12.
+
+Mutants that change no output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 21. ``ref_height`` is read in three places, and each needs ``ref_ended``: ``too_high``
+includes it, ``wrong_height`` is true on ``~ref_ended`` without reading the height, and
+``final_start`` needs ``height_known``, which is ``ref_ended`` outside the start cycle (where
+``raw_lines`` is used instead). ``ref_ended`` is reset, and it is written only in the statements
+that also write ``ref_height`` (lines 210 to 212 and 224 to 226). After a reset, the height is
+therefore written before any read can see it.
+
+Mutant 27. With the mutation, ``word`` also steps after the last write (steps 21, 23 and 25 at
+``BINS = 8``). ``word`` is read as the write address, on write steps only, which end at
+``LAST_WRITE``. It is also read as ``drain_index``, which selects ``drain_word``, and by
+``kind_histogram`` and ``kind_crc``. All three reach only ``mem_write_data``, which the memory
+takes on write steps alone (``raw0_write`` and ``raw1_write`` in ``sigchk_cam.v``).
+``close_valid`` clears ``word`` at each segment's step 0, so steps 0 to ``LAST_WRITE`` see the
+same values as in the RTL, and ``drain_word`` at the first write (step 3) comes from word 0 in
+both.
+
+Mutant 109. The raw tracker's ``bank`` only chooses which of two identical statistics banks
+(``u_bank0`` and ``u_bank1``, ``crc0`` and ``crc1``) a segment uses, and it reaches the raw
+record update as ``drain_bank`` and ``preload_bank``. Both banks reset to the same state and are
+used alike, and the one-tile CRC start takes the other bank in either case. ``bank`` changes only
+at each segment's last beat, so the mutant's bank is the RTL's or its complement for ever, and a
+run with the banks exchanged writes the same records.
+
+To show the outputs equal, each mutant was run beside the RTL in a scratch copy of the bench
+outside the tree: both partitions (the mutant's modules renamed) take the same inputs, and every
+output is compared at each falling edge of clk_chk, while the mutated register is compared as
+well. The runs were the twelve entries of the bench list, in Verilator with random initial values
+(``+verilator+rand+reset+2``), on 08d77aa's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Checker cycles compared
+     - Cycles with the register different
+     - Cycles with an output different
+   * - 21, ``u_out_tracker.ref_height``
+     - 3,592,275
+     - 58,352 (8,687 of them in ``resets``)
+     - 0
+   * - 27, ``u_raw_rmw.word``
+     - 3,592,275
+     - 2,718,906
+     - 0
+   * - 109, ``u_raw_tracker.bank``
+     - 3,592,275
+     - 3,592,275 (the mutant's bank started at 1)
+     - 0
+
+The comparison was seen to fail on mutant 98 in ``overwrite_queued_late``, where the outputs first
+differ at 662.2 us, the missing ``sts_overrun`` pulse of A's row 1 tile 1. Mutant 27 was compared
+at ``BINS = 8`` only, and the argument above does not depend on ``BINS``.
+
 Gate-level simulation
 ---------------------
 
@@ -647,6 +791,17 @@ Not checked
   two short rows behind a held pair, and the second drops a pair, but the hold spans both the start
   of the row's last line and the end of its frame, so either would pass. ``short_row_rate`` shows
   the queueing time only through full-rate throughput.
+- Raw rows overwritten while their raw frame waits for an output frame that never comes. The
+  model counts an ``sts_overrun`` pulse for each such overwrite at once, but the partition never
+  queues those rows and raises none, so a run with that case fails on the model (a first version
+  of ``overwrite_queued_late`` with B of three rows and no output frame gave 8 pulses for the
+  model's 9). The model
+  drops the rows only at the next output start of frame. ``overwrite_queued_late`` therefore gives
+  B two rows, which lie in different raw memories, and an output frame of its own.
+- The per-memory summary for a row queued with rows ``r + 2``, ``r + 4`` and ``r + 6`` of its
+  memory all started, and a row four after the last one of its memory (``oldest``).
+  ``overwrite_queued_late`` reaches ``prior`` only, and sign-off's coverage lists these two as the
+  only branches not reached (``sigchk_pairing.v`` lines 164 and 174).
 - ``layout_change`` and ``short_row_rate`` in sign-off. They need the partition at 32 bins, which
   the bench cannot set, so coverage, mutants and gate-level simulation never run them.
 - The raw words of an invalid pair in the ``lag`` run, and which of the header bit or the late
