@@ -66,7 +66,7 @@ Runs
        row 2 has passed row 0, then a 384 x 320 frame at a lag of 8 is held to raw line 232, after
        output row 2 has been queued behind rows 0 and 1. The model judges every pair from the
        link's timing and the bench checks its mark, its exact words, the dropped pairs and the
-       ``sts_overrun`` pulses. Fails on the partition as it stands (see below).
+       ``sts_overrun`` pulses. Failed on release 1.1's partition (see below).
      - 0.8
    * - ``overwrite_again``
      - The link stopped word by word, so that pairs whose header already has the overrun bit are
@@ -130,8 +130,8 @@ must be exact, drops the unstarted pairs of the oldest row when a third row is q
 one ``sts_overrun`` pulse for each marked or dropped pair. An overwrite whose window straddles one
 of those cycles fails the run as too close to call, and none did.
 
-The run fails on the partition as it stands, and stays in as a listed miss
-(``signoff/pending``). The RTL is unchanged here, because a fix would change the netlists.
+The run failed on release 1.1's partition and stood as a listed miss in ``signoff/pending`` until
+release 1.2 fixed the pairing unit. The table gives that outcome.
 
 .. list-table:: Outcome on 829b42b
    :header-rows: 1
@@ -364,9 +364,8 @@ tracker's line limit keeps that row from being sent. With the limit cleared, the
 reach the link, which then never goes quiet, and the run ends at its watchdog. The re-run on
 second bench patch (``cm2``) has the same draw, with mutant 94 caught by ``limits``.
 
-Both checks pass their bars. Sign-off still fails them, and the bench, only because the rows of
-the ``overwrite`` run, coverage and mutants in ``signoff/pending`` have nothing failing under them
-any more. The pending list was not changed here.
+Both checks pass their bars. The rows of the ``overwrite`` run, coverage and mutants that stood
+in ``signoff/pending`` then had nothing failing under them, and release 1.3 removed them.
 
 Reading the mutated lines shows that the other three survivors cannot change an output:
 
@@ -493,8 +492,8 @@ Some of the failing lines on release 1.2::
 The sign-off bench check (``signoff run signoff/sigchk_cam.toml --only bench -j 4``) on a copy of
 the tree with 8793078's ``rtl/`` passed all twelve runs of the list, with ``rtl_simulation_s``
 14.3 s (27 s for the whole check). On release 1.2 it failed exactly the two lists above, at
-16.6 s. In both it also fails the row for the ``overwrite`` run in ``signoff/pending``, under which
-nothing fails any more. The top's bench check passed 18 of 18 items with the same model.
+16.6 s. In both it also failed the row for the ``overwrite`` run that then stood in
+``signoff/pending``, under which nothing failed any more. The top's bench check passed 18 of 18 items with the same model.
 
 The model now takes a row three ahead as the other raw memory and a row of the other output half
 as no overwrite, so ``overwrite_again`` reaches one marked pair overwritten again in its first
