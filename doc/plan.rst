@@ -1087,9 +1087,16 @@ with the fill. Neither level is signed off on it: the partition's new ``overwrit
 the RTL, so the partition is SIGNOFF OPEN with that listed miss and the top is open through its
 ``levels`` check (runs cam-release-1.1 and top-release-1.1, ``runs/release_1.1.rst``).
 
-Release 1.2 (7ca869e) is the overwrite ECO (``runs/release_1.2.rst``). A fresh clone rebuilt the frozen
-files of release 1.1 byte for byte, ran the ECO, and both ECO configurations ended SIGNOFF PASS in
-the normal and the ``--release`` run (runs cam-release-1.2 and top-release-1.2,
+Release 1.2 (7ca869e) is the overwrite ECO (``runs/release_1.2.rst``). A fresh clone rebuilt the
+frozen files of release 1.1 byte for byte, ran the ECO, and both ECO configurations ended SIGNOFF
+PASS in the normal and the ``--release`` run (runs cam-release-1.2 and top-release-1.2,
 ``runs/release_1.2.rst``). The partition's setup slack went from +0.581 to +0.530 ns and its hold
 slack from +0.076 to +0.075 ns. The top's figures and flat timing are those of release 1.1: setup
 +0.199 ns, hold +0.080 ns and clk_chk insertion at most 3.515 ns.
+
+Release 1.3 (45b24f4) lays both levels out again from the sources, with the mends of six faults
+found against the Interface (``runs/release_1.3.rst``). A fresh clone rebuilt both levels to the
+same files as the main checkout, and both levels ended SIGNOFF PASS in the normal and the
+``--release`` run (runs cam-release-1.3 and top-release-1.3). Sign-off gives setup +0.490 ns and
+hold +0.108 ns at the partition, +0.363 ns and +0.096 ns at the top. Flat timing meets setup by
+0.216 ns and hold by 0.100 ns, with clk_chk insertion at most 3.447 ns over 21,648 sinks.

@@ -46,3 +46,5 @@ top-release-1.1,2026-12-24,f244032,sigchk_top,make signoff from a fresh clone: s
 cam-eco-1.2,2026-12-25,7ca869e,sigchk_cam,functional ECO on the frozen routed partition: 164 cells added; 11 removed; 0 moved; 113 nets routed again; router DRC 0; equivalent to the patched RTL (sign-off figures),0.530,0.00,0.075,0,0,505517,61.95
 cam-release-1.2,2026-12-25,7ca869e,sigchk_cam_eco,make signoff from a fresh clone: frozen files equal release 1.1; ECO stage repeats byte for byte; SIGNOFF PASS 30 checks in the normal and the --release run (sign-off figures),0.530,0.00,0.075,0,0,505517,61.95
 top-release-1.2,2026-12-25,7ca869e,sigchk_top_eco,make signoff from a fresh clone: top layout unchanged (frozen check 19 items); flat timing passes; density deck with no marker; SIGNOFF PASS 31 checks in the normal and the --release run (sign-off figures),0.278,0.00,0.099,0,0,955801,68.3
+cam-release-1.3,2026-12-25,45b24f4,sigchk_cam,make signoff from a fresh clone: laid out again from the mended sources (165 um channel; same files as the main checkout); partition runs at 32 bins pass; SIGNOFF PASS 29 checks in the normal and the --release run (sign-off figures),0.490,0.00,0.108,0,0,505118,61.9
+top-release-1.3,2026-12-25,45b24f4,sigchk_top,make signoff from a fresh clone: laid out again with the bridge reset mends (same files as the main checkout); flat timing passes; density deck with no marker; SIGNOFF PASS 30 checks in the normal and the --release run (sign-off figures),0.363,0.00,0.096,0,0,972440,69.5
