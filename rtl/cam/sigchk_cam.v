@@ -193,7 +193,7 @@ module sigchk_cam #(
     wire [2:0]  desc_out_seq;
     wire [2:0]  desc_raw_seq;
     wire        desc_bad;
-    wire        desc_double;
+    wire        desc_upper;
     wire        out_beat_valid;
     wire [59:0] out_beat_data;
     wire        out_beat_bank;
@@ -206,7 +206,7 @@ module sigchk_cam #(
     wire        out_beat_first_line;
     wire        out_beat_last_line;
     wire [2:0]  out_beat_seq;
-    wire        out_beat_double;
+    wire        out_beat_upper;
 
     sigchk_out_tracker #(
         .BINS (BINS)
@@ -245,7 +245,7 @@ module sigchk_cam #(
         .desc_out_seq     (desc_out_seq),
         .desc_raw_seq     (desc_raw_seq),
         .desc_bad         (desc_bad),
-        .desc_double      (desc_double),
+        .desc_upper       (desc_upper),
         .beat_valid       (out_beat_valid),
         .beat_data        (out_beat_data),
         .beat_bank        (out_beat_bank),
@@ -258,7 +258,7 @@ module sigchk_cam #(
         .beat_first_line  (out_beat_first_line),
         .beat_last_line   (out_beat_last_line),
         .beat_seq         (out_beat_seq),
-        .beat_double      (out_beat_double)
+        .beat_upper       (out_beat_upper)
     );
 
     // Raw statistics and record update
@@ -317,7 +317,7 @@ module sigchk_cam #(
         .close_first_line (raw_beat_first_line),
         .close_last_line  (raw_beat_last_line),
         .close_seq        (raw_beat_seq),
-        .close_double     (1'b0),
+        .close_upper      (1'b0),
         .drain_index      (raw_drain_index),
         .drain_bank       (raw_drain_bank),
         .drain_word       (raw_drain_word),
@@ -396,7 +396,7 @@ module sigchk_cam #(
         .close_first_line (out_beat_first_line),
         .close_last_line  (out_beat_last_line),
         .close_seq        (out_beat_seq),
-        .close_double     (out_beat_double),
+        .close_upper      (out_beat_upper),
         .drain_index      (out_drain_index),
         .drain_bank       (out_drain_bank),
         .drain_word       (out_drain_word),
@@ -448,7 +448,7 @@ module sigchk_cam #(
         .desc_out_seq      (desc_out_seq),
         .desc_raw_seq      (desc_raw_seq),
         .desc_bad          (desc_bad),
-        .desc_double       (desc_double),
+        .desc_upper        (desc_upper),
         .cancel_valid      (cancel_valid),
         .cancel_frame      (cancel_frame),
         .out_final_valid   (out_final_valid),

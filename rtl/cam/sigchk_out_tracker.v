@@ -37,7 +37,7 @@ module sigchk_out_tracker #(
     output reg  [2:0]  desc_out_seq,
     output reg  [2:0]  desc_raw_seq,
     output reg         desc_bad,
-    output reg         desc_double,
+    output reg         desc_upper,
     output reg         beat_valid,
     output reg  [59:0] beat_data,
     output reg         beat_bank,
@@ -50,7 +50,7 @@ module sigchk_out_tracker #(
     output reg         beat_first_line,
     output reg         beat_last_line,
     output reg  [2:0]  beat_seq,
-    output reg         beat_double
+    output reg         beat_upper
 );
 
     localparam RECORD = 3 * (BINS / 4) + 4;
@@ -70,6 +70,7 @@ module sigchk_out_tracker #(
     reg        ref_ended;
     reg [10:0] ref_height;
     reg        double;
+    reg        upper;
     reg [2:0]  row_raw_seq;
     reg        row_bad;
     reg [2:0]  ref_seq;
@@ -152,12 +153,18 @@ module sigchk_out_tracker #(
     wire [2:0] row_raw_seq_now;
     wire       row_bad_now;
     wire       double_now;
+    wire       upper_now;
 
     assign frame_now = ~start ? frame : started ? frame + 8'd1 : raw_frame;
     assign seq_now = row_start ? seq + 3'd1 : seq;
     assign row_raw_seq_now = ~row_start ? row_raw_seq : start ? raw_seq : ref_seq + line[8:6];
     assign row_bad_now = row_start ? start & (raw_row != 5'd0) : row_bad;
     assign double_now = start ? (raw_width[9:6] * RECORD <= 256) : double;
+
+    // Take the other half after a row of the two-row layout and the same half after a row of the
+    // one-row layout, so that a change of layout never overwrites a held record sooner than a row
+    // of the held row's own layout would
+    assign upper_now = (row_start & double) ? ~upper : upper;
 
     // Find the tile of the segment after next
     wire       segment_last;
@@ -189,6 +196,7 @@ module sigchk_out_tracker #(
             ref_ended <= 1'b0;
             ref_height <= 11'd0;
             double <= 1'b0;
+            upper <= 1'b1;
             final_line <= 1'b0;
             row_raw_seq <= 3'd0;
             row_bad <= 1'b0;
@@ -247,6 +255,7 @@ module sigchk_out_tracker #(
             // Pair each output row with the raw row held at its start
             if (row_start) begin
                 seq <= seq_now;
+                upper <= upper_now;
                 row_raw_seq <= row_raw_seq_now;
                 row_bad <= row_bad_now;
             end
@@ -277,7 +286,7 @@ module sigchk_out_tracker #(
             desc_out_seq <= 3'd0;
             desc_raw_seq <= 3'd0;
             desc_bad <= 1'b0;
-            desc_double <= 1'b0;
+            desc_upper <= 1'b0;
         end else begin
             desc_push <= push_line | push_short;
             desc_last_update <= last_update;
@@ -291,7 +300,7 @@ module sigchk_out_tracker #(
             desc_out_seq <= seq_now;
             desc_raw_seq <= row_raw_seq_now;
             desc_bad <= row_bad_now;
-            desc_double <= double_now;
+            desc_upper <= upper_now;
         end
     end
 
@@ -310,7 +319,7 @@ module sigchk_out_tracker #(
             beat_first_line <= 1'b0;
             beat_last_line <= 1'b0;
             beat_seq <= 3'd0;
-            beat_double <= 1'b0;
+            beat_upper <= 1'b0;
         end else begin
             beat_valid <= accept;
             beat_data <= in_data;
@@ -324,7 +333,7 @@ module sigchk_out_tracker #(
             beat_first_line <= (line[5:0] == 6'd0);
             beat_last_line <= (line[5:0] == 6'd63) | final_now | in_eof;
             beat_seq <= seq_now;
-            beat_double <= double_now;
+            beat_upper <= upper_now;
         end
     end
 

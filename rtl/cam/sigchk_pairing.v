@@ -17,7 +17,7 @@ module sigchk_pairing #(
     input  wire [2:0]  desc_out_seq,
     input  wire [2:0]  desc_raw_seq,
     input  wire        desc_bad,
-    input  wire        desc_double,
+    input  wire        desc_upper,
     input  wire        cancel_valid,
     input  wire [7:0]  cancel_frame,
     input  wire        out_final_valid,
@@ -74,30 +74,26 @@ module sigchk_pairing #(
         end
     endfunction
 
-    // Find the held output records whose words a first-line update overlaps. The upper half starts
-    // at word 256, which need not be a whole number of records, so one update can reach two tiles of
-    // a row in the other layout.
+    // Find the held output records whose words a first-line update overlaps. Rows start at word 0
+    // or 256 and wrap at 512, and 256 need not be a whole number of records, so an update of the
+    // other half reaches the tiles 256 / RECORD and 256 / RECORD + 1 away on either side.
     wire [15:0] clobber_same;
-    wire [15:0] clobber_lower;
-    wire [15:0] clobber_upper;
+    wire [15:0] clobber_other;
 
     assign clobber_same = 16'd1 << out_clobber_tile;
-    assign clobber_lower = (clobber_same << HALF_TILES) | (HALF_SPLIT ? clobber_same << (HALF_TILES + 1) : 16'd0);
-    assign clobber_upper = (clobber_same >> HALF_TILES) | (HALF_SPLIT ? clobber_same >> (HALF_TILES + 1) : 16'd0);
+    assign clobber_other = (clobber_same << HALF_TILES) | (clobber_same >> HALF_TILES)
+                         | (HALF_SPLIT ? (clobber_same << (HALF_TILES + 1)) | (clobber_same >> (HALF_TILES + 1)) : 16'd0);
 
     function [15:0] out_hits;
         input        held_upper;
         input        event_upper;
         input [15:0] same;
-        input [15:0] lower;
-        input [15:0] upper;
+        input [15:0] other;
         begin
             if (held_upper == event_upper) begin
                 out_hits = same;
-            end else if (held_upper) begin
-                out_hits = upper;
             end else begin
-                out_hits = lower;
+                out_hits = other;
             end
         end
     endfunction
@@ -244,8 +240,7 @@ module sigchk_pairing #(
             // Skip the row's own updates, since a one-line row is queued before its line passes its tiles
             assign out_gone_next[slot] = row_out_gone[slot]
                                        | ((out_clobber_valid & (out_clobber_seq != row_out_seq[slot]))
-                                          ? out_hits(row_upper[slot], out_clobber_upper, clobber_same,
-                                                     clobber_lower, clobber_upper)
+                                          ? out_hits(row_upper[slot], out_clobber_upper, clobber_same, clobber_other)
                                           : 16'd0);
             assign raw_gone_next[slot] = raw_passed(row_raw_gone[slot], raw_clobber_valid, raw_clobber_seq,
                                                     raw_clobber_tile, row_raw_seq[slot]);
@@ -301,7 +296,7 @@ module sigchk_pairing #(
             row_out_seq[0] <= desc_out_seq;
             row_raw_seq[0] <= desc_raw_seq;
             row_bad[0] <= desc_bad;
-            row_upper[0] <= desc_double & desc_out_seq[0];
+            row_upper[0] <= desc_upper;
             row_out_gone[0] <= 16'd0;
             row_raw_gone[0] <= push_raw_gone;
             tile <= 4'd0;
@@ -363,7 +358,7 @@ module sigchk_pairing #(
             row_out_seq[1] <= desc_out_seq;
             row_raw_seq[1] <= desc_raw_seq;
             row_bad[1] <= desc_bad;
-            row_upper[1] <= desc_double & desc_out_seq[0];
+            row_upper[1] <= desc_upper;
             row_out_gone[1] <= 16'd0;
             row_raw_gone[1] <= push_raw_gone;
         end else if (shift) begin
@@ -556,7 +551,7 @@ module sigchk_pairing #(
         end
         if (buffer_push) begin
             buffer[write_pointer] <= {tag_source[5:4] == 2'd0, tag_last[2], arriving[63:17],
-                                      arriving[16] | (tag_last[2] & pair_hit), arriving[15:0]};
+                                      tag_last[2] ? pair_hit : arriving[16], arriving[15:0]};
         end
     end
 
@@ -587,7 +582,7 @@ module sigchk_pairing #(
     // Report overruns: a pair sent invalid, a record overwritten while read, a row dropped
     wire [15:0] pair_out_hits;
 
-    assign pair_out_hits = out_hits(pair_upper, out_clobber_upper, clobber_same, clobber_lower, clobber_upper);
+    assign pair_out_hits = out_hits(pair_upper, out_clobber_upper, clobber_same, clobber_other);
     assign live_hit = busy & ((out_clobber_valid & pair_out_hits[pair_tile])
                             | (raw_clobber_valid & (raw_clobber_seq[0] == raw_memory)
                                & (raw_clobber_tile == pair_tile)));

@@ -12,7 +12,7 @@ module sigchk_record_rmw #(
     input  wire        close_first_line,
     input  wire        close_last_line,
     input  wire [2:0]  close_seq,
-    input  wire        close_double,
+    input  wire        close_upper,
     output wire [4:0]  drain_index,
     output wire        drain_bank,
     input  wire [63:0] drain_word,
@@ -59,7 +59,7 @@ module sigchk_record_rmw #(
     wire [8:0] half_base;
     wire       done;
 
-    assign half_base = (close_double & close_seq[0]) ? 9'd256 : 9'd0;
+    assign half_base = close_upper ? 9'd256 : 9'd0;
     assign done = running & (step == DONE);
 
     always @(posedge clk or negedge rst_n) begin
