@@ -93,15 +93,14 @@ set_input_delay -clock clk_pix 0.0 [get_ports rst_pix_n]
 set_input_delay -clock clk_chk 0.0 [get_ports rst_chk_n]
 set async_resets [get_ports {rst_pix_n rst_chk_n}]
 # Bound rst_pix_n and rst_chk_n to one checker period, since they are asynchronous. Their
-# release is synchronized in every clock that they reach, and hclk takes rst_chk_n as data into a
-# two-flop synchronizer.
+# release is synchronized in every clock that they reach, and hclk and the bridge's checker half
+# take rst_chk_n as data into two-flop synchronizers.
 set_max_delay -ignore_clock_latency 7.692 -from $async_resets
 # Drop their hold check, which the synchronizers make meaningless.
 set_false_path -hold -from $async_resets
 
 # hresetn is released on an hclk edge, as AHB-Lite requires, and the AHB transfer state takes
-# that release directly, so it has the AHB input budget. Its path into the synchronizer that
-# resets the checker half of the bridge is bounded with the hclk crossings below.
+# that release directly, so it has the AHB input budget.
 set_input_delay {*}$bus -max 4.5 [get_ports hresetn]
 set_input_delay {*}$bus -min 0.0 [get_ports hresetn]
 
@@ -156,24 +155,16 @@ set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ref] -to [get_clo
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_pix]
 
 # Crossings between hclk and clk_chk
-# They are the request and acknowledge toggles of the register bridge and the lock-lost flag,
-# each into a two-flop synchronizer, the bridge's address and data words, which are held until
-# the toggle has crossed, and hresetn into the synchronizer that resets the checker half of the
-# bridge. Bound each to one checker period, the faster clock.
+# They are the request and acknowledge toggles of the register bridge, its bus reset request and
+# answer, the checker half's reset state and the lock-lost flag, each into a two-flop
+# synchronizer, and the bridge's address, data and error words, which are held until the toggle
+# has crossed. Bound each to one checker period, the faster clock.
 set_max_delay -ignore_clock_latency 7.692 -from [get_clocks hclk] -to [get_clocks clk_chk]
 # Drop the hold check of the same crossings, which the synchronizers make meaningless.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_chk]
 
-# hresetn carries the AHB input delay, which counts from the mean arrival of the bus tree, 3.5 ns
-# late because that tree is matched to the checker tree. Bound its path into the synchronizer of
-# the bridge's checker half to about one bus period from the pin instead, the time that its
-# release takes to reach the next hclk edge. The bound counts from that mean arrival plus the
-# 4.5 ns input delay, because -ignore_clock_latency leaves the input delay's reference in, so
-# 20 ns leaves about 10 ns from the pin at the slow corner and more at the fast one, which a
-# synchronizer's input allows.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports hresetn] -to [get_clocks clk_chk]
-
-# Bound the acknowledge and its read data back into hclk in the same way.
+# Bound the acknowledge, its read data and the checker half's answers back into hclk in the same
+# way.
 set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk_chk] -to [get_clocks hclk]
 # Drop their hold check for the same reason.
 set_false_path -hold -from [get_clocks clk_chk] -to [get_clocks hclk]

@@ -110,12 +110,12 @@ reason = "clocked early on purpose for the fault output budget, which counts fro
 # Register bridge between hclk and clk_chk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_toggle", "u_regfile.acknowledge_toggle"]
-reason = "request and acknowledge toggles of the register bridge, each into a two-flop synchronizer"
+from = ["u_ahb.request_toggle", "u_regfile.acknowledge_toggle", "u_ahb.bus_reset_request", "u_regfile.bus_reset_answer", "u_regfile.following"]
+reason = "request and acknowledge toggles of the register bridge, the bus half's request to follow after a bus reset with its answer, and the checker half's reset state, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data", "u_regfile.acknowledge_data"]
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data", "u_regfile.acknowledge_data", "u_regfile.acknowledge_error"]
 reason = "bridge words, held from before their toggle is sent until the other side has answered"
 
 [[crossing]]
@@ -146,20 +146,20 @@ reason = "loss of lock asserts the checker datapath reset, the partitions' check
 [[crossing]]
 scheme = "reset"
 from = ["rst_chk_n"]
-to = ["u_clock_reset.u_config_reset.*", "u_clock_reset.u_datapath_reset.*", "u_clock_reset.u_fault_set.*", "u_clock_reset.u_bridge_chk_reset.*"]
+to = ["u_clock_reset.u_config_reset.*", "u_clock_reset.u_datapath_reset.*", "u_clock_reset.u_fault_set.*"]
 reason = "the checker reset clears the checker clock's own logic at once, and its release passes a two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_chk_n"]
 to = ["u_clock_reset.u_chk_bus_reset.*"]
-reason = "the bus clock takes the checker reset as data of the transfer state machine and as the reset of the bridge's bus half, so its assertion and its release both pass a two-flop synchronizer"
+reason = "the bus clock takes the checker reset as data of the transfer state machine, so its assertion and its release both pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn"]
+from = ["rst_chk_n"]
 to = ["u_clock_reset.u_bridge_chk_reset.*"]
-reason = "the bus reset reaches the checker clock only as the reset of the bridge's checker half, whose decodes write configuration, flags and memories that the bus reset keeps, so its assertion and its release both pass a two-flop synchronizer"
+reason = "the bridge's checker half takes the checker reset as data, because its decodes write the tolerance and tone-curve memories, which the checker reset keeps, and must enter reset on a checker clock edge"
 
 # Scan inputs outside shift
 [[crossing]]

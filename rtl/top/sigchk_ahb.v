@@ -4,7 +4,6 @@ module sigchk_ahb (
     input  wire        hclk,
     input  wire        rst_port_n,
     input  wire        rst_n,
-    input  wire        rst_bridge_n,
     input  wire        scan_mode,
 
     // Checker state seen from the bus
@@ -38,7 +37,11 @@ module sigchk_ahb (
     output reg         request_write,
     output reg  [31:0] request_data,
     input  wire        acknowledge_toggle,
-    input  wire [31:0] acknowledge_data
+    input  wire        acknowledge_error,
+    input  wire [31:0] acknowledge_data,
+    output reg         bus_reset_request,
+    input  wire        bus_reset_answer,
+    input  wire        bridge_following
 );
 
     localparam S_IDLE = 3'd0;
@@ -53,21 +56,40 @@ module sigchk_ahb (
     reg         writing;
     reg         enable;
     reg         lock_previous;
-    reg         aborted;
 
     wire acknowledge;
+    wire following;
+    wire answered;
 
     sigchk_sync u_acknowledge_sync (
         .clk   (hclk),
-        .rst_n (rst_bridge_n),
+        .rst_n (rst_n),
         .in    (acknowledge_toggle),
         .out   (acknowledge)
     );
 
+    sigchk_sync u_following_sync (
+        .clk   (hclk),
+        .rst_n (rst_n),
+        .in    (bridge_following),
+        .out   (following)
+    );
+
+    sigchk_sync u_answer_sync (
+        .clk   (hclk),
+        .rst_n (rst_n),
+        .in    (bus_reset_answer),
+        .out   (answered)
+    );
+
+    // Send a request only once the previous one has been answered and the checker half has left
+    // reset and answered the last bus reset. The checker half keeps its state through hresetn,
+    // which also stops its clock, and takes up the bus half's cleared toggle only when it sees
+    // the reset request.
     wire checker_down = ~lock | ~rst_chk_sync_n;
     wire bridge_ready = rst_n & rst_chk_sync_n;
     wire handshake_idle = (acknowledge == request_toggle);
-    wire bridge_free = ~aborted | handshake_idle;
+    wire bridge_free = handshake_idle & ~bus_reset_request & ~following;
 
     wire accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
     wire size_ok = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
@@ -155,6 +177,9 @@ module sigchk_ahb (
                     if (checker_down) begin
                         state <= S_ERROR;
                         ahb_hresp <= 1'b1;
+                    end else if (handshake_idle & acknowledge_error) begin
+                        state <= S_ERROR;
+                        ahb_hresp <= 1'b1;
                     end else if (handshake_idle) begin
                         state <= S_IDLE;
                         ahb_hreadyout <= 1'b1;
@@ -190,21 +215,19 @@ module sigchk_ahb (
         end
     end
 
-    // Send a request only once an aborted one has been acknowledged or both halves were reset
     wire send = ((state == S_START) | (state == S_HOLD)) & ~checker_down & bridge_free & bridge_ready;
 
-    always @(posedge hclk or negedge rst_bridge_n) begin
-        if (!rst_bridge_n) begin
+    // Request the checker half to follow after each bus reset, until it has answered
+    always @(posedge hclk or negedge rst_n) begin
+        if (!rst_n) begin
             request_toggle <= 1'b0;
-            aborted <= 1'b0;
+            bus_reset_request <= 1'b1;
         end else begin
             if (send) begin
                 request_toggle <= ~request_toggle;
             end
-            if ((state == S_WAIT) & checker_down & ~handshake_idle) begin
-                aborted <= 1'b1;
-            end else if (handshake_idle) begin
-                aborted <= 1'b0;
+            if (answered) begin
+                bus_reset_request <= 1'b0;
             end
         end
     end

@@ -17,12 +17,11 @@ module sigchk_clock_reset (
     output wire partition_rst_n,
     output wire rst_config_n,
     output wire rst_datapath_n,
-    output wire rst_bridge_chk_n,
+    output wire bridge_run_chk,
     output wire fault_set_n,
 
     output wire rst_bus_port_n,
     output wire rst_bus_n,
-    output wire rst_bridge_bus_n,
     output wire rst_chk_bus_n,
     output wire lock_bus
 );
@@ -68,19 +67,15 @@ module sigchk_clock_reset (
         .rst_sync_n (rst_datapath_n)
     );
 
-    // Take hresetn as data into the checker clock. The checker half of the bridge drives writes
-    // into registers and memories that hresetn keeps, so it must enter reset on a checker clock
-    // edge and never in the middle of a write.
-    wire bus_running_chk;
-
+    // Take rst_chk_n as data into the checker half of the bridge. Its decodes drive writes into
+    // the tolerance and tone-curve memories, which rst_chk_n keeps, so it must enter reset on a
+    // checker clock edge and never in the middle of a write. It therefore has no reset of its own.
     sigchk_sync u_bridge_chk_reset (
         .clk   (clk_chk),
-        .rst_n (rst_chk_n),
-        .in    (hresetn),
-        .out   (bus_running_chk)
+        .rst_n (1'b1),
+        .in    (rst_chk_n),
+        .out   (bridge_run_chk)
     );
-
-    assign rst_bridge_chk_n = scan_mode ? (rst_chk_n & hresetn) : bus_running_chk;
 
     // Set the fault outputs while the checker is unlocked or in reset, so that a checker that is
     // not checking never reads as healthy
@@ -104,7 +99,7 @@ module sigchk_clock_reset (
 
     // Take rst_chk_n as data into the bus clock. The AHB transfer state, which only hresetn
     // resets, decides on it, so both its assertion and its release must arrive on a bus clock
-    // edge. The bus half of the bridge takes the same term as its reset.
+    // edge.
     wire chk_running_bus;
 
     sigchk_sync u_chk_bus_reset (
@@ -114,9 +109,8 @@ module sigchk_clock_reset (
         .out   (chk_running_bus)
     );
 
-    // Bypass both in scan mode, as every reset synchronizer is
+    // Bypass it in scan mode, as every reset synchronizer is
     assign rst_chk_bus_n = scan_mode ? rst_chk_n : chk_running_bus;
-    assign rst_bridge_bus_n = scan_mode ? (hresetn & rst_chk_n) : chk_running_bus;
 
     sigchk_sync u_lock_bus (
         .clk   (bus_clk),

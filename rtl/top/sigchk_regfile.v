@@ -2,14 +2,18 @@
 
 module sigchk_regfile (
     input  wire         clk,
-    input  wire         rst_bridge_n,
+    input  wire         run,
 
     // Bridge
+    input  wire         bus_reset_request,
+    output reg          bus_reset_answer,
+    output reg          following,
     input  wire         request_toggle,
     input  wire [11:0]  request_address,
     input  wire         request_write,
     input  wire [31:0]  request_data,
     output reg          acknowledge_toggle,
+    output reg          acknowledge_error,
     output reg  [31:0]  acknowledge_data,
 
     // Camera register writes
@@ -83,12 +87,21 @@ module sigchk_regfile (
     reg  [31:0] read_value;
 
     wire request;
+    wire bus_reset;
 
+    // Synchronize without a reset, since this half enters reset only on its own clock edges
     sigchk_sync u_request_sync (
         .clk   (clk),
-        .rst_n (rst_bridge_n),
+        .rst_n (1'b1),
         .in    (request_toggle),
         .out   (request)
+    );
+
+    sigchk_sync u_bus_reset_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .in    (bus_reset_request),
+        .out   (bus_reset)
     );
 
     // Address decode on word addresses
@@ -197,15 +210,22 @@ module sigchk_regfile (
         end
     end
 
-    // Serve one request at a time and answer with a toggle
-    always @(posedge clk or negedge rst_bridge_n) begin
-        if (!rst_bridge_n) begin
+    // Follow the bus half's toggle while in reset or asked to after a bus reset, answering each
+    // request with an error and without performing it. Entering reset only on a clock edge lets a
+    // memory write in its grant cycle complete, and the error keeps an unserved access from
+    // completing with the previous answer.
+    wire follow = ~run | bus_reset;
+
+    always @(posedge clk) begin
+        following <= follow;
+        bus_reset_answer <= bus_reset;
+        if (follow) begin
             state <= S_IDLE;
-            seen <= 1'b0;
-            address <= 12'd0;
-            writing <= 1'b0;
-            data <= 32'd0;
-            acknowledge_toggle <= 1'b0;
+            seen <= request;
+            acknowledge_toggle <= request;
+            if (acknowledge_toggle != request) begin
+                acknowledge_error <= 1'b1;
+            end
         end else begin
             case (state)
                 S_IDLE: begin
@@ -243,7 +263,8 @@ module sigchk_regfile (
                 end
                 default: begin
                     state <= S_IDLE;
-                    acknowledge_toggle <= ~acknowledge_toggle;
+                    acknowledge_toggle <= seen;
+                    acknowledge_error <= 1'b0;
                 end
             endcase
         end

@@ -88,11 +88,10 @@ module sigchk_top #(
     wire        partition_rst_n;
     wire        rst_config_n;
     wire        rst_datapath_n;
-    wire        rst_bridge_chk_n;
+    wire        bridge_run_chk;
     wire        fault_set_n;
     wire        rst_bus_port_n;
     wire        rst_bus_n;
-    wire        rst_bridge_bus_n;
     wire        rst_chk_bus_n;
     wire        lock_bus;
 
@@ -120,11 +119,10 @@ module sigchk_top #(
         .partition_rst_n  (partition_rst_n),
         .rst_config_n     (rst_config_n),
         .rst_datapath_n   (rst_datapath_n),
-        .rst_bridge_chk_n (rst_bridge_chk_n),
+        .bridge_run_chk   (bridge_run_chk),
         .fault_set_n      (fault_set_n),
         .rst_bus_port_n   (rst_bus_port_n),
         .rst_bus_n        (rst_bus_n),
-        .rst_bridge_bus_n (rst_bridge_bus_n),
         .rst_chk_bus_n    (rst_chk_bus_n),
         .lock_bus         (lock_bus)
     );
@@ -663,13 +661,16 @@ module sigchk_top #(
     wire        request_write;
     wire [31:0] request_data;
     wire        acknowledge_toggle;
+    wire        acknowledge_error;
     wire [31:0] acknowledge_data;
+    wire        bus_reset_request;
+    wire        bus_reset_answer;
+    wire        bridge_following;
 
     sigchk_ahb u_ahb (
         .hclk               (bus_clk),
         .rst_port_n         (rst_bus_port_n),
         .rst_n              (rst_bus_n),
-        .rst_bridge_n       (rst_bridge_bus_n),
         .scan_mode          (scan_mode),
         .lock               (lock_bus),
         .rst_chk_sync_n     (rst_chk_bus_n),
@@ -692,17 +693,25 @@ module sigchk_top #(
         .request_write      (request_write),
         .request_data       (request_data),
         .acknowledge_toggle (acknowledge_toggle),
-        .acknowledge_data   (acknowledge_data)
+        .acknowledge_error  (acknowledge_error),
+        .acknowledge_data   (acknowledge_data),
+        .bus_reset_request  (bus_reset_request),
+        .bus_reset_answer   (bus_reset_answer),
+        .bridge_following   (bridge_following)
     );
 
     sigchk_regfile u_regfile (
         .clk                    (clk_chk),
-        .rst_bridge_n           (rst_bridge_chk_n),
+        .run                    (bridge_run_chk),
+        .bus_reset_request      (bus_reset_request),
+        .bus_reset_answer       (bus_reset_answer),
+        .following              (bridge_following),
         .request_toggle         (request_toggle),
         .request_address        (request_address),
         .request_write          (request_write),
         .request_data           (request_data),
         .acknowledge_toggle     (acknowledge_toggle),
+        .acknowledge_error      (acknowledge_error),
         .acknowledge_data       (acknowledge_data),
         .camera_write           (camera_write),
         .write_register         (write_register),
