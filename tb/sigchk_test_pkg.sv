@@ -20,6 +20,7 @@ package sigchk_test_pkg;
   localparam bit [13:0] ADDR_TOL = 14'h1000;
   localparam bit [13:0] ADDR_LOG = 14'h1800;
   localparam bit [13:0] ADDR_LUT = 14'h2000;
+  localparam bit [13:0] CHECKER_SPACE = 14'h0100;
 
   localparam int CAM_CTRL = 'h00;
   localparam int CAM_GAIN = 'h04;
@@ -174,11 +175,16 @@ package sigchk_test_pkg;
       @(posedge vif.hclk);
     endtask
 
+    // Count the bridged accesses answered OKAY, each served once by the checker half
+    int unsigned bridged_served = 0;
+
     task ahb_transfer(input bit write, input bit [13:0] address, input bit [31:0] wdata,
                                 input bit [2:0] size, output bit [31:0] rdata, output bit error);
       @(posedge vif.hclk);
       ahb_address(write, address, size);
       ahb_complete(write, wdata, rdata, error);
+      if (address >= CHECKER_SPACE && !error)
+        bridged_served++;
     endtask
 
     // A write, then a read presented gap cycles after its address phase
@@ -869,6 +875,9 @@ package sigchk_test_pkg;
       hold_streams(1'b0);
       wait_frames_done(9);
       check_state("after the lock loss");
+
+      // hresetn alone after a last bridged access, which must not be performed again
+      bus_reset_cases();
     endtask
 
     // Minimum-length resets from a random start, and resets swept across transfers
@@ -1039,6 +1048,163 @@ package sigchk_test_pkg;
       add_frames(128, 64, 90, 1'b1, 4, 1, 0);
       wait_streams();
       check_state("after the resets across tap transfers");
+    endtask
+
+    // Pulse rst_chk_n with no access pending, so that no bridged access has been served since
+    task pulse_checker_reset();
+      drive_rst_chk_n = 1'b0;
+      drive();
+      model_checker_reset();
+      wait_ns(RESET_NS);
+      drive_rst_chk_n = 1'b1;
+      drive();
+      wait_checker_up();
+      resume_taps();
+      bridged_served = 0;
+    endtask
+
+    // Read FAULT_MASK once if the next bridged access would otherwise end on the wrong parity
+    task pad_bridged(bit odd, int n);
+      if ((((bridged_served + 1) % 2) == 1) != odd)
+        expect_read(cam_address(n, CAM_MASK), 32'h3F, 32'h3F, "parity read");
+    endtask
+
+    // Restart after hresetn alone as software does: dividers and EN, then lock, then the checker
+    task bus_reset_restart(realtime low_ns, string what);
+      @(posedge vif.hclk);
+      wait_ns(3.7);
+      drive_hresetn = 1'b0;
+      drive();
+      monitors_on = 1'b0;
+      model_lock_loss();
+      wait_ns(low_ns);
+      drive_hresetn = 1'b1;
+      drive();
+      repeat (2)
+        @(posedge vif.hclk);
+      monitors_on = 1'b1;
+      must_write(ADDR_PLL_CTRL, PLL_RUN, {what, ": dividers and PLL enable"});
+      wait_lock();
+      wait_checker_up();
+      $display("[%0.1f us] %s: hresetn low for %0.0f ns, PLL locked and checker up again", $realtime / 1000.0, what,
+               low_ns);
+    endtask
+
+    // hresetn alone after a last bridged access that must not be performed again once clk_chk runs:
+    // a FAULT_FLAGS clear after an odd or an even count of served accesses (kind 0 or 1), or a
+    // commit after an odd count (kind 2). A flag raised after the clear, and the single commit,
+    // must survive the restart.
+    localparam int BUS_RESET_CAMERA = 2;
+
+    task bus_reset_case(int kind, realtime low_ns);
+      bit [31:0] control;
+      string what;
+      bit odd;
+      int n;
+      n = BUS_RESET_CAMERA;
+      odd = (kind != 1);
+      if (kind == 2)
+        what = "hresetn after a commit";
+      else if (odd)
+        what = "hresetn after a FAULT_FLAGS clear, odd count";
+      else
+        what = "hresetn after a FAULT_FLAGS clear, even count";
+
+      // Start from a checker reset, then enable camera N with every flag unmasked
+      pulse_checker_reset();
+      control = {16'h0, 8'(cam_frozen[n]), 5'b0, 2'(cam_bayer[n]), 1'b1};
+      must_write(cam_address(n, CAM_CTRL), control, {what, ": camera enable"});
+      must_write(cam_address(n, CAM_MASK), 32'h3F, {what, ": mask"});
+
+      // Make the clear or the commit the last bridged access
+      if (kind == 2) begin
+        for (int c = 0; c < 3; c++)
+          cam_gain[n][c] = 'h0E0 + 'h30 * c;
+        cam_curve[n] = (cam_curve[n] + 1) % CURVES;
+        program_curve(n, 1, cam_curve[n], cam_gain[n], 1'b0);
+        for (int c = 0; c < 3; c++)
+          must_write(cam_address(n, CAM_GAIN + 4 * c), 32'(cam_gain[n][c]), {what, ": shadow gain"});
+        pad_bridged(odd, n);
+        must_write(cam_address(n, CAM_CTRL), control | 32'h8, {what, ": commit"});
+      end else begin
+        pad_bridged(odd, n);
+        must_write(cam_address(n, CAM_FLAGS), 32'h3F, {what, ": FAULT_FLAGS clear"});
+      end
+      if ((bridged_served % 2 == 1) != odd)
+        fail($sformatf("%s: %0d bridged accesses served, the wrong parity for the case", what, bridged_served));
+      $display("[%0.1f us] %s: %0d bridged accesses served since the checker reset", $realtime / 1000.0, what,
+               bridged_served);
+      if (vif.fault_cam[n] !== 1'b0)
+        fail($sformatf("%s: fault_cam[%0d] set before the frame", what, n));
+
+      // Take the commit at a frame's first pair, or raise the format flag with a short raw line
+      if (kind == 2) begin
+        engines[n].add(camera_frame(n, 128, 2, 1500, 1'b1, 1));
+        wait_streams();
+        wait_ns(3000.0);
+      end else begin
+        frame_t frame;
+        int waited;
+        frame = camera_frame(n, 128, 1, 1510 + kind, 1'b1, 8);
+        frame.raw_width = 64;
+        frame.out_height = 0;
+        engines[n].add(frame);
+        waited = 0;
+        while (vif.fault_cam[n] !== 1'b1 && waited < 400) begin
+          @(posedge vif.hclk);
+          waited++;
+        end
+        if (vif.fault_cam[n] !== 1'b1)
+          fail($sformatf("%s: fault_cam[%0d] never rose after the short line", what, n));
+        wait_streams();
+      end
+
+      bus_reset_restart(low_ns, what);
+
+      // Read back what the last access left
+      if (kind == 2) begin
+        if (model.cameras[n].commit_pending || model.cameras[n].active_bank != 1)
+          fail($sformatf("%s: the model did not take the commit", what));
+        expect_read(cam_address(n, CAM_CTRL), model.cameras[n].cam_ctrl(), 32'hFF1F,
+                    {what, ": CAM_CTRL after the restart"});
+      end else begin
+        if (model.cameras[n].flags != (1 << FLAG_FORMAT))
+          fail($sformatf("%s: the model expected flags %h", what, model.cameras[n].flags));
+        expect_read(cam_address(n, CAM_FLAGS), 32'(1 << FLAG_FORMAT), 32'h3F, {what, ": FAULT_FLAGS after the restart"});
+        wait_ns(100.0);
+        if (vif.fault_cam[n] !== 1'b1)
+          fail($sformatf("%s: fault_cam[%0d] clear after the restart", what, n));
+      end
+
+      // Check everything, with a frame under the committed configuration
+      rebase_pairs();
+      resume_taps();
+      if (kind == 2) begin
+        engines[n].add(camera_frame(n, 128, 2, 1520, 1'b1, 1));
+        wait_streams();
+      end
+      check_state(what);
+    endtask
+
+    task bus_reset_cases();
+      bus_reset_case(0, 100.0);
+      bus_reset_case(1, 120.0);
+      bus_reset_case(2, 140.0);
+    endtask
+
+    task test_bus_reset();
+      watchdog_ns = 1.0e6;
+      max_tile = 0;
+      for (int n = 0; n < 4; n++) begin
+        cam_bayer[n] = n;
+        cam_curve[n] = n;
+        cam_frozen[n] = 0;
+        set_class_all(n, CLASS_STRICT);
+      end
+      startup();
+      program_tolerance();
+      configure_camera(BUS_RESET_CAMERA, 1'b0, 1'b0);
+      bus_reset_cases();
     endtask
 
     // Reset released at several points of a frame at a 48-line lag
@@ -2216,6 +2382,7 @@ package sigchk_test_pkg;
         "events": test_events();
         "scan": test_scan();
         "log_burst": test_log_burst();
+        "bus_reset": test_bus_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
