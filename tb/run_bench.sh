@@ -50,27 +50,59 @@ build_bench() {
     }
 }
 
+# Build the forcing bench, which wraps the bench and forces nets inside the design. The sign-off
+# bench may not reach inside the design, so these runs stay out of its list.
+build_forced() {
+    write_files
+    echo "building the forcing bench in $build/forced"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+        --top-module sigchk_force_tb -f "$build/bench.f" "$root/tb/sigchk_force_tb.sv" \
+        -Mdir "$build/forced" -o sigchk_force_tb > "$build/forced.log" 2>&1 || {
+        grep -E '^%Error' "$build/forced.log" | head -20
+        echo "build failed, see $build/forced.log"
+        exit 1
+    }
+}
+
 run_bench() {
     build_bench
     local runs=("$@")
     if [ ${#runs[@]} -eq 0 ]; then
         mapfile -t runs < <(python3 -c "import json,sys; [print(p) for p in json.load(open(sys.argv[1]))['bench']['plusargs']]" "$design")
     fi
+    run_list "$build/verilator/sigchk_tb" "$build/logs" "${runs[@]}"
+}
+
+run_forced() {
+    build_forced
+    local runs=("$@")
+    if [ ${#runs[@]} -eq 0 ]; then
+        runs=("+test=reset_skew")
+    fi
+    run_list "$build/forced/sigchk_force_tb" "$build/forced_logs" "${runs[@]}"
+}
+
+# Run each plusargs entry and judge it by its last line
+run_list() {
+    local binary=$1
+    local logs=$2
+    shift 2
+    local runs=("$@")
     local failed=0
     local total=0
-    mkdir -p "$build/logs"
+    mkdir -p "$logs"
     for plusargs in "${runs[@]}"; do
         local name
         name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,_.-]/_/g')
         local start end seconds verdict
         start=$(date +%s.%N)
         # shellcheck disable=SC2086
-        (cd "$root" && "$build/verilator/sigchk_tb" $plusargs +period_ns=10) > "$build/logs/$name.log" 2>&1 || true
+        (cd "$root" && "$binary" $plusargs +period_ns=10) > "$logs/$name.log" 2>&1 || true
         end=$(date +%s.%N)
         seconds=$(echo "$end - $start" | bc)
         total=$(echo "$total + $seconds" | bc)
-        verdict=$(grep -v '^- ' "$build/logs/$name.log" | tail -1)
-        if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$build/logs/$name.log"; then
+        verdict=$(grep -v '^- ' "$logs/$name.log" | tail -1)
+        if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$logs/$name.log"; then
             verdict="FAIL"
             failed=$((failed + 1))
         else
@@ -95,12 +127,14 @@ case "${1:-run}" in
     files) write_files ;;
     build) build_bench ;;
     run) shift || true; run_bench "$@" ;;
+    forced) shift; run_forced "$@" ;;
     model) run_model ;;
     *)
-        echo "usage: $0 files|build|run [RUN ...]|model" >&2
+        echo "usage: $0 files|build|run [RUN ...]|forced [RUN ...]|model" >&2
         echo "  files   write build/tb/bench.f and xcheck.f, the sources in simulator order" >&2
         echo "  build   build the bench in Verilator" >&2
         echo "  run     build, then run the named runs, by default every run of designs/sigchk_top.json" >&2
+        echo "  forced  build the forcing bench, then run the named runs, by default reset_skew" >&2
         echo "  model   build and run the reference model's self-test" >&2
         echo "BENCH_SOURCES=DIR takes the design files from a copy of the tree in DIR" >&2
         exit 2

@@ -77,6 +77,13 @@ package sigchk_test_pkg;
     bit watch_rises = 1'b0;
     bit ref_running = 1'b1;
 
+    // Forces inside the design, applied by the forcing bench at each force event. The sign-off
+    // bench never sets them.
+    event force_event;
+    bit forcing_bench = 1'b0;
+    bit hold_request = 1'b0;
+    bit hold_checker_running = 1'b0;
+
     function new(virtual sigchk_tb_if vif, real pix_period);
       this.vif = vif;
       this.pix_period = pix_period;
@@ -1205,6 +1212,93 @@ package sigchk_test_pkg;
       program_tolerance();
       configure_camera(BUS_RESET_CAMERA, 1'b0, 1'b0);
       bus_reset_cases();
+    endtask
+
+    // rst_chk_n under a waiting bridged read, with the bus half's checker-reset synchronizer
+    // resolving a few hclk cycles after its acknowledge synchronizer. Only the forcing bench can
+    // make that skew: it holds the checker half's request synchronizer so that the read stays
+    // unserved, then the bus half's checker-reset synchronizer at 1.
+    function void apply_forces();
+      -> force_event;
+    endfunction
+
+    task test_reset_skew();
+      realtime phases [4] = '{1.3, 4.1, 6.2, 8.9};
+      int holds [4] = '{3, 4, 5, 6};
+      int outcomes [2];
+      int n;
+      watchdog_ns = 1.0e6;
+      max_tile = 0;
+      n = 1;
+      startup();
+      if (!forcing_bench) begin
+        fail("reset_skew needs the forcing bench, which forces synchronizers inside the design");
+        return;
+      end
+      outcomes = '{0, 0};
+      for (int k = 0; k < 4; k++) begin
+        bit [31:0] own;
+        bit [31:0] previous;
+        bit [31:0] data;
+        bit error;
+        realtime fell;
+        own = 32'h2A0 + 32'(k);
+        previous = 32'h1C0 + 32'(k);
+
+        // Leave an odd count, the last answer being GAIN_G's
+        pulse_checker_reset();
+        must_write(cam_address(n, CAM_GAIN), own, "GAIN_R");
+        must_write(cam_address(n, CAM_GAIN + 4), previous, "GAIN_G");
+        expect_read(cam_address(n, CAM_GAIN + 4), previous, 32'hFFF, "GAIN_G");
+        if (bridged_served % 2 != 1)
+          fail($sformatf("reset_skew: %0d bridged accesses served, expected an odd count", bridged_served));
+
+        // Read GAIN_R unserved, then drop rst_chk_n with the checker-reset synchronizer held
+        hold_request = 1'b1;
+        apply_forces();
+        fork
+          read_reg(cam_address(n, CAM_GAIN), data, error);
+          begin
+            repeat (4)
+              @(posedge vif.hclk);
+            wait_ns(phases[k]);
+            if (vif.hreadyout !== 1'b0)
+              fail("reset_skew: the read of GAIN_R was not waiting when rst_chk_n fell");
+            fell = $realtime;
+            drive_rst_chk_n = 1'b0;
+            drive();
+            model_checker_reset();
+            hold_checker_running = 1'b1;
+            apply_forces();
+            repeat (holds[k])
+              @(posedge vif.hclk);
+            wait_ns(1.0);
+            hold_request = 1'b0;
+            hold_checker_running = 1'b0;
+            apply_forces();
+            wait_ns(fell + RESET_NS - $realtime);
+            drive_rst_chk_n = 1'b1;
+            drive();
+          end
+        join
+        if (ahb_hung)
+          break;
+        if (error)
+          $display("[%0.1f us] reset_skew: rst_chk_n %0.1f ns after an hclk edge, seen %0d hclk cycles late: ERROR",
+                   $realtime / 1000.0, phases[k], holds[k]);
+        else
+          $display("[%0.1f us] reset_skew: rst_chk_n %0.1f ns after an hclk edge, seen %0d hclk cycles late: OKAY with %h",
+                   $realtime / 1000.0, phases[k], holds[k], data);
+        if (!error && data[11:0] !== own[11:0] && data[11:0] !== 12'h100)
+          fail($sformatf("reset_skew: read of GAIN_R ended OKAY with %h, expected ERROR or %h (%h being the previous answer)",
+                         data, own, previous));
+        outcomes[error]++;
+
+        // The next access must get its own answer
+        wait_checker_up();
+        expect_read(cam_address(n, CAM_GAIN + 4), 32'h100, 32'hFFF, "reset_skew: GAIN_G after the reset");
+      end
+      $display("[%0.1f us] reset_skew: %0d OKAY, %0d ERROR", $realtime / 1000.0, outcomes[0], outcomes[1]);
     endtask
 
     // Reset released at several points of a frame at a 48-line lag
@@ -2383,6 +2477,7 @@ package sigchk_test_pkg;
         "scan": test_scan();
         "log_burst": test_log_burst();
         "bus_reset": test_bus_reset();
+        "reset_skew": test_reset_skew();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
