@@ -987,6 +987,10 @@ package sigchk_test_pkg;
         expect_read(cam_address(1, CAM_GAIN), 32'h100, 32'hFFF, "shadow gain after rst_chk_n");
       end
       $display("[%0.1f us] rst_chk_n across a read: %0d OKAY, %0d ERROR", $realtime / 1000.0, outcomes[0], outcomes[1]);
+
+      // rst_chk_n swept across writes into the memories that it keeps
+      memory_reset_sweep(1'b0, 28, 1.3);
+      memory_reset_sweep(1'b1, 28, 1.3);
       enable_cameras();
 
       // hresetn swept across a bridged read: a later read must never see the old data
@@ -1212,6 +1216,121 @@ package sigchk_test_pkg;
       program_tolerance();
       configure_camera(BUS_RESET_CAMERA, 1'b0, 1'b0);
       bus_reset_cases();
+    endtask
+
+    function string outcome_text(bit error, bit made);
+      string text;
+      if (error)
+        text = "ERROR";
+      else
+        text = "OKAY";
+      if (made)
+        return {text, ", made"};
+      return {text, ", not made"};
+    endfunction
+
+    // rst_chk_n swept across a bridged write into u_tol_mem or a tone-curve bank. The word must end
+    // old or new, a write answered OKAY must have been made, and no other word of the window may
+    // change. The window holds every address made of a subset of the target's set bits, and the
+    // word above it.
+    task memory_reset_sweep(bit lut, int trials, realtime step);
+      bit [13:0] base;
+      bit [31:0] mask;
+      bit [31:0] kept [$];
+      int window [$];
+      int outcomes [3];
+      int word;
+      string name;
+      if (lut) begin
+        base = ADDR_LUT + 14'('h800 * 3);
+        word = 'h121;
+        mask = 32'hFFFF;
+        name = "u_lut_mem3";
+      end else begin
+        base = ADDR_TOL;
+        word = 'h29;
+        mask = 32'hFFFF_FFFF;
+        name = "u_tol_mem";
+      end
+      for (int a = 0; a <= word + 1; a++)
+        if ((a & ~word) == 0 || a == word + 1)
+          window.push_back(a);
+
+      // Take the window as it stands
+      foreach (window[i]) begin
+        bit [31:0] data;
+        must_read(base + 14'(4 * window[i]), data, {name, " window"});
+        kept.push_back(data);
+      end
+
+      outcomes = '{0, 0, 0};
+      for (int k = 0; k < trials; k++) begin
+        bit [31:0] value;
+        bit [31:0] unused;
+        bit error;
+        bit made;
+        realtime fall;
+        value = 32'hA53C_96E1 ^ (32'(k) * 32'h0101_0101);
+        foreach (window[i])
+          if (window[i] == word && (value & mask) == (kept[i] & mask))
+            value = ~value;
+        fall = 36.0 + step * k;
+        fork
+          ahb_transfer(1'b1, base + 14'(4 * word), value, 3'd2, unused, error);
+          begin
+            @(posedge vif.hclk);
+            wait_ns(fall);
+            drive_rst_chk_n = 1'b0;
+            drive();
+            model_checker_reset();
+            wait_ns(RESET_NS);
+            drive_rst_chk_n = 1'b1;
+            drive();
+          end
+        join
+        if (ahb_hung)
+          break;
+        wait_checker_up();
+
+        // Read the window back
+        made = 1'b0;
+        foreach (window[i]) begin
+          bit [31:0] data;
+          must_read(base + 14'(4 * window[i]), data, {name, " window"});
+          if (window[i] == word) begin
+            made = ((data & mask) == (value & mask));
+            if (!made && (data & mask) != (kept[i] & mask))
+              fail($sformatf("rst_chk_n %0.1f ns into a write of %h to %s word %h: read %h, neither old %h nor new",
+                             fall, value & mask, name, word, data & mask, kept[i] & mask));
+            else if (!made && !error)
+              fail($sformatf("rst_chk_n %0.1f ns into a write of %h to %s word %h: answered OKAY, not made",
+                             fall, value & mask, name, word));
+          end else if ((data & mask) != (kept[i] & mask)) begin
+            fail($sformatf("rst_chk_n %0.1f ns into a write to %s word %h: word %h changed from %h to %h", fall,
+                           name, word, window[i], kept[i] & mask, data & mask));
+          end
+          kept[i] = data;
+          if (lut)
+            model.cameras[3].lut[window[i]] = data[15:0];
+          else
+            model.tol_mem[window[i]] = data;
+        end
+        outcomes[error ? (made ? 1 : 0) : 2]++;
+        if (forcing_bench)
+          $display("[%0.1f ns] %s trial %0d: rst_chk_n %0.1f ns after the write began, %s", $realtime, name, k,
+                   fall, outcome_text(error, made));
+      end
+      resume_taps();
+      $display("[%0.1f us] rst_chk_n across a write to %s: %0d ERROR not made, %0d ERROR made, %0d OKAY made",
+               $realtime / 1000.0, name, outcomes[0], outcomes[1], outcomes[2]);
+    endtask
+
+    task test_memory_reset();
+      watchdog_ns = 1.0e6;
+      max_tile = 0;
+      startup();
+      memory_reset_sweep(1'b0, 52, 0.7);
+      memory_reset_sweep(1'b1, 52, 0.7);
     endtask
 
     // rst_chk_n under a waiting bridged read, with the bus half's checker-reset synchronizer
@@ -2477,6 +2596,7 @@ package sigchk_test_pkg;
         "scan": test_scan();
         "log_burst": test_log_burst();
         "bus_reset": test_bus_reset();
+        "memory_reset": test_memory_reset();
         "reset_skew": test_reset_skew();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
