@@ -20,6 +20,7 @@ package sigchk_test_pkg;
   localparam bit [13:0] ADDR_TOL = 14'h1000;
   localparam bit [13:0] ADDR_LOG = 14'h1800;
   localparam bit [13:0] ADDR_LUT = 14'h2000;
+  localparam bit [13:0] CHECKER_SPACE = 14'h0100;
 
   localparam int CAM_CTRL = 'h00;
   localparam int CAM_GAIN = 'h04;
@@ -75,6 +76,13 @@ package sigchk_test_pkg;
     realtime fall_times [$];
     bit watch_rises = 1'b0;
     bit ref_running = 1'b1;
+
+    // Forces inside the design, applied by the forcing bench at each force event. The sign-off
+    // bench never sets them.
+    event force_event;
+    bit forcing_bench = 1'b0;
+    bit hold_request = 1'b0;
+    bit hold_checker_running = 1'b0;
 
     function new(virtual sigchk_tb_if vif, real pix_period);
       this.vif = vif;
@@ -174,11 +182,16 @@ package sigchk_test_pkg;
       @(posedge vif.hclk);
     endtask
 
+    // Count the bridged accesses answered OKAY, each served once by the checker half
+    int unsigned bridged_served = 0;
+
     task ahb_transfer(input bit write, input bit [13:0] address, input bit [31:0] wdata,
                                 input bit [2:0] size, output bit [31:0] rdata, output bit error);
       @(posedge vif.hclk);
       ahb_address(write, address, size);
       ahb_complete(write, wdata, rdata, error);
+      if (address >= CHECKER_SPACE && !error)
+        bridged_served++;
     endtask
 
     // A write, then a read presented gap cycles after its address phase
@@ -869,6 +882,9 @@ package sigchk_test_pkg;
       hold_streams(1'b0);
       wait_frames_done(9);
       check_state("after the lock loss");
+
+      // hresetn alone after a last bridged access, which must not be performed again
+      bus_reset_cases();
     endtask
 
     // Minimum-length resets from a random start, and resets swept across transfers
@@ -971,6 +987,10 @@ package sigchk_test_pkg;
         expect_read(cam_address(1, CAM_GAIN), 32'h100, 32'hFFF, "shadow gain after rst_chk_n");
       end
       $display("[%0.1f us] rst_chk_n across a read: %0d OKAY, %0d ERROR", $realtime / 1000.0, outcomes[0], outcomes[1]);
+
+      // rst_chk_n swept across writes into the memories that it keeps
+      memory_reset_sweep(1'b0, 28, 1.3);
+      memory_reset_sweep(1'b1, 28, 1.3);
       enable_cameras();
 
       // hresetn swept across a bridged read: a later read must never see the old data
@@ -1039,6 +1059,365 @@ package sigchk_test_pkg;
       add_frames(128, 64, 90, 1'b1, 4, 1, 0);
       wait_streams();
       check_state("after the resets across tap transfers");
+    endtask
+
+    // Pulse rst_chk_n with no access pending, so that no bridged access has been served since
+    task pulse_checker_reset();
+      drive_rst_chk_n = 1'b0;
+      drive();
+      model_checker_reset();
+      wait_ns(RESET_NS);
+      drive_rst_chk_n = 1'b1;
+      drive();
+      wait_checker_up();
+      resume_taps();
+      bridged_served = 0;
+    endtask
+
+    // Read FAULT_MASK once if the next bridged access would otherwise end on the wrong parity
+    task pad_bridged(bit odd, int n);
+      if ((((bridged_served + 1) % 2) == 1) != odd)
+        expect_read(cam_address(n, CAM_MASK), 32'h3F, 32'h3F, "parity read");
+    endtask
+
+    // Restart after hresetn alone as software does: dividers and EN, then lock, then the checker
+    task bus_reset_restart(realtime low_ns, string what);
+      @(posedge vif.hclk);
+      wait_ns(3.7);
+      drive_hresetn = 1'b0;
+      drive();
+      monitors_on = 1'b0;
+      model_lock_loss();
+      wait_ns(low_ns);
+      drive_hresetn = 1'b1;
+      drive();
+      repeat (2)
+        @(posedge vif.hclk);
+      monitors_on = 1'b1;
+      must_write(ADDR_PLL_CTRL, PLL_RUN, {what, ": dividers and PLL enable"});
+      wait_lock();
+      wait_checker_up();
+      $display("[%0.1f us] %s: hresetn low for %0.0f ns, PLL locked and checker up again", $realtime / 1000.0, what,
+               low_ns);
+    endtask
+
+    // hresetn alone after a last bridged access that must not be performed again once clk_chk runs:
+    // a FAULT_FLAGS clear after an odd or an even count of served accesses (kind 0 or 1), or a
+    // commit after an odd count (kind 2). A flag raised after the clear, and the single commit,
+    // must survive the restart.
+    localparam int BUS_RESET_CAMERA = 2;
+
+    task bus_reset_case(int kind, realtime low_ns);
+      bit [31:0] control;
+      string what;
+      bit odd;
+      int n;
+      n = BUS_RESET_CAMERA;
+      odd = (kind != 1);
+      if (kind == 2)
+        what = "hresetn after a commit";
+      else if (odd)
+        what = "hresetn after a FAULT_FLAGS clear, odd count";
+      else
+        what = "hresetn after a FAULT_FLAGS clear, even count";
+
+      // Start from a checker reset, then enable camera N with every flag unmasked
+      pulse_checker_reset();
+      control = {16'h0, 8'(cam_frozen[n]), 5'b0, 2'(cam_bayer[n]), 1'b1};
+      must_write(cam_address(n, CAM_CTRL), control, {what, ": camera enable"});
+      must_write(cam_address(n, CAM_MASK), 32'h3F, {what, ": mask"});
+
+      // Make the clear or the commit the last bridged access
+      if (kind == 2) begin
+        for (int c = 0; c < 3; c++)
+          cam_gain[n][c] = 'h0E0 + 'h30 * c;
+        cam_curve[n] = (cam_curve[n] + 1) % CURVES;
+        program_curve(n, 1, cam_curve[n], cam_gain[n], 1'b0);
+        for (int c = 0; c < 3; c++)
+          must_write(cam_address(n, CAM_GAIN + 4 * c), 32'(cam_gain[n][c]), {what, ": shadow gain"});
+        pad_bridged(odd, n);
+        must_write(cam_address(n, CAM_CTRL), control | 32'h8, {what, ": commit"});
+      end else begin
+        pad_bridged(odd, n);
+        must_write(cam_address(n, CAM_FLAGS), 32'h3F, {what, ": FAULT_FLAGS clear"});
+      end
+      if ((bridged_served % 2 == 1) != odd)
+        fail($sformatf("%s: %0d bridged accesses served, the wrong parity for the case", what, bridged_served));
+      $display("[%0.1f us] %s: %0d bridged accesses served since the checker reset", $realtime / 1000.0, what,
+               bridged_served);
+      if (vif.fault_cam[n] !== 1'b0)
+        fail($sformatf("%s: fault_cam[%0d] set before the frame", what, n));
+
+      // Take the commit at a frame's first pair, or raise the format flag with a short raw line
+      if (kind == 2) begin
+        engines[n].add(camera_frame(n, 128, 2, 1500, 1'b1, 1));
+        wait_streams();
+        wait_ns(3000.0);
+      end else begin
+        frame_t frame;
+        int waited;
+        frame = camera_frame(n, 128, 1, 1510 + kind, 1'b1, 8);
+        frame.raw_width = 64;
+        frame.out_height = 0;
+        engines[n].add(frame);
+        waited = 0;
+        while (vif.fault_cam[n] !== 1'b1 && waited < 400) begin
+          @(posedge vif.hclk);
+          waited++;
+        end
+        if (vif.fault_cam[n] !== 1'b1)
+          fail($sformatf("%s: fault_cam[%0d] never rose after the short line", what, n));
+        wait_streams();
+      end
+
+      bus_reset_restart(low_ns, what);
+
+      // Read back what the last access left
+      if (kind == 2) begin
+        if (model.cameras[n].commit_pending || model.cameras[n].active_bank != 1)
+          fail($sformatf("%s: the model did not take the commit", what));
+        expect_read(cam_address(n, CAM_CTRL), model.cameras[n].cam_ctrl(), 32'hFF1F,
+                    {what, ": CAM_CTRL after the restart"});
+      end else begin
+        if (model.cameras[n].flags != (1 << FLAG_FORMAT))
+          fail($sformatf("%s: the model expected flags %h", what, model.cameras[n].flags));
+        expect_read(cam_address(n, CAM_FLAGS), 32'(1 << FLAG_FORMAT), 32'h3F, {what, ": FAULT_FLAGS after the restart"});
+        wait_ns(100.0);
+        if (vif.fault_cam[n] !== 1'b1)
+          fail($sformatf("%s: fault_cam[%0d] clear after the restart", what, n));
+      end
+
+      // Check everything, with a frame under the committed configuration
+      rebase_pairs();
+      resume_taps();
+      if (kind == 2) begin
+        engines[n].add(camera_frame(n, 128, 2, 1520, 1'b1, 1));
+        wait_streams();
+      end
+      check_state(what);
+    endtask
+
+    task bus_reset_cases();
+      bus_reset_case(0, 100.0);
+      bus_reset_case(1, 120.0);
+      bus_reset_case(2, 140.0);
+    endtask
+
+    task test_bus_reset();
+      watchdog_ns = 1.0e6;
+      max_tile = 0;
+      for (int n = 0; n < 4; n++) begin
+        cam_bayer[n] = n;
+        cam_curve[n] = n;
+        cam_frozen[n] = 0;
+        set_class_all(n, CLASS_STRICT);
+      end
+      startup();
+      program_tolerance();
+      configure_camera(BUS_RESET_CAMERA, 1'b0, 1'b0);
+      bus_reset_cases();
+    endtask
+
+    function string outcome_text(bit error, bit made);
+      string text;
+      if (error)
+        text = "ERROR";
+      else
+        text = "OKAY";
+      if (made)
+        return {text, ", made"};
+      return {text, ", not made"};
+    endfunction
+
+    // rst_chk_n swept across a bridged write into u_tol_mem or a tone-curve bank. The word must end
+    // old or new, a write answered OKAY must have been made, and no other word of the window may
+    // change. The window holds every address made of a subset of the target's set bits, and the
+    // word above it.
+    task memory_reset_sweep(bit lut, int trials, realtime step);
+      bit [13:0] base;
+      bit [31:0] mask;
+      bit [31:0] kept [$];
+      int window [$];
+      int outcomes [3];
+      int word;
+      string name;
+      if (lut) begin
+        base = ADDR_LUT + 14'('h800 * 3);
+        word = 'h121;
+        mask = 32'hFFFF;
+        name = "u_lut_mem3";
+      end else begin
+        base = ADDR_TOL;
+        word = 'h29;
+        mask = 32'hFFFF_FFFF;
+        name = "u_tol_mem";
+      end
+      for (int a = 0; a <= word + 1; a++)
+        if ((a & ~word) == 0 || a == word + 1)
+          window.push_back(a);
+
+      // Take the window as it stands
+      foreach (window[i]) begin
+        bit [31:0] data;
+        must_read(base + 14'(4 * window[i]), data, {name, " window"});
+        kept.push_back(data);
+      end
+
+      outcomes = '{0, 0, 0};
+      for (int k = 0; k < trials; k++) begin
+        bit [31:0] value;
+        bit [31:0] unused;
+        bit error;
+        bit made;
+        realtime fall;
+        value = 32'hA53C_96E1 ^ (32'(k) * 32'h0101_0101);
+        foreach (window[i])
+          if (window[i] == word && (value & mask) == (kept[i] & mask))
+            value = ~value;
+        fall = 36.0 + step * k;
+        fork
+          ahb_transfer(1'b1, base + 14'(4 * word), value, 3'd2, unused, error);
+          begin
+            @(posedge vif.hclk);
+            wait_ns(fall);
+            drive_rst_chk_n = 1'b0;
+            drive();
+            model_checker_reset();
+            wait_ns(RESET_NS);
+            drive_rst_chk_n = 1'b1;
+            drive();
+          end
+        join
+        if (ahb_hung)
+          break;
+        wait_checker_up();
+
+        // Read the window back
+        made = 1'b0;
+        foreach (window[i]) begin
+          bit [31:0] data;
+          must_read(base + 14'(4 * window[i]), data, {name, " window"});
+          if (window[i] == word) begin
+            made = ((data & mask) == (value & mask));
+            if (!made && (data & mask) != (kept[i] & mask))
+              fail($sformatf("rst_chk_n %0.1f ns into a write of %h to %s word %h: read %h, neither old %h nor new",
+                             fall, value & mask, name, word, data & mask, kept[i] & mask));
+            else if (!made && !error)
+              fail($sformatf("rst_chk_n %0.1f ns into a write of %h to %s word %h: answered OKAY, not made",
+                             fall, value & mask, name, word));
+          end else if ((data & mask) != (kept[i] & mask)) begin
+            fail($sformatf("rst_chk_n %0.1f ns into a write to %s word %h: word %h changed from %h to %h", fall,
+                           name, word, window[i], kept[i] & mask, data & mask));
+          end
+          kept[i] = data;
+          if (lut)
+            model.cameras[3].lut[window[i]] = data[15:0];
+          else
+            model.tol_mem[window[i]] = data;
+        end
+        outcomes[error ? (made ? 1 : 0) : 2]++;
+        if (forcing_bench)
+          $display("[%0.1f ns] %s trial %0d: rst_chk_n %0.1f ns after the write began, %s", $realtime, name, k,
+                   fall, outcome_text(error, made));
+      end
+      resume_taps();
+      $display("[%0.1f us] rst_chk_n across a write to %s: %0d ERROR not made, %0d ERROR made, %0d OKAY made",
+               $realtime / 1000.0, name, outcomes[0], outcomes[1], outcomes[2]);
+    endtask
+
+    task test_memory_reset();
+      watchdog_ns = 1.0e6;
+      max_tile = 0;
+      startup();
+      memory_reset_sweep(1'b0, 52, 0.7);
+      memory_reset_sweep(1'b1, 52, 0.7);
+    endtask
+
+    // rst_chk_n under a waiting bridged read, with the bus half's checker-reset synchronizer
+    // resolving a few hclk cycles after its acknowledge synchronizer. Only the forcing bench can
+    // make that skew: it holds the checker half's request synchronizer so that the read stays
+    // unserved, then the bus half's checker-reset synchronizer at 1.
+    function void apply_forces();
+      -> force_event;
+    endfunction
+
+    task test_reset_skew();
+      realtime phases [4] = '{1.3, 4.1, 6.2, 8.9};
+      int holds [4] = '{3, 4, 5, 6};
+      int outcomes [2];
+      int n;
+      watchdog_ns = 1.0e6;
+      max_tile = 0;
+      n = 1;
+      startup();
+      if (!forcing_bench) begin
+        fail("reset_skew needs the forcing bench, which forces synchronizers inside the design");
+        return;
+      end
+      outcomes = '{0, 0};
+      for (int k = 0; k < 4; k++) begin
+        bit [31:0] own;
+        bit [31:0] previous;
+        bit [31:0] data;
+        bit error;
+        realtime fell;
+        own = 32'h2A0 + 32'(k);
+        previous = 32'h1C0 + 32'(k);
+
+        // Leave an odd count, the last answer being GAIN_G's
+        pulse_checker_reset();
+        must_write(cam_address(n, CAM_GAIN), own, "GAIN_R");
+        must_write(cam_address(n, CAM_GAIN + 4), previous, "GAIN_G");
+        expect_read(cam_address(n, CAM_GAIN + 4), previous, 32'hFFF, "GAIN_G");
+        if (bridged_served % 2 != 1)
+          fail($sformatf("reset_skew: %0d bridged accesses served, expected an odd count", bridged_served));
+
+        // Read GAIN_R unserved, then drop rst_chk_n with the checker-reset synchronizer held
+        hold_request = 1'b1;
+        apply_forces();
+        fork
+          read_reg(cam_address(n, CAM_GAIN), data, error);
+          begin
+            repeat (4)
+              @(posedge vif.hclk);
+            wait_ns(phases[k]);
+            if (vif.hreadyout !== 1'b0)
+              fail("reset_skew: the read of GAIN_R was not waiting when rst_chk_n fell");
+            fell = $realtime;
+            drive_rst_chk_n = 1'b0;
+            drive();
+            model_checker_reset();
+            hold_checker_running = 1'b1;
+            apply_forces();
+            repeat (holds[k])
+              @(posedge vif.hclk);
+            wait_ns(1.0);
+            hold_request = 1'b0;
+            hold_checker_running = 1'b0;
+            apply_forces();
+            wait_ns(fell + RESET_NS - $realtime);
+            drive_rst_chk_n = 1'b1;
+            drive();
+          end
+        join
+        if (ahb_hung)
+          break;
+        if (error)
+          $display("[%0.1f us] reset_skew: rst_chk_n %0.1f ns after an hclk edge, seen %0d hclk cycles late: ERROR",
+                   $realtime / 1000.0, phases[k], holds[k]);
+        else
+          $display("[%0.1f us] reset_skew: rst_chk_n %0.1f ns after an hclk edge, seen %0d hclk cycles late: OKAY with %h",
+                   $realtime / 1000.0, phases[k], holds[k], data);
+        if (!error && data[11:0] !== own[11:0] && data[11:0] !== 12'h100)
+          fail($sformatf("reset_skew: read of GAIN_R ended OKAY with %h, expected ERROR or %h (%h being the previous answer)",
+                         data, own, previous));
+        outcomes[error]++;
+
+        // The next access must get its own answer
+        wait_checker_up();
+        expect_read(cam_address(n, CAM_GAIN + 4), 32'h100, 32'hFFF, "reset_skew: GAIN_G after the reset");
+      end
+      $display("[%0.1f us] reset_skew: %0d OKAY, %0d ERROR", $realtime / 1000.0, outcomes[0], outcomes[1]);
     endtask
 
     // Reset released at several points of a frame at a 48-line lag
@@ -2216,6 +2595,9 @@ package sigchk_test_pkg;
         "events": test_events();
         "scan": test_scan();
         "log_burst": test_log_burst();
+        "bus_reset": test_bus_reset();
+        "memory_reset": test_memory_reset();
+        "reset_skew": test_reset_skew();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
