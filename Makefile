@@ -22,7 +22,7 @@ include tools/flat_timing.mk
 export NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench bench-bins32 bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image image-fill place-all ci-flow signoff clean-level FORCE
+.PHONY: ci bench bench-bins32 bench-forced bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image image-fill place-all ci-flow signoff clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -417,6 +417,10 @@ bench:
 # Partition runs that need 32 bins, on a copy of the sources built at that count
 bench-bins32:
 	BENCH_BINS=32 tb/run_cam_bench.sh layout_change short_row_rate
+
+# Top runs that force a race inside the design, which the sign-off bench may not reach
+bench-forced:
+	BENCH_BUILD=build/tb_forced tb/run_bench.sh forced
 
 bench-4state:
 	tb/run_bench.sh files

@@ -74,6 +74,7 @@ start_step "sigchk_top function" \
 # Control outputs known after reset, in four-state simulation, and the partition runs at 32 bins
 step "four-state check" make xcheck
 step "partition bench at 32 bins" make bench-bins32
+step "top forcing bench" make bench-forced
 
 # Flow at full size, with the floorplan and scan checks
 step "flow" make ci-flow NUM_CORES=5

@@ -65,6 +65,7 @@ step "flow" make ci-flow
 
 # Project's own checks
 step "partition bench at 32 bins" make bench-bins32
+step "top forcing bench" make bench-forced
 step "flat timing" make flat-timing
 step "fill timing estimate" make fill-timing
 step "scan shift" make scan-shift NETLIST=final.v
