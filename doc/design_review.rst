@@ -168,11 +168,14 @@ in which all twelve runs of the top's bench pass.
      - A bridge request is aborted while the checker is down. Its late acknowledge completes the
        next AHB access with the wrong data.
      - serious
-     - After an abort no new request is sent until the old handshake has finished. ``hresetn``
-       and ``rst_chk_n`` each reset both bridge halves, released in order, and ``hresetn`` is in
-       the reset table of the Interface.
+     - No new request is sent until the old handshake has finished. The clk_chk half never clears
+       its toggles: in reset it takes up the hclk half's toggle and answers with an error, and
+       after ``hresetn`` it does so before the hclk half sends again. Both resets are in the reset
+       table of the Interface.
      - ``ahb``: lock lost only briefly under a read, then a new access. ``reset_sweep``:
-       ``hresetn`` swept across a bridged read. Both pass.
+       ``hresetn`` swept across a bridged read. ``reset_alone``: ``hresetn`` after a last
+       bridged write. ``reset_skew`` (forcing bench): ``rst_chk_n`` resolved late in hclk. All
+       pass on release 1.4.
    * - S5
      - Frames of odd height give tiles in which the ratio of a color's output to raw samples is
        wrong, or undefined where a color has no raw samples.

@@ -76,12 +76,28 @@ so it is blocked only where the ``VDDA`` and ``VSSA`` straps run over the PLL be
      - TopMetal2
      - 30 x 30 um at the south edge, x = 130.96 to 160.96 um
 
+Release 1.4
+-----------
+
+Release 1.4 lays both levels out again from the sources, so every view of the partition and of
+the top changes again. The ports, their names, sides and order, the outlines and the supply pins
+are those of release 1.3. What you see at the ports changes as follows:
+
+- At ``BINS = 32`` an output row takes the other half of ``u_out_mem`` after a row of the two-row
+  layout and the same half after a one-row row, so a change of layout no longer overruns pairs
+  with ``rec_ready`` high. At ``BINS = 8`` the placement is that of release 1.3.
+- Bit 16 of a pair's last word is the late overwrite mark alone.
+- ``hresetn`` no longer reaches the clk_chk half of the bridge. After ``hresetn`` the first access
+  into clk_chk space waits until clk_chk runs and the clk_chk half has answered the bus reset, or
+  ends with ERROR while the checker is down. The last bridged write is no longer repeated.
+- The clk_chk half of the bridge enters reset two to three clk_chk cycles after ``rst_chk_n``
+  falls, and answers a waiting access with ERROR.
+
 Release 1.3
 -----------
 
-Release 1.3 lays both levels out again from the sources, so every view of the partition and of
-the top changes. The ports, their names, sides and order, the outlines and the supply pins are
-those of release 1.2. What you see at the ports changes as follows:
+Release 1.3 laid both levels out again from the sources. Its changes at the ports, against release
+1.2, were these:
 
 - An output ``sof`` that comes before raw line 0 has ended breaks the lag rule and raises
   ``sts_format`` once, where the frame was dropped silently before.
@@ -93,7 +109,6 @@ those of release 1.2. What you see at the ports changes as follows:
   end of the frame.
 - The checker-down status, and with it ``RESET_STATUS`` and the ERROR answer to clk_chk space,
   follows ``rst_chk_n`` two to three hclk cycles late, since hclk takes it through a synchronizer.
-  ``hresetn`` resets the clk_chk half of the bridge two to three clk_chk cycles after it falls.
 
 Take every view from ``make handoff``, whose manifest says which files changed since release 1.1.
 The release 1.2 ECO's scripts (``eco/sigchk_cam.patch``, ``flow/eco_overwrite.tcl``,

@@ -329,28 +329,34 @@ first frame after a reset has number 0.
 After either reset the output tracker is armed only when the raw tracker takes a ``sof``, and its
 first output frame then takes that raw frame's number.
 
-Raw tile rows alternate between ``u_raw_mem0`` and ``u_raw_mem1``, and output tile rows between the
-two halves of ``u_out_mem`` (words 0 and 256 onward), on a count of tile rows that runs on across
-frames, so that a frame's first row never reuses the memory of the previous frame's last row. The
-count is odd for the first row after a reset, which therefore takes ``u_raw_mem1`` and words 256
-onward. Output records are kept for two tile rows at once in this way (the two-row layout)
+Raw tile rows alternate between ``u_raw_mem0`` and ``u_raw_mem1`` on a count of tile rows that
+runs on across frames, so that a frame's first row never reuses the memory of the previous frame's
+last row. The count is odd for the first row after a reset, which therefore takes ``u_raw_mem1``.
+
+Each output tile row starts at word 0 or word 256 of ``u_out_mem`` (its base ``B``). A row takes
+the other base than the row before it if that row's frame uses the two-row layout, and the same
+base otherwise. The first row after a reset takes base 256. A frame uses the two-row layout
 whenever ``2 * tiles * RECORD`` fits in 512 words, which holds for every width at ``BINS = 8`` and
-``BINS = 16``. A pair can therefore wait for up to one tile row, for example while the top holds
-``rec_ready`` low. Otherwise every output row starts at word 0 (the one-row layout).
+``BINS = 16``. Its rows then alternate between the two halves and records are kept for two tile
+rows at once, so a pair can wait for up to one tile row, for example while the top holds
+``rec_ready`` low. In the one-row layout every row of a frame keeps one base.
 
 A raw record of tile ``(r, t)`` is overwritten when the first line of a later raw row of the same
 memory (``r + 2``, ``r + 4`` and so on) passes tile ``t``. A row of the other memory never
 overwrites it, and a narrower row passes only its own tiles. The output record of tile ``t`` of a
-row is held at words ``B + t * RECORD`` of ``u_out_mem``, where ``B`` is 256 when the row's frame
-uses the two-row layout and the row's count is odd, and 0 otherwise. It is overwritten when the
-first line of any later output row passes a tile whose words overlap it. Within one layout that is
-tile ``t`` of row ``r + 2`` (``r + 1`` in the one-row layout). When the layout changes between
-frames at ``BINS = 32``, a row of the other layout can overwrite it, and one tile of that row can
-reach two records. The partition reads the words of a pair from the record memories into a buffer
-just ahead of the link, at most five words ahead of the word being taken, the header counting as a
-word. A word on the link does not change while ``rec_valid`` is high and ``rec_ready`` is low. A
-pair whose record is overwritten while it waits is therefore sent in one of the forms below,
-decided by the first overwrite of either record.
+row is held at words ``(B + t * RECORD) mod 512`` of ``u_out_mem``. It is overwritten when the first
+line of any later output row passes a tile whose words overlap it. A row with the same base
+overwrites it from tile ``t``, and a row with the other base from tiles ``t +/- 256 / RECORD`` and
+``t +/- (256 / RECORD + 1)``, which exist only at ``BINS = 32`` (9 and 10 tiles apart). Within one
+layout the first overwrite comes from tile ``t`` of row ``r + 2`` (``r + 1`` in the one-row layout).
+When the layout changes between frames at ``BINS = 32``, the first row of the new layout overwrites
+a held record of row ``r`` from tile ``t`` (after a one-row row) or from tile ``t + 9`` or
+``t + 10`` (after a two-row row), never sooner than a row of the one-row layout would. The
+partition reads the words of a pair from the record memories into a buffer just ahead of the link,
+at most five words ahead of the word being taken, the header counting as a word. A word on the link
+does not change while ``rec_valid`` is high and ``rec_ready`` is low. A pair whose record is
+overwritten while it waits is therefore sent in one of the forms below, decided by the first
+overwrite of either record.
 
 .. list-table:: Pair whose record is overwritten
    :header-rows: 1
@@ -898,14 +904,16 @@ transfer from the first hclk cycle after ``hresetn`` is released.
        that have not started are not sent.
    * - ``rst_chk_n``
      - The checker datapath (trackers, statistics, record memories' controllers, pairing,
-       predictors), the configuration registers, the flags, the log pointers and the clk_chk half
-       of the AHB bridge. It also resets the clk_pix side of the tap FIFOs.
+       predictors), the configuration registers, the flags and the log pointers, at once. It also
+       resets the clk_pix side of the tap FIFOs. The clk_chk half of the AHB bridge enters reset on
+       the second or third clk_chk edge after ``rst_chk_n`` falls, so that a bridged write into the
+       tolerance or tone-curve memories is either made or not made.
    * - ``hresetn``
-     - The AHB subordinate, the hclk registers and the hclk half of the bridge. Because the bridge
-       must restart from a known state, ``hresetn`` also resets the clk_chk half of the bridge two
-       to three clk_chk cycles after it falls, and ``rst_chk_n`` resets the hclk half two to three
-       hclk cycles after it falls. A write that the clk_chk half has begun then either completes
-       or is not made, and configuration, flags and memories are otherwise kept.
+     - The AHB subordinate, the hclk registers (``PLL_CTRL`` included, so the PLL and clk_chk stop)
+       and the hclk half of the bridge. The clk_chk half keeps its state. A write that it has
+       taken either completes or is not made, and a request that it has not taken is dropped when
+       clk_chk runs again, before the bridge takes a new request. Configuration, flags and
+       memories are kept.
    * - PLL lock lost
      - The checker datapath only (which includes the clk_pix side of the tap FIFOs), asynchronously.
        Configuration, flags, the log, ``PAIRS`` and the clk_chk half of the bridge are kept.
@@ -914,12 +922,14 @@ transfer from the first hclk cycle after ``hresetn`` is released.
 The checker is down while the synchronized lock is 0 or the hclk-synchronized ``rst_chk_n`` is 0,
 which follows ``rst_chk_n`` after two to three hclk cycles. While it is down every AHB access to
 clk_chk space ends with ERROR, and a request that is waiting for the checker is ended with ERROR.
-After such an abort the bridge sends no new request until the aborted one has been acknowledged or
-both bridge halves have been reset, so an old acknowledge can never complete a new access. An
-access that ended with ERROR may or may not have been performed, and software must repeat it. Each
-bridge half leaves reset on its own clock, and a request sent while the clk_chk half is in reset is
-served once it leaves. An access into clk_chk space before ``RESET_STATUS`` shows the checker up
-ends with ERROR or completes.
+While the clk_chk half is in reset, it answers every request with an error and does not perform
+it, so a waiting access ends with ERROR or with its own answer. The bridge sends a request only
+once the previous one has been answered and the clk_chk half is out of reset, and after
+``hresetn`` only once the clk_chk half has answered the bus reset, which takes clk_chk running.
+Until then an access into clk_chk space waits, or ends with ERROR while the checker is down. An
+access that ended with ERROR may or may not have been performed, and software must repeat it. An
+access into clk_chk space before ``RESET_STATUS`` shows the checker up ends with ERROR or
+completes.
 
 Scan
 ----

@@ -119,21 +119,20 @@ that each reset reaches.
      - Tap capture and both sides of each tap FIFO
    * - ``rst_chk_n``
      - clk_chk, clk_pix, hclk
-     - The checker, the clk_pix side of the tap FIFOs and both halves of the AHB bridge
+     - The checker, the clk_pix side of the tap FIFOs and the clk_chk half of the AHB bridge
    * - ``hresetn``
-     - hclk, clk_chk
-     - The AHB-Lite subordinate, the hclk registers and both halves of the AHB bridge
+     - hclk
+     - The AHB-Lite subordinate, the hclk registers and the hclk half of the AHB bridge
    * - PLL lock lost
      - clk_chk
      - The checker datapath only
 
 Each reset must stay low for at least 100 ns, with every clock that it reaches running at the
-release. The slowest case is ``rst_chk_n`` or ``hresetn``, which reach both hclk and clk_chk. The
-synchronizer of each clock must take the low level on two of its own edges, 2 x 10 = 20 ns in
-hclk and 2 x 7.692 = 15.4 ns in clk_chk. A bridge request or acknowledge launched just before the
-assertion must also have died out, which takes one launch cycle and two synchronizer flops in
-each direction, 3 x 10 + 3 x 7.692 = 53.1 ns. The sum is 88.5 ns, so 100 ns leaves 11.5 ns for
-the reset tree and the edges of the input. ``rst_pix_n`` needs only 20 + 15.4 = 35.4 ns.
+release. The slowest case is ``rst_chk_n``, which reaches hclk and the clk_chk half of the bridge
+as data. Each synchronizer must take the low level on two of its own edges after one edge of
+uncertainty, 3 x 10 = 30 ns in hclk and 3 x 7.692 = 23.1 ns in clk_chk, so 100 ns leaves ample
+margin for the reset tree and the edges of the input. ``rst_pix_n`` needs only 20 + 15.4 =
+35.4 ns.
 
 Because ``rst_pix_n`` and ``rst_chk_n`` both reach clk_chk, which comes from the PLL, they are
 released only after the PLL has locked. At power-up ``hresetn`` is released first, the PLL is
@@ -150,11 +149,20 @@ falls. While the checker is down, and so while ``rst_chk_n`` is held, the hclk r
 and every access into clk_chk space ends with ERROR, including one that is already waiting for its
 acknowledge. This keeps the bus from hanging when clk_chk stops.
 
-After such an abort the hclk half of the bridge sends no new request until the aborted one has
-been acknowledged or both halves have been reset. Otherwise the late acknowledge of the old
-request could complete a new access with the old data. Each bridge half leaves reset on its own
-clock, and a request sent while the clk_chk half is in reset is served once it leaves. An access
-into clk_chk space before ``RESET_STATUS`` shows the checker up ends with ERROR or completes.
+The hclk half of the bridge sends a request only once the previous one has been answered and the
+clk_chk half is out of reset. The clk_chk half never clears its toggles, because a toggle cleared on
+one side only would be taken for a new request or for an answer. It enters reset from a synchronizer
+of ``rst_chk_n``, on its own clock edges, since its decodes drive writes into the tolerance and
+tone-curve memories, which ``rst_chk_n`` keeps. While in reset it takes up the hclk half's request
+toggle and answers each request with an error, without performing it, so a waiting access ends with
+ERROR or with its own answer.
+
+``hresetn`` clears ``PLL_CTRL.EN`` and so stops clk_chk at once, and the clk_chk half cannot be
+reset by it. The hclk half instead raises a bus reset request, which the clk_chk half answers as
+soon as clk_chk runs again, after taking up the cleared request toggle. The hclk half sends nothing
+until then. A write that the clk_chk half had taken before the bus reset either completes or is not
+made, and a request that it had not taken is dropped. An access into clk_chk space before
+``RESET_STATUS`` shows the checker up ends with ERROR or completes.
 
 Data flow
 ---------
@@ -294,8 +302,11 @@ when they do not. It must end before either of its records is rewritten, and the
 * With one output row per memory, the next row rewrites tile t at 83.2 n + 83.2 (t + 1), so
   P <= 166.4 - F / n.
 * With output rows in two halves, the rewrite comes from row r + 2, 64 lines later, and the output
-  memory no longer limits P. At BINS = 32 a change between the one-row and two-row layouts can
-  rewrite a held output record from row r + 1, and the pair is then marked.
+  memory no longer limits P. At BINS = 32 a row after a two-row row takes the other half, so a
+  change to the one-row layout rewrites tile t of row r from tile t + 9 of row r + 1, at
+  83.2 n + 83.2 (t + 10). A row after a one-row row keeps its half, so a change to the two-row
+  layout rewrites tile t as the one-row layout does. Neither comes sooner than in the one-row
+  layout.
 * The raw record of row r is rewritten by raw row r + 2. With the blanking rule below at its
   limit, that row starts 3 lines after the last output line of row r starts and rewrites tile t at
   3 x 83.2 n + 83.2 (t + 1), so P <= 332.8 - F / n.
@@ -325,8 +336,8 @@ when they do not. It must end before either of its records is rewritten, and the
      - 325
 
 A single output row per memory would hold the predictor's 140 cycles only from 640 pixels up.
-Output rows therefore alternate between the two halves of ``u_out_mem`` (row r at word
-256 x (r mod 2)) whenever 2 x n x RECORD <= 512. At BINS = 8 the widest row needs
+Output rows therefore alternate between the two halves of ``u_out_mem`` (words 0 and 256 onward)
+whenever 2 x n x RECORD <= 512. At BINS = 8 the widest row needs
 2 x 15 x 10 = 300 words, so every width is double-buffered and a pair may wait up to one tile
 row. The raw limit then binds, and it is lowest at a width of 128, where the 140-cycle budget
 leaves 85 cycles. The top's RTL takes 79 cycles per pair at BINS = 8 in simulation, which is also
@@ -1045,7 +1056,8 @@ the tiles passed by the last three rows of each raw memory give its start count,
 for rows up to six ahead. An output update carries the half of ``u_out_mem`` that its row uses,
 and each queued row keeps a mask of 16 tiles, because across a change of layout the overwritten
 tiles need not start at tile 0. In the same half an update reaches the same tile, and across
-halves tiles 256 / RECORD and 256 / RECORD + 1 apart, which only BINS = 32 can reach.
+halves tiles 256 / RECORD and 256 / RECORD + 1 apart on either side, since a row wraps at word
+512. Only BINS = 32 can reach them.
 
 
 Sign-off
