@@ -1047,7 +1047,8 @@ module sigchk_cam_tb;
 
     // Frames of 9, 9 and 12 tiles at a lag of 4. The link takes the first frame's pairs, then
     // holds the second frame's first pair on the link until the third frame's first output line
-    // has passed its last tile and its overwrites have landed.
+    // has passed its last tile and its overwrites have landed. The third frame's row takes the
+    // other half, so its tiles 9 to 11 reach tiles 0 to 2 of the held row.
     first = engine.frames.size();
     ready_words = 9 * PAIR_WORDS;
     for (int k = 0; k < 3; k++) begin
@@ -1067,13 +1068,12 @@ module sigchk_cam_tb;
     ready_words = -1;
     $display("[%0.1f us] rec_ready high in the third frame's output line 2", $realtime / 1000.0);
     wait_link();
-    check_overwrite("9, 9 and 12 tiles held", 9 + 9 + 12, 8, 1, 0);
-    if (layout_pairs != 9)
-      fail($sformatf("9, 9 and 12 tiles held: %0d pairs overwritten by the other layout, expected 9", layout_pairs));
+    check_overwrite("9, 9 and 12 tiles held", 9 + 9 + 12, 2, 1, 0);
+    if (layout_pairs != 3)
+      fail($sformatf("9, 9 and 12 tiles held: %0d pairs overwritten by the other layout, expected 3", layout_pairs));
 
-    // Alternate layouts at full rate with the link always ready, so that the last tiles of a
-    // one-row frame are overwritten by the first tiles of the two-row frame after it before
-    // their pairs start
+    // Alternate layouts at full rate with the link always ready. No row reaches a record of the
+    // row before it sooner than a row of that row's own layout would, so every pair is exact.
     restart_counts();
     widths = '{1280, 640, 1536, 896};
     heights = '{64, 50, 64, 56};
@@ -1084,9 +1084,9 @@ module sigchk_cam_tb;
       engine.add(frame);
     end
     wait_link();
-    check_overwrite("10, 5, 12 and 7 tiles at full rate", 10 + 5 + 12 + 7, 4, 0, 0);
-    if (layout_pairs != 4)
-      fail($sformatf("10, 5, 12 and 7 tiles at full rate: %0d pairs overwritten by the other layout, expected 4",
+    check_overwrite("10, 5, 12 and 7 tiles at full rate", 10 + 5 + 12 + 7, 0, 0, 0);
+    if (layout_pairs != 0)
+      fail($sformatf("10, 5, 12 and 7 tiles at full rate: %0d pairs overwritten by the other layout, expected none",
                      layout_pairs));
   endtask
 

@@ -763,16 +763,13 @@ package sigchk_model_pkg;
         return;
       end
 
-      // Place the row in the output memory: in the upper half for every other row where two rows
-      // fit, else from word 0. The first row after a checker reset takes the upper half.
+      // Place the row in the output memory
       if (out_beat == 0 && out_line % 64 == 0) begin
-        bit double;
         for (int t = 0; t < MAX_TILES; t++)
           clear_record(out_acc[t]);
         out_row_of[longint'(out_uid) * 32 + out_line / 64] = out_row_global;
-        double = (frames[out_uid].width / 64) * RECORD_WORDS <= OUT_HALF;
-        out_row_double[out_row_global] = double;
-        out_row_base[out_row_global] = (double && out_row_global % 2 == 0) ? OUT_HALF : 0;
+        out_row_base[out_row_global] = next_out_base();
+        out_row_double[out_row_global] = (frames[out_uid].width / 64) * RECORD_WORDS <= OUT_HALF;
         out_row_global++;
       end
       if (out_line % 64 == 0 && out_beat % 64 == 0)
@@ -832,6 +829,32 @@ package sigchk_model_pkg;
       end else begin
         out_beat++;
       end
+    endfunction
+
+    // Base of the next output row: word 256 after a reset, then the other half after a row of
+    // the two-row layout and the same base after a row of the one-row layout. A row of the
+    // one-row layout at word 256 wraps past word 511 to word 0.
+    function int next_out_base();
+      int last;
+      last = out_row_global - 1;
+      if (!out_row_base.exists(last))
+        return OUT_HALF;
+      if (out_row_double[last])
+        return OUT_HALF - out_row_base[last];
+      return out_row_base[last];
+    endfunction
+
+    // Offset of a memory word within a tile's output record, or -1 where the record does not hold it
+    function int out_offset(int row, int tile, int word);
+      int offset;
+      offset = (word - out_row_base[row] - tile * RECORD_WORDS + 2 * OUT_HALF) % (2 * OUT_HALF);
+      return (offset < RECORD_WORDS) ? offset : -1;
+    endfunction
+
+    // Say whether two output records share a word
+    function bit out_overlap(int row, int tile, int other_row, int other_tile);
+      return out_offset(row, tile, out_row_base[other_row] + other_tile * RECORD_WORDS) >= 0 ||
+             out_offset(other_row, other_tile, out_row_base[row] + tile * RECORD_WORDS) >= 0;
     endfunction
 
     // Send the pairs of one completed output row
@@ -940,13 +963,7 @@ package sigchk_model_pkg;
             ends.push_back((raw_reach_end.exists(key) ? raw_reach_end[key] : now) + OVERWRITE_NS);
             crossed.push_back(1'b0);
           end else begin
-            int held;
-            int written;
-            if (!out_reach_begin.exists(key))
-              continue;
-            held = out_row_base[row] + tile * RECORD_WORDS;
-            written = out_row_base[later] + t * RECORD_WORDS;
-            if (written + RECORD_WORDS <= held || held + RECORD_WORDS <= written)
+            if (!out_reach_begin.exists(key) || !out_overlap(row, tile, later, t))
               continue;
             begins.push_back(out_reach_begin[key]);
             ends.push_back((out_reach_end.exists(key) ? out_reach_end[key] : now) + OVERWRITE_NS);
