@@ -22,6 +22,7 @@ package sigchk_isp_pkg;
     int source_seed;
     int source_salt;
     bit exact;
+    int dither;
     int gain [3];
     int curve;
     int bayer;
@@ -113,6 +114,13 @@ package sigchk_isp_pkg;
       if (gained > 4095)
         gained = 4095;
       tone = int'(curve_table[frame.curve][gained >> 4]);
+
+      // Spread each sample by up to dither codes when asked. The pixels of a quad share their
+      // samples, so without it every count of a tile is even.
+      if (frame.dither != 0) begin
+        tone += int'(hash(frame.seed + 7 * c + 1, x, y) % 32'(2 * frame.dither + 1)) - frame.dither;
+        tone = tone < 0 ? 0 : (tone > 1023 ? 1023 : tone);
+      end
       if (c == 0 && frame.corrupt_kind != CORRUPT_NONE && frame.corrupt_tiles[15 * (y / 64) + x / 128]) begin
         if (frame.corrupt_kind == CORRUPT_HIST)
           tone = tone ^ 'h200;
@@ -137,6 +145,7 @@ package sigchk_isp_pkg;
     frame.source_seed = seed;
     frame.source_salt = 0;
     frame.exact = 1;
+    frame.dither = 0;
     frame.gain[0] = 'h100;
     frame.gain[1] = 'h100;
     frame.gain[2] = 'h100;
