@@ -416,7 +416,7 @@ bench:
 
 # Partition runs that need 32 bins, on a copy of the sources built at that count
 bench-bins32:
-	BENCH_BINS=32 tb/run_cam_bench.sh layout_change short_row_rate
+	BENCH_BINS=32 tb/run_cam_bench.sh layout_change short_row_rate wide_then_narrow alternate_widths narrow_then_wide_lower narrow_then_wide_upper held_width_change
 
 bench-4state:
 	tb/run_bench.sh files

@@ -109,8 +109,10 @@ module sigchk_cam_tb;
   int pulses_checked = 0;
   int layout_pairs = 0;
   int marked_seen = 0;
+  int crc_overlaid = 0;
   real watchdog_ns = 2.0e6;
   bit [2:0] frame_config [$];
+  longint out_start [int];
 
   function void fail(string text);
     errors++;
@@ -143,6 +145,8 @@ module sigchk_cam_tb;
           camera.out_beat_taken(out_sof, out_eol, out_eof, out_data);
       end
       engine.step(raw_next, out_next);
+      if (out_next.valid && out_next.sof)
+        out_start[engine.out_frame] = engine.cycle - 1;
       if (raw_next.valid && raw_next.sof && frame_config.size() > engine.raw_frame) begin
         cfg_enable <= frame_config[engine.raw_frame][2];
         cfg_bayer <= frame_config[engine.raw_frame][1:0];
@@ -367,6 +371,14 @@ module sigchk_cam_tb;
                $realtime / 1000.0, tile, (times.taken_ns - times.last_ns) / 1000.0);
     end
 
+    // Note a pair with the overrun bit whose CRC word lay under a word of another record, where
+    // bit 16 of the word read is a count bit
+    if (mark == MARK_HEADER && camera.crc_overlay(want, times.last_ns) >= 0) begin
+      crc_overlaid++;
+      $display("[%0.1f us] pair of %s due with the overrun bit, its CRC word under word %0d of a later row's record",
+               $realtime / 1000.0, tile, camera.crc_overlay(want, times.last_ns));
+    end
+
     // Report each marked pair
     if (mark != MARK_NONE) begin
       overrun_pairs++;
@@ -394,6 +406,9 @@ module sigchk_cam_tb;
       got = received.pop_front();
       times = received_times.pop_front();
       want = camera.sent.pop_front();
+      if (got[29] === 1'b1 && got[64 * (PAIR_WORDS - 1) + 16] === 1'b1)
+        fail($sformatf("pair of frame %0d row %0d tile %0d: both the overrun bit and the late mark",
+                       want.header.raw_frame, want.header.row, want.header.tile));
       if (camera.link_timing) begin
         camera.link_started--;
         check_timed_pair(got, want, times);
@@ -950,6 +965,7 @@ module sigchk_cam_tb;
     camera.dropped_pairs = 0;
     camera.drop_sizes.delete();
     layout_pairs = 0;
+    crc_overlaid = 0;
   endtask
 
   // Start the next run of a list in the same simulation, with the model's flags cleared
@@ -1116,6 +1132,189 @@ module sigchk_cam_tb;
                      pairs_checked, 2 * (15 + 10 + 12), marked_seen, overrun_events, camera.flags));
     $display("[%0.1f us] short_row_rate: %0d pairs, %0d with a mark, %0d sts_overrun pulses", $realtime / 1000.0,
              pairs_checked, marked_seen, overrun_events);
+  endtask
+
+  // Send short frames until the next output row takes the given base, or either for -1, at a
+  // model row index of the given parity (0 for the first row after a reset). A row of the
+  // two-row layout moves the next row to the other half, and a row of the one-row layout keeps it.
+  task lead_in(string what, int base, int parity);
+    for (int k = 0; k < 2; k++) begin
+      frame_t frame;
+      bit move;
+      move = base >= 0 && camera.next_out_base() != base;
+      if (!move && camera.out_row_global % 2 == parity)
+        break;
+      frame = default_frame(move ? 128 : 1280, 64, 3000 + k);
+      engine.add(frame);
+      wait_link();
+    end
+    if ((base >= 0 && camera.next_out_base() != base) || camera.out_row_global % 2 != parity)
+      fail($sformatf("%s: next output row at word %0d and row index %0d after the lead-in frames", what,
+                     camera.next_out_base(), camera.out_row_global));
+    $display("[%0.1f us] %s: next output row at word %0d, row index %0d", $realtime / 1000.0, what,
+             camera.next_out_base(), camera.out_row_global);
+    restart_counts();
+  endtask
+
+  // Check that each output frame from the first given starts in the cycle after the one before ends
+  task expect_back_to_back(string what, int first, int last);
+    for (int k = first + 1; k <= last; k++) begin
+      longint end_cycle;
+      end_cycle = out_start[k - 1] + longint'(engine.frames[k - 1].out_height) * engine.line_period(k - 1);
+      if (!out_start.exists(k) || out_start[k] != end_cycle)
+        fail($sformatf("%s: output frame %0d starts in cycle %0d, not in cycle %0d after the frame before", what,
+                       k, out_start.exists(k) ? out_start[k] : -1, end_cycle));
+    end
+  endtask
+
+  // List the bases of the output rows from a row index on
+  function automatic string row_bases(int first);
+    string text;
+    text = "";
+    for (int row = first; row < camera.out_row_global; row++)
+      text = {text, (row == first) ? "" : " ", $sformatf("%0d", camera.out_row_base[row])};
+    return text;
+  endfunction
+
+  // Send frames back to back at full rate with the link always ready: every pair must be exact,
+  // with no mark and no event
+  task full_rate_step(string what, int seed, int widths [$], int heights [$], int lags [$]);
+    int first;
+    int row;
+    int pairs;
+    int checked;
+    int marked;
+    first = engine.frames.size();
+    row = camera.out_row_global;
+    pairs = 0;
+    checked = pairs_checked;
+    marked = marked_seen;
+    foreach (widths[k]) begin
+      frame_t frame;
+      frame = default_frame(widths[k], heights[k], seed + k);
+      frame.lag = lags[k];
+      frame.curve = k % 4;
+      frame.dither = 40;
+      engine.add(frame);
+      pairs += (widths[k] / 128) * ((heights[k] + 63) / 64);
+    end
+    wait_link();
+    expect_back_to_back(what, first, engine.frames.size() - 1);
+    check_counters(what);
+    if (pairs_checked - checked != pairs || marked_seen != marked || overrun_events != 0 || camera.flags != 0)
+      fail($sformatf("%s: %0d of %0d pairs, %0d with a mark, %0d sts_overrun pulses, flags %h", what,
+                     pairs_checked - checked, pairs, marked_seen - marked, overrun_events, camera.flags));
+    $display("[%0.1f us] %s: %0d pairs, %0d with a mark, %0d sts_overrun pulses, output rows at words %s",
+             $realtime / 1000.0, what, pairs_checked - checked, marked_seen - marked, overrun_events,
+             row_bases(row));
+  endtask
+
+  // A one-row frame, then a two-row frame whose output follows at once. The narrow row overlaps
+  // the wide row tile for tile, and its tile t comes a line after the wide row's, so every pair
+  // must be exact. The wide row comes at an odd row index, where a placement by row count put
+  // the narrow row at word 256 and its tile 0 over tiles 9 and 10 of the wide row before their
+  // pairs had started.
+  task test_wide_then_narrow();
+    need_one_row("wide_then_narrow", 14);
+    watchdog_ns = $realtime + 4.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    lead_in("wide_then_narrow", -1, 1);
+    full_rate_step("14 x 64 then 9 x 60 tiles", 3750, '{1792, 1152}, '{64, 60}, '{6, 6});
+    lead_in("wide_then_narrow", -1, 1);
+    full_rate_step("15 x 60 then 1 x 64 tiles", 3770, '{1920, 128}, '{60, 64}, '{3, 1});
+  endtask
+
+  // Frames of 10 to 15 and of 5 to 9 tiles in turn, back to back at full rate. The widest comes
+  // first, so that every output frame follows the one before at once, and the two-row frame of two
+  // rows puts the later narrow rows at the other row parity and in the other half.
+  task test_alternate_widths();
+    need_one_row("alternate_widths", 10);
+    watchdog_ns = $realtime + 6.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    lead_in("alternate_widths", -1, 1);
+    full_rate_step("15, 5, 10, 7, 12, 9, 11 and 6 tiles in turn", 3110,
+                   '{1920, 640, 1280, 896, 1536, 1152, 1408, 768}, '{64, 50, 64, 120, 64, 63, 64, 57},
+                   '{6, 6, 6, 6, 6, 6, 6, 6});
+  endtask
+
+  // A two-row frame of one tile, then a one-row frame of 15 tiles whose output follows at once,
+  // with the narrow row in the given half. The wide row takes the other half, so its tiles 9 and
+  // 10 are the first to reach the narrow row's record (from word 256 the wide row wraps to word 0).
+  // The narrow row comes at an odd row index, where a placement by row count put both rows at
+  // word 0 and the wide row's tile 0 over the narrow record one line after it was final.
+  task test_narrow_then_wide(string name, int base);
+    int row;
+    need_one_row(name, 15);
+    watchdog_ns = $realtime + 3.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    lead_in(name, base, 1);
+    row = camera.out_row_global;
+    full_rate_step($sformatf("1 x 64 tiles at word %0d, then 15 x 64 tiles", base), 3130, '{128, 1920}, '{64, 64},
+                   '{46, 3});
+    if (camera.out_row_base[row] != base || camera.out_row_base[row + 1] != OUT_HALF - base)
+      fail($sformatf("%s: narrow row at word %0d and wide row at word %0d", name, camera.out_row_base[row],
+                     camera.out_row_base[row + 1]));
+  endtask
+
+  // Hold the pairs of a two-row frame on the link while the first line of the one-row frame after
+  // it passes, then those of that one-row frame while the next two-row frame passes. The wide row
+  // lies in the other half from the narrow row before it, so its tiles 9 to 14 reach tiles 0 to 5
+  // of the held row, and the CRC words of tiles 0 to 4 lie under histogram words of tiles 10 to
+  // 14. The narrow row after it takes the same half and overwrites tiles 0 to 8 tile for tile. The
+  // first narrow row comes at an even row index, which a placement by row count also put at word
+  // 256.
+  task test_held_width_change();
+    int first;
+    frame_t frame;
+    need_one_row("held_width_change", 15);
+    watchdog_ns = $realtime + 4.0e6;
+    camera.enable = 1'b1;
+    cfg_enable = 1'b1;
+    lead_in("held_width_change", -1, 0);
+    camera.link_timing = 1'b1;
+    first = engine.frames.size();
+    ready_words = 0;
+    frame = default_frame(1152, 64, 3200);
+    frame.dither = 40;
+    frame.lag = 6;
+    engine.add(frame);
+    frame = default_frame(1920, 64, 3210);
+    frame.dither = 40;
+    frame.lag = 3;
+    frame.curve = 1;
+    engine.add(frame);
+    frame = default_frame(1152, 64, 3220);
+    frame.dither = 40;
+    frame.lag = 6;
+    frame.curve = 2;
+    engine.add(frame);
+
+    // Release the narrow row in the wide frame's output line 2, after its first line's overwrites
+    wait_out_line(first + 1, 2);
+    if (rec_valid !== 1'b1 || rec_data[42:39] !== 4'd0)
+      fail($sformatf("held_width_change: the narrow frame's first header is not on the held link (rec_valid %b, data %h)",
+                     rec_valid, rec_data));
+    expect_pulses("narrow row held, tile 0 overwritten on the link", 1);
+    ready_words = 9 * PAIR_WORDS;
+    $display("[%0.1f us] narrow row released in the wide frame's output line 2", $realtime / 1000.0);
+
+    // Release the wide row in the next narrow frame's output line 2
+    wait_out_line(first + 2, 2);
+    if (rec_valid !== 1'b1 || rec_data[42:39] !== 4'd0 || rec_data[55:48] !== 8'(camera.out_number - 1))
+      fail($sformatf("held_width_change: the wide frame's first header is not on the held link (rec_valid %b, data %h)",
+                     rec_valid, rec_data));
+    expect_pulses("narrow row tiles 1 to 5 sent, wide row held, tile 0 overwritten on the link", 5 + 1);
+    ready_words = -1;
+    $display("[%0.1f us] wide row released in the next narrow frame's output line 2", $realtime / 1000.0);
+    wait_link();
+    expect_pulses("wide row tiles 1 to 8 sent", 8);
+    check_overwrite("9, 15 and 9 tiles held", 9 + 15 + 9, 5 + 8, 2, 0);
+    if (layout_pairs != 6 + 9 || crc_overlaid != 4)
+      fail($sformatf("9, 15 and 9 tiles held: %0d pairs overwritten by the other layout, %0d CRC words under another record's, expected 15 and 4",
+                     layout_pairs, crc_overlaid));
   endtask
 
   // Hold a pair in flight while later rows, narrower than its row, write both raw memories:
@@ -1394,6 +1593,11 @@ module sigchk_cam_tb;
       "short_row_rate": test_short_row_rate();
       "overwrite_narrow": test_overwrite_narrow();
       "overwrite_queued_late": test_overwrite_queued_late();
+      "wide_then_narrow": test_wide_then_narrow();
+      "alternate_widths": test_alternate_widths();
+      "narrow_then_wide_lower": test_narrow_then_wide(name, 0);
+      "narrow_then_wide_upper": test_narrow_then_wide(name, OUT_HALF);
+      "held_width_change": test_held_width_change();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -1030,6 +1030,33 @@ package sigchk_model_pkg;
       return 0;
     endfunction
 
+    // Word of a later row's record that first lay on a pair's output CRC word before a time, or -1
+    // if none did or only a CRC word did
+    function int crc_overlay(link_pair_t pair, real before_ns);
+      int word;
+      real first_ns;
+      int overlay;
+      if (pair.out_row < 0)
+        return -1;
+      word = out_row_base[pair.out_row] + pair.header.tile * RECORD_WORDS + RECORD_WORDS - 1;
+      first_ns = before_ns;
+      overlay = -1;
+      for (int later = pair.out_row + 1; later < out_row_global; later++)
+        for (int t = 0; t < MAX_TILES; t++) begin
+          longint key;
+          int offset;
+          key = longint'(later) * 16 + t;
+          if (!out_reach_begin.exists(key) || out_reach_begin[key] >= first_ns)
+            continue;
+          offset = out_offset(later, t, word);
+          if (offset < 0)
+            continue;
+          first_ns = out_reach_begin[key];
+          overlay = (offset == RECORD_WORDS - 1) ? -1 : offset;
+        end
+      return overlay;
+    endfunction
+
     // Form of a pair from when its header was presented, when the word after which its last word
     // may be read was taken, and when its last word was presented; a record is exact only if no
     // overwrite of it began before the last word was presented
