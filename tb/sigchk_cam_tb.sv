@@ -1090,7 +1090,9 @@ module sigchk_cam_tb;
 
     // Alternate layouts at full rate with the link always ready. No row reaches a record of the
     // row before it sooner than a row of that row's own layout would, so every pair is exact.
+    // Clear the held step's overrun flag, so that a pulse in this step fails it.
     restart_counts();
+    camera.flags = 0;
     widths = '{1280, 640, 1536, 896};
     heights = '{64, 50, 64, 56};
     foreach (widths[k]) begin
