@@ -92,12 +92,29 @@ Runs
        ``overwrite_narrow`` (see Survivors of the mended partition).
      - 1.0
    * - ``layout_change``
-     - Rows of the one-row and the two-row output layout over held and late pairs. At 32 bins
-       only, by hand.
+     - Rows of the one-row and the two-row output layout over held pairs, then in turn at full
+       rate. At 32 bins only (``make bench-bins32``).
      - 2.4
    * - ``short_row_rate``
-     - Short last tile rows of one-row frames back to back at full rate. At 32 bins only, by hand.
+     - Short last tile rows of one-row frames back to back at full rate. At 32 bins only.
      - 2.7
+   * - ``wide_then_narrow``
+     - A one-row frame, then a two-row frame whose output follows at once, with ``rec_ready``
+       always high: 14 x 64 then 9 x 60 tiles, then 15 x 60 then 1 x 64. Every pair exact. At 32
+       bins only (see Layout changes at 32 bins).
+     - 2.0
+   * - ``alternate_widths``
+     - Frames of 15, 5, 10, 7, 12, 9, 11 and 6 tiles back to back at full rate. Every pair exact.
+       At 32 bins only.
+     - 3.9
+   * - ``narrow_then_wide_lower``, ``narrow_then_wide_upper``
+     - A one-tile frame with its row at word 0 or word 256, then 15 tiles back to back at full
+       rate. Every pair exact. At 32 bins only.
+     - 0.7, 1.2
+   * - ``held_width_change``
+     - 9, 15 and 9 tiles with each row held on the link while the next passes it. The model
+       judges every pair. At 32 bins only.
+     - 1.3
 
 Times are wall-clock seconds of each run alone in the simulator on 76755dd, while three sign-off
 runs shared the machine, so they are upper bounds. Those of ``limits``, ``overwrite_again`` and
@@ -755,6 +772,78 @@ The comparison was seen to fail on mutant 98 in ``overwrite_queued_late``, where
 differ at 662.2 us, the missing ``sts_overrun`` pulse of A's row 1 tile 1. Mutant 27 was compared
 at ``BINS = 8`` only, and the argument above does not depend on ``BINS``.
 
+Layout changes at 32 bins
+-------------------------
+
+Release 1.3 (41949a3) still broke the rule of Record pair on the link where the output layout
+changes at 32 bins. The first row of a two-row frame took word 256 when the row count was odd, so
+after a one-row row its tile 0 overwrote tiles 9 and 10 of the held row about one segment into
+the new row, before the pairs at full rate had reached them. Those pairs went out with the overrun
+bit and an ``sts_overrun`` pulse although ``rec_ready`` was always high. A pair marked in its
+header could also carry bit 16 of its last word, because that bit was passed from the word read,
+which across layouts can be a histogram count of the overwriting row.
+
+The mended partition (ec17519) places a row at the other half after a row of the two-row layout
+and at the same base after a row of the one-row layout, from word 256 after a reset, with records
+wrapping at word 512. The model follows this rule, and at 8 and 16 bins its placement is
+unchanged. ``layout_change`` now expects tiles 0 to 2 of its held row to be overwritten (3 pulses
+instead of 9) and no mark at full rate (instead of 4).
+
+Five runs were added to ``make bench-bins32``. The full-rate runs need no model of the timing,
+since every pair must be exact with no pulse, and they check that each output frame starts in the
+cycle after the previous one ends. Short frames ahead of each run set the base and the row parity
+that it needs, so each reaches its case alone or in a list. Their frames use the stimulus dither,
+because without it every bin count of a tile is even and bit 16 of a histogram word is never set.
+Whether a pair of ``wide_then_narrow`` shows both marks on 1.3 depends on the data. Of 31 seeds
+tried, 3 gave it, and the run uses one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.3 (41949a3)
+     - Mended partition (ec17519)
+   * - ``layout_change``
+     - Fails: the held row's tiles 3 to 8 with the overrun bit, 9 pulses for 3, then 4 pulses at
+       full rate
+     - Passes, 3.1 s
+   * - ``short_row_rate``
+     - Passes
+     - Passes, 2.7 s
+   * - ``wide_then_narrow``
+     - Fails: tiles 9 to 13 of the 14-tile row and 2 pairs of the 15-tile row with the overrun
+       bit, tile 10 also with the late mark
+     - Passes, 2.0 s
+   * - ``alternate_widths``
+     - Fails: 7 of 82 pairs with the overrun bit
+     - Passes, 3.9 s
+   * - ``narrow_then_wide_lower``, ``narrow_then_wide_upper``
+     - Fail: the one-tile pair with the late mark, because 1.3 places both rows at word 0
+     - Pass, 0.7 and 1.2 s
+   * - ``held_width_change``
+     - Fails: tiles 2 and 3 of the held narrow row with both marks, then the wide row marked on
+       other tiles than the model gives, because 1.3 places the next narrow row by the row count
+     - Passes, 15 pulses (model 15), 1.3 s
+
+The first failing line of each run on 1.3::
+
+  layout_change:          ERROR pair of frame 1 row 0 tile 3: overrun bit 1 in the header, expected 0
+  wide_then_narrow:       ERROR pair of frame 1 row 0 tile 9: overrun bit 1 and late mark 0, expected neither
+  alternate_widths:       ERROR pair of frame 1 row 0 tile 9: overrun bit 1 and late mark 0, expected neither
+  narrow_then_wide_lower: ERROR pair of frame 1 row 0 tile 0: overrun bit 0 and late mark 1, expected neither
+  narrow_then_wide_upper: ERROR pair of frame 1 row 0 tile 0: overrun bit 0 and late mark 1, expected neither
+  held_width_change:      ERROR pair of frame 0 row 0 tile 2: both the overrun bit and the late mark
+
+``wide_then_narrow`` also gives
+``ERROR pair of frame 1 row 0 tile 10: both the overrun bit and the late mark``.
+
+The times are those of ``make bench-bins32`` with ``BENCH_SOURCES`` set to a copy of ec17519's
+``rtl/``, at a load average near 5. The same seven runs also pass as one list, and the twelve
+8-bin entries of the bench list pass on both partitions. With only bit 16 of the last word put back
+to release 1.3's form in a scratch copy of ec17519's ``rtl/``, ``held_width_change`` fails with
+``pair of frame 0 row 0 tile 2: both the overrun bit and the late mark`` and the six other runs
+pass. ``layout_change``, whose frames have no dither, does not catch that change.
+
 Gate-level simulation
 ---------------------
 
@@ -801,8 +890,12 @@ Not checked
   memory all started, and a row four after the last one of its memory (``oldest``).
   ``overwrite_queued_late`` reaches ``prior`` only, and sign-off's coverage lists these two as the
   only branches not reached (``sigchk_pairing.v`` lines 164 and 174).
-- ``layout_change`` and ``short_row_rate`` in sign-off. They need the partition at 32 bins, which
-  the bench cannot set, so coverage, mutants and gate-level simulation never run them.
+- The 32-bin runs (``layout_change``, ``short_row_rate`` and the five runs of Layout changes at 32
+  bins) in sign-off. They need the partition at 32 bins, which the bench cannot set, so coverage,
+  mutants and gate-level simulation never run them.
+- A change between layouts at full rate with a narrow frame of 2 to 4 tiles before a wide one. The
+  runs send narrow frames of 1 tile and of 5 to 9 tiles. Held pairs at a layout change are run
+  only with 9-tile and 12- or 15-tile rows.
 - The raw words of an invalid pair in the ``lag`` run, and which of the header bit or the late
   mark shows it there. The ``overwrite`` run checks both, with the model following the link.
 - The scan chains themselves (``scan_en`` high), because the RTL drives ``scan_out`` low and the
