@@ -126,12 +126,15 @@ proc read_timing {} {
     # make them constants whose slew the timer ignores, and bound them loosely from the first
     # clock so that their loads stay constrained. Repair then keeps their nets to the slew limit,
     # which sign-off checks in both modes, and the tester changes them only between sequences.
+    # Drop their hold check, which sign-off never makes, since its repair would only pad their
+    # trees with delay cells.
     global FLOW_FREE_INPUTS
     foreach name $FLOW_FREE_INPUTS {
         if {[llength [get_ports -quiet $name]]} {
             unset_case_analysis [get_ports $name]
             set_input_delay 0.0 -clock [lindex [all_clocks] 0] [get_ports $name]
             set_max_delay -ignore_clock_latency 20.0 -from [get_ports $name]
+            set_false_path -hold -from [get_ports $name]
         }
     }
 

@@ -1,7 +1,6 @@
 # Placement
 
 source flow/common.tcl
-source tools/pnr_hooks.tcl
 
 read_db $results/power.odb
 read_timing
@@ -35,11 +34,7 @@ detailed_placement
 # Repair setup again on the legal placement, since legalizing moves cells out of the memory stack
 if {$PLACE_REPAIR_TIMING} {
     estimate_parasitics -placement
-    if {$PLACE_LEGAL_SETUP_REPAIR eq "failing"} {
-        repair_failing_setup $PLACE_SETUP_MARGIN
-    } else {
-        repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
-    }
+    repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
     join_fences
     detailed_placement
 }

@@ -58,9 +58,6 @@ set TIMING_DERATE 0.05
 # Setup margin of the repair on the placed design, which legalizing and scan stitching take back
 set PLACE_SETUP_MARGIN 0.1
 
-# Setup repair on the legal placement on every path (all) or on the failing paths alone
-set PLACE_LEGAL_SETUP_REPAIR all
-
 # Wire capacitance of each corner against the extraction rules' nominal values, as sign-off
 # extracts it: maximum RC at the slow corner, minimum at the fast one
 set EXTRACTION_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -58,7 +58,3 @@ set SCAN_FIRST_CHAIN 0
 # Placement
 set PLACE_DENSITY 0.66
 set PLACE_REPAIR_TIMING 1
-# Repair the legal placement on its failing paths alone. Repair on every path sized some 4,000
-# cells up for +1.1% of area, on ideal clocks that the tree stage's own repair overtakes, and
-# took the routed partition over its 62%.
-set PLACE_LEGAL_SETUP_REPAIR failing
