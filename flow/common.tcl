@@ -138,6 +138,16 @@ proc read_timing {} {
         }
     }
 
+    # Drop the paths from the inputs of FLOW_BYPASS_INPUTS to register data pins. They reach data
+    # pins only through the scan bypass of the reset synchronizers, which scan_mode, free in the
+    # flow, opens, and sign-off holds scan_mode at 0 in the functional mode.
+    global FLOW_BYPASS_INPUTS
+    if {[info exists FLOW_BYPASS_INPUTS]} {
+        foreach name $FLOW_BYPASS_INPUTS {
+            set_false_path -from [get_ports $name] -to [all_registers -data_pins]
+        }
+    }
+
     # Bounds that the flow adds to the level's constraints, each {from_port to_pin ns} with its
     # reason in the level's settings. They apply only while from_port is no clock, since they
     # shape the functional-mode repair of nets that carry a clock only in another mode.

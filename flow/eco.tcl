@@ -9,6 +9,17 @@ set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
 
+# Hold the test inputs at 1 again in shift mode, as its constraints and sign-off do. Left free,
+# they make every data input live on the one test clock, and hold repair would pad paths between
+# the functional clocks' trees that shift never captures.
+if {$::env(ECO_TO) eq "eco"} {
+    foreach name $FLOW_FREE_INPUTS {
+        if {[llength [get_ports -quiet $name]]} {
+            set_case_analysis 1 [get_ports $name]
+        }
+    }
+}
+
 # Repair the last setup and hold misses of the mode on extracted wires, routing each round again.
 # The repair extracts one set of wires for both corners: it takes the slow corner's, on which
 # setup is judged, so hold at the fast corner reads 27% more wire capacitance than sign-off's and

@@ -54,10 +54,13 @@ set MACRO_CLOCK_REACH 400.0
 
 # Margins of the repair on the routed design, against the extraction that sign-off makes again.
 # Setup is aimed 0.2 ns above sign-off's, of which 0.15 ns (2% of the checker period) is the
-# margin that the block keeps for the chip. Hold is aimed 0.1 ns high, because the repair reads
-# the fast corner with the slow corner's wires (see the ECO stage).
+# margin that the block keeps for the chip. Hold is aimed 0.05 ns high. The repair reads the fast
+# corner with the slow corner's wires (see the ECO stage), but that reading came within 3 ps of
+# the final stage's own fast-corner extraction at both levels, and at 0.1 ns the repair added
+# 360 to 1,190 delay cells to gain a few picoseconds. That took the partition over its 62% and
+# put two delay cells on each data bit of the top's bridge, whose setup then failed.
 set ECO_SETUP_MARGIN 0.2
-set ECO_HOLD_MARGIN 0.1
+set ECO_HOLD_MARGIN 0.05
 
 # Settings of the level for these stages
 if {[file exists flow/settings/$level.closure.tcl]} {

@@ -106,3 +106,9 @@ set FLOW_SOURCE_OUTPUTS {{fault_any fault_cam[*]} clk_chk 3.1}
 
 # Time scan_mode too, whose net runs 1.7 mm from the south edge to the pixel clock multiplexer
 lappend FLOW_FREE_INPUTS scan_mode
+
+# Leave hresetn's way through the bus reset synchronizer's scan bypass untimed in the flow. With
+# scan_mode free it reached the AHB read data, whose hold repair against hresetn's zero minimum
+# input delay padded it with 2.5 ns of delay cells, and setup then missed by 0.04 ns from the
+# 4.5 ns input delay.
+set FLOW_BYPASS_INPUTS {hresetn}
