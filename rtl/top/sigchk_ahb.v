@@ -226,7 +226,9 @@ module sigchk_ahb (
             if (send) begin
                 request_toggle <= ~request_toggle;
             end
-            if (answered) begin
+            // Take the answer only with the PLL locked, since the checker half's state is not
+            // known before its clock has run
+            if (answered & lock) begin
                 bus_reset_request <= 1'b0;
             end
         end

@@ -210,6 +210,16 @@ module sigchk_regfile (
         end
     end
 
+    // Take the request words whenever a new toggle has arrived, which they are held from before.
+    // Outside the idle state the toggle has already been seen, so the words stay put.
+    always @(posedge clk) begin
+        if (request != seen) begin
+            address <= request_address;
+            writing <= request_write;
+            data <= request_data;
+        end
+    end
+
     // Follow the bus half's toggle while in reset or asked to after a bus reset, answering each
     // request with an error and without performing it. Entering reset only on a clock edge lets a
     // memory write in its grant cycle complete, and the error keeps an unserved access from
@@ -232,9 +242,6 @@ module sigchk_regfile (
                     if (request != seen) begin
                         state <= S_DECODE;
                         seen <= request;
-                        address <= request_address;
-                        writing <= request_write;
-                        data <= request_data;
                     end
                 end
                 S_DECODE: begin
