@@ -172,13 +172,14 @@ proc read_timing {} {
             }
         }
     }
-    # Give the inputs of FLOW_EARLY_INPUTS, {ports clock ns}, an earliest arrival that many ns
-    # before the clock's mean register arrival, in the modes that have the clock
+    # Give the inputs of FLOW_EARLY_INPUTS, each {ports clock ns}, an earliest arrival that many
+    # ns before the clock's mean register arrival, in the modes that have the clock
     global FLOW_EARLY_INPUTS
     if {[info exists FLOW_EARLY_INPUTS]} {
-        lassign $FLOW_EARLY_INPUTS ports clock early
-        if {[llength [get_clocks -quiet $clock]]} {
-            set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$early}] [get_ports $ports]
+        foreach {ports clock early} $FLOW_EARLY_INPUTS {
+            if {[llength [get_clocks -quiet $clock]]} {
+                set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$early}] [get_ports $ports]
+            }
         }
     }
 

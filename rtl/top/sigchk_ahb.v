@@ -177,13 +177,17 @@ module sigchk_ahb (
                     if (checker_down) begin
                         state <= S_ERROR;
                         ahb_hresp <= 1'b1;
-                    end else if (handshake_idle & acknowledge_error) begin
-                        state <= S_ERROR;
-                        ahb_hresp <= 1'b1;
                     end else if (handshake_idle) begin
-                        state <= S_IDLE;
-                        ahb_hreadyout <= 1'b1;
+                        // Take the read data whatever the answer, so that the checker half's
+                        // error bit reaches only the transfer state and the response
                         ahb_hrdata <= writing ? 32'd0 : acknowledge_data;
+                        if (acknowledge_error) begin
+                            state <= S_ERROR;
+                            ahb_hresp <= 1'b1;
+                        end else begin
+                            state <= S_IDLE;
+                            ahb_hreadyout <= 1'b1;
+                        end
                     end
                 end
                 // Return to idle from idle and from any unused state code
