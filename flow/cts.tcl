@@ -30,13 +30,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 attach_macro_clocks $detached
 attach_early_clocks $early
+
+# Repair slew and load, then match the trees. Before the repair a run read the checker clock's
+# registers at 10.2 ns, where they arrive at 3.4 ns after it, and gave the bus tree 13 delay cells.
+estimate_parasitics -placement
+repair_design -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN
+estimate_parasitics -placement
 foreach {clock driver reference} $CLOCK_MATCH {
     match_clock_latency $clock $driver $reference
 }
 
 # Repair setup and then hold at both corners
 estimate_parasitics -placement
-repair_design -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 join_fences
