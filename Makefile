@@ -176,16 +176,25 @@ $(B)/route.hash: $(B)/groute.odb $(SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow
 $(B)/route.odb: $(B)/route.hash
 	$(call run_stage,droute,$(CLOSURE_ENV) $(PNR) flow/droute.tcl)
 
-# Repair in functional mode, then hold in shift mode, where both clocks of a partition come from
-# the test clock and the crossings between its trees become timed paths
+# Repair in functional mode and hold in shift mode, where both clocks of a partition come from
+# the test clock and the crossings between its trees become timed paths. The top repairs in
+# shift mode first, so that its functional repair sees the delay cells and buffers that the
+# shift-mode repair adds on the bridge's crossings and the memories' pins.
 SHIFT_SDC := $(SRC)/constraints/$(LEVEL).shift.sdc
+ECO_SHIFT = ECO_MODE=shift SDC_FILE=$(SHIFT_SDC)
 
 $(B)/eco.hash: $(B)/route.odb $(SDC) $(SHIFT_SDC) $(CLOSURE_SETTINGS) $(CLOSURE_LIBS) flow/eco.tcl tools/pnr_hooks.tcl FORCE
-	$(call stamp)
+	$(call stamp,$(LEVEL))
 
+ifeq ($(LEVEL),sigchk_top)
+$(B)/eco.odb: $(B)/eco.hash
+	$(call run_stage,eco_shift,ECO_FROM=route ECO_TO=eco_shift $(ECO_SHIFT) $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+	$(call run_stage,eco_func,ECO_FROM=eco_shift ECO_TO=eco $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+else
 $(B)/eco.odb: $(B)/eco.hash
 	$(call run_stage,eco_func,ECO_FROM=route ECO_TO=eco_func $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
-	$(call run_stage,eco_shift,ECO_FROM=eco_func ECO_TO=eco SDC_FILE=$(SHIFT_SDC) $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+	$(call run_stage,eco_shift,ECO_FROM=eco_func ECO_TO=eco $(ECO_SHIFT) $(CLOSURE_ENV) $(PNR) flow/eco.tcl)
+endif
 
 # The PLL has no layout here, only its LEF pins
 build/sigchk_top/pll130_pins.gds: views/pll130.lef scripts/pll_pins_gds.py

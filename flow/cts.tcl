@@ -40,6 +40,17 @@ foreach {clock driver reference} $CLOCK_MATCH {
     match_clock_latency $clock $driver $reference
 }
 
+# Delay the reset ports of RESET_DELAY_PORTS by a delay cell, for removal. Keep the cell from
+# the setup repair, which would take it out for the recovery side.
+if {[info exists RESET_DELAY_PORTS]} {
+    foreach port $RESET_DELAY_PORTS {
+        set delay [insert_buffer -buffer_cell $CLOCK_DELAY_CELL -net [get_nets -of_objects [get_ports $port]] \
+            -buffer_name ${port}_delay -net_name ${port}_delay]
+        set_dont_touch $delay
+        puts "reset port $port delayed by [get_full_name $delay]"
+    }
+}
+
 # Repair setup and then hold at both corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_MARGIN

@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # Hold the test inputs at 1 again in shift mode, as its constraints and sign-off do. Left free,
 # they make every data input live on the one test clock, and hold repair would pad paths between
 # the functional clocks' trees that shift never captures.
-if {$::env(ECO_TO) eq "eco"} {
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} {
     foreach name $FLOW_FREE_INPUTS {
         if {[llength [get_ports -quiet $name]]} {
             set_case_analysis 1 [get_ports $name]

@@ -100,10 +100,12 @@ set FLOW_CLOCK_MAX_DELAYS {clk_ref clk_pix 8.5}
 # wire capacitance missed hold from scan_in[25] by 0.018 ns in flat timing at the fast corner.
 set FLOW_EARLY_INPUTS {scan_in[*] clk_test 0.3}
 
-# Pad removal from hresetn against an arrival 0.1 ns before the bus clock's mean in the flow, for
-# the same reason. A routed top met it in the flow and missed it by 0.016 ns at u_ahb.address in
-# flat timing at the fast corner.
-lappend FLOW_EARLY_INPUTS hresetn hclk 0.1
+# Delay hresetn by one delay cell at its port. It clears the AHB transfer state directly, the
+# bus registers of a routed top were clocked up to 0.37 ns after the mean that its input delay
+# counts from, and removal at u_ahb.address missed by 0.206 ns at the slow corner in flat timing.
+# The flow's hold repair does not repair removal. The AHB input budget leaves the recovery side
+# over 4 ns.
+set RESET_DELAY_PORTS {hresetn}
 
 # Time the fault outputs from the checker clock's edge at the PLL in the flow, as flat timing
 # does, so that repair sees the deadline that the tree's insertion leaves them
