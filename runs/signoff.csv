@@ -1,18 +1,18 @@
 name,figure,value
 sigchk_cam,bench_pixels_per_clock,2
-sigchk_cam,cell_area_um2,505118
+sigchk_cam,cell_area_um2,504922
 sigchk_cam,core_area_um2,1.27978e+06
 sigchk_cam,die_area_um2,1.28915e+06
-sigchk_cam,excepted_endpoints,9157
+sigchk_cam,excepted_endpoints,9159
 sigchk_cam,exceptions,13
-sigchk_cam,hold_slack_ns,0.10796
+sigchk_cam,hold_slack_ns,0.067913
 sigchk_cam,max_delays_ns,27.692
 sigchk_cam,period_ns,10
-sigchk_cam,power_mw,34.6204
-sigchk_cam,setup_slack_ns,0.49017
-sigchk_cam,synth_cells,21137
-sigchk_cam,timed_endpoints,26794
-sigchk_cam,wire_length_um,1.58749e+06
+sigchk_cam,power_mw,34.4349
+sigchk_cam,setup_slack_ns,0.388409
+sigchk_cam,synth_cells,21152
+sigchk_cam,timed_endpoints,26800
+sigchk_cam,wire_length_um,1.53892e+06
 sigchk_cam_eco,bench_pixels_per_clock,2
 sigchk_cam_eco,cell_area_um2,505517
 sigchk_cam_eco,core_area_um2,1.27978e+06
