@@ -148,9 +148,9 @@ insertion. The model also states that insertion as the clock-tree arcs of ``clk_
      - 0.04 ns
      - Clock-tree arcs of the top's Liberty
    * - clk_chk from ``u_pll/CLK``, every sink of both levels
-     - 2.40 to 3.45 ns
-     - 1.51 to 2.18 ns
-     - 1.00 to 1.48 ns
+     - 2.85 to 3.68 ns
+     - 1.83 to 2.33 ns
+     - 1.24 to 1.56 ns
      - ``make flat-timing``
    * - ``clk_test``, shift mode
      - mean arrival 2.71 ns at the top's registers and 1.30 ns inside a partition from its pin
@@ -158,12 +158,12 @@ insertion. The model also states that insertion as the clock-tree arcs of ``clk_
      -
      - Sign-off of each level, slow corner
 
-The arcs grow with the slew at the port, as the Liberty tables give. The figures come from the
-release 1.3 views, flat timing and sign-off runs (``runs/release_1.3.rst``). The hclk tree's
-delay cells are sized at the clock-tree stage to bring its mean latency to that of clk_chk, but
-the routed hclk registers are clocked about 1.1 ns before the top's clk_chk registers at the slow
-corner (sign-off's mean arrivals 1.99 and 3.09 ns). No timed path depends on that match in
-functional mode, and shift mode meets hold with it.
+The arcs grow with the slew at the port, as the Liberty tables give. The clk_chk row comes from flat
+timing of release 1.4. The other rows come from the release 1.3 views (``runs/release_1.3.rst``),
+because ``make handoff`` was not run again for release 1.4, whose hclk tree takes 5 delay cells at
+its root where release 1.3 took 2. Take the views of release 1.4 from ``make handoff`` before you
+use these rows. The hclk tree's delay cells bring its mean latency to that of clk_chk at the tree
+stage. No timed path depends on that match in functional mode, and shift mode meets hold with it.
 
 Every port budget counts from the mean clock arrival at the block's registers, so the block
 expects your launching and capturing registers to be clocked at the same time as its own.
@@ -186,8 +186,8 @@ The fault outputs are timed from the clk_chk edge at the PLL's output pin ``u_pl
 edge of clk_chk that exists outside the block's trees. Their data reaches the ports by
 7.692 - 0.231 - 3.1 = 4.36 ns after that edge, so a receiver clocked from the same edge has 3.1 ns
 less its own insertion. Their flops sit on an early branch of the clk_chk tree (see the Plan,
-Fault outputs). Flat timing of release 1.3 meets the 4.36 ns by 0.216 ns at the slow corner and
-holds by 1.469 ns at the fast corner. Because clk_chk does not leave the block, a receiver on
+Fault outputs). Flat timing of release 1.4 meets the 4.36 ns by 0.169 ns at the slow corner and
+holds by 1.483 ns at the fast corner. Because clk_chk does not leave the block, a receiver on
 any of your clocks must treat the outputs as asynchronous levels and synchronize them.
 
 The model is written in functional mode. In scan shift, time the scan ports from the netlist,

@@ -636,9 +636,10 @@ With the flow timed at sign-off's wire capacitance, the routed partition at 1440
 um2 of cells, 61.4% of its 379 rows. Each row north of the memory stack holds 895.68 x 3.78 = 3,386
 um2, so 378 rows (1436.22 um) give 61.7% and 377 rows 61.9%. The partition has 378 rows, since 377
 would leave nothing for the repair cells that a tighter placement adds. With the mended RTL of
-release 1.3 the routed partition holds 505,107 um2 of cells, 61.9% of its 0.816 mm2 of rows, and
-the routed top 968,111 um2, 69.5% of its rows (the flow's final reports, runs cam-release-1.3 and
-top-release-1.3 in ``runs/runs.csv``). The floorplan check holds the placed partition to at most
+release 1.4 the routed partition holds 504,922 um2 of cells, 61.9% of its 0.816 mm2 of rows, and
+the routed top 952,250 um2, 68.3% of its rows (the flow's final reports, runs cam-release-1.4 and
+top-release-1.4 in ``runs/runs.csv``). The partition reaches that only with the routed design's
+hold repair aimed 0.05 ns high. At 0.1 ns it came to 62.0 to 62.3% over several runs. The floorplan check holds the placed partition to at most
 62.0% and the routed one to at least 61.5%.
 
 Power
@@ -677,29 +678,25 @@ registers to the partitions' internal sinks, not to their pins, so that the link
 partitions keep their hold at the fast corner. Every tree keeps the library's fanout limit of 8
 at its leaves.
 
-.. list-table:: Trees as built, slow corner (release 1.3, ``make flat-timing`` and sign-off)
+.. list-table:: Trees as built, slow corner (release 1.4, ``make flat-timing``)
    :header-rows: 1
 
    * - Tree
      - Latency
      - Note
    * - clk_chk at the partitions' registers, from ``u_pll/CLK``
-     - 2.77 to 3.23 ns
-     - 1.38 ns mean from the partition's clock pin
+     - 2.85 to 3.37 ns
+     - Measured from the PLL's pin through the top's tree
    * - clk_chk at the top's registers, from ``u_pll/CLK``
-     - 2.40 to 3.45 ns
-     - Balanced to the partitions' sinks. The earliest are the five flops of ``u_fault_out``
-       on their early branch.
-   * - Partition clk_pix
-     - 0.93 ns mean
-     - From the partition's clock pin
+     - 3.03 to 3.68 ns
+     - Balanced to the partitions' sinks
    * - Top hclk
-     - 1.99 ns mean from the ``hclk`` pin
-     - Delay cells at its root (see below)
+     - 5 delay cells at its root
+     - Matched to the checker registers (see below)
 
-Every clk_chk sink of both levels thus arrives within 3.45 ns of the PLL's edge at the slow
-corner, inside the 5.1 ns insertion limit, and 1.48 ns at the fast corner. The flat timing script
-checks every one of the 21,648 sinks against the limit. The trees came out shorter than the
+Every clk_chk sink of both levels thus arrives within 3.68 ns of the PLL's edge at the slow
+corner, inside the 5.1 ns insertion limit, and 1.56 ns at the fast corner. The flat timing script
+checks every one of the 21,657 sinks against the limit. The trees came out shorter than the
 4.8 ns that the budget allowed, but the fault outputs still need the early branch (see Fault
 outputs).
 
@@ -713,10 +710,14 @@ a partition the pixel tree (0.93 ns) feeds the checker tree (1.45 ns) through th
 synchronizers, which a second hold repair in shift mode pads. At the top the bus tree fed the
 checker tree through the register bridge, 0.7 ns apart, and padding those paths broke a checker
 path in functional mode by 1.69 ns. The hclk tree therefore takes delay cells at its root until, at
-the tree stage, its registers' mean latency reaches that of the checker registers, which costs hclk
-nothing because the AHB budgets count from the mean arrival. In the routed top of release 1.3 the
-bus registers are clocked about 1.1 ns before the top's checker registers at the slow corner, and
-both modes still meet setup and hold.
+the tree stage and after its slew repair, its registers' mean latency reaches that of the checker
+registers, which costs hclk nothing because the AHB budgets count from the mean arrival. Matched
+before the slew repair, one run read the checker registers 6.8 ns late and gave the bus tree 13
+delay cells. The top's repair on the routed design works in shift mode first and then in
+functional mode, so that the functional repair sees the delay cells that the shift-mode repair
+puts on these crossings. hresetn clears the AHB transfer state directly, and the bus registers are
+clocked up to 0.37 ns after the mean that its input delay counts from, so one delay cell at the
+hresetn port keeps its removal.
 
 clk_pix runs from the middle of the north edge through the north margin to the four partitions'
 clk_pix pins. clk_ref reaches only the PLL's REF pin. clk_test is routed from the south edge to
@@ -1035,7 +1036,9 @@ RTL changes after the freeze came from failing tests and from checks against the
 log writer's event queue (903966a), the overwrite handling of the pairing unit (release 1.2), and
 in release 1.3 the lag judged before raw line 0 ends, short last rows queued at their last line,
 raw and output overwrites judged by memory, tile and word, and the bus and bridge resets
-(``runs/release_1.3.rst``). Both levels were laid out again from the sources for release 1.3.
+(``runs/release_1.3.rst``), and in release 1.4 the output row placement at a change of layout,
+the late mark alone in bit 16, and bridge halves that never clear a toggle on one side
+(``runs/release_1.4.rst``). Both levels were laid out again from the sources for each.
 
 
 Overwrite marks
@@ -1112,3 +1115,10 @@ same files as the main checkout, and both levels ended SIGNOFF PASS in the norma
 ``--release`` run (runs cam-release-1.3 and top-release-1.3). Sign-off gives setup +0.490 ns and
 hold +0.108 ns at the partition, +0.363 ns and +0.096 ns at the top. Flat timing meets setup by
 0.216 ns and hold by 0.100 ns, with clk_chk insertion at most 3.447 ns over 21,648 sinks.
+
+Release 1.4 (f5effa7) lays both levels out again from the sources, with the mends of five faults
+found against the Interface (``runs/release_1.4.rst``). Its sign-off runs were made in the main
+checkout: the partition ended SIGNOFF PASS in the normal and the ``--release`` run, and so did the
+top. Sign-off gives setup +0.388 ns and hold +0.068 ns at the partition, +0.491 ns and +0.079 ns at
+the top. Flat timing meets setup by 0.169 ns (the fault outputs) and hold by 0.084 ns, with clk_chk
+insertion at most 3.683 ns over 21,657 sinks.

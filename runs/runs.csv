@@ -48,3 +48,5 @@ cam-release-1.2,2026-12-25,7ca869e,sigchk_cam_eco,make signoff from a fresh clon
 top-release-1.2,2026-12-25,7ca869e,sigchk_top_eco,make signoff from a fresh clone: top layout unchanged (frozen check 19 items); flat timing passes; density deck with no marker; SIGNOFF PASS 31 checks in the normal and the --release run (sign-off figures),0.278,0.00,0.099,0,0,955801,68.3
 cam-release-1.3,2026-12-25,45b24f4,sigchk_cam,make signoff from a fresh clone: laid out again from the mended sources (165 um channel; same files as the main checkout); partition runs at 32 bins pass; SIGNOFF PASS 29 checks in the normal and the --release run (sign-off figures),0.490,0.00,0.108,0,0,505118,61.9
 top-release-1.3,2026-12-25,45b24f4,sigchk_top,make signoff from a fresh clone: laid out again with the bridge reset mends (same files as the main checkout); flat timing passes; density deck with no marker; SIGNOFF PASS 30 checks in the normal and the --release run (sign-off figures),0.363,0.00,0.096,0,0,972440,69.5
+cam-release-1.4,2026-12-25,a0cdd0a,sigchk_cam,laid out again with the mends of release 1.4 (output row placement; late mark alone); routed hold repair aimed 0.05 ns high; SIGNOFF PASS 29 checks in the normal and 30 in the --release run of the main checkout (sign-off figures),0.388,0.00,0.068,0,0,504922,61.9
+top-release-1.4,2026-12-25,a0cdd0a,sigchk_top,laid out again with the bridge mends of release 1.4; bus tree matched after slew repair; hresetn delay cell; shift-mode repair first; SIGNOFF PASS 30 checks in the normal and 31 in the --release run of the main checkout (sign-off figures),0.491,0.00,0.079,0,0,956599,68.3
