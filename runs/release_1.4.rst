@@ -217,7 +217,11 @@ of both levels, ``bench-bins32`` (7 runs), ``bench-forced`` (2 runs) and ``xchec
 fresh clone was not run through ``make signoff`` for this release. CI from a fresh clone of
 9829fe9, which differs from the layout's sources only in the partition's sign-off record, with an
 empty ``HOME``: ``.ci/run`` passed all 12 steps in 15.1 minutes, beside the top's sign-off run.
-``make handoff`` was not run, so the hand-off views of release 1.4 were not written or read back.
+``make handoff`` (which wrote the top's timing views again and no other stage) and ``make
+handoff-check`` passed in the main checkout on the same layout after the record. The manifest
+gives 30 views changed since release 1.1 and 5 the same, the PLL's. The top's ``hclk`` insertion
+in its views is now 3.94 to 3.95 ns at the slow corner (1.94 to 1.95 ns in release 1.3), from the
+5 delay cells at the tree's root.
 
 Not checked or still open
 -------------------------
