@@ -211,6 +211,12 @@ filled top gave no marker::
     Metal2     Density % = 36.94%  [Min = 35.00%,  Max = 60.00%]
     TopMetal2  Density % = 43.41%  [Min = 25.00%,  Max = 70.00%]
 
+A fresh clone of 6db67e7, run with an empty ``HOME`` through ``make ci-flow NUM_CORES=8``, built
+both levels in 461 s to the same ``final.def`` and ``fill.gds`` as the main checkout, byte for
+byte (partition ``final.def`` 027fdc5a72006ebf, ``fill.gds`` e1014a7ed4de9ce8; top ``final.def``
+b62b1b5b52249581, ``fill.gds`` 6a5708ca182d0219), so the signed-off layout rebuilds from the
+committed files.
+
 The project's own checks on the same layout, run with ``make``: ``flat-timing`` and
 ``fill-timing`` (381 and 254 lines, none failing), ``scan-shift``, ``xcheck-netlist``, ``equiv``
 of both levels, ``bench-bins32`` (7 runs), ``bench-forced`` (2 runs) and ``xcheck`` passed. A
