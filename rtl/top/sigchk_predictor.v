@@ -26,6 +26,7 @@ module sigchk_predictor #(
 
     // Tolerance lookup
     output reg         tol_request,
+    output wire        tol_soon,
     output reg  [7:0]  tol_address,
     input  wire        tol_grant,
     input  wire        tol_valid,
@@ -338,13 +339,26 @@ module sigchk_predictor #(
     reg  lut_q_valid2;
     reg  [15:0] lut_q;
 
-    // Hold a write into the active bank until the pair in progress is done
-    wire access_conflict = access_write & (access_address[8] == bank) & busy;
+    // Grant a register access one cycle ahead, from a flop without a reset. The lookup terms come
+    // from flops that rst_chk_n and a loss of lock clear at once, so a grant taken from them could
+    // turn the pins from a lookup's read to a write inside the cycle. The cycle after the grant
+    // can hold no lookup, since the front only enters F_RAW from F_HEAD or F_OUT with a word.
+    reg  access_go;
 
-    assign access_grant = access_request & ~lut_issue & ~access_conflict;
-    assign lut_enable = lut_issue | access_grant;
-    assign lut_write = access_grant & access_write;
-    assign lut_address = lut_issue ? {bank, curve_index} : access_address;
+    wire lookup_next = (front == F_RAW) | (word_valid & ((front == F_HEAD) | (front == F_OUT)));
+    wire busy_next = (front != F_HEAD) | word_valid;
+
+    // Hold a write into the active bank until the pair in progress is done
+    wire access_conflict = access_write & (access_address[8] == bank) & busy_next;
+
+    always @(posedge clk) begin
+        access_go <= access_request & ~access_go & ~lookup_next & ~access_conflict;
+    end
+
+    assign access_grant = access_go;
+    assign lut_enable = lut_issue | access_go;
+    assign lut_write = access_go & access_write;
+    assign lut_address = access_go ? access_address : {bank, curve_index};
     assign lut_write_data = access_data;
 
     // Capture every read at the macro pins
@@ -460,6 +474,9 @@ module sigchk_predictor #(
             default: tol_offset = 2'd2;
         endcase
     end
+
+    // Tell the arbiter which lookups can be requested in the next cycle
+    assign tol_soon = tol_request | header_take | tol_valid;
 
     // Read the class word, then the bin tolerance, enables, sum and square tolerances
     always @(posedge clk or negedge rst_n) begin

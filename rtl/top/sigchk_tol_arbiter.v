@@ -6,6 +6,7 @@ module sigchk_tol_arbiter (
 
     // Predictor lookups, one slot each in turn
     input  wire [3:0]  lookup_request,
+    input  wire [3:0]  lookup_soon,
     input  wire [31:0] lookup_address,
     output wire [3:0]  lookup_grant,
     output reg  [3:0]  lookup_valid,
@@ -44,11 +45,24 @@ module sigchk_tol_arbiter (
         endcase
     end
 
+    // Grant a register access for the next slot, from a flop without a reset, if that slot's
+    // predictor cannot be requesting then. The slot and the requests are cleared at once by
+    // rst_chk_n or a loss of lock, so a grant taken from them could turn the pins from a lookup's
+    // read to a write inside the cycle.
+    reg        access_go;
+
+    wire [1:0] slot_next = slot + 2'd1;
+    wire       lookup_next = |(lookup_soon & (4'b0001 << slot_next));
+
+    always @(posedge clk) begin
+        access_go <= access_request & ~access_go & ~lookup_next;
+    end
+
     assign lookup_grant = lookup_request & slot_select;
-    assign access_grant = access_request & ~lookup_here;
-    assign mem_enable = lookup_here | access_request;
-    assign mem_write = ~lookup_here & access_write;
-    assign mem_address = lookup_here ? slot_address : access_address;
+    assign access_grant = access_go;
+    assign mem_enable = lookup_here | access_go;
+    assign mem_write = access_go & access_write;
+    assign mem_address = access_go ? access_address : slot_address;
     assign mem_write_data = access_data;
 
     // Capture every read at the macro pins

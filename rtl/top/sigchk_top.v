@@ -374,6 +374,7 @@ module sigchk_top #(
     wire [31:0]  entry_frame;
     wire [35:0]  entry_tile;
     wire [3:0]   tol_lookup_request;
+    wire [3:0]   tol_lookup_soon;
     wire [31:0]  tol_lookup_address;
     wire [3:0]   tol_lookup_grant;
     wire [3:0]   tol_lookup_valid;
@@ -443,6 +444,7 @@ module sigchk_top #(
                 .frame_start       (frame_start),
                 .busy              (busy),
                 .tol_request       (tol_lookup_request[n]),
+                .tol_soon          (tol_lookup_soon[n]),
                 .tol_address       (tol_lookup_address[8 * n +: 8]),
                 .tol_grant         (tol_lookup_grant[n]),
                 .tol_valid         (tol_lookup_valid[n]),
@@ -567,6 +569,7 @@ module sigchk_top #(
         .clk               (clk_chk),
         .rst_n             (rst_config_n),
         .lookup_request    (tol_lookup_request),
+        .lookup_soon       (tol_lookup_soon),
         .lookup_address    (tol_lookup_address),
         .lookup_grant      (tol_lookup_grant),
         .lookup_valid      (tol_lookup_valid),
