@@ -12,6 +12,9 @@ VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # Equivalence of the last netlist with the RTL
 EQUIV        = tclsh tools/equiv.tcl
 
+# Registers behind the write pins of the bridged memories, from a level's netlist
+MEMORY_WRITES = gatesyn tools/memory_writes.tcl
+
 # Constraints that match nothing, from a stage's log
 CHECK_LOG    = tools/check_log.sh
 
