@@ -22,7 +22,7 @@ include tools/flat_timing.mk
 export NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: ci bench bench-bins32 bench-forced bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist equiv image image-fill place-all ci-flow signoff clean-level FORCE
+.PHONY: ci bench bench-bins32 bench-forced bench-4state xcheck versions snapshot script all synth floorplan scan power place cts groute route eco final abstract check check-final check-pll fill fill-timing flat-timing scan-shift xcheck-netlist memory-writes memory-writes-level equiv image image-fill place-all ci-flow signoff clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place-all
@@ -340,6 +340,15 @@ scan-shift:
 xcheck-netlist:
 	scripts/xcheck_netlist.sh sigchk_cam $(CAM)/$(NETLIST)
 	scripts/xcheck_netlist.sh sigchk_top $(TOPB)/$(NETLIST) $(CAM)/$(NETLIST)
+
+# Registers behind the write pins of the memories that a bridged write reaches, on the top's netlist
+BRIDGED_MEMORIES := u_lut_mem0 u_lut_mem1 u_lut_mem2 u_lut_mem3 u_tol_mem
+
+memory-writes:
+	$(MAKE) memory-writes-level LEVEL=sigchk_top B=$(TOPB) CAM=$(CAM) SRC=$(SRC)
+
+memory-writes-level:
+	$(MEMORY_WRITES) $(B)/$(NETLIST) $(BRIDGED_MEMORIES)
 
 # Pictures of the placed and the routed level
 runs/$(LEVEL)_placed.png: $(B)/placed.def flow/image.tcl

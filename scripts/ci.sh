@@ -92,6 +92,7 @@ done
 # Scan shift through every chain, and the control outputs after reset, on the routed netlists
 step "scan shift" make scan-shift NETLIST=final.v
 step "netlist four-state check" make xcheck-netlist NETLIST=final.v
+step "memory write pins" make memory-writes NETLIST=final.v
 
 # Last netlist of the flow against the RTL
 for level in $levels; do

@@ -70,6 +70,7 @@ step "flat timing" make flat-timing
 step "fill timing estimate" make fill-timing
 step "scan shift" make scan-shift NETLIST=final.v
 step "netlist four-state check" make xcheck-netlist NETLIST=final.v
+step "memory write pins" make memory-writes NETLIST=final.v
 step "sigchk_cam equivalence" make equiv LEVEL=sigchk_cam
 step "sigchk_top equivalence" make equiv LEVEL=sigchk_top
 
