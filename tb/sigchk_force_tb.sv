@@ -62,4 +62,66 @@ module sigchk_force_tb;
                $realtime - checker_edge);
   end
 
+  // Memory pin monitor, on every memory that a bridged write reaches. A pin may change only on a
+  // clock edge while a write is on the pins before or after the change, because a write decided
+  // in mid-cycle is not timed against the next edge and can store a word mixed from both accesses.
+  localparam int MEMORIES = 5;
+
+  string memory_name [MEMORIES] = '{"u_lut_mem0", "u_lut_mem1", "u_lut_mem2", "u_lut_mem3", "u_tol_mem"};
+  wire [MEMORIES-1:0] memory_clock;
+  wire [42:0] memory_pins [MEMORIES];
+
+  assign memory_clock = {testbench.dut.u_tol_mem.clk, testbench.dut.u_lut_mem3.clk, testbench.dut.u_lut_mem2.clk,
+                         testbench.dut.u_lut_mem1.clk, testbench.dut.u_lut_mem0.clk};
+  assign memory_pins[0] = {testbench.dut.u_lut_mem0.enable, testbench.dut.u_lut_mem0.write,
+                           testbench.dut.u_lut_mem0.address, 16'h0, testbench.dut.u_lut_mem0.write_data};
+  assign memory_pins[1] = {testbench.dut.u_lut_mem1.enable, testbench.dut.u_lut_mem1.write,
+                           testbench.dut.u_lut_mem1.address, 16'h0, testbench.dut.u_lut_mem1.write_data};
+  assign memory_pins[2] = {testbench.dut.u_lut_mem2.enable, testbench.dut.u_lut_mem2.write,
+                           testbench.dut.u_lut_mem2.address, 16'h0, testbench.dut.u_lut_mem2.write_data};
+  assign memory_pins[3] = {testbench.dut.u_lut_mem3.enable, testbench.dut.u_lut_mem3.write,
+                           testbench.dut.u_lut_mem3.address, 16'h0, testbench.dut.u_lut_mem3.write_data};
+  assign memory_pins[4] = {testbench.dut.u_tol_mem.enable, testbench.dut.u_tol_mem.write, 1'b0,
+                           testbench.dut.u_tol_mem.address, testbench.dut.u_tol_mem.write_data};
+
+  // Name an access as the pins show it, in the widths of the memory
+  function automatic string access_text(logic [42:0] pins, bit tolerance);
+    string address;
+    string data;
+    if (!pins[42])
+      return "no access";
+    address = tolerance ? $sformatf("%h", pins[39:32]) : $sformatf("%h", pins[40:32]);
+    data = tolerance ? $sformatf("%h", pins[31:0]) : $sformatf("%h", pins[15:0]);
+    if (pins[41])
+      return $sformatf("write %s (data %s)", address, data);
+    return $sformatf("read %s", address);
+  endfunction
+
+  for (genvar m = 0; m < MEMORIES; m++) begin : g_pin_monitor
+    realtime edge_time = -1.0;
+    logic [42:0] previous;
+
+    initial begin
+      #0.2;
+      previous = memory_pins[m];
+    end
+
+    always @(posedge memory_clock[m])
+      edge_time = $realtime;
+
+    // Skip the changes before the first clock edge, which has no cycle to spoil
+    always @(memory_pins[m]) begin
+      if (testbench.test != null && memory_pins[m][42] && memory_pins[m][41])
+        testbench.test.pin_writes++;
+      if (edge_time >= 0.0 && $realtime != edge_time && testbench.test != null &&
+          ((previous[42] && previous[41]) || (memory_pins[m][42] && memory_pins[m][41]))) begin
+        testbench.test.pin_errors++;
+        testbench.test.fail($sformatf("pins of %s turned from %s to %s %0.2f ns after the clk_chk edge",
+                                      memory_name[m], access_text(previous, m == 4),
+                                      access_text(memory_pins[m], m == 4), $realtime - edge_time));
+      end
+      previous = memory_pins[m];
+    end
+  end
+
 endmodule

@@ -84,6 +84,10 @@ package sigchk_test_pkg;
     bit hold_request = 1'b0;
     bit hold_checker_running = 1'b0;
 
+    // Pin monitor counts
+    int pin_errors = 0;
+    int pin_writes = 0;
+
     function new(virtual sigchk_tb_if vif, real pix_period);
       this.vif = vif;
       this.pix_period = pix_period;
@@ -105,6 +109,8 @@ package sigchk_test_pkg;
     endfunction
 
     task finish_run();
+      if (forcing_bench)
+        $display("memory pin monitor: %0d writes put on the pins, %0d errors", pin_writes, pin_errors);
       if (errors != 0) begin
         $display("%s: %0d errors", test_name, errors);
         $display("BENCH FAIL");
