@@ -77,7 +77,7 @@ run_forced() {
     build_forced
     local runs=("$@")
     if [ ${#runs[@]} -eq 0 ]; then
-        runs=("+test=reset_skew" "+test=memory_reset")
+        runs=("+test=reset_skew" "+test=memory_reset" "+test=memory_pins")
     fi
     run_list "$build/forced/sigchk_force_tb" "$build/forced_logs" "${runs[@]}"
 }
@@ -134,7 +134,7 @@ case "${1:-run}" in
         echo "  files   write build/tb/bench.f and xcheck.f, the sources in simulator order" >&2
         echo "  build   build the bench in Verilator" >&2
         echo "  run     build, then run the named runs, by default every run of designs/sigchk_top.json" >&2
-        echo "  forced  build the forcing bench, then run the named runs, by default reset_skew and memory_reset" >&2
+        echo "  forced  build the forcing bench, then run the named runs, by default reset_skew, memory_reset and memory_pins" >&2
         echo "  model   build and run the reference model's self-test" >&2
         echo "BENCH_SOURCES=DIR takes the design files from a copy of the tree in DIR" >&2
         exit 2

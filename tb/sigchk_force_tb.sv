@@ -16,6 +16,9 @@ module sigchk_force_tb;
   // a crossing on the same edge, so a late one is made by holding its output.
   logic request_held;
 
+  bit synchronizers_held = 1'b0;
+  bit lock_held = 1'b0;
+
   initial begin
     #0.11;
     forever begin
@@ -34,8 +37,19 @@ module sigchk_force_tb;
         $display("[%0.1f ns] force: request synchronizer held at %b", $realtime, request_held);
       if (testbench.test.hold_checker_running)
         $display("[%0.1f ns] force: bus checker-reset synchronizer held at 1", $realtime);
-      if (!testbench.test.hold_request && !testbench.test.hold_checker_running)
+      if (!testbench.test.hold_request && !testbench.test.hold_checker_running && synchronizers_held)
         $display("[%0.1f ns] force: both synchronizers released", $realtime);
+      synchronizers_held = testbench.test.hold_request || testbench.test.hold_checker_running;
+
+      // Drop LOCK with the PLL still running, as a lock detector does when the loop slips
+      if (testbench.test.hold_lock_low && !lock_held) begin
+        force testbench.dut.u_pll.LOCK = 1'b0;
+        $display("[%0.3f ns] force: LOCK of u_pll held low", $realtime);
+      end else if (!testbench.test.hold_lock_low && lock_held) begin
+        release testbench.dut.u_pll.LOCK;
+        $display("[%0.3f ns] force: LOCK of u_pll released", $realtime);
+      end
+      lock_held = testbench.test.hold_lock_low;
     end
   end
 
@@ -60,6 +74,49 @@ module sigchk_force_tb;
     if (lut_writing)
       $display("[%0.1f ns] rst_chk_n fell %0.2f ns after the clk_chk edge, in a write cycle of u_lut_mem3", $realtime,
                $realtime - checker_edge);
+  end
+
+  // Catch a bridged write that waits in S_MEMORY while a lookup holds its memory, at the time into
+  // the cycle that the test asks for. The test reacts to the event in the same time step.
+  localparam bit [2:0] S_MEMORY = 3'd3;
+  localparam int QUIET_CYCLES = 32;
+
+  wire checker_clock = testbench.dut.u_tol_mem.clk;
+  int quiet = QUIET_CYCLES;
+
+  function automatic bit lookup_holds(int memory);
+    if (memory == 1)
+      return testbench.dut.g_camera[3].u_predictor.lut_issue;
+    return testbench.dut.u_tol_arbiter.lookup_here;
+  endfunction
+
+  always @(posedge checker_clock) begin : watcher
+    realtime edge_time;
+    int memory;
+    if (testbench.test != null && testbench.test.watch_memory != 0) begin
+      memory = testbench.test.watch_memory;
+      edge_time = $realtime;
+      #(testbench.test.watch_delay);
+
+      // Count the bursts of lookups, so that the test can aim its writes at them
+      if (lookup_holds(memory)) begin
+        if (quiet >= QUIET_CYCLES)
+          testbench.test.lookup_bursts++;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+
+      if (testbench.test.watch_memory == memory && testbench.dut.u_regfile.state == S_MEMORY &&
+          testbench.dut.u_regfile.address == testbench.test.watch_address && lookup_holds(memory)) begin
+        testbench.test.watch_memory = 0;
+        testbench.test.caught_edge = edge_time;
+        testbench.test.write_caught = 1'b1;
+        -> testbench.test.write_waiting;
+      end
+    end else begin
+      quiet = QUIET_CYCLES;
+    end
   end
 
   // Memory pin monitor, on every memory that a bridged write reaches. A pin may change only on a

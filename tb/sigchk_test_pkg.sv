@@ -83,6 +83,19 @@ package sigchk_test_pkg;
     bit forcing_bench = 1'b0;
     bit hold_request = 1'b0;
     bit hold_checker_running = 1'b0;
+    bit hold_lock_low = 1'b0;
+
+    // Watch kept by the forcing bench. It counts bursts of lookups and raises write_waiting
+    // watch_delay after the clk_chk edge of a cycle in which a bridged access to watch_address
+    // waits in S_MEMORY behind a lookup (watch_memory 1 for camera 3's tone curve, 2 for the
+    // tolerances).
+    int watch_memory = 0;
+    bit [11:0] watch_address = '0;
+    realtime watch_delay = 3.0;
+    int lookup_bursts = 0;
+    bit write_caught = 1'b0;
+    realtime caught_edge = 0.0;
+    event write_waiting;
 
     // Pin monitor counts
     int pin_errors = 0;
@@ -1426,6 +1439,234 @@ package sigchk_test_pkg;
       $display("[%0.1f us] reset_skew: %0d OKAY, %0d ERROR", $realtime / 1000.0, outcomes[0], outcomes[1]);
     endtask
 
+    // Tone-curve and tolerance writes held behind a lookup while rst_chk_n or LOCK falls. The
+    // lookup's pins are dropped by an asynchronous reset, so the forcing bench's pin monitor must
+    // see no write appear on the pins between clock edges.
+    localparam int PIN_BURSTS = 24;
+    localparam int PIN_WRITES = 4;
+    localparam real LOCK_LOW_NS = 500.0;
+
+    int pin_frames = 0;
+
+    task keep_frames_coming();
+      if (engines[0].frames.size() - engines[0].raw_frame < 3) begin
+        add_frames(128, 64, 1300 + pin_frames, 1'b1, 4, 2, 0);
+        pin_frames += 2;
+      end
+    endtask
+
+    function string word_address(bit lut, int word);
+      return lut ? $sformatf("%03h", word) : $sformatf("%02h", word);
+    endfunction
+
+    function string word_value(bit lut, bit [31:0] value);
+      return lut ? $sformatf("%04h", value[15:0]) : $sformatf("%08h", value);
+    endfunction
+
+    task memory_pin_trial(string label, bit lut, bit lock);
+      bit [13:0] base;
+      bit [31:0] mask;
+      bit [31:0] kept [$];
+      bit [31:0] value;
+      bit [31:0] unused;
+      int window [$];
+      int target;
+      int word;
+      int memory;
+      int writes;
+      int errors_before;
+      string name;
+      string action;
+      bit error;
+      bit made;
+      bit done;
+      realtime fell;
+      string word_text;
+      if (lut) begin
+        base = ADDR_LUT + 14'('h800 * 3);
+        word = 256 * (1 - model.cameras[3].active_bank) + 'h55;
+        mask = 32'hFFFF;
+        name = "u_lut_mem3";
+        memory = 1;
+      end else begin
+        base = ADDR_TOL;
+        word = 'hC8;
+        mask = 32'hFFFF_FFFF;
+        name = "u_tol_mem";
+        memory = 2;
+      end
+      action = lock ? "LOCK" : "rst_chk_n";
+      word_text = word_address(lut, word);
+      errors_before = pin_errors;
+
+      // Take the window as it stands: the target, every address made of a subset of its set bits,
+      // which is where a partly cleared address lands, and the word above
+      for (int a = 0; a <= word + 1; a++)
+        if ((a & ~word) == 0 || a == word + 1) begin
+          bit [31:0] data;
+          if (a == word)
+            target = window.size();
+          window.push_back(a);
+          must_read(base + 14'(4 * a), data, {name, " window"});
+          kept.push_back(data);
+        end
+
+      // Write the word again and again at bursts of lookups, until one write waits behind a lookup
+      write_caught = 1'b0;
+      writes = 0;
+      error = 1'b0;
+      value = '0;
+      watch_address = 12'((base + 14'(4 * word)) >> 2);
+      for (int burst = 0; burst < PIN_BURSTS && !write_caught && !ahb_hung; burst++) begin
+        int seen;
+        int waited;
+        watch_memory = memory;
+        seen = lookup_bursts;
+        waited = 0;
+        while (lookup_bursts == seen && waited < 20000) begin
+          if (waited % 1000 == 0)
+            keep_frames_coming();
+          @(posedge vif.hclk);
+          waited++;
+        end
+        if (lookup_bursts == seen) begin
+          watch_memory = 0;
+          fail($sformatf("memory_pins %s: no lookup on %s for 200 us", label, name));
+          return;
+        end
+        repeat (burst % 3)
+          @(posedge vif.hclk);
+        for (int w = 0; w < PIN_WRITES && !write_caught && !ahb_hung; w++) begin
+          value = (32'h1E3C_5A96 ^ (32'(writes) * 32'h0111_0111)) & mask;
+          if (value == (kept[target] & mask))
+            value = ~value & mask;
+          writes++;
+          done = 1'b0;
+          fork
+            begin
+              ahb_transfer(1'b1, base + 14'(4 * word), value, 3'd2, unused, error);
+              done = 1'b1;
+              -> write_waiting;
+            end
+            begin
+              // The trigger that ended the previous write may still count in this time step
+              while (!write_caught && !done)
+                @(write_waiting);
+              if (write_caught) begin
+                fell = $realtime;
+                if (lock) begin
+                  hold_lock_low = 1'b1;
+                  apply_forces();
+                  model_lock_loss();
+                  model.lock_lost = 1'b1;
+                end else begin
+                  drive_rst_chk_n = 1'b0;
+                  drive();
+                  model_checker_reset();
+                end
+                hold_streams(1'b1);
+                wait_ns(lock ? LOCK_LOW_NS : RESET_NS);
+                if (lock) begin
+                  hold_lock_low = 1'b0;
+                  apply_forces();
+                end else begin
+                  drive_rst_chk_n = 1'b1;
+                  drive();
+                end
+              end
+            end
+          join
+
+          // A write that nothing held is made as usual
+          if (!write_caught) begin
+            if (error)
+              fail($sformatf("memory_pins %s: write of %s to %s word %s answered ERROR with no reset", label,
+                             word_value(lut, value), name, word_text));
+            kept[target] = value;
+            if (lut)
+              model.cameras[3].lut[word] = value[15:0];
+            else
+              model.tol_mem[word] = value;
+          end
+        end
+      end
+      watch_memory = 0;
+      if (!write_caught) begin
+        fail($sformatf("memory_pins %s: none of %0d writes to %s word %s waited in S_MEMORY behind a lookup", label,
+                       writes, name, word_text));
+        return;
+      end
+
+      // Recover as the bench does after a checker reset or a loss of lock
+      if (lock) begin
+        wait_lock();
+        expect_read(ADDR_PLL_STATUS, 32'h3, 32'h3, {"memory_pins ", label, ": PLL_STATUS after LOCK returned"});
+        must_write(ADDR_PLL_STATUS, 32'h2, "lock-lost clear");
+        wait_checker_up();
+        rebase_pairs();
+      end else begin
+        wait_checker_up();
+        enable_cameras();
+      end
+      resume_taps();
+      hold_streams(1'b0);
+
+      // Read the window back: the target old or new, a write answered OKAY made, no other word changed
+      made = 1'b0;
+      foreach (window[i]) begin
+        bit [31:0] data;
+        must_read(base + 14'(4 * window[i]), data, {name, " window"});
+        if (i == target) begin
+          made = ((data & mask) == value);
+          if (!made && (data & mask) != (kept[i] & mask))
+            fail($sformatf("memory_pins %s: %s fell under a write of %s to %s word %s: read %s, neither old %s nor new",
+                           label, action, word_value(lut, value), name, word_text, word_value(lut, data),
+                           word_value(lut, kept[i])));
+          else if (!made && !error)
+            fail($sformatf("memory_pins %s: %s fell under a write of %s to %s word %s: answered OKAY, not made", label,
+                           action, word_value(lut, value), name, word_text));
+        end else if ((data & mask) != (kept[i] & mask)) begin
+          fail($sformatf("memory_pins %s: %s fell under a write to %s word %s: word %s changed from %s to %s", label,
+                         action, name, word_text, word_address(lut, window[i]), word_value(lut, kept[i]),
+                         word_value(lut, data)));
+        end
+        if (lut)
+          model.cameras[3].lut[window[i]] = data[15:0];
+        else
+          model.tol_mem[window[i]] = data;
+      end
+      $display("[%0.1f us] memory_pins %s: %s fell %0.2f ns after the clk_chk edge at %0.3f ns, with write %0d of %s to %s word %s waiting behind a lookup: %s, pin monitor errors in the trial %0d",
+               $realtime / 1000.0, label, action, fell - caught_edge, caught_edge, writes, word_value(lut, value),
+               name, word_text, outcome_text(error, made), pin_errors - errors_before);
+    endtask
+
+    task test_memory_pins();
+      watchdog_ns = 3.0e6;
+      max_tile = 0;
+      for (int n = 0; n < 4; n++) begin
+        cam_bayer[n] = n;
+        cam_curve[n] = n;
+        cam_frozen[n] = 0;
+        set_class_all(n, CLASS_STRICT);
+      end
+      startup();
+      if (!forcing_bench) begin
+        fail("memory_pins needs the forcing bench, which watches and forces signals inside the design");
+        return;
+      end
+      program_tolerance();
+      for (int n = 0; n < 4; n++)
+        configure_camera(n, 1'b0, 1'b0);
+      keep_frames_coming();
+      $display("[%0.1f us] memory_pins: four cameras streaming 128 x 64 frames", $realtime / 1000.0);
+      memory_pin_trial("a", 1'b1, 1'b0);
+      memory_pin_trial("b", 1'b1, 1'b1);
+      memory_pin_trial("c", 1'b0, 1'b0);
+      memory_pin_trial("d", 1'b0, 1'b1);
+      wait_streams();
+      check_state("after the memory pin trials");
+    endtask
+
     // Reset released at several points of a frame at a 48-line lag
     task test_restart();
       int points [4] = '{20, 4, 47, 50};
@@ -2604,6 +2845,7 @@ package sigchk_test_pkg;
         "bus_reset": test_bus_reset();
         "memory_reset": test_memory_reset();
         "reset_skew": test_reset_skew();
+        "memory_pins": test_memory_pins();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
