@@ -134,6 +134,12 @@ uncertainty, 3 x 10 = 30 ns in hclk and 3 x 7.692 = 23.1 ns in clk_chk, so 100 n
 margin for the reset tree and the edges of the input. ``rst_pix_n`` needs only 20 + 15.4 =
 35.4 ns.
 
+The register accesses to ``u_tol_mem`` and the tone-curve memories share each memory's pins with
+the lookups, whose logic ``rst_chk_n`` and a loss of lock clear at once. An access is therefore
+granted one cycle ahead into a flop without a reset, and only for a cycle that can hold no lookup.
+The write enable, the write data and the choice of address then change only on clock edges, and
+a bridged write is made at its own address or not made.
+
 Because ``rst_pix_n`` and ``rst_chk_n`` both reach clk_chk, which comes from the PLL, they are
 released only after the PLL has locked. At power-up ``hresetn`` is released first, the PLL is
 programmed and enabled over AHB, and the other two resets are released once LOCK has risen.

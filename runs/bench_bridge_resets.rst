@@ -100,6 +100,71 @@ On release 1.3 the asynchronous clear drops the write, and after the mend the ch
 reset two or three clk_chk edges later, so every write that it had taken is made. Neither shows
 whether the macro could take a partly cleared address or data word.
 
+Memory pins under the checker reset and loss of lock
+----------------------------------------------------
+
+The mend above left the pins of ``u_tol_mem`` and the tone-curve memories chosen by logic that
+``rst_chk_n`` and a loss of lock clear at once. A bridged write that waited in ``S_MEMORY`` while a
+lookup held the memory was granted by ``access_request & ~lut_issue`` in the predictor and by
+``~lookup_here`` in the tolerance arbiter, and ``lut_issue`` and ``lookup_here`` come from flops
+of the datapath and configuration resets. A reset in such a cycle therefore turned the pins from
+the lookup's read to the write some nanoseconds before the next clk_chk edge, where the macro can
+take a word that is partly one access and partly the other. Commit 6666777 grants the access one
+cycle ahead into a flop without a reset (``access_go``), and only for a cycle that can hold no
+lookup.
+
+``memory_pins`` (forcing bench) streams 128 x 64 frames on all four cameras and writes one word
+again and again until the forcing bench sees the write wait in ``S_MEMORY`` behind a lookup. In
+that cycle ``rst_chk_n`` falls, or the forcing bench holds ``u_pll.LOCK`` low for 500 ns, 3 ns
+after the clk_chk edge. The four trials are ``u_lut_mem3`` entry 0x155 (inactive bank) and
+``u_tol_mem`` word 0xC8, each under both resets. A monitor on all five bridged memories fails any
+change of enable, write, address or write data away from a clock edge with a write on the pins
+before or after it. The run was written against release 1.4 (d653293) by an engineer who did not
+write the mend. There it fails once in each trial::
+
+    [53484.9 ns] ERROR pins of u_lut_mem3 turned from read 090 to write 155 (data 5b87) 3.00 ns after the clk_chk edge
+    [135404.7 ns] ERROR pins of u_lut_mem3 turned from read 090 to write 155 (data 5b87) 3.00 ns after the clk_chk edge
+    [217216.8 ns] ERROR pins of u_tol_mem turned from read c3 to write c8 (data 1e3c5a96) 3.00 ns after the clk_chk edge
+    [299136.6 ns] ERROR pins of u_tol_mem turned from read c3 to write c8 (data e1c3a569) 3.00 ns after the clk_chk edge
+    memory pin monitor: 62 writes put on the pins, 4 errors
+
+With the mend (13c28e1) every trial still finds its write waiting behind a lookup, and the write
+is made on the next edge and answered ERROR::
+
+    [59.2 us] memory_pins a: rst_chk_n fell 3.00 ns after the clk_chk edge at 54297.235 ns, with write 1 of 5a96 to u_lut_mem3 word 155 waiting behind a lookup: ERROR, made, pin monitor errors in the trial 0
+    memory pin monitor: 60 writes put on the pins, 0 errors
+
+.. list-table:: Forcing bench runs
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4 (d653293)
+     - After the mend (13c28e1)
+   * - ``memory_pins``
+     - fails, 4 monitor errors in 62 writes
+     - passes, 0 errors in 60 writes, 3.6 s
+   * - ``memory_reset``
+     - passes, 0 errors in 104 writes
+     - passes, 1.1 s
+   * - ``reset_skew``
+     - passes, no writes
+     - passes, 0.06 s
+
+The same cause is checked on the netlist by ``make memory-writes``, which follows the fan-in of
+each bridged memory's write enable, read enable and write data and fails on any register with an
+asynchronous reset. On the routed top of release 1.4 it fails all five memories::
+
+    FAIL u_lut_mem3: 10 of the start points behind A_WEN A_REN A_DIN* can change between clock edges
+        g_camera[3].u_cam_ctrl.bank$_DFF_PP0_ (RESET_B from sg13g2_buf_1)
+        g_camera[3].u_link_rx.full$_DFF_PP0_ (RESET_B from sg13g2_buf_1)
+        g_camera[3].u_predictor.front[0]$_DFFE_PP0P_ (RESET_B from sg13g2_buf_1)
+    FAIL u_tol_mem: 6 of the start points behind A_WEN A_REN A_DIN* can change between clock edges
+        g_camera[0].u_predictor.tol_request$_DFFE_PP0P_ (RESET_B from sg13g2_buf_1)
+        u_tol_arbiter.slot[0]$_DFF_PP0_ (RESET_B from sg13g2_buf_1)
+
+and on the routed top of the mend it ends ``memory write pins: all 5 memories passed`` (18
+registers behind each tone-curve memory's pins, 34 behind the tolerance memory's).
+
 Run time
 --------
 
@@ -131,16 +196,16 @@ on release 1.3, 11 of 12 entries pass and ``reset_alone`` fails as above. ``rese
 Not checked
 -----------
 
-The forcing bench runs outside sign-off and CI. The read-back window holds nine words of each
+The forcing bench runs outside sign-off, in CI and ``make signoff``. The read-back window holds nine words of each
 memory, so a wrong word elsewhere would not be seen. ``bus_reset`` does not cover a
 ``LOG_OVERFLOW`` clear or a ``LOG_RPTR`` write as the last access.
 
-After the mend, the pins of the memories still follow flops that ``rst_chk_n`` clears at once
-through the datapath and configuration resets: ``lut_issue`` in each predictor, which selects
-between a tone-curve lookup and the bridged access (``lut_address``, ``access_grant``), and the
-arbiter's ``slot`` and the predictors' ``tol_request``, which select ``mem_write`` and
-``mem_address`` of ``u_tol_mem``. If ``rst_chk_n`` falls in a cycle in which a lookup holds the
-memory and a bridged write waits in its grant state, the pins turn from the lookup's read to the
-write within that cycle, and a loss of lock does the same through the datapath reset. No run of
-this bench reaches that case, and a zero-delay simulation would show it only as a write made at
-the next edge.
+The pin monitor judges when a pin changes in a zero-delay simulation, not against the macro's
+setup window, and it does not look before the first clk_chk edge or while clk_chk is stopped. Each
+``memory_pins`` trial drops its reset at one point, 3 ns after the edge, and the LOCK trials keep
+clk_chk running. ``u_log_mem``, which no bridged write reaches, and the partitions' record
+memories are not watched. ``make memory-writes`` sees the write enable, read enable and write data
+alone. The address and enable are also read by the lookups, so their choice by ``access_go`` is
+seen only by the monitor. Both checks hold at the logic's level and assume cells that keep an
+output steady while the input that does not select it changes, as a multiplexer or an AND-OR
+gate does.
