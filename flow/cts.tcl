@@ -28,17 +28,21 @@ set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+functional_arrivals 1
 attach_macro_clocks $detached
 attach_early_clocks $early
+functional_arrivals 0
 
 # Repair slew and load, then match the trees. Before the repair a run read the checker clock's
 # registers at 10.2 ns, where they arrive at 3.4 ns after it, and gave the bus tree 13 delay cells.
 estimate_parasitics -placement
 repair_design -slew_margin $DESIGN_MARGIN -cap_margin $DESIGN_MARGIN
 estimate_parasitics -placement
+functional_arrivals 1
 foreach {clock driver reference} $CLOCK_MATCH {
     match_clock_latency $clock $driver $reference
 }
+functional_arrivals 0
 
 # Delay the reset ports of RESET_DELAY_PORTS by a delay cell, for removal. Keep the cell from
 # the setup repair, which would take it out for the recovery side.

@@ -1,5 +1,24 @@
 # Memory clocks
 
+# Hold the free test inputs at their functional value (1) or free them again (0) around a reading
+# of clock arrivals. Free, scan_mode lets the test clock's way through the clock multiplexers set
+# the latest arrival: one run read the registers of u_log_mem's read data at 7.65 ns, where the
+# checker clock reaches them at 3.31 ns, and clocked that memory 0.36 ns after them.
+proc functional_arrivals {held} {
+    global FLOW_FREE_INPUTS
+    foreach name $FLOW_FREE_INPUTS {
+        set port [get_ports -quiet $name]
+        if {![llength $port]} {
+            continue
+        }
+        if {$held} {
+            set_case_analysis 0 $port
+        } else {
+            unset_case_analysis $port
+        }
+    }
+}
+
 # Return {iterm net} of every memory clock pin, taken off its net so that the tree builder leaves
 # the memories out of its balance
 proc detach_macro_clocks {} {
@@ -55,8 +74,11 @@ proc capture_latency {inst} {
 # Hang each memory clock pin on a buffer of its own beside the pin, fed from the tree net whose
 # arrival puts the pin MACRO_CLOCK_ADVANCE ahead of the registers that capture the read data.
 # The memories' read paths take most of the period, while their inputs have time to spare.
+# With MACRO_CLOCK_EARLY_CAPTURE the advance counts from the registers' early arrival, which a
+# setup check takes, in place of their late one.
 proc attach_macro_clocks {detached} {
     global MACRO_CLOCK_ADVANCE MACRO_CLOCK_BUFFER MACRO_CLOCK_REACH CTS_CLUSTER_SIZE
+    global MACRO_CLOCK_EARLY_CAPTURE TIMING_DERATE
     set block [ord::get_db_block]
     set buffer_delay 0.15
     foreach entry $detached {
@@ -66,6 +88,9 @@ proc attach_macro_clocks {detached} {
         set latency [capture_latency $inst]
         if {$latency eq ""} {
             error "no capture registers found behind [$inst getName]"
+        }
+        if {$MACRO_CLOCK_EARLY_CAPTURE} {
+            set latency [expr {$latency * (1.0 - $TIMING_DERATE) / (1.0 + $TIMING_DERATE)}]
         }
         set target [expr {$latency - $MACRO_CLOCK_ADVANCE - $buffer_delay}]
 

@@ -51,6 +51,7 @@ set MACRO_CLOCK_PINS {A_CLK}
 set MACRO_CLOCK_BUFFER sg13g2_buf_16
 set MACRO_CLOCK_ADVANCE 0.3
 set MACRO_CLOCK_REACH 400.0
+set MACRO_CLOCK_EARLY_CAPTURE 0
 
 # Margins of the repair on the routed design, against the extraction that sign-off makes again.
 # Setup is aimed 0.2 ns above sign-off's, of which 0.15 ns (2% of the checker period) is the

@@ -16,6 +16,12 @@ set EARLY_CLOCK_ADVANCE 0.85
 set EARLY_CLOCK_BUFFER sg13g2_buf_4
 set EARLY_CLOCK_REACH 600.0
 
+# Put the memory clocks ahead of the early arrival of the registers that capture the read data,
+# which a setup check takes. From the late arrival, 5% of OCV higher (0.33 ns at 3.4 ns), one
+# layout clocked u_log_mem 0.36 ns after its capture registers' early arrival, and its read path
+# came to +0.081 ns at sign-off. The partition keeps the late arrival of its signed-off layout.
+set MACRO_CLOCK_EARLY_CAPTURE 1
+
 # Size every cell at global routing. With the failing paths alone, the checker reset's buffer
 # chain to the log writer missed recovery by 7 ps at sign-off.
 set GROUTE_SETUP_REPAIR all
