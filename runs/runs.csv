@@ -50,3 +50,5 @@ cam-release-1.3,2026-12-25,45b24f4,sigchk_cam,make signoff from a fresh clone: l
 top-release-1.3,2026-12-25,45b24f4,sigchk_top,make signoff from a fresh clone: laid out again with the bridge reset mends (same files as the main checkout); flat timing passes; density deck with no marker; SIGNOFF PASS 30 checks in the normal and the --release run (sign-off figures),0.363,0.00,0.096,0,0,972440,69.5
 cam-release-1.4,2026-12-25,a0cdd0a,sigchk_cam,laid out again with the mends of release 1.4 (output row placement; late mark alone); routed hold repair aimed 0.05 ns high; SIGNOFF PASS 29 checks in the normal and 30 in the --release run of the main checkout (sign-off figures),0.388,0.00,0.068,0,0,504922,61.9
 top-release-1.4,2026-12-25,a0cdd0a,sigchk_top,laid out again with the bridge mends of release 1.4; bus tree matched after slew repair; hresetn delay cell; shift-mode repair first; SIGNOFF PASS 30 checks in the normal and 31 in the --release run of the main checkout (sign-off figures),0.491,0.00,0.079,0,0,956599,68.3
+top-1.5-first,2026-12-26,6666777,sigchk_top,laid out again with the bridge grant mend on release 1.4's flow; memory clock taps read with scan_mode free; SIGNOFF PASS 30 checks in the normal run of the main checkout (sign-off figures; not kept),0.081,0.00,0.084,0,0,945730,67.6
+top-release-1.5,2026-12-26,0e37b3b,sigchk_top,laid out again with the bridge grant mend; tree arrivals read in the functional mode; memory clocks ahead of the capture registers' early arrival; SIGNOFF PASS 30 checks in the normal run of the main checkout (sign-off figures),0.354,0.00,0.082,0,0,963945,68.9

@@ -28,21 +28,21 @@ sigchk_cam_eco,synth_cells,20882
 sigchk_cam_eco,timed_endpoints,26512
 sigchk_cam_eco,wire_length_um,1.63258e+06
 sigchk_top,bench_pixels_per_clock,2
-sigchk_top,bench_stream_end_ns,3.78056e+06
-sigchk_top,bench_stream_start_ns,17317
-sigchk_top,cell_area_um2,956599
+sigchk_top,bench_stream_end_ns,3.78236e+06
+sigchk_top,bench_stream_start_ns,19117
+sigchk_top,cell_area_um2,963945
 sigchk_top,core_area_um2,6.9569e+06
 sigchk_top,die_area_um2,6.9936e+06
 sigchk_top,excepted_endpoints,6152
 sigchk_top,exceptions,24
-sigchk_top,hold_slack_ns,0.078825
+sigchk_top,hold_slack_ns,0.082079
 sigchk_top,max_delays_ns,53.076
 sigchk_top,period_ns,10
-sigchk_top,power_mw,165.979
-sigchk_top,setup_slack_ns,0.491388
-sigchk_top,synth_cells,41341
-sigchk_top,timed_endpoints,35177
-sigchk_top,wire_length_um,3.43197e+06
+sigchk_top,power_mw,166.595
+sigchk_top,setup_slack_ns,0.354186
+sigchk_top,synth_cells,41258
+sigchk_top,timed_endpoints,35197
+sigchk_top,wire_length_um,3.45746e+06
 sigchk_top_eco,bench_pixels_per_clock,2
 sigchk_top_eco,bench_stream_end_ns,3.78056e+06
 sigchk_top_eco,bench_stream_start_ns,17317
