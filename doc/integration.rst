@@ -133,44 +133,43 @@ insertion. The model also states that insertion as the clock-tree arcs of ``clk_
      - Fast
      - Source
    * - ``clk_pix``, to the partitions' registers
-     - 1.76 to 1.81 ns
-     - 1.15 to 1.18 ns
-     - 0.78 to 0.81 ns
+     - 1.69 to 1.77 ns
+     - 1.08 to 1.14 ns
+     - 0.75 to 0.78 ns
      - Clock-tree arcs of the top's Liberty
    * - ``hclk``, through the delay cells at its root
-     - 3.94 to 3.95 ns
-     - 2.46 to 2.47 ns
-     - 1.65 ns
+     - 3.63 to 3.64 ns
+     - 2.29 to 2.30 ns
+     - 1.57 ns
      - Clock-tree arcs of the top's Liberty
    * - ``clk_ref``, to the PLL's ``REF`` pin only
-     - 0.10 ns
-     - 0.07 ns
-     - 0.05 ns
+     - 0.09 ns
+     - 0.06 ns
+     - 0.04 ns
      - Clock-tree arcs of the top's Liberty
    * - clk_chk from ``u_pll/CLK``, every sink of both levels
-     - 2.85 to 3.68 ns
-     - 1.83 to 2.33 ns
-     - 1.24 to 1.56 ns
+     - 2.66 to 3.67 ns
+     - 1.69 to 2.36 ns
+     - 1.13 to 1.59 ns
      - ``make flat-timing``
    * - ``clk_test``, shift mode
      - mean arrival 2.71 ns at the top's registers and 1.30 ns inside a partition from its pin
      -
      -
-     - Sign-off of each level, slow corner
+     - Sign-off of each level, slow corner, on release 1.3's layout (not measured since)
 
 The arcs grow with the slew at the port, as the Liberty tables give. The figures come from the
-release 1.4 views (``make handoff``) and flat timing (``runs/release_1.4.rst``). The hclk tree takes
-5 delay cells at its root, where release 1.3 took 2, which bring its mean latency to that of clk_chk
-at the tree stage. No timed path depends on that match in functional mode, and shift mode meets hold
+release 1.5 views (``make handoff``) and flat timing (``runs/release_1.5.rst``). The hclk tree takes
+5 delay cells at its root, which bring its mean latency to that of clk_chk at the tree stage. No timed path depends on that match in functional mode, and shift mode meets hold
 with it.
 
 Every port budget counts from the mean clock arrival at the block's registers, so the block
 expects your launching and capturing registers to be clocked at the same time as its own.
 Balance your ``clk_pix`` and ``hclk`` trees to the block's clock pins with the insertion above.
 A 4.5 ns AHB input budget, for example, means that the input must arrive by 4.5 ns after the
-``hclk`` edge at the block's registers, which is about 3.95 + 4.5 = 8.45 ns after the edge at the
+``hclk`` edge at the block's registers, which is about 3.64 + 4.5 = 8.14 ns after the edge at the
 ``hclk`` pin at the slow corner. If you clock the block's pins at the same time as your own
-registers instead, the block's registers are clocked about 3.95 ns after yours at the slow corner,
+registers instead, the block's registers are clocked about 3.64 ns after yours at the slow corner,
 so your inputs to the block need that much more hold and its outputs reach you that much later.
 
 The model cannot represent ``clk_chk``, because that clock is made by the PLL inside the block

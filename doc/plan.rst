@@ -684,32 +684,37 @@ registers to the partitions' internal sinks, not to their pins, so that the link
 partitions keep their hold at the fast corner. Every tree keeps the library's fanout limit of 8
 at its leaves.
 
-.. list-table:: Trees as built, slow corner (release 1.4, ``make flat-timing``)
+.. list-table:: Trees as built, slow corner (release 1.5, ``make flat-timing``)
    :header-rows: 1
 
    * - Tree
      - Latency
      - Note
    * - clk_chk at the partitions' registers, from ``u_pll/CLK``
-     - 2.85 to 3.37 ns
+     - 2.83 to 3.32 ns
      - Measured from the PLL's pin through the top's tree
-   * - clk_chk at the top's registers, from ``u_pll/CLK``
-     - 3.03 to 3.68 ns
-     - Balanced to the partitions' sinks
+   * - clk_chk at the top's sinks, from ``u_pll/CLK``
+     - 2.66 to 3.67 ns
+     - Balanced to the partitions' sinks, with the memories and the fault outputs ahead
    * - Top hclk
      - 5 delay cells at its root
      - Matched to the checker registers (see below)
 
 Every clk_chk sink of both levels thus arrives within 3.68 ns of the PLL's edge at the slow
-corner, inside the 5.1 ns insertion limit, and 1.56 ns at the fast corner. The flat timing script
-checks every one of the 21,657 sinks against the limit. The trees came out shorter than the
+corner, inside the 5.1 ns insertion limit, and 1.60 ns at the fast corner. The flat timing script
+checks every one of the 21,662 sinks against the limit. The trees came out shorter than the
 4.8 ns that the budget allowed, but the fault outputs still need the early branch (see Fault
 outputs).
 
 Each SRAM clock pin is taken off the tree while it is built and then hung on a buffer of its
 own beside the pin, fed from the tree net that puts the pin about 0.3 ns ahead of the registers
 that capture its read data. The read path then gains the 0.3 ns that the memory schedule allows,
-and the memory inputs gain it on hold.
+and the memory inputs gain it on hold. At the top the advance counts from the capture registers'
+early arrival, which a setup check takes, 5% of OCV below their late arrival. The partition's
+signed-off layout counts it from the late arrival. The taps, the early branch and the bus tree's
+match read the arrivals with ``scan_mode`` and ``scan_en`` at their functional value, because
+the flow leaves them free and the test clock's way through the clock multiplexers would
+otherwise set the latest arrival (7.65 ns against 3.31 ns in one run).
 
 In shift mode every tree carries clk_test, so the crossings between them become timed paths. Inside
 a partition the pixel tree (0.93 ns) feeds the checker tree (1.45 ns) through the FIFO pointer
@@ -1044,7 +1049,8 @@ in release 1.3 the lag judged before raw line 0 ends, short last rows queued at 
 raw and output overwrites judged by memory, tile and word, and the bus and bridge resets
 (``runs/release_1.3.rst``), and in release 1.4 the output row placement at a change of layout,
 the late mark alone in bit 16, and bridge halves that never clear a toggle on one side
-(``runs/release_1.4.rst``). Both levels were laid out again from the sources for each.
+(``runs/release_1.4.rst``), and in release 1.5 the grant of bridged memory accesses one cycle ahead
+(``runs/release_1.5.rst``). The levels that changed were laid out again from the sources for each.
 
 
 Overwrite marks
@@ -1128,3 +1134,10 @@ checkout: the partition ended SIGNOFF PASS in the normal and the ``--release`` r
 top. Sign-off gives setup +0.388 ns and hold +0.068 ns at the partition, +0.491 ns and +0.079 ns at
 the top. Flat timing meets setup by 0.169 ns (the fault outputs) and hold by 0.084 ns, with clk_chk
 insertion at most 3.683 ns over 21,657 sinks.
+
+Release 1.5 (d02c8bc) grants the bridged accesses to the tolerance and tone-curve memories from a
+flop without a reset and lays the top out again, with the memory clock taps read in the functional
+mode and put ahead of their capture registers' early arrival (``runs/release_1.5.rst``). The
+partition comes out the same as in release 1.4. Sign-off gives setup +0.354 ns and hold +0.082 ns
+at the top. Flat timing meets setup by 0.156 ns (the fault outputs) and hold by 0.058 ns (clk_test
+in shift mode), with clk_chk insertion at most 3.672 ns over 21,662 sinks.
