@@ -152,7 +152,23 @@ The project's own checks on the same layout, run with ``make``: ``memory-writes`
 bench (12 runs) passed. The function checks of the top on the mended RTL (lock, design, bench,
 coverage and mutants) passed before the layout. ``make handoff`` and ``make handoff-check``
 passed on the layout. CI from a fresh clone of 8e4b895, which holds the mend and the checks but
-release 1.4's flow, with an empty ``HOME``: ``.ci/run`` passed all 13 steps in 15.4 minutes.
+release 1.4's flow, with an empty ``HOME``: ``.ci/run`` passed all 13 steps in 15.4 minutes. From a
+fresh clone of 5486021 (release 1.5 and its documents) it passed all 13 in 17.4 minutes, beside
+the run below.
+
+A fresh clone of d02c8bc, run with an empty ``HOME`` through ``make signoff``, built both levels
+to the same ``final.def`` and ``fill.gds`` as the main checkout, byte for byte (top ``final.def``
+eb06816b439d1b23, ``fill.gds`` 31acafe6a731bcbd), passed every own check and ended ``14 passed, 0
+failed`` in 98.2 minutes. Its four sign-off runs::
+
+    SIGNOFF PASS sigchk_cam: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sigchk_cam: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sigchk_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS sigchk_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The clone has no locked limits beside it, so the lock check was not applicable there. Its top
+runs compared with the committed record (``PASS  record       18 of 18 items passed``) and gave
+setup +0.354 ns and hold +0.082 ns, as the main checkout did.
 
 Not checked or still open
 -------------------------

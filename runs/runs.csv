@@ -52,3 +52,4 @@ cam-release-1.4,2026-12-25,a0cdd0a,sigchk_cam,laid out again with the mends of r
 top-release-1.4,2026-12-25,a0cdd0a,sigchk_top,laid out again with the bridge mends of release 1.4; bus tree matched after slew repair; hresetn delay cell; shift-mode repair first; SIGNOFF PASS 30 checks in the normal and 31 in the --release run of the main checkout (sign-off figures),0.491,0.00,0.079,0,0,956599,68.3
 top-1.5-first,2026-12-26,6666777,sigchk_top,laid out again with the bridge grant mend on release 1.4's flow; memory clock taps read with scan_mode free; SIGNOFF PASS 30 checks in the normal run of the main checkout (sign-off figures; not kept),0.081,0.00,0.084,0,0,945730,67.6
 top-release-1.5,2026-12-26,0e37b3b,sigchk_top,laid out again with the bridge grant mend; tree arrivals read in the functional mode; memory clocks ahead of the capture registers' early arrival; SIGNOFF PASS 30 checks in the normal run of the main checkout (sign-off figures),0.354,0.00,0.082,0,0,963945,68.9
+release-1.5-fresh,2026-12-26,d02c8bc,sigchk_cam + sigchk_top,make signoff from a fresh clone: same final.def and fill.gds as the main checkout at both levels; own checks pass; SIGNOFF PASS in the normal and the --release run of each level (cam 29; top 30; lock not applicable without locked limits beside the clone),0.354,0.00,0.082,0,0,963945,68.9
