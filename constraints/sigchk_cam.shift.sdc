@@ -5,10 +5,14 @@
 create_clock -name clk_test -period 40.0 [get_ports {clk_chk clk_pix}]
 set_clock_uncertainty -setup 1.2 [get_clocks clk_test]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
-# Give the first stages of the tap FIFOs' synchronizers 0.4 ns of hold uncertainty. The top
-# brings clk_test to the two clock ports through separate trees, about 0.3 ns apart, and these
-# are the only paths between the partition's two trees that have no logic to absorb it.
-set_clock_uncertainty -hold 0.4 [get_pins {u_raw_fifo.*stage1*/CLK u_out_fifo.*stage1*/CLK}]
+# Give the first stages of the tap FIFOs' synchronizers 0.35 ns more uncertainty than the clock
+# in each check: 1.55 ns for setup and 0.4 ns for hold. The top brings clk_test to the two clock
+# ports through separate trees, about 0.3 ns apart, and these are the only paths between the
+# partition's two trees that have no logic to absorb it. Both checks are given, so that neither
+# takes its uncertainty at these pins from the clock's setting.
+set stage1_clocks [get_pins {u_raw_fifo.*stage1*/CLK u_out_fifo.*stage1*/CLK}]
+set_clock_uncertainty -setup 1.55 $stage1_clocks
+set_clock_uncertainty -hold 0.4 $stage1_clocks
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -67,7 +67,8 @@ Clocks, modes and resets
      - Every flop in shift
 
 Setup uncertainty is 3% of the period. Hold uncertainty is 50 ps for every clock, and timing
-carries 5% OCV on cells and nets. The three functional clocks are mutually asynchronous. In the
+carries 5% OCV on cells and nets. In shift mode the first stages of the partition's FIFO
+synchronizers take 0.35 ns more in each check (see Clock trees). The three functional clocks are mutually asynchronous. In the
 top, clk_chk, clk_pix and hclk each pass a clock multiplexer (``sigchk_clock_mux``) that selects
 clk_test while ``scan_mode`` is 1. A partition has only the clock ports clk_chk and clk_pix, and
 both carry clk_test in shift.
@@ -718,9 +719,12 @@ otherwise set the latest arrival (7.65 ns against 3.31 ns in one run).
 
 In shift mode every tree carries clk_test, so the crossings between them become timed paths. Inside
 a partition the pixel tree (0.93 ns) feeds the checker tree (1.45 ns) through the FIFO pointer
-synchronizers, which a second hold repair in shift mode pads. At the top the bus tree fed the
-checker tree through the register bridge, 0.7 ns apart, and padding those paths broke a checker
-path in functional mode by 1.69 ns. The hclk tree therefore takes delay cells at its root until, at
+synchronizers, which a second hold repair in shift mode pads. The partition's shift constraints
+give the first stages of these synchronizers 0.35 ns more uncertainty than clk_test in each check
+(1.55 ns for setup, 0.4 ns for hold), because the top brings clk_test to the two clock ports
+through separate trees, about 0.3 ns apart. At the top the bus tree fed the checker tree through
+the register bridge, 0.7 ns apart, and padding those paths broke a checker path in functional mode
+by 1.69 ns. The hclk tree therefore takes delay cells at its root until, at
 the tree stage and after its slew repair, its registers' mean latency reaches that of the checker
 registers, which costs hclk nothing because the AHB budgets count from the mean arrival. Matched
 before the slew repair, one run read the checker registers 6.8 ns late and gave the bus tree 13
