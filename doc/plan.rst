@@ -68,10 +68,10 @@ Clocks, modes and resets
 
 Setup uncertainty is 3% of the period. Hold uncertainty is 50 ps for every clock, and timing
 carries 5% OCV on cells and nets. In shift mode the first stages of the partition's FIFO
-synchronizers take 0.35 ns more in each check (see Clock trees). The three functional clocks are mutually asynchronous. In the
-top, clk_chk, clk_pix and hclk each pass a clock multiplexer (``sigchk_clock_mux``) that selects
-clk_test while ``scan_mode`` is 1. A partition has only the clock ports clk_chk and clk_pix, and
-both carry clk_test in shift.
+synchronizers take 0.35 ns more in each check (see Clock trees). The three functional clocks are
+mutually asynchronous. In the top, clk_chk, clk_pix and hclk each pass a clock multiplexer
+(``sigchk_clock_mux``) that selects clk_test while ``scan_mode`` is 1. A partition has only the
+clock ports clk_chk and clk_pix, and both carry clk_test in shift.
 
 Every crossing between functional clocks passes a two-flop synchronizer (``sigchk_sync``) or a
 Gray-coded FIFO pointer. Each crossing is bounded to 7.692 ns with no hold check, so that the bits
