@@ -75,3 +75,21 @@ was found outside the sign-off command.
 The top's sources, constraints and layout did not change, and its views of the partition are
 written in the functional mode alone, so its sign-off figures are release 1.5's
 (``runs/release_1.5.rst``).
+
+Fresh clones
+------------
+
+A fresh clone of 82e9f55, run with an empty ``HOME`` through ``make signoff``, built both levels
+to the same ``final.def`` and ``fill.gds`` as the main checkout and release 1.5, byte for byte,
+passed every own check and ended ``14 passed, 0 failed`` in 78 minutes. Its four sign-off runs,
+each compared with the committed record (partition 16 of 16 items, top 18 of 18)::
+
+    SIGNOFF PASS sigchk_cam: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sigchk_cam: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS sigchk_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    SIGNOFF PASS sigchk_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The clone has no locked limits beside it, so the lock check was not applicable there; the main
+checkout's partition runs above compared the lock. ``.ci/run`` from a fresh clone of 90f475f (this
+release's documents), with an empty ``HOME`` and beside the run above, passed all 13 steps in 18.3
+minutes.

@@ -54,3 +54,4 @@ top-1.5-first,2026-12-26,6666777,sigchk_top,laid out again with the bridge grant
 top-release-1.5,2026-12-26,0e37b3b,sigchk_top,laid out again with the bridge grant mend; tree arrivals read in the functional mode; memory clocks ahead of the capture registers' early arrival; SIGNOFF PASS 30 checks in the normal run of the main checkout (sign-off figures),0.354,0.00,0.082,0,0,963945,68.9
 release-1.5-fresh,2026-12-26,d02c8bc,sigchk_cam + sigchk_top,make signoff from a fresh clone: same final.def and fill.gds as the main checkout at both levels; own checks pass; SIGNOFF PASS in the normal and the --release run of each level (cam 29; top 30; lock not applicable without locked limits beside the clone),0.354,0.00,0.082,0,0,963945,68.9
 cam-release-1.5.1,2026-12-26,82e9f55,sigchk_cam,shift constraints give the FIFO synchronizers' first stages -setup 1.55 with -hold 0.4; layout the same as release 1.5 byte for byte; SIGNOFF PASS 30 checks in the normal and the --release run of the main checkout (sign-off figures),0.388,0.00,0.068,0,0,504922,61.9
+release-1.5.1-fresh,2026-12-26,82e9f55,sigchk_cam + sigchk_top,make signoff from a fresh clone: same final.def and fill.gds as the main checkout and release 1.5 at both levels; own checks pass; SIGNOFF PASS in the normal and the --release run of each level (cam 29; top 30; lock not applicable without locked limits beside the clone),0.354,0.00,0.082,0,0,963945,68.9
